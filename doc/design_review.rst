@@ -1,0 +1,231 @@
+.. ============================================================================
+.. design_review.rst : plan review findings and their coverage
+.. ============================================================================
+
+=========================
+Okenite-DPD design review
+=========================
+
+1. Scope
+========
+
+The plan was reviewed against the specification before any design work, by
+readings that took no part in writing it. Each reading worked concrete cases
+through the plan and reported only faults it could show. A second reading of
+the plan followed, and its cases are listed in section 3. Every finding below
+is fixed in the plan (doc/plan.rst) and has a test or a run that shows the fix.
+The column "Status" gives the state at the commit named in the README.
+
+2. First review
+===============
+
+The following table lists the findings of the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Gate-enable registers clocked from the trunk ahead of their gate see
+       the clock at about 170 ps, gated flops at about 330 ps. That is 160 ps
+       of skew against a target of 80 ps, and ungated sinks on a hub branch
+       arrive 100 to 140 ps early. Scan hops between them become hold hazards
+       in shift mode.
+     - The ungated branch (enable registers, training control, crossing
+       receivers, FIFO read side) is padded to the latency of the gated
+       leaves. The enable path is budgeted late to early: about 700 ps of
+       setup at SS and about 200 ps of hold.
+     - Clock report script: latency and skew at every clk_core flop and SRAM,
+       ungated ones included, at SS and FF. Sign-off gating slack in both
+       modes at both corners. Open until the clock tree is built.
+   * - R2
+     - high
+     - A 34 ps gate and a three-level regional tree of about 145 ps for about
+       5,000 fit sinks give about 350 ps nominal, about 368 ps and 83 ps of
+       skew with the 5% sign-off derate.
+     - Nominal budget 315 ps and 55 ps (about 330 ps and 60 ps derated),
+       SLVT trunk and regional roots, each regional tree sized from its sink
+       count.
+     - Clock report script, nominal and derated per region at both corners.
+       Open until the clock tree is built.
+   * - R3
+     - high
+     - The SRAMs sit behind regional gates, so an AXI table load before the
+       first burst, with the tx gate closed, is dropped or never answered.
+       rst_core_n alone during an AXI read of a capture word leaves RVALID low
+       for ever. The macros have no write mask, so a 32-bit entry write
+       clobbers its partner entry, and a read-modify-write races the refresh.
+     - A window access opens its region's gate through the one-cycle decode
+       and waits for it. Core-side windows answer SLVERR while clk_core is in
+       reset. The SRAM wrapper performs the read-modify-write. Writes to the
+       spare table during a refresh answer SLVERR.
+     - Bench runs test=axi_windows (load with every gate closed, both halves
+       of a word, spare write during refresh) and test=reset_core (read of a
+       capture word as rst_core_n asserts).
+   * - R4
+     - high
+     - A synchronously reset sym_ready stays 1 for the edge after rst_core_n
+       falls, so a word is taken and lost. The same holds for the AXI readies
+       under rst_axi_n. Regions whose gate enable resets closed see no edge
+       in reset and stay unknown.
+     - Ready outputs come from non-scan asynchronous-clear flops, released
+       through the reset synchronizer. Gate enables reset open and stay open
+       during reset.
+     - Bench runs test=reset_core, test=reset_dac, test=reset_axi,
+       test=reset_obs, each with a handshake offered in the asserting cycle
+       and an access in the first cycle after release. Four-state simulation
+       with no control output unknown after reset.
+   * - R5
+     - medium
+     - rst_obs_n alone with write pointer 20 and read pointer 18 lets the read
+       side take 12 stale entries, and rst_core_n alone is the mirror case.
+       With the read side gated between rounds the FIFO fills, and the first
+       16 captured samples are stale.
+     - The FIFO is reset as one unit, each side's reset flushing the other. A
+       round in progress stops with an error. The read side is ungated and
+       always drains, and the capture starts with the first sample after the
+       trigger.
+     - Bench runs test=reset_obs and test=reset_core during a capture (error
+       code, clean next round), and test=workload (a round after a long idle
+       finds the set delay).
+   * - R6
+     - high
+     - A silent observation hangs the round. Zero observed samples give gain
+       0, thresholds 0, pivot 0 and a meaningless table swapped live. A delay
+       outside the search range is accepted at the end lag. The block exponent
+       can overflow at a later pass.
+     - Round status and interrupt, capture time-out, abort on rst_obs_n or
+       rst_core_n, rejection of an end-lag peak, of a peak below the energy
+       floor, of a gain below its floor and of a pivot at or below its floor,
+       overflow flag, and a swap only after a round with no error.
+     - Bench runs test=fail_silent, test=fail_zero, test=fail_range and
+       test=fail_fullscale, each ending with its code, no swap and the live
+       table unchanged.
+   * - R7
+     - high
+     - Six symbols a word cannot end a 100-symbol burst, since two filler
+       symbols are sent and the last real symbol takes the filler's ring.
+     - Five symbols a word with a 3-bit count and start and end flags.
+       Reserved bits raise an event. The last valid symbol takes next-ring
+       code 3.
+     - Bench run test=framing: bursts of 1 to 11 and 100 symbols against the
+       model, the last symbol's table index included.
+   * - R8
+     - medium
+     - Round 1 ends in a long burst and its swap is pending. Round 2 starts,
+       and its refresh is still writing the spare table when the gap fires
+       round 1's swap, so the live table mixes two rounds.
+     - A refresh waits while a swap is pending, and the spare select is
+       latched for the whole refresh.
+     - Bench run test=rounds: a second round started before the first swap,
+       with every burst's table equal to one round's table of the model.
+   * - R9
+     - medium
+     - The unit estimate summed to 55,700 cells, about 61,000 placed at
+       C = 4, and the sizing rule then picked C = 3, where the round had only
+       1,700 cycles of margin.
+     - Alignment on four 8-bit lanes with the gain pass on the array, a fit
+       feed with six basis products, passes back to back.
+     - First synthesis with cells per unit and C recorded in the run records.
+       Bench figure training_cycles at the chosen C.
+   * - R10
+     - medium
+     - Fit and solve, about two thirds of the logic, had about 6,900 um2 in the
+       north-east corner, about 84% local utilization against 42% elsewhere.
+     - Fit and solve take the whole north band east of the table column, and
+       configuration is a strip under the AXI pins.
+     - Placement density map and layout picture in the run records, and the
+       floorplan check script.
+   * - R11
+     - low
+     - A 33-tap filter needs 18 products for one polyphase branch, more than
+       four multipliers deliver in four cycles.
+     - 32 taps, 8 a branch, 16 products a sample.
+     - Bench figure core_cycles_per_sample and no gap inside a burst.
+
+3. Second review
+================
+
+The following table lists the cases of the second reading. All six held for
+the plan as it stood, and the fixes are now part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - The four segment functions sum to 1 for every power, and the
+       extrapolation above G keeps that sum. The four basis values of a tap
+       therefore sum to y(n) for each of the three taps, the 12 columns have
+       rank 10 at most, and two Cholesky pivots are rounding noise.
+     - A fixed diagonal load is added to R before the Cholesky, larger than
+       the rounding error and the pivot floor. It is part of the reference
+       model, and all 12 terms stay.
+     - Reference model check of the pivots with and without the load. Bench
+       run test=workload compares the refreshed table with the model.
+   * - S2
+     - high
+     - With the tx gate closed and sym_ready high, a word taken at edge 0 is
+       lost because the first gated edge is edge 1. A burst that ends during a
+       refresh closes the tx gate while the refresh still writes the spare
+       table.
+     - tx_symbol_in and sym_ready are clocked ungated, and the first word is
+       held until the tx gate is open. That wait counts in the 24-cycle
+       latency. The tx gate stays open from refresh start until the swap.
+     - Bench run test=workload: a first word offered with the tx gate closed,
+       the latency figure, and a refresh across a burst end.
+   * - S3
+     - high
+     - rst_core_n alone clears awready asynchronously 0.3 ns before a clk_axi
+       edge. The slave takes nothing while the interconnect, with 0.9 ns of
+       external delay, still samples it high and waits for ever. For the rest
+       of the reset no access can be answered SLVERR.
+     - The AXI readies are cleared by rst_axi_n only. rst_core_n is
+       synchronized into clk_axi, and core-window accesses are answered
+       SLVERR while it is asserted, in flight ones included.
+     - Bench run test=reset_core: accesses offered as rst_core_n asserts and
+       during the reset all complete, core windows with SLVERR.
+   * - S4
+     - high
+     - An asynchronously asserted reset reaches the D inputs of
+       synchronous-reset flops anywhere in the cycle. Near an edge the table
+       address can clear while the write enable stays set, and a wrong word is
+       written with no error.
+     - Synchronous-reset flops take a reset whose assertion also passes two
+       flops. The raw reset reaches only the asynchronous clears of the ready
+       flops and the synchronizers.
+     - Structure of reset_sync, and the sign-off crossing check of the reset
+       tree. Bench run test=reset_core during an AXI table write checks that
+       the word is written whole or not at all.
+   * - S5
+     - medium
+     - The gain pass covered 512 samples while each equation entry sums 1,024.
+       A capture of 448 quiet samples before a burst gives energies nine
+       times too small, and extrapolated segments above G add more. The
+       exponent is then too small and a valid capture overflows.
+     - The gain pass runs over all 1,024 samples and records the peak
+       |y|^2. The exponent comes from the energies times the square of the
+       largest segment weight at that peak.
+     - Bench run test=fail_fullscale, and a capture with a quiet start in
+       test=workload.
+   * - S6
+     - medium
+     - A framer word that arrives late in mid-burst has no defined outcome,
+       since the converter cannot be stalled. The remaining words of a burst
+       aborted by rst_dac_n have the same question.
+     - An underrun ends the burst with ring code 3 for the last symbol, a
+       ramp-down and an event. Later words are accepted and discarded until a
+       burst-start flag, and the same holds after rst_dac_n aborts a burst.
+     - Bench runs test=framing (late word) and test=reset_dac.
