@@ -1,0 +1,29 @@
+// ============================================================================
+// fakeram_256x64.v : behavioural model of the 256x64 SRAM macro
+// ============================================================================
+
+module fakeram_256x64 (
+    output reg  [63:0] rd_out,
+    input  wire [7:0]  addr_in,
+    input  wire        we_in,
+    input  wire [63:0] wd_in,
+    input  wire        clk,
+    input  wire        ce_in
+);
+
+    reg [63:0] mem [0:255];
+
+    // Plain write, where the kit's model ORs the new word into the old one.
+    // Read data goes unknown after a cycle without ce_in, as in the kit's model.
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+            end
+            rd_out <= mem[addr_in];
+        end else begin
+            rd_out <= {64{1'bx}};
+        end
+    end
+
+endmodule
