@@ -5,7 +5,7 @@
 module cfg_regs #(
     parameter [31:0] ENERGY_FLOOR_RESET = 32'd4096,
     parameter [31:0] GAIN_FLOOR_RESET   = 32'h0010_0000,
-    parameter [31:0] PIVOT_FLOOR_RESET  = 32'd0
+    parameter [31:0] PIVOT_FLOOR_RESET  = 32'h0001_0000
 ) (
     input  wire        clk,
     input  wire        rst,

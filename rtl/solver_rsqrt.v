@@ -1,0 +1,154 @@
+// ============================================================================
+// solver_rsqrt.v : iterative reciprocal square root and divider
+// ============================================================================
+
+module solver_rsqrt (
+    input  wire        clk,
+    input  wire        rst,
+
+    input  wire        start,
+    input  wire [1:0]  mode,
+    input  wire [43:0] value_a,
+    input  wire [43:0] value_b,
+
+    output reg         done,
+    output reg  [15:0] result,
+    output reg  [3:0]  result_shift
+);
+
+    // mode 0: a * 2^11 / b, mode 1: a * 2^14 / b (a signed, b unsigned),
+    // mode 2: reciprocal square root of b, 0 < b < 2^32
+    localparam [1:0] MODE_RSQRT = 2'd2;
+
+    localparam [2:0] STATE_IDLE   = 3'd0;
+    localparam [2:0] STATE_ROOT   = 3'd1;
+    localparam [2:0] STATE_LOAD   = 3'd2;
+    localparam [2:0] STATE_DIVIDE = 3'd3;
+    localparam [2:0] STATE_FINISH = 3'd4;
+
+    reg [2:0]  state;
+    reg [3:0]  count;
+    reg        negative;
+    reg        saturated;
+    reg [57:0] remainder;
+    reg [58:0] divisor;
+    reg [14:0] quotient;
+    reg [31:0] radicand;
+    reg [31:0] root;
+    reg [31:0] root_bit;
+
+    // ------------------------------------------------------------------------
+    // Operand preparation
+    // ------------------------------------------------------------------------
+
+    wire [43:0] magnitude = value_a[43] ? (~value_a + 44'd1) : value_a;
+
+    // Even normalizing shift for the square root, from the leading one of b
+    reg [3:0] pivot_shift;
+    integer   bit_index;
+
+    always @(*) begin
+        pivot_shift = 4'd15;
+        for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin
+            if (value_b[bit_index]) begin
+                pivot_shift = 4'd15 - bit_index[4:1];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Sequence
+    // ------------------------------------------------------------------------
+
+    wire [58:0] difference = {1'b0, remainder} - divisor;
+    wire [32:0] root_trial = {1'b0, radicand} - ({1'b0, root} + {1'b0, root_bit});
+
+    always @(posedge clk) begin
+        if (rst) begin
+            state <= STATE_IDLE;
+            done  <= 1'b0;
+        end else begin
+            done <= 1'b0;
+            case (state)
+                STATE_IDLE: begin
+                    if (start) begin
+                        state <= (mode == MODE_RSQRT) ? STATE_ROOT : STATE_DIVIDE;
+                    end
+                end
+                STATE_ROOT: begin
+                    if (count == 4'd15) begin
+                        state <= STATE_LOAD;
+                    end
+                end
+                STATE_LOAD: begin
+                    state <= STATE_DIVIDE;
+                end
+                STATE_DIVIDE: begin
+                    if (count == 4'd15 || saturated) begin
+                        state <= STATE_FINISH;
+                    end
+                end
+                default: begin
+                    state <= STATE_IDLE;
+                    done  <= 1'b1;
+                end
+            endcase
+        end
+    end
+
+    always @(posedge clk) begin
+        case (state)
+            STATE_IDLE: begin
+                count        <= 4'd0;
+                saturated    <= 1'b0;
+                quotient     <= 15'd0;
+                negative     <= (mode != MODE_RSQRT) & value_a[43];
+                result_shift <= pivot_shift;
+                radicand     <= value_b[31:0] << {pivot_shift, 1'b0};
+                root         <= 32'd0;
+                root_bit     <= 32'h4000_0000;
+                divisor      <= {value_b, 15'd0};
+                if (mode == 2'd0) begin
+                    remainder <= {3'd0, magnitude, 11'd0};
+                end else begin
+                    remainder <= {magnitude, 14'd0};
+                end
+            end
+            STATE_ROOT: begin
+                if (~root_trial[32]) begin
+                    radicand <= root_trial[31:0];
+                    root     <= (root >> 1) + root_bit;
+                end else begin
+                    root <= root >> 1;
+                end
+                root_bit <= root_bit >> 2;
+                count    <= count + 4'd1;
+            end
+            STATE_LOAD: begin
+                remainder <= 58'd1 << 30;
+                divisor   <= {12'd0, root, 15'd0};
+            end
+            STATE_DIVIDE: begin
+                if (~difference[58]) begin
+                    remainder <= difference[57:0];
+                    if (count == 4'd0) begin
+                        saturated <= 1'b1;
+                    end
+                end
+                quotient <= {quotient[13:0], ~difference[58]};
+                divisor  <= divisor >> 1;
+                count    <= count + 4'd1;
+            end
+            default: begin
+                if (saturated) begin
+                    result <= negative ? 16'h8001 : 16'h7FFF;
+                end else if (negative) begin
+                    result <= ~{1'b0, quotient} + 16'd1;
+                end else begin
+                    result <= {1'b0, quotient};
+                end
+            end
+        endcase
+    end
+
+endmodule

@@ -1,0 +1,1122 @@
+// ============================================================================
+// solver_seq.v : gain, writeback, Cholesky and substitution sequencer
+// ============================================================================
+
+module solver_seq (
+    input  wire        clk,
+    input  wire        rst,
+
+    input  wire        gain_start,
+    output reg         gain_done,
+    output reg         gain_ok,
+    output reg  [31:0] gain_result,
+    output reg  [5:0]  gain_exponent,
+    input  wire        fit_start,
+    output reg         fit_done,
+    output reg         fit_overflow,
+    input  wire        solve_start,
+    output reg         solve_done,
+    output reg         solve_pivot_fail,
+    input  wire        refresh_start,
+    output wire        refresh_done,
+    input  wire [31:0] cfg_gain_floor,
+    input  wire [31:0] cfg_pivot_floor,
+    input  wire        eq_write_lock,
+    input  wire        gate_open_tx,
+
+    output reg  [31:0] norm_gain,
+    input  wire [31:0] gain_peak,
+
+    output reg         sv_select,
+    output reg         sv_flush,
+    output reg  [1:0]  sv_valid,
+    output reg  [1:0]  sv_first,
+    output reg  [1:0]  sv_last,
+    output reg  [1:0]  sv_negate,
+    output reg  [63:0] sv_a,
+    output reg  [63:0] sv_b,
+    output reg  [63:0] sv_init,
+    input  wire [1:0]  res_valid,
+    input  wire [2:0]  res_column,
+    input  wire [43:0] res0_re,
+    input  wire [43:0] res0_im,
+    input  wire [43:0] res1_re,
+    input  wire [43:0] res1_im,
+
+    output wire        ref_we,
+    output wire [7:0]  ref_addr,
+    output wire [63:0] ref_wdata,
+
+    input  wire        eq_win_req,
+    input  wire        eq_win_we,
+    input  wire [7:0]  eq_win_addr,
+    input  wire [31:0] eq_win_wdata,
+    input  wire [3:0]  eq_win_wstrb,
+    output wire        eq_win_done,
+    output wire [31:0] eq_win_rdata,
+    output wire        eq_win_err
+);
+
+    // ------------------------------------------------------------------------
+    // Constants
+    // ------------------------------------------------------------------------
+
+    localparam [4:0] S_IDLE         = 5'd0;
+    localparam [4:0] S_GAIN_SUMS    = 5'd1;
+    localparam [4:0] S_GAIN_DIVIDE  = 5'd2;
+    localparam [4:0] S_GAIN_WAIT    = 5'd3;
+    localparam [4:0] S_GAIN_SQUARE  = 5'd4;
+    localparam [4:0] S_GAIN_LEVEL   = 5'd5;
+    localparam [4:0] S_GAIN_END     = 5'd6;
+    localparam [4:0] S_FIT          = 5'd7;
+    localparam [4:0] S_SCAN         = 5'd8;
+    localparam [4:0] S_SCAN_WAIT    = 5'd9;
+    localparam [4:0] S_ROW_CACHE    = 5'd10;
+    localparam [4:0] S_ROW_DIAG     = 5'd11;
+    localparam [4:0] S_ROW_PIVOT    = 5'd12;
+    localparam [4:0] S_ROW_RSQRT    = 5'd13;
+    localparam [4:0] S_ROW_ELEMENT  = 5'd14;
+    localparam [4:0] S_ROW_DRAIN    = 5'd15;
+    localparam [4:0] S_BACK_READ    = 5'd16;
+    localparam [4:0] S_BACK_WAIT    = 5'd17;
+    localparam [4:0] S_SOLVE_END    = 5'd18;
+    localparam [4:0] S_REFRESH      = 5'd19;
+
+    localparam [3:0] TAG_NONE       = 4'd0;
+    localparam [3:0] TAG_SCAN       = 4'd1;
+    localparam [3:0] TAG_CACHE      = 4'd2;
+    localparam [3:0] TAG_INIT_DIAG  = 4'd3;
+    localparam [3:0] TAG_DIAG_OP    = 4'd4;
+    localparam [3:0] TAG_INIT_ELEM  = 4'd5;
+    localparam [3:0] TAG_ELEM_OP    = 4'd6;
+    localparam [3:0] TAG_BACK_DIAG  = 4'd7;
+    localparam [3:0] TAG_BACK_Z     = 4'd8;
+    localparam [3:0] TAG_BACK_OP    = 4'd9;
+
+    localparam [47:0] DIAGONAL_LOAD = 48'h10_0000;
+    localparam [3:0]  SHIFT_LIMIT   = 4'd8;
+    localparam [6:0]  COEF_BASE     = 7'd90;
+
+    // Word of entry (i, j), i <= j <= 12, in the augmented upper triangle
+    function [6:0] entry_word;
+        input [3:0] i;
+        input [3:0] j;
+        reg   [6:0] base;
+        begin
+            case (i)
+                4'd0:    base = 7'd0;
+                4'd1:    base = 7'd13;
+                4'd2:    base = 7'd25;
+                4'd3:    base = 7'd36;
+                4'd4:    base = 7'd46;
+                4'd5:    base = 7'd55;
+                4'd6:    base = 7'd63;
+                4'd7:    base = 7'd70;
+                4'd8:    base = 7'd76;
+                4'd9:    base = 7'd81;
+                4'd10:   base = 7'd85;
+                default: base = 7'd88;
+            endcase
+            entry_word = base + {3'd0, j} - {3'd0, i};
+        end
+    endfunction
+
+    function [5:0] bit_length;
+        input [43:0] value;
+        integer      n;
+        begin
+            bit_length = 6'd0;
+            for (n = 0; n < 44; n = n + 1) begin
+                if (value[n]) begin
+                    bit_length = n[5:0] + 6'd1;
+                end
+            end
+        end
+    endfunction
+
+    // Column shift from a bit length: min(8, (30 - bits) / 2), bits <= 30
+    function [3:0] column_shift;
+        input [5:0] bits;
+        reg   [5:0] room;
+        begin
+            room = (bits >= 6'd30) ? 6'd0 : (6'd30 - bits);
+            column_shift = (room[5:1] > {1'b0, SHIFT_LIMIT}) ? SHIFT_LIMIT : room[4:1];
+        end
+    endfunction
+
+    function [15:0] saturate_sym;
+        input [51:0] value;
+        begin
+            if ($signed(value) > 52'sd32767) begin
+                saturate_sym = 16'h7FFF;
+            end else if ($signed(value) < -52'sd32767) begin
+                saturate_sym = 16'h8001;
+            end else begin
+                saturate_sym = value[15:0];
+            end
+        end
+    endfunction
+
+    function [31:0] saturate_32;
+        input [48:0] value;
+        begin
+            if ($signed(value) > 49'sh0_7FFF_FFFF) begin
+                saturate_32 = 32'h7FFF_FFFF;
+            end else if ($signed(value) < -49'sh0_8000_0000) begin
+                saturate_32 = 32'h8000_0000;
+            end else begin
+                saturate_32 = value[31:0];
+            end
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Start pulses and array results, registered at the region boundary
+    // ------------------------------------------------------------------------
+
+    reg        start_gain;
+    reg        start_fit;
+    reg        start_solve;
+    reg        start_refresh;
+    reg [1:0]  r_valid;
+    reg [2:0]  r_column;
+    reg [43:0] r0_re;
+    reg [43:0] r0_im;
+    reg [43:0] r1_re;
+    reg [43:0] r1_im;
+    reg [31:0] peak;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            start_gain    <= 1'b0;
+            start_fit     <= 1'b0;
+            start_solve   <= 1'b0;
+            start_refresh <= 1'b0;
+            r_valid       <= 2'b00;
+        end else begin
+            start_gain    <= gain_start;
+            start_fit     <= fit_start;
+            start_solve   <= solve_start;
+            start_refresh <= refresh_start;
+            r_valid       <= res_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        r_column <= res_column;
+        r0_re    <= res0_re;
+        r0_im    <= res0_im;
+        r1_re    <= res1_re;
+        r1_im    <= res1_im;
+        peak     <= gain_peak;
+    end
+
+    wire any_start = start_gain | start_fit | start_solve | start_refresh;
+
+    // ------------------------------------------------------------------------
+    // State
+    // ------------------------------------------------------------------------
+
+    reg [4:0]  state;
+    reg [3:0]  row;
+    reg [3:0]  column;
+    reg [3:0]  term;
+    reg [1:0]  divide_step;
+    reg [6:0]  entry_count;
+    reg [3:0]  write_count;
+    reg        write_pending;
+
+    // gain pass sums and results
+    reg [43:0] corr_re;
+    reg [43:0] corr_im;
+    reg [43:0] tx_energy;
+    reg [43:0] obs_energy;
+    reg [15:0] gain_re;
+    reg [15:0] gain_im;
+    reg [15:0] norm_re;
+    reg [15:0] norm_im;
+    reg [43:0] gain_square;
+    reg [43:0] norm_square;
+    reg [5:0]  energy_bits;
+    reg [2:0]  steps;
+    reg [5:0]  exponent;
+
+    // solver
+    reg [3:0]  shift   [0:12];
+    reg [3:0]  shift_ref;
+    reg [31:0] cache   [0:10];
+    reg [31:0] init_re;
+    reg [31:0] init_im;
+    reg [14:0] row_mantissa;
+    reg [3:0]  row_exponent;
+    reg [3:0]  spread;
+
+    // ------------------------------------------------------------------------
+    // Divider and reciprocal square root
+    // ------------------------------------------------------------------------
+
+    reg         root_start;
+    reg  [1:0]  root_mode;
+    reg  [43:0] root_a;
+    reg  [43:0] root_b;
+    wire        root_done;
+    wire [15:0] root_result;
+    wire [3:0]  root_shift;
+
+    solver_rsqrt u_rsqrt (
+        .clk          (clk),
+        .rst          (rst),
+        .start        (root_start),
+        .mode         (root_mode),
+        .value_a      (root_a),
+        .value_b      (root_b),
+        .done         (root_done),
+        .result       (root_result),
+        .result_shift (root_shift)
+    );
+
+    // ------------------------------------------------------------------------
+    // Equation SRAM port: reads from the slot sequence, writes from a queue
+    // ------------------------------------------------------------------------
+
+    reg         slot_read;
+    reg  [6:0]  slot_addr;
+    reg  [3:0]  slot_tag;
+    reg  [3:0]  slot_index;
+    reg         slot_first;
+    reg         slot_last;
+    reg         slot_solo;
+
+    reg         mem_ce;
+    reg         mem_we;
+    reg  [6:0]  mem_addr;
+    reg  [63:0] mem_wdata;
+    wire [63:0] mem_rdata;
+    reg  [63:0] eq_data;
+
+    reg  [6:0]  queue_addr [0:3];
+    reg  [63:0] queue_data [0:3];
+    reg  [1:0]  queue_head;
+    reg  [1:0]  queue_tail;
+    reg  [2:0]  queue_count;
+    reg         push;
+    reg  [6:0]  push_addr;
+    reg  [63:0] push_data;
+
+    wire        pop = ~slot_read & (queue_count != 3'd0);
+
+    always @(posedge clk) begin
+        if (rst | any_start) begin
+            queue_head  <= 2'd0;
+            queue_tail  <= 2'd0;
+            queue_count <= 3'd0;
+        end else begin
+            if (push) begin
+                queue_tail <= queue_tail + 2'd1;
+            end
+            if (pop) begin
+                queue_head <= queue_head + 2'd1;
+            end
+            if (push & ~pop) begin
+                queue_count <= queue_count + 3'd1;
+            end else if (pop & ~push) begin
+                queue_count <= queue_count - 3'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (push) begin
+            queue_addr[queue_tail] <= push_addr;
+            queue_data[queue_tail] <= push_data;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            mem_ce <= 1'b0;
+            mem_we <= 1'b0;
+        end else begin
+            mem_ce <= slot_read | pop;
+            mem_we <= pop;
+        end
+    end
+
+    always @(posedge clk) begin
+        mem_addr  <= slot_read ? slot_addr : queue_addr[queue_head];
+        mem_wdata <= queue_data[queue_head];
+        eq_data   <= mem_rdata;
+    end
+
+    // Refresh reads coefficients through the same port
+    wire        refresh_active = (state == S_REFRESH);
+    wire        coef_rd_en;
+    wire [3:0]  coef_rd_index;
+
+    wire        hw_ce    = refresh_active ? coef_rd_en : mem_ce;
+    wire        hw_we    = ~refresh_active & mem_we;
+    wire [6:0]  hw_addr  = refresh_active ? (COEF_BASE + {3'd0, coef_rd_index}) : mem_addr;
+
+    sram_128x64 u_eq (
+        .clk            (clk),
+        .rst            (rst),
+        .hw_ce          (hw_ce),
+        .hw_we          (hw_we),
+        .hw_addr        (hw_addr),
+        .hw_wdata       (mem_wdata),
+        .hw_rdata       (mem_rdata),
+        .win_req        (eq_win_req),
+        .win_we         (eq_win_we),
+        .win_addr       (eq_win_addr),
+        .win_wdata      (eq_win_wdata),
+        .win_wstrb      (eq_win_wstrb),
+        .win_write_lock (eq_write_lock),
+        .win_done       (eq_win_done),
+        .win_rdata      (eq_win_rdata),
+        .win_err        (eq_win_err)
+    );
+
+    // Slot attributes wait out the read latency (port flop, macro, eq_data)
+    reg [3:0] tag       [0:2];
+    reg [3:0] tag_index [0:2];
+    reg [2:0] tag_first;
+    reg [2:0] tag_last;
+    reg [2:0] tag_solo;
+
+    always @(posedge clk) begin
+        if (rst | any_start) begin
+            tag[0] <= TAG_NONE;
+            tag[1] <= TAG_NONE;
+            tag[2] <= TAG_NONE;
+        end else begin
+            tag[0] <= slot_tag;
+            tag[1] <= tag[0];
+            tag[2] <= tag[1];
+        end
+    end
+
+    always @(posedge clk) begin
+        tag_index[0] <= slot_index;
+        tag_index[1] <= tag_index[0];
+        tag_index[2] <= tag_index[1];
+        tag_first    <= {tag_first[1:0], slot_first};
+        tag_last     <= {tag_last[1:0], slot_last};
+        tag_solo     <= {tag_solo[1:0], slot_solo};
+    end
+
+    // ------------------------------------------------------------------------
+    // Slot sequence
+    // ------------------------------------------------------------------------
+
+    // Reads are issued by the solver states: for row i the cache (column i
+    // of U' above the diagonal), the diagonal, then each element j > i as
+    // the R word followed by column j of U' above row i and one free cycle
+    // that lets a result be written back.
+    wire [3:0] row_last  = row - 4'd1;
+    wire       term_end  = (term == row_last);
+    wire       back_end  = (term == 4'd11);
+
+    always @(*) begin
+        slot_read  = 1'b0;
+        slot_addr  = 7'd0;
+        slot_tag   = TAG_NONE;
+        slot_index = term;
+        slot_first = (term == 4'd0);
+        slot_last  = term_end;
+        slot_solo  = (row == 4'd0);
+        case (state)
+            S_SCAN: begin
+                slot_read  = 1'b1;
+                slot_addr  = entry_word(term, term);
+                slot_tag   = TAG_SCAN;
+            end
+            S_ROW_CACHE: begin
+                slot_read = 1'b1;
+                slot_addr = entry_word(term, row);
+                slot_tag  = TAG_CACHE;
+            end
+            S_ROW_DIAG: begin
+                if (column == 4'd0) begin
+                    slot_read  = 1'b1;
+                    slot_addr  = entry_word(row, row);
+                    slot_tag   = TAG_INIT_DIAG;
+                    slot_index = row;
+                end else begin
+                    slot_tag  = TAG_DIAG_OP;
+                end
+            end
+            S_ROW_ELEMENT: begin
+                if (write_pending) begin
+                    slot_tag = TAG_NONE;
+                end else if (term == 4'd15) begin
+                    slot_read  = 1'b1;
+                    slot_addr  = entry_word(row, column);
+                    slot_tag   = TAG_INIT_ELEM;
+                    slot_index = column;
+                end else begin
+                    slot_read = 1'b1;
+                    slot_addr = entry_word(term, column);
+                    slot_tag  = TAG_ELEM_OP;
+                end
+            end
+            S_BACK_READ: begin
+                slot_read = 1'b1;
+                slot_solo = (row == 4'd11);
+                slot_last = back_end;
+                slot_first = (term == row + 4'd1);
+                if (column == 4'd0) begin
+                    slot_addr = entry_word(row, row);
+                    slot_tag  = TAG_BACK_DIAG;
+                end else if (column == 4'd1) begin
+                    slot_addr = entry_word(row, 4'd12);
+                    slot_tag  = TAG_BACK_Z;
+                end else begin
+                    slot_addr = entry_word(row, term);
+                    slot_tag  = TAG_BACK_OP;
+                end
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // Lane 0 operations from returning reads
+    // ------------------------------------------------------------------------
+
+    // Stage A registers the shifted words and the cache operand, stage B
+    // adds the diagonal load, saturates and drives the lane.
+    wire [3:0]  tag_now    = tag[2];
+    wire [3:0]  tag_k      = tag_index[2];
+    wire [31:0] data_re    = eq_data[31:0];
+    wire [31:0] data_im    = eq_data[63:32];
+    wire [31:0] data_entry = {eq_data[47:32], eq_data[15:0]};
+    wire [5:0]  data_bits  = bit_length(data_re[31] ? 44'd0 : {12'd0, data_re});
+    wire [3:0]  tag_shift  = (tag_k > 4'd12) ? 4'd0 : shift[tag_k];
+    wire [3:0]  cache_k    = (tag_now == TAG_BACK_OP) ? (tag_k - 4'd1) : tag_k;
+    wire [31:0] cache_word = (cache_k > 4'd10) ? 32'd0 : cache[cache_k];
+    wire [4:0]  pair_shift = {1'b0, shift[row]} + {1'b0, tag_shift};
+    wire [3:0]  lift       = 4'd12 + shift_ref - shift[12];
+    wire [3:0]  drop       = tag_shift - shift_ref;
+    wire [16:0] drop_re    = $signed({eq_data[15:0], 1'b0}) >>> drop;
+    wire [16:0] drop_im    = $signed({eq_data[47:32], 1'b0}) >>> drop;
+
+    reg  [3:0]  prep_tag;
+    reg         prep_first;
+    reg         prep_last;
+    reg         prep_solo;
+    reg  [48:0] prep_load_re;
+    reg  [48:0] prep_load_im;
+    reg  [31:0] prep_lift_re;
+    reg  [31:0] prep_lift_im;
+    reg  [16:0] prep_drop_re;
+    reg  [16:0] prep_drop_im;
+    reg  [31:0] prep_entry;
+    reg  [31:0] prep_cache;
+
+    always @(posedge clk) begin
+        if (rst | any_start) begin
+            prep_tag <= TAG_NONE;
+        end else begin
+            prep_tag <= tag_now;
+        end
+    end
+
+    always @(posedge clk) begin
+        prep_first   <= tag_first[2];
+        prep_last    <= tag_last[2];
+        prep_solo    <= tag_solo[2];
+        prep_load_re <= {{17{data_re[31]}}, data_re} << pair_shift;
+        prep_load_im <= {{17{data_im[31]}}, data_im} << pair_shift;
+        prep_lift_re <= {{16{eq_data[15]}}, eq_data[15:0]} << lift;
+        prep_lift_im <= {{16{eq_data[47]}}, eq_data[47:32]} << lift;
+        prep_drop_re <= drop_re;
+        prep_drop_im <= drop_im;
+        prep_entry   <= data_entry;
+        prep_cache   <= cache_word;
+    end
+
+    wire [48:0] load_diag = prep_load_re + {1'b0, DIAGONAL_LOAD};
+    wire [16:0] round_re  = prep_drop_re + 17'd1;
+    wire [16:0] round_im  = prep_drop_im + 17'd1;
+    wire [15:0] back_re   = round_re[16:1];
+    wire [15:0] back_im   = 16'd0 - round_im[16:1];
+
+    reg         lane0_valid;
+    reg         lane0_first;
+    reg         lane0_last;
+    reg  [31:0] lane0_a;
+    reg  [31:0] lane0_b;
+    reg  [63:0] lane0_init;
+
+    always @(*) begin
+        lane0_valid = 1'b0;
+        lane0_first = prep_first;
+        lane0_last  = prep_last;
+        lane0_a     = 32'd0;
+        lane0_b     = 32'd0;
+        lane0_init  = {init_im, init_re};
+        case (prep_tag)
+            TAG_INIT_DIAG: begin
+                lane0_valid = prep_solo;
+                lane0_first = 1'b1;
+                lane0_last  = 1'b1;
+                lane0_init  = {32'd0, saturate_32(load_diag)};
+            end
+            TAG_DIAG_OP: begin
+                lane0_valid = 1'b1;
+                lane0_a     = prep_cache;
+                lane0_b     = prep_cache;
+            end
+            TAG_INIT_ELEM: begin
+                lane0_valid = prep_solo;
+                lane0_first = 1'b1;
+                lane0_last  = 1'b1;
+                lane0_init  = {saturate_32(prep_load_im), saturate_32(prep_load_re)};
+            end
+            TAG_ELEM_OP: begin
+                lane0_valid = 1'b1;
+                lane0_a     = prep_cache;
+                lane0_b     = prep_entry;
+            end
+            TAG_BACK_Z: begin
+                lane0_valid = prep_solo;
+                lane0_first = 1'b1;
+                lane0_last  = 1'b1;
+                lane0_init  = {prep_lift_im, prep_lift_re};
+            end
+            TAG_BACK_OP: begin
+                lane0_valid = 1'b1;
+                lane0_a     = {back_im, back_re};
+                lane0_b     = prep_cache;
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // Lane 0 results: reduction ahead of the lane 1 scaling product
+    // ------------------------------------------------------------------------
+
+    // One rounding shifter serves the fit writeback (shift e) and the
+    // reduction of a dot product before its scaling (16 - t - spread, which
+    // turns into a left shift for small pivots). The value is first shifted
+    // one place short, and the rounding add follows in the next stage.
+    reg  [4:0]  reduce_amount;
+    reg         reduce_valid;
+    reg  [52:0] reduce_re;
+    reg  [52:0] reduce_im;
+
+    always @(*) begin
+        if (state == S_FIT) begin
+            reduce_amount = {exponent[4:0]} + 5'd8;
+        end else if (state == S_BACK_WAIT) begin
+            reduce_amount = 5'd24 - {1'b0, row_exponent} - {1'b0, spread};
+        end else begin
+            reduce_amount = 5'd24 - {1'b0, row_exponent};
+        end
+    end
+
+    wire reduce_take = r_valid[0] & ((state == S_FIT) | (state == S_ROW_ELEMENT) |
+                                     (state == S_ROW_DRAIN) | (state == S_BACK_WAIT));
+
+    always @(posedge clk) begin
+        if (rst | any_start) begin
+            reduce_valid <= 1'b0;
+        end else begin
+            reduce_valid <= reduce_take;
+        end
+    end
+
+    always @(posedge clk) begin
+        reduce_re <= $signed({r0_re, 9'd0}) >>> reduce_amount;
+        reduce_im <= $signed({r0_im, 9'd0}) >>> reduce_amount;
+    end
+
+    wire [52:0] rounded_re = reduce_re + 53'd1;
+    wire [52:0] rounded_im = reduce_im + 53'd1;
+    wire [51:0] reduced_re = rounded_re[52:1];
+    wire [51:0] reduced_im = rounded_im[52:1];
+
+    // Writeback limit: stored values stay inside +-2^30
+    wire        store_over_re = ($signed(reduced_re) > 52'sh3FFF_FFFF) | ($signed(reduced_re) < -52'sh4000_0000);
+    wire        store_over_im = ($signed(reduced_im) > 52'sh3FFF_FFFF) | ($signed(reduced_im) < -52'sh4000_0000);
+    wire [31:0] store_re      = store_over_re ? (reduced_re[51] ? 32'hC000_0000 : 32'h3FFF_FFFF) : reduced_re[31:0];
+    wire [31:0] store_im      = store_over_im ? (reduced_im[51] ? 32'hC000_0000 : 32'h3FFF_FFFF) : reduced_im[31:0];
+
+    wire [43:0] scaled_sum_re = r1_re + 44'h2000;
+    wire [43:0] scaled_sum_im = r1_im + 44'h2000;
+    wire [15:0] scaled_re     = saturate_sym({{22{scaled_sum_re[43]}}, scaled_sum_re[43:14]});
+    wire [15:0] scaled_im     = saturate_sym({{22{scaled_sum_im[43]}}, scaled_sum_im[43:14]});
+
+    // ------------------------------------------------------------------------
+    // Array lanes
+    // ------------------------------------------------------------------------
+
+    wire [1:0]  refresh_valid;
+    wire [1:0]  refresh_first;
+    wire [1:0]  refresh_last;
+    wire [63:0] refresh_a;
+    wire [63:0] refresh_b;
+    reg         square_issue;
+    reg         level_issue;
+
+    wire [19:0] peak_ceil    = peak[31:12] + {19'd0, (peak[11:0] != 12'd0)};
+    wire [15:0] peak_reduced = (peak_ceil > 20'd32767) ? 16'd32767 : peak_ceil[15:0];
+    wire [15:0] hsq_ceil     = norm_square[31:16] + {15'd0, (norm_square[15:0] != 16'd0)};
+    wire [15:0] hsq_reduced  = (hsq_ceil > 16'd32767) ? 16'd32767 : hsq_ceil;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            sv_valid <= 2'b00;
+            sv_flush <= 1'b0;
+        end else begin
+            sv_flush <= any_start;
+            if (refresh_active) begin
+                sv_valid <= refresh_valid;
+            end else if (square_issue) begin
+                sv_valid <= 2'b11;
+            end else if (level_issue) begin
+                sv_valid <= 2'b01;
+            end else begin
+                sv_valid <= {reduce_valid & (state != S_FIT), lane0_valid};
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (refresh_active) begin
+            sv_first  <= refresh_first;
+            sv_last   <= refresh_last;
+            sv_negate <= 2'b00;
+            sv_a      <= refresh_a;
+            sv_b      <= refresh_b;
+            sv_init   <= 64'd0;
+        end else if (square_issue) begin
+            sv_first  <= 2'b11;
+            sv_last   <= 2'b11;
+            sv_negate <= 2'b00;
+            sv_a      <= {norm_im, norm_re, gain_im, gain_re};
+            sv_b      <= {norm_im, norm_re, gain_im, gain_re};
+            sv_init   <= 64'd0;
+        end else if (level_issue) begin
+            sv_first  <= 2'b11;
+            sv_last   <= 2'b11;
+            sv_negate <= 2'b00;
+            sv_a      <= {32'd0, 16'd0, peak_reduced};
+            sv_b      <= {32'd0, 16'd0, hsq_reduced};
+            sv_init   <= 64'd0;
+        end else begin
+            sv_first  <= {1'b1, lane0_first};
+            sv_last   <= {1'b1, lane0_last};
+            sv_negate <= 2'b01;
+            sv_a      <= {17'd0, row_mantissa, lane0_a};
+            sv_b      <= {saturate_sym(reduced_im), saturate_sym(reduced_re), lane0_b};
+            sv_init   <= lane0_init;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Sequencer
+    // ------------------------------------------------------------------------
+
+    wire [43:0] pivot        = r0_re;
+    wire        pivot_fail   = ($signed(pivot) <= $signed({12'd0, cfg_pivot_floor}));
+    wire [5:0]  energy_room  = (energy_bits > exponent) ? (energy_bits - exponent) : 6'd0;
+    wire [43:0] level        = {6'd0, r0_re[43:6]};
+    wire [2:0]  level_steps  = {2'd0, (level > 44'd54687)} + {2'd0, (level > 44'd70866)} +
+                               {2'd0, (level > 44'd93749)} + {2'd0, (level > 44'd126108)};
+    wire [6:0]  exponent_sum = {1'b0, energy_bits} + {4'd0, steps};
+    wire        norm_saturated = (norm_re == 16'h7FFF) | (norm_re == 16'h8001) |
+                                 (norm_im == 16'h7FFF) | (norm_im == 16'h8001);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            state            <= S_IDLE;
+            sv_select        <= 1'b0;
+            gain_done        <= 1'b0;
+            fit_done         <= 1'b0;
+            solve_done       <= 1'b0;
+            root_start       <= 1'b0;
+            square_issue     <= 1'b0;
+            level_issue      <= 1'b0;
+            push             <= 1'b0;
+        end else begin
+            gain_done    <= 1'b0;
+            fit_done     <= 1'b0;
+            solve_done   <= 1'b0;
+            root_start   <= 1'b0;
+            square_issue <= 1'b0;
+            level_issue  <= 1'b0;
+            push         <= 1'b0;
+
+            case (state)
+                // gain pass sums arrive from columns 0, 1 and 2
+                S_GAIN_SUMS: begin
+                    if (r_valid[0] & (r_column == 3'd2)) begin
+                        state       <= S_GAIN_DIVIDE;
+                        divide_step <= 2'd0;
+                        sv_select   <= 1'b1;
+                    end
+                end
+                S_GAIN_DIVIDE: begin
+                    root_start <= 1'b1;
+                    state      <= S_GAIN_WAIT;
+                end
+                S_GAIN_WAIT: begin
+                    if (root_done) begin
+                        divide_step <= divide_step + 2'd1;
+                        if (divide_step == 2'd3) begin
+                            state        <= S_GAIN_SQUARE;
+                            square_issue <= 1'b1;
+                        end else begin
+                            state <= S_GAIN_DIVIDE;
+                        end
+                    end
+                end
+                S_GAIN_SQUARE: begin
+                    if (r_valid == 2'b11) begin
+                        state       <= S_GAIN_LEVEL;
+                        level_issue <= 1'b1;
+                    end
+                end
+                S_GAIN_LEVEL: begin
+                    if (r_valid[0]) begin
+                        state <= S_GAIN_END;
+                    end
+                end
+                S_GAIN_END: begin
+                    state     <= S_IDLE;
+                    gain_done <= 1'b1;
+                    sv_select <= 1'b0;
+                end
+
+                // fit writeback, entries 0 to 89 in arrival order
+                S_FIT: begin
+                    if (reduce_valid & (entry_count != 7'd90)) begin
+                        push        <= 1'b1;
+                        entry_count <= entry_count + 7'd1;
+                    end
+                    if ((entry_count == 7'd90) & ~push & (queue_count == 3'd0)) begin
+                        state    <= S_IDLE;
+                        fit_done <= 1'b1;
+                    end
+                end
+
+                // column shifts from the stored diagonal
+                S_SCAN: begin
+                    term <= term + 4'd1;
+                    if (term == 4'd11) begin
+                        state <= S_SCAN_WAIT;
+                        term  <= 4'd0;
+                    end
+                end
+                S_SCAN_WAIT: begin
+                    term <= term + 4'd1;
+                    if (term == 4'd3) begin
+                        state  <= (row == 4'd0) ? S_ROW_DIAG : S_ROW_CACHE;
+                        term   <= 4'd0;
+                        column <= 4'd0;
+                    end
+                end
+
+                // row of the factorization
+                S_ROW_CACHE: begin
+                    term <= term + 4'd1;
+                    if (term_end) begin
+                        state  <= S_ROW_DIAG;
+                        term   <= 4'd0;
+                        column <= 4'd0;
+                    end
+                end
+                S_ROW_DIAG: begin
+                    column <= 4'd1;
+                    if (column != 4'd0) begin
+                        term <= term + 4'd1;
+                    end
+                    if ((row == 4'd0) | ((column != 4'd0) & term_end)) begin
+                        state <= S_ROW_PIVOT;
+                    end
+                end
+                S_ROW_PIVOT: begin
+                    if (r_valid[0]) begin
+                        if (pivot_fail) begin
+                            state            <= S_SOLVE_END;
+                        end else begin
+                            state      <= S_ROW_RSQRT;
+                            root_start <= 1'b1;
+                        end
+                    end
+                end
+                S_ROW_RSQRT: begin
+                    if (root_done) begin
+                        state        <= S_ROW_ELEMENT;
+                        push         <= 1'b1;
+                        column       <= row + 4'd1;
+                        term         <= 4'd15;
+                        write_count  <= 4'd0;
+                    end
+                end
+                S_ROW_ELEMENT: begin
+                    if (write_pending) begin
+                        if (column == 4'd12) begin
+                            state <= S_ROW_DRAIN;
+                        end
+                        column <= column + 4'd1;
+                        term   <= 4'd15;
+                    end else if ((term == 4'd15 & row == 4'd0) | (term != 4'd15 & term_end)) begin
+                        term <= 4'd14;
+                    end else begin
+                        term <= term + 4'd1;
+                    end
+                    if (r_valid[1]) begin
+                        push        <= 1'b1;
+                        write_count <= write_count + 4'd1;
+                    end
+                end
+                S_ROW_DRAIN: begin
+                    if (r_valid[1]) begin
+                        push        <= 1'b1;
+                        write_count <= write_count + 4'd1;
+                    end
+                    if ((write_count == 4'd12 - row) & ~push & (queue_count == 3'd0)) begin
+                        term   <= 4'd0;
+                        column <= 4'd0;
+                        if (row == 4'd11) begin
+                            state <= S_BACK_READ;
+                            row   <= 4'd11;
+                        end else begin
+                            state <= S_ROW_CACHE;
+                            row   <= row + 4'd1;
+                        end
+                    end
+                end
+
+                // back substitution, row 11 down to 0
+                S_BACK_READ: begin
+                    if (column == 4'd0) begin
+                        column <= 4'd1;
+                    end else if (column == 4'd1) begin
+                        column <= 4'd2;
+                        term   <= row + 4'd1;
+                        if (row == 4'd11) begin
+                            state <= S_BACK_WAIT;
+                        end
+                    end else begin
+                        term <= term + 4'd1;
+                        if (back_end) begin
+                            state <= S_BACK_WAIT;
+                        end
+                    end
+                end
+                S_BACK_WAIT: begin
+                    if (r_valid[1]) begin
+                        push <= 1'b1;
+                        if (row == 4'd0) begin
+                            state <= S_SOLVE_END;
+                        end else begin
+                            state  <= S_BACK_READ;
+                            row    <= row - 4'd1;
+                            column <= 4'd0;
+                        end
+                    end
+                end
+                S_SOLVE_END: begin
+                    if (~push & (queue_count == 3'd0)) begin
+                        state      <= S_IDLE;
+                        solve_done <= 1'b1;
+                        sv_select  <= 1'b0;
+                    end
+                end
+
+                S_REFRESH: begin
+                    if (refresh_done) begin
+                        state     <= S_IDLE;
+                        sv_select <= 1'b0;
+                    end
+                end
+                default: begin
+                end
+            endcase
+
+            if (start_gain) begin
+                state     <= S_GAIN_SUMS;
+                sv_select <= 1'b0;
+            end
+            if (start_fit) begin
+                state       <= S_FIT;
+                sv_select   <= 1'b0;
+                entry_count <= 7'd0;
+            end
+            if (start_solve) begin
+                state     <= S_SCAN;
+                sv_select <= 1'b1;
+                row       <= 4'd0;
+                term      <= 4'd0;
+            end
+            if (start_refresh) begin
+                state     <= S_REFRESH;
+                sv_select <= 1'b1;
+            end
+        end
+    end
+
+    // A gap cycle follows the reads of every element
+    always @(*) begin
+        write_pending = (state == S_ROW_ELEMENT) & (term == 4'd14);
+    end
+
+    // ------------------------------------------------------------------------
+    // Data registers
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        // gain sums
+        if ((state == S_GAIN_SUMS) & r_valid[0]) begin
+            case (r_column)
+                3'd0: begin
+                    corr_re <= r0_re;
+                    corr_im <= r0_im;
+                end
+                3'd1: begin
+                    tx_energy <= r0_re;
+                end
+                3'd2: begin
+                    obs_energy <= r0_re;
+                end
+                default: begin
+                end
+            endcase
+        end
+
+        // divider operands and quotients: g = c / Ex (Q14), h = conj(c) / Ey (Q11)
+        root_mode <= (state == S_ROW_PIVOT) ? 2'd2 : {1'b0, ~divide_step[1]};
+        root_a    <= divide_step[0] ? corr_im : corr_re;
+        root_b    <= (state == S_ROW_PIVOT) ? pivot : (divide_step[1] ? obs_energy : tx_energy);
+        if ((state == S_GAIN_WAIT) & root_done) begin
+            case (divide_step)
+                2'd0:    gain_re <= root_result;
+                2'd1:    gain_im <= root_result;
+                2'd2:    norm_re <= root_result;
+                default: norm_im <= 16'd0 - root_result;
+            endcase
+        end
+
+        if ((state == S_GAIN_SQUARE) & (r_valid == 2'b11)) begin
+            gain_square <= r0_re;
+            norm_square <= r1_re;
+        end
+
+        if (state == S_GAIN_LEVEL) begin
+            energy_bits <= bit_length(tx_energy);
+            steps       <= level_steps;
+        end
+        if (state == S_GAIN_END) begin
+            exponent      <= (exponent_sum > 7'd30) ? (exponent_sum[5:0] - 6'd30) : 6'd0;
+            gain_exponent <= (exponent_sum > 7'd30) ? (exponent_sum[5:0] - 6'd30) : 6'd0;
+            gain_result   <= {gain_im, gain_re};
+            norm_gain     <= {norm_im, norm_re};
+            gain_ok       <= (tx_energy != 44'd0) & (obs_energy != 44'd0) & ~norm_saturated &
+                             (gain_square >= {12'd0, cfg_gain_floor});
+        end
+
+        if (start_fit) begin
+            fit_overflow <= 1'b0;
+        end else if ((state == S_FIT) & reduce_valid & (entry_count != 7'd90)) begin
+            fit_overflow <= fit_overflow | store_over_re | store_over_im;
+        end
+
+        if (start_solve) begin
+            solve_pivot_fail <= 1'b0;
+        end else if ((state == S_ROW_PIVOT) & r_valid[0] & pivot_fail) begin
+            solve_pivot_fail <= 1'b1;
+        end
+
+        // column shifts
+        if (start_solve) begin
+            shift[12] <= column_shift(energy_room);
+            shift_ref <= column_shift(energy_room);
+        end else if (tag_now == TAG_SCAN) begin
+            shift[tag_k] <= column_shift(data_bits);
+            if (column_shift(data_bits) < shift_ref) begin
+                shift_ref <= column_shift(data_bits);
+            end
+        end
+
+        // cache: column of U' above the row, later the coefficients
+        if (tag_now == TAG_CACHE) begin
+            cache[tag_k] <= data_entry;
+        end
+        if ((state == S_BACK_WAIT) & r_valid[1] & (row != 4'd0)) begin
+            cache[row - 4'd1] <= {scaled_im, scaled_re};
+        end
+
+        // held preload for dot products with more than one term
+        if (prep_tag == TAG_INIT_DIAG) begin
+            init_re <= saturate_32(load_diag);
+            init_im <= 32'd0;
+        end
+        if (prep_tag == TAG_INIT_ELEM) begin
+            init_re <= saturate_32(prep_load_re);
+            init_im <= saturate_32(prep_load_im);
+        end
+        if (prep_tag == TAG_BACK_Z) begin
+            init_re <= prep_lift_re;
+            init_im <= prep_lift_im;
+        end
+        if ((state == S_ROW_RSQRT) & root_done) begin
+            row_mantissa <= root_result[14:0];
+            row_exponent <= root_shift;
+        end
+        if (tag_now == TAG_BACK_DIAG) begin
+            row_mantissa <= eq_data[14:0];
+            row_exponent <= eq_data[35:32];
+            spread       <= shift[row] - shift_ref;
+        end
+
+        // write queue input
+        if (state == S_FIT) begin
+            push_addr <= entry_count;
+            push_data <= {store_im, store_re};
+        end else if (state == S_ROW_RSQRT) begin
+            push_addr <= entry_word(row, row);
+            push_data <= {28'd0, root_shift, 17'd0, root_result[14:0]};
+        end else if (state == S_BACK_WAIT) begin
+            push_addr <= COEF_BASE + {3'd0, row};
+            push_data <= {{16{scaled_im[15]}}, scaled_im, {16{scaled_re[15]}}, scaled_re};
+        end else begin
+            push_addr <= entry_word(row, row + 4'd1 + write_count);
+            push_data <= {{16{scaled_im[15]}}, scaled_im, {16{scaled_re[15]}}, scaled_re};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Refresh
+    // ------------------------------------------------------------------------
+
+    refresh_seq u_refresh (
+        .clk           (clk),
+        .rst           (rst),
+        .refresh_start (start_refresh),
+        .refresh_done  (refresh_done),
+        .gate_open_tx  (gate_open_tx),
+        .coef_rd_en    (coef_rd_en),
+        .coef_rd_index (coef_rd_index),
+        .coef_rd_data  (eq_data),
+        .op_valid      (refresh_valid),
+        .op_first      (refresh_first),
+        .op_last       (refresh_last),
+        .op_a          (refresh_a),
+        .op_b          (refresh_b),
+        .res_valid     (r_valid & {2{refresh_active}}),
+        .res0_re       (r0_re),
+        .res0_im       (r0_im),
+        .res1_re       (r1_re),
+        .res1_im       (r1_im),
+        .ref_we        (ref_we),
+        .ref_addr      (ref_addr),
+        .ref_wdata     (ref_wdata)
+    );
+
+endmodule
