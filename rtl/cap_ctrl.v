@@ -8,7 +8,6 @@ module cap_ctrl (
     input  wire        cap_run,
     input  wire [9:0]  round_capture_skip,
     output reg         cap_done,
-    output reg         cap_write_lock,
 
     input  wire        tap_valid,
     input  wire        tap_burst_start,
@@ -75,6 +74,7 @@ module cap_ctrl (
     // ------------------------------------------------------------------------
     // Input registers
     // ------------------------------------------------------------------------
+    reg        cap_write_lock;
     reg        tap_valid_r;
     reg        tap_start_r;
     reg [31:0] tap_sample_r;

@@ -51,7 +51,6 @@ module train_ctrl (
     input  wire        solve_done,
     input  wire        solve_pivot_fail,
     output reg         refresh_start,
-    output reg         refresh_table,
     input  wire        refresh_done,
 
     input  wire        swap_done,
@@ -98,6 +97,7 @@ module train_ctrl (
     // ------------------------------------------------------------------------
     // A gate counts as open once its enable has been seen high for one full
     // cycle, so the first edge of the gated clock has already passed.
+    reg refresh_table;
     reg open_seen_tx;
     reg open_seen_cap;
     reg open_seen_fit;
