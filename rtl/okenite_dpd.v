@@ -3,7 +3,7 @@
 // ============================================================================
 
 module okenite_dpd #(
-    parameter FIT_COLUMNS = 4
+    parameter FIT_COLUMNS = 3
 ) (
     input  wire        clk_core,
     input  wire        clk_dac,
