@@ -47,9 +47,22 @@
     "top": "okenite_dpd_tb",
     "files": ["tb/okenite_dpd_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_dac",
+      "+test=reset_axi",
+      "+test=reset_obs",
+      "+test=axi_windows",
+      "+test=fail_silent",
+      "+test=fail_zero",
+      "+test=fail_range",
+      "+test=full_scale",
+      "+test=framing",
+      "+test=rounds"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/train_model.py",

@@ -1,0 +1,567 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : testbench case files from the reference model
+# ============================================================================
+"""Write tests/cases/RUN.hex for every testbench run.
+
+Each file holds the framer words of the run, the converter samples that the
+model expects for every burst and every table the run can make live, the
+tables, the expected outcome of each training round and the run's settings.
+
+The file is one array of 64-bit words. Word 0 is CASE_TAG, and header word
+HDR_x holds {count, offset} of its section. A segment is {burst count, first
+burst, word count, first word} in bits 63:52, 51:40, 39:24 and 23:0. A framer
+word entry is {first burst of the segment it starts + 1, gap in clk_core
+cycles after the previous handshake, word}. A burst entry is {stored table
+variants, flags, sample count, offset of its samples}, and the samples of
+variant v follow at offset + v * count. A round block holds {fixed code,
+first table variant, lag count, first lag} in word 0, {exponent, code, gain}
+for each lag from word 1, the offset of the equation words in word 14 and of
+the captures in word 15.
+"""
+
+import argparse
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+
+import align_model  # noqa: E402
+import train_model  # noqa: E402
+import tx_model  # noqa: E402
+
+# ----------------------------------------------------------------------------
+# File layout
+# ----------------------------------------------------------------------------
+CASE_TAG = 0x4F4B_4431_0000_0001
+HEADER_WORDS = 16
+HDR_WORDS = 1
+HDR_BURSTS = 2
+HDR_VARIANTS = 3
+HDR_TABLES = 4
+HDR_ROUNDS = 5
+HDR_RAMP = 6
+HDR_SETTINGS = 7
+HDR_SEGMENTS = 8
+CASE_LIMIT = 1 << 17
+ROUND_BLOCK = 16
+CAPTURE_STEP = 4
+EQ_WORDS = 102
+
+BURST_TRUNCATE = 1 << 0
+BURST_LATENCY = 1 << 1
+BURST_THROUGHPUT = 1 << 2
+
+OBS_LOOP = 0
+OBS_SILENT = 1
+OBS_ZERO = 2
+
+SETTING_NAMES = ("pa_delay", "pa_scale", "nominal_delay", "capture_skip", "energy_floor", "gain_floor",
+                 "pivot_floor", "pa_tail", "capture_timeout", "obs_mode", "pa_compression",
+                 "pa_compression_next", "latency_0", "latency_1", "latency_2", "latency_3",
+                 "energy_floor_next")
+
+DEFAULT_SETTINGS = {
+    "pa_delay": 30,
+    "pa_scale": 16384,
+    "nominal_delay": 32,
+    "capture_skip": 64,
+    "energy_floor": 4096,
+    "gain_floor": 0x0010_0000,
+    "pivot_floor": 1 << 16,
+    "pa_tail": 4,
+    "capture_timeout": 0x10_0000,
+    "obs_mode": OBS_LOOP,
+    "pa_compression": 8192,
+    "pa_compression_next": 8192,
+    "energy_floor_next": 4096,
+}
+
+# The lag that a round finds is the loop delay in core cycles divided by four:
+# pa_delay converter samples plus the fixed latency of the port registers and
+# the observation FIFO. The RTL gave pa_delay + 2 at every clk_obs phase, and
+# the bench accepts one sample either side for the FIFO crossing.
+LAG_LOW = 1
+LAG_COUNT = 3
+
+# ----------------------------------------------------------------------------
+# PA loopback (the testbench holds the same arithmetic)
+# ----------------------------------------------------------------------------
+PA_COS = 15396
+PA_SIN = 5604
+
+
+def saturate14(value):
+    return max(-8192, min(8191, value))
+
+
+def pa_output(sample, scale, compression):
+    """Observed (i, q) for a converter sample (i, q)."""
+    in_i, in_q = sample
+    power = (in_i * in_i + in_q * in_q) >> 15
+    gain = 16384 - ((power * compression) >> 16)
+    compressed_i = (in_i * gain) >> 14
+    compressed_q = (in_q * gain) >> 14
+    rotated_i = (compressed_i * PA_COS - compressed_q * PA_SIN) >> 14
+    rotated_q = (compressed_i * PA_SIN + compressed_q * PA_COS) >> 14
+    return saturate14((rotated_i * scale) >> 16), saturate14((rotated_q * scale) >> 16)
+
+
+# ----------------------------------------------------------------------------
+# Tables
+# ----------------------------------------------------------------------------
+def clamp16(value):
+    return max(-32768, min(32767, value))
+
+
+def marked_table(kind):
+    """A table whose every entry differs with its neighbours' rings, so that a
+    wrong table index shows in the converter samples."""
+    entries = []
+    for index in range(512):
+        i, q = tx_model.ideal_point(index >> 4)
+        neighbours = ((index >> 2) & 3) * 4 + (index & 3)
+        if kind == 0:
+            factor = 64 + neighbours - 8
+            entries.append((clamp16(i * factor // 64), clamp16(q * factor // 64)))
+        else:
+            turn = neighbours - 8
+            entries.append((clamp16(i - q * turn // 64 - q // 16), clamp16(q + i * turn // 64 + i // 16)))
+    return entries
+
+
+def scaled_table(entries, numerator, denominator):
+    return [(clamp16(i * numerator // denominator), clamp16(q * numerator // denominator)) for i, q in entries]
+
+
+def pack_entry(entry):
+    return ((entry[1] & 0xFFFF) << 16) | (entry[0] & 0xFFFF)
+
+
+# ----------------------------------------------------------------------------
+# Framer words
+# ----------------------------------------------------------------------------
+class Word:
+    def __init__(self, value, gap=0, starts=None):
+        self.value = value
+        self.gap = gap
+        self.starts = starts
+
+
+class Expected:
+    """A burst at the converter port. Only a burst that can follow a round
+    keeps samples for the round's tables."""
+
+    def __init__(self, symbols, flags=0, trained=False):
+        self.symbols = list(symbols)
+        self.flags = flags
+        self.trained = trained
+
+
+def burst(symbols, flags=BURST_LATENCY, gap=0, trained=False):
+    """Words and the expected output of one ordinary burst."""
+    values = tx_model.burst_words(symbols)
+    words = [Word(value) for value in values]
+    words[0].gap = gap
+    words[0].starts = 0
+    return words, [Expected(symbols, flags, trained)]
+
+
+def random_symbols(generator, count):
+    return [generator.randrange(32) for _ in range(count)]
+
+
+def idle_latencies():
+    """Latency of a burst whose first word is taken with the transmit path
+    idle, for a handshake 0 to 3 clk_core edges after a clk_dac edge."""
+    latencies = []
+    for phase in range(4):
+        offers = [(100 + phase, word) for word in tx_model.burst_words(list(range(4, 16)))]
+        first = tx_model.simulate(offers).bursts[0]
+        if first.handshake_cycle != 100 + phase:
+            raise SystemExit("the transmit model does not take a word offered to an idle port at once")
+        latencies.append(first.latency)
+    return latencies
+
+
+# ----------------------------------------------------------------------------
+# Training round
+# ----------------------------------------------------------------------------
+def capture_of(samples, settings, lag):
+    """Transmitted and observed captures of a round triggered by a burst with
+    these converter samples, for one lag."""
+    skip = settings["capture_skip"]
+
+    def slot(index):
+        return samples[index] if 0 <= index < len(samples) else (0, 0)
+
+    tx = [slot(skip + n) for n in range(align_model.CAPTURE_SAMPLES)]
+    if settings["obs_mode"] == OBS_ZERO:
+        obs = [(0, 0)] * align_model.CAPTURE_SAMPLES
+    else:
+        obs = [pa_output(slot(skip + m - lag), settings["pa_scale"], settings["pa_compression"])
+               for m in range(align_model.CAPTURE_SAMPLES)]
+    return tx, obs
+
+
+def round_outcome(tx, obs, settings):
+    """Code, lag, gain, exponent and table of a round on these captures."""
+    config = {name: settings[name] for name in ("nominal_delay", "energy_floor", "gain_floor", "pivot_floor")}
+    result = train_model.training_round(tx, obs, config)
+    return {"code": result.code, "lag": result.delay, "gain": result.gain or (0, 0),
+            "exponent": result.exponent or 0, "table": result.entries, "eq": result.eq}
+
+
+# ----------------------------------------------------------------------------
+# Case builder
+# ----------------------------------------------------------------------------
+class Case:
+    def __init__(self, name, seed, **settings):
+        self.name = name
+        self.random = random.Random(seed)
+        self.settings = dict(DEFAULT_SETTINGS)
+        self.settings.update(settings)
+        self.words = []
+        self.segments = []
+        self.expected = []
+        self.tables = [marked_table(0), marked_table(1)]
+        self.rounds = []
+        self.ramp = tx_model.linear_ramp()
+        for phase, latency in enumerate(idle_latencies()):
+            self.settings["latency_%d" % phase] = latency
+
+    def symbols(self, count):
+        return random_symbols(self.random, count)
+
+    def segment(self, *parts):
+        """A segment from (words, expected) parts, sent in one go."""
+        first_word = len(self.words)
+        first_burst = len(self.expected)
+        for words, expected in parts:
+            base = len(self.expected) - first_burst
+            for word in words:
+                starts = None if word.starts is None else base + word.starts
+                self.words.append(Word(word.value, word.gap, starts))
+            self.expected.extend(expected)
+        self.segments.append((first_word, len(self.words) - first_word, first_burst,
+                              len(self.expected) - first_burst))
+        return len(self.segments) - 1
+
+    def burst_samples(self, expected, variant):
+        samples, _ = tx_model.burst_samples(expected.symbols, self.tables[variant], self.ramp)
+        return samples
+
+    def add_round(self, trigger, variant, fixed_code=0, lags=True, **changes):
+        """A round triggered by expected burst number trigger, sent on table
+        variant; one table variant is added for every lag it may find."""
+        settings = dict(self.settings)
+        settings.update(changes)
+        samples = self.burst_samples(self.expected[trigger], variant)
+        lag_first = settings["pa_delay"] + LAG_LOW
+        lag_count = LAG_COUNT if lags else 0
+        block = {"lag_first": lag_first, "lag_count": lag_count, "variant_first": len(self.tables),
+                 "fixed_code": fixed_code, "lags": [], "tx": None, "obs": []}
+        for lag in range(lag_first, lag_first + max(lag_count, 1)):
+            tx, obs = capture_of(samples, settings, lag)
+            block["tx"] = tx
+            if not lags:
+                break
+            block["obs"].append(obs)
+            outcome = round_outcome(tx, obs, settings)
+            if outcome["code"] == align_model.CODE_DONE and outcome["lag"] != lag:
+                raise SystemExit("%s: the model finds lag %d on a capture made at lag %d"
+                                 % (self.name, outcome["lag"], lag))
+            block["lags"].append(outcome)
+            if outcome["table"] is not None:
+                self.tables.append(outcome["table"])
+            else:
+                self.tables.append(self.tables[variant])
+        self.rounds.append(block)
+        return block
+
+    # ------------------------------------------------------------------------
+    def image(self):
+        variants = len(self.tables)
+        body = []
+        header = [0] * HEADER_WORDS
+        header[0] = CASE_TAG
+
+        def section(slot, entries, count=None):
+            header[slot] = ((len(entries) if count is None else count) << 32) | (HEADER_WORDS + len(body))
+            body.extend(entries)
+
+        words = []
+        for word in self.words:
+            tag = 0 if word.starts is None else word.starts + 1
+            words.append((tag << 48) | (word.gap << 32) | word.value)
+        section(HDR_WORDS, words)
+
+        segments = []
+        for first_word, word_count, first_burst, burst_count in self.segments:
+            segments.append((burst_count << 52) | (first_burst << 40) | (word_count << 24) | first_word)
+        section(HDR_SEGMENTS, segments)
+
+        ramp = list(self.ramp)
+        section(HDR_RAMP, ramp)
+        settings = [self.settings[name] & 0xFFFFFFFF for name in SETTING_NAMES]
+        section(HDR_SETTINGS, settings)
+        tables = [pack_entry(entry) for table in self.tables for entry in table]
+        section(HDR_TABLES, tables, variants)
+        header[HDR_VARIANTS] = variants << 32
+
+        # Burst index first, then the samples it points at
+        index_slot = HEADER_WORDS + len(body)
+        body.extend([0] * len(self.expected))
+        header[HDR_BURSTS] = (len(self.expected) << 32) | index_slot
+        for number, expected in enumerate(self.expected):
+            base = HEADER_WORDS + len(body)
+            stored = variants if expected.trained else 2
+            for variant in range(stored):
+                samples = self.burst_samples(expected, variant)
+                body.extend(pack_entry(sample) for sample in samples)
+            body[index_slot - HEADER_WORDS + number] = ((stored << 56) | (expected.flags << 48)
+                                                        | (len(samples) << 32) | base)
+
+        rounds_slot = HEADER_WORDS + len(body)
+        body.extend([0] * (ROUND_BLOCK * len(self.rounds)))
+        header[HDR_ROUNDS] = (len(self.rounds) << 32) | rounds_slot
+        for number, block in enumerate(self.rounds):
+            at = rounds_slot - HEADER_WORDS + ROUND_BLOCK * number
+            body[at] = ((block["fixed_code"] << 48) | (block["variant_first"] << 32)
+                        | (block["lag_count"] << 16) | block["lag_first"])
+            for lag_index, outcome in enumerate(block["lags"]):
+                gain = pack_entry(outcome["gain"])
+                body[at + 1 + lag_index] = (outcome["exponent"] << 48) | (outcome["code"] << 32) | gain
+            # Equation SRAM words 0 to 101 of each lag's round, then every
+            # fourth captured sample.
+            if block["lags"] and all(outcome["code"] == align_model.CODE_DONE for outcome in block["lags"]):
+                body[at + 14] = HEADER_WORDS + len(body)
+                for outcome in block["lags"]:
+                    body.extend(outcome["eq"].get(word, 0) for word in range(EQ_WORDS))
+            capture_base = HEADER_WORDS + len(body)
+            body.extend(pack_entry(sample) for sample in block["tx"][::CAPTURE_STEP])
+            for obs in block["obs"]:
+                body.extend(pack_entry(sample) for sample in obs[::CAPTURE_STEP])
+            body[at + 15] = capture_base
+
+        image = header + body
+        if len(image) > CASE_LIMIT:
+            raise SystemExit("%s: %d words, more than the bench holds" % (self.name, len(image)))
+        return image
+
+    def write(self, folder):
+        path = os.path.join(folder, self.name + ".hex")
+        with open(path, "w") as handle:
+            handle.write("// model/gen_cases.py generated this file\n")
+            for value in self.image():
+                handle.write("%x\n" % value)
+        return path
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+def case_workload():
+    case = Case("workload", 1)
+    case.segment(burst(case.symbols(12)))
+
+    # The capture opens on 448 samples of inner-ring symbols, about 15 dB
+    # below the rest, so the block exponent must cover a quiet start.
+    quiet = [case.random.randrange(4) for _ in range(112 + 16)]
+    case.segment(burst(quiet + case.symbols(272), BURST_LATENCY | BURST_THROUGHPUT))
+    for _ in range(4):
+        case.segment(burst(case.symbols(60), BURST_LATENCY, gap=600, trained=True))
+    case.add_round(1, 0)
+    return case
+
+
+def case_reset_core():
+    case = Case("reset_core", 2)
+    case.segment(burst(case.symbols(12)))
+    case.segment(burst(case.symbols(200), BURST_TRUNCATE))
+    case.segment(burst(case.symbols(40)))
+    case.segment(burst(case.symbols(400)))
+    case.segment(burst(case.symbols(40), trained=True))
+    case.add_round(1, 0, fixed_code=align_model.CODE_CORE_RESET, lags=False)
+    case.add_round(3, 0)
+    return case
+
+
+def case_reset_dac():
+    case = Case("reset_dac", 3)
+    case.segment(burst(case.symbols(12)))
+    case.segment(burst(case.symbols(200), BURST_TRUNCATE))
+    case.segment(burst(case.symbols(40)))
+    return case
+
+
+def case_reset_axi():
+    case = Case("reset_axi", 4, nominal_delay=44, pa_delay=44)
+    case.segment(burst(case.symbols(12)))
+    case.segment(burst(case.symbols(300)))
+    case.segment(burst(case.symbols(40), trained=True))
+    case.add_round(1, 0)
+    return case
+
+
+def case_reset_obs():
+    case = Case("reset_obs", 5)
+    case.segment(burst(case.symbols(12)))
+    case.segment(burst(case.symbols(300)))
+    case.segment(burst(case.symbols(40)))
+    case.segment(burst(case.symbols(400)))
+    case.segment(burst(case.symbols(40), trained=True))
+    case.add_round(1, 0, fixed_code=align_model.CODE_OBS_RESET, lags=False)
+    case.add_round(3, 0)
+    return case
+
+
+def case_axi_windows():
+    case = Case("axi_windows", 6, pa_tail=4)
+    symbols = case.symbols(10)
+    values = tx_model.burst_words(symbols)
+    values[1] |= 1 << 30
+    words = [Word(value) for value in values]
+    words[0].starts = 0
+    case.segment((words, [Expected(symbols, BURST_LATENCY)]))
+    format_word = tx_model.make_word(case.symbols(5), start=True, count=0)
+    orphan = tx_model.make_word(case.symbols(5))
+    case.segment(([Word(format_word, gap=20), Word(orphan, gap=20)], []))
+    case.segment(burst(case.symbols(12)))
+    return case
+
+
+def case_failure(name, seed, trained=False, **settings):
+    case = Case(name, seed, **settings)
+    case.segment(burst(case.symbols(12)))
+    case.segment(burst(case.symbols(300)))
+    case.segment(burst(case.symbols(40), trained=trained))
+    return case
+
+
+def case_fail_silent():
+    # A second round sees the loop, with an energy floor above its peak.
+    case = case_failure("fail_silent", 7, obs_mode=OBS_SILENT, capture_timeout=8000,
+                        energy_floor_next=0x4000_0000)
+    case.segment(burst(case.symbols(300)))
+    case.add_round(1, 0, fixed_code=align_model.CODE_CAPTURE_TIMEOUT, lags=False)
+    block = case.add_round(3, 0, obs_mode=OBS_LOOP, energy_floor=case.settings["energy_floor_next"])
+    codes = {outcome["code"] for outcome in block["lags"]}
+    if codes != {align_model.CODE_LOW_ENERGY}:
+        raise SystemExit("fail_silent: the model gives codes %s in the second round" % sorted(codes))
+    block["fixed_code"] = align_model.CODE_LOW_ENERGY
+    return case
+
+
+def case_fail_zero():
+    case = case_failure("fail_zero", 8, obs_mode=OBS_ZERO)
+    block = case.add_round(1, 0)
+    codes = {outcome["code"] for outcome in block["lags"]}
+    if codes != {align_model.CODE_LOW_ENERGY}:
+        raise SystemExit("fail_zero: the model gives codes %s" % sorted(codes))
+    block["fixed_code"] = align_model.CODE_LOW_ENERGY
+    block["lag_count"] = 0
+    return case
+
+
+def case_fail_range():
+    case = case_failure("fail_range", 9, pa_delay=46, nominal_delay=32)
+    block = case.add_round(1, 0)
+    codes = {outcome["code"] for outcome in block["lags"]}
+    if codes != {align_model.CODE_END_LAG}:
+        raise SystemExit("fail_range: the model gives codes %s" % sorted(codes))
+    block["fixed_code"] = align_model.CODE_END_LAG
+    block["lag_count"] = 0
+    return case
+
+
+def case_full_scale():
+    # The block exponent bounds every equation entry, so a saturated signal
+    # completes the round rather than ending it with an overflow.
+    case = case_failure("full_scale", 10, trained=True, pa_scale=65536)
+    case.tables[0] = scaled_table(case.tables[0], 4, 1)
+
+    # Ramp gains up to 1.5 saturate the ramp stage as well.
+    case.ramp = [tx_model.ramp_word(min(12288, 192 * (k + 1)), max(0, 12288 - 192 * (k + 1))) for k in range(64)]
+    block = case.add_round(1, 0)
+    codes = {outcome["code"] for outcome in block["lags"]}
+    if codes != {align_model.CODE_DONE}:
+        raise SystemExit("full_scale: the model gives codes %s" % sorted(codes))
+    return case
+
+
+def case_framing():
+    case = Case("framing", 11, pa_tail=9)
+    parts = []
+    for count in range(1, 12):
+        parts.append(burst(case.symbols(count), BURST_LATENCY, gap=150 if count % 3 == 0 else 0))
+    symbols = case.symbols(6)
+    words = [Word(tx_model.make_word(symbols[:1], start=True), starts=0),
+             Word(tx_model.make_word(symbols[1:], end=True))]
+    parts.append((words, [Expected(symbols, 0)]))
+    case.segment(*parts)
+    case.segment(burst(case.symbols(100), BURST_LATENCY, gap=100))
+
+    symbols = case.symbols(15)
+    values = tx_model.burst_words(symbols)
+    values[1] |= 2 << 30
+    words = [Word(value) for value in values]
+    words[0].starts = 0
+    case.segment((words, [Expected(symbols, BURST_LATENCY)]))
+
+    symbols = case.symbols(10)
+    values = tx_model.burst_words(symbols)
+    words = [Word(values[0], starts=0),
+             Word(tx_model.make_word(case.symbols(5), count=0)),
+             Word(tx_model.make_word(case.symbols(5), count=7)),
+             Word(values[1])]
+    case.segment((words, [Expected(symbols, BURST_LATENCY)]))
+
+    symbols = case.symbols(10)
+    late = case.symbols(5)
+    words = [Word(tx_model.make_word(symbols[:5], start=True), starts=0),
+             Word(tx_model.make_word(symbols[5:])),
+             Word(tx_model.make_word(late, end=True), gap=800),
+             Word(tx_model.make_word(case.symbols(5)), gap=40),
+             Word(tx_model.make_word(case.symbols(3), end=True), gap=40)]
+    case.segment((words, [Expected(symbols, BURST_LATENCY)]))
+    case.segment(burst(case.symbols(7), BURST_LATENCY, gap=40))
+    return case
+
+
+def case_rounds():
+    case = Case("rounds", 12, pa_compression_next=12288)
+    case.segment(burst(case.symbols(5), flags=0))
+    case.segment(burst(case.symbols(300), BURST_LATENCY))
+    case.segment(burst(case.symbols(20), trained=True))
+    case.add_round(1, 0)
+    case.add_round(1, 0, pa_compression=case.settings["pa_compression_next"])
+    return case
+
+
+RUNS = (case_workload, case_reset_core, case_reset_dac, case_reset_axi, case_reset_obs, case_axi_windows,
+        case_fail_silent, case_fail_zero, case_fail_range, case_full_scale, case_framing, case_rounds)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", default=os.path.join(HERE, "..", "tests", "cases"))
+    parser.add_argument("runs", nargs="*", help="run names (default: all)")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for build in RUNS:
+        name = build.__name__[len("case_"):]
+        if args.runs and name not in args.runs:
+            continue
+        case = build()
+        path = case.write(args.out)
+        summary = ", ".join("round %d: %s" % (number, [outcome["code"] for outcome in block["lags"]]
+                                              or [block["fixed_code"]])
+                            for number, block in enumerate(case.rounds))
+        print("%-14s %6d words  %s" % (name, len(case.image()), summary))
+
+
+if __name__ == "__main__":
+    main()
