@@ -104,9 +104,11 @@ The following table lists the findings of the first review.
        rst_core_n, rejection of an end-lag peak, of a peak below the energy
        floor, of a gain below its floor and of a pivot at or below its floor,
        overflow flag, and a swap only after a round with no error.
-     - Bench runs test=fail_silent, test=fail_zero, test=fail_range and
-       test=fail_fullscale, each ending with its code, no swap and the live
-       table unchanged.
+     - Bench runs test=fail_silent, test=fail_zero and test=fail_range, each
+       ending with its code, no swap and the live table unchanged. Bench run
+       test=full_scale ends with code 1, because the exponent bound of S5
+       keeps a full-scale capture in range (the overflow code is then not
+       reachable from the ports).
    * - R7
      - high
      - Six symbols a word cannot end a 100-symbol burst, since two filler
@@ -218,8 +220,9 @@ the plan as it stood, and the fixes are now part of the specification.
      - The gain pass runs over all 1,024 samples and records the peak
        |y|^2. The exponent comes from the energies times the square of the
        largest segment weight at that peak.
-     - Bench run test=fail_fullscale, and a capture with a quiet start in
-       test=workload.
+     - Bench run test=full_scale (saturated table and full-scale observation
+       complete the round without overflow), and a capture with a quiet start
+       in test=workload.
    * - S6
      - medium
      - A framer word that arrives late in mid-burst has no defined outcome,

@@ -1,0 +1,1188 @@
+.. ============================================================================
+.. plan.rst : block specification, floorplan and clocking
+.. ============================================================================
+
+=================================
+Okenite-DPD block specification
+=================================
+
+1. Design
+=========
+
+Okenite-DPD is the return transmitter of a compact satellite terminal SoC, and
+each terminal has one. It is a 32APSK burst modulator with adaptive
+symbol-level predistortion. Symbols from the framer are mapped through a
+512-entry predistortion table, interpolated by four with a root-raised-cosine
+filter and ramped, and the block delivers one complex 16-bit sample every four
+core cycles (250 MS/s, up to 62.5 Mbaud) to the converter.
+
+The table is trained in the background while bursts continue on the live
+table. A training round captures 1,024 transmitted and 1,024 observed samples,
+finds the loop delay by correlation, fits a 12-term memory polynomial on the
+fit array, solves the normal equations by Cholesky on the same array, and
+evaluates the model over all 512 entries into the spare table. The spare table
+is swapped in at the next gap between bursts. Software configures the block
+and starts rounds over AXI4-Lite.
+
+The block is implemented as one flat level, ``okenite_dpd``, in ASAP7 at
+1.0 GHz, with eight SRAMs. About 50,000 placed cells were planned. The number
+of fit columns, ``FIT_COLUMNS`` (C), was set to 3 from the first synthesis
+(section 15). The ports, registers and windows are specified in
+doc/interface.rst, the chip-level requirements in doc/integration.rst, and the
+test plan in doc/verification.rst.
+
+2. Units and clock regions
+==========================
+
+The units are listed in the following table. Four clk_core regions sit behind
+the four regional clock gates of section 8, and the ungated units take
+clk_core directly.
+
+=================  ====================================  ==========  =============================================
+Unit               Modules                               Clock       Function
+=================  ====================================  ==========  =============================================
+Symbol input       tx_symbol_in                          clk_core    framer port, burst framing, successor
+                                                                     look-ahead, symbol issue, sample slot phase
+Mapper, table      tx_mapper, tx_table                   clk_tx      ring of each symbol, 9-bit index, live and
+                                                                     spare select, refresh writes
+Interpolator       tx_rrc                                clk_tx      32 taps, 4 samples a symbol, 4 multipliers
+Ramp               tx_ramp                               clk_tx      ramp gain, PA enable, crossing registers
+Converter port     dac_port                              clk_dac     output registers of dac_*
+Observation port   obs_port, cdc_async_fifo              clk_obs,    input registers, 16-entry FIFO, read side
+                                                         clk_core    always draining
+Capture            cap_ctrl                              clk_cap     trigger, capture writes, read ports
+Delay search       align_corr                            clk_cap     correlation on four 8-bit complex lanes
+Fit feed           fit_feed                              clk_fit     normalization, segment weights, basis values,
+                                                                     operand selection
+Fit array          fit_array, fit_column x C             clk_fit     C complex MAC columns, 44-bit accumulators
+Solver, refresh    solver_seq, solver_rsqrt,             clk_solve   gain arithmetic, equation SRAM, Cholesky,
+                   refresh_seq                                       substitutions, ring gains, table entries
+Training control   train_ctrl                            clk_core    round sequence, codes, gate requests, swap
+                                                                     interlock
+Configuration      cfg_axi, cfg_regs                     clk_axi     AXI4-Lite slave, registers, interrupt
+Core window        core_window, gate_enables             clk_core    window accesses, gate enable registers
+Infrastructure     clock_gate, reset_sync, sync_2ff,     all         clock gates, synchronizers, SRAM wrappers
+                   sram_256x64, sram_128x64, sram_64x28
+=================  ====================================  ==========  =============================================
+
+3. Memories
+===========
+
+The eight SRAMs are ASAP7 platform macros with registered outputs, each
+behind a wrapper, and are listed in the following table. The macros have a
+typical timing view only (218 ps clock to output), so every figure that
+depends on their timing is an estimate.
+
+==============================  ================  =================================  ==========
+Instances                       Macro             Contents                           Region
+==============================  ================  =================================  ==========
+u_tbl0, u_tbl1                  fakeram_256x64    live and spare table, 512 entries  tx
+u_cap_tx0, u_cap_tx1            fakeram_256x64    1,024 transmitted samples          capture
+u_cap_obs0, u_cap_obs1          fakeram_256x64    1,024 observed samples             capture
+u_eq                            fakeram7_128x64   normal equations, factor,          solve
+                                                  coefficients
+u_ramp                          fakeram7_64x28    ramp profile, 64 words             tx
+==============================  ================  =================================  ==========
+
+Each wrapper has a hardware port, which always has priority and never waits,
+and a window port for AXI accesses, which uses the cycles in which the
+hardware port is idle. The macros have no write mask, so a window write reads
+the 64-bit word, merges the selected bytes and writes it back in a later idle
+cycle. Each macro is clocked from its region's gated tree and balanced with
+that region's flops. The layouts of the words are given with the windows in
+doc/interface.rst.
+
+The kit's simulation model of fakeram_256x64 ORs each write into the stored
+word, which breaks the read-modify-write, and the kit ships empty stubs for
+the two smaller macros. Plain-write models of all three, with a registered
+read of one cycle, stand in tb/models/ for simulation.
+
+4. Transmit path
+================
+
+The transmit path is a fixed pipeline. tx_symbol_in takes the framer words on
+the ungated clk_core and issues one symbol every 16 cycles. tx_mapper forms
+the table index, tx_table reads the predistorted point from the live table,
+tx_rrc interpolates and tx_ramp applies the ramp and holds the crossing
+registers, all four on clk_tx. dac_port drives every converter output from its
+own registers on clk_dac. The framer protocol, the issue rules and the
+converter port are specified in doc/interface.rst. The bit-exact reference is
+model/tx_model.py, and model/rrc_taps.py generates the taps.
+
+4.1 Mapping and table index
+---------------------------
+
+Symbols 0 to 3 belong to ring 0, 4 to 15 to ring 1 and 16 to 31 to ring 2.
+The table index is {symbol[4:0], previous ring[1:0], next ring[1:0]}, where
+ring code 3 marks a burst edge, so the first symbol of a burst has previous
+ring 3 and the last has next ring 3. An entry is {Q[15:0], I[15:0]}, two's
+complement. The ideal points, which the refresh and the model use, are given
+in the following table, with I and Q the rounded values of R cos and R sin of
+the phase (half away from zero).
+
+======  =======  ===========  ==============================
+Ring    Radius   Symbols      Phase of symbol s
+======  =======  ===========  ==============================
+0       2,277    0 to 3       pi/4 + s pi/2
+1       6,467    4 to 15      pi/12 + (s - 4) pi/6
+2       12,000   16 to 31     pi/16 + (s - 16) pi/8
+======  =======  ===========  ==============================
+
+4.2 Live and spare tables
+-------------------------
+
+live_table selects the table that bursts read and is 0 after a core reset.
+The refresh writes the other table through its hardware port, registered once
+more in tx_table. A swap toggles live_table at a tx clock edge at which a swap
+is pending and the transmit path is idle (no word held, nothing in the
+pipeline), so every burst reads one table from its first symbol to its last.
+While a swap is pending in a gap, tx_symbol_in holds any new burst until the
+swap is done, even when the tx gate was closed at that edge.
+
+4.3 Interpolator
+----------------
+
+The interpolator has 32 taps and four samples per symbol. Output sample 4j + b
+of a burst (branch b = 0 to 3) is
+
+    y(4j + b) = sat16((sum over t = 0..7 of h[b + 4t] p(j - t) + 2^14) >> 15)
+
+where p(j) is the table point of symbol j, zero before the burst and after its
+last symbol, and >> is an arithmetic shift. I and Q are filtered alike. The
+burst's first sample is j = 0, b = 0, which carries the first symbol through
+tap 0.
+
+Four multipliers serve the 16 products of a sample. In each of the four cycles
+of a sample one tap pair (taps b + 8c and b + 8c + 4, c = 0 to 3) multiplies
+the I and Q points. The delay line rotates by two places a cycle, so the
+multipliers always read the same two places. Each 16 x 16 product takes two
+register stages, split on the point's byte boundary, followed by a pair sum
+and a 35-bit accumulator.
+
+The taps are root-raised-cosine with roll-off 0.20, symmetric about 15.5
+samples and scaled so that the largest tap is 32,767. They are listed in the
+following table.
+
++-----+--------+-----+--------+-----+--------+-----+--------+
+| Tap | Value  | Tap | Value  | Tap | Value  | Tap | Value  |
++=====+========+=====+========+=====+========+=====+========+
+|   0 |    524 |   8 |   -264 |  16 |  32767 |  24 |   2726 |
++-----+--------+-----+--------+-----+--------+-----+--------+
+|   1 |   -616 |   9 |  -4315 |  17 |  25547 |  25 |   3289 |
++-----+--------+-----+--------+-----+--------+-----+--------+
+|   2 |  -1668 |  10 |  -6715 |  18 |  14046 |  26 |   1777 |
++-----+--------+-----+--------+-----+--------+-----+--------+
+|   3 |  -1718 |  11 |  -4745 |  19 |   2685 |  27 |   -371 |
++-----+--------+-----+--------+-----+--------+-----+--------+
+|   4 |   -371 |  12 |   2685 |  20 |  -4745 |  28 |  -1718 |
++-----+--------+-----+--------+-----+--------+-----+--------+
+|   5 |   1777 |  13 |  14046 |  21 |  -6715 |  29 |  -1668 |
++-----+--------+-----+--------+-----+--------+-----+--------+
+|   6 |   3289 |  14 |  25547 |  22 |  -4315 |  30 |   -616 |
++-----+--------+-----+--------+-----+--------+-----+--------+
+|   7 |   2726 |  15 |  32767 |  23 |   -264 |  31 |    524 |
++-----+--------+-----+--------+-----+--------+-----+--------+
+
+The largest sum of tap magnitudes over one branch is 57,973 (branches 1 and
+2). The largest rail value of the ideal constellation is 11,769, so its worst
+symbol sequence peaks at 20,822 and never saturates. Any table whose entries
+stay within 18,521 on both rails never saturates either.
+
+4.4 Ramp
+--------
+
+Word k of the ramp profile holds an up gain and a down gain, unsigned, where
+8,192 is unity. A burst of N symbols has L = 4(N - 1) + 64 samples, and its
+ramp-down starts with the first sample of the last symbol, sample 4(N - 1).
+The gain of burst sample n is given in the following table. It is applied as
+sat16((y g + 4096) >> 13) on each rail.
+
+=============================  ================================
+Sample                         Gain
+=============================  ================================
+n < 4(N - 1) and n < 64        up gain of word n
+64 <= n < 4(N - 1)             up gain of word 63
+n >= 4(N - 1)                  down gain of word n - 4(N - 1)
+=============================  ================================
+
+4.5 Converter crossing and latency
+----------------------------------
+
+The crossing registers in tx_ramp are clk_core flops that load one cycle
+before a clk_dac edge and hold for four cycles, so the crossing is a
+one-cycle path of 1 ns. dac_port toggles a flop at every clk_dac edge, and
+tx_symbol_in compares it with its value one cycle earlier to find the sample
+slot phase with no synchronizer. The capture tap is taken at the crossing
+registers.
+
+The latency limit of 24 core cycles (doc/interface.rst) is met by the
+pipeline of the following table, counted from the handshake edge E of the
+burst's first word. I0 is the first issue edge.
+
+==============  ===============  ==========================================
+Edge            Unit             Step
+==============  ===============  ==========================================
+E               tx_symbol_in     handshake, tx gate request
+E+1             tx_symbol_in     word queued, tx gate enable register set
+I0 = E+2..E+5   tx_symbol_in     first symbol issued on the edge after a
+                                 clk_dac edge
+I0+1            tx_mapper        table index
+I0+2            tx_table         table SRAM address
+I0+3            tx_rrc           point into the delay line
+I0+4, I0+5      tx_rrc           multiplier stages
+I0+6            tx_rrc           pair sums
+I0+7..I0+10     tx_rrc           accumulation of four tap pairs
+I0+10           tx_ramp          ramp SRAM address
+I0+11           tx_rrc, tx_ramp  rounded sample, gain register
+I0+12, I0+13    tx_ramp          gain multiplier stages
+I0+14           tx_ramp          crossing register
+I0+15           dac_port         dac_valid rises
+==============  ===============  ==========================================
+
+The tx gate costs no cycle, because its clock runs from E+2, the earliest
+issue edge. The wait for the converter phase is 0 to 3 cycles, so the latency
+is 17 to 20 cycles. A swap that meets the first word while the tx gate is
+closed adds up to 2 cycles, which gives at most 22.
+
+5. Capture and delay search
+===========================
+
+5.1 Observation FIFO
+--------------------
+
+Observed samples are registered at the pins on clk_obs and cross to clk_core
+through a FIFO of 16 entries of 28 bits. The write pointer crosses in Gray
+code through a two-flop synchronizer. The read side runs on the ungated
+clk_core and takes one entry a cycle whenever the FIFO is not empty, so it
+needs no full flag and the first captured sample is never stale. A sample
+leaves the read side about eight core cycles after its clk_obs edge.
+
+The FIFO is reset as one unit. A reset of either side raises a flush request,
+held until the other side has answered through its synchronizers, and a side
+leaves its flush only after the other side has left the flush that it asked
+for. The two pointers therefore meet at zero however short the reset was.
+Samples that arrive during a flush are dropped.
+
+5.2 Trigger and capture
+-----------------------
+
+The capture is armed when the round enters its capture stage and the capture
+gate is open, at most 4 cycles after the start command reaches clk_core. The
+trigger is the first sample slot that coincides with, or follows, the first
+sample of a burst that reaches the tap after arming. Slots are counted from
+the trigger slot. The transmitted capture takes the 1,024 consecutive slots
+CAPTURE_SKIP to CAPTURE_SKIP + 1,023, whatever they hold, so the zeros of a
+gap are captured as samples. The observed capture takes the first 1,024
+samples popped from the FIFO in the cycle of slot CAPTURE_SKIP or later.
+
+The capture is complete 2 cycles after the later of the last transmitted slot
+and the 1,024th observed sample. With observed samples at the converter rate
+this is 4 (CAPTURE_SKIP + 1,023) + 2 cycles after the trigger, or 4,350 at the
+default CAPTURE_SKIP of 64. Observed samples are stored sign-extended to 16
+bits.
+
+5.3 Loop delay seen by the capture
+----------------------------------
+
+Let D be the number of cycles from the tap of a transmitted slot to the pop of
+its echo, which sums the tap-to-converter latency, the loop outside the block
+and the observation port and FIFO. Observed sample m + d then holds the echo
+of transmitted sample m, with d = floor(D / 4). The FIFO crossing adds 1 to 3
+cycles that depend on the phase of clk_obs, so the first observed sample, and
+the lag, are predictable to within one sample.
+
+5.4 Delay search
+----------------
+
+The search follows the maximum-likelihood delay estimate of the reference
+thesis on predistortion for massive MIMO transmitters (section 5.1.2 and
+appendix A). It works on 8-bit lane values. A transmitted component gives
+bits 15:8, and an observed component bits 13:6 of its 14-bit value (its top
+eight bits), both read as two's complement. With NOMINAL_DELAY clamped to 16
+to 480 at the start of the round, the 32 lags searched are
+d = NOMINAL_DELAY - 16 + j for j = 0 to 31, and for each lag
+
+    c(d) = sum over n = 0..511 of conj(x8[n]) y8[n + d]
+
+    M(d) = floor(Re c(d) / 1024)^2 + floor(Im c(d) / 1024)^2
+
+The real and imaginary parts of c(d) are exact 26-bit sums, and M(d) is below
+2^29. The peak is the lag with the largest metric, the lowest lag among
+equals. The round ends with code 6 when M(peak) < ENERGY_FLOOR, else with code
+5 when the peak is at j = 0 or j = 31. RESULT_DELAY takes the peak lag in all
+three outcomes. A silent capture gives M = 0 at every lag and so ends with
+code 6 for any nonzero floor.
+
+The end-lag test catches a delay a few samples outside the range, where the
+main lobe still reaches the end lag. A delay further outside gives a peak at
+the sidelobe level. In a unit simulation with a 32APSK burst and an
+observation about 7 dB below full scale, the in-range peak was about 600,000
+and the peak with the delay 68 samples outside the range 24,250.
+ENERGY_FLOOR should therefore be set to about a tenth of the peak expected at
+the system's observation level.
+
+Four lanes each accumulate one lag over 512 samples, so the 32 lags take eight
+groups of four. Each cycle the lanes share one transmitted sample and take
+four consecutive observed samples, so one word of each capture is read every
+two cycles. A group takes 516 cycles (3 priming, 512 accumulating, 1 spare),
+and the metrics are computed while the next group accumulates. The search
+takes 4,141 cycles and its stage 4,143.
+
+6. Gain pass, fit, solver and refresh
+=====================================
+
+The fit array holds C complex multiply-accumulate columns. Each forms
+conj(a) b from two 16-bit complex operands and adds it to a 44-bit
+accumulator. The same columns carry the gain pass, the normal equations, the
+solver's products and the refresh, so the block has no second multiplier
+bank. The model is the piecewise-linear predistorter of the reference thesis
+on predistortion for massive MIMO transmitters (section 5.2.1), with three
+segments of the squared magnitude and three symbol-spaced taps, 12 terms in
+all. The triangular segment weights are a piecewise-linear approximation of
+the kind described in the reference thesis on efficient baseband design for
+high-throughput transmitters (section 2.3.1), and a table entry that depends
+on the symbol and its neighbours is a compensator with memory of one symbol
+each way, as in its section 3.3.4. The bit-exact reference is
+model/fit_model.py and model/train_model.py runs a whole round from the
+captured samples.
+
+6.1 Number formats
+------------------
+
+Every quantity that crosses a step boundary is given in the following table.
+rnd(v, s) is floor((v + 2^(s-1)) / 2^s) for s > 0 and v for s = 0. sat16
+clamps to -32768..32767, and sat_sym to -32767..32767, so that every solver
+operand can be negated.
+
+============================  ========================  ==========================================
+Quantity                      Format                    Range or rule
+============================  ========================  ==========================================
+x, y (captured pair)          signed 16 (y from 14)     observed samples sign-extended
+h (normalization gain)        signed Q11, complex       components -32767..32767
+g (RESULT_GAIN)               signed Q14, complex       components -32767..32767
+yn (normalized y)             signed 16, complex        sat16(rnd(h y, 11))
+P (power)                     unsigned 32               yn_re^2 + yn_im^2
+level                         unsigned 18               min(P >> 12, 140625)
+w (segment weight)            unsigned Q12, 15 bits     0 to 26214
+basis value                   signed 16, complex        sat16 per component
+accumulator                   signed 44                 never wraps (bound 1024 x 2^31)
+stored R and p                signed 32                 -2^30 .. 2^30 - 1, block exponent e
+e (RESULT_EXPONENT)           unsigned 6                0 to 16
+U' entry                      signed 16, complex        sat_sym per component
+reciprocal (M, t)             unsigned 15, unsigned 4   1/sqrt(d) = M 2^(t - 30)
+coefficient a                 signed Q12, complex       sat_sym per component
+ring gain G                   signed Q13, complex       sat_sym per component
+table entry                   signed 16, complex        sat16 per component
+============================  ========================  ==========================================
+
+6.2 Gain pass
+-------------
+
+The gain pass runs at the lag d of the delay search over all 1,024
+transmitted samples. Pair n is (x[n], y[n + d]) and counts as zero in every
+sum when n + d > 1023. Three columns form the sums below, and the feed
+records the peak of ``|y[n + d]|^2`` over the pairs.
+
+::
+
+    c  = sum conj(x[n]) y[n + d]
+    Ex = sum |x[n]|^2
+    Ey = sum |y[n + d]|^2
+
+The divider forms ``div(N, D, F) = sign(N) min(32767, floor(|N| 2^F / D))``,
+with magnitude 32,767 when D = 0. The gain from transmitted to observed signal
+is g = (div(Re c, Ex, 14), div(Im c, Ex, 14)), and the least-squares gain that
+maps y onto x is h = (div(Re c, Ey, 11), -div(Im c, Ey, 11)).
+
+The round ends with code 7 unless Ex and Ey are nonzero, neither component of
+h is at +-32767 and ``|g|^2 = g_re^2 + g_im^2`` (Q28) is at least GAIN_FLOOR.
+The pass takes 1,155 cycles for every C.
+
+6.3 Block exponent
+------------------
+
+The exponent is fixed before the first fit pass. The peak is carried into the
+normalized domain as pk = min(32767, ceil(peak / 2^12)),
+``hs = min(32767, ceil(|h|^2 / 2^16))`` and level_peak = floor(pk hs / 2^6).
+steps is the number of the values 54687, 70866, 93749 and 126108 that
+level_peak exceeds. These are the levels where the largest segment weight at
+the peak reaches 2, 2 sqrt(2), 4 and 4 sqrt(2), so (largest weight)^2 / 4 is
+at most 2^steps. The exponent is e = max(0, bitlength(Ex) + steps - 30).
+
+The exponent bounds every entry. A basis value is at most ``|yn|`` times the
+largest weight over 2, and ``sum |yn|^2 = |h|^2 Ey = |c|^2 / Ey <= Ex`` by the
+Cauchy-Schwarz inequality, so R_ii <= Ex 2^steps < 2^(30+e). The same
+inequality gives ``|R_ij| <= sqrt(R_ii R_jj)`` and ``|p_i| <= sqrt(R_ii Ex)``. Code 9
+can therefore be reached only through rounding at the edge of the bound, and
+no stimulus at the ports provokes it.
+
+6.4 Normalization, segments and basis
+-------------------------------------
+
+The observed samples are normalized by h before any power is formed, so the
+thresholds are fixed numbers. In the normalized domain the outer ring's power
+scaled by the measured gain is G = 12000^2, and the thresholds
+alpha_k = k^2 G / 9 become, in level units (P >> 12), the values of the
+following table.
+
+=====  ===========  ==================================
+k      A_k          K_k = round(2^28 / (A_k+1 - A_k))
+=====  ===========  ==================================
+0      0            68724
+1      3906         22906
+2      15625        13744
+3      35156        last threshold
+=====  ===========  ==================================
+
+For each pair, yn = sat16(rnd(h y[n + d], 11)) per component, ``P = |yn|^2`` and
+level = min(P >> 12, 140625), four times the outer ring's power. The segment
+is s = 0 below 3906, 1 below 15625 and 2 above, and
+w = floor(((level - A_s) K_s + 2^15) / 2^16). The segment functions are
+L_s = 1 - w and L_s+1 = w (Q12), the others zero. Above A_3 the last segment
+is extrapolated, so w exceeds 1 and L_2 goes negative.
+
+Tap m (-1, 0, +1) of pair n takes the weights of yn[n + 4m]. A neighbour
+outside 0 to 1023, or whose observed sample lies outside the capture, counts
+as power zero. Basis index i = 4 (m + 1) + k carries
+phi_i[n] = yn[n] L_k(P[n + 4m]) / 2. With the segment s and weight w of tap
+m, the high value (index 4 (m + 1) + s + 1) is sat16(rnd(yn w, 13)), the low
+value (index 4 (m + 1) + s) is sat16(rnd(yn 2^12 - yn w, 13)), and the other
+two values of the tap are zero, so the feed forms six basis values a sample.
+
+6.5 Normal equations
+--------------------
+
+The equations form the augmented upper triangle of 13 operands, the 12 basis
+values and x[n] as operand 12. Entry (i, j), 0 <= i <= 11 and i <= j <= 12, is
+sum over n of conj(v_i[n]) v_j[n]. Entries with j <= 11 are R and those with
+j = 12 are p. They are numbered row by row as
+w(i, j) = 13 i - i (i - 1) / 2 + (j - i), from 0 to 89.
+
+In pass k (0 to ceil(90/C) - 1) column c accumulates entry k C + c, and entries
+90 and above are dropped. Every pass lasts 1,024 cycles, and passes run back
+to back while the sums of the previous pass leave one column a cycle. Each
+component is stored as rnd(acc, e), clamped to -2^30 .. 2^30 - 1, and a clamp
+ends the round with code 9.
+
+6.6 Equilibration and diagonal load
+-----------------------------------
+
+The segment functions of a tap sum to 1, so the four columns of every tap sum
+to yn / 2 and R has rank 10. A fixed diagonal load makes the factorization
+definite, and all 12 terms stay. Before the load, R is equilibrated by powers
+of two, so that the load and the 16-bit solver entries are relative to each
+column's own energy:
+
+* s_i = min(8, floor((30 - bitlength(max(0, Re R_ii))) / 2)) for i < 12,
+* s_12 = min(8, max(0, floor((30 - bitlength(Ex >> e)) / 2))),
+* R'_ij = sat32(R_ij 2^(s_i + s_j)) per component, with R'_ii + lambda as the
+  pivot preload.
+
+The load is lambda = 2^20. Unless the shift limit applies, every R'_ii lies in
+[2^28, 2^30), so the load is 2^-10 to 2^-8 of the diagonal. Each U' component
+carries at most 1.5 LSB of error, and ``sum_k |U'_ki| <= sqrt(11) 2^15``, so a
+pivot is off by at most 2 x 2.12 x sqrt(11) x 2^15 + 11 x 4.5, about 4.6e5.
+Quantization of R' adds at most 0.5 x 2^16. The load of 1.05e6 exceeds the
+sum by a factor of about two, so no pivot of a valid capture falls below
+lambda / 2, and PIVOT_FLOOR must stay below the load.
+
+6.7 Cholesky factorization and substitutions
+--------------------------------------------
+
+The solver factors R' + lambda I = U'^H U' in place over the augmented
+triangle, so the p column becomes z = U'^-H p' with no separate forward
+substitution. For row i = 0 to 11 it forms
+``d_i = R'_ii + lambda - sum over k < i of |U'_ki|^2``. If d_i <= PIVOT_FLOOR the
+solver stops with code 8, with the rows before i written and the rest left
+as R. Otherwise t = floor((32 - bitlength(d_i)) / 2), S = isqrt(d_i 4^t) and
+M = min(32767, floor(2^30 / S)), the diagonal word becomes {t, M}, and for
+j = i + 1 to 12, U'_ij = scale(R'_ij - sum over k < i of conj(U'_ki) U'_kj, M, t).
+scale(v, M, t) is sat_sym(rnd(sat_sym(v') M, 14)) per component, with
+v' = v 2^(t - 16) for t >= 16 and v' = rnd(v, 16 - t) otherwise.
+
+Back substitution then runs for i = 11 down to 0, with r = min(s_0 .. s_12).
+It forms acc = U'_i,12 2^(12 + r - s_12) - sum over k > i of
+rnd(U'_ik, s_k - r) a_k and the Q12 coefficient
+a_i = scale(acc, M_i, t_i + s_i - r), written to word 90 + i. Column 0 runs
+the dot products and column 1 the scaling products. The solver takes 1,802
+cycles for every C.
+
+6.8 Refresh
+-----------
+
+A table entry depends only on its symbol and three ring codes, so the refresh
+evaluates the model at the ideal points. Ring codes 0, 1 and 2 have the powers
+2277^2, 6467^2 and 12000^2, and code 3 has power zero. Through section 6.4
+these give the segments and weights of the following table.
+
+=====  ========  ======
+Code   Segment   Weight
+=====  ========  ======
+0      0         1327
+1      1         2203
+2      2         4096
+3      0         0
+=====  ========  ======
+
+The ring gain for symbol ring r, previous code p and next code q is, per
+component,
+
+    G(r, p, q) = sat_sym(rnd(sum over (m, c) in {(-1, p), (0, r), (+1, q)} of
+    a(s_c, m) (4096 - w_c) + a(s_c + 1, m) w_c, 12))
+
+in Q13, where a(k, m) is coefficient 4 (m + 1) + k. Each entry is
+sat16(rnd(point(symbol) G(ring(symbol), p, q), 13)) per component of the
+complex product. The 48 gains are formed two at a time on columns 0 and 1,
+and the entries of each ring follow one word a cycle. The refresh waits for
+the tx gate, writes the 256 words of the spare table and takes 775 cycles for
+every C.
+
+6.9 Fixed-point accuracy
+------------------------
+
+The reference model was run on 400 random symbols through the interpolator
+and an amplifier ``y = x (1 - k |x|^2 / 12000^2)``, rotated by 0.7 rad, scaled by
+0.4 and delayed. The following table gives the trained entries of the three
+rings with both neighbours on the outer ring, divided by the ideal radius.
+The outer ring is expanded against the inner one by about 1 / (1 - k), as the
+amplifier requires.
+
+==================  ==========  ==========  ==========  ===============
+Amplifier           Ring 0      Ring 1      Ring 2      Ring 2 / ring 0
+==================  ==========  ==========  ==========  ===============
+k = 0.1, delay 40   0.914       0.934       1.022       1.119
+k = 0.2, delay 30   0.807       0.844       1.076       1.333
+k = 0.05, noise     0.952       0.964       1.003       1.054
+==================  ==========  ==========  ==========  ===============
+
+In these runs the residual ``|Phi a - x| / |x|`` of the fixed-point coefficients
+was within 1% of the floating-point least-squares solution without noise and
+10% above it with noise, and the entries differed from those of
+floating-point coefficients by 12 to 18 LSB.
+
+7. Training round
+=================
+
+7.1 Stages
+----------
+
+A round is started by COMMAND.TRAIN_START while no round runs. At the start it
+latches NOMINAL_DELAY (clamped), CAPTURE_SKIP, CAPTURE_TIMEOUT and the three
+floors, and clears the round results. Each stage requests the gates of the
+regions it uses and starts its unit once they have been open for a full
+cycle. The stages are listed in the following table, numbered as
+STATUS.STAGE shows them.
+
+=====  =============  =====================  ============================================
+No.    Stage          Gates requested        Ends
+=====  =============  =====================  ============================================
+0      idle           tx while a swap is     start command, to stage 1
+                      pending
+1      capture        capture                capture complete, to stage 2, or code 2
+2      delay search   capture                result, to stage 3, or code 6 or 5
+3      gain pass      capture, fit, solve    done, to stage 4, or code 7
+4      fit            capture, fit, solve    done, to stage 5, or code 9
+5      solve          fit, solve             done, to stage 6 with a swap pending and to
+                                             stage 7 otherwise, or code 8
+6      swap wait      tx                     swap done, to stage 7
+7      refresh        fit, solve, tx         done, code 1 and a swap request
+=====  =============  =====================  ============================================
+
+7.2 Round codes
+---------------
+
+A round ends with one of the codes in the following table. Only code 1
+requests a swap. Code 1 sets the ROUND_DONE event and codes 2 to 9 set
+ROUND_ERROR.
+
+====  ======================  ==================================================
+Code  Cause                   Where the round stops
+====  ======================  ==================================================
+0     none                    no round has ended since the last reset
+1     done                    end of the refresh
+2     capture time-out        stage 1, when ROUND_CYCLES reaches
+                              max(CAPTURE_TIMEOUT, 1)
+3     core reset              anywhere, recorded on the clk_axi side
+4     observation reset       see section 7.3
+5     peak at an end lag      end of stage 2
+6     peak below the floor    end of stage 2
+7     gain below the floor    end of stage 3
+8     pivot at or below the   end of stage 5
+      floor
+9     exponent overflow       end of stage 4
+====  ======================  ==================================================
+
+The time-out counts from the start command, so it includes the waits for the
+gate and for the trigger burst. A capture that completes in the cycle the
+time-out is reached counts as complete.
+
+7.3 Aborts
+----------
+
+An observation reset during a round ends it with code 4. In stages 1, 2 and 6,
+and in stages 3, 4, 5 and 7 before the stage's start pulse, the round ends at
+once. Once a gain, fit, solve or refresh stage has started, it runs to its
+done pulse and the round then ends with code 4, because the fit array has no
+abort input and stopping its clock mid-stage would leave it in an unknown
+state. No later stage starts and no swap is requested. An observation reset
+reported together with a stage failure gives code 4.
+
+A core reset returns the round to idle and clears the round results on the
+core side, and the configuration side records code 3. The capture SRAMs keep
+their contents, so a capture cut short leaves a mix of old and new samples.
+
+7.4 Swap interlock
+------------------
+
+SWAP_PENDING is set by a round that ends with code 1 and by a SWAP command,
+and cleared when the tables are swapped in a burst gap. A set and a clear in
+the same cycle leave it set, and a SWAP command while a swap is pending adds
+nothing. A refresh never starts while a swap is pending, and the round waits
+in stage 6 instead, because the pending swap would otherwise put a
+half-written table live. A SWAP command during stage 7 is held and sets
+SWAP_PENDING when the stage ends, whatever its outcome. The spare table of a
+refresh is latched at its start.
+
+7.5 Round budget
+----------------
+
+The round must end within 50,000 core cycles. The stage lengths are given in
+the following table. Capture is counted from the trigger slot at the default
+CAPTURE_SKIP, plus 4 cycles of arming, and the wait for the trigger burst
+comes on top. The gain pass, fit, solver and refresh figures are measured in
+the unit simulations, and the hand-offs are an allowance.
+
+=======================  ===========================  ========  ========  ========
+Stage                    Cycles                       C = 3     C = 4     C = 5
+=======================  ===========================  ========  ========  ========
+Capture                  4 (64 + 1,023) + 2 + 4       4,354     4,354     4,354
+Delay search             8 x 516 + 15                 4,143     4,143     4,143
+Gain pass                1,024 + overhead             1,155     1,155     1,155
+Fit                      ceil(90/C) x 1,024 + about   30,756    23,587    18,470
+                         36
+Solve                                                 1,802     1,802     1,802
+Refresh                                               775       775       775
+Hand-offs, gate waits    allowance                    16        16        16
+Total                                                 43,001    35,832    30,715
+=======================  ===========================  ========  ========  ========
+
+At C = 3 the round leaves 6,999 cycles, 14% of the limit, for the wait for the
+trigger burst.
+
+8. Clocks and regional gates
+============================
+
+8.1 Clocks
+----------
+
+The clocks are listed in the following table. clk_core, clk_dac and clk_axi
+come from the transmit synthesizer, and their rising edges coincide (every
+clk_dac and clk_axi edge is a clk_core edge). Signals among these three are
+timed as one-cycle paths of 1 ns and pass without synchronizers. clk_obs comes
+from the observation receiver and is asynchronous to all of them.
+
+=========  ======  ==================  ==================  ======================================
+Clock      Period  Relation            Pin                 Sinks
+=========  ======  ==================  ==================  ======================================
+clk_core   1.0 ns  reference           south-west corner   processing, all eight SRAMs, FIFO read
+                                                           side
+clk_dac    4.0 ns  1:4, edges aligned  south-west corner   converter port registers
+clk_axi    2.0 ns  1:2, edges aligned  south-west corner   AXI4-Lite slave, registers, interrupt
+clk_obs    4.0 ns  asynchronous        south, east half    observation input registers, FIFO
+                                                           write side
+=========  ======  ==================  ==================  ======================================
+
+8.2 Regions and gates
+---------------------
+
+At least 85% of the clk_core flops must sit behind four regional gates. Each
+gate is a wrapped ASAP7 ICG whose test enable is tied to scan_en, so every
+gate passes the clock in scan shift. The regions are listed in the following
+table, with the sink counts and sink centroids of the first placement.
+
+==========  ============  ==========  ======  ====================
+Region      Gate          Net         Sinks   Centroid (um)
+==========  ============  ==========  ======  ====================
+tx          u_gate_tx     clk_tx      1,246   28.4, 47.6
+capture     u_gate_cap    clk_cap     1,452   85.8, 43.8
+fit         u_gate_fit    clk_fit     5,075   118.9, 112.1
+solve       u_gate_solve  clk_solve   3,043   85.4, 96.6
+==========  ============  ==========  ======  ====================
+
+The gated sinks number 10,816, eight of them SRAM clock pins, against 12,260
+scan flops in all domains, so about 88% of the clk_core flops are gated. The
+ungated clk_core sinks are the symbol input, training control, core window,
+gate enable registers, FIFO read side and synchronizers.
+
+Each gate's enable comes straight from a register in gate_enables that loads
+the OR of its region's requests at every clk_core edge, so a request raised at
+edge n opens the gate from edge n + 2. A unit starts only after it has seen
+the enable at 1 while its own request was already high, which gives one cycle
+of margin. While the core reset is asserted every enable is held at 1, so
+every region sees clock edges in reset. The requests are given in the
+following table.
+
+===============  ============  ===============================================================
+Request          Region        High while
+===============  ============  ===============================================================
+tx_gate_req      tx            a framer word is held, or a burst is in the transmit pipeline,
+                               or the converter is in reset
+train_tx_req     tx            a swap is pending, and during the refresh
+train_cap_req    capture       the round stage reads or writes the capture SRAMs
+train_fit_req    fit           the round stage uses the fit array
+train_solve_req  solve         the round stage uses the solver or the equation SRAM
+win_gate_req     tx, capture,  a window access to an SRAM of that region is in progress
+                 solve
+===============  ============  ===============================================================
+
+8.3 Trunk and latency budget
+----------------------------
+
+The clk_core trunk runs from the south-west pin on M6 and M7, at double width
+and spacing, to a hub near the die centre, and from there to the four gates,
+which are placed at the sink centroids of their regions. The ungated sinks
+take a branch from the hub that is padded to the latency of the gated leaves,
+so every clk_core flop and SRAM lies within one skew budget. The trunk and the
+regional roots use SLVT buffers, and each regional tree is sized from its sink
+count. The nearer regions get delay to match the fit region, whose centroid
+is farthest from the pin.
+
+The insertion delay limit is 350 ps and the skew limit 80 ps at every flop
+and SRAM, measured through the gates. The nominal budget at SS is the trunk to
+the gate input (150 ps), the gate (35 ps) and the regional tree (130 ps), so
+150 + 35 + 130 = 315 ps, with 55 ps of skew. The 5% sign-off derate turns these
+into about 330 ps and 60 ps, which leaves about 20 ps of latency and 20 ps of
+skew. The clk_dac and clk_axi trees are padded to within 80 ps of clk_core at
+their crossing registers.
+
+An enable register sits beside its gate on the ungated branch, so it launches
+at leaf latency (315 ps) against the gate's early clock (150 ps). The setup
+budget of the enable is 1,000 + 150 - 315 - 30 - 50 - 55 = 700 ps, after the
+setup uncertainty, the register's clock to output and the gate's setup, and
+the hold check passes by about 200 ps. Both are checked at SS and FF.
+
+The tree is built in a later stage of the flow. None of the figures of this
+section has been measured yet, apart from the sink counts and centroids.
+
+9. Resets
+=========
+
+Each clock domain has its own active-low reset (rst_core_n, rst_dac_n,
+rst_axi_n, rst_obs_n). Each is synchronized into its domain by two plain
+flops with no asynchronous clear, so its assertion and its release both pass
+two flops, and no synchronous-reset flop sees its reset change mid-cycle. The
+domain's registers take or leave their reset values at the third edge of its
+clock after the input changes. Most flops use this synchronous reset, because
+no ASAP7 scan flop has an asynchronous one.
+
+The raw inputs reach only the synchronizers and the asynchronous clears of the
+ready flops. sym_ready is cleared by rst_core_n, and s_axi_awready,
+s_axi_wready and s_axi_arready by rst_axi_n. These four are non-scan flops
+beside their pins, and their D input stays low until the synchronized reset
+of their domain releases, so a port refuses transfers from the moment its
+reset is asserted.
+
+The domains see one another's resets through two-flop synchronizers. A reset
+must be held low for at least 8 clk_obs cycles (32 ns), so that every other
+domain sees it. The effect of each reset alone is specified in
+doc/interface.rst.
+
+10. Modes
+=========
+
+The block has a functional mode (func) and a scan shift mode (shift). In
+shift every clock runs at 100 MHz, scan_en is 1 and the gates pass the clock.
+Scan flops are swapped in directly after the floorplan, and the 16 chains are
+stitched by location after global placement, in a later stage of the flow.
+Each chain stays inside one clock domain, so no lockup latch is needed. With
+12,260 flops the chains hold about 770 flops each, and one load takes about
+7.7 us. In func the chip holds scan_en and scan_in low.
+
+11. Floorplan
+=============
+
+11.1 Core size
+--------------
+
+The core is sized from the first synthesis, at 52% utilization and 1.2:1
+(width to height). Each flop is counted at the size of its scan twin, because
+the scan swap follows the floorplan directly. The height is rounded up to
+whole pairs of rows (0.54 um) and the width to whole sites (0.054 um). The
+derivation is given in the following table.
+
+=====================================================  ================
+Item                                                   Value
+=====================================================  ================
+Standard cells after synthesis                         8,936 um2
+Scan swap, 12,260 flops at +0.0729 um2                 +894 um2
+Cells at scan size                                     9,830 um2
+SRAMs, 6 x 702.2 + 361.2 + 87.8 um2                    4,662 um2
+Core area, (9,830 + 4,662) / 0.52                      27,870 um2
+Core height, sqrt(27,870 / 1.2) up to 283 row pairs    152.820 um
+Core width, 27,870 / 152.820 up to 3,378 sites         182.412 um
+Core margin on every side                              2.16 um
+Die                                                    186.732 x 157.140 um
+Utilization at the floorplan, taps included            52.3%
+=====================================================  ================
+
+11.2 Region map
+---------------
+
+The region map follows the data flow. Symbols enter at the west and leave at
+the south-west, observed samples enter at the south-east, and the fit array
+and solver, about two thirds of the logic, take the band north of the capture
+row and east of the table column.
+
+::
+
+    north: s_axi_*, irq
+    +---------+----------------------------------------------+
+    | u_tbl1  |  configuration strip (clk_axi)               |
+    | (MY)    +------------------------------------+---------+
+    |         |  fit feed, fit array, solver,      |  u_eq   |
+    | u_tbl0  |  refresh                           |  (R0)   |  east: scan_*
+    | (MY)    |                                    |         |
+    +---------+--------+---------------------------+---------+
+    | sym_*   |  tx    | u_ramp  u_cap_tx0/1   u_cap_obs0/1  |
+    | tx      |        |         alignment, capture          |
+    |         |        |  observation port and FIFO strip    |
+    +---------+--------+-------------------------------------+
+    SW: clocks, resets   south: dac_* (west), obs_*, clk_obs (east)
+
+11.3 SRAM placement
+-------------------
+
+Every SRAM has its pins on one vertical M4 edge, so it is placed R0 (pins
+west) or MY (pins east) with the pin edge toward its logic, never rotated.
+The placement script finds the SRAMs by master and instance name and computes
+their positions from the core outline. x is on the site grid, and y on a
+2.16 um grid from the core origin, which is both 8 rows and 45 M4 tracks, so
+every pin lies on a track. The positions of the current floorplan are given
+in the following table (lower-left corner, die coordinates).
+
+==============  =================  ======  ==================  =============================
+Instance        Macro              Orient  Lower left (um)     Rule
+==============  =================  ======  ==================  =============================
+u_tbl1          fakeram_256x64     MY      2.160, 112.320      west and north edges
+u_tbl0          fakeram_256x64     MY      2.160, 64.800       below u_tbl1, 4 um gap
+u_cap_tx0       fakeram_256x64     MY      77.652, 10.800      capture row, tx pair
+u_cap_tx1       fakeram_256x64     R0      112.374, 10.800     capture row, tx pair
+u_cap_obs0      fakeram_256x64     MY      133.110, 10.800     capture row, observation pair
+u_cap_obs1      fakeram_256x64     R0      167.832, 10.800     east edge
+u_eq            fakeram7_128x64    R0      167.832, 88.560     east edge, centre of fit band
+u_ramp          fakeram7_64x28     R0      59.022, 2.160       south edge, east end of tx
+==============  =================  ======  ==================  =============================
+
+The capture row stands on an 8.1 um strip along the south edge, which holds
+the observation port and FIFO. Each pair faces its own channel, and the two
+pairs stand back to back, 4 um apart (two halos). u_eq is centred in the band
+between the capture row and an 8.1 um configuration strip under the north
+edge. The table column faces the open tx and fit area, so its buffers need no
+channel.
+
+11.4 Halos and channels
+-----------------------
+
+Every SRAM has a 2 um halo, and rows are cut 2 um around it. A row piece
+shorter than about 14 um beside a macro gets no tap, so each capture channel
+keeps 14 um of rows between the two halos, 18 um in all. A fakeram input needs
+about five hold buffers at every corner. A pair has 2 x 74 inputs (64 data, 8
+address, write and chip enable), so 740 BUFx2 cells of 0.0729 um2 take 54 um2
+of the 588 um2 of rows in its channel (9%). The rest holds the pair's read and
+write registers (128 flops, 47 um2) and the capture multiplexers.
+
+11.5 Pins
+---------
+
+Pins are placed by the pin placer within the edge stretches of the following
+table, on M4 on the west and east edges and M5 on the north and south edges.
+
+=================================================  ======  =============================
+Ports                                              Edge    Stretch
+=================================================  ======  =============================
+sym_data, sym_valid, sym_ready                     west    below the table column
+clk_core, clk_dac, clk_axi, rst_core_n,            south   first 10 um from the
+rst_dac_n, rst_axi_n                                       south-west corner
+dac_i, dac_q, dac_valid, dac_pa_en                 south   10 um to half the die width
+obs_i, obs_q, obs_valid, clk_obs, rst_obs_n        south   east half
+s_axi_*, irq                                       north   whole edge
+scan_en, scan_in, scan_out                         east    whole edge
+=================================================  ======  =============================
+
+11.6 Regions
+------------
+
+No region guides are set. The placer treats every region as a fence,
+suggested ones too, and a region around the fit array stopped global
+placement at 137% utilization inside it. The regions therefore follow from
+the SRAM and pin positions, and the clock trunk takes its lengths from the
+placed sink centroids of section 8.2.
+
+12. Power grid and IR drop
+==========================
+
+The grid runs from M1 rails to M9 straps. Signals stop at M7, and the M9
+straps are the block's supply pins. The layers are given in the following
+table. VDD and VSS straps come in pairs, one spacing apart, repeated at the
+pitch.
+
+=====  ==========  ===========  =============  ===========  ============
+Layer  Direction   Width (um)   Spacing (um)   Pitch (um)   Offset (um)
+=====  ==========  ===========  =============  ===========  ============
+M1     horizontal  0.018        rails          0.54         0
+M2     horizontal  0.018        rails          0.54         0
+M5     vertical    0.120        0.072          5.40         0.300
+M6     horizontal  0.288        0.096          5.40         0.513
+M7     vertical    0.544        0.544          10.80        1.000
+M8     horizontal  1.600        1.600          21.60        2.000
+M9     vertical    1.600        1.600          21.60        2.000
+=====  ==========  ===========  =============  ===========  ============
+
+The layers are joined M1-M2, M2-M5, M5-M6, M6-M7, M7-M8 and M8-M9. The cuts
+between M6 and M7 are spread to a pitch of 0.34 x 0.08 um and those between M8
+and M9 to 0.114 um, because the default via arrays break the via spacing rule.
+M8 and M9 carry no resistance in the platform, so they are given 8.4 and
+8.9 mohm per square for drop analysis. The SRAM supply pins are M4 bars
+across each macro, which the M5 straps cross and join.
+
+Static IR drop is limited to 2% of the supply on each rail. For the analysis
+each 256x64 SRAM is taken at 4 mW and each smaller SRAM at 2 mW, 28 mW of
+macro power in all, on top of the logic's power from the workload's activity.
+The grid check found every VDD and VSS shape connected. Static IR drop has not
+been analysed yet.
+
+13. Threshold voltages
+======================
+
+SLVT cells may make up at most 35% of the cells. Synthesis reads the LVT, RVT
+and SLVT libraries with LVT first, and the flops are held to LVT, which the
+scan swap keeps. SLVT is meant for the clock trunk, the regional roots and the
+paths that need it. The first placement had 30.2% LVT, 60.6% RVT and 9.2% SLVT
+cells.
+
+14. Timing plan and constraints
+===============================
+
+14.1 Clocks and variation
+-------------------------
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. The clocks
+of the functional mode are given in the following table (times in ps).
+
+========  ======  ===========  ==========  ==============================
+Clock     Period  Setup unc.   Hold unc.   Relation
+========  ======  ===========  ==========  ==============================
+clk_core  1000    30           8           reference
+clk_axi   2000    60           8           1:2, timed with clk_core
+clk_dac   4000    120          8           1:4, timed with clk_core
+clk_obs   4000    120          8           asynchronous, bounded paths
+========  ======  ===========  ==========  ==============================
+
+The uncertainty of the capturing clock applies between two clocks, so a
+clk_core to clk_dac transfer has 1000 - 120 ps. The gates' enable checks are
+inferred from the library and timed like any other setup and hold check. Every
+cell and net delay is derated by 5% early and late. The SRAMs have a typical
+view only, so their delays are derated by 10%.
+
+14.2 Port budgets
+-----------------
+
+Each port budget is an external delay against the clock of its interface,
+counted from the mean clock arrival at that clock's registers. Every port is
+driven by BUFx2_ASAP7_75t_R and loaded with 4 fF. The budgets are given in the
+following table, with the time left inside the block (period less the budget
+and the setup uncertainty).
+
+=====================  =============  ==========  ====  ====  ======
+Interface              Ports          Clock       Max   Min   Inside
+=====================  =============  ==========  ====  ====  ======
+Framer, west           sym_*          clk_core    450   0     520
+Converter, south       dac_*          clk_dac     1600  -300  2280
+Observation, south     obs_*          clk_obs     2000  0     1880
+Configuration, north   s_axi_*, irq   clk_axi     900   0     1040
+Scan, shift only       scan_*         chain's     3000  0     6700
+=====================  =============  ==========  ====  ====  ======
+
+The converter holds its data 300 ps after its clock edge, so every dac_* path
+must take at least 308 ps from the mean clk_dac arrival to the pin at the fast
+corner, which hold repair pads. Before the tree is built the budgets count
+from the ideal edge. Once it is built the constraints are read again with a
+reference pin nearest the mean arrival at every corner.
+
+14.3 Crossings and resets
+-------------------------
+
+Every path between clk_obs and the three synthesizer clocks is a crossing, and
+no other crossing exists. These paths are bounded at one core period
+(1000 ps) with clock latency ignored, in both directions, and their hold
+checks are removed. The four bits of the Gray pointer then reach their
+synchronizer within one sampling window, a quarter of the write period, and
+a FIFO word, which is read only after its pointer has passed two clk_core
+flops, is stable when it is read. The crossings are listed in the following
+table.
+
+=====================================  ==============  ===========  ================
+Signal                                 From            To           Scheme
+=====================================  ==============  ===========  ================
+FIFO write pointer, Gray code          clk_obs         clk_core     two-flop sync
+FIFO words                             clk_obs         clk_core     qualified
+Write-side flush request               clk_obs         clk_core     two-flop sync
+Read-side flush request, acknowledge   clk_core        clk_obs      two-flop sync
+Write-side acknowledge                 clk_obs         clk_core     two-flop sync
+Observation reset view                 clk_obs         clk_axi      two-flop sync
+=====================================  ==============  ===========  ================
+
+The reset inputs are asynchronous. Their paths are bounded at 1000 ps and
+their hold checks removed, because a synchronizer samples the release through
+two flops and a ready flop's D input stays low until its domain's reset
+releases.
+
+14.4 Modes and exceptions
+-------------------------
+
+The differences between the modes are listed in the following table.
+
+=======================  ====================================  ====================================
+Item                     func                                  shift
+=======================  ====================================  ====================================
+Clocks                   as in section 14.1                    all four at 10000 ps, rising at 0
+Setup, hold uncertainty  3% of the period, 8 ps                300 ps, 8 ps
+scan_en                  0 by case analysis                    1 by case analysis
+Regional gates           follow their enable registers         pass the clock
+Functional port budgets  as in section 14.2                    none, paths cut
+Scan port budgets        scan_in held at 0, scan_out cut       3000 ps against the chain's clock
+clk_obs crossings        bounded at 1000 ps, no hold           bounded at 1000 ps, no hold
+Resets                   bounded at 1000 ps, no hold           bounded at 1000 ps, no hold
+=======================  ====================================  ====================================
+
+In shift the tester holds the functional inputs still and ignores the
+functional outputs, so every path through them is cut. The shift constraints
+find the clock of each chain by tracing from its scan_in and scan_out ports to
+its first and last flops and back to a clock port. Every exception is listed
+in the following table, and each has its reason beside it in the constraints.
+
+====  =====================================================  ===========  ======================================
+No.   Exception                                              Modes        Reason
+====  =====================================================  ===========  ======================================
+1     case analysis 0 on scan_en                             func         scan shift off
+2     case analysis 1 on scan_en                             shift        scan shift on, gates pass the clock
+3     case analysis 0 on scan_in                             func         held low by the chip
+4     false path to scan_out                                 func         not observed outside shift
+5     false paths from and to the functional ports           shift        held and ignored by the tester
+6     max delay 1000 ps between clk_obs and the others       func, shift  crossing bound
+7     hold false path between clk_obs and the others         func, shift  no hold between asynchronous clocks
+8     max delay 1000 ps from the reset inputs                func, shift  asynchronous assertion
+9     hold false path from the reset inputs                  func, shift  release sampled by synchronizers
+====  =====================================================  ===========  ======================================
+
+14.5 Binding paths
+------------------
+
+Long paths are cut in the RTL. Every 16 x 16 multiplier takes two stages,
+every 44-bit accumulator add one cycle, SRAM outputs are registered in the
+reading unit before any arithmetic, and every port is registered at the pin.
+The paths known to bind are given in the following table.
+
+==============================  ==============================================================
+Path                            Plan
+==============================  ==============================================================
+Capture SRAM to fit             SRAM output register, feed pipeline, two-stage multiplier,
+accumulator                     then the accumulator loop local to its column
+Fit feed weights                up to 27 logic levels at placement, +33.9 ps worst slack
+Gate enable to ICG              enable register beside the gate, 700 ps of setup budget
+sym_* port                      input and output registers beside the west pins
+clk_core to clk_dac, clk_axi    one-cycle paths of 1 ns, trees within 80 ps
+clk_obs to clk_core             Gray pointer through two flops, words qualified, 1000 ps bound
+Ready outputs                   asynchronous-clear flops beside the pins
+==============================  ==============================================================
+
+At the first placement, with ideal clocks and the 5% derates, the worst
+clk_core setup slack was +33.9 ps. The worst paths stay inside one unit
+(delay search, fit feed and fit columns) and run through 22 to 27 logic
+levels. That slack is all that remains for the tree's skew and for routing.
+
+15. Size and the number of fit columns
+======================================
+
+The first synthesis counted the placed cells of each unit, given in the
+following table at C = 3 against the plan's estimate at C = 4.
+
+==============================================  ===========  ======================
+Unit                                            Placed       Estimate
+==============================================  ===========  ======================
+Transmit path                                   7,405        8,000
+Capture and FIFO                                4,252        1,500
+Delay search                                    6,052        4,000
+Fit feed                                        13,673       8,000
+Fit array, 3 columns                            13,557       21,200 at 4 columns
+Solver and refresh                              12,855       3,000
+Configuration                                   1,533        2,500
+Control, gates, synchronizers, scan_en tree     1,813        1,000
+Ports, ties and buffers at the top              3,012        not estimated
+Total                                           64,152       49,200 before buffering
+==============================================  ===========  ======================
+
+A column costs about 5,800 placed cells, so 4 columns would place about 70,000
+cells and 5 about 76,000. C is set to the value that places nearest 50,000
+cells, which is 3, the smallest in range. The round budget of section 7.5
+holds at C = 3. The fit feed and the solver are the largest departures from
+the estimate, and the block is 28% above the planned size.
+
+16. Changes from the plan
+=========================
+
+The design departs from the architecture plan in the points below. Each was
+made to fix a fault found in review or in the units' own simulations, or
+follows from the first synthesis and placement.
+
+* A fixed diagonal load is added to R before the Cholesky, because the
+  segment functions of a tap sum to 1 and R has rank 10 (section 6.6).
+* R is equilibrated by powers of two in the solver, so that the load and the
+  16-bit solver entries are relative to each column's energy.
+* The symbol input and sym_ready are clocked ungated, and a first word is
+  held until the tx gate is open, because a word taken with the gate closed
+  was lost. The tx gate stays open from the refresh's start until the swap.
+* The AXI readies are cleared by rst_axi_n only, and a core reset is
+  synchronized into clk_axi, where core window accesses are answered SLVERR.
+  A core reset had left the interconnect waiting for ever.
+* Synchronous-reset flops take a reset whose assertion also passes two flops,
+  because a raw reset reached their D inputs anywhere in the cycle.
+* The gain pass runs over all 1,024 samples, not 512, and records the peak
+  power, and the exponent also counts the largest segment weight at that
+  peak, because a quiet start of the capture made the exponent too small. The
+  gain pass takes 1,155 cycles after a delay search of 4,143, against 4,608
+  planned for both.
+* An underrun ends the burst with ring code 3 and a ramp-down, and later
+  words are discarded until a burst start. The same holds after a converter
+  reset aborts a burst.
+* The observed lane value is bits 13:6 of the 14-bit sample, its top eight
+  bits, so that the delay search uses the observation's whole range.
+* The core window handshake between clk_axi and clk_core is a level request
+  and acknowledge, not a toggle, so that rst_axi_n alone cannot make a
+  spurious request.
+* Events reach clk_axi as pulses held for two core cycles, because a single
+  core cycle can fall between two clk_axi edges.
+* The hardware port of an SRAM never waits. Window accesses use its idle
+  cycles, where the plan let a table read wait one cycle for a window write.
+* The block places 64,152 cells at C = 3, against about 50,000 planned, and C
+  is 3, not 4. The round then takes 43,001 cycles plus the trigger wait.
+* The core is 182.412 um x 152.820 um, against 163 um x 136 um, because the
+  cells take 9,830 um2 at scan size against 6,800 um2 estimated.
+* No region guides are used, because the placer treats every region as a
+  fence.
+* The chains hold about 770 flops each, against about 600 planned.
+* Code 9 cannot be reached once the exponent bound holds. Its check stays,
+  and it was exercised only in the unit simulation with the exponent forced
+  to 0.
+
+17. References
+==============
+
+The design cites two documents by title and section:
+
+* the reference thesis on predistortion for massive MIMO transmitters,
+  section 5.1.2 and appendix A (delay estimate) and section 5.2.1
+  (piecewise-linear predistorter),
+* the reference thesis on efficient baseband design for high-throughput
+  transmitters, section 2.3.1 (piecewise-linear approximation) and section
+  3.3.4 (compensator model with memory).
