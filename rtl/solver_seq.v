@@ -495,7 +495,8 @@ module solver_seq (
     wire [3:0]  tag_shift  = (tag_k > 4'd12) ? 4'd0 : shift[tag_k];
     wire [3:0]  cache_k    = (tag_now == TAG_BACK_OP) ? (tag_k - 4'd1) : tag_k;
     wire [31:0] cache_word = (cache_k > 4'd10) ? 32'd0 : cache[cache_k];
-    wire [4:0]  pair_shift = {1'b0, shift[row]} + {1'b0, tag_shift};
+    wire [3:0]  row_shift  = (row > 4'd12) ? 4'd0 : shift[row];
+    wire [4:0]  pair_shift = {1'b0, row_shift} + {1'b0, tag_shift};
     wire [3:0]  lift       = 4'd12 + shift_ref - shift[12];
     wire [3:0]  drop       = tag_shift - shift_ref;
     wire [16:0] drop_re    = $signed({eq_data[15:0], 1'b0}) >>> drop;
