@@ -1,0 +1,150 @@
+# ==============================================================================
+# Makefile : okenite_dpd synthesis, floorplan, placement and checks
+# ==============================================================================
+
+DESIGN      := okenite_dpd
+BUILD       ?= build/flow
+RTL_FILES   ?= $(sort $(wildcard rtl/*.v))
+SDC_FUNC    ?= constraints/func.sdc
+
+SYNTH_DIR     = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+STAMPS        = $(BUILD)/stamps
+LOGS          = $(BUILD)/logs
+REPORTS       = $(BUILD)/reports
+FLOORPLAN_DEF = $(BUILD)/$(DESIGN)_floorplan.def
+PLACED_DEF    = $(BUILD)/$(DESIGN)_placed.def
+PICTURE       = $(BUILD)/$(DESIGN)_placed.png
+EQUIV_DIR     = $(BUILD)/equiv
+
+include tools/tools.mk
+
+.PHONY: synth floorplan place early picture check-floorplan equiv FORCE
+.DELETE_ON_ERROR:
+
+synth:           $(SYNTH_NETLIST)
+floorplan:       $(ORFS_RESULTS)/2_floorplan.odb
+place:           $(REPORTS)/place.rpt
+early:           $(PLACED_DEF)
+picture:         $(PICTURE)
+check-floorplan: $(REPORTS)/check_floorplan.rpt
+equiv:           $(REPORTS)/equiv.rpt
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# A stamp holds the hashes of a stage's input files and its command line. It
+# is rewritten only when they change, so a stage runs again only when the
+# content of what it reads has changed.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha1sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOORPLAN_SCRIPTS = flow/config.mk flow/set_rc.tcl flow/floorplan.tcl flow/macros.tcl \
+                    flow/scan_swap.tcl flow/pdn.tcl flow/check_grid.tcl
+PLACE_SCRIPTS     = flow/config.mk flow/set_rc.tcl flow/pins.tcl
+
+$(STAMPS)/synth.sum: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(SYNTH_CMD))
+
+$(STAMPS)/floorplan.sum: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(SDC_FUNC) $(FLOORPLAN_SCRIPTS),$(ORFS))
+
+$(STAMPS)/place.sum: $(ORFS_RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$(ORFS_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS),$(ORFS))
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum
+	@mkdir -p $(SYNTH_DIR) $(LOGS)
+	@echo "synthesis: $(DESIGN), log $(LOGS)/synth.log"
+	@$(SYNTH_CMD) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(LOGS)/synth.log
+
+# ------------------------------------------------------------------------------
+# Floorplan, macros, taps, power grid and scan swap
+# ------------------------------------------------------------------------------
+$(ORFS_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	@mkdir -p $(ORFS_RESULTS) $(LOGS)
+	@echo "floorplan: log $(LOGS)/floorplan.log"
+	@cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	@cp $(SDC_FUNC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	@$(ORFS) do-1_synth do-floorplan > $(LOGS)/floorplan.log 2>&1 || { tail -20 $(LOGS)/floorplan.log; exit 1; }
+	@grep -h "^Floorplan:\|^Macro \|^Scan swap:\|PSM-0040" $(LOGS)/floorplan.log
+
+# ------------------------------------------------------------------------------
+# Placement through detailed placement
+# ------------------------------------------------------------------------------
+$(ORFS_RESULTS)/3_place.odb: $(STAMPS)/place.sum
+	@echo "placement: log $(LOGS)/place.log"
+	@$(ORFS) do-place > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
+
+$(REPORTS)/place.rpt: RUN_SCRIPT = flow/report_place.tcl
+$(REPORTS)/place.rpt: RUN_LOG    = report_place
+$(REPORTS)/place.rpt: $(ORFS_RESULTS)/3_place.odb flow/report_place.tcl
+	@mkdir -p $(REPORTS)
+	@echo "placement report: $@"
+	@env PLACE_REPORT=$(abspath $@) PLACE_PATHS=$(abspath $(REPORTS)/place_paths.rpt) \
+	    PLACE_CONGESTION=$(abspath $(REPORTS)/place_congestion.rpt) \
+	    $(ORFS_RUN) > $(LOGS)/report_place.log 2>&1 || { tail -20 $(LOGS)/report_place.log; exit 1; }
+	@{ echo; echo "Global route estimate"; $(ROUTE_SUMMARY) $(LOGS)/report_place.log | sed 's/^/  /'; } >> $@
+	@cat $@
+
+# ------------------------------------------------------------------------------
+# DEF views of the floorplan and the placed design
+# ------------------------------------------------------------------------------
+$(FLOORPLAN_DEF) $(PLACED_DEF): RUN_SCRIPT = flow/write_def.tcl
+$(FLOORPLAN_DEF): RUN_LOG = write_def_floorplan
+$(PLACED_DEF):    RUN_LOG = write_def_placed
+
+$(FLOORPLAN_DEF): $(ORFS_RESULTS)/2_floorplan.odb flow/write_def.tcl
+	@echo "DEF: $@"
+	@env DEF_STAGE=2_floorplan OUT_DEF=$(abspath $@) $(ORFS_RUN) > $(LOGS)/$(RUN_LOG).log 2>&1 \
+	    || { tail -20 $(LOGS)/$(RUN_LOG).log; exit 1; }
+
+$(PLACED_DEF): $(ORFS_RESULTS)/3_place.odb flow/write_def.tcl
+	@echo "DEF: $@"
+	@env DEF_STAGE=3_place OUT_DEF=$(abspath $@) $(ORFS_RUN) > $(LOGS)/$(RUN_LOG).log 2>&1 \
+	    || { tail -20 $(LOGS)/$(RUN_LOG).log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Checks and pictures on the placed DEF (open tools)
+# ------------------------------------------------------------------------------
+ASAP7_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+CHECK_LEFS    = $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach m,fakeram_256x64 fakeram7_128x64 fakeram7_64x28,$(ASAP7_LEF_DIR)/$(m).lef)
+
+$(REPORTS)/check_floorplan.rpt: $(FLOORPLAN_DEF) $(PLACED_DEF) scripts/check_floorplan.py flow/config.mk
+	@mkdir -p $(REPORTS)
+	@python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) \
+	    --placed $(PLACED_DEF) --lef $(CHECK_LEFS) --report $@.new
+	@mv $@.new $@
+
+$(PICTURE): $(PLACED_DEF) flow/picture.tcl
+	@echo "picture: $@"
+	@env PLACED_DEF=$(abspath $(PLACED_DEF)) PICTURE=$(abspath $@) FLOW_HOME=$(FLOW_HOME) \
+	    QT_QPA_PLATFORM=offscreen TMPDIR=/tmp openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	    || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ------------------------------------------------------------------------------
+$(EQUIV_DIR)/net/netlist.v: RUN_SCRIPT = flow/equiv_netlist.tcl
+$(EQUIV_DIR)/net/netlist.v: RUN_LOG    = equiv_netlist
+$(EQUIV_DIR)/net/netlist.v: $(ORFS_RESULTS)/3_place.odb flow/equiv_netlist.tcl
+	@mkdir -p $(@D) $(LOGS)
+	@echo "netlist for equivalence: $@"
+	@env OUT_NETLIST=$(abspath $@) $(ORFS_RUN) > $(LOGS)/$(RUN_LOG).log 2>&1 \
+	    || { tail -20 $(LOGS)/$(RUN_LOG).log; exit 1; }
+
+$(REPORTS)/equiv.rpt: $(EQUIV_DIR)/net/netlist.v $(SYNTH_NETLIST) $(EQUIV_JOB)
+	@mkdir -p $(EQUIV_DIR)/ref $(REPORTS)
+	@echo "equivalence: $(EQUIV_DIR), report $@"
+	@$(EQUIV_REF_CMD) > $(LOGS)/equiv_ref.log 2>&1 || { tail -20 $(LOGS)/equiv_ref.log; exit 1; }
+	@rm -rf $(EQUIV_DIR)/st && cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/st
+	@$(EQUIV_JOB_CMD) > $(EQUIV_DIR)/job.yaml
+	@$(EQUIV_CMD) > $@.new 2>&1; status=$$?; tail -3 $@.new; \
+	    if [ $$status -eq 0 ]; then mv $@.new $@; else echo "equivalence: check ended with exit $$status"; exit 1; fi

@@ -1,0 +1,91 @@
+# ==============================================================================
+# config.mk : layout settings of okenite_dpd on ASAP7
+# ==============================================================================
+
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR  := $(abspath $(FLOW_DIR)/..)
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+export DESIGN_NAME     = okenite_dpd
+export DESIGN_NICKNAME = okenite_dpd
+export PLATFORM        = asap7
+
+export VERILOG_FILES  ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SDC_FILE       ?= $(PROJECT_DIR)/constraints/func.sdc
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+# LVT is listed first, so flops, clock buffers, taps and fill are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+MACRO_NAMES  = fakeram_256x64 fakeram7_128x64 fakeram7_64x28
+MACRO_LEFS   = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+MACRO_LIBS   = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# DFFHQx4 has no scan twin, so flops stay LVT DFFHQN for the scan swap.
+export DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
+                         *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL
+
+# M8 and M9 carry the grid and need a resistance for drop analysis.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+export CORE_TARGET_UTILIZATION = 52
+export CORE_WIDTH_TO_HEIGHT    = 1.2
+export CORE_MARGIN_UM          = 2.16
+export MACRO_HALO_UM           = 2.0
+export CAPTURE_CHANNEL_UM      = 18.0
+export OBS_STRIP_UM            = 8.1
+export CONFIG_STRIP_UM         = 8.1
+export CLOCK_CORNER_UM         = 10
+
+# Synthesis leaves buffer trees to placement, which rebuilds them, so the
+# floorplan removes them in place of timing repair without wires.
+export REMOVE_ABC_BUFFERS = 1
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
+export MACRO_ROWS_HALO_X   = $(MACRO_HALO_UM)
+export MACRO_ROWS_HALO_Y   = $(MACRO_HALO_UM)
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/check_grid.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+# Regions get no guides, because the placer takes every region, suggested
+# ones too, as a fence (GPL-0301). They follow from the SRAM and pin positions.
+export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H            = M4
+export IO_PLACER_V            = M5
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ------------------------------------------------------------------------------
+# Run control
+# ------------------------------------------------------------------------------
+export NUM_CORES           ?= 4
+export SKIP_REPORT_METRICS ?= 1
