@@ -19,7 +19,7 @@ EQUIV_DIR     = $(BUILD)/equiv
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place early picture check-floorplan equiv FORCE
+.PHONY: synth floorplan place early picture doc-picture check-floorplan equiv ci FORCE
 .DELETE_ON_ERROR:
 
 synth:           $(SYNTH_NETLIST)
@@ -29,6 +29,10 @@ early:           $(PLACED_DEF)
 picture:         $(PICTURE)
 check-floorplan: $(REPORTS)/check_floorplan.rpt
 equiv:           $(REPORTS)/equiv.rpt
+
+# Checks of every landing, counted one by one
+ci:
+	bash scripts/ci.sh
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -122,6 +126,10 @@ $(REPORTS)/check_floorplan.rpt: $(FLOORPLAN_DEF) $(PLACED_DEF) scripts/check_flo
 	@python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) \
 	    --placed $(PLACED_DEF) --lef $(CHECK_LEFS) --report $@.new
 	@mv $@.new $@
+
+# The README's copy, reduced to 800 pixels and 64 colours
+doc-picture: $(PICTURE)
+	convert $(PICTURE) -resize 800x -colors 64 doc/images/$(DESIGN)_placed.png
 
 $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 	@echo "picture: $@"

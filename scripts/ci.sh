@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# ci.sh : the checks of make ci, each counted as a step
+# ==============================================================================
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+export QT_QPA_PLATFORM=offscreen
+
+CONFIG=signoff/okenite_dpd.toml
+PLACED_DEF=build/flow/okenite_dpd_placed.def
+CI_DIR=build/ci
+CORES=4
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "==== ${name}: $*"
+    local start=${SECONDS}
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "==== ${name}: passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("${name}")
+        echo "==== ${name}: FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+mkdir -p "${CI_DIR}"
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# The function checks read only the sources, so they run beside synthesis and
+# placement. The early checks wait for them, so that no two sign-off runs
+# share the machine.
+signoff run "${CONFIG}" --only lock,design,bench,mutants -j "${CORES}" --out "${CI_DIR}/function" \
+    > "${CI_DIR}/function.log" 2>&1 &
+function_pid=$!
+
+function_checks() {
+    local status=0
+    wait "${function_pid}" || status=$?
+    cat "${CI_DIR}/function.log"
+    return "${status}"
+}
+
+early() {
+    make early
+    signoff run "${CONFIG}" --early "${PLACED_DEF}" -j "${CORES}" --out "${CI_DIR}/early"
+}
+
+step synthesis   make synth
+step placement   make place
+step equivalence make equiv
+step function    function_checks
+step early       early
+step floorplan   make check-floorplan
+
+if [ "${failed}" -ne 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "${passed} passed, ${failed} failed"
+[ "${failed}" -eq 0 ]
