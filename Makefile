@@ -19,7 +19,7 @@ EQUIV_DIR     = $(BUILD)/equiv
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place early picture doc-picture check-floorplan equiv ci FORCE
+.PHONY: synth floorplan place early picture doc-picture check-floorplan equiv ci model-check FORCE
 .DELETE_ON_ERROR:
 
 synth:           $(SYNTH_NETLIST)
@@ -33,6 +33,14 @@ equiv:           $(REPORTS)/equiv.rpt
 # Checks of every landing, counted one by one
 ci:
 	bash scripts/ci.sh
+
+# Reference model: the diagonal load, and the committed vectors against a fresh
+# run of their generator
+model-check:
+	python3 model/check_diagonal_load.py
+	rm -rf $(BUILD)/cases
+	python3 model/gen_cases.py --out $(BUILD)/cases > /dev/null
+	diff -r -q tests/cases $(BUILD)/cases
 
 # ------------------------------------------------------------------------------
 # Content stamps

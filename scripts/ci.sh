@@ -57,6 +57,7 @@ early() {
     signoff run "${CONFIG}" --early "${PLACED_DEF}" -j "${CORES}" --out "${CI_DIR}/early"
 }
 
+step model       make model-check
 step synthesis   make synth
 step placement   make place
 step equivalence make equiv
