@@ -175,8 +175,10 @@ the plan as it stood, and the fixes are now part of the specification.
      - A fixed diagonal load is added to R before the Cholesky, larger than
        the rounding error and the pivot floor. It is part of the reference
        model, and all 12 terms stay.
-     - Reference model check of the pivots with and without the load. Bench
-       run test=workload compares the refreshed table with the model.
+     - model/check_diagonal_load.py (make model-check, run in CI): on three
+       captures every pivot passes with the load and a pivot fails without
+       it. Bench run test=workload compares the refreshed table with the
+       model.
    * - S2
      - high
      - With the tx gate closed and sym_ready high, a word taken at edge 0 is

@@ -1073,7 +1073,7 @@ module solver_seq (
         if (tag_now == TAG_BACK_DIAG) begin
             row_mantissa <= eq_data[14:0];
             row_exponent <= eq_data[35:32];
-            spread       <= shift[row] - shift_ref;
+            spread       <= row_shift - shift_ref;
         end
 
         // write queue input
