@@ -29,6 +29,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
 import align_model  # noqa: E402
+import fit_model  # noqa: E402
 import train_model  # noqa: E402
 import tx_model  # noqa: E402
 
@@ -61,7 +62,8 @@ OBS_ZERO = 2
 SETTING_NAMES = ("pa_delay", "pa_scale", "nominal_delay", "capture_skip", "energy_floor", "gain_floor",
                  "pivot_floor", "pa_tail", "capture_timeout", "obs_mode", "pa_compression",
                  "pa_compression_next", "latency_0", "latency_1", "latency_2", "latency_3",
-                 "energy_floor_next")
+                 "energy_floor_next", "pivot_floor_next", "eq_words", "overwrite_first", "overwrite_count",
+                 "overwrite_value")
 
 DEFAULT_SETTINGS = {
     "pa_delay": 30,
@@ -77,6 +79,11 @@ DEFAULT_SETTINGS = {
     "pa_compression": 8192,
     "pa_compression_next": 8192,
     "energy_floor_next": 4096,
+    "pivot_floor_next": 1 << 16,
+    "eq_words": EQ_WORDS,
+    "overwrite_first": 0,
+    "overwrite_count": 0,
+    "overwrite_value": 0,
 }
 
 # The lag that a round finds is the loop delay in core cycles divided by four:
@@ -204,6 +211,27 @@ def capture_of(samples, settings, lag):
         obs = [pa_output(slot(skip + m - lag), settings["pa_scale"], settings["pa_compression"])
                for m in range(align_model.CAPTURE_SAMPLES)]
     return tx, obs
+
+
+def overwritten_code(tx, obs, lag, settings):
+    """Code of a round whose observed capture is overwritten after its gain
+    pass, from the fit stage on."""
+    sums = fit_model.gain_pass(tx, obs, lag)
+    detail = fit_model.gain_result(sums, settings["gain_floor"])
+    changed = list(obs)
+    value = settings["overwrite_value"]
+    sample = (wrap16(value), wrap16(value >> 16))
+    first = settings["overwrite_first"]
+    for index in range(first, first + settings["overwrite_count"]):
+        changed[index] = sample
+    rows = fit_model.basis_rows(tx, changed, lag, detail["norm"])
+    _, overflow = fit_model.writeback(fit_model.normal_equations(rows), detail["exponent"])
+    return fit_model.CODE_EXPONENT if overflow else align_model.CODE_DONE
+
+
+def wrap16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
 
 
 def round_outcome(tx, obs, settings):
@@ -335,8 +363,10 @@ class Case:
                 gain = pack_entry(outcome["gain"])
                 body[at + 1 + lag_index] = (outcome["exponent"] << 48) | (outcome["code"] << 32) | gain
             # Equation SRAM words 0 to 101 of each lag's round, then every
-            # fourth captured sample.
-            if block["lags"] and all(outcome["code"] == align_model.CODE_DONE for outcome in block["lags"]):
+            # fourth captured sample. A round stopped by its first pivot
+            # leaves the equations of the fit stage in words 0 to 89.
+            if block["lags"] and all(outcome["code"] in (align_model.CODE_DONE, fit_model.CODE_PIVOT)
+                                     for outcome in block["lags"]):
                 body[at + 14] = HEADER_WORDS + len(body)
                 for outcome in block["lags"]:
                     body.extend(outcome["eq"].get(word, 0) for word in range(EQ_WORDS))
@@ -456,13 +486,36 @@ def case_fail_silent():
 
 
 def case_fail_zero():
-    case = case_failure("fail_zero", 8, obs_mode=OBS_ZERO)
+    # A second round sees the loop with a pivot floor above every pivot, so
+    # it stops at row 0 and leaves the fit stage's equations in the SRAM.
+    case = case_failure("fail_zero", 8, obs_mode=OBS_ZERO, pivot_floor_next=0xFFFF_FFFF,
+                        eq_words=len(fit_model.ENTRY_PAIRS))
+    case.segment(burst(case.symbols(300)))
     block = case.add_round(1, 0)
     codes = {outcome["code"] for outcome in block["lags"]}
     if codes != {align_model.CODE_LOW_ENERGY}:
         raise SystemExit("fail_zero: the model gives codes %s" % sorted(codes))
     block["fixed_code"] = align_model.CODE_LOW_ENERGY
     block["lag_count"] = 0
+    block = case.add_round(3, 0, obs_mode=OBS_LOOP, pivot_floor=case.settings["pivot_floor_next"])
+    codes = {outcome["code"] for outcome in block["lags"]}
+    if codes != {fit_model.CODE_PIVOT}:
+        raise SystemExit("fail_zero: the model gives codes %s in the second round" % sorted(codes))
+    block["fixed_code"] = fit_model.CODE_PIVOT
+
+    # A third round on ring-1 symbols, whose small exponent 64 full-scale
+    # observed samples overflow once they replace the capture in the fit
+    case.settings.update(overwrite_first=512, overwrite_count=64, overwrite_value=0x1FFF_1FFF)
+    quiet = [case.random.randrange(4, 16) for _ in range(300)]
+    case.segment(burst(quiet))
+    block = case.add_round(4, 0, obs_mode=OBS_LOOP)
+    for lag_index, outcome in enumerate(block["lags"]):
+        code = overwritten_code(block["tx"], block["obs"][lag_index], block["lag_first"] + lag_index,
+                                case.settings)
+        if outcome["code"] != align_model.CODE_DONE or code != fit_model.CODE_EXPONENT:
+            raise SystemExit("fail_zero: the overwritten capture gives codes %d and %d" % (outcome["code"], code))
+        outcome["code"] = code
+    block["fixed_code"] = fit_model.CODE_EXPONENT
     return case
 
 
@@ -480,7 +533,10 @@ def case_fail_range():
 def case_full_scale():
     # The block exponent bounds every equation entry, so a saturated signal
     # completes the round rather than ending it with an overflow.
-    case = case_failure("full_scale", 10, trained=True, pa_scale=65536)
+    # The search window starts one lag below the loop delay's range, so the
+    # lag is found in the first group of four lags.
+    case = case_failure("full_scale", 10, trained=True, pa_scale=65536,
+                        nominal_delay=DEFAULT_SETTINGS["pa_delay"] + LAG_LOW + 15)
     case.tables[0] = scaled_table(case.tables[0], 4, 1)
 
     # Ramp gains up to 1.5 saturate the ramp stage as well.

@@ -59,6 +59,8 @@ module okenite_dpd_tb;
   localparam int CODE_DONE         = 1;
   localparam int CODE_CORE_RESET   = 3;
   localparam int CODE_OBS_RESET    = 4;
+  localparam int CODE_PIVOT        = 8;
+  localparam int CODE_OVERFLOW     = 9;
 
   // ==========================================================================
   // Case file layout
@@ -89,6 +91,11 @@ module okenite_dpd_tb;
   localparam int          SET_PA_NEXT         = 11;
   localparam int          SET_LATENCY         = 12;
   localparam int          SET_FLOOR_NEXT      = 16;
+  localparam int          SET_PIVOT_NEXT      = 17;
+  localparam int          SET_EQ_WORDS        = 18;
+  localparam int          SET_OVERWRITE_FIRST = 19;
+  localparam int          SET_OVERWRITE_COUNT = 20;
+  localparam int          SET_OVERWRITE_VALUE = 21;
 
   localparam int          BURST_TRUNCATE      = 0;
   localparam int          BURST_LATENCY       = 1;
@@ -109,6 +116,7 @@ module okenite_dpd_tb;
   localparam int          ROUND_WAIT_LIMIT    = 200000;
   localparam int          FAIL_PRINT_LIMIT    = 40;
   localparam int          LATENCY_LIMIT       = 24;
+  localparam int          WINDOW_READ_CYCLES  = 6;
 
   // ==========================================================================
   // Ports
@@ -361,6 +369,7 @@ module okenite_dpd_tb;
 
   int   axi_hold_ready;
   real  axi_handshake_time;
+  int   axi_read_cycles;
 
   // Address and data phases of a write, driven from the next falling edge.
   // Returns at the falling edge after the last of the two handshakes.
@@ -460,6 +469,7 @@ module okenite_dpd_tb;
     data = s_axi_rdata;
     response = s_axi_rresp;
     @(posedge clk_axi);
+    axi_read_cycles = $rtoi(($realtime - axi_handshake_time) / (2.0 * period_ns) + 0.5);
   endtask
 
   task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
@@ -1207,8 +1217,8 @@ module okenite_dpd_tb;
     end
   endtask
 
-  // Compares the equation SRAM, words 0 to 101, with the model's round.
-  task automatic verify_equations(input int round, input int lag);
+  // Compares the equation SRAM, from word 0, with the model's round.
+  task automatic verify_equations(input int round, input int lag, input int words);
     logic [31:0] data;
     logic [63:0] expected;
     int          base;
@@ -1218,7 +1228,7 @@ module okenite_dpd_tb;
       return;
     base = base + EQ_WORDS * (lag - int'(round_word(round, 0)[15:0]));
     wrong = 0;
-    for (int word = 0; word < EQ_WORDS; word++) begin
+    for (int word = 0; word < words; word++) begin
       expected = case_data[base + word];
       for (int half = 0; half < 2; half++) begin
         reg_read(WIN_EQ + 16'(8 * word + 4 * half), data);
@@ -1312,7 +1322,7 @@ module okenite_dpd_tb;
           check(live_index == 1, "the trained table is not live after the round");
           verify_table(table_window(live_index), variant, 1, "live table after the swap");
           verify_capture(0, round_result_lag, 16);
-          verify_equations(0, round_result_lag);
+          verify_equations(0, round_result_lag, EQ_WORDS);
         end
       end
     join
@@ -1590,6 +1600,8 @@ module okenite_dpd_tb;
     logic [31:0] data;
     logic [1:0]  response;
     logic [31:0] pattern;
+    logic [15:0] window_base [0:5];
+    window_base = '{WIN_TABLE0, WIN_TABLE1, WIN_RAMP, WIN_CAPTURE_TX, WIN_CAPTURE_OBS + 16'd2048, WIN_EQ};
     reset_all();
 
     // Reset values
@@ -1670,6 +1682,14 @@ module okenite_dpd_tb;
                 "EQ read back");
     end
 
+    // Window read time with every gate closed
+    foreach (window_base[index]) begin
+      read_expect(window_base[index], data, RESP_OKAY);
+      check(axi_read_cycles == WINDOW_READ_CYCLES,
+            $sformatf("window read at 0x%04h with its gate closed: %0d clk_axi cycles, expected %0d",
+                      window_base[index], axi_read_cycles, WINDOW_READ_CYCLES));
+    end
+
     // Unmapped addresses
     read_expect(16'h0050, data, RESP_DECERR);
     read_expect(16'h0FFC, data, RESP_DECERR);
@@ -1723,8 +1743,9 @@ module okenite_dpd_tb;
   // Runs: round outcomes
   // ==========================================================================
   // Segments: 0 short burst, 1 long burst that the capture triggers on,
-  // 2 burst after the round. A round that the model completes (full scale)
-  // must swap; every other one must end with its code and leave TABLE0 live.
+  // 2 burst after the round, 3 and 4 long bursts of later rounds. A round
+  // that the model completes (full scale) must swap; every other one must
+  // end with its code and leave TABLE0 live.
   task automatic run_round_failure();
     int          code;
     int          variant;
@@ -1790,20 +1811,62 @@ module okenite_dpd_tb;
       check(swaps_seen == 0, "a swap after a failed round");
     end
 
-    // fail_silent: a second round on the loop whose peak is below the floor
+    // A second round on the loop: fail_silent with the energy floor above its
+    // peak, fail_zero with the pivot floor above its first pivot
     if (section_count(HDR_ROUNDS) > 1) begin
       obs_mode = OBS_LOOP;
       reg_write(REG_ENERGY_FLOOR, setting(SET_FLOOR_NEXT));
+      reg_write(REG_PIVOT_FLOOR, setting(SET_PIVOT_NEXT));
       events_seen = 32'd0;
       start_round();
       send_segment(3);
       wait_round(code, training_cycles);
       check_round(1, code, training_cycles, variant);
       check(code == int'(round_word(1, 0)[63:48]),
-            $sformatf("round with the energy floor above its peak ended with code %0d", code));
+            $sformatf("second round with raised floors ended with code %0d", code));
+      if (code == CODE_PIVOT)
+        verify_equations(1, round_result_lag, int'(setting(SET_EQ_WORDS)));
       expect_all_bursts(100000);
       reg_check(REG_STATUS, 32'h0000_0007, 32'h0000_0000, "no swap after the second failed round");
     end
+
+    // fail_zero: a third round whose observed capture is overwritten at full
+    // scale once the fit stage has begun, so that the equations overflow
+    if (section_count(HDR_ROUNDS) > 2)
+      run_overwritten_round(2, 4);
+  endtask
+
+  // Capture writes are accepted once the capture is complete, so software
+  // can change the samples between the gain pass and the fit passes. The
+  // exponent from the gain pass then no longer bounds the equations.
+  task automatic run_overwritten_round(input int round, input int segment);
+    int          code;
+    int          variant;
+    int          polls;
+    logic [31:0] status;
+    reg_write(REG_ENERGY_FLOOR, setting(SET_ENERGY_FLOOR));
+    reg_write(REG_PIVOT_FLOOR, setting(SET_PIVOT_FLOOR));
+    events_seen = 32'd0;
+    start_round();
+    send_segment(segment);
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls = polls + 1;
+    end while (status[15:12] != 4'd4 && status[ST_ROUND_BUSY] && polls < 20000);
+    check(status[15:12] == 4'd4, $sformatf("round %0d never seen in its fit stage (STATUS 0x%04h)", round,
+                                           status[15:0]));
+    for (int sample = 0; sample < int'(setting(SET_OVERWRITE_COUNT)); sample++)
+      write_expect(WIN_CAPTURE_OBS + 16'(4 * (int'(setting(SET_OVERWRITE_FIRST)) + sample)),
+                   setting(SET_OVERWRITE_VALUE), RESP_OKAY);
+    reg_read(REG_STATUS, status);
+    check(status[15:12] == 4'd4, "fit stage over before the capture was overwritten");
+    wait_round(code, training_cycles);
+    check_round(round, code, training_cycles, variant);
+    check(code == CODE_OVERFLOW, $sformatf("round on an overwritten capture ended with code %0d", code));
+    expect_all_bursts(100000);
+    reg_check(REG_STATUS, 32'h0000_0007, 32'h0000_0000, "no swap after the overflow");
+    verify_table(WIN_TABLE0, 0, 8, "live table after the overflow");
   endtask
 
   // ==========================================================================
