@@ -220,7 +220,7 @@ the plan as it stood, and the fixes are now part of the specification.
        times too small, and extrapolated segments above G add more. The
        exponent is then too small and a valid capture overflows.
      - The gain pass runs over all 1,024 samples and records the peak
-       |y|^2. The exponent comes from the energies times the square of the
+       ``|y|^2``. The exponent comes from the energies times the square of the
        largest segment weight at that peak.
      - Bench run test=full_scale (saturated table and full-scale observation
        complete the round without overflow), and a capture with a quiet start

@@ -412,9 +412,11 @@ at most 2^steps. The exponent is e = max(0, bitlength(Ex) + steps - 30).
 The exponent bounds every entry. A basis value is at most ``|yn|`` times the
 largest weight over 2, and ``sum |yn|^2 = |h|^2 Ey = |c|^2 / Ey <= Ex`` by the
 Cauchy-Schwarz inequality, so R_ii <= Ex 2^steps < 2^(30+e). The same
-inequality gives ``|R_ij| <= sqrt(R_ii R_jj)`` and ``|p_i| <= sqrt(R_ii Ex)``. Code 9
-can therefore be reached only through rounding at the edge of the bound, and
-no stimulus at the ports provokes it.
+inequality gives ``|R_ij| <= sqrt(R_ii R_jj)`` and ``|p_i| <= sqrt(R_ii Ex)``. A
+capture that the gain pass has measured therefore never overflows, even at
+full scale. Code 9 is reached only when the capture changes after the gain
+pass, which software can do by writing the capture windows once the capture
+is complete (their write lock ends there).
 
 6.4 Normalization, segments and basis
 -------------------------------------
@@ -710,7 +712,9 @@ solve       u_gate_solve  clk_solve   3,043   85.4, 96.6
 ==========  ============  ==========  ======  ====================
 
 The gated sinks number 10,816, eight of them SRAM clock pins, against 12,260
-scan flops in all domains, so about 88% of the clk_core flops are gated. The
+scan flops in all four clock domains. At least 88% of the clk_core flops are
+therefore gated, since the flops of clk_dac, clk_axi and clk_obs count in the
+total. The share among clk_core flops alone is measured with the clock tree. The
 ungated clk_core sinks are the symbol input, training control, core window,
 gate enable registers, FIFO read side and synchronizers.
 
@@ -1171,9 +1175,9 @@ follows from the first synthesis and placement.
 * No region guides are used, because the placer treats every region as a
   fence.
 * The chains hold about 770 flops each, against about 600 planned.
-* Code 9 cannot be reached once the exponent bound holds. Its check stays,
-  and it was exercised only in the unit simulation with the exponent forced
-  to 0.
+* Code 9 cannot be reached by any capture that the gain pass measured, since
+  the exponent bound holds for it. It is still reached when software
+  overwrites the capture after the gain pass, and the testbench does so.
 
 17. References
 ==============
