@@ -7,7 +7,8 @@ LAYPNR    ?= /usr/local/bin/laypnr
 EQCHECK   ?= eqcheck
 FLOW_HOME ?= /opt/orfs/flow
 
-TOOL_THREADS ?= 4
+TOOL_THREADS  ?= 4
+ROUTE_THREADS ?= 8
 
 # ------------------------------------------------------------------------------
 # Libraries at the slow corner
@@ -47,16 +48,32 @@ ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 ORFS_LOGS    = $(ORFS_WORK)/logs/asap7/$(DESIGN)/base
 ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
 
+# laypnr's own commands and options: the tree builder's skew bound (without
+# it, skew is spent on timing), the trunk's layers before global routing, and
+# hold repair on the extracted routes after detailed routing.
+CTS_SKEW_ARGS = -max_skew 40
+ROUTE_HOOKS   = tools/trunk_layers.tcl tools/routed_repair.tcl
+
 # The netlist comes from gatesyn: -o keeps the flow's own synthesis from running.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
            OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS) \
+           CTS_SKEW_ARGS="$(CTS_SKEW_ARGS)" \
+           PRE_GLOBAL_ROUTE_TCL=$(abspath tools/trunk_layers.tcl) \
+           POST_DETAIL_ROUTE_TCL=$(abspath tools/routed_repair.tcl) \
            VERILOG_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(abspath $(SDC_FUNC)) \
            SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
            -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-# Overflow, tightest area and wire length of a global route
-ROUTE_SUMMARY = grep -h "GRT-9038\|GRT-9011\|GRT-0018\|^Total  "
+# Overflow, tightest area and wire length of a global route. GRT-9038 is
+# printed after each of the router's own iterations, so only the first is
+# kept, and the final overflow is read from the congestion table's total.
+ROUTE_SUMMARY = awk '/GRT-9038/ && !seen { print; seen = 1 } /GRT-9011|GRT-0018/ { print } \
+                     /^Total  / { print "Final overflow: " $$9 " tracks (congestion table total)"; total = 1 } \
+                     END { if (!total) { print "Final overflow: no congestion table in the log"; exit 1 } }'
+
+# Violations and wire length of the detailed route
+DRT_SUMMARY = grep -h "DRT-0198\|DRT-0199\|Total wire length =\|Total number of vias =\|violations"
 
 # A script of the project's in laypnr, with the flow's libraries and settings
 ORFS_RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(RUN_LOG) RUN_SCRIPT=$(abspath $(RUN_SCRIPT))
