@@ -1,5 +1,5 @@
 # ==============================================================================
-# Makefile : okenite_dpd synthesis, floorplan, placement and checks
+# Makefile : okenite_dpd implementation, checks and hand-off views
 # ==============================================================================
 
 DESIGN      := okenite_dpd
@@ -15,16 +15,26 @@ REPORTS       = $(BUILD)/reports
 FLOORPLAN_DEF = $(BUILD)/$(DESIGN)_floorplan.def
 PLACED_DEF    = $(BUILD)/$(DESIGN)_placed.def
 PICTURE       = $(BUILD)/$(DESIGN)_placed.png
+FINAL_DEF     = $(BUILD)/$(DESIGN)_final.def
+FINAL_GDS     = $(BUILD)/$(DESIGN)_final.gds
+ROUTE_PICTURE = $(BUILD)/$(DESIGN)_routed.png
+VIEWS         = $(BUILD)/views
+VIEW_FILES    = $(addprefix $(VIEWS)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .spef .sdc _shift.sdc)
 EQUIV_DIR     = $(BUILD)/equiv
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place early picture doc-picture check-floorplan equiv ci model-check FORCE
+.PHONY: synth floorplan place cts route final views early picture route-picture doc-picture \
+        check-floorplan equiv ci model-check FORCE
 .DELETE_ON_ERROR:
 
 synth:           $(SYNTH_NETLIST)
 floorplan:       $(ORFS_RESULTS)/2_floorplan.odb
 place:           $(REPORTS)/place.rpt
+cts:             $(REPORTS)/cts.rpt
+route:           $(REPORTS)/route.rpt
+final:           $(FINAL_DEF) $(FINAL_GDS) $(REPORTS)/clocks.rpt
+views:           $(VIEW_FILES)
 early:           $(PLACED_DEF)
 picture:         $(PICTURE)
 check-floorplan: $(REPORTS)/check_floorplan.rpt
@@ -56,7 +66,10 @@ endef
 
 FLOORPLAN_SCRIPTS = flow/config.mk flow/set_rc.tcl flow/floorplan.tcl flow/macros.tcl \
                     flow/scan_swap.tcl flow/pdn.tcl flow/check_grid.tcl
-PLACE_SCRIPTS     = flow/config.mk flow/set_rc.tcl flow/pins.tcl
+PLACE_SCRIPTS     = flow/config.mk flow/set_rc.tcl flow/pins.tcl flow/scan_stitch.tcl flow/port_buffers.tcl
+CTS_SCRIPTS       = flow/config.mk flow/set_rc.tcl flow/clock_prep.tcl flow/post_cts.tcl $(SDC_FUNC)
+ROUTE_SCRIPTS     = flow/config.mk flow/set_rc.tcl $(ROUTE_HOOKS)
+FINAL_SCRIPTS     = flow/config.mk flow/set_rc.tcl
 
 $(STAMPS)/synth.sum: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(SYNTH_CMD))
@@ -66,6 +79,25 @@ $(STAMPS)/floorplan.sum: $(SYNTH_NETLIST) FORCE
 
 $(STAMPS)/place.sum: $(ORFS_RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,$(ORFS_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS),$(ORFS))
+
+$(STAMPS)/cts.sum: $(ORFS_RESULTS)/3_place.odb FORCE
+	$(call stamp,$(ORFS_RESULTS)/3_place.odb $(CTS_SCRIPTS),$(ORFS))
+
+$(STAMPS)/route.sum: $(ORFS_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(ORFS_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS),$(ORFS))
+
+$(STAMPS)/final.sum: $(ORFS_RESULTS)/5_route.odb FORCE
+	$(call stamp,$(ORFS_RESULTS)/5_route.odb $(FINAL_SCRIPTS),$(ORFS))
+
+# A layout stage in the flow, with its log and its run time in seconds
+define layout_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "$(1): log $(LOGS)/$(1).log"
+	@start=$$(date +%s); \
+	    $(ORFS) $(2) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }; \
+	    echo "$(1) $$(( $$(date +%s) - start )) s" > $(REPORTS)/runtime_$(1).txt
+	@cat $(REPORTS)/runtime_$(1).txt
+endef
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -80,19 +112,19 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 # Floorplan, macros, taps, power grid and scan swap
 # ------------------------------------------------------------------------------
 $(ORFS_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
-	@mkdir -p $(ORFS_RESULTS) $(LOGS)
-	@echo "floorplan: log $(LOGS)/floorplan.log"
+	@mkdir -p $(ORFS_RESULTS)
 	@cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
 	@cp $(SDC_FUNC) $(ORFS_RESULTS)/1_2_yosys.sdc
-	@$(ORFS) do-1_synth do-floorplan > $(LOGS)/floorplan.log 2>&1 || { tail -20 $(LOGS)/floorplan.log; exit 1; }
+	$(call layout_stage,floorplan,do-1_synth do-floorplan)
 	@grep -h "^Floorplan:\|^Macro \|^Scan swap:\|PSM-0040" $(LOGS)/floorplan.log
 
 # ------------------------------------------------------------------------------
 # Placement through detailed placement
 # ------------------------------------------------------------------------------
 $(ORFS_RESULTS)/3_place.odb: $(STAMPS)/place.sum
-	@echo "placement: log $(LOGS)/place.log"
-	@$(ORFS) do-place > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
+	$(call layout_stage,place,do-place)
+	@grep -h "^Scan chain" $(LOGS)/place.log
+	@cp $(ORFS_REPORTS)/scan_chains.rpt $(REPORTS)/scan_chains.rpt
 
 $(REPORTS)/place.rpt: RUN_SCRIPT = flow/report_place.tcl
 $(REPORTS)/place.rpt: RUN_LOG    = report_place
@@ -104,6 +136,110 @@ $(REPORTS)/place.rpt: $(ORFS_RESULTS)/3_place.odb flow/report_place.tcl
 	    $(ORFS_RUN) > $(LOGS)/report_place.log 2>&1 || { tail -20 $(LOGS)/report_place.log; exit 1; }
 	@{ echo; echo "Global route estimate"; $(ROUTE_SUMMARY) $(LOGS)/report_place.log | sed 's/^/  /'; } >> $@
 	@cat $@
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+$(ORFS_RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
+	$(call layout_stage,cts,do-cts)
+
+$(REPORTS)/cts.rpt: RUN_SCRIPT = flow/report_stage.tcl
+$(REPORTS)/cts.rpt: RUN_LOG    = report_cts
+$(REPORTS)/cts.rpt: $(ORFS_RESULTS)/4_cts.odb flow/report_stage.tcl
+	@echo "clock tree report: $@"
+	@env STAGE=4_cts STAGE_REPORT=$(abspath $@) $(ORFS_RUN) > $(LOGS)/$(RUN_LOG).log 2>&1 \
+	    || { tail -20 $(LOGS)/$(RUN_LOG).log; exit 1; }
+	@cat $(REPORTS)/runtime_cts.txt >> $@
+	@cat $@
+
+# ------------------------------------------------------------------------------
+# Global and detailed routing
+# ------------------------------------------------------------------------------
+$(ORFS_RESULTS)/5_route.odb: $(STAMPS)/route.sum
+	$(call layout_stage,route,NUM_CORES=$(ROUTE_THREADS) do-route)
+
+$(REPORTS)/route.rpt: RUN_SCRIPT = flow/report_stage.tcl
+$(REPORTS)/route.rpt: RUN_LOG    = report_route
+$(REPORTS)/route.rpt: $(ORFS_RESULTS)/5_route.odb flow/report_stage.tcl
+	@echo "routing report: $@"
+	@env STAGE=5_route STAGE_REPORT=$(abspath $@) $(ORFS_RUN) > $(LOGS)/$(RUN_LOG).log 2>&1 \
+	    || { tail -20 $(LOGS)/$(RUN_LOG).log; exit 1; }
+	@{ echo; echo "Global route"; $(ROUTE_SUMMARY) $(ORFS_LOGS)/5_1_grt.log | sed 's/^/  /'; \
+	   echo; echo "Detailed route"; $(DRT_SUMMARY) $(ORFS_LOGS)/5_2_route.log | sed 's/^/  /'; \
+	   echo; cat $(REPORTS)/runtime_route.txt; } >> $@
+	@cat $@
+
+# ------------------------------------------------------------------------------
+# Fill, final database, DEF and GDS
+# ------------------------------------------------------------------------------
+$(ORFS_RESULTS)/6_final.gds: $(STAMPS)/final.sum
+	$(call layout_stage,final,do-finish do-gds)
+
+$(FINAL_DEF): $(ORFS_RESULTS)/6_final.gds
+	cp $(ORFS_RESULTS)/6_final.def $@
+
+$(FINAL_GDS): $(ORFS_RESULTS)/6_final.gds
+	cp $< $@
+
+$(REPORTS)/clocks.rpt: RUN_SCRIPT = flow/report_clocks.tcl
+$(REPORTS)/clocks.rpt: RUN_LOG    = report_clocks
+$(REPORTS)/clocks.rpt: $(ORFS_RESULTS)/6_final.gds flow/report_clocks.tcl
+	@echo "clock report: $@"
+	@for corner in slow fast; do \
+	    env CLOCK_REPORT=$(abspath $@)_$$corner SPEF_FILE=$(ORFS_RESULTS)/6_final.spef \
+	        $(ORFS_RUN) CORNERS=$$corner > $(LOGS)/$(RUN_LOG)_$$corner.log 2>&1 \
+	        || { tail -20 $(LOGS)/$(RUN_LOG)_$$corner.log; exit 1; }; \
+	done
+	@cat $@_slow $@_fast > $@ && rm $@_slow $@_fast
+	@cat $@
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# The constraints and the abstract come first. Each corner's timing model is
+# then written in a session of its own.
+$(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN).lef \
+$(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib: RUN_SCRIPT = flow/write_views.tcl
+
+VIEW_ENV = VIEWS_DIR=$(abspath $(VIEWS)) SPEF_FILE=$(ORFS_RESULTS)/6_final.spef \
+           SHIFT_SDC=$(abspath constraints/shift.sdc)
+
+$(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN).lef &: $(ORFS_RESULTS)/6_final.gds flow/write_views.tcl $(SDC_FUNC)
+	@mkdir -p $(VIEWS)
+	@echo "views: LEF and functional constraints"
+	@env $(VIEW_ENV) VIEW_PART=func $(ORFS_RUN) RUN_LOG_NAME_STEM=views_func > $(LOGS)/views_func.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_func.log; exit 1; }
+
+$(VIEWS)/$(DESIGN)_shift.sdc: $(ORFS_RESULTS)/6_final.gds flow/write_views.tcl constraints/shift.sdc
+	@mkdir -p $(VIEWS)
+	@echo "views: shift constraints"
+	@env $(VIEW_ENV) VIEW_PART=shift $(ORFS_RUN) RUN_LOG_NAME_STEM=views_shift > $(LOGS)/views_shift.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_shift.log; exit 1; }
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).sdc flow/write_views.tcl
+	@echo "views: timing model at the $* corner"
+	@env $(VIEW_ENV) VIEW_PART=model $(ORFS_RUN) CORNERS=$* RUN_LOG_NAME_STEM=views_$* \
+	    > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+
+$(VIEWS)/$(DESIGN).gds: $(ORFS_RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v: $(ORFS_RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $(ORFS_RESULTS)/6_final.v $@
+
+$(VIEWS)/$(DESIGN).spef: $(ORFS_RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $(ORFS_RESULTS)/6_final.spef $@
+
+route-picture: $(ROUTE_PICTURE)
+
+$(ROUTE_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	@echo "picture: $@"
+	@env PLACED_DEF=$(abspath $(FINAL_DEF)) PICTURE=$(abspath $@) FLOW_HOME=$(FLOW_HOME) \
+	    QT_QPA_PLATFORM=offscreen TMPDIR=/tmp openroad -no_init -exit flow/picture.tcl > $(LOGS)/route_picture.log 2>&1 \
+	    || { tail -20 $(LOGS)/route_picture.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # DEF views of the floorplan and the placed design

@@ -77,12 +77,37 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Scan chains per clock domain, stitched by location after global placement
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS            = clk_core:13 clk_axi:1 clk_dac:1 clk_obs:1
+export SCAN_BAND_UM           = 10.8
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+# The trunk root is SLVT and the rest of the tree LVT. The trunk gets its own
+# rule after the tree, so the tree builder applies none. CTS_SKEW_ARGS, the
+# tree builder's own skew bound, comes with the tool's command line.
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_prep.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export CTS_ARGS               = -apply_ndr none -root_buf BUFx16f_ASAP7_75t_SL \
+                                -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+                                $(CTS_SKEW_ARGS)
+
+# The port budgets move with the tree, so the post-tree hook reads the SDC
+# again and repairs there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC               = $(PROJECT_DIR)/constraints/func.sdc
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
 # ------------------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------------------
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
 
 # ------------------------------------------------------------------------------
 # Run control

@@ -1,5 +1,5 @@
 # ==============================================================================
-# picture.tcl : layout picture of the placed design
+# picture.tcl : layout picture of a placed or routed DEF
 # ==============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7/lef

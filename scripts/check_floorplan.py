@@ -41,6 +41,22 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_outputs(paths):
+    outputs = {}
+    for path in paths:
+        macro = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+                outputs[macro] = set()
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION" and words[1] == "OUTPUT":
+                outputs[macro].add(pin)
+    return outputs
+
+
 def read_def(path):
     text = Path(path).read_text()
     design = {"components": [], "pins": [], "rows": [], "grid_layers": set(), "grid_pin_layers": set()}
@@ -84,6 +100,12 @@ def read_def(path):
 
     special = section(text, "SPECIALNETS")
     design["grid_layers"].update(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", special))
+
+    design["nets"] = {}
+    for entry in entries(section(text, "NETS")):
+        head = entry.split("+")[0]
+        name = head.split()[0]
+        design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
     return design
 
 
@@ -284,6 +306,134 @@ def check_scan(report, design):
                  + (f", such as {plain[0]}" if plain else ""))
 
 
+class Netlist:
+    """Pins of each net, with drivers told apart by the LEF's output pins."""
+
+    def __init__(self, design, outputs):
+        self.master = {c["name"]: c["master"] for c in design["components"]}
+        self.outputs = outputs
+        self.net_of = {}
+        self.loads = {}
+        self.driver = {}
+        for net, pins in design["nets"].items():
+            self.loads[net] = []
+            for component, pin in pins:
+                if component == "PIN":
+                    self.driver.setdefault(net, ("PIN", pin))
+                    continue
+                self.net_of[(component, pin)] = net
+                if pin in outputs.get(self.master.get(component, ""), ()):
+                    self.driver[net] = (component, pin)
+                else:
+                    self.loads[net].append((component, pin))
+
+    def kind(self, component):
+        return re.match(r"[A-Z]+", self.master.get(component, "")).group(0) if component in self.master else ""
+
+    def scan_loads(self, net):
+        """SI pins reached from a net through buffers and inverters, with the
+        number of inverters on the way to each."""
+        found, nets, seen = [], [(net, 0)], set()
+        while nets:
+            current, inversions = nets.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for component, pin in self.loads.get(current, []):
+                kind = self.kind(component)
+                if pin == "SI" and self.master[component].startswith("SDFH"):
+                    found.append((component, inversions))
+                elif kind in ("BUF", "HB", "INV") and pin == "A":
+                    nets.append((self.net_of.get((component, "Y")), inversions + (kind == "INV")))
+        return found
+
+    def source_port(self, net):
+        """Port behind a net, through buffers, inverters and clock gates."""
+        for _ in range(64):
+            driver = self.driver.get(net)
+            if driver is None:
+                return None
+            component, pin = driver
+            if component == "PIN":
+                return pin
+            kind = self.kind(component)
+            if kind == "ICG":
+                net = self.net_of.get((component, "CLK"))
+            elif kind in ("BUF", "INV", "HB"):
+                net = self.net_of.get((component, "A"))
+            else:
+                return None
+        return None
+
+
+def check_chains(report, design, outputs, settings):
+    netlist = Netlist(design, outputs)
+    plan = dict(entry.split(":") for entry in settings["SCAN_CHAINS"].split())
+    flops = [c["name"] for c in design["components"] if c["master"].startswith("SDFH")]
+    domain = {flop: netlist.source_port(netlist.net_of.get((flop, "CLK"))) for flop in flops}
+
+    chains, problems = [], []
+    for index in range(16):
+        port_net = next((net for net, pins in design["nets"].items() if ("PIN", f"scan_in[{index}]") in pins), None)
+        chain = []
+        net = port_net
+        while net is not None and len(chain) <= len(flops):
+            following = netlist.scan_loads(net)
+            if len(following) != 1:
+                if following:
+                    problems.append(f"chain {index} forks after {len(chain)} flops")
+                break
+            flop, inversions = following[0]
+            if inversions % 2:
+                problems.append(f"chain {index} has {inversions} inverters before {flop}")
+            chain.append(flop)
+            net = netlist.net_of.get((flop, "QN"))
+        chains.append(chain)
+
+        gate = [c for c, pin in netlist.loads.get(net, []) if pin == "A" and netlist.kind(c) == "AND"]
+        gated_net = netlist.net_of.get((gate[0], "Y")) if gate else None
+        enable = netlist.source_port(netlist.net_of.get((gate[0], "B"))) if gate else None
+        if not chain or not gate or enable != "scan_en":
+            problems.append(f"chain {index} stops after {len(chain)} flops without a scan_en gate")
+            continue
+        out_port = None
+        inverters = 0
+        while gated_net is not None and out_port is None:
+            ports = [pin for c, pin in design["nets"][gated_net] if c == "PIN"]
+            buffers = [c for c, pin in netlist.loads.get(gated_net, []) if netlist.kind(c) in ("BUF", "HB", "INV")]
+            out_port = ports[0] if ports else None
+            inverters += bool(buffers and not ports and netlist.kind(buffers[0]) == "INV")
+            gated_net = netlist.net_of.get((buffers[0], "Y")) if buffers and not ports else None
+        if out_port != f"scan_out[{index}]" or inverters % 2:
+            problems.append(f"chain {index} ends at {out_port} through {inverters} inverters")
+        if re.search(r"(^|/)meta[^/]*\$_DFF", chain[-1]):
+            problems.append(f"chain {index} ends on synchronizer stage {chain[-1]}")
+
+    report.check("scan chain ports", not problems,
+                 f"{sum(1 for c in chains if c)} of 16 chains from scan_in to scan_out through a scan_en gate"
+                 + (f", not: {'; '.join(problems[:3])}" if problems else ""))
+
+    mixed = [index for index, chain in enumerate(chains) if len({domain[f] for f in chain}) != 1]
+    report.check("scan chain clocks", not mixed,
+                 f"{16 - len(mixed)} of 16 chains in one clock" + (f", not {mixed[:4]}" if mixed else ""))
+
+    stitched = [flop for chain in chains for flop in chain]
+    missing = set(flops) - set(stitched)
+    report.check("scan flops in chains", not missing and len(stitched) == len(set(stitched)),
+                 f"{len(set(stitched))} of {len(flops)} SDFH flops in a chain, {len(stitched) - len(set(stitched))} twice")
+
+    wrong = []
+    for clock, count in plan.items():
+        own = [len(chain) for chain in chains if chain and domain[chain[0]] == clock]
+        total = sum(1 for flop in flops if domain[flop] == clock)
+        expected = {total // int(count), -(-total // int(count))}
+        if len(own) != int(count) or not set(own) <= expected:
+            wrong.append(f"{clock}: {len(own)} chains of {sorted(set(own))} for {total} flops")
+    report.check("scan chain lengths", not wrong,
+                 "balanced per clock: " + ", ".join(f"{clock} {count}" for clock, count in plan.items())
+                 + (f", not {'; '.join(wrong)}" if wrong else ""))
+
+
 # ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
@@ -308,7 +458,8 @@ def main():
         check_pins(report, placed, sizes, settings)
         check_layers(report, placed, settings)
         check_scan(report, placed)
-    except (OSError, KeyError, ValueError, AttributeError, TypeError) as error:
+        check_chains(report, placed, read_lef_outputs(args.lef), settings)
+    except (OSError, KeyError, ValueError, AttributeError, TypeError, IndexError) as error:
         report.check("inputs readable", False, f"{type(error).__name__}: {error}")
 
     summary = f"{len(report.lines) - report.failed} passed, {report.failed} failed"

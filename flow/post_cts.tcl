@@ -1,0 +1,149 @@
+# ==============================================================================
+# post_cts.tcl : clock trunk rules, port budgets again, timing repair
+# ==============================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ------------------------------------------------------------------------------
+# Trunk from the clk_core pin to the four regional gates
+# ------------------------------------------------------------------------------
+proc net_driver {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin getIoType] eq "OUTPUT"} {
+            return [$pin getInst]
+        }
+    }
+    return NULL
+}
+
+set trunk_nets  [dict create]
+set trunk_cells [dict create]
+foreach region {tx cap fit solve} {
+    set net [[[$block findInst u_gate_$region/u_icg] findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        dict set trunk_nets [$net getName] $net
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+            break
+        }
+        dict set trunk_cells [$driver getName] $driver
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# Trunk buffers in SLVT
+foreach {name inst} $trunk_cells {
+    set master_name [[$inst getMaster] getName]
+    regsub {_ASAP7_75t_[LR]$} $master_name _ASAP7_75t_SL fast_name
+    if {$fast_name ne $master_name && [$db findMaster $fast_name] ne "NULL"} {
+        replace_cell $name $fast_name
+    }
+}
+
+# Double width and spacing. The router holds nets of this rule to M6 and M7.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach name [dict keys $trunk_nets] {
+    assign_ndr -ndr clock_trunk -net $name
+}
+utl::report "Clock trunk: [dict size $trunk_nets] nets, [dict size $trunk_cells] buffers in SLVT"
+
+# ------------------------------------------------------------------------------
+# clk_dac and clk_axi padded to clk_core
+# ------------------------------------------------------------------------------
+# Their trees are shallow and arrive 100 to 170 ps before clk_core, which
+# costs hold buffers on every crossing. Buffers in series at each root bring
+# the mean register arrival within 15 ps of clk_core's at the slow corner.
+proc mean_arrival {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_register_clock"] {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set core_arrival [mean_arrival clk_core]
+foreach clock {clk_dac clk_axi} {
+    set port [$block findBTerm $clock]
+    set box  [$port getBBox]
+    set location [list [expr {double([$box xMin]) / [$block getDbUnitsPerMicron]}] \
+                       [expr {double([$box yMin]) / [$block getDbUnitsPerMicron]}]]
+    set before [mean_arrival $clock]
+    set arrival $before
+    set count 0
+    while {$core_arrival - $arrival > 15.0 && $count < 16} {
+        set pad [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$port getNet] getName] \
+                     -buffer_name ${clock}_pad -net_name ${clock}_pad -location $location]
+        set_dont_touch $pad
+        estimate_parasitics -placement
+        set arrival [mean_arrival $clock]
+        incr count
+    }
+    utl::report [format "Clock pad: %s %d buffers, mean arrival %.1f to %.1f ps against clk_core %.1f ps" \
+                     $clock $count $before $arrival $core_arrival]
+}
+
+# ------------------------------------------------------------------------------
+# Port budgets from the built tree
+# ------------------------------------------------------------------------------
+# at_mean_arrival reads clock_tree_built, so the SDC is read again to move
+# every port budget onto the mean arrival of the propagated clock.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Slew on the scan nets
+# ------------------------------------------------------------------------------
+# scan_en and scan_in are constants under case analysis here, and the
+# estimate leaves constant nets without wires, so repair passed over an
+# inverter of the scan_en tree that drove 11 loads at 0.323 ns against the
+# 0.32 ns limit. Their slews are repaired with the case analysis lifted and
+# the wires estimated again, with a margin for extraction.
+unset_case_analysis [get_ports {scan_en scan_in*}]
+estimate_parasitics -placement
+repair_design -slew_margin 10
+
+# Repair may not touch the kept port buffers, so an output port buffer with a
+# slow edge is sized up here. The scan_out buffers stand by their chain's
+# last flop and drive the wire to the east edge.
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    set output [$inst findITerm Y]
+    if {![$inst isDoNotTouch] || ![string match BUF* $master_name] || $output eq "NULL"
+        || [$output getNet] eq "NULL" || [llength [[$output getNet] getBTerms]] == 0} {
+        continue
+    }
+    if {[get_property [get_pins [$inst getName]/Y] slew_max] > 200.0} {
+        $inst setDoNotTouch 0
+        replace_cell [$inst getName] BUFx6f_ASAP7_75t_R
+        $inst setDoNotTouch 1
+        utl::report "Port buffer [$inst getName]: $master_name to BUFx6f_ASAP7_75t_R"
+    }
+}
+set_case_analysis 0 [get_ports {scan_en scan_in*}]
+estimate_parasitics -placement
+
+report_clock_latency -digits 1
+report_tns
+report_wns
+
+# ------------------------------------------------------------------------------
+# Repair at both corners and legalize
+# ------------------------------------------------------------------------------
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_latency -digits 1
+report_tns
+report_wns
+report_worst_slack -min
