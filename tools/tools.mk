@@ -72,6 +72,9 @@ ROUTE_SUMMARY = awk '/GRT-9038/ && !seen { print; seen = 1 } /GRT-9011|GRT-0018/
                      /^Total  / { print "Final overflow: " $$9 " tracks (congestion table total)"; total = 1 } \
                      END { if (!total) { print "Final overflow: no congestion table in the log"; exit 1 } }'
 
+# Outline, SRAMs, scan swap and the grid's connectivity from the floorplan log
+FLOORPLAN_SUMMARY = grep -h "^Floorplan:\|^Macro \|^Scan swap:\|PSM-0040"
+
 # Violations and wire length of the detailed route
 DRT_SUMMARY = grep -h "DRT-0198\|DRT-0199\|Total wire length =\|Total number of vias =\|violations"
 
