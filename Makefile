@@ -116,7 +116,7 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	@cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
 	@cp $(SDC_FUNC) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(call layout_stage,floorplan,do-1_synth do-floorplan)
-	@grep -h "^Floorplan:\|^Macro \|^Scan swap:\|PSM-0040" $(LOGS)/floorplan.log
+	@$(FLOORPLAN_SUMMARY) $(LOGS)/floorplan.log
 
 # ------------------------------------------------------------------------------
 # Placement through detailed placement
@@ -300,3 +300,60 @@ $(REPORTS)/equiv.rpt: $(EQUIV_DIR)/net/netlist.v $(SYNTH_NETLIST) $(EQUIV_JOB)
 	@$(EQUIV_JOB_CMD) > $(EQUIV_DIR)/job.yaml
 	@$(EQUIV_CMD) > $@.new 2>&1; status=$$?; tail -3 $@.new; \
 	    if [ $$status -eq 0 ]; then mv $@.new $@; else echo "equivalence: check ended with exit $$status"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Own checks on the final layout
+# ------------------------------------------------------------------------------
+include tools/checks.mk
+
+CHECK_DIR     = $(BUILD)/checks
+CELL_MODELS   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_MODELS    = $(sort $(wildcard tb/models/*.v))
+FINAL_NETLIST = $(ORFS_RESULTS)/6_final.v
+SCAN_REPORT   = $(ORFS_REPORTS)/scan_chains.rpt
+
+.PHONY: scan-shift reset-x reset-x-rtl reset-x-synth reset-x-final slvt-share clock-targets own-checks signoff
+
+scan-shift: final
+	python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --chains $(SCAN_REPORT) --kit $(CELL_MODELS) \
+	    --models $(SIM_MODELS) --work $(CHECK_DIR)/scan_shift --simulator "$(CHECK_SIM)" --report $(REPORTS)/scan_shift.rpt
+
+reset-x: reset-x-rtl reset-x-synth reset-x-final
+
+reset-x-rtl:
+	python3 scripts/reset_x_sim.py --design design.json --models $(SIM_MODELS) --work $(CHECK_DIR)/reset_x_rtl \
+	    --simulator "$(CHECK_SIM)" --report $(REPORTS)/reset_x_rtl.rpt
+
+reset-x-synth: synth
+	python3 scripts/reset_x_sim.py --netlist $(SYNTH_NETLIST) --kit $(CELL_MODELS) --models $(SIM_MODELS) \
+	    --work $(CHECK_DIR)/reset_x_synth --simulator "$(CHECK_SIM)" --report $(REPORTS)/reset_x_synth.rpt
+
+reset-x-final: final
+	python3 scripts/reset_x_sim.py --netlist $(FINAL_NETLIST) --kit $(CELL_MODELS) --models $(SIM_MODELS) \
+	    --work $(CHECK_DIR)/reset_x_final --simulator "$(CHECK_SIM)" --report $(REPORTS)/reset_x_final.rpt
+
+slvt-share: final
+	python3 scripts/slvt_share.py --def $(FINAL_DEF) --lef $(CHECK_LEFS) --report $(REPORTS)/slvt_share.rpt
+
+clock-targets: final
+	python3 scripts/check_clocks.py $(REPORTS)/clocks.rpt | tee $(REPORTS)/clock_targets.rpt
+
+# Every own check runs, and a miss fails the target after all have run.
+own-checks:
+	@failed=0; \
+	for check in check-floorplan scan-shift reset-x slvt-share clock-targets; do \
+	    $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAILED"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Sign-off: every stage to GDS and views, the sign-off command, the own checks
+# ------------------------------------------------------------------------------
+SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
+SIGNOFF_CORES ?= 8
+
+signoff: final views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

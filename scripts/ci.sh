@@ -41,7 +41,7 @@ mkdir -p "${CI_DIR}"
 # The function checks read only the sources, so they run beside synthesis and
 # placement. The early checks wait for them, so that no two sign-off runs
 # share the machine.
-signoff run "${CONFIG}" --only lock,design,bench,mutants -j "${CORES}" --out "${CI_DIR}/function" \
+signoff run "${CONFIG}" --only lock,design,bench,coverage,mutants -j "${CORES}" --out "${CI_DIR}/function" \
     > "${CI_DIR}/function.log" 2>&1 &
 function_pid=$!
 
