@@ -714,7 +714,7 @@ solve       u_gate_solve  clk_solve   3,043   85.4, 96.6
 The gated sinks number 10,816, eight of them SRAM clock pins, against 12,260
 scan flops in all four clock domains. At least 88% of the clk_core flops are
 therefore gated, since the flops of clk_dac, clk_axi and clk_obs count in the
-total. The share among clk_core flops alone is measured with the clock tree. The
+total. Among the clk_core flops alone the share is 94.6% (section 8.5). The
 ungated clk_core sinks are the symbol input, training control, core window,
 gate enable registers, FIFO read side and synchronizers.
 
@@ -765,8 +765,117 @@ budget of the enable is 1,000 + 150 - 315 - 30 - 50 - 55 = 700 ps, after the
 setup uncertainty, the register's clock to output and the gate's setup, and
 the hold check passes by about 200 ps. Both are checked at SS and FF.
 
-The tree is built in a later stage of the flow. None of the figures of this
-section has been measured yet, apart from the sink counts and centroids.
+8.4 Built trunk and trees
+-------------------------
+
+clk_core enters at the south-west pin. Before the tree is built, each regional
+gate (``u_gate_*/u_icg``) is moved to the centroid of the sinks on its GCLK
+net, and its enable register, with the inverter between them, is moved beside
+it. The tree builder then builds one balanced tree from the pin, with the four
+gates as sinks of the trunk, a regional tree below each gate and an ungated
+branch for the gate-enable registers, training control, core window, FIFO read
+side, synchronizers and symbol input. Clock wires are estimated on M5. The
+tree is held to 40 ps of skew, because without a bound the tree builder spends
+skew on setup timing. The SRAM clock pins stay on their regions' trees (section
+8.5), so no macro tree is built.
+
+After the tree, the nets from the pin to the four gates are found by walking
+back from each gate's CLK pin. Their buffers are swapped to SLVT, and the nets
+get the ``clock_trunk`` rule (double width and spacing) and are held to M6
+and M7 by the router. The trunk is given in the following table (lower-left
+corners in die coordinates).
+
+=============================  ====================  ==============  ======================
+Cell                           Master                Position (um)   Drives
+=============================  ====================  ==============  ======================
+``clkbuf_0_clk_core``          BUFx16f_ASAP7_75t_SL  9.3, 2.4        hub, ungated branch
+``clkbuf_leaf_0_clk_core``     BUFx16f_ASAP7_75t_SL  83.8, 59.4      u_gate_fit, branches
+``clkbuf_leaf_1_clk_core``     BUFx16f_ASAP7_75t_SL  51.4, 49.1      u_gate_tx
+``clkbuf_leaf_2_clk_core``     BUFx12f_ASAP7_75t_SL  107.5, 61.0     u_gate_cap, u_gate_solve
+=============================  ====================  ==============  ======================
+
+The trunk routes 73 um on M6 and 57 um on M7 from the corner buffer to the
+hub, and 153 um on M6 and 150 um on M7 from the hub to the gates. Each net has
+less than 1 um below M6, in the via stacks to its pins. The gates and their
+enable registers are placed as follows after legalization.
+
+=================  ======  ==================  ==================  ==================
+Gate               Sinks   Sink centroid (um)  Gate (um)           Enable register
+=================  ======  ==================  ==================  ==================
+``u_gate_tx``      1,246   29.3, 55.4          28.6, 62.4          46.3, 63.5
+``u_gate_cap``     1,452   84.7, 32.1          96.4, 33.2          74.1, 32.1
+``u_gate_fit``     5,075   96.3, 115.1         91.0, 110.7         82.5, 108.8
+``u_gate_solve``   3,043   126.1, 88.4         123.2, 89.4         121.8, 87.5
+=================  ======  ==================  ==================  ==================
+
+clk_dac and clk_axi have shallow trees of their own, which arrived 100 to
+170 ps before clk_core and cost hold buffers on every crossing. Buffers in
+series at each root (BUFx4, LVT, kept from later repair) bring the mean
+register arrival within 15 ps of clk_core's at the slow corner: six on
+clk_dac (111 to 263 ps against 263 ps) and three on clk_axi (194 to 262 ps).
+clk_obs has its own tree and is not padded.
+
+The tree step then reads the functional constraints again with the tree
+marked as built, so every port budget moves onto the mean clock arrival,
+repairs setup and hold at the slow and fast corners together (hold margin
+10 ps) and legalizes.
+
+8.5 Measured latency and skew
+-----------------------------
+
+Latency is measured on the routed database with its extracted parasitics, one
+corner a session, at every flop and SRAM clock pin, by
+``flow/report_clocks.tcl``. The derated figures apply the constraints' 5%
+early and late derates. The figures at the slow corner are given in the
+following table (ps).
+
+==========  ======  =====  =====  =====  =====  ==========  ==========  =========
+Region      Sinks   Min    Max    Mean   Skew   Early, 5%   Late, 5%    Skew, 5%
+==========  ======  =====  =====  =====  =====  ==========  ==========  =========
+ungated     622     225.6  245.4  240.8  19.8   214.3       257.7       43.4
+tx          1,246   224.7  248.2  242.1  23.4   213.5       260.6       47.1
+capture     1,452   225.8  250.2  245.0  24.4   214.5       262.7       48.2
+fit         5,075   228.7  252.3  248.5  23.6   217.3       264.9       47.6
+solve       3,043   224.9  251.8  247.0  26.9   213.7       264.4       50.7
+clk_axi     306     227.4  239.7  237.8  12.3   216.0       251.6       35.6
+clk_dac     37      236.7  247.3  246.2  10.6   224.9       259.6       34.8
+clk_obs     492     94.9   108.5  106.9  13.5   90.2        113.9       23.7
+==========  ======  =====  =====  =====  =====  ==========  ==========  =========
+
+The figures at the fast corner are given in the following table (ps).
+
+==========  ======  =====  =====  =====  =====  ==========  ==========  =========
+Region      Sinks   Min    Max    Mean   Skew   Early, 5%   Late, 5%    Skew, 5%
+==========  ======  =====  =====  =====  =====  ==========  ==========  =========
+ungated     622     139.6  153.9  151.1  14.3   132.6       161.6       29.0
+tx          1,246   141.2  155.4  151.1  14.3   134.1       163.2       29.1
+capture     1,452   139.7  156.1  151.7  16.5   132.7       163.9       31.3
+fit         5,075   142.5  157.3  153.8  14.8   135.4       165.2       29.8
+solve       3,043   140.7  159.2  153.8  18.5   133.7       167.1       33.5
+clk_axi     306     135.1  144.0  141.7  9.0    128.3       151.2       22.9
+clk_dac     37      138.5  145.0  143.9  6.4    131.6       152.2       20.6
+clk_obs     492     53.9   61.2   59.5   7.3    51.2        64.3        13.1
+==========  ======  =====  =====  =====  =====  ==========  ==========  =========
+
+Over every clk_core flop and SRAM, the derated insertion delay and skew meet
+the specification's limits at both corners, as the following table shows.
+
+=======================================  ===========  ===========  ======
+Figure                                   SS           FF           Limit
+=======================================  ===========  ===========  ======
+clk_core insertion, late, 5% derate      264.9 ps     167.1 ps     350 ps
+clk_core skew, late less early, 5%       51.4 ps      34.5 ps      80 ps
+Trunk to gate CLK pins, nominal          91 to 121    58 to 79
+SRAM clock pins, nominal                 244 to 250   150 to 155
+clk_dac against clk_core at crossings    6.1 ps       11.0 ps      80 ps
+clk_axi against clk_core at crossings    7.4 ps       12.4 ps      80 ps
+clk_core flops behind the four gates     94.6%        94.6%        85%
+=======================================  ===========  ===========  ======
+
+A crossing figure is the largest difference in nominal clock arrival between
+the clk_core register and the clk_dac or clk_axi register of any timed path
+between them (34, 5, 70 and 212 register pairs in the four directions). The
+flop share counts 10,808 of 11,430 clk_core flops, SRAMs not counted.
 
 9. Resets
 =========
@@ -797,10 +906,56 @@ doc/interface.rst.
 The block has a functional mode (func) and a scan shift mode (shift). In
 shift every clock runs at 100 MHz, scan_en is 1 and the gates pass the clock.
 Scan flops are swapped in directly after the floorplan, and the 16 chains are
-stitched by location after global placement, in a later stage of the flow.
-Each chain stays inside one clock domain, so no lockup latch is needed. With
-12,260 flops the chains hold about 770 flops each, and one load takes about
-7.7 us. In func the chip holds scan_en and scan_in low.
+stitched by location after global placement. Each chain stays inside one
+clock domain, so no lockup latch is needed. The longest chain holds 880 flops,
+so one load takes 8.8 us. In func the chip holds scan_en and scan_in low.
+
+Scan flops are stitched by location after global placement. The flops of
+each clock domain are ordered along a serpentine over bands of 10.8 um (west
+to east in even bands, back in odd ones) and cut into equal runs, so each
+chain stays inside one domain and holds neighbouring flops. A chain never ends
+on the first flop of a synchronizer (``*/meta*``): such a flop is moved ahead
+of the last plain flop of its chain. The four asynchronous-clear ready flops
+(DFFASRHQNx1) are not scan flops and take no part. ``scan_in[i]`` drives the
+first SI of chain i through a buffer, and ``scan_out[i]`` is the last QN of
+chain i ANDed with scan_en (an AND2 gate, then a buffer), so it is 0 whenever
+scan_en is 0.
+
+Every signal port except the four clocks then has one buffer next to it,
+which later repair may not remove. Port buffering passes over ports under case
+analysis, and in the first routed run repair had removed the buffers of
+s_axi_rready and ``scan_in[15]`` (runs/ records the sign-off run that found it). scan_en gets its buffer there,
+and placement repair builds the tree behind it. Its slews are repaired after
+the clock tree with its case analysis lifted (the same record).
+
+The chains are listed in the following table. SDFH has only QN, so each flop
+inverts the shifted bit once, and a chain's inversion count equals its length.
+Repair adds buffers and inverter pairs on the scan nets, which keep the
+parity. The table is written to ``build/flow/reports/scan_chains.rpt``, with
+the first and last flop of each chain, for the scan shift simulation.
+
+=======  ========  ======  ==========  ==============================================
+Chain    Clock     Flops   Inversions  First flop
+=======  ========  ======  ==========  ==============================================
+0        clk_core  879     879         ``u_tx_symbol_in/in_word[12]``
+1 to 5   clk_core  879     879         from ``u_cap_ctrl/u_cap_tx0/word[17]``
+6        clk_core  880     880         ``u_tx_table/u_tbl0/word[59]``
+7 to 11  clk_core  879     879         from ``u_solver/corr_im[5]``
+12       clk_core  880     880         ``u_fit_array/g_column[2].u_column/acc_im[6]``
+13       clk_axi   303     303         ``u_obs_rst_in_axi/meta``
+14       clk_dac   37      37          ``u_dac_rst/meta``
+15       clk_obs   492     492         ``u_obs_rst/rst``
+=======  ========  ======  ==========  ==============================================
+
+The 12,261 scan flops split into 11,429 on clk_core, 303 on clk_axi, 37 on
+clk_dac and 492 on clk_obs. The chain count of each domain is a flow setting
+(``SCAN_CHAINS``). The floorplan check traces every chain through the DEF,
+from ``scan_in[i]`` through buffers, inverters and SI pins to the scan_en gate
+and ``scan_out[i]``. It fails unless there are 16 chains, each in one clock,
+with balanced lengths per domain (the domain's flop count divided by its chain
+count, rounded either way), every scan flop in exactly one chain, an even
+number of inverters between flops, and no chain ending on a synchronizer's
+first stage. The same chain checks pass on the final DEF.
 
 11. Floorplan
 =============
@@ -922,6 +1077,59 @@ placement at 137% utilization inside it. The regions therefore follow from
 the SRAM and pin positions, and the clock trunk takes its lengths from the
 placed sink centroids of section 8.2.
 
+11.7 Routing
+------------
+
+Signals route on M2 to M7 (clock nets from M4), and the grid holds M8 and
+M9. Global routing ends with no overflow. Its first pass leaves 1,328 tracks
+of overflow on 1,031 edges, which its own iterations clear. The tightest area
+is beside the west edge of u_cap_tx0 (84.4, 18.2 um) at 93% of what detailed
+routing can fill. The placement estimate also ends at 0 on every layer. The
+11 tracks near u_tbl0 quoted from it earlier were one of the router's
+intermediate iterations, and the summary now reports the final total.
+
+Detailed routing starts with 5,922 violations (mostly M2 spacing) and is
+clean after its sixth iteration. Hold is then repaired on the extracted routes
+with 8 ps in hand: the router read +7.7 ps, added 1,300 buffers and routed the
+changed nets again, clean after three iterations. The figures are given in
+the following table.
+
+===================================  ===================================================
+Figure                               Value
+===================================  ===================================================
+Global route overflow, final         0
+Detailed route violations            0
+Antenna violations                   0
+Signal wire length                   410,429 um
+Vias                                 678,446
+Wire by layer, M2 to M7 (um)         63,211; 130,088; 85,753; 64,918; 46,733; 19,723
+===================================  ===================================================
+
+11.8 Timing and size by stage
+-----------------------------
+
+Timing is the func mode, with propagated clocks. After the tree the
+parasitics are placement estimates. After routing they are extracted and read
+as a SPEF for each corner. The figures are given in the following table (ps).
+
+==============================  ==============  ==============
+Figure                          After the tree  After routing
+==============================  ==============  ==============
+Setup WNS / TNS, SS             +18.7 / 0       +13.4 / 0
+Hold WNS / TNS, SS              +27.1 / 0       +34.3 / 0
+Setup WNS / TNS, FF             +334.0 / 0      +314.1 / 0
+Hold WNS / TNS, FF              +10.0 / 0       +12.3 / 0
+Cells (no taps or fill)         67,890          70,252
+Utilization                     54.5%           55.1%
+SLVT share                      8.7%            7.1%
+Hold buffers added              2,900           2,437
+==============================  ==============  ==============
+
+Placement had 64,366 cells at 53.1% and +23.2 ps on clk_core at SS with ideal
+clocks. The hold buffers after routing are those of global routing (1,137)
+and of the repair on extracted routes (1,300). Most hold buffers sit before
+SRAM inputs, which need about 50 ps of hold at every corner.
+
 12. Power grid and IR drop
 ==========================
 
@@ -952,8 +1160,14 @@ across each macro, which the M5 straps cross and join.
 Static IR drop is limited to 2% of the supply on each rail. For the analysis
 each 256x64 SRAM is taken at 4 mW and each smaller SRAM at 2 mW, 28 mW of
 macro power in all, on top of the logic's power from the workload's activity.
-The grid check found every VDD and VSS shape connected. Static IR drop has not
-been analysed yet.
+The grid check found every VDD and VSS shape connected.
+
+The chip's bump map is not known yet, so the drop is analysed with the block
+fed at nine points a rail on its M9 straps, about 65 um apart along a row and
+50 um between rows, in the manner of a flip-chip bump array above the block
+(signoff/okenite_dpd.toml, power sources). Feeding every M9 strap instead
+would leave almost no drop to see. The chip's own grid adds its drop to the
+block's, so the block's 2% is its share of the chip's budget.
 
 13. Threshold voltages
 ======================
@@ -1174,7 +1388,19 @@ follows from the first synthesis and placement.
   cells take 9,830 um2 at scan size against 6,800 um2 estimated.
 * No region guides are used, because the placer treats every region as a
   fence.
-* The chains hold about 770 flops each, against about 600 planned.
+* The clk_core chains hold 879 or 880 flops each, against about 600 planned,
+  because the design has more flops than planned and the other three clocks
+  take three of the 16 chains.
+* The tree builder places the trunk's buffers itself, and the trunk is marked,
+  ruled and held to M6 and M7 after the tree is built. The stock tree with the
+  gates moved to their sink centroids and a 40 ps skew bound meets the targets
+  with margin. The trunk reaches the gates at 91 to 122 ps nominal at SS
+  (plan: 150 ps), and the whole tree arrives at 225 to 252 ps (plan: 315 ps).
+  The tree builder moved the capture, fit and solve gates up to 12 um from
+  their centroids, and their enable registers stand 2 to 22 um from them,
+  not beside them.
+* The SRAM clock pins were not taken off before the tree was built, since
+  this tree builder put them on their regions' trees without it.
 * Code 9 cannot be reached by any capture that the gain pass measured, since
   the exponent bound holds for it. It is still reached when software
   overwrites the capture after the gain pass, and the testbench does so.
