@@ -271,9 +271,10 @@ $(REPORTS)/check_floorplan.rpt: $(FLOORPLAN_DEF) $(PLACED_DEF) scripts/check_flo
 	    --placed $(PLACED_DEF) --lef $(CHECK_LEFS) --report $@.new
 	@mv $@.new $@
 
-# The README's copy, reduced to 800 pixels and 64 colours
-doc-picture: $(PICTURE)
+# The README's copies, reduced to 800 pixels and 64 colours
+doc-picture: $(PICTURE) $(ROUTE_PICTURE)
 	convert $(PICTURE) -resize 800x -colors 64 doc/images/$(DESIGN)_placed.png
+	convert $(ROUTE_PICTURE) -resize 800x -colors 64 doc/images/$(DESIGN)_routed.png
 
 $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 	@echo "picture: $@"

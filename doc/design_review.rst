@@ -41,9 +41,12 @@ The following table lists the findings of the first review.
        receivers, FIFO read side) is padded to the latency of the gated
        leaves. The enable path is budgeted late to early: about 700 ps of
        setup at SS and about 200 ps of hold.
-     - Clock report script: latency and skew at every clk_core flop and SRAM,
-       ungated ones included, at SS and FF. Sign-off gating slack in both
-       modes at both corners. Open until the clock tree is built.
+     - Clock report (flow/report_clocks.tcl) and its target check
+       (scripts/check_clocks.py): the ungated branch arrives at 240.8 ps mean
+       against 242.1 to 248.5 ps for the regions, and clk_core skew is 51.4 ps
+       at SS and 34.5 ps at FF with the 5% derate. The sign-off slack check,
+       gating included, passes in both modes at SS, TT and FF
+       (runs/layout_runs.rst, section 6). Closed.
    * - R2
      - high
      - A 34 ps gate and a three-level regional tree of about 145 ps for about
@@ -52,8 +55,9 @@ The following table lists the findings of the first review.
      - Nominal budget 315 ps and 55 ps (about 330 ps and 60 ps derated),
        SLVT trunk and regional roots, each regional tree sized from its sink
        count.
-     - Clock report script, nominal and derated per region at both corners.
-       Open until the clock tree is built.
+     - Clock report, nominal and derated per region at both corners
+       (doc/plan.rst, section 8.5): clk_core insertion 264.9 ps and skew
+       51.4 ps at SS, 167.1 ps and 34.5 ps at FF, with the derate. Closed.
    * - R3
      - high
      - The SRAMs sit behind regional gates, so an AXI table load before the
@@ -142,8 +146,10 @@ The following table lists the findings of the first review.
        north-east corner, about 84% local utilization against 42% elsewhere.
      - Fit and solve take the whole north band east of the table column, and
        configuration is a strip under the AXI pins.
-     - Placement density map and layout picture in the run records, and the
-       floorplan check script.
+     - Layout pictures of the placed and routed design
+       (doc/images/okenite_dpd_placed.png, doc/images/okenite_dpd_routed.png),
+       the floorplan check script, and routing with no overflow
+       (runs/layout_runs.rst). Closed.
    * - R11
      - low
      - A 33-tap filter needs 18 products for one polyphase branch, more than

@@ -83,31 +83,56 @@ The block has 16 scan chains, each inside one clock domain and shifted at
 100 MHz with scan_en at 1. scan_en also drives the test enable of the four
 regional clock gates, so every gate passes the clock in shift. In functional
 use the chip must hold scan_en and scan_in at 0. The chains are stitched by
-location after placement, and the chain order is written by that step. It
-does not exist yet.
+location after placement. The chain order, with the first and last flop and
+the inversion count of each chain, is written by that step to
+scan_chains.rpt among the flow's reports. The chains are given in the
+following table.
+
+=======  ========  ======  =====================================
+Chains   Clock     Flops   Note
+=======  ========  ======  =====================================
+0 to 12  clk_core  879     chains 6 and 12 hold 880
+13       clk_axi   303
+14       clk_dac   37
+15       clk_obs   492
+=======  ========  ======  =====================================
+
+Every SDFH flop inverts the shifted bit, so each chain's output is its input
+inverted once a flop. scan_out is 0 while scan_en is 0.
 
 6. Hand-off views
 =================
 
-The hand-off views are listed in the following table, with the state of each
-at this revision.
+``make views`` writes the hand-off views of the routed block. They are listed
+in the following table.
 
-=========  ====================================  ================================================
-View       Content                               State
-=========  ====================================  ================================================
-GDS        merged layout                         not built, routing not run yet
-LEF        abstract with pins and blockages      not built, no make target yet
-Liberty    timing model at the slow and fast     not built, no make target yet
-           corners
-Netlist    final netlist                         synthesized netlist built by make synth, final
-                                                 netlist not yet
-SPEF       extracted parasitics                  not built, routing not run yet
-SDC        constraints of func and shift modes   committed in constraints/
-=========  ====================================  ================================================
+=========  =====================================================================
+View       Content
+=========  =====================================================================
+GDS        merged layout of the block
+LEF        abstract with pins, obstructions and the M9 supply pins
+Liberty    timing models at the slow and fast corners, each written in a
+           session of its own corner, from constraints without the port
+           driving cells
+Netlist    final netlist, with scan chains and clock tree
+SPEF       extracted parasitics of the final layout
+SDC        constraints of the func and shift modes as timed on the routed tree
+=========  =====================================================================
 
-The placed design is also written as DEF by make early, for the early
-sign-off run. The Makefile builds the GDS, LEF, Liberty, SPEF and final
-netlist only once the routing stages are added.
+The clock figures at hand-off are given in the following table, for
+clk_core at every flop and SRAM, measured through the regional gates on the
+extracted layout (doc/plan.rst, section 8.5).
+
+==============  ===========================  ===========================
+Region          SS mean / skew, 5% (ps)      FF mean / skew, 5% (ps)
+==============  ===========================  ===========================
+ungated         240.8 / 43.4                 151.1 / 29.0
+tx              242.1 / 47.1                 151.1 / 29.1
+capture         245.0 / 48.2                 151.7 / 31.3
+fit             248.5 / 47.6                 153.8 / 29.8
+solve           247.0 / 50.7                 153.8 / 33.5
+all clk_core    insertion 264.9, skew 51.4   insertion 167.1, skew 34.5
+==============  ===========================  ===========================
 
 7. Power and IR drop
 ====================
@@ -116,8 +141,9 @@ The supply pins are the M9 straps of the grid, at a pitch of 21.6 um. The
 static IR drop inside the block must stay within 2% of the supply on each
 rail. That drop adds to the chip's own drop up to the block's M9 straps, so
 the chip budget must leave room for it. For analysis each 256x64 SRAM is
-taken at 4 mW and each smaller SRAM at 2 mW, 28 mW in all. The block's drop
-has not been analysed yet.
+taken at 4 mW and each smaller SRAM at 2 mW, 28 mW in all. The block is
+analysed fed at nine points a rail on its M9 straps, in the manner of bumps
+above it (doc/plan.rst, section 12), and the figure is in the README.
 
 8. Software start-up
 ====================

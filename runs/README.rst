@@ -1,0 +1,47 @@
+.. ============================================================================
+.. README.rst : run table of okenite_dpd
+.. ============================================================================
+
+=====================
+Okenite-DPD run table
+=====================
+
+1. Runs
+=======
+
+The following table lists the runs that decided something, newest last. Slack
+is the worst clk_core setup slack at SS (0.63 V, 100 C) with the 5% derates
+and the setup uncertainty. Before the clock tree it is taken with ideal clocks
+and placement parasitics, and hold is not judged. Overflow is that of the
+global route estimate after placement. Area is the standard-cell area without
+taps and SRAMs.
+
+=====  ========================  ==========  =========  ========  ======  =========  =====  ===========
+Run    Record                    Stage       WNS (ps)   TNS (ps)  Hold    Overflow   DRC    Area (um2)
+=====  ========================  ==========  =========  ========  ======  =========  =====  ===========
+1      first_synthesis.rst       synthesis   n/a        n/a       n/a     n/a        n/a    8,936
+2      first_placement.rst       placement   +33.9      0         n/a     not run    n/a    10,044
+3      first_placement.rst       placement   +18.8      0         n/a     0          n/a    10,063
+4      layout_runs.rst 1         placement   +23.2      0         n/a     0          n/a    n/a
+5      layout_runs.rst 2         clock tree  +20.7      0         +9.7    n/a        n/a    n/a
+6      layout_runs.rst 3         routing     +11.7      0         +12.5   0          0      n/a
+7      layout_runs.rst 4         sign-off    +18.5      0         -8.3    0          0      n/a
+8      layout_runs.rst 5, 6      sign-off    +22.8      0         +12.2   0          0      10,601
+=====  ========================  ==========  =========  ========  ======  =========  =====  ===========
+
+Run 1 is the sizing synthesis that set FIT_COLUMNS. Run 2 is the first
+placement of the whole RTL. Run 3 is the placement before the scan chains
+were stitched. Its report quoted 11 tracks of overflow, which was an
+intermediate iteration of the router, and the final total was 0 (layout_runs.rst,
+section 1). Runs 4 to 8 take the design through the clock tree, routing and
+the sign-off command's slack, electrical and clocks checks. From run 5 on, hold
+is the worst hold slack at FF, and from run 6 on the DRC column counts the
+router's violations. Run 7's hold miss was in shift mode, at the first flop
+of one chain. The whole sign-off run is recorded in signoff_run.rst.
+
+2. Other records
+================
+
+The function checks (bench and mutants) and the early constraint checks are
+recorded in ``function_checks.rst``. Excerpts of the sign-off reports are in
+``excerpts/``.
