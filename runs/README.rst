@@ -27,6 +27,7 @@ Run    Record                    Stage       WNS (ps)   TNS (ps)  Hold    Overfl
 6      layout_runs.rst 3         routing     +11.7      0         +12.5   0          0      n/a
 7      layout_runs.rst 4         sign-off    +18.5      0         -8.3    0          0      n/a
 8      layout_runs.rst 5, 6      sign-off    +22.8      0         +12.2   0          0      10,601
+9      signoff_run.rst           sign-off    +22.8      0         +12.2   0          0      10,601
 =====  ========================  ==========  =========  ========  ======  =========  =====  ===========
 
 Run 1 is the sizing synthesis that set FIT_COLUMNS. Run 2 is the first
@@ -37,7 +38,8 @@ section 1). Runs 4 to 8 take the design through the clock tree, routing and
 the sign-off command's slack, electrical and clocks checks. From run 5 on, hold
 is the worst hold slack at FF, and from run 6 on the DRC column counts the
 router's violations. Run 7's hold miss was in shift mode, at the first flop
-of one chain. The whole sign-off run is recorded in signoff_run.rst.
+of one chain. Run 9 is the whole sign-off run of make signoff on a clean checkout, with DRC
+and LVS clean, recorded in signoff_run.rst.
 
 2. Other records
 ================
