@@ -28,6 +28,7 @@ Run    Record                    Stage       WNS (ps)   TNS (ps)  Hold    Overfl
 7      layout_runs.rst 4         sign-off    +18.5      0         -8.3    0          0      n/a
 8      layout_runs.rst 5, 6      sign-off    +22.8      0         +12.2   0          0      10,601
 9      signoff_run.rst           sign-off    +22.8      0         +12.2   0          0      10,601
+10     signoff_run.rst           sign-off    +22.8      0         +12.2   0          0      10,601
 =====  ========================  ==========  =========  ========  ======  =========  =====  ===========
 
 Run 1 is the sizing synthesis that set FIT_COLUMNS. Run 2 is the first
@@ -39,7 +40,9 @@ the sign-off command's slack, electrical and clocks checks. From run 5 on, hold
 is the worst hold slack at FF, and from run 6 on the DRC column counts the
 router's violations. Run 7's hold miss was in shift mode, at the first flop
 of one chain. Run 9 is the whole sign-off run of make signoff on a clean checkout, with DRC
-and LVS clean, recorded in signoff_run.rst.
+and LVS clean, and run 10 its recorded rerun, which ends SIGNOFF OPEN with the
+static IR drop as the one open item. Both are in signoff_run.rst, and run 10
+wrote runs/signoff.csv.
 
 2. Other records
 ================

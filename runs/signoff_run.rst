@@ -2,9 +2,9 @@
 .. signoff_run.rst : the whole sign-off runs
 .. ============================================================================
 
-========================
-Run 9: whole sign-off
-========================
+=================================
+Runs 9 and 10: whole sign-off
+=================================
 
 ``make signoff`` was run on a clean checkout of commit cdf0f86. It rebuilt
 every stage from synthesis to the GDS and the hand-off views, ran the
@@ -65,6 +65,15 @@ Drop beside a feed point       about 12 mV   about 22 mV
 Limit                          14 mV (2%)    14 mV (2%)
 =============================  ============  ============
 
+A trial run of the power and IR checks alone, on the same layout, fed the
+block instead at a 4 x 4 bump array at 45 um with the two rails alternating,
+each bump a 16 um pad meeting its M9 strap at five points. It read 4.67% on
+VDD and 4.38% on VSS, still at u_ramp. The balanced feed removes the VSS
+excess, and what remains is the floor of the lower grid, which confirms the
+first cause. The committed configuration keeps the first feed points until
+the grid is changed, so that the recorded figures and the configuration
+agree.
+
 3. Own checks
 =============
 
@@ -83,7 +92,36 @@ SLVT share and utilization          3 of 3         7.1% SLVT, 55.1% utilization
 Clock targets, SS and FF            14 of 14       264.9 ps and 51.4 ps at SS with the derate
 ==================================  =============  ==============================================
 
-4. Not covered
+4. Recorded rerun
+=================
+
+After the unread address bits were allowed and the IR drop misses listed in
+signoff/pending, the whole sign-off command was run again on the same layout
+with --record, at commit d8ec7f9, which differs from cdf0f86 only in
+documents and the sign-off configuration. It took 33 minutes and ended:
+
+::
+
+    OPEN  ir           0 of 2 items passed, 1663 s
+    SIGNOFF OPEN okenite_dpd (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are in runs/signoff.csv, written by that run, and the excerpt of
+every check's line is in excerpts/signoff_recorded.txt. The main figures are
+given in the following table.
+
+=============================  ==============
+Figure                         Value
+=============================  ==============
+Setup slack, worst             +22.8 ps
+Hold slack, worst              +12.2 ps
+Power of the workload          62.1 mW
+Cell area                      10,601 um2
+Core area                      27,868 um2
+Synthesized cells              61,117
+Signal wire length             410,429 um
+=============================  ==============
+
+5. Not covered
 ==============
 
 The SRAMs have typical-only timing views, so every path through them is an
