@@ -963,26 +963,30 @@ first stage. The same chain checks pass on the final DEF.
 11.1 Core size
 --------------
 
-The core is sized from the first synthesis, at 52% utilization and 1.2:1
-(width to height). Each flop is counted at the size of its scan twin, because
-the scan swap follows the floorplan directly. The height is rounded up to
-whole pairs of rows (0.54 um) and the width to whole sites (0.054 um). The
-derivation is given in the following table.
+The outline is frozen. It was sized on the synthesis of the frozen RTL, at 52%
+utilization and 1.2:1 (width to height), and now stands in the floorplan
+settings as fixed numbers (CORE_WIDTH_UM, CORE_HEIGHT_UM), so that a later
+synthesis changes the utilization and never the die. Each flop was counted at
+the size of its scan twin, because the scan swap follows the floorplan
+directly. The height was rounded up to whole pairs of rows (0.54 um) and the
+width to whole sites (0.054 um). The derivation is given in the following
+table.
 
 =====================================================  ================
 Item                                                   Value
 =====================================================  ================
-Standard cells after synthesis                         8,936 um2
-Scan swap, 12,260 flops at +0.0729 um2                 +894 um2
-Cells at scan size                                     9,830 um2
-SRAMs, 6 x 702.2 + 361.2 + 87.8 um2                    4,662 um2
-Core area, (9,830 + 4,662) / 0.52                      27,870 um2
-Core height, sqrt(27,870 / 1.2) up to 283 row pairs    152.820 um
-Core width, 27,870 / 152.820 up to 3,378 sites         182.412 um
+Standard cells at scan size, 12,261 flops swapped      9,827.4 um2
+SRAMs, 6 x 702.2 + 361.2 + 87.8 um2                    4,662.4 um2
+Core area, (9,827.4 + 4,662.4) / 0.52                  27,865 um2
+Core height, sqrt(27,865 / 1.2) up to 283 row pairs    152.820 um
+Core width, 27,865 / 152.820 up to 3,377 sites         182.358 um
 Core margin on every side                              2.16 um
-Die                                                    186.732 x 157.140 um
+Die                                                    186.678 x 157.140 um
+Die area                                               29,334.6 um2
 Utilization at the floorplan, taps included            52.3%
 =====================================================  ================
+
+The die area is held by the specification's goal of at most 29,335 um2.
 
 11.2 Region map
 ---------------

@@ -1,5 +1,5 @@
 # ==============================================================================
-# floorplan.tcl : core and die size from the synthesized area
+# floorplan.tcl : frozen core and die outline
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -33,22 +33,15 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
-# Core outline
+# Frozen outline
 # ------------------------------------------------------------------------------
-set utilization [expr {$::env(CORE_TARGET_UTILIZATION) / 100.0}]
-set aspect      $::env(CORE_WIDTH_TO_HEIGHT)
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-
-# Height in whole pairs of rows (0.54 um) and width in whole sites (0.054 um),
-# rounded up so that utilization never ends above the target.
-set row_pair    0.54
-set site_width  0.054
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_pair) * $row_pair}]
-set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-
-set margin     $::env(CORE_MARGIN_UM)
-set die_width  [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+# The outline was fixed at RTL freeze from that synthesis (doc/plan.rst,
+# section 11.1), so a later netlist changes the utilization, never the die.
+set core_width  $::env(CORE_WIDTH_UM)
+set core_height $::env(CORE_HEIGHT_UM)
+set margin      $::env(CORE_MARGIN_UM)
+set die_width   [expr {$core_width + 2 * $margin}]
+set die_height  [expr {$core_height + 2 * $margin}]
 
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
@@ -56,6 +49,6 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
 
 utl::report [format "Floorplan: cells %.1f um2 (%d flops at scan size), macros %.1f um2" \
                  $cell_area $flop_count $macro_area]
-utl::report [format "Floorplan: core %.3f x %.3f um, %.1f%% utilization" \
-                 $core_width $core_height \
+utl::report [format "Floorplan: core %.3f x %.3f um, die %.1f um2, %.1f%% utilization" \
+                 $core_width $core_height [expr {$die_width * $die_height}] \
                  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

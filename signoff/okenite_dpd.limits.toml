@@ -121,3 +121,7 @@ max    = 50000
 [[goal]]
 figure = "bench_tx_latency_cycles"        # first symbol to converter port
 max    = 24
+
+[[goal]]
+figure = "die_area_um2"                   # frozen outline: 1.2:1 at 52% starting utilization
+max    = 29335
