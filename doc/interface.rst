@@ -349,6 +349,40 @@ cycles from the cycle in which the start command is accepted to the cycle in
 which the round's end is decided. The results are cleared when a round starts
 and by a core reset.
 
+7.7 Lag found by the delay search
+---------------------------------
+
+The lag in RESULT_DELAY is counted between the capture's input registers. The
+transmitted capture registers a sample at the clk_core edge T at which
+clk_dac launches the same sample on dac_i and dac_q. Let the loop outside the
+block return the echo so that the clk_obs edge E that takes it from obs_i and
+obs_q lies 4P to 4P + 4 ns after T (4P <= E - T < 4P + 4), for a whole number
+P of converter samples. The observed capture registers the echo D clk_core
+cycles after T, made up as the following table gives.
+
+=============================================  ==================================
+Part of D                                      clk_core cycles
+=============================================  ==================================
+Launch at T to the sampling clk_obs edge E     E - T, 4P or more, below 4P + 4
+Port register to the FIFO write                4, at the next clk_obs edge
+FIFO write to the first synchronizer edge      w, more than 0 and at most 1
+Second synchronizer flop to capture register   3, with the FIFO read between
+=============================================  ==================================
+
+D is a whole number, so (E - T - 4P) + w is 1, 2, 3 or 4 and D lies between
+4P + 8 and 4P + 11. The search then finds floor(D / 4) = P + 2 (doc/plan.rst,
+section 5.3) at every clk_obs phase when each flop takes its clock at the pin.
+
+The FIFO crossing, from the write to the synchronizer's output, takes 1 + w
+cycles in that count and 1 to 3 cycles in the block. Its first flop can
+resolve one cycle late, which adds 1 to D. The clk_obs and clk_core trees can
+also place the write and the synchronizer's edge in the other order from the
+one that their pins give, which moves D by 1 either way. Such a shift changes
+the lag only at the phases where (E - T - 4P) + w is 1 or 4, and then by one.
+D therefore lies between 4P + 7 and 4P + 12, and RESULT_DELAY is P + 1, P + 2
+or P + 3. A check of RESULT_DELAY against a loop of P samples must accept
+exactly these three lags, with P + 2 the value of an RTL simulation.
+
 8. SRAM windows
 ===============
 

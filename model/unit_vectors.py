@@ -1,0 +1,250 @@
+#!/usr/bin/env python3
+# ============================================================================
+# unit_vectors.py : unit testbench vectors from the reference model
+# ============================================================================
+"""Write the stimulus and expected results of one unit testbench.
+
+Each case of a unit gets a folder of hex files and a file 'plusargs' with
+the counts and settings that its testbench reads. --corrupt changes one
+expected value of every case, so that a run on those vectors must fail.
+"""
+
+import argparse
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+
+import align_model  # noqa: E402
+import fit_model  # noqa: E402
+import tx_model  # noqa: E402
+
+
+def write_hex(path, values, digits):
+    with open(path, "w") as out:
+        for value in values:
+            out.write("%0*x\n" % (digits, value & ((1 << (4 * digits)) - 1)))
+
+
+def write_plusargs(folder, **counts):
+    with open(os.path.join(folder, "plusargs"), "w") as out:
+        out.write(" ".join("+%s=%d" % (name, value) for name, value in sorted(counts.items())) + "\n")
+
+
+# ----------------------------------------------------------------------------
+# Transmit path
+# ----------------------------------------------------------------------------
+def random_table(rng):
+    """512 entries, a third of them at or near full scale to reach the
+    interpolator's and the ramp's saturation."""
+    entries = []
+    for _ in range(512):
+        if rng.random() < 0.3:
+            entries.append((rng.choice((-32768, 32767, -32000, 31000)), rng.choice((-32768, 32767, 30000))))
+        else:
+            entries.append((rng.randint(-20000, 20000), rng.randint(-20000, 20000)))
+    return entries
+
+
+def random_ramp(rng):
+    """Ramp words with gains up to 0x3FFF, so gains above 1.0 saturate."""
+    words = []
+    for step in range(64):
+        up = min(0x3FFF, 300 * step + rng.randint(0, 400))
+        down = rng.choice((0x3FFF, 8192, rng.randint(0, 0x3FFF)))
+        words.append(tx_model.ramp_word(up, down))
+    return words
+
+
+def issue_word(delay, symbol, first, last, zero, previous, following):
+    """{delay[31:16], zero, first, last, symbol[4:0], previous[4:2], none,
+    following[4:2], none}"""
+    word = delay << 16
+    word |= int(zero) << 15 | int(first) << 14 | int(last) << 13 | (symbol & 31) << 8
+    word |= 1 << 4 if previous is None else ((previous >> 2) & 7) << 5
+    word |= 1 if following is None else ((following >> 2) & 7) << 1
+    return word
+
+
+def tx_vectors(folder, rng, corrupt):
+    entries = random_table(rng)
+    ramp = random_ramp(rng)
+    lengths = [1, 2, 5, 17, 40, 3]
+    issues = []
+    expected = []
+    for number, length in enumerate(lengths):
+        symbols = [rng.randrange(32) for _ in range(length)]
+        samples, _ = tx_model.burst_samples(symbols, entries, ramp)
+
+        # Bursts start from idle after a gap, and every third one follows
+        # its predecessor's tail in the next slot, as a chained start does.
+        gap = 16 if (number % 3 == 2 and number > 0) else 16 + 4 * rng.randint(8, 40)
+        for k, symbol in enumerate(symbols):
+            previous = symbols[k - 1] if k > 0 else None
+            following = symbols[k + 1] if k + 1 < length else None
+            issues.append(issue_word(gap if k == 0 else 16, symbol, k == 0, k + 1 == length, False,
+                                     previous, following))
+        issues.extend(issue_word(16, 0, False, False, True, None, None) for _ in range(15))
+        for n, (i, q) in enumerate(samples):
+            expected.append((int(n == 0) << 32) | ((q & 0xFFFF) << 16) | (i & 0xFFFF))
+
+    if corrupt:
+        expected[len(expected) // 2] ^= 1
+    write_hex(os.path.join(folder, "table.hex"), tx_model.table_words(entries), 16)
+    write_hex(os.path.join(folder, "ramp.hex"), ramp, 7)
+    write_hex(os.path.join(folder, "issues.hex"), issues, 8)
+    write_hex(os.path.join(folder, "expected.hex"), expected, 9)
+    write_plusargs(folder, issue_count=len(issues), sample_count=len(expected))
+
+
+# ----------------------------------------------------------------------------
+# Capture and delay search
+# ----------------------------------------------------------------------------
+# Cases: observed lag, CAPTURE_SKIP, index j of the lag in the search
+# window, pop phase against the slots, energy floor. The echo of slot k is
+# popped as pop k + lag, one pop every four cycles.
+SEARCH_CASES = {
+    "peak": (42, 64, 13, 2, 4096),
+    "odd_window": (37, 3, 20, 0, 4096),
+    "end_lag": (120, 0, 31, 3, 4096),
+    "floor": (55, 17, 9, 1, 0xFFFFFFFF),
+}
+
+
+def echo(sample, rng):
+    """Observed 14-bit sample: the transmitted one scaled by 3/8, rotated by
+    90 degrees, with noise."""
+    i, q = sample
+    out_i = (-q * 3 >> 3) + rng.randint(-200, 200)
+    out_q = (i * 3 >> 3) + rng.randint(-200, 200)
+    return (max(-8192, min(8191, out_i)), max(-8192, min(8191, out_q)))
+
+
+def search_vectors(folder, rng, corrupt, case):
+    lag, skip, index, phase, floor = SEARCH_CASES[case]
+    nominal = lag - index + 16
+    arm_cycle = 40
+
+    # Slots every four cycles, with one burst start before the capture is
+    # armed, which must be ignored, and the trigger a few slots later.
+    slot_total = skip + align_model.CAPTURE_SAMPLES + 40
+    first_slot = 20
+    early_start = 2
+    trigger = 10
+    samples = [(rng.randint(-20000, 20000), rng.randint(-20000, 20000)) for _ in range(slot_total)]
+    slots = [(first_slot + 4 * k, samples[k][0], samples[k][1], k in (early_start, trigger))
+             for k in range(slot_total)]
+    pops = []
+    for k in range(slot_total + lag):
+        source = k - lag
+        value = echo(samples[source], rng) if source >= 0 else (rng.randint(-300, 300), rng.randint(-300, 300))
+        pops.append((first_slot + phase + 4 * k, value[0], value[1]))
+
+    result = align_model.capture(slots, [(c, i & 0x3FFF, q & 0x3FFF) for c, i, q in pops], skip, arm_cycle)
+    if len(result.tx) != align_model.CAPTURE_SAMPLES or len(result.obs) != align_model.CAPTURE_SAMPLES:
+        raise SystemExit("%s: the stimulus does not fill the capture" % case)
+    search = align_model.search(result.tx, result.obs, nominal, floor)
+    if search.lag != lag:
+        raise SystemExit("%s: the model finds lag %d for an echo at %d" % (case, search.lag, lag))
+
+    tx_words = align_model.capture_image(result.tx)
+    obs_words = align_model.capture_image(result.obs)
+    metrics = list(search.metrics)
+    if corrupt:
+        metrics[index] ^= 1
+    write_hex(os.path.join(folder, "slots.hex"),
+              [(int(start) << 64) | (cycle << 32) | ((q & 0xFFFF) << 16) | (i & 0xFFFF)
+               for cycle, i, q, start in slots], 17)
+    write_hex(os.path.join(folder, "pops.hex"),
+              [(cycle << 32) | ((q & 0x3FFF) << 14) | (i & 0x3FFF) for cycle, i, q in pops], 16)
+    write_hex(os.path.join(folder, "tx_image.hex"), tx_words[0] + tx_words[1], 16)
+    write_hex(os.path.join(folder, "obs_image.hex"), obs_words[0] + obs_words[1], 16)
+    write_hex(os.path.join(folder, "metrics.hex"), metrics, 8)
+    write_plusargs(folder, slot_count=len(slots), pop_count=len(pops), arm_cycle=arm_cycle, skip=skip,
+                   nominal=nominal, energy_floor=floor, lag=search.lag,
+                   end_lag=int(search.index in (0, align_model.SEARCH_LAGS - 1)),
+                   low_energy=int(search.code == align_model.CODE_LOW_ENERGY),
+                   done_cycle=max(result.tx_done_cycle, result.obs_done_cycle) + 2)
+
+
+# ----------------------------------------------------------------------------
+# Fit side: gain pass and normal equations
+# ----------------------------------------------------------------------------
+# Cases: lag, transmitted amplitude, PA compression (Q16 of the power in
+# Q15). The loud case drives yn into all three segments and saturates some
+# basis values.
+FIT_CASES = {
+    "nominal": (42, 12000, 8192),
+    "loud": (7, 30000, 20000),
+}
+FIT_RESULTS = 4 * fit_model.pass_count(4)
+
+
+def compressed_echo(sample, compression, rng):
+    """Observed 14-bit sample: memoryless compression, a rotation and a
+    scale of 1/4, with noise."""
+    i, q = sample
+    power = (i * i + q * q) >> 15
+    gain = 16384 - ((power * compression) >> 16)
+    i, q = (i * gain) >> 14, (q * gain) >> 14
+    out_i = ((i * 15396 - q * 5604) >> 16) + rng.randint(-40, 40)
+    out_q = ((i * 5604 + q * 15396) >> 16) + rng.randint(-40, 40)
+    return (max(-8192, min(8191, out_i)), max(-8192, min(8191, out_q)))
+
+
+def fit_vectors(folder, rng, corrupt, case):
+    lag, amplitude, compression = FIT_CASES[case]
+    count = fit_model.CAPTURE_SAMPLES
+    stream = [(rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude)) for _ in range(count + lag)]
+    tx = stream[:count]
+    obs = [compressed_echo(stream[m - lag], compression, rng) if m >= lag else (rng.randint(-50, 50), 0)
+           for m in range(count)]
+
+    sums = fit_model.gain_pass(tx, obs, lag)
+    norm = fit_model.gain_result(sums, 0)["norm"]
+    equations = fit_model.normal_equations(fit_model.basis_rows(tx, obs, lag, norm))
+
+    # The gain pass runs columns conj(x) yn, conj(x) x and conj(yn) yn with
+    # yn = y, the fourth column idle. The fit fills 90 entries, and the two
+    # columns left over in its last pass sum zeros.
+    gain_columns = [sums["corr"], (sums["tx_energy"], 0), (sums["obs_energy"], 0), (0, 0)]
+    results = gain_columns + equations + [(0, 0)] * (FIT_RESULTS - len(equations))
+    if corrupt:
+        results[4 + 45] = (results[4 + 45][0] + 1, results[4 + 45][1])
+    mask = (1 << fit_model.ACCUMULATOR_BITS) - 1
+    tx_words = align_model.capture_image(tx)
+    obs_words = align_model.capture_image(obs)
+    write_hex(os.path.join(folder, "tx_image.hex"), tx_words[0] + tx_words[1], 16)
+    write_hex(os.path.join(folder, "obs_image.hex"), obs_words[0] + obs_words[1], 16)
+    write_hex(os.path.join(folder, "results.hex"), [((im & mask) << 44) | (re & mask) for re, im in results], 22)
+    write_plusargs(folder, lag=lag, norm_re=norm[0], norm_im=norm[1], peak=sums["peak"], result_count=len(results))
+
+
+# ----------------------------------------------------------------------------
+# Command line
+# ----------------------------------------------------------------------------
+UNITS = {"tx_path": {"bursts": tx_vectors}}
+UNITS["capture_search"] = {case: (lambda folder, rng, corrupt, case=case: search_vectors(folder, rng, corrupt, case))
+                           for case in SEARCH_CASES}
+UNITS["fit_side"] = {case: (lambda folder, rng, corrupt, case=case: fit_vectors(folder, rng, corrupt, case))
+                     for case in FIT_CASES}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("unit", choices=sorted(UNITS))
+    parser.add_argument("--out", required=True, help="folder that gets one subfolder a case")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--corrupt", action="store_true", help="change one expected value of every case")
+    args = parser.parse_args()
+    for case, write in UNITS[args.unit].items():
+        folder = os.path.join(args.out, case)
+        os.makedirs(folder, exist_ok=True)
+        write(folder, random.Random(args.seed), args.corrupt)
+        print(folder)
+
+
+if __name__ == "__main__":
+    main()

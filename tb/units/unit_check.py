@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# unit_check.py : unit testbenches against the reference model
+# ==============================================================================
+
+import argparse
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "scripts"))
+
+from simulation import CheckError, Report, result_lines, simulate  # noqa: E402
+
+MODELS = ["tb/models/fakeram_256x64.v", "tb/models/fakeram7_64x28.v"]
+
+# Unit, testbench top, RTL files
+UNITS = [
+    ("tx_path", "tx_path_tb",
+     ["tx_mapper.v", "tx_table.v", "tx_rrc.v", "tx_ramp.v", "sram_256x64.v", "sram_64x28.v"]),
+    ("capture_search", "capture_search_tb", ["cap_ctrl.v", "align_corr.v", "sram_256x64.v"]),
+    ("fit_side", "fit_side_tb", ["cap_ctrl.v", "fit_feed.v", "fit_array.v", "fit_column.v", "sram_256x64.v"]),
+]
+
+
+def vector_cases(unit, folder, corrupt):
+    command = [sys.executable, str(ROOT / "model/unit_vectors.py"), unit, "--out", str(folder)]
+    if corrupt:
+        command.append("--corrupt")
+    run = subprocess.run(command, capture_output=True, text=True)
+    if run.returncode != 0:
+        raise CheckError(f"{unit} vectors: {run.stderr.strip() or run.stdout.strip()}")
+    cases = [Path(line) for line in run.stdout.split()]
+    if not cases:
+        raise CheckError(f"{unit} vectors: no case written")
+    return cases
+
+
+def check_case(report, simulator, unit, top, files, case, log, timeout):
+    arguments = [f"+vectors={case}"] + (case / "plusargs").read_text().split()
+    status, text = simulate(simulator, top, files, arguments, log, timeout)
+    results, summary = result_lines(text)
+    failed = [line for verdict, line in results if verdict == "FAIL"]
+    clean = (status == 0 and summary is not None and summary.group(0).startswith(f"{unit}: ")
+             and int(summary.group(1)) == len(results) - len(failed) and int(summary.group(2)) == len(failed))
+    detail = summary.group(0) if summary else f"no closing count, exit {status}"
+    if failed:
+        detail += f"; first: {' '.join(failed[0].split())}"
+    report.check(f"{unit}/{case.name}", clean and results and not failed, f"{detail}, log {log}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare RTL units with the reference model, bit for bit.")
+    parser.add_argument("--simulator", required=True, help="command with {top}, {files} and {args}")
+    parser.add_argument("--work", required=True, help="run folder")
+    parser.add_argument("--report", help="report file")
+    parser.add_argument("--corrupt", action="store_true", help="change one expected value of every case")
+    parser.add_argument("--timeout", type=int, default=300, help="seconds a run")
+    args = parser.parse_args()
+
+    report = Report()
+    work = Path(args.work).resolve()
+    for unit, top, rtl in UNITS:
+        try:
+            files = [ROOT / "tb/units" / f"{top}.sv"] + [ROOT / "rtl" / name for name in rtl]
+            files += [ROOT / name for name in MODELS]
+            for case in vector_cases(unit, work / unit, args.corrupt):
+                check_case(report, args.simulator, unit, top, files, case, work / unit / f"{case.name}.log",
+                           args.timeout)
+        except (CheckError, OSError, ValueError) as error:
+            report.check(unit, False, str(error))
+    return report.finish(args.report)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
