@@ -19,7 +19,8 @@ FINAL_DEF     = $(BUILD)/$(DESIGN)_final.def
 FINAL_GDS     = $(BUILD)/$(DESIGN)_final.gds
 ROUTE_PICTURE = $(BUILD)/$(DESIGN)_routed.png
 VIEWS         = $(BUILD)/views
-VIEW_FILES    = $(addprefix $(VIEWS)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .spef .sdc _shift.sdc)
+VIEW_FILES    = $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef .sdc _shift.sdc \
+                    _slow.lib _fast.lib _shift_slow.lib _shift_fast.lib)
 EQUIV_DIR     = $(BUILD)/equiv
 
 include tools/tools.mk
@@ -58,9 +59,11 @@ model-check:
 # A stamp holds the hashes of a stage's input files and its command line. It
 # is rewritten only when they change, so a stage runs again only when the
 # content of what it reads has changed.
+# Paths under the build folder are left out, so a copied build folder is not
+# rebuilt.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha1sum $(1); echo '$(2)'; } > $@.new
+	@{ sha1sum $(1) | cut -c1-40; echo '$(subst $(abspath $(BUILD)),BUILD,$(2))'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -196,30 +199,41 @@ $(REPORTS)/clocks.rpt: $(ORFS_RESULTS)/6_final.gds flow/report_clocks.tcl
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# The constraints and the abstract come first. Each corner's timing model is
-# then written in a session of its own.
-$(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN).lef \
-$(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib: RUN_SCRIPT = flow/write_views.tcl
+# Each view is written in a session of its own. The constraints of a mode come
+# before its timing models, which are then written one corner a session.
+$(VIEWS)/%: RUN_SCRIPT = flow/write_views.tcl
+$(VIEWS)/%: RUN_LOG    = views_$(subst .,_,$(@F))
 
-VIEW_ENV = VIEWS_DIR=$(abspath $(VIEWS)) SPEF_FILE=$(ORFS_RESULTS)/6_final.spef \
-           SHIFT_SDC=$(abspath constraints/shift.sdc)
+FUNC_SDC_VIEWS  = $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_model.sdc
+SHIFT_SDC_VIEWS = $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_shift_model.sdc
 
-$(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN).lef &: $(ORFS_RESULTS)/6_final.gds flow/write_views.tcl $(SDC_FUNC)
-	@mkdir -p $(VIEWS)
-	@echo "views: LEF and functional constraints"
-	@env $(VIEW_ENV) VIEW_PART=func $(ORFS_RUN) RUN_LOG_NAME_STEM=views_func > $(LOGS)/views_func.log 2>&1 \
-	    || { tail -20 $(LOGS)/views_func.log; exit 1; }
+# A session of write_views.tcl: the views it must leave, the first of them
+# named to the script, then the script's settings and the flow's.
+define view_session
+	@mkdir -p $(VIEWS) $(LOGS)
+	@echo "views: $(notdir $(1)), log $(LOGS)/$(RUN_LOG).log"
+	@env SPEF_FILE=$(ORFS_RESULTS)/6_final.spef VIEW_FILE=$(abspath $(firstword $(1))) $(2) \
+	    $(ORFS_RUN) $(3) > $(LOGS)/$(RUN_LOG).log 2>&1 || { tail -20 $(LOGS)/$(RUN_LOG).log; exit 1; }
+	@for view in $(1); do test -s $$view || { echo "views: $$view was not written"; exit 1; }; done
+endef
 
-$(VIEWS)/$(DESIGN)_shift.sdc: $(ORFS_RESULTS)/6_final.gds flow/write_views.tcl constraints/shift.sdc
-	@mkdir -p $(VIEWS)
-	@echo "views: shift constraints"
-	@env $(VIEW_ENV) VIEW_PART=shift $(ORFS_RUN) RUN_LOG_NAME_STEM=views_shift > $(LOGS)/views_shift.log 2>&1 \
-	    || { tail -20 $(LOGS)/views_shift.log; exit 1; }
+$(VIEWS)/$(DESIGN).lef: $(ORFS_RESULTS)/6_final.gds flow/write_views.tcl
+	$(call view_session,$@,VIEW_PART=abstract)
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).sdc flow/write_views.tcl
-	@echo "views: timing model at the $* corner"
-	@env $(VIEW_ENV) VIEW_PART=model $(ORFS_RUN) CORNERS=$* RUN_LOG_NAME_STEM=views_$* \
-	    > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+$(FUNC_SDC_VIEWS) &: $(ORFS_RESULTS)/6_final.gds flow/write_views.tcl $(SDC_FUNC)
+	$(call view_session,$(FUNC_SDC_VIEWS),VIEW_PART=constraints MODE_SDC=$(abspath $(SDC_FUNC)) \
+	    MODEL_SDC=$(abspath $(lastword $(FUNC_SDC_VIEWS))))
+
+$(SHIFT_SDC_VIEWS) &: $(ORFS_RESULTS)/6_final.gds flow/write_views.tcl constraints/shift.sdc
+	$(call view_session,$(SHIFT_SDC_VIEWS),VIEW_PART=constraints MODE_SDC=$(abspath constraints/shift.sdc) \
+	    MODEL_SDC=$(abspath $(lastword $(SHIFT_SDC_VIEWS))))
+
+# The shift models take this rule, because make prefers the shorter stem.
+$(VIEWS)/$(DESIGN)_shift_%.lib: $(VIEWS)/$(DESIGN)_shift_model.sdc $(ORFS_RESULTS)/6_final.gds flow/write_views.tcl
+	$(call view_session,$@,VIEW_PART=model MODEL_SDC=$(abspath $<) MODEL_LIBRARY=$(DESIGN)_shift_$*,CORNERS=$*)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_model.sdc $(ORFS_RESULTS)/6_final.gds flow/write_views.tcl
+	$(call view_session,$@,VIEW_PART=model MODEL_SDC=$(abspath $<) MODEL_LIBRARY=$(DESIGN)_$*,CORNERS=$*)
 
 $(VIEWS)/$(DESIGN).gds: $(ORFS_RESULTS)/6_final.gds
 	@mkdir -p $(VIEWS)
@@ -313,7 +327,8 @@ SIM_MODELS    = $(sort $(wildcard tb/models/*.v))
 FINAL_NETLIST = $(ORFS_RESULTS)/6_final.v
 SCAN_REPORT   = $(ORFS_REPORTS)/scan_chains.rpt
 
-.PHONY: scan-shift reset-x reset-x-rtl reset-x-synth reset-x-final slvt-share clock-targets own-checks signoff
+.PHONY: scan-shift reset-x reset-x-rtl reset-x-synth reset-x-final slvt-share clock-targets own-checks signoff \
+        power-feed power-feed-check ir-levels
 
 scan-shift: final
 	python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --chains $(SCAN_REPORT) --kit $(CELL_MODELS) \
@@ -336,8 +351,52 @@ reset-x-final: final
 slvt-share: final
 	python3 scripts/slvt_share.py --def $(FINAL_DEF) --lef $(CHECK_LEFS) --report $(REPORTS)/slvt_share.rpt
 
-clock-targets: final
-	python3 scripts/check_clocks.py $(REPORTS)/clocks.rpt | tee $(REPORTS)/clock_targets.rpt
+$(REPORTS)/clocks_shift.rpt: RUN_SCRIPT = flow/report_clocks.tcl
+$(REPORTS)/clocks_shift.rpt: RUN_LOG    = report_clocks_shift
+$(REPORTS)/clocks_shift.rpt: $(ORFS_RESULTS)/6_final.gds flow/report_clocks.tcl constraints/shift.sdc
+	@echo "clock report, shift mode: $@"
+	@for corner in slow fast; do \
+	    env CLOCK_MODE=shift SHIFT_SDC=$(abspath constraints/shift.sdc) CLOCK_REPORT=$(abspath $@)_$$corner \
+	        SPEF_FILE=$(ORFS_RESULTS)/6_final.spef $(ORFS_RUN) CORNERS=$$corner > $(LOGS)/$(RUN_LOG)_$$corner.log 2>&1 \
+	        || { tail -20 $(LOGS)/$(RUN_LOG)_$$corner.log; exit 1; }; \
+	done
+	@cat $@_slow $@_fast > $@ && rm $@_slow $@_fast
+
+# The check's own status is kept, which a pipe into tee would lose.
+clock-targets: final $(REPORTS)/clocks_shift.rpt
+	@python3 scripts/check_clocks.py --regions $(REPORTS)/clock_regions.rpt $(REPORTS)/clocks.rpt \
+	    $(REPORTS)/clocks_shift.rpt > $(REPORTS)/clock_targets.rpt; status=$$?; \
+	    cat $(REPORTS)/clock_targets.rpt $(REPORTS)/clock_regions.rpt; exit $$status
+
+# Feed points of the IR check, from the final DEF's M9 straps. The committed
+# file must match the layout that the sign-off run reads.
+power-feed: final
+	python3 scripts/power_feed.py $(FINAL_DEF) --out signoff/power_feed.toml
+
+power-feed-check: final
+	@python3 scripts/power_feed.py $(FINAL_DEF) --out $(BUILD)/power_feed.toml
+	@diff -q signoff/power_feed.toml $(BUILD)/power_feed.toml > /dev/null \
+	    || { echo "power feed: signoff/power_feed.toml does not match $(FINAL_DEF) (make power-feed)"; exit 1; }
+	@echo "power feed: signoff/power_feed.toml matches $(FINAL_DEF)"
+
+# Worst drop split by grid level, from the power table of a sign-off run. The
+# solver is the one the sign-off command uses, so the first solve equals its
+# figure.
+IR_POWER ?= $(SIGNOFF_OUT)/power/instances.tsv
+IR_SOLVE  = env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_splash -no_init -threads 1 -exit
+DIE_SIZE  = $(shell awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(FINAL_DEF))
+
+ir-levels: final
+	@rm -rf $(BUILD)/ir_levels && mkdir -p $(BUILD)/ir_levels
+	@for net in VDD VSS; do \
+	    python3 scripts/ir_levels.py --def $(FINAL_DEF) --power $(IR_POWER) --feed signoff/power_feed.toml \
+	        --runner "$(IR_SOLVE)" --work $(BUILD)/ir_levels --nets $$net > $(BUILD)/ir_levels/$$net.log 2>&1 & \
+	done; wait
+	@cat $(BUILD)/ir_levels/ir_levels_VDD.rpt $(BUILD)/ir_levels/ir_levels_VSS.rpt
+	@for net in VDD VSS; do \
+	    python3 scripts/drop_map.py $(BUILD)/ir_levels/$${net}_bumps/voltage.csv --net $$net --die $(DIE_SIZE) \
+	        --sources $(BUILD)/ir_levels/$${net}_bumps/sources.txt --out $(BUILD)/ir_levels/drop_map_$$net.png; \
+	done
 
 # Every own check runs, and a miss fails the target after all have run.
 own-checks:
@@ -355,6 +414,7 @@ SIGNOFF_CORES ?= 8
 
 signoff: final views
 	@status=0; \
+	$(MAKE) --no-print-directory power-feed-check || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -11,18 +11,150 @@ Okenite-DPD integration notes
 
 Okenite-DPD is handed to the chip as one flat hard block in ASAP7, with eight
 SRAMs inside and its supply on M9 straps. Signals route on M1 to M7 inside
-it. The ports and registers are specified in doc/interface.rst, and the
-design, floorplan and clocking in doc/plan.rst.
+it. The ports and registers are specified in the Okenite-DPD ports and
+register map, and the design, floorplan and clocking in the Okenite-DPD block
+specification.
 
-2. Clocks
+2. Hand-off views
+=================
+
+2.1 Views
+---------
+
+``make views`` writes the views from the routed database into the build's
+``views`` folder (``build/flow/views`` by default). They are listed in the
+following table. SS is the ASAP7 slow library at 0.63 V and 100 C, and FF the
+fast library at 0.77 V and 0 C.
+
+=================================  ==================================================  ========  ======
+File                               Content                                             Corner    Mode
+=================================  ==================================================  ========  ======
+``okenite_dpd.gds``                merged layout, top cell okenite_dpd                 n/a       n/a
+``okenite_dpd.lef``                abstract: outline, signal pins, VDD and VSS pins    n/a       n/a
+                                   on the M9 straps, obstructions on M1 to M9
+``okenite_dpd.v``                  routed netlist with scan chains, clock tree and     n/a       n/a
+                                   repair buffers, without fill, taps or supply pins
+``okenite_dpd.spef``               extracted parasitics of every net, with coupling    SS, FF    n/a
+``okenite_dpd.sdc``                constraints as timed on the routed tree             SS, FF    func
+``okenite_dpd_shift.sdc``          constraints as timed on the routed tree             SS, FF    shift
+``okenite_dpd_slow.lib``           timing model, library okenite_dpd_slow              SS        func
+``okenite_dpd_fast.lib``           timing model, library okenite_dpd_fast              FF        func
+``okenite_dpd_shift_slow.lib``     timing model, library okenite_dpd_shift_slow        SS        shift
+``okenite_dpd_shift_fast.lib``     timing model, library okenite_dpd_shift_fast        FF        shift
+``okenite_dpd_model.sdc``,         constraints that the models of each mode were       n/a       each
+``okenite_dpd_shift_model.sdc``    written from
+=================================  ==================================================  ========  ======
+
+Every view is rebuilt when the routed database, its script or the
+constraints of its mode change. Each cell of the four Liberty files is named
+okenite_dpd, so the chip loads the pair of the mode that it times.
+
+2.2 Constraints
+---------------
+
+Each mode's constraints are read with both corners loaded, after the
+extracted parasitics, and written out again by the timer. Every port budget
+then stands as a number against a reference register pin near the mean clock
+arrival of its clock, and the written file needs no helper script. The
+driving cells name no library, so each corner takes its own
+BUFx2_ASAP7_75t_R. The reference pins name registers of this netlist, so the
+SDC views serve only with the netlist and SPEF of the same build.
+
+2.3 Timing models
+-----------------
+
+Each Liberty file is written in a session that loads only its own corner's
+libraries. With both corners loaded, the fast model would take the slow
+corner's clock-to-output and hide hold misses at the top. The models are
+written from the mode's constraints without the set_driving_cell lines,
+because the model counts a port's driving cell into every arc. Each model
+holds the following:
+
+* for each clock pin, the minimum and maximum clock tree path (the insertion
+  delay to the registers), the minimum pulse width and the minimum period,
+* for each timed input, setup and hold against its interface clock pin,
+* for each timed output, early and late clock-to-output tables against input
+  transition and load,
+* pin capacitances and the transition and capacitance limits of the pins.
+
+The setup and hold arcs, the minimum periods and the minimum pulse widths
+carry the block's own derates (5%, and 10% on the SRAMs), and each minimum
+period also its clock's setup uncertainty. The clock tree paths and the
+clock-to-output arcs are nominal, and no arc holds a port budget.
+
+The functional models hold scan_en and scan_in at 0 by case analysis, so they
+have no scan arcs, and scan_out is constant there. The chip's scan timing
+needs scan_in setup and hold and scan_out clock-to-output against the chain
+clocks, so the shift models are written as well, at the cost of two more
+sessions.
+
+2.4 Limits
+----------
+
+The known limits of the views are given in the following table.
+
+==========================================  =====================================================
+Limit                                       Consequence for the chip
+==========================================  =====================================================
+The SRAM timing rests on the platform's     Every path through an SRAM, in the models, the SPEF
+typical-only views, used at SS and FF       timing and the block's own sign-off, is an estimate,
+                                            covered only by a 10% derate on the SRAMs.
+The models hold no register-to-register     The crossings between clk_core, clk_dac and clk_axi
+path of the block                           and the clk_obs crossings are seen only in flat
+                                            timing with the netlist and SPEF. The minimum
+                                            period of each clock pin is the only trace of them.
+Clock tree paths and clock-to-output arcs   The chip derates these delay arcs as its own cells
+are nominal                                 and adds its own uncertainty. The check arcs already
+                                            hold the block's derates and are not derated again.
+The models leave out exceptions given with  A model can be tighter than the constraints. The
+-to or -through                             shift models keep clock-to-output arcs on the
+                                            functional outputs, which the shift constraints cut
+                                            and the chip ignores in shift.
+scan_en has no arc in any model             It is held by case analysis in both modes, so its
+                                            buffer tree is untimed. The chip switches it with
+                                            the shift clock stopped.
+The reset inputs have setup arcs only       The release is synchronized inside the block and
+                                            has no hold check (section 5).
+One extraction set serves both corners      SS and FF differ in the cell libraries only, since
+                                            ASAP7 has one RC set.
+The SRAM cells in the GDS are empty         The platform has no layout for its SRAMs. The chip
+                                            merges the real SRAM layouts under the cell names
+                                            fakeram_256x64, fakeram7_128x64 and fakeram7_64x28.
+The LEF obstructions are the block's own    M1 to M9 are partly open over the block. Routing
+shapes, merged                              over it is not analysed for crosstalk, so the chip
+                                            keeps its signals off the block on M1 to M7.
+The models have no power data               Power is taken from the block's own analysis.
+==========================================  =====================================================
+
+No chip-level timing, extraction or LVS has been run with these views, and
+the models have not been compared with flat timing of the netlist and SPEF.
+
+3. Pins
+=======
+
+Pins lie on the edges of the following table, on M4 on the west and east
+edges and on M5 on the north and south edges. The supply pins are the M9
+straps (section 9).
+
+=================================================  ======  ===============================
+Ports                                              Edge    Stretch
+=================================================  ======  ===============================
+sym_data, sym_valid, sym_ready                     west    below the table column
+clk_core, clk_dac, clk_axi, rst_core_n,            south   first 10 um from the
+rst_dac_n, rst_axi_n                                       south-west corner
+dac_i, dac_q, dac_valid, dac_pa_en                 south   10 um to half the die width
+obs_i, obs_q, obs_valid, clk_obs, rst_obs_n        south   east half
+s_axi_*, irq                                       north   whole edge
+scan_en, scan_in, scan_out                         east    whole edge
+=================================================  ======  ===============================
+
+The transmit synthesizer should sit beside the south-west corner, and the
+converter and the observation receiver below the south edge.
+
+4. Clocks
 =========
 
-The block needs the four clocks of the following table. clk_core, clk_dac and
-clk_axi must come from one synthesizer, with every rising edge of clk_dac and
-clk_axi on a rising edge of clk_core. The block times them as related clocks
-and passes signals among them without synchronizers, so a phase offset or a
-separate source for any of the three breaks it. clk_obs is asynchronous and
-may come from the observation receiver.
+The block needs the four clocks of the following table.
 
 =========  =======  ============================================  =====================
 Clock      Period   Relation                                      Pin
@@ -33,34 +165,74 @@ clk_axi    2.0 ns   divided by 2, rising edges aligned            south-west cor
 clk_obs    4.0 ns   asynchronous                                  south edge, east half
 =========  =======  ============================================  =====================
 
-The synthesizer's three clocks enter within 10 um of the south-west corner, so
-the synthesizer should sit beside that corner. Inside the block the clk_dac
-and clk_axi trees are balanced to within 80 ps of clk_core at their crossing
-registers. Setup uncertainty is 3% of each period and hold uncertainty 8 ps at
-the pins. In scan shift every clock runs at 100 MHz.
+clk_core, clk_dac and clk_axi must come from one synthesizer, with every
+rising edge of clk_dac and clk_axi on a rising edge of clk_core at the pins.
+The block times them as related clocks and passes signals among them without
+synchronizers, so a separate source for any of the three breaks it. Its
+constraints take the three rising edges as coincident at the pins. An offset
+at the pins shifts the setup and hold slack of every crossing path by that
+offset, and the models do not show those paths, so the chip must time any
+offset flat with the netlist and SPEF. Inside the block the clk_dac and
+clk_axi trees are balanced to within 80 ps of clk_core at their crossing
+registers. Setup uncertainty is 3% of each period and hold uncertainty 8 ps.
 
-3. Resets
+clk_obs may come from the observation receiver at any phase. Every path
+between clk_obs and the other three clocks passes a two-flop synchronizer or
+the observation FIFO, and is bounded to one core period.
+
+In scan shift all four clock pins take the tester's 100 MHz clock from one
+source, with rising edges aligned (section 7).
+
+5. Resets
 =========
 
 Each clock domain has its own asynchronous, active-low reset: rst_core_n,
-rst_dac_n, rst_axi_n and rst_obs_n. Each must be held low for at least 32 ns
-(8 clk_obs cycles) while its clock runs, so that every other domain sees it.
-The resets may be asserted and released in any order, and the effect of each
-alone is specified in doc/interface.rst, section 10. Assertion is
-asynchronous, and release passes a two-flop synchronizer in its domain.
+rst_dac_n, rst_axi_n and rst_obs_n. The chip must hold each reset low for at
+least 32 ns (8 clk_obs cycles) with every clock running, so that every other
+domain sees it. Assertion and release may come at any time and in any order.
+Each input passes a two-flop synchronizer in its domain, and the domain's
+registers take and leave their reset values at the third edge of its clock.
+Only sym_ready (by rst_core_n) and the three AXI readies (by rst_axi_n) fall
+at once. The other outputs reach their reset values only with their clock
+running. Every SRAM keeps its contents through every reset.
 
-At power-up all four resets should be held low until every clock runs, and
-then released. The block is ready for register accesses from the fourth
-clk_axi edge after rst_axi_n rises. Window accesses need the core side out of
-reset as well.
+The effect of each reset asserted alone, and what the chip must do about it,
+are given in the following table. The whole behaviour is specified in the
+Okenite-DPD ports and register map, section 10.
 
-4. Port timing
+=============  ====================================================  =================================================
+Reset          Seen at the ports                                     The chip must
+=============  ====================================================  =================================================
+rst_core_n     sym_ready low at once. dac_valid and dac_pa_en        wait for STATUS.CORE_IN_RESET at 0 before window
+               fall. Window accesses are answered SLVERR while       accesses and commands. The first framer word is
+               the core is in reset, and register accesses are       taken at the fourth clk_core edge after release
+               served. A round ends with code 3, and LIVE_TABLE      (TX_ENABLE at 1).
+               returns to 0.
+rst_dac_n      dac_i and dac_q at 0, dac_valid and dac_pa_en low.    restart the framer with a word that carries the
+               A burst in progress is aborted, and sym_ready is      start flag. The converter outputs leave reset at
+               low while the core sees the converter in reset.       the third clk_dac edge after release.
+rst_axi_n      The three AXI readies low at once. bvalid, rvalid     drop any outstanding AXI response, and write the
+               and irq fall at the third clk_axi edge. Every         settings again (section 10, steps 4 and 5). The
+               register returns to its reset value, TX_ENABLE        first handshake is at the fourth clk_axi edge
+               included.                                             after release.
+rst_obs_n      The observation FIFO is flushed. A round in           start a new round if needed. Samples are taken
+               progress ends with code 4. Bursts continue.           from the sixth clk_obs edge after release.
+=============  ====================================================  =================================================
+
+At power-up the chip holds all four resets low until every clock runs, for
+at least 32 ns after that, and then releases them in any order. The block is
+ready for register accesses from the fourth clk_axi edge after rst_axi_n
+rises, and for window accesses once the core side is out of reset as well.
+Software then loads the tables as in section 10. In scan shift all four
+resets are held high.
+
+6. Port timing
 ==============
 
-Each budget below is an external delay against the clock of the interface,
-counted from the mean clock arrival at the block's registers of that clock,
-with a BUFx2_ASAP7_75t_R driver and a 4 fF load at every port. The budgets are
-given in the following table (times in ps).
+Each budget is an external delay against the clock of the interface, counted
+from the mean clock arrival at the block's registers of that clock, with a
+BUFx2_ASAP7_75t_R driver and a 4 fF load at every port. The budgets are given
+in the following table (times in ps).
 
 =====================  ======  ======================  ==========  ====  ====
 Interface              Edge    Ports                   Clock       Max   Min
@@ -69,24 +241,31 @@ Framer                 west    sym_*                   clk_core    450   0
 Converter              south   dac_*                   clk_dac     1600  -300
 Observation            south   obs_*                   clk_obs     2000  0
 Configuration          north   s_axi_*, irq            clk_axi     900   0
-Scan, shift only       east    scan_*                  chain's     3000  0
+Scan, shift only       east    scan_in, scan_out       chain's     3000  0
 =====================  ======  ======================  ==========  ====  ====
 
 The converter holds its data 300 ps after its clock edge, and the block meets
-that hold at the fast corner. The converter port lies on the west half of the
-south edge and the observation port on its east half.
+that hold at the fast corner. The reset inputs are bounded to one core
+period from the pin, with no hold check, because each release is sampled by
+a synchronizer.
 
-5. Scan
+7. Scan
 =======
 
-The block has 16 scan chains, each inside one clock domain and shifted at
-100 MHz with scan_en at 1. scan_en also drives the test enable of the four
-regional clock gates, so every gate passes the clock in shift. In functional
-use the chip must hold scan_en and scan_in at 0. The chains are stitched by
-location after placement. The chain order, with the first and last flop and
-the inversion count of each chain, is written by that step to
-scan_chains.rpt among the flow's reports. The chains are given in the
-following table.
+The block has 16 scan chains, each inside one clock domain. In shift the
+chip drives scan_en at 1, all four clocks at 100 MHz from one source and the
+four resets high, as the shift constraints and the scan shift simulation do.
+scan_en also drives the test enable of the four regional clock gates, so every
+gate passes the clock in shift. In functional use the chip must hold scan_en
+and scan_in at 0. scan_in and scan_out are timed against the chain's own
+clock with the budgets of section 6, and the shift models give their arcs.
+scan_en has no timing arc, so the chip switches it with the shift clock
+stopped.
+
+The chains are stitched by location after placement. The chain order, with
+the first and last flop and the inversion count of each chain, is written by
+that step to scan_chains.rpt among the flow's reports. The chains are given
+in the following table.
 
 =======  ========  ======  =====================================
 Chains   Clock     Flops   Note
@@ -98,26 +277,11 @@ Chains   Clock     Flops   Note
 =======  ========  ======  =====================================
 
 Every SDFH flop inverts the shifted bit, so each chain's output is its input
-inverted once a flop. scan_out is 0 while scan_en is 0.
+inverted once a flop. The longest chain takes 8.8 us to load. scan_out is 0
+while scan_en is 0.
 
-6. Hand-off views
-=================
-
-``make views`` writes the hand-off views of the routed block. They are listed
-in the following table.
-
-=========  =====================================================================
-View       Content
-=========  =====================================================================
-GDS        merged layout of the block
-LEF        abstract with pins, obstructions and the M9 supply pins
-Liberty    timing models at the slow and fast corners, each written in a
-           session of its own corner, from constraints without the port
-           driving cells
-Netlist    final netlist, with scan chains and clock tree
-SPEF       extracted parasitics of the final layout
-SDC        constraints of the func and shift modes as timed on the routed tree
-=========  =====================================================================
+8. Clock figures at hand-off
+============================
 
 The clock figures at hand-off are given in the following table, for
 clk_core at every flop and SRAM, measured through the regional gates on the
@@ -134,19 +298,49 @@ solve           247.0 / 50.7                 153.8 / 33.5
 all clk_core    insertion 264.9, skew 51.4   insertion 167.1, skew 34.5
 ==============  ===========================  ===========================
 
-7. Power and IR drop
-====================
+9. Supply and IR drop
+=====================
 
-The supply pins are the M9 straps of the grid, at a pitch of 21.6 um. The
-static IR drop inside the block must stay within 2% of the supply on each
-rail. That drop adds to the chip's own drop up to the block's M9 straps, so
-the chip budget must leave room for it. For analysis each 256x64 SRAM is
-taken at 4 mW and each smaller SRAM at 2 mW, 28 mW in all. The block is
-analysed fed at nine points a rail on its M9 straps, in the manner of bumps
-above it (doc/plan.rst, section 12), and the figure is in the README.
+The block is fed from the chip's flip-chip bumps above it, through the pad
+layer and V9 onto its M9 straps, which are its supply pins (1.6 um wide, each
+rail repeated every 5.4 um). The static IR drop that the block is signed off
+with, 2% of the supply at most on each rail, holds for the feed given in the
+following table, which the chip must provide.
 
-8. Software start-up
-====================
+=====================  ==========================================================
+Item                   Requirement
+=====================  ==========================================================
+Supply at the bumps    0.7 V, with the package's and bumps' own drop in the
+                       chip's budget, not in the block's 2%
+Bump array             square, 45 um pitch in x and y, over the whole block and
+                       on beyond its edges
+Pattern                VDD and VSS alternate along every row and column, so each
+                       rail has a bump every 63.6 um on the diagonals
+Registration           a VDD bump centred on the block's origin (lower-left die
+                       corner), so the block sits at a multiple of 45 um
+Pad                    16 um square, joined through V9 to every M9 strap of its
+                       net that runs under it
+Edge bumps             a bump whose pad lies partly over the block feeds the
+                       straps under that part
+=====================  ==========================================================
+
+A block of about 2.1 W/mm2 in a nine-layer stack is fed by an area array of
+bumps above it rather than from its edges, and the top two layers carry the
+supply. A 45 um array is a fine-pitch copper-pillar pitch, and at the block's
+average density each bump carries about 12 mA. Both rails are treated alike,
+and the edges are covered as the chip's array covers them, by the bumps that
+fall on them. The analysis feeds each bump at five points along each of the
+three M9 straps of its net under the pad (signoff/power_feed.toml, written
+from the final layout by make power-feed). Feeding every M9 strap would hide
+the drop between bumps, and one point a bump would overstate it, because a
+pad meets its straps over its whole width.
+
+For the analysis each 256x64 SRAM carries 4 mW and each smaller SRAM 2 mW on
+top of its own Liberty power. The measured drop is given in the README and in
+the block specification (Okenite-DPD block specification, section 12).
+
+10. Software start-up
+=====================
 
 After reset the tables and the ramp profile hold whatever the SRAMs powered up
 with, so software must load them before the first burst:
@@ -154,7 +348,8 @@ with, so software must load them before the first burst:
 #. Read ID (0x4F4B4431) to check the block.
 #. Write the 512 entries of TABLE0, the live table after reset. Before any
    training, entry {symbol, previous ring, next ring} holds the ideal point
-   of its symbol (doc/plan.rst, section 4.1) or the system's stored table.
+   of its symbol (Okenite-DPD block specification, section 4.1) or the
+   system's stored table.
 #. Write the 64 words of RAMP.
 #. Set PA_TAIL, NOMINAL_DELAY to the system's loop delay, ENERGY_FLOOR to the
    system's observation level, and IRQ_ENABLE.

@@ -1,53 +1,67 @@
 # ==============================================================================
-# write_views.tcl : hand-off LEF, constraints and timing models
+# write_views.tcl : hand-off abstract, constraints and timing models
 # ==============================================================================
 
-# The final SDC is not read here: each part reads exactly the constraints
-# that its view is written from.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
 
-set views  $::env(VIEWS_DIR)
-set design $::env(DESIGN_NAME)
+set view_file $::env(VIEW_FILE)
 set ::clock_tree_built 1
 
 switch $::env(VIEW_PART) {
-    func {
-        # Abstract and the functional constraints as timed on the routed tree
-        write_abstract_lef $views/$design.lef
-        read_sdc $::env(FUNC_SDC)
-        set_propagated_clock [all_clocks]
-        read_spef $::env(SPEF_FILE)
-        write_sdc -no_timestamp $views/$design.sdc
+    abstract {
+        write_abstract_lef $view_file
+    }
 
-        # The models are written without the port driving cells, which would
-        # otherwise be counted into every arc.
-        set source [open $views/$design.sdc]
-        set target [open $views/${design}_model.sdc w]
-        foreach line [split [read $source] \n] {
-            if {![string match "set_driving_cell*" $line]} {
+    constraints {
+        # Port budgets on the extracted tree
+        # The parasitics are read first, so that the reference pins of the
+        # budgets are chosen on the routed clock arrival at both corners.
+        read_spef $::env(SPEF_FILE)
+        read_sdc $::env(MODE_SDC)
+        set_propagated_clock [all_clocks]
+        write_sdc -no_timestamp $view_file.written
+
+        set source [open $view_file.written]
+        set lines [split [read $source] \n]
+        close $source
+        file delete $view_file.written
+
+        # Hand-off copy
+        # The written driving cells name the slow library. Without the
+        # library each corner takes its own BUFx2.
+        set target [open $view_file w]
+        foreach line $lines {
+            regsub {^set_driving_cell -library \S+ } $line {set_driving_cell } line
+            puts $target $line
+        }
+        close $target
+
+        # Model copy
+        # The timing model keeps a port's driving cell in every arc it
+        # writes, so the model is written from constraints without them.
+        set target [open $::env(MODEL_SDC) w]
+        foreach line $lines {
+            if {![string match "set_driving_cell *" $line]} {
                 puts $target $line
             }
         }
-        close $source
         close $target
     }
-    shift {
-        read_sdc $::env(SHIFT_SDC)
-        set_propagated_clock [all_clocks]
-        read_spef $::env(SPEF_FILE)
-        write_sdc -no_timestamp $views/${design}_shift.sdc
-    }
+
     model {
-        # One corner a session, so that each model holds its own corner's
-        # clock-to-output times.
-        read_sdc $views/${design}_model.sdc
-        set_propagated_clock [all_clocks]
+        # One corner a session. With both corners loaded the fast model gets
+        # the slow corner's clock-to-output, which hides hold at the top.
         read_spef $::env(SPEF_FILE)
-        set corner $::env(CORNERS)
-        write_timing_model -corner $corner -library_name ${design}_$corner \
-            $views/${design}_$corner.lib
+        read_sdc $::env(MODEL_SDC)
+        set_propagated_clock [all_clocks]
+        write_timing_model -corner $::env(CORNERS) -library_name $::env(MODEL_LIBRARY) \
+            $view_file
+    }
+
+    default {
+        error "unknown view part $::env(VIEW_PART)"
     }
 }

@@ -58,6 +58,7 @@ early() {
 }
 
 step model       make model-check
+step units       make unit-check
 step synthesis   make synth
 step placement   make place
 step equivalence make equiv
