@@ -1137,8 +1137,65 @@ SRAM inputs, which need about 50 ps of hold at every corner.
 12. Power grid and IR drop
 ==========================
 
+12.1 Current
+------------
+
+Static IR drop is limited to 2% of the 0.7 V supply on each rail, 14 mV. The
+drop is analysed at the power of the workload run on the final netlist, with
+each 256x64 SRAM carrying 4 mW and each smaller SRAM 2 mW on top of its own
+Liberty power, because the sign-off command adds the specified figure to the
+macro's Liberty power. The SRAMs therefore carry 43.4 mW in the analysis
+rather than the 28 mW that the specification names, and the grid is designed
+to the larger figure. The current of each rail is given in the following
+table (workload run of the layout of section 12.5).
+
+==========================  ========  ==========  ============  ===============
+Load                        Power     Current     Area          Density
+                            (mW)      (mA)        (um2)         (W/mm2)
+==========================  ========  ==========  ============  ===============
+Logic                       18.5      26.4        24,672        0.75
+SRAMs, Liberty              15.4      22.0
+SRAMs, specified            28.0      40.0
+SRAMs, all                  43.4      62.0        4,662         9.3
+One 256x64 SRAM             6.1       8.8         702           8.7
+Ramp SRAM (64x28)           4.2       5.9         88            47
+Block                       61.9      88.4        29,335        2.1
+==========================  ========  ==========  ============  ===============
+
+Nearly three quarters of the current is drawn by the SRAMs, and the ramp SRAM
+draws 5.9 mA from 14.6 x 6.0 um at the south edge, where the capture SRAMs
+also stand. The worst drop is therefore at the SRAMs.
+
+12.2 Feed
+---------
+
+The block is fed from a bump array above it at a pitch of 45 um, both rails
+alternating in rows and columns, with 16 um pads on the M9 straps
+(Okenite-DPD integration notes, section 9). Each rail has one bump per
+4,050 um2 of die, so a bump carries 12.2 mA at the average density and more
+over the SRAM rows.
+
+12.3 Drop budget
+----------------
+
+The 14 mV are shared out between the grid levels as given in the following
+table. Each level is sized to its share in section 12.4.
+
+==========================================  ========  =====================================
+Level                                       Budget    Set by
+==========================================  ========  =====================================
+Bump feed, spreading through M9 and M8      6.0 mV    bump pitch, pad, M8 and M9 straps
+M9, V8 and M8 under a fed strap             1.0 mV    V8 arrays, M8 straps
+V7 to M5                                    4.0 mV    M5 to M7 straps, V5 to V7 arrays
+V4 to V2 and the SRAM pins (M4 bars)        2.0 mV    V4 arrays on the SRAM bars
+M2, V1 and M1 rails                         1.0 mV    rail length between via stacks
+==========================================  ========  =====================================
+
+12.4 Grid
+---------
+
 The grid runs from M1 rails to M9 straps. Signals stop at M7, and the M9
-straps are the block's supply pins. The layers are given in the following
+straps are the block's supply pins. The core grid is given in the following
 table. VDD and VSS straps come in pairs, one spacing apart, repeated at the
 pitch.
 
@@ -1150,28 +1207,88 @@ M2     horizontal  0.018        rails          0.54         0
 M5     vertical    0.120        0.072          5.40         0.300
 M6     horizontal  0.288        0.096          5.40         0.513
 M7     vertical    0.544        0.544          10.80        1.000
-M8     horizontal  1.600        1.600          21.60        2.000
-M9     vertical    1.600        1.600          21.60        2.000
+M8     horizontal  1.600        1.100          5.40         1.000
+M9     vertical    1.600        1.100          5.40         1.000
 =====  ==========  ===========  =============  ===========  ============
 
-The layers are joined M1-M2, M2-M5, M5-M6, M6-M7, M7-M8 and M8-M9. The cuts
-between M6 and M7 are spread to a pitch of 0.34 x 0.08 um and those between M8
-and M9 to 0.114 um, because the default via arrays break the via spacing rule.
-M8 and M9 carry no resistance in the platform, so they are given 8.4 and
-8.9 mohm per square for drop analysis. The SRAM supply pins are M4 bars
-across each macro, which the M5 straps cross and join.
+Each SRAM and 1 um around it get a grid of their own, given in the following
+table, in place of the core's M5 to M7 straps.
 
-Static IR drop is limited to 2% of the supply on each rail. For the analysis
-each 256x64 SRAM is taken at 4 mW and each smaller SRAM at 2 mW, 28 mW of
-macro power in all, on top of the logic's power from the workload's activity.
-The grid check found every VDD and VSS shape connected.
+=====  ==========  ===========  =============  ===========  ============
+Layer  Direction   Width (um)   Spacing (um)   Pitch (um)   Offset (um)
+=====  ==========  ===========  =============  ===========  ============
+M5     vertical    0.216        0.864          2.16         0.300
+M6     horizontal  0.288        0.792          2.16         0.300
+M7     vertical    0.544        2.156          5.40         0.600
+=====  ==========  ===========  =============  ===========  ============
 
-The chip's bump map is not known yet, so the drop is analysed with the block
-fed at nine points a rail on its M9 straps, about 65 um apart along a row and
-50 um between rows, in the manner of a flip-chip bump array above the block
-(signoff/okenite_dpd.toml, power sources). Feeding every M9 strap instead
-would leave almost no drop to see. The chip's own grid adds its drop to the
-block's, so the block's 2% is its share of the chip's budget.
+The core layers are joined M1-M2, M2-M5, M5-M6, M6-M7, M7-M8 and M8-M9, and
+the SRAM grid M4-M5, M5-M6, M6-M7 and M7-M8. The cuts between M6 and M7 are
+spread to a pitch of 0.34 x 0.08 um and those between M8 and M9 to 0.114 um,
+because the default via arrays break the via spacing rules. The SRAM grid
+stops 1 um from the macro, half its placement halo, so that the core straps
+still reach the first row rail beside it. The sizes follow from the budget
+as below. Sheet resistances are the kit's (0.401 ohm per square on M7 to M9,
+0.38 on M6, 0.463 on M5) and vias 8.2 ohm (V6, V7) to 11.8 ohm (V4, V5) a cut.
+
+* Bump feed. A rail's M8 and M9 straps at width w and pitch p act as a sheet
+  of 0.401 p / w ohm per square. Fed from a pad of equivalent radius
+  r1 = 9.0 um into a cell of r2 = sqrt(4,050 / pi) = 35.9 um, the sheet drops
+  I Rs / (2 pi) (ln(r2 / r1) - 1/2) = 12.2 mA x Rs x 0.141. With the earlier
+  1.6 um straps at 21.6 um (Rs = 5.4, or 2.9 with M5 to M7 alongside) this
+  is 5.0 mV at the average density, and the SRAM rows draw four times it. At
+  5.4 um (Rs = 1.35, 1.1 with M5 to M7) it is 1.9 mV, which leaves room for
+  the SRAM rows within 6 mV. The pitch also puts three straps of each net
+  under every 16 um pad, where at 21.6 um a pad met one strap or none.
+  M8 and M9 carry only the grid, and the 1.1 um spacing keeps to the rule for
+  straps wider than 1 um.
+* M9, V8 and M8. Each M8 and M9 strap crossing of a rail carries 0.114 um
+  pitched V8 arrays (196 cuts) for 29 um2 of die, about 0.1 mA.
+* V7 to M5 over logic. An M7 strap between M8 crossings 5.4 um apart carries
+  2.3e-5 A/um over 0.74 ohm/um, 0.1 mV, and M6 and M5 segments 0.2 mV each.
+  Over the SRAMs the core straps left the ramp SRAM three 0.12 um M5 straps
+  and one M6 strap, about 2 mA through each M5 strap and V5 array. The SRAM
+  grid meets every SRAM bar every 2.16 um on M5 (7 straps a rail over the
+  ramp SRAM), gathers M5 every 2.16 um on M6, and takes M6 to M8 on M7 every
+  5.4 um, so the ramp SRAM's 5.9 mA leave through 21 V5, 9 V6 and 3 V7 arrays
+  of each rail.
+* SRAM pins. Each crossing of an SRAM M5 strap with a 0.096 um M4 bar gets a
+  V4 array. The ramp SRAM has 9 bars a rail, so 63 arrays carry 0.1 mA each.
+* Rails. Each rail reaches M5 every 5.4 um through a V2-V3-V4 stack (46 ohm),
+  which serves 1.5 um2 of logic, about 3 uA or 0.14 mV, and a rail segment
+  between stacks drops i R L^2 / 8 = 0.1 mV.
+
+12.5 Measured split
+-------------------
+
+The worst drop of each rail was solved again with the level's resistance
+made ideal, from the top down (make ir-levels, with the instance power of the
+sign-off run's power check), so that each level's share is the fall of the
+drop at the worst pin. The first solve of each case equals the sign-off
+command's figure. The split is given in the following table for the earlier
+grid with its nine feed points a rail, and for this grid with the bump feed,
+both at the ramp SRAM, which holds the worst pin of every case (mV). The
+layouts are those of runs 11 and 12 in runs/.
+
+==========================================  =============  =============  =============  =============
+Level                                       Earlier, VDD   Earlier, VSS   This, VDD      This, VSS
+==========================================  =============  =============  =============  =============
+Bump feed, spreading through M9 and M8      16.71          71.88          5.60           3.71
+M9, V8 and M8 under a fed strap             1.80           0.66           0.62           0.34
+V7 to M5                                    10.53          9.59           3.35           3.17
+V4 to V2 and the SRAM pins (M4 bars)        5.80           5.47           1.85           1.83
+M2, V1 and M1 rails                         0.00           0.00           0.00           0.00
+Worst drop                                  34.84 (4.98%)  87.61 (12.5%)  11.42 (1.63%)  9.05 (1.29%)
+==========================================  =============  =============  =============  =============
+
+Every level is within its budget at the worst pin. The worst standard cell
+pin of this grid drops 6.51 mV on VDD (3.26 mV bump feed, 0.76 mV V7 to M5,
+0.46 mV stacks, 2.01 mV rails) and 5.31 mV on VSS. It is the root buffer of
+the clk_core tree, whose own current on its rail segment is well above the
+0.1 mV estimated for average logic, so the rails exceed their share there
+while the total stays at half the limit. The earlier grid with the bump feed read
+35.28 mV on VDD and 25.62 mV on VSS, so the feed alone would not have closed
+the drop.
 
 13. Threshold voltages
 ======================

@@ -14,7 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 # Core grid
 # ------------------------------------------------------------------------------
-# The M9 straps are the block's supply pins.
+# Widths and pitches follow the drop budget (doc/plan.rst, section 12). Every
+# layer but M7 repeats each rail at 5.4 um, so that a 16 um bump pad lands on
+# three straps of its net and each strap crossing of a rail gets a via stack.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -23,8 +25,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  5.40 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  5.40 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.80 -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.100 -pitch  5.40 -offset 1.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.100 -pitch  5.40 -offset 1.000
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -39,8 +41,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ------------------------------------------------------------------------------
 # SRAM grids
 # ------------------------------------------------------------------------------
-# The SRAM supply pins are M4 bars across the whole macro, which the core M5
-# straps cross and join.
+# The SRAM supply pins are M4 bars across the whole macro. The ramp SRAM draws
+# 2 mW from 88 um2, so every SRAM gets its own dense M5 to M7 straps: M5 meets
+# each bar every 2.16 um, M6 gathers M5 every 2.16 um, and M7 takes M6 to the
+# M8 straps every 5.4 um.
 set sram_masters {}
 foreach inst [find_macros] {
     set name [[$inst getMaster] getName]
@@ -49,7 +53,17 @@ foreach inst [find_macros] {
     }
 }
 
-set halo $::env(MACRO_HALO_UM)
+# The SRAM straps stop 1 um from the macro, half its placement halo, so that
+# the core straps still reach the first rail beside it.
+set halo [expr {$::env(MACRO_HALO_UM) / 2.0}]
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
     -halo [list $halo $halo $halo $halo]
+
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 0.300
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.300
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 2.156 -pitch 5.40 -offset 0.600
+
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid sram -layers {M7 M8}

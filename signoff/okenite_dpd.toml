@@ -2,7 +2,7 @@
 # okenite_dpd.toml : sign-off configuration of okenite_dpd
 # ==============================================================================
 
-include = "signoff/okenite_dpd.limits.toml"
+include = ["signoff/okenite_dpd.limits.toml", "signoff/power_feed.toml"]
 design  = "design.json"
 
 # The synthesizer's three clocks share rising edges and are timed together.
@@ -95,8 +95,6 @@ reason = "a FIFO word is read into clk_core only once the synchronized write poi
 [power]
 mode = "func"
 
-# Feed points stand for the chip's flip-chip bumps above the block, nine a
-# rail, about 65 um apart along a row and 50 um between rows, each on an M9
-# strap of its net. Feeding every M9 strap instead would hide the drop.
-sources.VDD = [["M9", 28.96, 30.00], ["M9", 93.76, 30.00], ["M9", 158.56, 30.00], ["M9", 28.96, 80.00], ["M9", 93.76, 80.00], ["M9", 158.56, 80.00], ["M9", 28.96, 130.00], ["M9", 93.76, 130.00], ["M9", 158.56, 130.00]]
-sources.VSS = [["M9", 47.36, 55.00], ["M9", 112.16, 55.00], ["M9", 176.96, 55.00], ["M9", 47.36, 105.00], ["M9", 112.16, 105.00], ["M9", 176.96, 105.00], ["M9", 47.36, 150.00], ["M9", 112.16, 150.00], ["M9", 176.96, 150.00]]
+# The feed points stand for the chip's supply bumps over the block
+# (doc/integration.rst, section on the supply). They are generated from the
+# final DEF into signoff/power_feed.toml by make power-feed.
