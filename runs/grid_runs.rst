@@ -85,8 +85,9 @@ Static drop, VDD                         34.8 mV (4.98%)   11.4 mV (1.63%)
 Static drop, VSS                         87.6 mV (12.5%)   9.05 mV (1.29%)
 =======================================  ================  ================
 
-Hold fell by 4.8 ps with the denser grid, which couples more to the signal
-wires on M5 to M7, and stays positive at every corner. The drop maps are
+The worst hold is now an input path at FF in func (s_axi_araddr[13] to
+u_cfg_axi/ar_addr[13], +7.4 ps), and the worst flop-to-flop hold is +8.6 ps
+at FF. Both stay positive. The drop maps are
 runs/images/drop_run12_VDD.png and drop_run12_VSS.png.
 
 3. Drop by level
