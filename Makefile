@@ -401,7 +401,7 @@ ir-levels: final
 # Every own check runs, and a miss fails the target after all have run.
 own-checks:
 	@failed=0; \
-	for check in check-floorplan scan-shift reset-x slvt-share clock-targets; do \
+	for check in check-floorplan scan-shift reset-x slvt-share clock-targets unit-check; do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAILED"; failed=1; }; \
 	done; \
 	exit $$failed
@@ -411,10 +411,11 @@ own-checks:
 # ------------------------------------------------------------------------------
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 
 signoff: final views
 	@status=0; \
 	$(MAKE) --no-print-directory power-feed-check || status=1; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -16,20 +16,22 @@ and placement parasitics, and hold is not judged. Overflow is that of the
 global route estimate after placement. Area is the standard-cell area without
 taps and SRAMs.
 
-=====  ========================  ==========  =========  ========  ======  =========  =====  ===========
-Run    Record                    Stage       WNS (ps)   TNS (ps)  Hold    Overflow   DRC    Area (um2)
-=====  ========================  ==========  =========  ========  ======  =========  =====  ===========
-1      first_synthesis.rst       synthesis   n/a        n/a       n/a     n/a        n/a    8,936
-2      first_placement.rst       placement   +33.9      0         n/a     not run    n/a    10,044
-3      first_placement.rst       placement   +18.8      0         n/a     0          n/a    10,063
-4      layout_runs.rst 1         placement   +23.2      0         n/a     0          n/a    n/a
-5      layout_runs.rst 2         clock tree  +20.7      0         +9.7    n/a        n/a    n/a
-6      layout_runs.rst 3         routing     +11.7      0         +12.5   0          0      n/a
-7      layout_runs.rst 4         sign-off    +18.5      0         -8.3    0          0      n/a
-8      layout_runs.rst 5, 6      sign-off    +22.8      0         +12.2   0          0      10,601
-9      signoff_run.rst           sign-off    +22.8      0         +12.2   0          0      10,601
-10     signoff_run.rst           sign-off    +22.8      0         +12.2   0          0      10,601
-=====  ========================  ==========  =========  ========  ======  =========  =====  ===========
+=====  ========================  ==========  =========  ========  ======  =========  =====  ===========  ==============
+Run    Record                    Stage       WNS (ps)   TNS (ps)  Hold    Overflow   DRC    Area (um2)   IR VDD / VSS
+=====  ========================  ==========  =========  ========  ======  =========  =====  ===========  ==============
+1      first_synthesis.rst       synthesis   n/a        n/a       n/a     n/a        n/a    8,936        n/a
+2      first_placement.rst       placement   +33.9      0         n/a     not run    n/a    10,044       n/a
+3      first_placement.rst       placement   +18.8      0         n/a     0          n/a    10,063       n/a
+4      layout_runs.rst 1         placement   +23.2      0         n/a     0          n/a    n/a          n/a
+5      layout_runs.rst 2         clock tree  +20.7      0         +9.7    n/a        n/a    n/a          n/a
+6      layout_runs.rst 3         routing     +11.7      0         +12.5   0          0      n/a          n/a
+7      layout_runs.rst 4         sign-off    +18.5      0         -8.3    0          0      n/a          n/a
+8      layout_runs.rst 5, 6      sign-off    +22.8      0         +12.2   0          0      10,601       n/a
+9      signoff_run.rst           sign-off    +22.8      0         +12.2   0          0      10,601       4.98 / 12.5%
+10     signoff_run.rst           sign-off    +22.8      0         +12.2   0          0      10,601       4.98 / 12.5%
+11     grid_runs.rst 1           sign-off    +22.8      0         +12.2   0          0      10,601       4.98 / 12.5%
+12     grid_runs.rst 2           sign-off    +25.4      0         +7.4    7          0      10,494       1.63 / 1.29%
+=====  ========================  ==========  =========  ========  ======  =========  =====  ===========  ==============
 
 Run 1 is the sizing synthesis that set FIT_COLUMNS. Run 2 is the first
 placement of the whole RTL. Run 3 is the placement before the scan chains
@@ -42,7 +44,12 @@ router's violations. Run 7's hold miss was in shift mode, at the first flop
 of one chain. Run 9 is the whole sign-off run of make signoff on a clean checkout, with DRC
 and LVS clean, and run 10 its recorded rerun, which ends SIGNOFF OPEN with the
 static IR drop as the one open item. Both are in signoff_run.rst, and run 10
-wrote runs/signoff.csv.
+wrote runs/signoff.csv. Run 11 is the earlier grid rebuilt on the frozen
+outline, whose drop was split by grid level, and run 12 the grid designed to
+the drop budget, judged by the sign-off command's layout, slack, power and ir
+checks run alone. Its overflow is that of the route stage's global route,
+seven gcell edges on M6 one track over, which detailed routing cleared. The IR
+column gives the static drop of each rail as a share of the supply.
 
 2. Other records
 ================
