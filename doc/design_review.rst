@@ -13,7 +13,7 @@ The plan was reviewed against the specification before any design work, by
 readings that took no part in writing it. Each reading worked concrete cases
 through the plan and reported only faults it could show. A second reading of
 the plan followed, and its cases are listed in section 3. Every finding below
-is fixed in the plan (doc/plan.rst) and has a test or a run that shows the fix.
+is fixed in the plan (Okenite-DPD block specification) and has a test or a run that shows the fix.
 The column "Status" gives the state at the commit named in the README.
 
 2. First review
@@ -56,7 +56,7 @@ The following table lists the findings of the first review.
        SLVT trunk and regional roots, each regional tree sized from its sink
        count.
      - Clock report, nominal and derated per region at both corners
-       (doc/plan.rst, section 8.5): clk_core insertion 264.9 ps and skew
+       (Okenite-DPD block specification, section 8.5): clk_core insertion 264.9 ps and skew
        51.4 ps at SS, 167.1 ps and 34.5 ps at FF, with the derate. Closed.
    * - R3
      - high

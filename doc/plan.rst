@@ -28,8 +28,9 @@ The block is implemented as one flat level, ``okenite_dpd``, in ASAP7 at
 1.0 GHz, with eight SRAMs. About 50,000 placed cells were planned. The number
 of fit columns, ``FIT_COLUMNS`` (C), was set to 3 from the first synthesis
 (section 15). The ports, registers and windows are specified in
-doc/interface.rst, the chip-level requirements in doc/integration.rst, and the
-test plan in doc/verification.rst.
+the Okenite-DPD ports and register map, the chip-level requirements in the
+Okenite-DPD integration notes, and the test plan in the Okenite-DPD
+verification plan.
 
 2. Units and clock regions
 ==========================
@@ -90,7 +91,7 @@ hardware port is idle. The macros have no write mask, so a window write reads
 the 64-bit word, merges the selected bytes and writes it back in a later idle
 cycle. Each macro is clocked from its region's gated tree and balanced with
 that region's flops. The layouts of the words are given with the windows in
-doc/interface.rst.
+the Okenite-DPD ports and register map.
 
 The kit's simulation model of fakeram_256x64 ORs each write into the stored
 word, which breaks the read-modify-write, and the kit ships empty stubs for
@@ -106,7 +107,7 @@ the table index, tx_table reads the predistorted point from the live table,
 tx_rrc interpolates and tx_ramp applies the ramp and holds the crossing
 registers, all four on clk_tx. dac_port drives every converter output from its
 own registers on clk_dac. The framer protocol, the issue rules and the
-converter port are specified in doc/interface.rst. The bit-exact reference is
+converter port are specified in the Okenite-DPD ports and register map. The bit-exact reference is
 model/tx_model.py, and model/rrc_taps.py generates the taps.
 
 4.1 Mapping and table index
@@ -215,7 +216,7 @@ tx_symbol_in compares it with its value one cycle earlier to find the sample
 slot phase with no synchronizer. The capture tap is taken at the crossing
 registers.
 
-The latency limit of 24 core cycles (doc/interface.rst) is met by the
+The latency limit of 24 core cycles (Okenite-DPD ports and register map) is met by the
 pipeline of the following table, counted from the handshake edge E of the
 burst's first word. I0 is the first issue edge.
 
@@ -898,7 +899,7 @@ reset is asserted.
 The domains see one another's resets through two-flop synchronizers. A reset
 must be held low for at least 8 clk_obs cycles (32 ns), so that every other
 domain sees it. The effect of each reset alone is specified in
-doc/interface.rst.
+the Okenite-DPD ports and register map.
 
 10. Modes
 =========
@@ -1505,8 +1506,12 @@ follows from the first synthesis and placement.
   cycles, where the plan let a table read wait one cycle for a window write.
 * The block places 64,152 cells at C = 3, against about 50,000 planned, and C
   is 3, not 4. The round then takes 43,001 cycles plus the trigger wait.
-* The core is 182.412 um x 152.820 um, against 163 um x 136 um, because the
-  cells take 9,830 um2 at scan size against 6,800 um2 estimated.
+* The core is 182.358 um x 152.820 um, against 163 um x 136 um, because the
+  cells take 9,827 um2 at scan size against 6,800 um2 estimated. The outline
+  was frozen at these numbers (section 11.1).
+* The grid repeats each rail's M8 and M9 straps at 5.4 um, not 21.6 um, and
+  every SRAM has its own M5 to M7 straps, because the plan's grid dropped
+  34.8 mV on VDD and 87.6 mV on VSS at the ramp SRAM (section 12).
 * No region guides are used, because the placer treats every region as a
   fence.
 * The clk_core chains hold 879 or 880 flops each, against about 600 planned,
