@@ -285,7 +285,7 @@ while scan_en is 0.
 
 The clock figures at hand-off are given in the following table, for
 clk_core at every flop and SRAM, measured through the regional gates on the
-extracted layout (doc/plan.rst, section 8.5).
+extracted layout (Okenite-DPD block specification, section 8.5).
 
 ==============  ===========================  ===========================
 Region          SS mean / skew, 5% (ps)      FF mean / skew, 5% (ps)

@@ -15,7 +15,8 @@ is on. It takes observed samples from the observation receiver on clk_obs,
 which it captures only during a training round. Software reaches the
 registers, the interrupt and windows onto all eight SRAMs over an AXI4-Lite
 slave on clk_axi. The sample arithmetic, the training round and its codes are
-specified in doc/plan.rst, which this document cites by section.
+specified in the Okenite-DPD block specification, which this document cites
+by section.
 
 Cycles are counted in rising edges of the clock named. An event "at edge c"
 is a register loaded at c and visible in the cycle that follows.
@@ -25,7 +26,7 @@ is a register loaded at c and visible in the cycle that follows.
 
 The ports are listed in the following table. Every output is driven straight
 from a flop. The edges and timing budgets of each group are given in
-doc/integration.rst.
+the Okenite-DPD integration notes.
 
 ==============  ====  =====  =========  ==================================================
 Port            Dir   Width  Clock      Function
@@ -161,14 +162,15 @@ handshake edge of its first word to the clk_dac edge that launches dac_valid
 rising, and includes any wait for the tx clock gate. It applies to a burst
 started from idle whose first word carries the successor. It must be at most
 24 cycles. The design gives 17 to 20, and at most 22 when a swap meets the
-first word (doc/plan.rst, section 4.5).
+first word (Okenite-DPD block specification, section 4.5).
 
 4. Converter port
 =================
 
 dac_i, dac_q, dac_valid and dac_pa_en change only at clk_dac edges. Sample n
 of a burst leaves at the clk_dac edge I0 + 15 + 4n (in clk_core edges), and
-its value follows doc/plan.rst, sections 4.3 and 4.4. A burst of N symbols
+its value follows the Okenite-DPD block specification, sections 4.3 and
+4.4. A burst of N symbols
 has L = 4 (N - 1) + 64 samples, and dac_valid is high for exactly those L
 samples. dac_i and dac_q are 0 whenever dac_valid is low.
 
@@ -183,7 +185,7 @@ sample leaves the interpolator.
 
 A sample is taken from obs_i and obs_q at every clk_obs edge at which
 obs_valid is 1. The samples cross to clk_core, where they are used only by a
-training round's capture (doc/plan.rst, section 5.2) and are dropped
+training round's capture (Okenite-DPD block specification, section 5.2) and are dropped
 otherwise. The port has no flow control, and samples that arrive while the
 observation FIFO is being flushed after a reset are dropped.
 
@@ -254,7 +256,7 @@ at once and stops no burst, so a burst whose words are still arriving ends by
 underrun unless its end word was already taken.
 
 A write to COMMAND gives one pulse per bit set, and both bits may be set
-together. TRAIN_START starts a training round (doc/plan.rst, section 7) when
+together. TRAIN_START starts a training round (Okenite-DPD block specification, section 7) when
 none runs. SWAP requests a swap of the live and spare tables in the next gap
 between bursts (section 9). COMMAND writes are dropped while STATUS.CORE_IN_RESET
 is 1.
@@ -285,7 +287,7 @@ STAGE encodes 0 idle, 1 capture, 2 delay search, 3 gain pass, 4 fit, 5 solve,
 6 swap wait and 7 refresh. LAST_CODE encodes 0 none, 1 done, 2 capture
 time-out, 3 core reset, 4 observation reset, 5 peak at an end lag, 6 peak
 below the energy floor, 7 gain below the floor, 8 pivot at or below the floor
-and 9 exponent overflow. The causes are given in doc/plan.rst, section 7.2.
+and 9 exponent overflow. The causes are given in the Okenite-DPD block specification, section 7.2.
 LAST_CODE is loaded when a round ends, cleared when a round starts, and set to
 3 when the core side enters reset while a round runs.
 
@@ -347,7 +349,9 @@ observed signal, {Q[15:0], I[15:0]} in signed Q14. RESULT_EXPONENT holds the
 block exponent e of the equations, 0 to 16. ROUND_CYCLES counts clk_core
 cycles from the cycle in which the start command is accepted to the cycle in
 which the round's end is decided. The results are cleared when a round starts
-and by a core reset.
+and by a core reset. RESULT_GAIN and RESULT_EXPONENT are loaded when the gain
+pass ends, so a round that stops with code 7, or with code 4 after its gain
+pass has started, still reports them.
 
 7.7 Lag found by the delay search
 ---------------------------------
@@ -370,7 +374,7 @@ Second synchronizer flop to capture register   3, with the FIFO read between
 =============================================  ==================================
 
 D is a whole number, so (E - T - 4P) + w is 1, 2, 3 or 4 and D lies between
-4P + 8 and 4P + 11. The search then finds floor(D / 4) = P + 2 (doc/plan.rst,
+4P + 8 and 4P + 11. The search then finds floor(D / 4) = P + 2 (Okenite-DPD block specification,
 section 5.3) at every clk_obs phase when each flop takes its clock at the pin.
 
 The FIFO crossing, from the write to the synchronizer's output, takes 1 + w
@@ -408,7 +412,7 @@ Range            Window       SRAM                          Location
 -----------
 
 A table entry e is {Q[15:0], I[15:0]}, two's complement, at index
-e = {symbol[4:0], previous ring[1:0], next ring[1:0]} (doc/plan.rst, section
+e = {symbol[4:0], previous ring[1:0], next ring[1:0]} (Okenite-DPD block specification, section
 4.1). It is held in word e/2 of its SRAM, in bits 31:0 for even e and 63:32 for
 odd e.
 
@@ -424,7 +428,7 @@ unsigned, where 8192 is unity. Bits 31:28 read 0.
 Every EQ word is {Im[31:0], Re[31:0]}, so half 0 is the real part, and 16-bit
 values are sign-extended into their half. After a round the EQ window holds
 the words of the following table, with w(i, j) = 13 i - i (i - 1) / 2 + (j - i)
-(doc/plan.rst, sections 6.5 to 6.7).
+(Okenite-DPD block specification, sections 6.5 to 6.7).
 
 ==========  ========================================  ==========================================
 Words       After the fit stage (stage 4)             After the solve stage (stage 5)
@@ -438,7 +442,9 @@ Words       After the fit stage (stage 4)             After the solve stage (sta
 ==========  ========================================  ==========================================
 
 A round that stops with code 8 leaves the rows before the failing pivot
-factored and the rest as R. The EQ SRAM is not cleared by a round or a reset.
+factored and the rest as R. A round that stops with code 4 after its fit or
+solve stage has started leaves the words of that stage, because the stage runs
+to its end. The EQ SRAM is not cleared by a round or a reset.
 
 8.3 Access
 ----------
@@ -451,7 +457,9 @@ that s_axi_wstrb selects into the addressed half, and writes the word back in
 a later idle cycle. The other half and the unselected bytes keep their
 contents. An access can take longer than six clk_axi cycles while the
 hardware uses the SRAM in every cycle, for example the capture SRAMs during a
-fit pass.
+fit pass. An SRAM's chip enable is high only in the cycles in which its
+hardware port uses it and in the read and write-back cycles of a window
+access, so an idle SRAM is never read.
 
 8.4 Write locks
 ---------------
@@ -558,7 +566,8 @@ rst_axi_n      s_axi_awready, s_axi_wready and             Core: a window access
                                                            end word was taken completes.
 rst_obs_n      Observation input registers and FIFO        FIFO read side flushed. A round in progress
                write side reset.                           ends with ROUND_ERROR and LAST_CODE 4
-                                                           (doc/plan.rst, section 7.3). Bursts continue.
+                                                           (Okenite-DPD block specification, section
+                                                           7.3). Bursts continue.
 =============  ==========================================  ==============================================
 
 A window write answered SLVERR because of a core reset is performed whole or

@@ -63,7 +63,7 @@ SETTING_NAMES = ("pa_delay", "pa_scale", "nominal_delay", "capture_skip", "energ
                  "pivot_floor", "pa_tail", "capture_timeout", "obs_mode", "pa_compression",
                  "pa_compression_next", "latency_0", "latency_1", "latency_2", "latency_3",
                  "energy_floor_next", "pivot_floor_next", "eq_words", "overwrite_first", "overwrite_count",
-                 "overwrite_value")
+                 "overwrite_value", "nominal_delay_next", "gain_floor_next", "gain_floor_last")
 
 DEFAULT_SETTINGS = {
     "pa_delay": 30,
@@ -84,6 +84,9 @@ DEFAULT_SETTINGS = {
     "overwrite_first": 0,
     "overwrite_count": 0,
     "overwrite_value": 0,
+    "nominal_delay_next": 32,
+    "gain_floor_next": 0x0010_0000,
+    "gain_floor_last": 0x0010_0000,
 }
 
 # The lag that a round finds is the loop delay in core cycles divided by four:
@@ -239,7 +242,8 @@ def round_outcome(tx, obs, settings):
     config = {name: settings[name] for name in ("nominal_delay", "energy_floor", "gain_floor", "pivot_floor")}
     result = train_model.training_round(tx, obs, config)
     return {"code": result.code, "lag": result.delay, "gain": result.gain or (0, 0),
-            "exponent": result.exponent or 0, "table": result.entries, "eq": result.eq}
+            "exponent": result.exponent or 0, "table": result.entries, "eq": result.eq,
+            "gain_squared": result.gain_detail["gsq"] if result.gain_detail else None}
 
 
 # ----------------------------------------------------------------------------
@@ -437,6 +441,10 @@ def case_reset_axi():
 
 
 def case_reset_obs():
+    # Rounds 2 to 5 all trigger on segment 3: three are cut by rst_obs_n in
+    # their gain, fit and solve stages, and the last completes. The third
+    # block holds the equation words that the fit stage leaves, which a
+    # pivot floor above every pivot keeps in the model.
     case = Case("reset_obs", 5)
     case.segment(burst(case.symbols(12)))
     case.segment(burst(case.symbols(300)))
@@ -445,6 +453,11 @@ def case_reset_obs():
     case.segment(burst(case.symbols(40), trained=True))
     case.add_round(1, 0, fixed_code=align_model.CODE_OBS_RESET, lags=False)
     case.add_round(3, 0)
+    block = case.add_round(3, 0, pivot_floor=0xFFFF_FFFF)
+    codes = {outcome["code"] for outcome in block["lags"]}
+    if codes != {fit_model.CODE_PIVOT}:
+        raise SystemExit("reset_obs: the model gives codes %s for the fit-stage words" % sorted(codes))
+    block["fixed_code"] = align_model.CODE_OBS_RESET
     return case
 
 
@@ -520,13 +533,35 @@ def case_fail_zero():
 
 
 def case_fail_range():
-    case = case_failure("fail_range", 9, pa_delay=46, nominal_delay=32)
+    case = case_failure("fail_range", 9, pa_delay=46, nominal_delay=32, nominal_delay_next=46)
     block = case.add_round(1, 0)
     codes = {outcome["code"] for outcome in block["lags"]}
     if codes != {align_model.CODE_END_LAG}:
         raise SystemExit("fail_range: the model gives codes %s" % sorted(codes))
     block["fixed_code"] = align_model.CODE_END_LAG
     block["lag_count"] = 0
+
+    # With the search centred on the loop, a gain floor one above the
+    # largest squared gain of the three lags ends the second round with
+    # code 7, and a floor equal to the smallest lets the third complete.
+    case.segment(burst(case.symbols(300)))
+    case.segment(burst(case.symbols(40), trained=True))
+    probe = case.add_round(3, 0, nominal_delay=case.settings["nominal_delay_next"])
+    squares = [outcome["gain_squared"] for outcome in probe["lags"]]
+    case.rounds.pop()
+    del case.tables[probe["variant_first"]:]
+    case.settings.update(gain_floor_next=max(squares) + 1, gain_floor_last=min(squares))
+    block = case.add_round(3, 0, nominal_delay=case.settings["nominal_delay_next"],
+                           gain_floor=case.settings["gain_floor_next"])
+    codes = {outcome["code"] for outcome in block["lags"]}
+    if codes != {fit_model.CODE_LOW_GAIN}:
+        raise SystemExit("fail_range: the model gives codes %s with the raised gain floor" % sorted(codes))
+    block["fixed_code"] = fit_model.CODE_LOW_GAIN
+    block = case.add_round(3, 0, nominal_delay=case.settings["nominal_delay_next"],
+                           gain_floor=case.settings["gain_floor_last"])
+    codes = {outcome["code"] for outcome in block["lags"]}
+    if codes != {align_model.CODE_DONE}:
+        raise SystemExit("fail_range: the model gives codes %s with the gain floor at the gain" % sorted(codes))
     return case
 
 

@@ -42,6 +42,16 @@ name  = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.v"]
 
 # ------------------------------------------------------------------------------
+# Extra bench
+# ------------------------------------------------------------------------------
+# The same runs with monitors on the regional clock gates and SRAM enables,
+# which the design bench may not reach inside the block.
+[[extra_bench]]
+top      = "okenite_dpd_enable_tb"
+files    = ["tb/okenite_dpd_tb.sv", "tb/okenite_dpd_enable_tb.sv"]
+plusargs = ["+test=workload", "+test=reset_core", "+test=reset_dac", "+test=reset_axi", "+test=reset_obs", "+test=axi_windows", "+test=fail_silent", "+test=fail_zero", "+test=fail_range", "+test=full_scale", "+test=framing", "+test=rounds"]
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 

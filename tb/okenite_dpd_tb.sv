@@ -59,6 +59,7 @@ module okenite_dpd_tb;
   localparam int CODE_DONE         = 1;
   localparam int CODE_CORE_RESET   = 3;
   localparam int CODE_OBS_RESET    = 4;
+  localparam int CODE_GAIN         = 7;
   localparam int CODE_PIVOT        = 8;
   localparam int CODE_OVERFLOW     = 9;
 
@@ -96,6 +97,9 @@ module okenite_dpd_tb;
   localparam int          SET_OVERWRITE_FIRST = 19;
   localparam int          SET_OVERWRITE_COUNT = 20;
   localparam int          SET_OVERWRITE_VALUE = 21;
+  localparam int          SET_NOMINAL_NEXT    = 22;
+  localparam int          SET_GAIN_FLOOR_NEXT = 23;
+  localparam int          SET_GAIN_FLOOR_LAST = 24;
 
   localparam int          BURST_TRUNCATE      = 0;
   localparam int          BURST_LATENCY       = 1;
@@ -107,6 +111,7 @@ module okenite_dpd_tb;
 
   localparam int          ROUND_BLOCK         = 16;
   localparam int          EQ_WORDS            = 102;
+  localparam int          FIT_EQ_WORDS        = 90;
 
   // ==========================================================================
   // Limits
@@ -1042,6 +1047,18 @@ module okenite_dpd_tb;
     end
   endtask
 
+  // RESULT_GAIN and RESULT_EXPONENT hold the gain pass's results from its
+  // end on, whatever the round's code.
+  task automatic check_gain_results(input int round, input logic [63:0] lag_entry);
+    logic [31:0] data;
+    reg_read(REG_RESULT_GAIN, data);
+    check(data === lag_entry[31:0],
+          $sformatf("round %0d: RESULT_GAIN 0x%08h, model 0x%08h", round, data, lag_entry[31:0]));
+    reg_read(REG_RESULT_EXPONENT, data);
+    check(data[5:0] === lag_entry[53:48],
+          $sformatf("round %0d: RESULT_EXPONENT %0d, model %0d", round, data[5:0], lag_entry[53:48]));
+  endtask
+
   // Checks a finished round against the model and returns the table variant
   // that the round's lag selects.
   task automatic check_round(input int round, input int code, input int cycles, output int variant);
@@ -1070,15 +1087,10 @@ module okenite_dpd_tb;
       check(code == int'(lag_entry[47:32]),
             $sformatf("round %0d: LAST_CODE %0d, the model gives %0d at lag %0d", round, code,
                       int'(lag_entry[47:32]), lag));
-      if (code == CODE_DONE) begin
-        reg_read(REG_RESULT_GAIN, data);
-        check(data === lag_entry[31:0],
-              $sformatf("round %0d: RESULT_GAIN 0x%08h, model 0x%08h", round, data, lag_entry[31:0]));
-        reg_read(REG_RESULT_EXPONENT, data);
-        check(data[5:0] === lag_entry[53:48],
-              $sformatf("round %0d: RESULT_EXPONENT %0d, model %0d", round, data[5:0], lag_entry[53:48]));
+      if (code == CODE_DONE || code == CODE_GAIN)
+        check_gain_results(round, lag_entry);
+      if (code == CODE_DONE)
         variant = int'(block[47:32]) + lag - lag_first;
-      end
     end
     else if (int'(block[63:48]) != 0) begin
       check(code == int'(block[63:48]),
@@ -1543,13 +1555,99 @@ module okenite_dpd_tb;
   // ==========================================================================
   // Run: rst_obs_n alone
   // ==========================================================================
-  // Segments: 0 short burst, 1 long burst of the cut round, 2 burst after the
-  // reset, 3 long burst of the clean round, 4 burst on the new table.
+  // Polls STATUS until the round has left the stages below the given one,
+  // and returns the last STATUS read.
+  task automatic wait_stage(input int stage, output logic [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls = polls + 1;
+    end while (int'(status[15:12]) < stage && status[ST_ROUND_BUSY] && polls < 20000);
+  endtask
+
+  // A round cut by rst_obs_n once its gain, fit or solve stage has started.
+  // The stage runs to its end, the round then stops with code 4, and the
+  // results of the gain pass and the stage's equation words are left.
+  task automatic run_obs_abort_round(input int stage, input int delay, input int eq_round, input int eq_words);
+    int          code;
+    int          cycles;
+    int          last_stage;
+    int          lag;
+    int          polls;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [63:0] block;
+    events_seen = 32'd0;
+    start_round();
+    send_segment(3);
+    wait_stage(stage, status);
+    check(int'(status[15:12]) == stage && status[ST_ROUND_BUSY] === 1'b1,
+          $sformatf("round never seen in stage %0d (STATUS 0x%04h)", stage, status[15:0]));
+    core_cycles(delay);
+    reg_check(REG_STATUS, 32'h0000_F001, 32'h0000_0001 | (stage << 12),
+              $sformatf("stage %0d still running before rst_obs_n", stage));
+
+    @(posedge clk_obs);
+    #(1.0 * period_ns);
+    rst_obs_n = 1'b0;
+    core_cycles(40);
+    reg_read(REG_STATUS, status);
+    check(status[ST_OBS_IN_RESET] === 1'b1, "OBS_IN_RESET not set during rst_obs_n");
+    check(status[ST_ROUND_BUSY] === 1'b1 && int'(status[15:12]) == stage,
+          $sformatf("rst_obs_n in stage %0d ended the round before the stage's end (STATUS 0x%04h)", stage,
+                    status[15:0]));
+
+    // Bursts go on while the observation side is in reset.
+    if (stage == 4)
+      send_segment(2);
+    else
+      core_cycles(100);
+    @(posedge clk_obs);
+    #(1.5 * period_ns);
+    rst_obs_n = 1'b1;
+
+    last_stage = stage;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      if (status[ST_ROUND_BUSY] && int'(status[15:12]) != stage)
+        last_stage = int'(status[15:12]);
+      polls = polls + 1;
+    end while (status[ST_ROUND_BUSY] && polls < 20000);
+    check(last_stage == stage,
+          $sformatf("round went on to stage %0d after rst_obs_n in stage %0d", last_stage, stage));
+    wait_round(code, cycles);
+    check(code == CODE_OBS_RESET,
+          $sformatf("round cut by rst_obs_n in stage %0d ended with code %0d", stage, code));
+    expect_events(32'h0000_0053, 32'h0000_0002, "a round cut by rst_obs_n: ROUND_ERROR only");
+    reg_check(REG_STATUS, 32'h0000_0007, 32'h0000_0000, "no round, no swap, TABLE0 live after the cut round");
+    reg_read(REG_ROUND_CYCLES, data);
+    check(int'(data) <= cycles && cycles - int'(data) <= 64,
+          $sformatf("ROUND_CYCLES %0d against %0d measured at the ports", data, cycles));
+
+    // The gain pass finished in every case, so its results are the model's.
+    block = round_word(1, 0);
+    reg_read(REG_RESULT_DELAY, data);
+    lag = int'(data[9:0]);
+    if (lag < int'(block[15:0]) || lag >= int'(block[15:0]) + int'(block[31:16]))
+      fail($sformatf("round cut in stage %0d: RESULT_DELAY %0d outside the expected lags", stage, lag));
+    else begin
+      check_gain_results(1, round_word(1, 1 + lag - int'(block[15:0])));
+      if (eq_words > 0)
+        verify_equations(eq_round, lag, eq_words);
+    end
+    note($sformatf("round cut in stage %0d: code %0d, lag %0d, %0d cycles", stage, code, lag, cycles));
+  endtask
+
+  // Segments: 0 short burst, 1 long burst of the round cut in its capture,
+  // 2 burst after the reset, 3 long burst of the rounds cut in their gain,
+  // fit and solve stages and of the clean round, 4 burst on the new table.
   task automatic run_reset_obs();
     int          code;
     int          variant;
     logic [31:0] status;
-    bring_up(1'b0);
+    bring_up(1'b1);
     send_segment(0);
     wait_bursts(bursts_queued, 20000);
     start_round();
@@ -1575,6 +1673,16 @@ module okenite_dpd_tb;
     reg_check(REG_STATUS, 32'h0000_0003, 32'h0000_0000, "no round and no swap after rst_obs_n");
     send_segment(2);
     wait_bursts(bursts_queued, 20000);
+
+    // Cuts after the stage's start: the gain pass, the fit (whose words are
+    // the third round block's) and the solve (the clean round's words)
+    run_obs_abort_round(3, 300, 0, 0);
+    run_obs_abort_round(4, 2000, 2, FIT_EQ_WORDS);
+    run_obs_abort_round(5, 300, 1, EQ_WORDS);
+    expect_all_bursts(100000);
+    check(swaps_seen == 0, "a swap after the cut rounds");
+    verify_table(WIN_TABLE0, 0, 8, "live table after the cut rounds");
+    verify_table(WIN_TABLE1, 1, 8, "spare table after the cut rounds");
     core_cycles(3000);
     start_round();
     fork
@@ -1752,7 +1860,7 @@ module okenite_dpd_tb;
     logic [31:0] data;
     logic [31:0] status;
     bit          observed;
-    bring_up(1'b0);
+    bring_up(test_name == "fail_range");
     send_segment(0);
     wait_bursts(bursts_queued, 20000);
     start_round();
@@ -1811,6 +1919,13 @@ module okenite_dpd_tb;
       check(swaps_seen == 0, "a swap after a failed round");
     end
 
+    // fail_range: rounds with the search centred on the loop, against the
+    // gain floor
+    if (test_name == "fail_range") begin
+      run_gain_floor_rounds();
+      return;
+    end
+
     // A second round on the loop: fail_silent with the energy floor above its
     // peak, fail_zero with the pivot floor above its first pivot
     if (section_count(HDR_ROUNDS) > 1) begin
@@ -1834,6 +1949,58 @@ module okenite_dpd_tb;
     // scale once the fit stage has begun, so that the equations overflow
     if (section_count(HDR_ROUNDS) > 2)
       run_overwritten_round(2, 4);
+  endtask
+
+  // Segments: 3 long burst of both rounds, 4 burst on the new table. The
+  // first round's gain floor is one above the largest squared gain of the
+  // expected lags, so it stops with code 7 at the end of its gain pass. The
+  // second's equals the smallest, which is not below it, so it completes.
+  task automatic run_gain_floor_rounds();
+    int          code;
+    int          variant;
+    int          last_stage;
+    int          polls;
+    logic [31:0] status;
+    reg_write(REG_NOMINAL_DELAY, setting(SET_NOMINAL_NEXT));
+    reg_write(REG_GAIN_FLOOR, setting(SET_GAIN_FLOOR_NEXT));
+    events_seen = 32'd0;
+    start_round();
+    send_segment(3);
+    last_stage = 0;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      if (status[ST_ROUND_BUSY] && int'(status[15:12]) > last_stage)
+        last_stage = int'(status[15:12]);
+      polls = polls + 1;
+    end while (status[ST_ROUND_BUSY] && polls < 20000);
+    check(last_stage == 3, $sformatf("round with the raised gain floor stopped in stage %0d, expected 3", last_stage));
+    wait_round(code, training_cycles);
+    check_round(1, code, training_cycles, variant);
+    check(code == CODE_GAIN, $sformatf("round with the raised gain floor ended with code %0d", code));
+    check(irq === 1'b0, "irq still high once the round's events are cleared");
+    expect_events(32'h0000_0053, 32'h0000_0002, "gain below its floor: ROUND_ERROR only");
+    reg_check(REG_STATUS, 32'h0000_0007, 32'h0000_0000, "no round, no swap, TABLE0 live after code 7");
+    core_cycles(2000);
+    reg_check(REG_STATUS, 32'h0000_0007, 32'h0000_0000, "still no swap after code 7 and a gap");
+    verify_table(WIN_TABLE0, 0, 4, "live table after code 7");
+    verify_table(WIN_TABLE1, 1, 4, "spare table after code 7");
+
+    reg_write(REG_GAIN_FLOOR, setting(SET_GAIN_FLOOR_LAST));
+    events_seen = 32'd0;
+    start_round();
+    fork
+      send_segment(3);
+      finish_round(2, code, variant);
+    join
+    check(code == CODE_DONE, $sformatf("round with the gain floor at the gain ended with code %0d", code));
+    if (variant >= 0) begin
+      wait_swap(100000);
+      send_segment(4);
+      verify_table(table_window(live_index), variant, 4, "live table after the round at the gain floor");
+    end
+    expect_all_bursts(100000);
+    check(swaps_seen == 1, $sformatf("%0d swaps seen, expected 1", swaps_seen));
   endtask
 
   // Capture writes are accepted once the capture is complete, so software
