@@ -328,7 +328,7 @@ FINAL_NETLIST = $(ORFS_RESULTS)/6_final.v
 SCAN_REPORT   = $(ORFS_REPORTS)/scan_chains.rpt
 
 .PHONY: scan-shift reset-x reset-x-rtl reset-x-synth reset-x-final slvt-share clock-targets own-checks signoff \
-        power-feed power-feed-check ir-levels
+        power-feed power-feed-check ir-levels worst-paths
 
 scan-shift: final
 	python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --chains $(SCAN_REPORT) --kit $(CELL_MODELS) \
@@ -398,6 +398,13 @@ ir-levels: final
 	        --sources $(BUILD)/ir_levels/$${net}_bumps/sources.txt --out $(BUILD)/ir_levels/drop_map_$$net.png; \
 	done
 
+# Five worst setup and hold paths of each mode at SS and FF, from the sign-off
+# run's timing reports
+worst-paths:
+	@mkdir -p $(REPORTS)
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/timing > $(REPORTS)/worst_paths.rpt
+	@cat $(REPORTS)/worst_paths.rpt
+
 # Every own check runs, and a miss fails the target after all have run.
 own-checks:
 	@failed=0; \
@@ -417,5 +424,6 @@ signoff: final views
 	@status=0; \
 	$(MAKE) --no-print-directory power-feed-check || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory worst-paths || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
