@@ -283,20 +283,59 @@ while scan_en is 0.
 8. Clock figures at hand-off
 ============================
 
-The clock figures at hand-off are given in the following table, for
-clk_core at every flop and SRAM, measured through the regional gates on the
-extracted layout (Okenite-DPD block specification, section 8.5).
+The clock figures of clk_core by region are given in the following table,
+from the routed database and extracted parasitics of the release run
+(runs/signoff_release.rst, commit 40bf916, make clock-targets). Each figure
+carries the 5% early and late derates of the constraints. The trunk is the
+late arrival at the regional gate's clock pin, and the leaves are the
+earliest and latest arrival at the flop and SRAM clock pins of the region.
+The func and shift modes give the same figures at both corners (ps).
 
-==============  ===========================  ===========================
-Region          SS mean / skew, 5% (ps)      FF mean / skew, 5% (ps)
-==============  ===========================  ===========================
-ungated         240.8 / 43.4                 151.1 / 29.0
-tx              242.1 / 47.1                 151.1 / 29.1
-capture         245.0 / 48.2                 151.7 / 31.3
-fit             248.5 / 47.6                 153.8 / 29.8
-solve           247.0 / 50.7                 153.8 / 33.5
-all clk_core    insertion 264.9, skew 51.4   insertion 167.1, skew 34.5
-==============  ===========================  ===========================
+==============  ============  =======  ==============  =====  =======  ==============  =====
+Region          Gate          Trunk    Leaves, SS      Skew   Trunk    Leaves, FF      Skew
+                              SS                       SS     FF                       FF
+==============  ============  =======  ==============  =====  =======  ==============  =====
+ungated         none          n/a      224.8 to 271.0  46.2   n/a      136.2 to 164.2  28.0
+tx              u_gate_tx     135.4    222.5 to 273.6  51.1   85.9     137.3 to 168.5  31.3
+capture         u_gate_cap    135.7    226.0 to 273.3  47.3   87.3     140.8 to 173.3  32.5
+fit             u_gate_fit    111.9    225.6 to 279.9  54.2   71.5     139.4 to 175.8  36.3
+solve           u_gate_solve  134.6    224.3 to 271.1  46.8   85.8     140.1 to 169.8  29.7
+all clk_core                           222.5 to 279.9  57.4            136.2 to 175.8  39.6
+==============  ============  =======  ==============  =====  =======  ==============  =====
+
+The nominal trunk delay from the clk_core port to the gates is 106.6 ps (fit)
+to 129.3 ps (capture) at SS and 68.1 ps to 83.2 ps at FF. The enable check of
+each regional gate is given in the following table as its slack in func mode
+with the 5% derates (ps). Each enable is launched by its register in
+gate_enables (gate_open_tx and so on). In shift the setup slack is 8,730 ps
+larger, because of the 10 ns period, and the hold slack is the same.
+
+==============  =======  ======  =======  ======
+Gate            Setup    Hold    Setup    Hold
+                SS       SS      FF       FF
+==============  =======  ======  =======  ======
+u_gate_tx       655.3    241.5   805.7    123.9
+u_gate_cap      577.9    304.4   766.2    152.1
+u_gate_fit      529.9    356.2   740.8    180.9
+u_gate_solve    635.9    258.5   799.8    130.2
+==============  =======  ======  =======  ======
+
+The crossing registers of clk_dac and clk_axi are compared with their
+clk_core registers in the following table (ps). Arrivals are the nominal late
+clock arrivals, given as the mean with the range in parentheses. A pair's
+difference is taken over every timed register pair in both directions, and
+with the derates it is the larger of either register's late arrival less the
+other's early arrival. Both modes give the same pairs and figures.
+
+=======  ======  =====  ======================  ======================  =======  ========
+Clock    Corner  Pairs  clk_core registers      Clock registers         Worst    Worst
+                                                                        pair     pair, 5%
+=======  ======  =====  ======================  ======================  =======  ========
+clk_dac  SS      39     251.7 (246.4 to 254.0)  248.2 (246.5 to 248.8)  5.2      37.0
+clk_dac  FF      39     154.0 (149.4 to 156.3)  145.0 (143.7 to 145.6)  10.8     29.2
+clk_axi  SS      282    253.6 (245.9 to 257.7)  251.7 (249.8 to 253.1)  6.8      41.1
+clk_axi  FF      282    153.6 (148.4 to 155.9)  149.2 (146.8 to 150.6)  7.9      27.1
+=======  ======  =====  ======================  ======================  =======  ========
 
 9. Supply and IR drop
 =====================

@@ -827,20 +827,21 @@ repairs setup and hold at the slow and fast corners together (hold margin
 Latency is measured on the routed database with its extracted parasitics, one
 corner a session, at every flop and SRAM clock pin, by
 ``flow/report_clocks.tcl``. The derated figures apply the constraints' 5%
-early and late derates. The figures at the slow corner are given in the
-following table (ps).
+early and late derates. The figures come from the release run (commit
+40bf916). The figures at the slow corner are given in the following table
+(ps).
 
 ==========  ======  =====  =====  =====  =====  ==========  ==========  =========
 Region      Sinks   Min    Max    Mean   Skew   Early, 5%   Late, 5%    Skew, 5%
 ==========  ======  =====  =====  =====  =====  ==========  ==========  =========
-ungated     622     225.6  245.4  240.8  19.8   214.3       257.7       43.4
-tx          1,246   224.7  248.2  242.1  23.4   213.5       260.6       47.1
-capture     1,452   225.8  250.2  245.0  24.4   214.5       262.7       48.2
-fit         5,075   228.7  252.3  248.5  23.6   217.3       264.9       47.6
-solve       3,043   224.9  251.8  247.0  26.9   213.7       264.4       50.7
-clk_axi     306     227.4  239.7  237.8  12.3   216.0       251.6       35.6
-clk_dac     37      236.7  247.3  246.2  10.6   224.9       259.6       34.8
-clk_obs     492     94.9   108.5  106.9  13.5   90.2        113.9       23.7
+ungated     622     236.7  258.1  253.3  21.4   224.8       271.0       46.2
+tx          1,246   234.2  260.6  253.2  26.4   222.5       273.6       51.1
+capture     1,452   237.9  260.3  256.7  22.4   226.0       273.3       47.3
+fit         5,075   237.5  266.5  260.6  29.0   225.6       279.9       54.2
+solve       3,043   236.1  258.2  255.7  22.1   224.3       271.1       46.8
+clk_axi     306     240.7  253.1  251.8  12.4   228.7       265.8       37.1
+clk_dac     37      239.8  248.8  248.2  9.0    227.8       261.3       33.4
+clk_obs     492     94.6   106.2  104.9  11.6   89.9        111.6       21.6
 ==========  ======  =====  =====  =====  =====  ==========  ==========  =========
 
 The figures at the fast corner are given in the following table (ps).
@@ -848,35 +849,40 @@ The figures at the fast corner are given in the following table (ps).
 ==========  ======  =====  =====  =====  =====  ==========  ==========  =========
 Region      Sinks   Min    Max    Mean   Skew   Early, 5%   Late, 5%    Skew, 5%
 ==========  ======  =====  =====  =====  =====  ==========  ==========  =========
-ungated     622     139.6  153.9  151.1  14.3   132.6       161.6       29.0
-tx          1,246   141.2  155.4  151.1  14.3   134.1       163.2       29.1
-capture     1,452   139.7  156.1  151.7  16.5   132.7       163.9       31.3
-fit         5,075   142.5  157.3  153.8  14.8   135.4       165.2       29.8
-solve       3,043   140.7  159.2  153.8  18.5   133.7       167.1       33.5
-clk_axi     306     135.1  144.0  141.7  9.0    128.3       151.2       22.9
-clk_dac     37      138.5  145.0  143.9  6.4    131.6       152.2       20.6
-clk_obs     492     53.9   61.2   59.5   7.3    51.2        64.3        13.1
+ungated     622     143.3  156.4  153.1  13.0   136.2       164.2       28.0
+tx          1,246   144.5  160.5  156.5  16.0   137.3       168.5       31.3
+capture     1,452   148.2  165.0  161.1  16.8   140.8       173.3       32.5
+fit         5,075   146.8  167.4  161.6  20.6   139.4       175.8       36.3
+solve       3,043   147.5  161.7  159.1  14.2   140.1       169.8       29.7
+clk_axi     306     142.7  150.6  149.3  7.8    135.6       158.1       22.5
+clk_dac     37      140.6  145.6  144.9  5.0    133.6       152.9       19.3
+clk_obs     492     53.9   61.1   59.7   7.2    51.2        64.2        13.0
 ==========  ======  =====  =====  =====  =====  ==========  ==========  =========
 
 Over every clk_core flop and SRAM, the derated insertion delay and skew meet
 the specification's limits at both corners, as the following table shows.
+The crossing figures are the worst register pair with the derates.
 
 =======================================  ===========  ===========  ======
 Figure                                   SS           FF           Limit
 =======================================  ===========  ===========  ======
-clk_core insertion, late, 5% derate      264.9 ps     167.1 ps     350 ps
-clk_core skew, late less early, 5%       51.4 ps      34.5 ps      80 ps
-Trunk to gate CLK pins, nominal          91 to 121    58 to 79
-SRAM clock pins, nominal                 244 to 250   150 to 155
-clk_dac against clk_core at crossings    6.1 ps       11.0 ps      80 ps
-clk_axi against clk_core at crossings    7.4 ps       12.4 ps      80 ps
+clk_core insertion, late, 5% derate      279.9 ps     175.8 ps     350 ps
+clk_core skew, late less early, 5%       57.4 ps      39.6 ps      80 ps
+Trunk to gate CLK pins, nominal          107 to 129   68 to 83
+SRAM clock pins, nominal                 253 to 261   156 to 162
+clk_dac against clk_core at crossings    37.0 ps      29.2 ps      80 ps
+clk_axi against clk_core at crossings    41.1 ps      27.1 ps      80 ps
 clk_core flops behind the four gates     94.6%        94.6%        85%
 =======================================  ===========  ===========  ======
 
-A crossing figure is the largest difference in nominal clock arrival between
-the clk_core register and the clk_dac or clk_axi register of any timed path
-between them (34, 5, 70 and 212 register pairs in the four directions). The
-flop share counts 10,808 of 11,430 clk_core flops, SRAMs not counted.
+A crossing figure is the larger of either register's late arrival less the
+other's early arrival, over every timed register pair between clk_core and
+clk_dac (39 pairs) or clk_axi (282 pairs), in both directions. Without the
+derates the largest difference is 5.2 ps (clk_dac) and 6.8 ps (clk_axi) at SS.
+The flop share counts 10,808 of 11,430 clk_core flops, SRAMs not counted. The
+figures by region are given in the Okenite-DPD integration notes, section 8.
+With the earlier grid (run 10) the insertion was 264.9 ps at SS. The 15 ps
+that it grew with the grid of section 12 were not traced to a cause.
 
 9. Resets
 =========

@@ -46,13 +46,13 @@ Number  Mutant                                       Outcome
                                                      into one exact sum, so every entry is equal
 23      solver_rsqrt, pivot bit 10 stuck at 1        survives: it matters only below 2^10, and the
                                                      diagonal load keeps every pivot above 2^19
-25      gate_enables, tx gate held open              survives: an open gate costs power only
+25      gate_enables, tx gate held open              caught by the enable testbench
 27      fit_feed, rounding constant bit 5            caught by test=fail_zero, which now compares
                                                      the equation words of a code-8 round
 91      solver_seq, overflow flag never set          caught by test=fail_zero, whose third round
                                                      overwrites the capture and ends with code 9
-102     sram_128x64, idle read of the EQ SRAM        survives: extra reads that nothing uses
-103     gate_enables, capture gate held open         survives: an open gate costs power only
+102     sram_128x64, idle read of the EQ SRAM        caught by the enable testbench
+103     gate_enables, capture gate held open         caught by the enable testbench
 104     align_corr, last-step compare stuck at 1     caught by test=full_scale, whose lag now falls
                                                      in the first search group
 108     sram_128x64, window error outside its cycle  survives: win_err is read only with win_done
@@ -60,11 +60,13 @@ Number  Mutant                                       Outcome
                                                      a core reset and is right when it ends
 ======  ===========================================  ===============================================
 
-The seven survivors change nothing that the ports or registers show, so no
-test at the ports can catch them. They are listed as a known limit of the
-bench. Because two of the control-logic draws are gate enables and one an
-idle read, the control score cannot rise much above 16 of 20 with this
-design.
+A third run added the enable testbench as an extra bench (Okenite-DPD
+verification plan, section 4.4), which judges the regional gate and SRAM
+enables over the specified idle intervals. Mutants 25, 102 and 103 fail in
+its runs, so the check caught 28 of 30 and 18 of 20. The figures of the
+release run are in signoff_release.rst. Mutants 1, 23, 108 and 110 still
+survive, for the reasons in the table, and change nothing that the ports,
+the registers or the enables show.
 
 3. Coverage
 ===========
