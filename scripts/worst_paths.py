@@ -14,7 +14,9 @@ import os
 import re
 import sys
 
-HEADER = re.compile(r"^Startpoint: (\S+)\n\s+\((.*?)\)\nEndpoint: (\S+)\n\s+\((.*?)\)\n"
+# A pin's clock is on the line below it, a port's on its own line.
+HEADER = re.compile(r"^Startpoint: (\S+)(?: \((.*?)\))?\n(?:\s+\((.*?)\)\n)?"
+                    r"Endpoint: (\S+)(?: \((.*?)\))?\n(?:\s+\((.*?)\)\n)?"
                     r"Path Group: (.*?)\nPath Type: (\w+)", re.M)
 SLACK = re.compile(r"^\s+(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", re.M)
 CELL = re.compile(r"\(([A-Za-z0-9_]+)\)\s*$")
@@ -30,7 +32,10 @@ def read_paths(path):
         sys.exit(f"worst_paths: {path} is missing")
     text = open(path).read()
     paths = []
-    starts = [m.start() for m in HEADER.finditer(text)] + [len(text)]
+    starts = [m.start() for m in HEADER.finditer(text)]
+    if len(starts) != text.count("Startpoint:"):
+        sys.exit(f"worst_paths: {text.count('Startpoint:') - len(starts)} path headers in {path} not read")
+    starts.append(len(text))
     for begin, end in zip(starts, starts[1:]):
         chunk = text[begin:end]
         header = HEADER.match(chunk)
@@ -40,9 +45,9 @@ def read_paths(path):
         cells = sum(1 for line in chunk.split("\n") if re.search(r"/[A-Z]+\w* \(", line)
                     and CELL.search(line))
         paths.append({
-            "start": header.group(1), "from": clock_of(header.group(2)),
-            "end": header.group(3), "to": clock_of(header.group(4)),
-            "group": header.group(5), "slack_ps": 1000 * float(slack.group(1)), "pins": cells,
+            "start": header.group(1), "from": clock_of(header.group(2) or header.group(3) or ""),
+            "end": header.group(4), "to": clock_of(header.group(5) or header.group(6) or ""),
+            "group": header.group(7), "slack_ps": 1000 * float(slack.group(1)), "pins": cells,
         })
     if not paths:
         sys.exit(f"worst_paths: no path in {path}")
