@@ -14,7 +14,8 @@ readings that took no part in writing it. Each reading worked concrete cases
 through the plan and reported only faults it could show. A second reading of
 the plan followed, and its cases are listed in section 3. Every finding below
 is fixed in the plan (Okenite-DPD block specification) and has a test or a run that shows the fix.
-The column "Status" gives the state at the commit named in the README.
+The last column gives the result of the release run (runs/signoff_release.rst,
+commit 40bf916).
 
 2. First review
 ===============
@@ -23,13 +24,14 @@ The following table lists the findings of the first review.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 32 30 25
+   :widths: 5 7 28 26 20 14
 
    * - ID
      - Severity
      - Failing case
      - Fix
      - Covered by
+     - Release run (run 13)
    * - R1
      - high
      - Gate-enable registers clocked from the trunk ahead of their gate see
@@ -47,6 +49,8 @@ The following table lists the findings of the first review.
        at SS and 34.5 ps at FF with the 5% derate. The sign-off slack check,
        gating included, passes in both modes at SS, TT and FF
        (runs/layout_runs.rst, section 6). Closed.
+     - pass: skew 57.4 ps at SS and 39.6 ps at FF, slack 42 of 42, clock
+       targets 76 of 76
    * - R2
      - high
      - A 34 ps gate and a three-level regional tree of about 145 ps for about
@@ -58,6 +62,7 @@ The following table lists the findings of the first review.
      - Clock report, nominal and derated per region at both corners
        (Okenite-DPD block specification, section 8.5): clk_core insertion 264.9 ps and skew
        51.4 ps at SS, 167.1 ps and 34.5 ps at FF, with the derate. Closed.
+     - pass: insertion 279.9 ps at SS and 175.8 ps at FF with the derate
    * - R3
      - high
      - The SRAMs sit behind regional gates, so an AXI table load before the
@@ -72,6 +77,8 @@ The following table lists the findings of the first review.
      - Bench runs test=axi_windows (load with every gate closed, both halves
        of a word, spare write during refresh) and test=reset_core (read of a
        capture word as rst_core_n asserts).
+     - pass: both runs pass on RTL and at gate level (bench 18 of 18, gatesim
+       24 of 24)
    * - R4
      - high
      - A synchronously reset sym_ready stays 1 for the edge after rst_core_n
@@ -85,6 +92,8 @@ The following table lists the findings of the first review.
        test=reset_obs, each with a handshake offered in the asserting cycle
        and an access in the first cycle after release. Four-state simulation
        with no control output unknown after reset.
+     - pass: the four reset runs pass, and four-state reset 13 of 13 on RTL,
+       synthesized and final netlist
    * - R5
      - medium
      - rst_obs_n alone with write pointer 20 and read pointer 18 lets the read
@@ -98,6 +107,7 @@ The following table lists the findings of the first review.
      - Bench runs test=reset_obs and test=reset_core during a capture (error
        code, clean next round), and test=workload (a round after a long idle
        finds the set delay).
+     - pass: test=reset_obs, test=reset_core and test=workload pass
    * - R6
      - high
      - A silent observation hangs the round. Zero observed samples give gain
@@ -113,6 +123,7 @@ The following table lists the findings of the first review.
        test=full_scale ends with code 1, because the exponent bound of S5
        keeps a full-scale capture in range (the overflow code is then not
        reachable from the ports).
+     - pass: the three failure runs and test=full_scale pass
    * - R7
      - high
      - Six symbols a word cannot end a 100-symbol burst, since two filler
@@ -122,6 +133,7 @@ The following table lists the findings of the first review.
        code 3.
      - Bench run test=framing: bursts of 1 to 11 and 100 symbols against the
        model, the last symbol's table index included.
+     - pass: test=framing passes
    * - R8
      - medium
      - Round 1 ends in a long burst and its swap is pending. Round 2 starts,
@@ -131,6 +143,7 @@ The following table lists the findings of the first review.
        latched for the whole refresh.
      - Bench run test=rounds: a second round started before the first swap,
        with every burst's table equal to one round's table of the model.
+     - pass: test=rounds passes
    * - R9
      - medium
      - The unit estimate summed to 55,700 cells, about 61,000 placed at
@@ -140,6 +153,7 @@ The following table lists the findings of the first review.
        feed with six basis products, passes back to back.
      - First synthesis with cells per unit and C recorded in the run records.
        Bench figure training_cycles at the chosen C.
+     - pass: 43,017 training cycles against the goal of 50,000
    * - R10
      - medium
      - Fit and solve, about two thirds of the logic, had about 6,900 um2 in the
@@ -150,12 +164,14 @@ The following table lists the findings of the first review.
        (doc/images/okenite_dpd_placed.png, doc/images/okenite_dpd_routed.png),
        the floorplan check script, and routing with no overflow
        (runs/layout_runs.rst). Closed.
+     - pass: routing 6 of 6 with no router violation, floorplan check passes
    * - R11
      - low
      - A 33-tap filter needs 18 products for one polyphase branch, more than
        four multipliers deliver in four cycles.
      - 32 taps, 8 a branch, 16 products a sample.
      - Bench figure core_cycles_per_sample and no gap inside a burst.
+     - pass: 4.00 cycles a sample
 
 3. Second review
 ================
@@ -165,13 +181,14 @@ the plan as it stood, and the fixes are now part of the specification.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 32 30 25
+   :widths: 5 7 28 26 20 14
 
    * - ID
      - Severity
      - Failing case
      - Fix
      - Covered by
+     - Release run (run 13)
    * - S1
      - high
      - The four segment functions sum to 1 for every power, and the
@@ -185,6 +202,7 @@ the plan as it stood, and the fixes are now part of the specification.
        captures every pivot passes with the load and a pivot fails without
        it. Bench run test=workload compares the refreshed table with the
        model.
+     - pass: make model-check in CI, test=workload passes
    * - S2
      - high
      - With the tx gate closed and sym_ready high, a word taken at edge 0 is
@@ -196,6 +214,7 @@ the plan as it stood, and the fixes are now part of the specification.
        latency. The tx gate stays open from refresh start until the swap.
      - Bench run test=workload: a first word offered with the tx gate closed,
        the latency figure, and a refresh across a burst end.
+     - pass: latency 20 cycles against 24
    * - S3
      - high
      - rst_core_n alone clears awready asynchronously 0.3 ns before a clk_axi
@@ -207,6 +226,7 @@ the plan as it stood, and the fixes are now part of the specification.
        SLVERR while it is asserted, in flight ones included.
      - Bench run test=reset_core: accesses offered as rst_core_n asserts and
        during the reset all complete, core windows with SLVERR.
+     - pass: test=reset_core passes
    * - S4
      - high
      - An asynchronously asserted reset reaches the D inputs of
@@ -219,6 +239,7 @@ the plan as it stood, and the fixes are now part of the specification.
      - Structure of reset_sync, and the sign-off crossing check of the reset
        tree. Bench run test=reset_core during an AXI table write checks that
        the word is written whole or not at all.
+     - pass: crossings 6 of 6, test=reset_core passes
    * - S5
      - medium
      - The gain pass covered 512 samples while each equation entry sums 1,024.
@@ -231,6 +252,7 @@ the plan as it stood, and the fixes are now part of the specification.
      - Bench run test=full_scale (saturated table and full-scale observation
        complete the round without overflow), and a capture with a quiet start
        in test=workload.
+     - pass: test=full_scale and test=workload pass
    * - S6
      - medium
      - A framer word that arrives late in mid-burst has no defined outcome,
@@ -240,3 +262,4 @@ the plan as it stood, and the fixes are now part of the specification.
        ramp-down and an event. Later words are accepted and discarded until a
        burst-start flag, and the same holds after rst_dac_n aborts a burst.
      - Bench runs test=framing (late word) and test=reset_dac.
+     - pass: test=framing and test=reset_dac pass

@@ -31,6 +31,7 @@ Run    Record                    Stage       WNS (ps)   TNS (ps)  Hold    Overfl
 10     signoff_run.rst           sign-off    +22.8      0         +12.2   0          0      10,601       4.98 / 12.5%
 11     grid_runs.rst 1           sign-off    +22.8      0         +12.2   0          0      10,601       4.98 / 12.5%
 12     grid_runs.rst 2           sign-off    +25.4      0         +7.4    7          0      10,494       1.63 / 1.29%
+13     signoff_release.rst       sign-off    +25.4      0         +7.4    7          0      10,493       1.63 / 1.29%
 =====  ========================  ==========  =========  ========  ======  =========  =====  ===========  ==============
 
 Run 1 is the sizing synthesis that set FIT_COLUMNS. Run 2 is the first
@@ -49,11 +50,15 @@ outline, whose drop was split by grid level, and run 12 the grid designed to
 the drop budget, judged by the sign-off command's layout, slack, power and ir
 checks run alone. Its overflow is that of the route stage's global route,
 seven gcell edges on M6 one track over, which detailed routing cleared. The IR
-column gives the static drop of each rail as a share of the supply.
+column gives the static drop of each rail as a share of the supply. Run 13 is
+make signoff on a clean checkout of the release commit, which ended SIGNOFF
+PASS, wrote runs/signoff.csv and gives the five worst paths of each mode and
+corner.
 
 2. Other records
 ================
 
 The function checks (bench and mutants) and the early constraint checks are
-recorded in ``function_checks.rst``. Excerpts of the sign-off reports are in
-``excerpts/``.
+recorded in ``function_checks.rst``. Excerpts of the sign-off reports, the
+clock regions and the worst paths are in ``excerpts/``, and the drop maps of
+runs 11 and 12 in ``images/``.
