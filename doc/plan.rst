@@ -1474,6 +1474,165 @@ cells, which is 3, the smallest in range. The round budget of section 7.5
 holds at C = 3. The fit feed and the solver are the largest departures from
 the estimate, and the block is 28% above the planned size.
 
+15.1 Fit feed and solver side
+-----------------------------
+
+Release 1.0 synthesizes the fit feed and the solver side (solver_seq,
+solver_rsqrt, refresh_seq) to 25,844 cells and 3,845.5 um2, of which 5,539
+flops take 1,616.1 um2. That is 45% of the standard-cell area outside the SRAM
+wrappers and more than the three fit columns (1,856.5 um2). The figures come
+from the synthesis of commit 9fd6584, as printed by ``scripts/area_breakdown.py``
+from the synthesis reports, and are given in the following table.
+
+============  ========  ==========  ======  =========  ====================
+Unit          Cells     Area (um2)  Flops   Flop area  Plan (placed cells)
+============  ========  ==========  ======  =========  ====================
+fit_feed      13,571    2,026.9     2,565   748.9      8,000
+solver_seq    9,053     1,369.0     2,340   682.4      3,000 with the two
+solver_rsqrt  1,735     233.9       258     75.2       below
+refresh_seq   1,485     215.6       376     109.7
+Total         25,844    3,845.5     5,539   1,616.1    11,000
+============  ========  ==========  ======  =========  ====================
+
+The fit feed's flops are grouped by purpose in the following table. The feed
+produces one slot every cycle through 24 stages. Its multipliers are split in
+a low and a high half, each registered, and summed in the next stage.
+
+=========================================  =====  =============================================
+Group                                      Flops  What the plan assumed, and the difference
+=========================================  =====  =============================================
+Normalized sample yn, 12 copies            384    yn waits for its own weight (4 stages), for the
+                                                  +1 tap (4 slots) and for the tap products (3)
+Slot index, 20 copies                      200    one counter; the pipeline never stalls, so a
+                                                  single counter at the tail gives the same index
+Transmitted sample, 5 copies               160    the sample is read 11 slots behind the observed
+                                                  one and still waits 4 stages at the tail
+h y partial products and result            274    4 real products, each split in two halves
+Power partial products and power           130    2 squares, each split as a full product
+Segment, offset and weight                 77     a 17 x 17 product whose factor is one of three
+                                                  constants
+Weight and segment delay line              153    needed: three taps 4 slots apart
+Tap products (T1)                          300    6 products yn x weight, split in halves
+Tap sums (T2)                              232    a stage that only adds the two halves
+Basis values (T3)                          198    needed
+Array operands and flags                   196    needed (registered at the region boundary)
+Sequence, selection, gain peak, flags      229    needed
+=========================================  =====  =============================================
+
+The feed holds 13 full products at 16 x 16 bits or less, built as 26 half
+products (h y: 4 x (16 x 9 + 16 x 8), squares: 2 x (16 x 9 + 16 x 8), weight:
+17 x 9 + 17 x 8, taps: 6 x (16 x 9 + 16 x 8)), and 1,730 full-adder cells
+(353 um2). Every split product adds a 34-bit or 32-bit adder and 17 flops over
+a single product. The model's formats (section 6.1) need none of the operands
+wider: the h y sum is rounded from 34 bits to 23, and the basis values are
+saturated to 16 bits from 32.
+
+The solver side's flops are grouped in the following table.
+
+=========================================  =====  =============================================
+Group                                      Flops  What the plan assumed, and the difference
+=========================================  =====  =============================================
+Column cache, 11 x 32 bits                 352    none: the cached words (column i of U' and the
+                                                  coefficients) are already in u_eq
+Write queue, 4 x 71 bits, and port         436    one pending write: every element leaves a free
+                                                  port cycle
+Gain pass sums and results                 434    the four sums once; gain and norm are held
+                                                  twice, and two 44-bit squares are kept where a
+                                                  compare bit and 16 bits are used
+Divider operands                           90     the divider loads its own registers at start
+Read preparation                           331    five shifted copies of one SRAM word (load,
+                                                  lift, drop, entry, cache), of which one is used
+Array results at the boundary              170    needed
+Reduction shifter                          107    53-bit values of which 33 bits and two
+                                                  overflow bits are used
+Lane outputs to the array                  202    needed
+Shifts, preload, row scale, sequence       218    needed
+Refresh sequence and operands              376    its operands are registered twice, in
+                                                  refresh_seq and again in sv_a and sv_b
+Divider and square root                    258    needed, 59-bit divisor for 44-bit operands
+=========================================  =====  =============================================
+
+The solver side has no multiplier, as planned: every product goes through the
+array. Its logic is mostly multiplexers (1,562 AO32 cells in solver_seq), of
+which the cache's 11-to-1 word select, the queue's 4-to-1 select and the five
+shifters of the read preparation are the largest.
+
+15.2 Other departures
+---------------------
+
+The next departures from the estimate are given in the following table, with
+the cause read from the RTL. They are not changed in release 1.1.
+
+=================  ======  ========  =================================================
+Unit               Placed  Estimate  Cause and what would remove it
+=================  ======  ========  =================================================
+Capture and FIFO   4,252   1,500     the observation FIFO holds 16 x 28 bits (448
+                                     flops), where 8 entries cover the crossing, and the
+                                     capture keeps even and odd words of both streams
+                                     (128 flops) to write 64-bit words
+Delay search       6,052   4,000     the window of 96 flops and 8 x 2 x 52-bit sums and
+                                     accumulators (344 flops) of the 8 lags in flight
+SRAM wrappers      270 to  none      each wrapper repeats the window logic (64-bit word,
+                   365               phase, error) in 68 flops; a shared window would
+                   cells             serve all eight, since one window access runs at a
+                                     time
+=================  ======  ========  =================================================
+
+15.3 Area recovery
+------------------
+
+Release 1.1 recovers area in the fit feed and the solver side without
+changing what is seen at the ports: the testbench passes bit for bit, the
+block still outputs a sample every 4.0 core cycles, the first symbol still
+takes 20 cycles, and the register map and round codes stay. FIT_COLUMNS stays
+3. The target is 2,500 um2 for the four units together at synthesis, with the
+release 1.0 synthesis settings. The changes are given in the following table
+with their expected gains, estimated from the flop counts above at 0.29 um2 a
+flop and from the size of the removed logic.
+
+====  ======================================================  ==========  ============
+Item  Change                                                  Flops       Est. (um2)
+====  ======================================================  ==========  ============
+F1    One slot counter at the tail for the early and late     -190        -60
+      masks, the pass turn and the first and last flags
+F2    The transmitted sample is read 15 slots behind the      -128        -40
+      observed one and goes from F1 to the operand select
+F3    h y with three products ((a + b) c form), exact         -49         -45
+F4    Single-stage products where the synthesis keeps 60 ps   up to -220  up to -150
+      of slack at SS, with the T2 stage removed
+F5    Squares written as squares, and the weight as the       -20         -40
+      offset times one of three constants
+S1    Column cache removed: each operation reads its second   -352        -140
+      operand from u_eq
+S2    Write queue of one entry, written in the free cycle     -280        -100
+S3    Gain results held once, the squares reduced to the      -150        -55
+      used bits, the divider loaded from the sums
+S4    One shifted copy of the returned word in the read       -180        -70
+      preparation
+S5    Refresh operands registered once                        -130        -45
+====  ======================================================  ==========  ============
+
+The items sum to about 750 um2, so the table alone leaves about 3,100 um2
+and misses the target by about 600 um2. The largest remaining parts are the
+feed's twelve products at one a cycle, which the array cannot take over
+because it is busy on every cycle of a pass, and the solver's sequencing
+multiplexers. Further steps are taken in the order of their measured gain
+and recorded in section 15.4.
+
+The solver's cycle count grows with S1. In row i the element operations read
+two words instead of one (286 more reads over the 12 rows), the diagonal
+operations read their cached word (66 reads), and the cache fill is dropped
+(66 reads fewer). The back substitution reads each coefficient back after
+its write has left the queue (66 reads). The solve stage is expected to grow
+from 1,802 to about 2,150 cycles, which is within the 1,000 cycles that the
+solve and refresh stages together may grow. The round budget of section 7.5
+is derived again from the measured figures.
+
+Solver state may use only u_eq words 102 to 127, since words 0 to 101 are
+compared with the model after every round and after each cut round. The
+changes above need no state there: the cached words are read where they
+already stand (words 0 to 89 for U' and 90 to 101 for the coefficients).
+
 16. Changes from the plan
 =========================
 
