@@ -263,3 +263,120 @@ the plan as it stood, and the fixes are now part of the specification.
        burst-start flag, and the same holds after rst_dac_n aborts a burst.
      - Bench runs test=framing (late word) and test=reset_dac.
      - pass: test=framing and test=reset_dac pass
+
+4. Area recovery review
+=======================
+
+The area recovery plan of the block specification (section 15.3) changes the
+fit feed and the solver side, so it was read in the same way before any RTL
+change, in two parts: the fit feed, and the solver with the refresh and the
+equation SRAM. Each reading counted cycles, SRAM words and operand widths
+against the RTL of release 1.0 and the reference model. The cycles of a fit
+run count edges after the edge that samples the start, so slot 0 reaches F1
+at edge 7, the line centre at edge 19 and T3 at edge 22. The following table
+lists the findings. The last column gives the run that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1
+     - high
+     - F2 reads the transmitted sample 15 slots behind the observed one, but
+       the fit run's head length is the literal PASSES x 1,024 + 11. The last
+       emitted head slot is then N - 5, so slots 1,020 to 1,023 of the last
+       pass never leave, feed_last never rises in that pass, entries 87 to
+       89 never reach the solver and the fit stage waits for ever.
+     - Both head lengths (fit and gain) are derived from the distance of
+       the transmitted read. Every run grows by 4 slots.
+     - Bench runs on RTL (every round reaches the fit's end) and the unit
+       comparison of the fit side at C = 4.
+   * - A2
+     - medium
+     - F3 (h y with three products) needs 17-bit sums of h and of y. With h
+       = (20000, -20000) and y = (1000, 100) the model gives yn = (10742,
+       -8789), and 16-bit h sums give yn_im = 23211. The y sum also costs a
+       register stage on a path with +24.2 ps, so the item saves about 9
+       flops, not 49.
+     - F3 is dropped.
+     - Not built, so no test.
+   * - A3
+     - high
+     - F4 merges half products on the block's binding paths: the column's
+       half product is +25.4 ps at sign-off and the feed's mask and weight
+       paths +25.7 and +27.8 ps. A whole 16 x 15 product adds a reduction
+       level and the 32-bit add of T2, about 140 ps, so T1 would miss by
+       about 115 ps. Synthesis slack was never recorded, so a rule on it
+       cannot be related to routed slack.
+     - Products with one operand of 9 bits or less or a constant operand
+       may be single stage (the squares and the weight). T1 and h y stay
+       split. Removing T2 is judged on T3's measured slack.
+     - Setup at SS in the sign-off run of the new layout, and the worst
+       paths of its record.
+   * - A4
+     - low
+     - F1's counter kept at T3 would form the centre index as count + 3, an
+       adder ahead of the early mask on a +25.7 ps path, and it reads 3 for
+       slots 0 to 2.
+     - One counter at the line centre, preset to 1,019 and advanced with
+       the line, with both masks registered one slot ahead. The T3 flags
+       come from a three-slot delay.
+     - Bench runs on RTL, the fit side unit comparison, and setup at SS.
+   * - A5
+     - low
+     - The weight format gives w from 0 to 26,214, but the level 140,625
+       gives 26,215. It still fits 15 bits, and bits 30:16 of the weight sum
+       equal the model for all 140,626 levels.
+     - The range in section 6.1 is corrected.
+     - Exhaustive comparison of the weight over all levels.
+   * - A6
+     - high
+     - S3 takes the divider's operands without root_a and root_b. The pivot
+       is not one of the held sums, and the registers were loaded while the
+       state was S_ROW_PIVOT. Driven from the same select without the
+       register, row 0's start sees the gain selection (mode 1, corr_re and
+       tx_energy), and word 0 and every U' entry of row 0 are wrong.
+     - The divider input is selected on S_ROW_RSQRT and takes r0_re, which
+       holds the pivot there, since no lane-0 operation is in flight.
+     - verify_equations after every round and after the cut round in the
+       solve stage.
+   * - A7
+     - medium
+     - S1 reads each coefficient back in the back substitution. The queue
+       writes only in a cycle without a read, and S_BACK_READ reads in
+       every cycle, so the coefficient of row 11 is still queued when row 10
+       reads word 101, and words 90 to 100 come from the previous round.
+     - One slot without a read follows the diagonal and Z reads of rows 10
+       down to 0, so the queued coefficient is written first. This adds 11
+       cycles.
+     - verify_equations words 90 to 101 after round 2, which differs from
+       round 1.
+   * - A8
+     - low
+     - The solve estimate of 2,150 cycles counted 66 diagonal reads that
+       cost no cycle, since those slots exist and read nothing today. Row i
+       takes (12 - i)(2i + 2) cycles against (12 - i)(i + 2).
+     - The solve length is taken from the measurement, and the round budget
+       is derived again from it (section 7.5).
+     - Stage lengths measured on the RTL.
+   * - A9
+     - low
+     - S4 claims that one of five prepared copies is used, but the element
+       and back substitution operations use two copies in the same cycle.
+       After S1 two SRAM words meet at the lane.
+     - The second operand goes to the lane from the returned word, which
+       fixes the read order (U'_k,i before U'_k,j, U'_i,k before a_k).
+     - verify_equations after every round.
+
+The readings found no fault in F1's stall-free premise (fit_rd_valid is
+fit_rd_en delayed by exactly three flops), in S2 (at most one write is ever
+outstanding, and the entry must take a push in the cycle it writes) or in S5
+(sv_a and sv_b stay the boundary register, and the refresh shortens by about
+25 cycles). An equation window read during a solve can wait up to about 36
+clk_axi cycles with S1, against about 18 today. The ports and register map
+allow a wait during a round, and the six-cycle read applies to an idle SRAM.

@@ -1593,39 +1593,41 @@ flop and from the size of the removed logic.
 ====  ======================================================  ==========  ============
 Item  Change                                                  Flops       Est. (um2)
 ====  ======================================================  ==========  ============
-F1    One slot counter at the tail for the early and late     -190        -60
-      masks, the pass turn and the first and last flags
-F2    The transmitted sample is read 15 slots behind the      -128        -40
+F1    One slot counter at the line centre for the early and   -190        -55
+      late masks, the pass turn and the first and last flags
+F2    The transmitted sample is read 15 slots behind the      -128        -37
       observed one and goes from F1 to the operand select
-F3    h y with three products ((a + b) c form), exact         -49         -45
-F4    Single-stage products where the synthesis keeps 60 ps   up to -220  up to -150
-      of slack at SS, with the T2 stage removed
-F5    Squares written as squares, and the weight as the       -20         -40
-      offset times one of three constants
+F4    Single-stage squares and weight (one operand of 9       -56         -30
+      bits or less, or a constant); T1 and h y stay split
 S1    Column cache removed: each operation reads its second   -352        -140
       operand from u_eq
-S2    Write queue of one entry, written in the free cycle     -280        -100
-S3    Gain results held once, the squares reduced to the      -150        -55
+S2    Write queue of one entry, written in a free cycle       -290        -100
+S3    Gain results held once, the squares reduced to the      -190        -65
       used bits, the divider loaded from the sums
-S4    One shifted copy of the returned word in the read       -180        -70
+S4    One shifted copy of the returned word in the read       -160        -60
       preparation
-S5    Refresh operands registered once                        -130        -45
+S5    Refresh operands registered once                        -134        -45
 ====  ======================================================  ==========  ============
 
-The items sum to about 750 um2, so the table alone leaves about 3,100 um2
-and misses the target by about 600 um2. The largest remaining parts are the
+The review of this plan (Okenite-DPD design review, section 4) dropped F3
+(three-product h y), which needs 17-bit sums and saves about 9 flops, and
+limited F4 to products that cannot bind, since the half products of T1, h y
+and the fit columns are the block's worst setup paths at +25 to +28 ps. The
+items sum to about 530 um2, so the table alone leaves about 3,300 um2 and
+misses the target by about 800 um2. The largest remaining parts are the
 feed's twelve products at one a cycle, which the array cannot take over
 because it is busy on every cycle of a pass, and the solver's sequencing
 multiplexers. Further steps are taken in the order of their measured gain
 and recorded in section 15.4.
 
 The solver's cycle count grows with S1. In row i the element operations read
-two words instead of one (286 more reads over the 12 rows), the diagonal
-operations read their cached word (66 reads), and the cache fill is dropped
-(66 reads fewer). The back substitution reads each coefficient back after
-its write has left the queue (66 reads). The solve stage is expected to grow
-from 1,802 to about 2,150 cycles, which is within the 1,000 cycles that the
-solve and refresh stages together may grow. The round budget of section 7.5
+two words instead of one, so it takes (12 - i)(2i + 2) cycles against
+(12 - i)(i + 2), 286 more over the 12 rows. The cache fill is dropped (66
+cycles fewer), the back substitution reads each coefficient back (66 more),
+and one slot without a read lets the previous row's coefficient reach the
+SRAM first (11 more). The solve stage is expected to grow from 1,802 to
+about 2,099 cycles and the refresh to shorten by about 25, well within the
+1,000 cycles that the two stages together may grow. The round budget of section 7.5
 is derived again from the measured figures.
 
 Solver state may use only u_eq words 102 to 127, since words 0 to 101 are
