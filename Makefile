@@ -328,7 +328,7 @@ FINAL_NETLIST = $(ORFS_RESULTS)/6_final.v
 SCAN_REPORT   = $(ORFS_REPORTS)/scan_chains.rpt
 
 .PHONY: scan-shift reset-x reset-x-rtl reset-x-synth reset-x-final slvt-share clock-targets own-checks signoff \
-        power-feed power-feed-check ir-levels worst-paths
+        power-feed power-feed-check ir-levels ir-placed worst-paths
 
 scan-shift: final
 	python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --chains $(SCAN_REPORT) --kit $(CELL_MODELS) \
@@ -396,6 +396,28 @@ ir-levels: final
 	@for net in VDD VSS; do \
 	    python3 scripts/drop_map.py $(BUILD)/ir_levels/$${net}_bumps/voltage.csv --net $$net --die $(DIE_SIZE) \
 	        --sources $(BUILD)/ir_levels/$${net}_bumps/sources.txt --out $(BUILD)/ir_levels/drop_map_$$net.png; \
+	done
+
+# Drop of the placed design, before routing: each instance takes its master's
+# mean power from release 1.0's sign-off run (flow/cell_power.tsv), the SRAMs
+# also their specified power, and the bumps feed the placed grid.
+IR_PLACED = $(BUILD)/ir_placed
+
+ir-placed: $(PLACED_DEF)
+	@rm -rf $(IR_PLACED) && mkdir -p $(IR_PLACED)
+	@python3 scripts/power_feed.py $(PLACED_DEF) --out $(IR_PLACED)/power_feed.toml
+	@python3 scripts/placed_power.py --cells flow/cell_power.tsv --def $(PLACED_DEF) \
+	    --out $(IR_PLACED)/instances.tsv
+	@for net in VDD VSS; do \
+	    python3 scripts/ir_levels.py --def $(PLACED_DEF) --power $(IR_PLACED)/instances.tsv \
+	        --feed $(IR_PLACED)/power_feed.toml --runner "$(IR_SOLVE)" --work $(IR_PLACED) \
+	        --nets $$net > $(IR_PLACED)/$$net.log 2>&1 & \
+	done; wait
+	@cat $(IR_PLACED)/ir_levels_VDD.rpt $(IR_PLACED)/ir_levels_VSS.rpt
+	@for net in VDD VSS; do \
+	    python3 scripts/drop_map.py $(IR_PLACED)/$${net}_bumps/voltage.csv --net $$net \
+	        --die $$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(PLACED_DEF)) \
+	        --sources $(IR_PLACED)/$${net}_bumps/sources.txt --out $(IR_PLACED)/drop_map_$$net.png; \
 	done
 
 # Five worst setup and hold paths of each mode at SS and FF, from the sign-off

@@ -1,5 +1,5 @@
 # ==============================================================================
-# floorplan.tcl : frozen core and die outline
+# floorplan.tcl : core and die outline
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -33,12 +33,24 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
-# Frozen outline
+# Outline
 # ------------------------------------------------------------------------------
-# The outline was fixed at RTL freeze from that synthesis (doc/plan.rst,
-# section 11.1), so a later netlist changes the utilization, never the die.
-set core_width  $::env(CORE_WIDTH_UM)
-set core_height $::env(CORE_HEIGHT_UM)
+# A frozen outline stands in the settings as fixed numbers, so that a later
+# netlist changes the utilization, never the die (doc/plan.rst, section 11.1).
+# Until it is frozen, the core follows the netlist at the target utilization
+# and aspect ratio, in whole row pairs (0.54 um) and sites (0.054 um).
+if {$::env(CORE_WIDTH_UM) ne "" && $::env(CORE_HEIGHT_UM) ne ""} {
+    set core_width  $::env(CORE_WIDTH_UM)
+    set core_height $::env(CORE_HEIGHT_UM)
+} else {
+    set core_area   [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_TARGET_UTILIZATION)}]
+    set row_pairs   [expr {int(ceil(sqrt($core_area / $::env(CORE_WIDTH_TO_HEIGHT)) / 0.54 - 1e-9))}]
+    set core_height [expr {$row_pairs * 0.54}]
+    set sites       [expr {int(ceil($core_area / $core_height / 0.054 - 1e-9))}]
+    set core_width  [expr {$sites * 0.054}]
+    utl::report [format "Floorplan: outline from the netlist, %.1f um2 at %s%%, %d row pairs, %d sites" \
+                     $core_area $::env(CORE_TARGET_UTILIZATION) $row_pairs $sites]
+}
 set margin      $::env(CORE_MARGIN_UM)
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]

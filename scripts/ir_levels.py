@@ -63,7 +63,7 @@ def strap_points(def_path, net, step=1.6):
 
 
 def solve(args, net, points, ideal, name):
-    work = os.path.join(args.work, f"{net}_{name}")
+    work = os.path.abspath(os.path.join(args.work, f"{net}_{name}"))
     os.makedirs(work, exist_ok=True)
     sources = os.path.join(work, "sources.txt")
     with open(sources, "w") as out:
