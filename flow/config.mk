@@ -51,6 +51,8 @@ export CORE_WIDTH_UM           = 182.358
 export CORE_HEIGHT_UM          = 152.820
 export CORE_MARGIN_UM          = 2.16
 export MACRO_HALO_UM           = 2.0
+export BUMP_PITCH_UM           = 45.0
+export BUMP_PAD_UM             = 16.0
 export CAPTURE_CHANNEL_UM      = 18.0
 export OBS_STRIP_UM            = 8.1
 export CONFIG_STRIP_UM         = 8.1
@@ -102,7 +104,10 @@ export CTS_ARGS               = -apply_ndr none -root_buf BUFx16f_ASAP7_75t_SL \
 # again and repairs there.
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC               = $(PROJECT_DIR)/constraints/func.sdc
-export HOLD_SLACK_MARGIN      = 10
+
+# Hold is repaired to 15 ps, because the chip's flat timing reads hold inside
+# the block 4 to 6 ps worse than the block alone (doc/plan.rst, section 14.1).
+export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 
 # ------------------------------------------------------------------------------

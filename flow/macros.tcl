@@ -77,6 +77,36 @@ lassign [macro_size [dict get $macros u_eq] $dbu]    eq_width eq_height
 lassign [macro_size [dict get $macros u_ramp] $dbu]  ramp_width ramp_height
 
 # ------------------------------------------------------------------------------
+# Bump array
+# ------------------------------------------------------------------------------
+# The chip's supply bumps stand on a square array from the die origin, VDD
+# on the origin and the rails alternating in rows and columns (integration
+# notes, section 9). A column or row counts as full where its pads lie
+# wholly on the die, so that they meet whole M9 straps.
+set pitch [expr {double($::env(BUMP_PITCH_UM))}]
+set pad   [expr {double($::env(BUMP_PAD_UM))}]
+set die   [$block getDieArea]
+set die_right [expr {double([$die xMax]) / $dbu}]
+set die_top   [expr {double([$die yMax]) / $dbu}]
+
+set full_columns {}
+for {set i 0} {$i * $pitch - $pad / 2 <= $die_right} {incr i} {
+    if {$i * $pitch - $pad / 2 >= 0 && $i * $pitch + $pad / 2 <= $die_right} {
+        lappend full_columns [expr {$i * $pitch}]
+    }
+}
+set full_rows {}
+for {set j 0} {$j * $pitch - $pad / 2 <= $die_top} {incr j} {
+    if {$j * $pitch - $pad / 2 >= 0 && $j * $pitch + $pad / 2 <= $die_top} {
+        lappend full_rows [expr {$j * $pitch}]
+    }
+}
+if {[llength $full_columns] < 3 || [llength $full_rows] < 3} {
+    utl::error FLW 903 "The die holds $full_columns full bump columns and $full_rows full rows."
+}
+utl::report "Bumps: full columns at $full_columns um, full rows at $full_rows um"
+
+# ------------------------------------------------------------------------------
 # Positions
 # ------------------------------------------------------------------------------
 # Macros that stand side by side keep their halos apart.
@@ -88,10 +118,15 @@ lassign $place(u_tbl1) x y
 set y [on_grid $y $core_bottom $y_step down]
 set place(u_tbl0) [list $core_left [expr {$y - $gap - $wide_height}] MY down]
 
-# Capture row: flush with the east edge above the observation strip. Each pair
-# faces its own channel, and the two pairs stand back to back.
-set capture_y [expr {$core_bottom + $obs_strip}]
-set x [expr {$core_right - $wide_width}]
+# Capture row: above the observation strip, its top under the first full
+# bump row, so that those pads lie on its SRAMs and the half pads of the
+# die's south edge feed the other rail from below. The east SRAM is centred
+# on the last full column. Each pair faces its own channel, and the two
+# pairs stand back to back.
+set last_column [lindex $full_columns end]
+set capture_y [expr {max($core_bottom + $obs_strip,
+                         [lindex $full_rows 0] + $pad / 2 - $wide_height)}]
+set x [expr {$last_column - $wide_width / 2}]
 set place(u_cap_obs1) [list $x $capture_y R0 up]
 set x [expr {$x - $channel - $wide_width}]
 set place(u_cap_obs0) [list $x $capture_y MY up]
@@ -101,16 +136,21 @@ set x [expr {$x - $channel - $wide_width}]
 set place(u_cap_tx0)  [list $x $capture_y MY up]
 set capture_left $x
 
-# Equation SRAM: flush with the east edge, centred in the fit and solve band,
-# pins west (R0).
-set band_bottom [expr {$capture_y + $wide_height + $halo}]
-set band_top    [expr {$core_top - $::env(CONFIG_STRIP_UM)}]
-set place(u_eq) [list [expr {$core_right - $eq_width}] \
-                      [expr {($band_bottom + $band_top - $eq_height) / 2}] R0 down]
+# Equation SRAM: centred on the last full column, halfway between its pads
+# of the second and third full rows, which belong to opposite rails. Pins
+# west (R0).
+set eq_centre [expr {([lindex $full_rows 1] + [lindex $full_rows 2]) / 2}]
+set place(u_eq) [list [expr {$last_column - $eq_width / 2}] \
+                      [expr {$eq_centre - $eq_height / 2}] R0 down]
 
-# Ramp profile: on the south edge at the east end of the tx band, pins west
-# (R0) toward the interpolator and mapper.
-set place(u_ramp) [list [expr {$capture_left - $gap - $ramp_width}] $core_bottom R0 up]
+# Ramp profile: on the south edge, centred between two of its half pads,
+# which belong to opposite rails, the last such place west of the capture
+# row. Pins west (R0) toward the interpolator and mapper.
+set ramp_centre [expr {$pitch / 2}]
+while {$ramp_centre + $pitch + $ramp_width / 2 + $gap <= $capture_left} {
+    set ramp_centre [expr {$ramp_centre + $pitch}]
+}
+set place(u_ramp) [list [expr {$ramp_centre - $ramp_width / 2}] $core_bottom R0 up]
 
 # ------------------------------------------------------------------------------
 # Place, fix and give each macro its halo
