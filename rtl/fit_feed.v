@@ -63,7 +63,6 @@ module fit_feed #(
     reg [9:0]  lag;
     reg [14:0] head_slot;
     reg [14:0] head_last;
-    reg [9:0]  head_index;
     reg        req_pair;
     reg        req_pair_x;
     reg        req_emit;
@@ -120,14 +119,12 @@ module fit_feed #(
     always @(posedge clk) begin
         fit_rd_tx_index  <= tx_index;
         fit_rd_obs_index <= pair_sum[9:0];
-        head_index       <= head_slot[9:0];
         req_pair         <= ~pair_sum[10];
         req_pair_x       <= ~tx_sum[10];
         req_emit         <= (head_slot < head_last - {5'd0, TX_BEHIND} + 15'd1);
     end
 
     // Request attributes wait out the capture port latency
-    reg [9:0] wait_index [0:2];
     reg [2:0] wait_pair;
     reg [2:0] wait_pair_x;
     reg [2:0] wait_emit;
@@ -142,9 +139,6 @@ module fit_feed #(
     end
 
     always @(posedge clk) begin
-        wait_index[0] <= head_index;
-        wait_index[1] <= wait_index[0];
-        wait_index[2] <= wait_index[1];
         wait_pair     <= {wait_pair[1:0], req_pair};
         wait_pair_x   <= {wait_pair_x[1:0], req_pair_x};
         wait_emit     <= {wait_emit[1:0], req_emit};
@@ -174,7 +168,6 @@ module fit_feed #(
     reg               f1_valid;
     reg               f1_emit;
     reg               f1_pair;
-    reg        [9:0]  f1_index;
     reg signed [15:0] f1_x_re;
     reg signed [15:0] f1_x_im;
     reg signed [15:0] f1_y_re;
@@ -192,7 +185,6 @@ module fit_feed #(
     always @(posedge clk) begin
         f1_emit  <= wait_emit[2];
         f1_pair  <= wait_pair[2];
-        f1_index <= wait_index[2];
         f1_x_re  <= wait_pair_x[2] ? fit_rd_tx_i : 16'd0;
         f1_x_im  <= wait_pair_x[2] ? fit_rd_tx_q : 16'd0;
         f1_y_re  <= wait_pair[2] ? fit_rd_obs_i : 16'd0;
@@ -217,7 +209,6 @@ module fit_feed #(
     reg               f2_valid;
     reg               f2_emit;
     reg               f2_pair;
-    reg        [9:0]  f2_index;
     reg signed [24:0] rr_low;
     reg signed [23:0] rr_high;
     reg signed [24:0] ii_low;
@@ -230,7 +221,6 @@ module fit_feed #(
     always @(posedge clk) begin
         f2_emit  <= f1_emit;
         f2_pair  <= f1_pair;
-        f2_index <= f1_index;
         rr_low   <= norm_re * y_re_low;
         rr_high  <= norm_re * y_re_high;
         ii_low   <= norm_im * y_im_low;
@@ -252,14 +242,12 @@ module fit_feed #(
     reg               f3_valid;
     reg               f3_emit;
     reg               f3_pair;
-    reg        [9:0]  f3_index;
     reg signed [22:0] f3_yn_re;
     reg signed [22:0] f3_yn_im;
 
     always @(posedge clk) begin
         f3_emit  <= f2_emit;
         f3_pair  <= f2_pair;
-        f3_index <= f2_index;
         f3_yn_re <= yn_re_sum[33:11];
         f3_yn_im <= yn_im_sum[33:11];
     end
@@ -274,14 +262,12 @@ module fit_feed #(
     reg               f4_valid;
     reg               f4_emit;
     reg               f4_pair;
-    reg        [9:0]  f4_index;
     reg signed [15:0] f4_yn_re;
     reg signed [15:0] f4_yn_im;
 
     always @(posedge clk) begin
         f4_emit  <= f3_emit;
         f4_pair  <= f3_pair;
-        f4_index <= f3_index;
         if (yn_re_wide > 23'sd32767) begin
             f4_yn_re <= 16'sd32767;
         end else if (yn_re_wide < -23'sd32768) begin
@@ -310,7 +296,6 @@ module fit_feed #(
     reg               f5_valid;
     reg               f5_emit;
     reg               f5_pair;
-    reg        [9:0]  f5_index;
     reg        [31:0] f5_yn;
     reg signed [24:0] sq_re_low;
     reg signed [23:0] sq_re_high;
@@ -320,7 +305,6 @@ module fit_feed #(
     always @(posedge clk) begin
         f5_emit    <= f4_emit;
         f5_pair    <= f4_pair;
-        f5_index   <= f4_index;
         f5_yn      <= {f4_yn_im, f4_yn_re};
         sq_re_low  <= f4_yn_re * yn_re_low;
         sq_re_high <= f4_yn_re * yn_re_high;
@@ -336,14 +320,12 @@ module fit_feed #(
     reg               f6_valid;
     reg               f6_emit;
     reg               f6_pair;
-    reg        [9:0]  f6_index;
     reg        [31:0] f6_yn;
     reg        [31:0] f6_power;
 
     always @(posedge clk) begin
         f6_emit  <= f5_emit;
         f6_pair  <= f5_pair;
-        f6_index <= f5_index;
         f6_yn    <= f5_yn;
         f6_power <= power;
     end
@@ -361,7 +343,6 @@ module fit_feed #(
 
     reg         f7_valid;
     reg         f7_emit;
-    reg  [9:0]  f7_index;
     reg  [31:0] f7_yn;
     reg  [1:0]  f7_segment;
     reg  [16:0] f7_offset;
@@ -369,7 +350,6 @@ module fit_feed #(
 
     always @(posedge clk) begin
         f7_emit  <= f6_emit;
-        f7_index <= f6_index;
         f7_yn    <= f6_yn;
         if (above_2) begin
             f7_segment <= 2'd2;
@@ -400,7 +380,6 @@ module fit_feed #(
 
     reg         f8_valid;
     reg         f8_emit;
-    reg  [9:0]  f8_index;
     reg  [31:0] f8_yn;
     reg  [1:0]  f8_segment;
     reg  [25:0] weight_low;
@@ -408,7 +387,6 @@ module fit_feed #(
 
     always @(posedge clk) begin
         f8_emit     <= f7_emit;
-        f8_index    <= f7_index;
         f8_yn       <= f7_yn;
         f8_segment  <= f7_segment;
         weight_low  <= f7_scale * f7_offset[8:0];
@@ -426,7 +404,6 @@ module fit_feed #(
     reg [1:0]  line_segment [0:8];
     reg [14:0] line_weight  [0:8];
     reg        line_emit    [0:4];
-    reg [9:0]  line_index   [0:4];
     reg [31:0] line_yn      [0:4];
     integer    d;
 
@@ -470,16 +447,39 @@ module fit_feed #(
         if (f8_valid) begin
             line_segment[0] <= f8_segment;
             line_weight[0]  <= weight;
-            line_index[0]   <= f8_index;
             line_yn[0]      <= f8_yn;
             for (d = 1; d < 9; d = d + 1) begin
                 line_segment[d] <= line_segment[d-1];
                 line_weight[d]  <= line_weight[d-1];
             end
             for (d = 1; d < 5; d = d + 1) begin
-                line_index[d] <= line_index[d-1];
-                line_yn[d]    <= line_yn[d-1];
+                line_yn[d] <= line_yn[d-1];
             end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Slot index at the line centre
+    // ------------------------------------------------------------------------
+
+    // The pipeline never stalls, so one counter at line[4] serves every
+    // stage. It starts five below zero so that it reads 0 when slot 0 reaches
+    // the centre. The masks are registered with it, so that the tap
+    // multiplexers select straight from a flop.
+    reg  [9:0] centre_index;
+    reg        early_mask;
+    reg        late_mask;
+    wire [9:0] centre_next = centre_index + 10'd1;
+
+    always @(posedge clk) begin
+        if (start) begin
+            centre_index <= 10'd1019;
+            early_mask   <= 1'b0;
+            late_mask    <= 1'b0;
+        end else if (f8_valid) begin
+            centre_index <= centre_next;
+            early_mask   <= (centre_next < 10'd4);
+            late_mask    <= (centre_next > 10'd1019);
         end
     end
 
@@ -490,9 +490,6 @@ module fit_feed #(
     // Neighbours outside the pair range count as power zero (segment 0,
     // weight 0). The line shifts once per slot, so its stage valid is the
     // slot that has just entered.
-    wire [9:0]  centre_index = line_index[4];
-    wire        early_mask   = (centre_index < 10'd4);
-    wire        late_mask    = (centre_index > 10'd1019);
     wire [1:0]  tap_segment [0:2];
     wire [14:0] tap_weight  [0:2];
 
@@ -508,7 +505,8 @@ module fit_feed #(
 
     reg               t1_valid;
     reg               t1_emit;
-    reg        [9:0]  t1_index;
+    reg               t1_first;
+    reg               t1_last;
     reg        [31:0] t1_x;
     reg        [31:0] t1_yn;
     reg        [1:0]  t1_segment [0:2];
@@ -520,7 +518,8 @@ module fit_feed #(
 
     always @(posedge clk) begin
         t1_emit  <= line_emit[4];
-        t1_index <= centre_index;
+        t1_first <= (centre_index == 10'd0);
+        t1_last  <= (centre_index == 10'd1023);
         t1_x     <= x_hold;
         t1_yn    <= line_yn[4];
         for (m = 0; m < 3; m = m + 1) begin
@@ -534,7 +533,8 @@ module fit_feed #(
 
     reg               t2_valid;
     reg               t2_emit;
-    reg        [9:0]  t2_index;
+    reg               t2_first;
+    reg               t2_last;
     reg        [31:0] t2_x;
     reg        [31:0] t2_yn;
     reg signed [16:0] t2_next_re;
@@ -545,7 +545,8 @@ module fit_feed #(
 
     always @(posedge clk) begin
         t2_emit  <= t1_emit;
-        t2_index <= t1_index;
+        t2_first <= t1_first;
+        t2_last  <= t1_last;
         t2_x       <= t1_x;
         t2_yn      <= t1_yn;
         t2_next_re <= $signed({t1_yn[15], t1_yn[15:0]}) + 17'sd1;
@@ -581,7 +582,8 @@ module fit_feed #(
 
     reg        t3_valid;
     reg        t3_emit;
-    reg [9:0]  t3_index;
+    reg        t3_first;
+    reg        t3_last;
     reg [31:0] t3_x;
     reg [31:0] t3_yn;
     reg [95:0] t3_low;
@@ -599,7 +601,8 @@ module fit_feed #(
 
     always @(posedge clk) begin
         t3_emit  <= t2_emit;
-        t3_index <= t2_index;
+        t3_first <= t2_first;
+        t3_last  <= t2_last;
         t3_x     <= t2_x;
         t3_yn    <= t2_yn;
         for (m = 0; m < 3; m = m + 1) begin
@@ -620,7 +623,7 @@ module fit_feed #(
     reg  [2:0] steps_left;
     integer    c;
 
-    wire pass_turn = t3_valid & t3_emit & (t3_index == 10'd1023);
+    wire pass_turn = t3_valid & t3_emit & t3_last;
 
     // Entries run row by row over the augmented upper triangle: (i, j) for
     // i <= j <= 12, j = 12 being p. Each column steps FIT_COLUMNS entries
@@ -729,8 +732,8 @@ module fit_feed #(
     end
 
     always @(posedge clk) begin
-        feed_first <= (t3_index == 10'd0);
-        feed_last  <= (t3_index == 10'd1023);
+        feed_first <= t3_first;
+        feed_last  <= t3_last;
         for (c = 0; c < FIT_COLUMNS; c = c + 1) begin
             feed_a[32*c+:32] <= operand(select_a[c], t3_low, t3_high, t3_segment, t3_x, t3_yn);
             feed_b[32*c+:32] <= operand(select_b[c], t3_low, t3_high, t3_segment, t3_x, t3_yn);
