@@ -32,12 +32,12 @@ module fit_feed #(
     output reg  [32*FIT_COLUMNS-1:0] feed_b
 );
 
-    localparam PASSES     = (90 + FIT_COLUMNS - 1) / FIT_COLUMNS;
-    localparam HEAD_SLOTS = PASSES * 1024 + 11;
-
-    // The transmitted sample is read 11 slots behind the observed one, so
-    // that it reaches the tail together with its pair without a delay line.
-    localparam [9:0] TX_BEHIND = 10'd11;
+    // The transmitted sample is read 15 slots behind the observed one, so
+    // that it leaves F1 in the cycle in which its pair's basis values stand at
+    // T3. Both runs read TX_BEHIND slots past their last pair to fetch it.
+    localparam [9:0] TX_BEHIND  = 10'd15;
+    localparam       PASSES     = (90 + FIT_COLUMNS - 1) / FIT_COLUMNS;
+    localparam       HEAD_SLOTS = PASSES * 1024 + TX_BEHIND;
 
     // Segment thresholds and weight scales on the power level |yn|^2 >> 12
     localparam [17:0] LEVEL_LIMIT = 18'd140625;
@@ -191,11 +191,7 @@ module fit_feed #(
         f1_y_im  <= wait_pair[2] ? fit_rd_obs_q : 16'd0;
     end
 
-    reg [31:0] x_hold;
-
-    always @(posedge clk) begin
-        x_hold <= {f1_x_im, f1_x_re};
-    end
+    wire [31:0] tx_sample = {f1_x_im, f1_x_re};
 
     // ------------------------------------------------------------------------
     // F2, F3: h * y
@@ -507,7 +503,6 @@ module fit_feed #(
     reg               t1_emit;
     reg               t1_first;
     reg               t1_last;
-    reg        [31:0] t1_x;
     reg        [31:0] t1_yn;
     reg        [1:0]  t1_segment [0:2];
     reg signed [24:0] t1_re_low  [0:2];
@@ -520,7 +515,6 @@ module fit_feed #(
         t1_emit  <= line_emit[4];
         t1_first <= (centre_index == 10'd0);
         t1_last  <= (centre_index == 10'd1023);
-        t1_x     <= x_hold;
         t1_yn    <= line_yn[4];
         for (m = 0; m < 3; m = m + 1) begin
             t1_segment[m] <= tap_segment[m];
@@ -535,7 +529,6 @@ module fit_feed #(
     reg               t2_emit;
     reg               t2_first;
     reg               t2_last;
-    reg        [31:0] t2_x;
     reg        [31:0] t2_yn;
     reg signed [16:0] t2_next_re;
     reg signed [16:0] t2_next_im;
@@ -547,7 +540,6 @@ module fit_feed #(
         t2_emit  <= t1_emit;
         t2_first <= t1_first;
         t2_last  <= t1_last;
-        t2_x       <= t1_x;
         t2_yn      <= t1_yn;
         t2_next_re <= $signed({t1_yn[15], t1_yn[15:0]}) + 17'sd1;
         t2_next_im <= $signed({t1_yn[31], t1_yn[31:16]}) + 17'sd1;
@@ -584,7 +576,6 @@ module fit_feed #(
     reg        t3_emit;
     reg        t3_first;
     reg        t3_last;
-    reg [31:0] t3_x;
     reg [31:0] t3_yn;
     reg [95:0] t3_low;
     reg [95:0] t3_high;
@@ -603,7 +594,6 @@ module fit_feed #(
         t3_emit  <= t2_emit;
         t3_first <= t2_first;
         t3_last  <= t2_last;
-        t3_x     <= t2_x;
         t3_yn    <= t2_yn;
         for (m = 0; m < 3; m = m + 1) begin
             t3_low[32*m+:32]    <= tap_low[m];
@@ -735,8 +725,8 @@ module fit_feed #(
         feed_first <= t3_first;
         feed_last  <= t3_last;
         for (c = 0; c < FIT_COLUMNS; c = c + 1) begin
-            feed_a[32*c+:32] <= operand(select_a[c], t3_low, t3_high, t3_segment, t3_x, t3_yn);
-            feed_b[32*c+:32] <= operand(select_b[c], t3_low, t3_high, t3_segment, t3_x, t3_yn);
+            feed_a[32*c+:32] <= operand(select_a[c], t3_low, t3_high, t3_segment, tx_sample, t3_yn);
+            feed_b[32*c+:32] <= operand(select_b[c], t3_low, t3_high, t3_segment, tx_sample, t3_yn);
         end
     end
 
