@@ -284,34 +284,34 @@ module fit_feed #(
     // F5, F6: power |yn|^2
     // ------------------------------------------------------------------------
 
-    wire signed [8:0] yn_re_low  = {1'b0, f4_yn_re[7:0]};
-    wire signed [8:0] yn_im_low  = {1'b0, f4_yn_im[7:0]};
+    // Each component is taken as 256 h + l, with h its signed upper byte and
+    // l its unsigned lower byte, so its square is 2^16 h^2 + 2^9 h l + l^2.
+    // Like terms of both components are summed at F5, and every product there
+    // is 8 x 8 bits.
     wire signed [7:0] yn_re_high = f4_yn_re[15:8];
     wire signed [7:0] yn_im_high = f4_yn_im[15:8];
+    wire signed [8:0] yn_re_low  = {1'b0, f4_yn_re[7:0]};
+    wire signed [8:0] yn_im_low  = {1'b0, f4_yn_im[7:0]};
 
     reg               f5_valid;
     reg               f5_emit;
     reg               f5_pair;
     reg        [31:0] f5_yn;
-    reg signed [24:0] sq_re_low;
-    reg signed [23:0] sq_re_high;
-    reg signed [24:0] sq_im_low;
-    reg signed [23:0] sq_im_high;
+    reg        [15:0] power_high;
+    reg signed [17:0] power_cross;
+    reg        [16:0] power_low;
 
     always @(posedge clk) begin
-        f5_emit    <= f4_emit;
-        f5_pair    <= f4_pair;
-        f5_yn      <= {f4_yn_im, f4_yn_re};
-        sq_re_low  <= f4_yn_re * yn_re_low;
-        sq_re_high <= f4_yn_re * yn_re_high;
-        sq_im_low  <= f4_yn_im * yn_im_low;
-        sq_im_high <= f4_yn_im * yn_im_high;
+        f5_emit     <= f4_emit;
+        f5_pair     <= f4_pair;
+        f5_yn       <= {f4_yn_im, f4_yn_re};
+        power_high  <= yn_re_high * yn_re_high + yn_im_high * yn_im_high;
+        power_cross <= yn_re_high * yn_re_low + yn_im_high * yn_im_low;
+        power_low   <= f4_yn_re[7:0] * f4_yn_re[7:0] + f4_yn_im[7:0] * f4_yn_im[7:0];
     end
 
-    wire signed [33:0] sq_re = {{2{sq_re_high[23]}}, sq_re_high, 8'd0} + {{9{sq_re_low[24]}}, sq_re_low};
-    wire signed [33:0] sq_im = {{2{sq_im_high[23]}}, sq_im_high, 8'd0} + {{9{sq_im_low[24]}}, sq_im_low};
-    wire        [33:0] sq_sum = sq_re + sq_im;
-    wire        [31:0] power  = sq_sum[31:0];
+    // The power is at most 2^31, so the sum is exact in 32 bits
+    wire [31:0] power = {power_high, 16'd0} + {{5{power_cross[17]}}, power_cross, 9'd0} + {15'd0, power_low};
 
     reg               f6_valid;
     reg               f6_emit;
@@ -342,7 +342,6 @@ module fit_feed #(
     reg  [31:0] f7_yn;
     reg  [1:0]  f7_segment;
     reg  [16:0] f7_offset;
-    reg  [16:0] f7_scale;
 
     always @(posedge clk) begin
         f7_emit  <= f6_emit;
@@ -350,15 +349,12 @@ module fit_feed #(
         if (above_2) begin
             f7_segment <= 2'd2;
             f7_offset  <= offset_2[16:0];
-            f7_scale   <= SCALE_2;
         end else if (above_1) begin
             f7_segment <= 2'd1;
             f7_offset  <= offset_1[16:0];
-            f7_scale   <= SCALE_1;
         end else begin
             f7_segment <= 2'd0;
             f7_offset  <= level[16:0];
-            f7_scale   <= SCALE_0;
         end
     end
 
@@ -371,26 +367,32 @@ module fit_feed #(
     end
 
     // ------------------------------------------------------------------------
-    // F8, F9: segment weight
+    // F8: segment weight
     // ------------------------------------------------------------------------
+
+    // Every scale is a constant, so each weight is a fixed adder tree and
+    // takes one stage. The offset is cut to its segment's range (12, 14 and
+    // 17 bits), and every rounded product stays below 2^31.
+    wire [30:0] rounded_0 = f7_offset[11:0] * SCALE_0 + 31'd32768;
+    wire [30:0] rounded_1 = f7_offset[13:0] * SCALE_1 + 31'd32768;
+    wire [30:0] rounded_2 = f7_offset * SCALE_2 + 31'd32768;
 
     reg         f8_valid;
     reg         f8_emit;
     reg  [31:0] f8_yn;
     reg  [1:0]  f8_segment;
-    reg  [25:0] weight_low;
-    reg  [24:0] weight_high;
+    reg  [14:0] f8_weight;
 
     always @(posedge clk) begin
-        f8_emit     <= f7_emit;
-        f8_yn       <= f7_yn;
-        f8_segment  <= f7_segment;
-        weight_low  <= f7_scale * f7_offset[8:0];
-        weight_high <= f7_scale * f7_offset[16:9];
+        f8_emit    <= f7_emit;
+        f8_yn      <= f7_yn;
+        f8_segment <= f7_segment;
+        case (f7_segment)
+            2'd2:    f8_weight <= rounded_2[30:16];
+            2'd1:    f8_weight <= rounded_1[30:16];
+            default: f8_weight <= rounded_0[30:16];
+        endcase
     end
-
-    wire [33:0] weight_sum = {weight_high, 9'd0} + {8'd0, weight_low} + 34'd32768;
-    wire [14:0] weight     = weight_sum[30:16];
 
     // ------------------------------------------------------------------------
     // Delay line: tap +1 enters, tap 0 is four slots in, tap -1 eight
@@ -442,7 +444,7 @@ module fit_feed #(
     always @(posedge clk) begin
         if (f8_valid) begin
             line_segment[0] <= f8_segment;
-            line_weight[0]  <= weight;
+            line_weight[0]  <= f8_weight;
             line_yn[0]      <= f8_yn;
             for (d = 1; d < 9; d = d + 1) begin
                 line_segment[d] <= line_segment[d-1];
