@@ -364,7 +364,7 @@ g (RESULT_GAIN)               signed Q14, complex       components -32767..32767
 yn (normalized y)             signed 16, complex        sat16(rnd(h y, 11))
 P (power)                     unsigned 32               yn_re^2 + yn_im^2
 level                         unsigned 18               min(P >> 12, 140625)
-w (segment weight)            unsigned Q12, 15 bits     0 to 26214
+w (segment weight)            unsigned Q12, 15 bits     0 to 26215
 basis value                   signed 16, complex        sat16 per component
 accumulator                   signed 44                 never wraps (bound 1024 x 2^31)
 stored R and p                signed 32                 -2^30 .. 2^30 - 1, block exponent e
