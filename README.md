@@ -19,6 +19,13 @@ edge and the ramp SRAM on the south edge.
 
 ## Status
 
+Main is not signed off. It carries the area recovery of release 1.1 in the
+fit feed and the solver (Okenite-DPD block specification, section 15), and
+its floorplan follows each synthesis at 52% until the outline is frozen
+again. The figures below are release 1.0's. Release 1.0 is signed off and is
+rebuilt from its commit: `git checkout 40bf916` and `make signoff` with an
+empty `build/`.
+
 Release 1.0 is commit `40bf916`. `make signoff` on a clean checkout of it,
 with an empty `build/`, ended SIGNOFF PASS: 28 checks passed, the locked
 limits compared, and every own check passed (run 13 in the run records of
