@@ -32,10 +32,10 @@ module fit_feed #(
     output reg  [32*FIT_COLUMNS-1:0] feed_b
 );
 
-    // The transmitted sample is read 15 slots behind the observed one, so
+    // The transmitted sample is read 14 slots behind the observed one, so
     // that it leaves F1 in the cycle in which its pair's basis values stand at
     // T3. Both runs read TX_BEHIND slots past their last pair to fetch it.
-    localparam [9:0] TX_BEHIND  = 10'd15;
+    localparam [9:0] TX_BEHIND  = 10'd14;
     localparam       PASSES     = (90 + FIT_COLUMNS - 1) / FIT_COLUMNS;
     localparam       HEAD_SLOTS = PASSES * 1024 + TX_BEHIND;
 
@@ -482,7 +482,7 @@ module fit_feed #(
     end
 
     // ------------------------------------------------------------------------
-    // T1, T2: yn(n) times the weight of each tap
+    // T1: yn(n) times the weight of each tap
     // ------------------------------------------------------------------------
 
     // Neighbours outside the pair range count as power zero (segment 0,
@@ -527,37 +527,14 @@ module fit_feed #(
         end
     end
 
-    reg               t2_valid;
-    reg               t2_emit;
-    reg               t2_first;
-    reg               t2_last;
-    reg        [31:0] t2_yn;
-    reg signed [16:0] t2_next_re;
-    reg signed [16:0] t2_next_im;
-    reg        [1:0]  t2_segment [0:2];
-    reg signed [31:0] t2_re      [0:2];
-    reg signed [31:0] t2_im      [0:2];
-
-    always @(posedge clk) begin
-        t2_emit  <= t1_emit;
-        t2_first <= t1_first;
-        t2_last  <= t1_last;
-        t2_yn      <= t1_yn;
-        t2_next_re <= $signed({t1_yn[15], t1_yn[15:0]}) + 17'sd1;
-        t2_next_im <= $signed({t1_yn[31], t1_yn[31:16]}) + 17'sd1;
-        for (m = 0; m < 3; m = m + 1) begin
-            t2_segment[m] <= t1_segment[m];
-            t2_re[m]      <= {t1_re_high[m], 8'd0} + {{7{t1_re_low[m][24]}}, t1_re_low[m]};
-            t2_im[m]      <= {t1_im_high[m], 8'd0} + {{7{t1_im_low[m][24]}}, t1_im_low[m]};
-        end
-    end
-
     // ------------------------------------------------------------------------
     // T3: basis values, low = yn (1 - w) / 2, high = yn w / 2
     // ------------------------------------------------------------------------
 
-    // Both take the rounding constant 2^12 before the shift by 13; for the
-    // low value it is folded into yn + 1, so each needs a single adder.
+    // Each value is one sum of the two half products and a third term, the
+    // rounding constant 2^12 for the high value and the centre term
+    // (yn + 1) 2^12 for the low value. Written as one sum, it takes a single
+    // carry-propagate adder after the carry-save level.
     function [15:0] basis_saturate;
         input [31:0] value;
         begin
@@ -571,8 +548,8 @@ module fit_feed #(
         end
     endfunction
 
-    wire [31:0] centre2_re = {{3{t2_next_re[16]}}, t2_next_re, 12'd0};
-    wire [31:0] centre2_im = {{3{t2_next_im[16]}}, t2_next_im, 12'd0};
+    wire [31:0] centre2_re = {{4{t1_yn[15]}}, t1_yn[15:0], 12'd0} + 32'd4096;
+    wire [31:0] centre2_im = {{4{t1_yn[31]}}, t1_yn[31:16], 12'd0} + 32'd4096;
 
     reg        t3_valid;
     reg        t3_emit;
@@ -582,25 +559,33 @@ module fit_feed #(
     reg [95:0] t3_low;
     reg [95:0] t3_high;
     reg [5:0]  t3_segment;
+    reg [31:0] re_high  [0:2];
+    reg [31:0] re_low   [0:2];
+    reg [31:0] im_high  [0:2];
+    reg [31:0] im_low   [0:2];
     reg [31:0] tap_low  [0:2];
     reg [31:0] tap_high [0:2];
 
     always @(*) begin
         for (m = 0; m < 3; m = m + 1) begin
-            tap_high[m] = {basis_saturate(t2_im[m] + 32'd4096), basis_saturate(t2_re[m] + 32'd4096)};
-            tap_low[m]  = {basis_saturate(centre2_im - t2_im[m]), basis_saturate(centre2_re - t2_re[m])};
+            re_high[m]  = {t1_re_high[m], 8'd0};
+            re_low[m]   = {{7{t1_re_low[m][24]}}, t1_re_low[m]};
+            im_high[m]  = {t1_im_high[m], 8'd0};
+            im_low[m]   = {{7{t1_im_low[m][24]}}, t1_im_low[m]};
+            tap_high[m] = {basis_saturate(im_high[m] + im_low[m] + 32'd4096), basis_saturate(re_high[m] + re_low[m] + 32'd4096)};
+            tap_low[m]  = {basis_saturate(centre2_im - im_high[m] - im_low[m]), basis_saturate(centre2_re - re_high[m] - re_low[m])};
         end
     end
 
     always @(posedge clk) begin
-        t3_emit  <= t2_emit;
-        t3_first <= t2_first;
-        t3_last  <= t2_last;
-        t3_yn    <= t2_yn;
+        t3_emit  <= t1_emit;
+        t3_first <= t1_first;
+        t3_last  <= t1_last;
+        t3_yn    <= t1_yn;
         for (m = 0; m < 3; m = m + 1) begin
             t3_low[32*m+:32]    <= tap_low[m];
             t3_high[32*m+:32]   <= tap_high[m];
-            t3_segment[2*m+:2]  <= t2_segment[m];
+            t3_segment[2*m+:2]  <= t1_segment[m];
         end
     end
 
@@ -712,13 +697,11 @@ module fit_feed #(
     always @(posedge clk) begin
         if (rst | start) begin
             t1_valid   <= 1'b0;
-            t2_valid   <= 1'b0;
             t3_valid   <= 1'b0;
             feed_valid <= 1'b0;
         end else begin
             t1_valid   <= line_valid & line_emit[4];
-            t2_valid   <= t1_valid;
-            t3_valid   <= t2_valid;
+            t3_valid   <= t1_valid;
             feed_valid <= t3_valid & t3_emit;
         end
     end
