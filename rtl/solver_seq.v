@@ -71,7 +71,6 @@ module solver_seq (
     localparam [4:0] S_FIT          = 5'd7;
     localparam [4:0] S_SCAN         = 5'd8;
     localparam [4:0] S_SCAN_WAIT    = 5'd9;
-    localparam [4:0] S_ROW_CACHE    = 5'd10;
     localparam [4:0] S_ROW_DIAG     = 5'd11;
     localparam [4:0] S_ROW_PIVOT    = 5'd12;
     localparam [4:0] S_ROW_RSQRT    = 5'd13;
@@ -84,7 +83,6 @@ module solver_seq (
 
     localparam [3:0] TAG_NONE       = 4'd0;
     localparam [3:0] TAG_SCAN       = 4'd1;
-    localparam [3:0] TAG_CACHE      = 4'd2;
     localparam [3:0] TAG_INIT_DIAG  = 4'd3;
     localparam [3:0] TAG_DIAG_OP    = 4'd4;
     localparam [3:0] TAG_INIT_ELEM  = 4'd5;
@@ -225,6 +223,7 @@ module solver_seq (
     reg [6:0]  entry_count;
     reg [3:0]  write_count;
     reg        write_pending;
+    reg        second;
 
     // gain pass sums and results
     reg [43:0] corr_re;
@@ -244,7 +243,6 @@ module solver_seq (
     // solver
     reg [3:0]  shift   [0:12];
     reg [3:0]  shift_ref;
-    reg [31:0] cache   [0:10];
     reg [31:0] init_re;
     reg [31:0] init_im;
     reg [14:0] row_mantissa;
@@ -408,10 +406,9 @@ module solver_seq (
     // Slot sequence
     // ------------------------------------------------------------------------
 
-    // Reads are issued by the solver states: for row i the cache (column i
-    // of U' above the diagonal), the diagonal, then each element j > i as
-    // the R word followed by column j of U' above row i and one free cycle
-    // that lets a result be written back.
+    // A product reads its two operands in consecutive slots. The first word
+    // waits in the read preparation and the second goes to the lane straight
+    // from the port, so U'_ki comes before U'_kj and U'_ik before a_k.
     wire [3:0] row_last  = row - 4'd1;
     wire       term_end  = (term == row_last);
     wire       back_end  = (term == 4'd11);
@@ -430,11 +427,6 @@ module solver_seq (
                 slot_addr  = entry_word(term, term);
                 slot_tag   = TAG_SCAN;
             end
-            S_ROW_CACHE: begin
-                slot_read = 1'b1;
-                slot_addr = entry_word(term, row);
-                slot_tag  = TAG_CACHE;
-            end
             S_ROW_DIAG: begin
                 if (column == 4'd0) begin
                     slot_read  = 1'b1;
@@ -442,6 +434,8 @@ module solver_seq (
                     slot_tag   = TAG_INIT_DIAG;
                     slot_index = row;
                 end else begin
+                    slot_read = 1'b1;
+                    slot_addr = entry_word(term, row);
                     slot_tag  = TAG_DIAG_OP;
                 end
             end
@@ -453,10 +447,13 @@ module solver_seq (
                     slot_addr  = entry_word(row, column);
                     slot_tag   = TAG_INIT_ELEM;
                     slot_index = column;
+                end else if (~second) begin
+                    slot_read = 1'b1;
+                    slot_addr = entry_word(term, row);
+                    slot_tag  = TAG_ELEM_OP;
                 end else begin
                     slot_read = 1'b1;
                     slot_addr = entry_word(term, column);
-                    slot_tag  = TAG_ELEM_OP;
                 end
             end
             S_BACK_READ: begin
@@ -470,9 +467,15 @@ module solver_seq (
                 end else if (column == 4'd1) begin
                     slot_addr = entry_word(row, 4'd12);
                     slot_tag  = TAG_BACK_Z;
-                end else begin
+                end else if (column == 4'd2) begin
+                    // Free slot: the coefficient of the row below leaves the
+                    // write queue here, before its read.
+                    slot_read = 1'b0;
+                end else if (~second) begin
                     slot_addr = entry_word(row, term);
                     slot_tag  = TAG_BACK_OP;
+                end else begin
+                    slot_addr = COEF_BASE + {3'd0, term};
                 end
             end
             default: begin
@@ -484,8 +487,9 @@ module solver_seq (
     // Lane 0 operations from returning reads
     // ------------------------------------------------------------------------
 
-    // Stage A registers the shifted words and the cache operand, stage B
-    // adds the diagonal load, saturates and drives the lane.
+    // Stage A registers the shifted words of the first operand, stage B adds
+    // the diagonal load, saturates and drives the lane together with the
+    // second operand, which is on eq_data in that cycle.
     wire [3:0]  tag_now    = tag[2];
     wire [3:0]  tag_k      = tag_index[2];
     wire [31:0] data_re    = eq_data[31:0];
@@ -493,8 +497,6 @@ module solver_seq (
     wire [31:0] data_entry = {eq_data[47:32], eq_data[15:0]};
     wire [5:0]  data_bits  = bit_length(data_re[31] ? 44'd0 : {12'd0, data_re});
     wire [3:0]  tag_shift  = (tag_k > 4'd12) ? 4'd0 : shift[tag_k];
-    wire [3:0]  cache_k    = (tag_now == TAG_BACK_OP) ? (tag_k - 4'd1) : tag_k;
-    wire [31:0] cache_word = (cache_k > 4'd10) ? 32'd0 : cache[cache_k];
     wire [3:0]  row_shift  = (row > 4'd12) ? 4'd0 : shift[row];
     wire [4:0]  pair_shift = {1'b0, row_shift} + {1'b0, tag_shift};
     wire [3:0]  lift       = 4'd12 + shift_ref - shift[12];
@@ -513,7 +515,6 @@ module solver_seq (
     reg  [16:0] prep_drop_re;
     reg  [16:0] prep_drop_im;
     reg  [31:0] prep_entry;
-    reg  [31:0] prep_cache;
 
     always @(posedge clk) begin
         if (rst | any_start) begin
@@ -534,7 +535,6 @@ module solver_seq (
         prep_drop_re <= drop_re;
         prep_drop_im <= drop_im;
         prep_entry   <= data_entry;
-        prep_cache   <= cache_word;
     end
 
     wire [48:0] load_diag = prep_load_re + {1'b0, DIAGONAL_LOAD};
@@ -566,8 +566,8 @@ module solver_seq (
             end
             TAG_DIAG_OP: begin
                 lane0_valid = 1'b1;
-                lane0_a     = prep_cache;
-                lane0_b     = prep_cache;
+                lane0_a     = prep_entry;
+                lane0_b     = prep_entry;
             end
             TAG_INIT_ELEM: begin
                 lane0_valid = prep_solo;
@@ -577,8 +577,8 @@ module solver_seq (
             end
             TAG_ELEM_OP: begin
                 lane0_valid = 1'b1;
-                lane0_a     = prep_cache;
-                lane0_b     = prep_entry;
+                lane0_a     = prep_entry;
+                lane0_b     = data_entry;
             end
             TAG_BACK_Z: begin
                 lane0_valid = prep_solo;
@@ -589,7 +589,7 @@ module solver_seq (
             TAG_BACK_OP: begin
                 lane0_valid = 1'b1;
                 lane0_a     = {back_im, back_re};
-                lane0_b     = prep_cache;
+                lane0_b     = data_entry;
             end
             default: begin
             end
@@ -816,21 +816,13 @@ module solver_seq (
                 S_SCAN_WAIT: begin
                     term <= term + 4'd1;
                     if (term == 4'd3) begin
-                        state  <= (row == 4'd0) ? S_ROW_DIAG : S_ROW_CACHE;
+                        state  <= S_ROW_DIAG;
                         term   <= 4'd0;
                         column <= 4'd0;
                     end
                 end
 
                 // row of the factorization
-                S_ROW_CACHE: begin
-                    term <= term + 4'd1;
-                    if (term_end) begin
-                        state  <= S_ROW_DIAG;
-                        term   <= 4'd0;
-                        column <= 4'd0;
-                    end
-                end
                 S_ROW_DIAG: begin
                     column <= 4'd1;
                     if (column != 4'd0) begin
@@ -866,10 +858,13 @@ module solver_seq (
                         end
                         column <= column + 4'd1;
                         term   <= 4'd15;
-                    end else if ((term == 4'd15 & row == 4'd0) | (term != 4'd15 & term_end)) begin
-                        term <= 4'd14;
+                    end else if (term == 4'd15) begin
+                        term <= (row == 4'd0) ? 4'd14 : 4'd0;
+                    end else if (~second) begin
+                        second <= 1'b1;
                     end else begin
-                        term <= term + 4'd1;
+                        second <= 1'b0;
+                        term   <= term_end ? 4'd14 : (term + 4'd1);
                     end
                     if (r_valid[1]) begin
                         push        <= 1'b1;
@@ -888,7 +883,7 @@ module solver_seq (
                             state <= S_BACK_READ;
                             row   <= 4'd11;
                         end else begin
-                            state <= S_ROW_CACHE;
+                            state <= S_ROW_DIAG;
                             row   <= row + 4'd1;
                         end
                     end
@@ -904,8 +899,13 @@ module solver_seq (
                         if (row == 4'd11) begin
                             state <= S_BACK_WAIT;
                         end
+                    end else if (column == 4'd2) begin
+                        column <= 4'd3;
+                    end else if (~second) begin
+                        second <= 1'b1;
                     end else begin
-                        term <= term + 4'd1;
+                        second <= 1'b0;
+                        term   <= term + 4'd1;
                         if (back_end) begin
                             state <= S_BACK_WAIT;
                         end
@@ -955,6 +955,7 @@ module solver_seq (
                 sv_select <= 1'b1;
                 row       <= 4'd0;
                 term      <= 4'd0;
+                second    <= 1'b0;
             end
             if (start_refresh) begin
                 state     <= S_REFRESH;
@@ -1043,14 +1044,6 @@ module solver_seq (
             if (column_shift(data_bits) < shift_ref) begin
                 shift_ref <= column_shift(data_bits);
             end
-        end
-
-        // cache: column of U' above the row, later the coefficients
-        if (tag_now == TAG_CACHE) begin
-            cache[tag_k] <= data_entry;
-        end
-        if ((state == S_BACK_WAIT) & r_valid[1] & (row != 4'd0)) begin
-            cache[row - 4'd1] <= {scaled_im, scaled_re};
         end
 
         // held preload for dot products with more than one term
