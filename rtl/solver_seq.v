@@ -274,7 +274,7 @@ module solver_seq (
     );
 
     // ------------------------------------------------------------------------
-    // Equation SRAM port: reads from the slot sequence, writes from a queue
+    // Equation SRAM port: reads from the slot sequence, writes in free slots
     // ------------------------------------------------------------------------
 
     reg         slot_read;
@@ -292,41 +292,23 @@ module solver_seq (
     wire [63:0] mem_rdata;
     reg  [63:0] eq_data;
 
-    reg  [6:0]  queue_addr [0:3];
-    reg  [63:0] queue_data [0:3];
-    reg  [1:0]  queue_head;
-    reg  [1:0]  queue_tail;
-    reg  [2:0]  queue_count;
+    // One write entry, loaded only when a result arrives. Every element
+    // leaves a free slot before its successor's result, so a new write never
+    // finds the entry still waiting. An entry can leave in the cycle it is
+    // loaded, and the fit loads its sums in consecutive cycles.
     reg         push;
+    reg         pending;
     reg  [6:0]  push_addr;
     reg  [63:0] push_data;
 
-    wire        pop = ~slot_read & (queue_count != 3'd0);
+    wire        waiting = push | pending;
+    wire        pop     = ~slot_read & waiting;
 
     always @(posedge clk) begin
         if (rst | any_start) begin
-            queue_head  <= 2'd0;
-            queue_tail  <= 2'd0;
-            queue_count <= 3'd0;
+            pending <= 1'b0;
         end else begin
-            if (push) begin
-                queue_tail <= queue_tail + 2'd1;
-            end
-            if (pop) begin
-                queue_head <= queue_head + 2'd1;
-            end
-            if (push & ~pop) begin
-                queue_count <= queue_count + 3'd1;
-            end else if (pop & ~push) begin
-                queue_count <= queue_count - 3'd1;
-            end
-        end
-    end
-
-    always @(posedge clk) begin
-        if (push) begin
-            queue_addr[queue_tail] <= push_addr;
-            queue_data[queue_tail] <= push_data;
+            pending <= waiting & ~pop;
         end
     end
 
@@ -341,8 +323,8 @@ module solver_seq (
     end
 
     always @(posedge clk) begin
-        mem_addr  <= slot_read ? slot_addr : queue_addr[queue_head];
-        mem_wdata <= queue_data[queue_head];
+        mem_addr  <= slot_read ? slot_addr : push_addr;
+        mem_wdata <= push_data;
         eq_data   <= mem_rdata;
     end
 
@@ -799,7 +781,7 @@ module solver_seq (
                         push        <= 1'b1;
                         entry_count <= entry_count + 7'd1;
                     end
-                    if ((entry_count == 7'd90) & ~push & (queue_count == 3'd0)) begin
+                    if ((entry_count == 7'd90) & ~waiting) begin
                         state    <= S_IDLE;
                         fit_done <= 1'b1;
                     end
@@ -876,7 +858,7 @@ module solver_seq (
                         push        <= 1'b1;
                         write_count <= write_count + 4'd1;
                     end
-                    if ((write_count == 4'd12 - row) & ~push & (queue_count == 3'd0)) begin
+                    if ((write_count == 4'd12 - row) & ~waiting) begin
                         term   <= 4'd0;
                         column <= 4'd0;
                         if (row == 4'd11) begin
@@ -924,7 +906,7 @@ module solver_seq (
                     end
                 end
                 S_SOLVE_END: begin
-                    if (~push & (queue_count == 3'd0)) begin
+                    if (~waiting) begin
                         state      <= S_IDLE;
                         solve_done <= 1'b1;
                         sv_select  <= 1'b0;
@@ -1069,19 +1051,24 @@ module solver_seq (
             spread       <= row_shift - shift_ref;
         end
 
-        // write queue input
+        // write entry
         if (state == S_FIT) begin
-            push_addr <= entry_count;
-            push_data <= {store_im, store_re};
+            if (reduce_valid) begin
+                push_addr <= entry_count;
+                push_data <= {store_im, store_re};
+            end
         end else if (state == S_ROW_RSQRT) begin
-            push_addr <= entry_word(row, row);
-            push_data <= {28'd0, root_shift, 17'd0, root_result[14:0]};
-        end else if (state == S_BACK_WAIT) begin
-            push_addr <= COEF_BASE + {3'd0, row};
+            if (root_done) begin
+                push_addr <= entry_word(row, row);
+                push_data <= {28'd0, root_shift, 17'd0, root_result[14:0]};
+            end
+        end else if (r_valid[1]) begin
             push_data <= {{16{scaled_im[15]}}, scaled_im, {16{scaled_re[15]}}, scaled_re};
-        end else begin
-            push_addr <= entry_word(row, row + 4'd1 + write_count);
-            push_data <= {{16{scaled_im[15]}}, scaled_im, {16{scaled_re[15]}}, scaled_re};
+            if (state == S_BACK_WAIT) begin
+                push_addr <= COEF_BASE + {3'd0, row};
+            end else begin
+                push_addr <= entry_word(row, row + 4'd1 + write_count);
+            end
         end
     end
 
