@@ -230,15 +230,10 @@ module solver_seq (
     reg [43:0] corr_im;
     reg [43:0] tx_energy;
     reg [43:0] obs_energy;
-    reg [15:0] gain_re;
-    reg [15:0] gain_im;
-    reg [15:0] norm_re;
-    reg [15:0] norm_im;
-    reg [43:0] gain_square;
-    reg [43:0] norm_square;
+    reg        gain_above;
+    reg [14:0] norm_level;
     reg [5:0]  energy_bits;
     reg [2:0]  steps;
-    reg [5:0]  exponent;
 
     // solver
     reg [3:0]  shift   [0:12];
@@ -253,10 +248,14 @@ module solver_seq (
     // Divider and reciprocal square root
     // ------------------------------------------------------------------------
 
+    // The divider loads its operands in its start cycle. For a pivot that is
+    // the first S_ROW_RSQRT cycle, when r0_re still holds the pivot: the
+    // array repeats column 0's last sum and no lane 0 product is in flight.
     reg         root_start;
-    reg  [1:0]  root_mode;
-    reg  [43:0] root_a;
-    reg  [43:0] root_b;
+    wire        root_pivot = (state == S_ROW_RSQRT);
+    wire [1:0]  root_mode  = root_pivot ? 2'd2 : {1'b0, ~divide_step[1]};
+    wire [43:0] root_a     = divide_step[0] ? corr_im : corr_re;
+    wire [43:0] root_b     = root_pivot ? r0_re : (divide_step[1] ? obs_energy : tx_energy);
     wire        root_done;
     wire [15:0] root_result;
     wire [3:0]  root_shift;
@@ -593,7 +592,7 @@ module solver_seq (
 
     always @(*) begin
         if (state == S_FIT) begin
-            reduce_amount = {exponent[4:0]} + 5'd8;
+            reduce_amount = {gain_exponent[4:0]} + 5'd8;
         end else if (state == S_BACK_WAIT) begin
             reduce_amount = 5'd24 - {1'b0, row_exponent} - {1'b0, spread};
         end else begin
@@ -647,7 +646,7 @@ module solver_seq (
 
     wire [19:0] peak_ceil    = peak[31:12] + {19'd0, (peak[11:0] != 12'd0)};
     wire [15:0] peak_reduced = (peak_ceil > 20'd32767) ? 16'd32767 : peak_ceil[15:0];
-    wire [15:0] hsq_ceil     = norm_square[31:16] + {15'd0, (norm_square[15:0] != 16'd0)};
+    wire [15:0] hsq_ceil     = r1_re[31:16] + {15'd0, (r1_re[15:0] != 16'd0)};
     wire [15:0] hsq_reduced  = (hsq_ceil > 16'd32767) ? 16'd32767 : hsq_ceil;
 
     always @(posedge clk) begin
@@ -680,15 +679,15 @@ module solver_seq (
             sv_first  <= 2'b11;
             sv_last   <= 2'b11;
             sv_negate <= 2'b00;
-            sv_a      <= {norm_im, norm_re, gain_im, gain_re};
-            sv_b      <= {norm_im, norm_re, gain_im, gain_re};
+            sv_a      <= {norm_gain, gain_result};
+            sv_b      <= {norm_gain, gain_result};
             sv_init   <= 64'd0;
         end else if (level_issue) begin
             sv_first  <= 2'b11;
             sv_last   <= 2'b11;
             sv_negate <= 2'b00;
             sv_a      <= {32'd0, 16'd0, peak_reduced};
-            sv_b      <= {32'd0, 16'd0, hsq_reduced};
+            sv_b      <= {32'd0, 17'd0, norm_level};
             sv_init   <= 64'd0;
         end else begin
             sv_first  <= {1'b1, lane0_first};
@@ -706,13 +705,13 @@ module solver_seq (
 
     wire [43:0] pivot        = r0_re;
     wire        pivot_fail   = ($signed(pivot) <= $signed({12'd0, cfg_pivot_floor}));
-    wire [5:0]  energy_room  = (energy_bits > exponent) ? (energy_bits - exponent) : 6'd0;
+    wire [5:0]  energy_room  = (energy_bits > gain_exponent) ? (energy_bits - gain_exponent) : 6'd0;
     wire [43:0] level        = {6'd0, r0_re[43:6]};
     wire [2:0]  level_steps  = {2'd0, (level > 44'd54687)} + {2'd0, (level > 44'd70866)} +
                                {2'd0, (level > 44'd93749)} + {2'd0, (level > 44'd126108)};
     wire [6:0]  exponent_sum = {1'b0, energy_bits} + {4'd0, steps};
-    wire        norm_saturated = (norm_re == 16'h7FFF) | (norm_re == 16'h8001) |
-                                 (norm_im == 16'h7FFF) | (norm_im == 16'h8001);
+    wire        norm_saturated = (norm_gain[15:0] == 16'h7FFF) | (norm_gain[15:0] == 16'h8001) |
+                                 (norm_gain[31:16] == 16'h7FFF) | (norm_gain[31:16] == 16'h8001);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -975,21 +974,18 @@ module solver_seq (
         end
 
         // divider operands and quotients: g = c / Ex (Q14), h = conj(c) / Ey (Q11)
-        root_mode <= (state == S_ROW_PIVOT) ? 2'd2 : {1'b0, ~divide_step[1]};
-        root_a    <= divide_step[0] ? corr_im : corr_re;
-        root_b    <= (state == S_ROW_PIVOT) ? pivot : (divide_step[1] ? obs_energy : tx_energy);
         if ((state == S_GAIN_WAIT) & root_done) begin
             case (divide_step)
-                2'd0:    gain_re <= root_result;
-                2'd1:    gain_im <= root_result;
-                2'd2:    norm_re <= root_result;
-                default: norm_im <= 16'd0 - root_result;
+                2'd0:    gain_result[15:0]  <= root_result;
+                2'd1:    gain_result[31:16] <= root_result;
+                2'd2:    norm_gain[15:0]    <= root_result;
+                default: norm_gain[31:16]   <= 16'd0 - root_result;
             endcase
         end
 
         if ((state == S_GAIN_SQUARE) & (r_valid == 2'b11)) begin
-            gain_square <= r0_re;
-            norm_square <= r1_re;
+            gain_above <= (r0_re >= {12'd0, cfg_gain_floor});
+            norm_level <= hsq_reduced[14:0];
         end
 
         if (state == S_GAIN_LEVEL) begin
@@ -997,12 +993,8 @@ module solver_seq (
             steps       <= level_steps;
         end
         if (state == S_GAIN_END) begin
-            exponent      <= (exponent_sum > 7'd30) ? (exponent_sum[5:0] - 6'd30) : 6'd0;
             gain_exponent <= (exponent_sum > 7'd30) ? (exponent_sum[5:0] - 6'd30) : 6'd0;
-            gain_result   <= {gain_im, gain_re};
-            norm_gain     <= {norm_im, norm_re};
-            gain_ok       <= (tx_energy != 44'd0) & (obs_energy != 44'd0) & ~norm_saturated &
-                             (gain_square >= {12'd0, cfg_gain_floor});
+            gain_ok       <= (tx_energy != 44'd0) & (obs_energy != 44'd0) & ~norm_saturated & gain_above;
         end
 
         if (start_fit) begin
