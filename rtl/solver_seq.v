@@ -468,9 +468,9 @@ module solver_seq (
     // Lane 0 operations from returning reads
     // ------------------------------------------------------------------------
 
-    // Stage A registers the shifted words of the first operand, stage B adds
-    // the diagonal load, saturates and drives the lane together with the
-    // second operand, which is on eq_data in that cycle.
+    // Stage A registers the first operand, shifted as its tag needs, and
+    // stage B adds the diagonal load, saturates and drives the lane together
+    // with the second operand, which is on eq_data in that cycle.
     wire [3:0]  tag_now    = tag[2];
     wire [3:0]  tag_k      = tag_index[2];
     wire [31:0] data_re    = eq_data[31:0];
@@ -482,20 +482,30 @@ module solver_seq (
     wire [4:0]  pair_shift = {1'b0, row_shift} + {1'b0, tag_shift};
     wire [3:0]  lift       = 4'd12 + shift_ref - shift[12];
     wire [3:0]  drop       = tag_shift - shift_ref;
-    wire [16:0] drop_re    = $signed({eq_data[15:0], 1'b0}) >>> drop;
-    wire [16:0] drop_im    = $signed({eq_data[47:32], 1'b0}) >>> drop;
+    wire        data_wide  = (tag_now == TAG_INIT_DIAG) | (tag_now == TAG_INIT_ELEM);
+
+    // A right shift by drop (0 to 8) is taken as a left shift by 9 - drop,
+    // read from bit 8 upwards, so one left shifter serves every tag.
+    reg  [4:0]  prep_amount;
+
+    always @(*) begin
+        case (tag_now)
+            TAG_INIT_DIAG, TAG_INIT_ELEM: prep_amount = pair_shift;
+            TAG_BACK_Z:                   prep_amount = {1'b0, lift};
+            TAG_BACK_OP:                  prep_amount = 5'd9 - {1'b0, drop};
+            default:                      prep_amount = 5'd0;
+        endcase
+    end
+
+    wire [31:0] source_re = data_wide ? data_re : {{16{eq_data[15]}}, eq_data[15:0]};
+    wire [31:0] source_im = data_wide ? data_im : {{16{eq_data[47]}}, eq_data[47:32]};
 
     reg  [3:0]  prep_tag;
     reg         prep_first;
     reg         prep_last;
     reg         prep_solo;
-    reg  [48:0] prep_load_re;
-    reg  [48:0] prep_load_im;
-    reg  [31:0] prep_lift_re;
-    reg  [31:0] prep_lift_im;
-    reg  [16:0] prep_drop_re;
-    reg  [16:0] prep_drop_im;
-    reg  [31:0] prep_entry;
+    reg  [48:0] prep_re;
+    reg  [48:0] prep_im;
 
     always @(posedge clk) begin
         if (rst | any_start) begin
@@ -506,21 +516,17 @@ module solver_seq (
     end
 
     always @(posedge clk) begin
-        prep_first   <= tag_first[2];
-        prep_last    <= tag_last[2];
-        prep_solo    <= tag_solo[2];
-        prep_load_re <= {{17{data_re[31]}}, data_re} << pair_shift;
-        prep_load_im <= {{17{data_im[31]}}, data_im} << pair_shift;
-        prep_lift_re <= {{16{eq_data[15]}}, eq_data[15:0]} << lift;
-        prep_lift_im <= {{16{eq_data[47]}}, eq_data[47:32]} << lift;
-        prep_drop_re <= drop_re;
-        prep_drop_im <= drop_im;
-        prep_entry   <= data_entry;
+        prep_first <= tag_first[2];
+        prep_last  <= tag_last[2];
+        prep_solo  <= tag_solo[2];
+        prep_re    <= {{17{source_re[31]}}, source_re} << prep_amount;
+        prep_im    <= {{17{source_im[31]}}, source_im} << prep_amount;
     end
 
-    wire [48:0] load_diag = prep_load_re + {1'b0, DIAGONAL_LOAD};
-    wire [16:0] round_re  = prep_drop_re + 17'd1;
-    wire [16:0] round_im  = prep_drop_im + 17'd1;
+    wire [48:0] load_diag  = prep_re + {1'b0, DIAGONAL_LOAD};
+    wire [31:0] prep_entry = {prep_im[15:0], prep_re[15:0]};
+    wire [16:0] round_re   = prep_re[24:8] + 17'd1;
+    wire [16:0] round_im   = prep_im[24:8] + 17'd1;
     wire [15:0] back_re   = round_re[16:1];
     wire [15:0] back_im   = 16'd0 - round_im[16:1];
 
@@ -554,7 +560,7 @@ module solver_seq (
                 lane0_valid = prep_solo;
                 lane0_first = 1'b1;
                 lane0_last  = 1'b1;
-                lane0_init  = {saturate_32(prep_load_im), saturate_32(prep_load_re)};
+                lane0_init  = {saturate_32(prep_im), saturate_32(prep_re)};
             end
             TAG_ELEM_OP: begin
                 lane0_valid = 1'b1;
@@ -565,7 +571,7 @@ module solver_seq (
                 lane0_valid = prep_solo;
                 lane0_first = 1'b1;
                 lane0_last  = 1'b1;
-                lane0_init  = {prep_lift_im, prep_lift_re};
+                lane0_init  = {prep_im[31:0], prep_re[31:0]};
             end
             TAG_BACK_OP: begin
                 lane0_valid = 1'b1;
@@ -1026,12 +1032,12 @@ module solver_seq (
             init_im <= 32'd0;
         end
         if (prep_tag == TAG_INIT_ELEM) begin
-            init_re <= saturate_32(prep_load_re);
-            init_im <= saturate_32(prep_load_im);
+            init_re <= saturate_32(prep_re);
+            init_im <= saturate_32(prep_im);
         end
         if (prep_tag == TAG_BACK_Z) begin
-            init_re <= prep_lift_re;
-            init_im <= prep_lift_im;
+            init_re <= prep_re[31:0];
+            init_im <= prep_im[31:0];
         end
         if ((state == S_ROW_RSQRT) & root_done) begin
             row_mantissa <= root_result[14:0];
