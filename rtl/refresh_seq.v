@@ -319,29 +319,20 @@ module refresh_seq (
     wire [15:0] point_conj = 16'd0 - point[31:16];
     wire [31:0] coef_value = {coef_rd_data[47:32], coef_rd_data[15:0]};
 
-    always @(posedge clk) begin
-        if (rst) begin
-            op_valid <= 2'b00;
-        end else if (wait_valid[2]) begin
-            op_valid <= wait_lanes[2];
-        end else if (state == STATE_ENTRY) begin
-            op_valid <= 2'b11;
-        end else begin
-            op_valid <= 2'b00;
-        end
-    end
-
-    always @(posedge clk) begin
+    // The solver registers these at the region boundary
+    always @(*) begin
         if (wait_valid[2]) begin
-            op_first <= {2{wait_first[2]}};
-            op_last  <= {2{wait_last[2]}};
-            op_a     <= {16'd0, wait_factor[2], 16'd0, (wait_zero[2] ? 16'd0 : wait_factor[2])};
-            op_b     <= {coef_value, coef_value};
+            op_valid = wait_lanes[2];
+            op_first = {2{wait_first[2]}};
+            op_last  = {2{wait_last[2]}};
+            op_a     = {16'd0, wait_factor[2], 16'd0, (wait_zero[2] ? 16'd0 : wait_factor[2])};
+            op_b     = {coef_value, coef_value};
         end else begin
-            op_first <= 2'b11;
-            op_last  <= 2'b11;
-            op_a     <= {point_conj, point[15:0], point_conj, point[15:0]};
-            op_b     <= {gain_odd, gain_even};
+            op_valid = (state == STATE_ENTRY) ? 2'b11 : 2'b00;
+            op_first = 2'b11;
+            op_last  = 2'b11;
+            op_a     = {point_conj, point[15:0], point_conj, point[15:0]};
+            op_b     = {gain_odd, gain_even};
         end
     end
 
