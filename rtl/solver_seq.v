@@ -593,8 +593,8 @@ module solver_seq (
     // one place short, and the rounding add follows in the next stage.
     reg  [4:0]  reduce_amount;
     reg         reduce_valid;
-    reg  [52:0] reduce_re;
-    reg  [52:0] reduce_im;
+    reg  [33:0] reduce_re;
+    reg  [33:0] reduce_im;
 
     always @(*) begin
         if (state == S_FIT) begin
@@ -617,21 +617,30 @@ module solver_seq (
         end
     end
 
+    wire [52:0] shift_re = $signed({r0_re, 9'd0}) >>> reduce_amount;
+    wire [52:0] shift_im = $signed({r0_im, 9'd0}) >>> reduce_amount;
+    wire        fits_re  = (shift_re[52:33] == {20{shift_re[52]}});
+    wire        fits_im  = (shift_im[52:33] == {20{shift_im[52]}});
+
+    // A value outside 34 bits is clamped to them. Its rounded half still
+    // lies beyond both limits below, so stores and lane 1 saturate as before.
     always @(posedge clk) begin
-        reduce_re <= $signed({r0_re, 9'd0}) >>> reduce_amount;
-        reduce_im <= $signed({r0_im, 9'd0}) >>> reduce_amount;
+        reduce_re <= fits_re ? shift_re[33:0] : {shift_re[52], {33{~shift_re[52]}}};
+        reduce_im <= fits_im ? shift_im[33:0] : {shift_im[52], {33{~shift_im[52]}}};
     end
 
-    wire [52:0] rounded_re = reduce_re + 53'd1;
-    wire [52:0] rounded_im = reduce_im + 53'd1;
-    wire [51:0] reduced_re = rounded_re[52:1];
-    wire [51:0] reduced_im = rounded_im[52:1];
+    wire [34:0] rounded_re = {reduce_re[33], reduce_re} + 35'd1;
+    wire [34:0] rounded_im = {reduce_im[33], reduce_im} + 35'd1;
+    wire [33:0] reduced_re = rounded_re[34:1];
+    wire [33:0] reduced_im = rounded_im[34:1];
 
     // Writeback limit: stored values stay inside +-2^30
-    wire        store_over_re = ($signed(reduced_re) > 52'sh3FFF_FFFF) | ($signed(reduced_re) < -52'sh4000_0000);
-    wire        store_over_im = ($signed(reduced_im) > 52'sh3FFF_FFFF) | ($signed(reduced_im) < -52'sh4000_0000);
-    wire [31:0] store_re      = store_over_re ? (reduced_re[51] ? 32'hC000_0000 : 32'h3FFF_FFFF) : reduced_re[31:0];
-    wire [31:0] store_im      = store_over_im ? (reduced_im[51] ? 32'hC000_0000 : 32'h3FFF_FFFF) : reduced_im[31:0];
+    wire        store_over_re = ($signed(reduced_re) > 34'sh0_3FFF_FFFF) | ($signed(reduced_re) < -34'sh0_4000_0000);
+    wire        store_over_im = ($signed(reduced_im) > 34'sh0_3FFF_FFFF) | ($signed(reduced_im) < -34'sh0_4000_0000);
+    wire [31:0] store_re      = store_over_re ? (reduced_re[33] ? 32'hC000_0000 : 32'h3FFF_FFFF) : reduced_re[31:0];
+    wire [31:0] store_im      = store_over_im ? (reduced_im[33] ? 32'hC000_0000 : 32'h3FFF_FFFF) : reduced_im[31:0];
+    wire [51:0] lane1_re      = {{18{reduced_re[33]}}, reduced_re};
+    wire [51:0] lane1_im      = {{18{reduced_im[33]}}, reduced_im};
 
     wire [43:0] scaled_sum_re = r1_re + 44'h2000;
     wire [43:0] scaled_sum_im = r1_im + 44'h2000;
@@ -700,7 +709,7 @@ module solver_seq (
             sv_last   <= {1'b1, lane0_last};
             sv_negate <= 2'b01;
             sv_a      <= {17'd0, row_mantissa, lane0_a};
-            sv_b      <= {saturate_sym(reduced_im), saturate_sym(reduced_re), lane0_b};
+            sv_b      <= {saturate_sym(lane1_im), saturate_sym(lane1_re), lane0_b};
             sv_init   <= lane0_init;
         end
     end
