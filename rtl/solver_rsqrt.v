@@ -35,7 +35,6 @@ module solver_rsqrt (
     reg [14:0] quotient;
     reg [31:0] radicand;
     reg [31:0] root;
-    reg [31:0] root_bit;
 
     // ------------------------------------------------------------------------
     // Operand preparation
@@ -60,6 +59,8 @@ module solver_rsqrt (
     // Sequence
     // ------------------------------------------------------------------------
 
+    // Trial bit of the square root, two places lower every step
+    wire [31:0] root_bit   = 32'h4000_0000 >> {count, 1'b0};
     wire [58:0] difference = {1'b0, remainder} - divisor;
     wire [32:0] root_trial = {1'b0, radicand} - ({1'b0, root} + {1'b0, root_bit});
 
@@ -106,7 +107,6 @@ module solver_rsqrt (
                 result_shift <= pivot_shift;
                 radicand     <= value_b[31:0] << {pivot_shift, 1'b0};
                 root         <= 32'd0;
-                root_bit     <= 32'h4000_0000;
                 divisor      <= {value_b, 15'd0};
                 if (mode == 2'd0) begin
                     remainder <= {3'd0, magnitude, 11'd0};
@@ -121,7 +121,6 @@ module solver_rsqrt (
                 end else begin
                     root <= root >> 1;
                 end
-                root_bit <= root_bit >> 2;
                 count    <= count + 4'd1;
             end
             STATE_LOAD: begin
