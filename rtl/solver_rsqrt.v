@@ -30,8 +30,8 @@ module solver_rsqrt (
     reg [3:0]  count;
     reg        negative;
     reg        saturated;
-    reg [57:0] remainder;
-    reg [58:0] divisor;
+    reg [59:0] remainder;
+    reg [43:0] divisor;
     reg [14:0] quotient;
     reg [31:0] radicand;
     reg [31:0] root;
@@ -61,8 +61,13 @@ module solver_rsqrt (
 
     // Trial bit of the square root, two places lower every step
     wire [31:0] root_bit   = 32'h4000_0000 >> {count, 1'b0};
-    wire [58:0] difference = {1'b0, remainder} - divisor;
     wire [32:0] root_trial = {1'b0, radicand} - ({1'b0, root} + {1'b0, root_bit});
+
+    // The remainder moves up one place a step against a fixed divisor, which
+    // meets its bits 59 to 15. Unless the first step saturates, it stays
+    // below the divisor times 2^16.
+    wire [45:0] difference = {1'b0, remainder[59:15]} - {2'd0, divisor};
+    wire        taken      = ~difference[45];
 
     always @(posedge clk) begin
         if (rst) begin
@@ -107,11 +112,11 @@ module solver_rsqrt (
                 result_shift <= pivot_shift;
                 radicand     <= value_b[31:0] << {pivot_shift, 1'b0};
                 root         <= 32'd0;
-                divisor      <= {value_b, 15'd0};
+                divisor      <= value_b;
                 if (mode == 2'd0) begin
-                    remainder <= {3'd0, magnitude, 11'd0};
+                    remainder <= {5'd0, magnitude, 11'd0};
                 end else begin
-                    remainder <= {magnitude, 14'd0};
+                    remainder <= {2'd0, magnitude, 14'd0};
                 end
             end
             STATE_ROOT: begin
@@ -124,18 +129,19 @@ module solver_rsqrt (
                 count    <= count + 4'd1;
             end
             STATE_LOAD: begin
-                remainder <= 58'd1 << 30;
-                divisor   <= {12'd0, root, 15'd0};
+                remainder <= 60'd1 << 30;
+                divisor   <= {12'd0, root};
             end
             STATE_DIVIDE: begin
-                if (~difference[58]) begin
-                    remainder <= difference[57:0];
+                if (taken) begin
+                    remainder <= {difference[43:0], remainder[14:0], 1'b0};
                     if (count == 4'd0) begin
                         saturated <= 1'b1;
                     end
+                end else begin
+                    remainder <= {remainder[58:0], 1'b0};
                 end
-                quotient <= {quotient[13:0], ~difference[58]};
-                divisor  <= divisor >> 1;
+                quotient <= {quotient[13:0], taken};
                 count    <= count + 4'd1;
             end
             default: begin
