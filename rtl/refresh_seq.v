@@ -66,6 +66,27 @@ module refresh_seq (
         end
     endfunction
 
+    // Steps 1, 3, 6 and 7 read the upper coefficient of a segment
+    function step_high;
+        input [2:0] step;
+        begin
+            step_high = (step == 3'd1) | (step == 3'd3) | (step >= 3'd6);
+        end
+    endfunction
+
+    // Lanes of each step: the last tap of the even gain goes to lane 0 alone
+    // and that of the odd gain to lane 1 alone, except in step 7
+    function [1:0] step_lanes;
+        input [2:0] step;
+        begin
+            case (step)
+                3'd4, 3'd6: step_lanes = 2'b01;
+                3'd5:       step_lanes = 2'b10;
+                default:    step_lanes = 2'b11;
+            endcase
+        end
+    endfunction
+
     // Ideal points {Q, I}
     function [31:0] ideal_point;
         input [4:0] symbol;
@@ -166,39 +187,30 @@ module refresh_seq (
 
     reg  [1:0] step_code;
     reg  [1:0] step_tap;
-    reg        step_high;
-    reg  [1:0] step_lanes;
 
     always @(*) begin
         case (read_step)
             3'd0, 3'd1: begin
-                step_code  = previous;
-                step_tap   = 2'd0;
-                step_lanes = 2'b11;
+                step_code = previous;
+                step_tap  = 2'd0;
             end
             3'd2, 3'd3: begin
-                step_code  = ring;
-                step_tap   = 2'd1;
-                step_lanes = 2'b11;
+                step_code = ring;
+                step_tap  = 2'd1;
             end
             3'd4, 3'd6: begin
-                step_code  = next_even;
-                step_tap   = 2'd2;
-                step_lanes = 2'b01;
+                step_code = next_even;
+                step_tap  = 2'd2;
             end
             default: begin
-                step_code  = next_odd;
-                step_tap   = 2'd2;
-                step_lanes = {1'b1, read_step[1]};
+                step_code = next_odd;
+                step_tap  = 2'd2;
             end
         endcase
-        step_high = (read_step == 3'd1) | (read_step == 3'd3) | (read_step >= 3'd6);
     end
 
     wire [1:0]  step_segment = code_segment(step_code);
-    wire [15:0] step_weight  = code_weight(step_code);
-    wire [15:0] step_factor  = step_high ? step_weight : (16'd4096 - step_weight);
-    wire [3:0]  step_basis   = {step_tap, 2'b00} + {2'b00, step_segment} + {3'd0, step_high};
+    wire [3:0]  step_basis   = {step_tap, 2'b00} + {2'b00, step_segment} + {3'd0, step_high(read_step)};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -279,13 +291,12 @@ module refresh_seq (
         endcase
     end
 
-    // Read attributes wait out the read latency. Lane 0 closes its sum with
-    // a zero product in step 7, so both ring gains leave the array together.
-    reg [1:0]  wait_lanes [0:2];
-    reg [2:0]  wait_first;
-    reg [2:0]  wait_last;
-    reg [2:0]  wait_zero;
-    reg [15:0] wait_factor [0:2];
+    // The step and ring code wait out the read latency, and the factor and
+    // lanes are decoded when the coefficient returns. Lane 0 closes its sum
+    // with a zero product in step 7, so both ring gains leave the array
+    // together.
+    reg [2:0]  wait_step [0:2];
+    reg [1:0]  wait_code [0:2];
     reg [2:0]  wait_valid;
 
     always @(posedge clk) begin
@@ -297,16 +308,19 @@ module refresh_seq (
     end
 
     always @(posedge clk) begin
-        wait_lanes[0]  <= step_lanes;
-        wait_lanes[1]  <= wait_lanes[0];
-        wait_lanes[2]  <= wait_lanes[1];
-        wait_first     <= {wait_first[1:0], (read_step == 3'd0)};
-        wait_last      <= {wait_last[1:0], (read_step == 3'd7)};
-        wait_zero      <= {wait_zero[1:0], (read_step == 3'd7)};
-        wait_factor[0] <= step_factor;
-        wait_factor[1] <= wait_factor[0];
-        wait_factor[2] <= wait_factor[1];
+        wait_step[0] <= read_step;
+        wait_step[1] <= wait_step[0];
+        wait_step[2] <= wait_step[1];
+        wait_code[0] <= step_code;
+        wait_code[1] <= wait_code[0];
+        wait_code[2] <= wait_code[1];
     end
+
+    wire [2:0]  arrive_step   = wait_step[2];
+    wire        arrive_first  = (arrive_step == 3'd0);
+    wire        arrive_last   = (arrive_step == 3'd7);
+    wire [15:0] arrive_weight = code_weight(wait_code[2]);
+    wire [15:0] arrive_factor = step_high(arrive_step) ? arrive_weight : (16'd4096 - arrive_weight);
 
     // ------------------------------------------------------------------------
     // Lane operations
@@ -322,10 +336,10 @@ module refresh_seq (
     // The solver registers these at the region boundary
     always @(*) begin
         if (wait_valid[2]) begin
-            op_valid = wait_lanes[2];
-            op_first = {2{wait_first[2]}};
-            op_last  = {2{wait_last[2]}};
-            op_a     = {16'd0, wait_factor[2], 16'd0, (wait_zero[2] ? 16'd0 : wait_factor[2])};
+            op_valid = step_lanes(arrive_step);
+            op_first = {2{arrive_first}};
+            op_last  = {2{arrive_last}};
+            op_a     = {16'd0, arrive_factor, 16'd0, (arrive_last ? 16'd0 : arrive_factor)};
             op_b     = {coef_value, coef_value};
         end else begin
             op_valid = (state == STATE_ENTRY) ? 2'b11 : 2'b00;
