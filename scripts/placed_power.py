@@ -9,7 +9,9 @@ With --summarize, a sign-off run's instance power table is reduced to the mean
 power of each cell master, written as flow/cell_power.tsv. Without it, every
 instance of the DEF takes its master's mean, and the table is written in the
 sign-off run's format for scripts/ir_levels.py. A master that the summary
-lacks fails the script, since its power would otherwise count as zero.
+lacks takes the mean of the masters of the same function (any drive or
+threshold voltage), and a function that it lacks fails the script, since
+its power would otherwise count as zero.
 """
 
 import argparse
@@ -51,6 +53,10 @@ def read_summary(path):
     return means
 
 
+def function(cell):
+    return re.sub(r"x(p?\d+)(p\d+)?f?_ASAP7_75t_\w+$", "", cell)
+
+
 def read_components(def_path):
     text = open(def_path).read()
     start = text.index("\nCOMPONENTS")
@@ -77,20 +83,32 @@ def main():
         sys.exit("placed_power: --def and --out are needed")
 
     means = read_summary(args.cells)
+    by_function = collections.defaultdict(list)
+    for cell, mean in means.items():
+        by_function[function(cell)].append(mean)
     missing = collections.Counter()
+    stood_in = collections.Counter()
     total = 0.0
     with open(args.out, "w") as out:
         out.write(HEADER + "\n")
         for name, cell in read_components(args.def_file):
-            if cell not in means:
+            if cell in means:
+                power = means[cell]
+            elif by_function.get(function(cell)):
+                power = sum(by_function[function(cell)]) / len(by_function[function(cell)])
+                stood_in[cell] += 1
+            else:
                 missing[cell] += 1
                 continue
             name = name.replace("\\", "")
-            total += means[cell]
-            out.write(f"{name}\t{cell}\t0.0\t0.0\t0.0\t{means[cell]:.6e}\n")
+            total += power
+            out.write(f"{name}\t{cell}\t0.0\t0.0\t0.0\t{power:.6e}\n")
     if missing:
         sys.exit("placed_power: masters without a mean power: " +
                  ", ".join(f"{cell} ({n})" for cell, n in missing.most_common()))
+    if stood_in:
+        print("placed power: by function for " +
+              ", ".join(f"{cell} ({n})" for cell, n in stood_in.most_common()))
     print(f"placed power: {total * 1e3:.2f} mW before the specified SRAM power")
 
 
