@@ -819,7 +819,7 @@ clk_obs has its own tree and is not padded.
 The tree step then reads the functional constraints again with the tree
 marked as built, so every port budget moves onto the mean clock arrival,
 repairs setup and hold at the slow and fast corners together (hold margin
-10 ps) and legalizes.
+15 ps) and legalizes.
 
 8.5 Measured latency and skew
 -----------------------------
@@ -1329,6 +1329,12 @@ clk_core to clk_dac transfer has 1000 - 120 ps. The gates' enable checks are
 inferred from the library and timed like any other setup and hold check. Every
 cell and net delay is derated by 5% early and late. The SRAMs have a typical
 view only, so their delays are derated by 10%.
+
+From release 1.1 the flow repairs hold to 15 ps at every stage, after the
+tree, on the global routes and on the extracted routes. The chip times the
+block flat, and hold inside a block reads 4 to 6 ps worse there than in the
+block alone. Release 1.0 repaired to 10 ps (8 ps on the extracted routes) and
+held +7.4 ps at its AXI address inputs, which left too little for the chip.
 
 14.2 Port budgets
 -----------------
