@@ -238,8 +238,6 @@ module solver_seq (
     // solver
     reg [3:0]  shift   [0:12];
     reg [3:0]  shift_ref;
-    reg [31:0] init_re;
-    reg [31:0] init_im;
     reg [14:0] row_mantissa;
     reg [3:0]  row_exponent;
     reg [3:0]  spread;
@@ -280,7 +278,6 @@ module solver_seq (
     reg  [6:0]  slot_addr;
     reg  [3:0]  slot_tag;
     reg  [3:0]  slot_index;
-    reg         slot_first;
     reg         slot_last;
     reg         slot_solo;
 
@@ -358,7 +355,6 @@ module solver_seq (
     // Slot attributes wait out the read latency (port flop, macro, eq_data)
     reg [3:0] tag       [0:2];
     reg [3:0] tag_index [0:2];
-    reg [2:0] tag_first;
     reg [2:0] tag_last;
     reg [2:0] tag_solo;
 
@@ -378,7 +374,6 @@ module solver_seq (
         tag_index[0] <= slot_index;
         tag_index[1] <= tag_index[0];
         tag_index[2] <= tag_index[1];
-        tag_first    <= {tag_first[1:0], slot_first};
         tag_last     <= {tag_last[1:0], slot_last};
         tag_solo     <= {tag_solo[1:0], slot_solo};
     end
@@ -399,7 +394,6 @@ module solver_seq (
         slot_addr  = 7'd0;
         slot_tag   = TAG_NONE;
         slot_index = term;
-        slot_first = (term == 4'd0);
         slot_last  = term_end;
         slot_solo  = (row == 4'd0);
         case (state)
@@ -441,7 +435,6 @@ module solver_seq (
                 slot_read = 1'b1;
                 slot_solo = (row == 4'd11);
                 slot_last = back_end;
-                slot_first = (term == row + 4'd1);
                 if (column == 4'd0) begin
                     slot_addr = entry_word(row, row);
                     slot_tag  = TAG_BACK_DIAG;
@@ -501,7 +494,6 @@ module solver_seq (
     wire [31:0] source_im = data_wide ? data_im : {{16{eq_data[47]}}, eq_data[47:32]};
 
     reg  [3:0]  prep_tag;
-    reg         prep_first;
     reg         prep_last;
     reg         prep_solo;
     reg  [48:0] prep_re;
@@ -516,7 +508,6 @@ module solver_seq (
     end
 
     always @(posedge clk) begin
-        prep_first <= tag_first[2];
         prep_last  <= tag_last[2];
         prep_solo  <= tag_solo[2];
         prep_re    <= {{17{source_re[31]}}, source_re} << prep_amount;
@@ -527,8 +518,8 @@ module solver_seq (
     wire [31:0] prep_entry = {prep_im[15:0], prep_re[15:0]};
     wire [16:0] round_re   = prep_re[24:8] + 17'd1;
     wire [16:0] round_im   = prep_im[24:8] + 17'd1;
-    wire [15:0] back_re   = round_re[16:1];
-    wire [15:0] back_im   = 16'd0 - round_im[16:1];
+    wire [15:0] back_re    = round_re[16:1];
+    wire [15:0] back_im    = 16'd0 - round_im[16:1];
 
     reg         lane0_valid;
     reg         lane0_first;
@@ -537,18 +528,21 @@ module solver_seq (
     reg  [31:0] lane0_b;
     reg  [63:0] lane0_init;
 
+    // The preload opens every dot product as a zero product, so the products
+    // that follow need no held copy of it. The column reads the preload only
+    // with the first flag.
     always @(*) begin
         lane0_valid = 1'b0;
-        lane0_first = prep_first;
+        lane0_first = 1'b0;
         lane0_last  = prep_last;
         lane0_a     = 32'd0;
         lane0_b     = 32'd0;
-        lane0_init  = {init_im, init_re};
+        lane0_init  = {prep_im[31:0], prep_re[31:0]};
         case (prep_tag)
             TAG_INIT_DIAG: begin
-                lane0_valid = prep_solo;
+                lane0_valid = 1'b1;
                 lane0_first = 1'b1;
-                lane0_last  = 1'b1;
+                lane0_last  = prep_solo;
                 lane0_init  = {32'd0, saturate_32(load_diag)};
             end
             TAG_DIAG_OP: begin
@@ -557,9 +551,9 @@ module solver_seq (
                 lane0_b     = prep_entry;
             end
             TAG_INIT_ELEM: begin
-                lane0_valid = prep_solo;
+                lane0_valid = 1'b1;
                 lane0_first = 1'b1;
-                lane0_last  = 1'b1;
+                lane0_last  = prep_solo;
                 lane0_init  = {saturate_32(prep_im), saturate_32(prep_re)};
             end
             TAG_ELEM_OP: begin
@@ -568,10 +562,9 @@ module solver_seq (
                 lane0_b     = data_entry;
             end
             TAG_BACK_Z: begin
-                lane0_valid = prep_solo;
+                lane0_valid = 1'b1;
                 lane0_first = 1'b1;
-                lane0_last  = 1'b1;
-                lane0_init  = {prep_im[31:0], prep_re[31:0]};
+                lane0_last  = prep_solo;
             end
             TAG_BACK_OP: begin
                 lane0_valid = 1'b1;
@@ -1035,19 +1028,6 @@ module solver_seq (
             end
         end
 
-        // held preload for dot products with more than one term
-        if (prep_tag == TAG_INIT_DIAG) begin
-            init_re <= saturate_32(load_diag);
-            init_im <= 32'd0;
-        end
-        if (prep_tag == TAG_INIT_ELEM) begin
-            init_re <= saturate_32(prep_re);
-            init_im <= saturate_32(prep_im);
-        end
-        if (prep_tag == TAG_BACK_Z) begin
-            init_re <= prep_re[31:0];
-            init_im <= prep_im[31:0];
-        end
         if ((state == S_ROW_RSQRT) & root_done) begin
             row_mantissa <= root_result[14:0];
             row_exponent <= root_shift;
