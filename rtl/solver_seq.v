@@ -442,8 +442,8 @@ module solver_seq (
                     slot_addr = entry_word(row, 4'd12);
                     slot_tag  = TAG_BACK_Z;
                 end else if (column == 4'd2) begin
-                    // Free slot: the coefficient of the row below leaves the
-                    // write queue here, before its read.
+                    // Free slot: the previous row's coefficient is written
+                    // here, before its read.
                     slot_read = 1'b0;
                 end else if (~second) begin
                     slot_addr = entry_word(row, term);
