@@ -1641,6 +1641,54 @@ compared with the model after every round and after each cut round. The
 changes above need no state there: the cached words are read where they
 already stand (words 0 to 89 for U' and 90 to 101 for the coefficients).
 
+15.4 Attempts and measured gains
+--------------------------------
+
+The recovery was made in three attempts, each a different kind of change,
+and each step was measured by a synthesis with the release 1.0 settings. The
+gains of the first two attempts are given in the following table, each from
+the synthesis before and after the step, for the unit that changed. A
+synthesis resizes the whole block against its clock, so a unit that did not
+change moves by up to 25 um2 between runs, and the gains do not add up
+exactly to the last line.
+
+====  ===========================================================  ============  ==========  =====
+Step  Change                                                       Unit          Area (um2)  Flops
+====  ===========================================================  ============  ==========  =====
+      Release 1.0                                                                3,845.5     5,539
+F1    One slot counter at the line centre                          fit_feed      -70.5       -182
+F2    Transmitted sample read 15 slots behind, taken from F1       fit_feed      -47.6       -128
+F5    Squares in byte halves, weight as one constant product       fit_feed      -79.3       -88
+S1    Column cache removed, both operands read from u_eq           solver_seq    -220.3      -383
+S2    One write entry, written in the next free slot               solver_seq    -143.2      -290
+S3    Gain results held once, divider operands selected at start   solver_seq    -88.3       -220
+S4    One shifted copy of the first operand                        solver_seq    -66.9       -130
+S5    Refresh operands registered once                             solver side   -48.7       -134
+T2    Basis sums folded into T3, T2 removed, read 14 slots behind  fit_feed      -64.4       -268
+W1    Reduction register cut from 53 to 34 bits a component        solver_seq    -11.4       -38
+W2    Square-root trial bit decoded from the step count            solver_rsqrt  -21.3       -32
+W3    Divider subtractor of 45 bits against a fixed divisor        solver_rsqrt  -16.9       -13
+W4    Refresh read pipeline carries the step, not the operands     refresh_seq   -16.0       -48
+W5    Each dot product's preload sent as a product with zero       solver_seq    -38.5       -68
+      Attempts 1 and 2, one synthesis of main                                    2,980.4     3,585
+====  ===========================================================  ============  ==========  =====
+
+Attempt 1 (F1 to S5) is the reviewed plan of section 15.3. Attempt 2 (T2 and
+W1 to W5) removes a pipeline stage and narrows or moves registers that the
+first attempt left. T2 was judged on the layout, since its synthesis
+estimate had no margin: at placement with ideal clocks the T3 sums read
+-4.8 ps, and after the tree's repair and routing the block met +20.1 ps at
+SS. The solve stage measured 2,063 cycles and the refresh 749 (start pulse
+to done pulse at the solver's ports, one cycle less than the figures of
+section 7.5 count).
+
+Attempt 3 moves solver state into u_eq words 102 to 127, as the size
+section's breakdown allows: the four gain pass sums (corr_re, corr_im,
+tx_energy and obs_energy, 176 flops) are written to words 102 to 105 as they
+arrive and read back for the four divisions, the energy bit length and the
+gain check. It is expected to save about 150 flops net of the added
+sequencing, about 45 um2, and to lengthen the gain pass by about 12 cycles.
+
 16. Changes from the plan
 =========================
 
