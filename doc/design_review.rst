@@ -380,3 +380,53 @@ outstanding, and the entry must take a push in the cycle it writes) or in S5
 25 cycles). An equation window read during a solve can wait up to about 36
 clk_axi cycles with S1, against about 18 today. The ports and register map
 allow a wait during a round, and the six-cycle read applies to an idle SRAM.
+
+5. Second area review
+=====================
+
+The second attempt, built and passing the testbench, and the third attempt,
+proposed, were read in the same way before the third was built. Each reading
+compared the old and new RTL with the model on the reachable operand ranges.
+The following table lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - high
+     - The third attempt as proposed kept the gain pass sums in u_eq words
+       102 to 105. The ports and register map (section 8.2) leave words 102
+       to 127 unchanged by a round, and the write lock covers only stages 2
+       to 7. Software that writes 0x0000_1234 to word 102 in stage 0 would
+       read corr_re there after code 1, code 7, or code 4 in the gain stage.
+       The testbench compares words 0 to 101 only, so it would not see it.
+     - The sums stay out of u_eq. Column 0 of the array holds corr and
+       column 1 holds tx_energy on the result ports until the gain square,
+       so the divisions read them there, and only obs_energy keeps a
+       register.
+     - Bench runs on RTL (the gain results of every round are compared
+       with the model).
+   * - B2
+     - low
+     - The round budget (section 7.5) and the stage figures of sections 6.7
+       and 6.8 still gave the release 1.0 lengths (solve 1,802, refresh 775,
+       43,001 cycles in all), although the solve now takes 2,064 and the
+       refresh 750 in that count.
+     - The round budget is derived again from the measured stage lengths.
+     - Bench figure bench_training_cycles against section 7.5.
+
+The readings found the second attempt sound. The 34-bit reduction register
+carries at most about 2^51 before its clamp, and every clamped value rounds
+to a value that saturates the store and the lane 1 operand as the 53-bit
+value did (300,000 random and boundary cases against the model). The fixed
+44-bit divisor differs from the old 59-bit subtract only at divisors of 2^43
+or more, and the largest divisor that reaches it is tx_energy at 2^41. The
+decoded square-root trial bit, the refresh decode, the zero-product preload
+and the folded T3 sums give the same values as before, and F1 to T3 is 14
+stages, as the transmitted read distance says.
