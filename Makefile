@@ -328,7 +328,7 @@ FINAL_NETLIST = $(ORFS_RESULTS)/6_final.v
 SCAN_REPORT   = $(ORFS_REPORTS)/scan_chains.rpt
 
 .PHONY: scan-shift reset-x reset-x-rtl reset-x-synth reset-x-final slvt-share clock-targets own-checks signoff \
-        power-feed power-feed-check ir-levels ir-placed worst-paths
+        power-feed power-feed-check ir-levels ir-placed worst-paths clock-trace
 
 scan-shift: final
 	python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --chains $(SCAN_REPORT) --kit $(CELL_MODELS) \
@@ -367,6 +367,22 @@ clock-targets: final $(REPORTS)/clocks_shift.rpt
 	@python3 scripts/check_clocks.py --regions $(REPORTS)/clock_regions.rpt $(REPORTS)/clocks.rpt \
 	    $(REPORTS)/clocks_shift.rpt > $(REPORTS)/clock_targets.rpt; status=$$?; \
 	    cat $(REPORTS)/clock_targets.rpt $(REPORTS)/clock_regions.rpt; exit $$status
+
+# Stages of the latest clk_core clock path at SS and FF, each wire and cell,
+# from the final database and its extraction (a diagnosis, not a check)
+$(REPORTS)/insertion.rpt: RUN_SCRIPT = flow/report_insertion.tcl
+$(REPORTS)/insertion.rpt: RUN_LOG    = report_insertion
+
+clock-trace: $(REPORTS)/insertion.rpt
+
+$(REPORTS)/insertion.rpt: $(ORFS_RESULTS)/6_final.gds flow/report_insertion.tcl
+	@for corner in slow fast; do \
+	    env INSERTION_REPORT=$(abspath $@)_$$corner SPEF_FILE=$(ORFS_RESULTS)/6_final.spef \
+	        $(ORFS_RUN) CORNERS=$$corner > $(LOGS)/$(RUN_LOG)_$$corner.log 2>&1 \
+	        || { tail -20 $(LOGS)/$(RUN_LOG)_$$corner.log; exit 1; }; \
+	done
+	@cat $@_slow $@_fast > $@ && rm $@_slow $@_fast
+	@cat $@
 
 # Feed points of the IR check, from the final DEF's M9 straps. The committed
 # file must match the layout that the sign-off run reads.
