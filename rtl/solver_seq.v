@@ -226,10 +226,8 @@ module solver_seq (
     reg        second;
 
     // gain pass sums and results
-    reg [43:0] corr_re;
-    reg [43:0] corr_im;
-    reg [43:0] tx_energy;
     reg [43:0] obs_energy;
+    reg        obs_zero;
     reg        gain_above;
     reg [14:0] norm_level;
     reg [5:0]  energy_bits;
@@ -249,11 +247,14 @@ module solver_seq (
     // The divider loads its operands in its start cycle. For a pivot that is
     // the first S_ROW_RSQRT cycle, when r0_re still holds the pivot: the
     // array repeats column 0's last sum and no lane 0 product is in flight.
+    // The gain divisions rely on the same repeat. After the unload r0 shows
+    // column 0's sum (corr) again and r1_re column 1's (Ex), and both stay
+    // until the square product of S_GAIN_SQUARE enters the columns.
     reg         root_start;
     wire        root_pivot = (state == S_ROW_RSQRT);
     wire [1:0]  root_mode  = root_pivot ? 2'd2 : {1'b0, ~divide_step[1]};
-    wire [43:0] root_a     = divide_step[0] ? corr_im : corr_re;
-    wire [43:0] root_b     = root_pivot ? r0_re : (divide_step[1] ? obs_energy : tx_energy);
+    wire [43:0] root_a     = divide_step[0] ? r0_im : r0_re;
+    wire [43:0] root_b     = root_pivot ? r0_re : (divide_step[1] ? obs_energy : r1_re);
     wire        root_done;
     wire [15:0] root_result;
     wire [3:0]  root_shift;
@@ -750,9 +751,13 @@ module solver_seq (
                         sv_select   <= 1'b1;
                     end
                 end
+                // Start after the unload, when r0 shows corr again. This
+                // costs no cycle at C = 3, one at C = 4 and two at C = 5.
                 S_GAIN_DIVIDE: begin
-                    root_start <= 1'b1;
-                    state      <= S_GAIN_WAIT;
+                    if (~r_valid[0]) begin
+                        root_start <= 1'b1;
+                        state      <= S_GAIN_WAIT;
+                    end
                 end
                 S_GAIN_WAIT: begin
                     if (root_done) begin
@@ -966,15 +971,12 @@ module solver_seq (
         // gain sums
         if ((state == S_GAIN_SUMS) & r_valid[0]) begin
             case (r_column)
-                3'd0: begin
-                    corr_re <= r0_re;
-                    corr_im <= r0_im;
-                end
                 3'd1: begin
-                    tx_energy <= r0_re;
+                    energy_bits <= bit_length(r0_re);
                 end
                 3'd2: begin
                     obs_energy <= r0_re;
+                    obs_zero   <= (r0_re == 44'd0);
                 end
                 default: begin
                 end
@@ -997,12 +999,11 @@ module solver_seq (
         end
 
         if (state == S_GAIN_LEVEL) begin
-            energy_bits <= bit_length(tx_energy);
-            steps       <= level_steps;
+            steps <= level_steps;
         end
         if (state == S_GAIN_END) begin
             gain_exponent <= (exponent_sum > 7'd30) ? (exponent_sum[5:0] - 6'd30) : 6'd0;
-            gain_ok       <= (tx_energy != 44'd0) & (obs_energy != 44'd0) & ~norm_saturated & gain_above;
+            gain_ok       <= (energy_bits != 6'd0) & ~obs_zero & ~norm_saturated & gain_above;
         end
 
         if (start_fit) begin
