@@ -970,30 +970,38 @@ first stage. The same chain checks pass on the final DEF.
 11.1 Core size
 --------------
 
-The outline is frozen. It was sized on the synthesis of the frozen RTL, at 52%
-utilization and 1.2:1 (width to height), and now stands in the floorplan
-settings as fixed numbers (CORE_WIDTH_UM, CORE_HEIGHT_UM), so that a later
-synthesis changes the utilization and never the die. Each flop was counted at
-the size of its scan twin, because the scan swap follows the floorplan
-directly. The height was rounded up to whole pairs of rows (0.54 um) and the
-width to whole sites (0.054 um). The derivation is given in the following
-table.
+The outline is frozen for release 1.1. It was sized on the synthesis of the
+RTL frozen after the area recovery of section 15, at 52% utilization and
+1.2:1 (width to height), and stands in the floorplan settings as fixed
+numbers (CORE_WIDTH_UM, CORE_HEIGHT_UM), so that a later synthesis changes
+the utilization and never the die. Each flop was counted at the size of its
+scan twin, because the scan swap follows the floorplan directly. The height
+was rounded up to whole pairs of rows (0.54 um) and the width to whole sites
+(0.054 um). The derivation is given in the following table, with release
+1.0's figures beside it.
 
-=====================================================  ================
-Item                                                   Value
-=====================================================  ================
-Standard cells at scan size, 12,261 flops swapped      9,827.4 um2
-SRAMs, 6 x 702.2 + 361.2 + 87.8 um2                    4,662.4 um2
-Core area, (9,827.4 + 4,662.4) / 0.52                  27,865 um2
-Core height, sqrt(27,865 / 1.2) up to 283 row pairs    152.820 um
-Core width, 27,865 / 152.820 up to 3,377 sites         182.358 um
-Core margin on every side                              2.16 um
-Die                                                    186.678 x 157.140 um
-Die area                                               29,334.6 um2
-Utilization at the floorplan, taps included            52.3%
-=====================================================  ================
+===================================  ====================  ====================
+Item                                 Release 1.1           Release 1.0
+===================================  ====================  ====================
+Synthesized cells                    56,138                61,125
+Synthesized area                     12,506.5 um2          13,480.7 um2
+Flops swapped to their scan twins    10,108                12,261
+Standard cells at scan size          8,696.3 um2           9,827.4 um2
+SRAMs, 6 x 702.2 + 361.2 + 87.8 um2  4,662.4 um2           4,662.4 um2
+Core area at 52%                     25,690 um2            27,865 um2
+Core height, up to whole row pairs   146.340 um (271)      152.820 um (283)
+Core width, up to whole sites        175.554 um            182.358 um
+Core margin on every side            2.16 um               2.16 um
+Die                                  179.874 x 150.660 um  186.678 x 157.140 um
+Die area                             27,099.8 um2          29,334.6 um2
+===================================  ====================  ====================
 
-The die area is held by the specification's goal of at most 29,335 um2.
+The die area is held by the specification's goal of at most 29,335 um2. The
+goal of this release, at most 26,600 um2, is the die that the area target of
+section 15.3 (2,500 um2 for the fit feed and the solver side) would give.
+The recovery reached 2,869.7 um2 in three attempts (section 15.4), so the
+die is 27,099.8 um2, 1.9% above that goal, and the goal stands open with this
+figure.
 
 11.2 Region map
 ---------------

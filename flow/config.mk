@@ -43,13 +43,12 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# The outline follows each synthesis at 52% and 1.2:1, in whole sites and row
-# pairs, until the RTL is frozen and the outline with it (doc/plan.rst,
-# section 11.1).
+# Frozen at RTL freeze: 52% and 1.2:1 on that synthesis, in whole sites and
+# row pairs (doc/plan.rst, section 11.1).
 export CORE_TARGET_UTILIZATION = 52
 export CORE_WIDTH_TO_HEIGHT    = 1.2
-export CORE_WIDTH_UM           =
-export CORE_HEIGHT_UM          =
+export CORE_WIDTH_UM           = 175.554
+export CORE_HEIGHT_UM          = 146.340
 export CORE_MARGIN_UM          = 2.16
 export MACRO_HALO_UM           = 2.0
 export BUMP_PITCH_UM           = 45.0

@@ -108,3 +108,13 @@ mode = "func"
 # The feed points stand for the chip's supply bumps over the block
 # (doc/integration.rst, section on the supply). They are generated from the
 # final DEF into signoff/power_feed.toml by make power-feed.
+
+# ------------------------------------------------------------------------------
+# Goals of this release
+# ------------------------------------------------------------------------------
+# The die that the area target for the fit feed and the solver side
+# (2,500 um2 at synthesis) would give at 52% and 1.2:1. The locked goal
+# (29,335 um2) stands beside it.
+[[goal]]
+figure = "die_area_um2"
+max    = 26600
