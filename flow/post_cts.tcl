@@ -143,6 +143,63 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------------------
+# Hold at the scan inputs
+# ------------------------------------------------------------------------------
+# The functional constraints hold scan_en and scan_in at 0, so the path from
+# each scan_in port to its chain's first SI pin is timed only in shift, where
+# its budget is the mean clock arrival. A chain whose first flop is clocked
+# later than the mean misses hold there at FF. Each such path is timed here
+# with scan_en high and the shift budget, and its net gets buffers beside the
+# first flop until hold holds 15 ps at the fast corner.
+set chain_clocks {}
+foreach entry $::env(SCAN_CHAINS) {
+    lassign [split $entry :] clock count
+    lappend chain_clocks {*}[lrepeat $count $clock]
+}
+unset_case_analysis [get_ports {scan_en scan_in*}]
+set_case_analysis 1 [get_ports scan_en]
+foreach clock [lsort -unique $chain_clocks] {
+    set budget($clock) [at_mean_arrival $clock]
+}
+set chain 0
+foreach clock $chain_clocks {
+    set port [get_ports scan_in\[$chain\]]
+    set_input_delay {*}$budget($clock) -min 0 $port
+    set_input_delay {*}$budget($clock) -max 3000 $port
+    incr chain
+}
+estimate_parasitics -placement
+
+set chain 0
+foreach clock $chain_clocks {
+    set port  [get_ports scan_in\[$chain\]]
+    set path  [find_timing_paths -from $port -path_delay min -corner fast -group_path_count 1]
+    set added 0
+    while {[llength $path] && [get_property [lindex $path 0] slack] < 15.0 && $added < 8} {
+        set end  [get_property [lindex $path 0] endpoint]
+        set flop [$block findInst [get_full_name [get_cells -of_objects $end]]]
+        set location [$flop getLocation]
+        set dbu  [$block getDbUnitsPerMicron]
+        set hold [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $end] \
+                      -buffer_name scan_in_hold_${chain}_$added -net_name scan_in_hold_${chain}_$added \
+                      -location [list [expr {double([lindex $location 0]) / $dbu}] \
+                                      [expr {double([lindex $location 1]) / $dbu}]]]
+        estimate_parasitics -placement
+        set path [find_timing_paths -from $port -path_delay min -corner fast -group_path_count 1]
+        incr added
+    }
+    if {[llength $path]} {
+        utl::report [format "Scan input %2d (%s): %d hold buffers, fast-corner hold slack %.1f ps" \
+                         $chain $clock $added [get_property [lindex $path 0] slack]]
+    }
+    incr chain
+}
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_in*}]
+detailed_placement
+estimate_parasitics -placement
+
 report_clock_latency -digits 1
 report_tns
 report_wns
