@@ -397,7 +397,9 @@ maps y onto x is h = (div(Re c, Ey, 11), -div(Im c, Ey, 11)).
 
 The round ends with code 7 unless Ex and Ey are nonzero, neither component of
 h is at +-32767 and ``|g|^2 = g_re^2 + g_im^2`` (Q28) is at least GAIN_FLOOR.
-The pass takes 1,155 cycles for every C.
+The pass takes 1,154 cycles at C = 3 (1,155 in release 1.0). The divisions
+read corr and Ex where columns 0 and 1 of the array still hold them, and
+start once the unload of the sums has ended.
 
 6.3 Block exponent
 ------------------
@@ -507,8 +509,12 @@ Back substitution then runs for i = 11 down to 0, with r = min(s_0 .. s_12).
 It forms acc = U'_i,12 2^(12 + r - s_12) - sum over k > i of
 rnd(U'_ik, s_k - r) a_k and the Q12 coefficient
 a_i = scale(acc, M_i, t_i + s_i - r), written to word 90 + i. Column 0 runs
-the dot products and column 1 the scaling products. The solver takes 1,802
-cycles for every C.
+the dot products and column 1 the scaling products. Each product reads both
+of its words from u_eq, the first held in the read preparation and the second
+taken from the port, and a slot without a read ahead of each row's
+coefficient reads lets the previous coefficient reach the SRAM. The solver
+takes 2,064 cycles for every C (1,802 in release 1.0, with a cache of the
+column above the row).
 
 6.8 Refresh
 -----------
@@ -537,8 +543,8 @@ in Q13, where a(k, m) is coefficient 4 (m + 1) + k. Each entry is
 sat16(rnd(point(symbol) G(ring(symbol), p, q), 13)) per component of the
 complex product. The 48 gains are formed two at a time on columns 0 and 1,
 and the entries of each ring follow one word a cycle. The refresh waits for
-the tx gate, writes the 256 words of the spare table and takes 775 cycles for
-every C.
+the tx gate, writes the 256 words of the spare table and takes 750 cycles for
+every C (775 in release 1.0).
 
 6.9 Fixed-point accuracy
 ------------------------
@@ -652,25 +658,31 @@ refresh is latched at its start.
 The round must end within 50,000 core cycles. The stage lengths are given in
 the following table. Capture is counted from the trigger slot at the default
 CAPTURE_SKIP, plus 4 cycles of arming, and the wait for the trigger burst
-comes on top. The gain pass, fit, solver and refresh figures are measured in
-the unit simulations, and the hand-offs are an allowance.
+comes on top. The gain pass, fit, solver and refresh figures of C = 3 are
+measured on the release 1.1 RTL from each stage's start to its done pulse,
+plus one cycle for the hand-off, and those of C = 4 and 5 follow from the
+same overheads. The hand-offs are an allowance.
 
 =======================  ===========================  ========  ========  ========
 Stage                    Cycles                       C = 3     C = 4     C = 5
 =======================  ===========================  ========  ========  ========
 Capture                  4 (64 + 1,023) + 2 + 4       4,354     4,354     4,354
 Delay search             8 x 516 + 15                 4,143     4,143     4,143
-Gain pass                1,024 + overhead             1,155     1,155     1,155
-Fit                      ceil(90/C) x 1,024 + about   30,756    23,587    18,470
-                         36
-Solve                                                 1,802     1,802     1,802
-Refresh                                               775       775       775
+Gain pass                1,024 + overhead             1,154     1,155     1,156
+Fit                      ceil(90/C) x 1,024 + about   30,754    23,585    18,468
+                         34
+Solve                    (12 - i)(2i + 2) a row and   2,064     2,064     2,064
+                         back substitution
+Refresh                                               750       750       750
 Hand-offs, gate waits    allowance                    16        16        16
-Total                                                 43,001    35,832    30,715
+Total                                                 43,235    36,067    30,951
 =======================  ===========================  ========  ========  ========
 
-At C = 3 the round leaves 6,999 cycles, 14% of the limit, for the wait for the
-trigger burst.
+At C = 3 the round leaves 6,765 cycles, 13.5% of the limit, for the wait for
+the trigger burst (6,999 in release 1.0). The solve and refresh together grew
+by 237 cycles with the area recovery of section 15, within the 1,000 allowed.
+The testbench's workload measures 43,251 cycles from the start command to the
+round's end, trigger wait included.
 
 8. Clocks and regional gates
 ============================
@@ -1033,30 +1045,49 @@ row and east of the table column.
 Every SRAM has its pins on one vertical M4 edge, so it is placed R0 (pins
 west) or MY (pins east) with the pin edge toward its logic, never rotated.
 The placement script finds the SRAMs by master and instance name and computes
-their positions from the core outline. x is on the site grid, and y on a
-2.16 um grid from the core origin, which is both 8 rows and 45 M4 tracks, so
-every pin lies on a track. The positions of the current floorplan are given
-in the following table (lower-left corner, die coordinates).
+their positions from the core outline and from the chip's bump array
+(integration notes, section 9). The bumps stand every 45 um from the die
+origin, VDD on the origin and the rails alternating in rows and columns, each
+with a 16 um pad. A column or row of bumps counts as full where its pads lie
+wholly on the die, so that they meet whole M9 straps. On the release 1.1 die
+the full columns and rows stand at 45, 90 and 135 um. The SRAMs that draw
+most are placed against those pads:
 
-==============  =================  ======  ==================  =============================
+* the capture row's top lies under the first full bump row, so its pads of
+  both rails (VDD at 45 and 135 um, VSS at 90 um) lie on the four SRAMs, and
+  the half pads of the south edge feed the opposite rail from below. The
+  east capture SRAM is centred on the last full column,
+* u_eq is centred on the last full column, halfway between its pads of the
+  second and third full rows, which belong to opposite rails,
+* u_ramp, which draws 4.2 mW from 88 um2, stands on the south edge centred
+  between two half pads of opposite rails, the last such place west of the
+  capture row.
+
+x is on the site grid, and y on a 2.16 um grid from the core origin, which is
+both 8 rows and 45 M4 tracks, so every pin lies on a track. The positions of
+release 1.1 are given in the following table (lower-left corner, die
+coordinates).
+
+==============  =================  ======  ==================  ===============================
 Instance        Macro              Orient  Lower left (um)     Rule
-==============  =================  ======  ==================  =============================
-u_tbl1          fakeram_256x64     MY      2.160, 112.320      west and north edges
-u_tbl0          fakeram_256x64     MY      2.160, 64.800       below u_tbl1, 4 um gap
-u_cap_tx0       fakeram_256x64     MY      77.652, 10.800      capture row, tx pair
-u_cap_tx1       fakeram_256x64     R0      112.374, 10.800     capture row, tx pair
-u_cap_obs0      fakeram_256x64     MY      133.110, 10.800     capture row, observation pair
-u_cap_obs1      fakeram_256x64     R0      167.832, 10.800     east edge
-u_eq            fakeram7_128x64    R0      167.832, 88.560     east edge, centre of fit band
-u_ramp          fakeram7_64x28     R0      59.022, 2.160       south edge, east end of tx
-==============  =================  ======  ==================  =============================
+==============  =================  ======  ==================  ===============================
+u_tbl1          fakeram_256x64     MY      2.160, 105.840      west and north edges
+u_tbl0          fakeram_256x64     MY      2.160, 58.320       below u_tbl1, 4 um gap
+u_cap_tx0       fakeram_256x64     MY      36.450, 12.960      capture row, tx pair
+u_cap_tx1       fakeram_256x64     R0      71.172, 12.960      capture row, tx pair
+u_cap_obs0      fakeram_256x64     MY      91.908, 12.960      capture row, observation pair
+u_cap_obs1      fakeram_256x64     R0      126.630, 12.960     centred on the 135 um column
+u_eq            fakeram7_128x64    R0      126.630, 101.520    135 um column, rows 90 and 135
+u_ramp          fakeram7_64x28     R0      15.174, 2.160       south edge, between 0 and 45 um
+==============  =================  ======  ==================  ===============================
 
-The capture row stands on an 8.1 um strip along the south edge, which holds
-the observation port and FIFO. Each pair faces its own channel, and the two
-pairs stand back to back, 4 um apart (two halos). u_eq is centred in the band
-between the capture row and an 8.1 um configuration strip under the north
-edge. The table column faces the open tx and fit area, so its buffers need no
-channel.
+The capture row stands on a strip of 10.8 um along the south edge, which
+holds the observation port and FIFO, with the observation logic also east of
+the row. Each pair faces its own channel, and the two pairs stand back to
+back, 4 um apart (two halos). The table column faces the open tx and fit
+area, so its buffers need no channel. In release 1.0 the capture row stood
+flush with the east edge and u_eq on the east edge, both under bump pads cut
+by the die's edge.
 
 11.4 Halos and channels
 -----------------------
