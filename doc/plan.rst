@@ -1685,7 +1685,7 @@ already stand (words 0 to 89 for U' and 90 to 101 for the coefficients).
 
 The recovery was made in three attempts, each a different kind of change,
 and each step was measured by a synthesis with the release 1.0 settings. The
-gains of the first two attempts are given in the following table, each from
+gains of the three attempts are given in the following table, each from
 the synthesis before and after the step, for the unit that changed. A
 synthesis resizes the whole block against its clock, so a unit that did not
 change moves by up to 25 um2 between runs, and the gains do not add up
@@ -1709,7 +1709,9 @@ W2    Square-root trial bit decoded from the step count            solver_rsqrt 
 W3    Divider subtractor of 45 bits against a fixed divisor        solver_rsqrt  -16.9       -13
 W4    Refresh read pipeline carries the step, not the operands     refresh_seq   -16.0       -48
 W5    Each dot product's preload sent as a product with zero       solver_seq    -38.5       -68
-      Attempts 1 and 2, one synthesis of main                                    2,980.4     3,585
+      Attempts 1 and 2, one synthesis of main, W5 aside                          2,980.4     3,585
+A3    Gain sums read from the array, obs_energy held               solver_seq    -60.8       -131
+      Frozen RTL, commit 7bc0968                                                 2,869.7     3,386
 ====  ===========================================================  ============  ==========  =====
 
 Attempt 1 (F1 to S5) is the reviewed plan of section 15.3. Attempt 2 (T2 and
@@ -1721,12 +1723,23 @@ SS. The solve stage measured 2,063 cycles and the refresh 749 (start pulse
 to done pulse at the solver's ports, one cycle less than the figures of
 section 7.5 count).
 
-Attempt 3 moves solver state into u_eq words 102 to 127, as the size
-section's breakdown allows: the four gain pass sums (corr_re, corr_im,
-tx_energy and obs_energy, 176 flops) are written to words 102 to 105 as they
-arrive and read back for the four divisions, the energy bit length and the
-gain check. It is expected to save about 150 flops net of the added
-sequencing, about 45 um2, and to lengthen the gain pass by about 12 cycles.
+Attempt 3 keeps the gain pass sums where the array already holds them. The
+review of the proposal (Okenite-DPD design review, section 5) showed that
+u_eq words 102 to 127 cannot hold them, since a round leaves those words
+unchanged for software. Column 0 of the array still shows corr on r0 from the
+fifth cycle after the pass ends, and column 1 shows Ex on r1_re, until the
+gain square uses them. The divisions read them there and start once the
+unload has ended, which costs no cycle at C = 3, and only obs_energy keeps a
+register. solver_seq went from 789.1 to 728.3 um2 and from 1,211 to 1,080
+flops, and the gain pass keeps its 1,153 cycles at the solver's ports.
+
+The four units reached 2,869.7 um2 in the synthesis of the frozen RTL
+(commit 7bc0968), 975.8 um2 (25%) below release 1.0 and 369.7 um2 above the
+target, which three different attempts have missed. The RTL is frozen at
+that netlist. What remains is mostly the feed's twelve products at one a
+cycle (1,448 full-adder cells, 295.6 um2) and its 1,899 operand, basis,
+half-product and sample flops, and the solver's boundary registers toward
+the array (368 flops).
 
 16. Changes from the plan
 =========================
@@ -1790,6 +1803,20 @@ follows from the first synthesis and placement.
 * Code 9 cannot be reached by any capture that the gain pass measured, since
   the exponent bound holds for it. It is still reached when software
   overwrites the capture after the gain pass, and the testbench does so.
+* Release 1.1 recovers 975.8 um2 of the fit feed and the solver side
+  (section 15.4). The feed keeps one slot counter instead of 20 index
+  copies, reads the transmitted sample 14 slots behind the observed one and
+  has no T2 stage. The solver reads both operands of a product from u_eq
+  instead of a column cache, writes through one entry instead of four, and
+  takes the gain pass sums from the array. The solve takes 2,064 cycles and
+  the refresh 750, against 1,802 and 775.
+* The release 1.1 outline is 179.874 x 150.660 um, frozen on that netlist,
+  and the SRAMs that draw most are placed against the chip's bump array
+  (section 11.3).
+* From release 1.1 hold is repaired to 15 ps, and the post-tree repair also
+  times each scan input in shift, where its budget is the mean clock
+  arrival, because a chain whose first flop is clocked late missed shift
+  hold at FF by 11.8 ps.
 
 17. References
 ==============
