@@ -795,37 +795,37 @@ skew on setup timing. The SRAM clock pins stay on their regions' trees (section
 After the tree, the nets from the pin to the four gates are found by walking
 back from each gate's CLK pin. Their buffers are swapped to SLVT, and the nets
 get the ``clock_trunk`` rule (double width and spacing) and are held to M6
-and M7 by the router. The trunk is given in the following table (lower-left
-corners in die coordinates).
+and M7 by the router. The trunk of release 1.1 is given in the following
+table (lower-left corners in die coordinates).
 
-=============================  ====================  ==============  ======================
+=============================  ====================  ==============  ============================
 Cell                           Master                Position (um)   Drives
-=============================  ====================  ==============  ======================
-``clkbuf_0_clk_core``          BUFx16f_ASAP7_75t_SL  9.3, 2.4        hub, ungated branch
-``clkbuf_leaf_0_clk_core``     BUFx16f_ASAP7_75t_SL  83.8, 59.4      u_gate_fit, branches
-``clkbuf_leaf_1_clk_core``     BUFx16f_ASAP7_75t_SL  51.4, 49.1      u_gate_tx
-``clkbuf_leaf_2_clk_core``     BUFx12f_ASAP7_75t_SL  107.5, 61.0     u_gate_cap, u_gate_solve
-=============================  ====================  ==============  ======================
+=============================  ====================  ==============  ============================
+``clkbuf_0_clk_core``          BUFx16f_ASAP7_75t_SL  7.7, 2.2        hub
+``clkbuf_leaf_0_clk_core``     BUFx16f_ASAP7_75t_SL  64.0, 81.5      u_gate_fit, three buffers
+``clkbuf_leaf_1_clk_core``     BUFx8_ASAP7_75t_SL    29.5, 76.4      u_gate_tx, ungated branch
+``clkbuf_leaf_2_clk_core``     BUFx8_ASAP7_75t_SL    65.9, 58.6      u_gate_cap
+``clkbuf_leaf_3_clk_core``     BUFx8_ASAP7_75t_SL    78.0, 89.9      u_gate_solve, ungated branch
+=============================  ====================  ==============  ============================
 
-The trunk routes 73 um on M6 and 57 um on M7 from the corner buffer to the
-hub, and 153 um on M6 and 150 um on M7 from the hub to the gates. Each net has
-less than 1 um below M6, in the via stacks to its pins. The gates and their
-enable registers are placed as follows after legalization.
+The gates and their enable registers are placed as follows after
+legalization (release 1.1).
 
-=================  ======  ==================  ==================  ==================
-Gate               Sinks   Sink centroid (um)  Gate (um)           Enable register
-=================  ======  ==================  ==================  ==================
-``u_gate_tx``      1,246   29.3, 55.4          28.6, 62.4          46.3, 63.5
-``u_gate_cap``     1,452   84.7, 32.1          96.4, 33.2          74.1, 32.1
-``u_gate_fit``     5,075   96.3, 115.1         91.0, 110.7         82.5, 108.8
-``u_gate_solve``   3,043   126.1, 88.4         123.2, 89.4         121.8, 87.5
-=================  ======  ==================  ==================  ==================
+=================  ======  ==================  ==================
+Gate               Sinks   Gate (um)           Enable register
+=================  ======  ==================  ==================
+``u_gate_tx``      1,246   26.5, 71.6          26.1, 68.3
+``u_gate_cap``     1,452   67.0, 41.9          67.7, 42.7
+``u_gate_fit``     4,409   124.7, 98.0         122.8, 101.0
+``u_gate_solve``   1,556   83.6, 101.3         76.2, 102.9
+=================  ======  ==================  ==================
 
 clk_dac and clk_axi have shallow trees of their own, which arrived 100 to
 170 ps before clk_core and cost hold buffers on every crossing. Buffers in
 series at each root (BUFx4, LVT, kept from later repair) bring the mean
-register arrival within 15 ps of clk_core's at the slow corner: six on
-clk_dac (111 to 263 ps against 263 ps) and three on clk_axi (194 to 262 ps).
+register arrival within 15 ps of clk_core's at the slow corner. In release
+1.1 seven stand on clk_dac (97 to 267 ps against 260 ps) and four on clk_axi
+(161 to 262 ps).
 clk_obs has its own tree and is not padded.
 
 The tree step then reads the functional constraints again with the tree
@@ -839,21 +839,21 @@ repairs setup and hold at the slow and fast corners together (hold margin
 Latency is measured on the routed database with its extracted parasitics, one
 corner a session, at every flop and SRAM clock pin, by
 ``flow/report_clocks.tcl``. The derated figures apply the constraints' 5%
-early and late derates. The figures come from the release run (commit
-40bf916). The figures at the slow corner are given in the following table
-(ps).
+early and late derates. The figures come from the release 1.1 run (run 16,
+commit ccc3242). The figures at the slow corner are given in the following
+table (ps).
 
 ==========  ======  =====  =====  =====  =====  ==========  ==========  =========
 Region      Sinks   Min    Max    Mean   Skew   Early, 5%   Late, 5%    Skew, 5%
 ==========  ======  =====  =====  =====  =====  ==========  ==========  =========
-ungated     622     236.7  258.1  253.3  21.4   224.8       271.0       46.2
-tx          1,246   234.2  260.6  253.2  26.4   222.5       273.6       51.1
-capture     1,452   237.9  260.3  256.7  22.4   226.0       273.3       47.3
-fit         5,075   237.5  266.5  260.6  29.0   225.6       279.9       54.2
-solve       3,043   236.1  258.2  255.7  22.1   224.3       271.1       46.8
-clk_axi     306     240.7  253.1  251.8  12.4   228.7       265.8       37.1
-clk_dac     37      239.8  248.8  248.2  9.0    227.8       261.3       33.4
-clk_obs     492     94.6   106.2  104.9  11.6   89.9        111.6       21.6
+ungated     622     232.8  253.8  250.3  21.0   221.2       266.4       45.3
+tx          1,246   231.5  253.9  248.7  22.4   219.9       266.6       46.6
+capture     1,452   232.3  254.4  249.2  22.1   220.7       267.1       46.4
+fit         4,409   229.2  257.2  251.6  28.0   217.8       270.1       52.3
+solve       1,556   230.8  252.9  249.3  22.1   219.3       265.6       46.3
+clk_axi     306     234.4  246.3  244.8  11.9   222.7       258.6       36.0
+clk_dac     37      244.6  253.0  252.1  8.4    232.4       265.6       33.2
+clk_obs     492     93.9   104.5  103.6  10.6   89.2        109.8       20.6
 ==========  ======  =====  =====  =====  =====  ==========  ==========  =========
 
 The figures at the fast corner are given in the following table (ps).
@@ -861,14 +861,14 @@ The figures at the fast corner are given in the following table (ps).
 ==========  ======  =====  =====  =====  =====  ==========  ==========  =========
 Region      Sinks   Min    Max    Mean   Skew   Early, 5%   Late, 5%    Skew, 5%
 ==========  ======  =====  =====  =====  =====  ==========  ==========  =========
-ungated     622     143.3  156.4  153.1  13.0   136.2       164.2       28.0
-tx          1,246   144.5  160.5  156.5  16.0   137.3       168.5       31.3
-capture     1,452   148.2  165.0  161.1  16.8   140.8       173.3       32.5
-fit         5,075   146.8  167.4  161.6  20.6   139.4       175.8       36.3
-solve       3,043   147.5  161.7  159.1  14.2   140.1       169.8       29.7
-clk_axi     306     142.7  150.6  149.3  7.8    135.6       158.1       22.5
-clk_dac     37      140.6  145.6  144.9  5.0    133.6       152.9       19.3
-clk_obs     492     53.9   61.1   59.7   7.2    51.2        64.2        13.0
+ungated     622     143.6  158.1  154.3  14.5   136.4       166.1       29.6
+tx          1,246   143.5  158.7  154.2  15.2   136.3       166.6       30.3
+capture     1,452   145.2  158.5  154.9  13.3   138.0       166.4       28.5
+fit         4,409   143.2  164.3  158.4  21.1   136.0       172.5       36.5
+solve       1,556   143.9  159.2  155.6  15.3   136.7       167.2       30.5
+clk_axi     306     142.1  149.7  148.0  7.5    135.0       157.1       22.1
+clk_dac     37      140.1  144.9  144.0  4.8    133.1       152.2       19.1
+clk_obs     492     53.1   59.5   58.6   6.5    50.4        62.5        12.1
 ==========  ======  =====  =====  =====  =====  ==========  ==========  =========
 
 Over every clk_core flop and SRAM, the derated insertion delay and skew meet
@@ -878,23 +878,25 @@ The crossing figures are the worst register pair with the derates.
 =======================================  ===========  ===========  ======
 Figure                                   SS           FF           Limit
 =======================================  ===========  ===========  ======
-clk_core insertion, late, 5% derate      279.9 ps     175.8 ps     350 ps
-clk_core skew, late less early, 5%       57.4 ps      39.6 ps      80 ps
-Trunk to gate CLK pins, nominal          107 to 129   68 to 83
-SRAM clock pins, nominal                 253 to 261   156 to 162
-clk_dac against clk_core at crossings    37.0 ps      29.2 ps      80 ps
-clk_axi against clk_core at crossings    41.1 ps      27.1 ps      80 ps
-clk_core flops behind the four gates     94.6%        94.6%        85%
+clk_core insertion, late, 5% derate      270.1 ps     172.5 ps     350 ps
+clk_core skew, late less early, 5%       52.3 ps      36.5 ps      80 ps
+Trunk to gate CLK pins, nominal          102 to 129   67 to 83
+SRAM clock pins, nominal                 250 to 254   155 to 159
+clk_dac against clk_core at crossings    43.4 ps      31.4 ps      80 ps
+clk_axi against clk_core at crossings    43.5 ps      27.7 ps      80 ps
+clk_core flops behind the four gates     93.3%        93.3%        85%
 =======================================  ===========  ===========  ======
 
 A crossing figure is the larger of either register's late arrival less the
 other's early arrival, over every timed register pair between clk_core and
 clk_dac (39 pairs) or clk_axi (282 pairs), in both directions. Without the
-derates the largest difference is 5.2 ps (clk_dac) and 6.8 ps (clk_axi) at SS.
-The flop share counts 10,808 of 11,430 clk_core flops, SRAMs not counted. The
-figures by region are given in the Okenite-DPD integration notes, section 8.
-With the earlier grid (run 10) the insertion was 264.9 ps at SS. The 15 ps
-that it grew with the grid of section 12 were not traced to a cause.
+derates the largest difference is 4.1 ps (clk_dac) and 10.3 ps (clk_axi) at
+SS. The flop share counts 8,655 of 9,277 clk_core flops, SRAMs not counted.
+The figures by region are given in the Okenite-DPD integration notes, section
+8. Release 1.0 read 279.9 ps and 57.4 ps at SS (run 13).
+
+The latest clk_core clock pin at SS is traced stage by stage by make
+clock-trace (section 8.6).
 
 9. Resets
 =========
