@@ -430,3 +430,9 @@ or more, and the largest divisor that reaches it is tx_energy at 2^41. The
 decoded square-root trial bit, the refresh decode, the zero-product preload
 and the folded T3 sums give the same values as before, and F1 to T3 is 14
 stages, as the transmitted read distance says.
+
+In release 1.1's run (run 16, commit ccc3242) every test and run named in
+the last columns of sections 4 and 5 passed: the twelve testbench runs on
+RTL and on the synthesized and final netlists, with the equations compared
+after every round and every cut round, the unit comparison of the fit side
+at C = 4, and setup at SS (+26.1 ps worst, the folded T3 sums at +32.3 ps).

@@ -15,6 +15,12 @@ it. The ports and registers are specified in the Okenite-DPD ports and
 register map, and the design, floorplan and clocking in the Okenite-DPD block
 specification.
 
+The views of release 1.1 (commit ccc3242) describe a die of 179.874 x
+150.660 um, 27,099.8 um2, and replace those of release 1.0 (commit 40bf916,
+186.678 x 157.140 um). Both are rebuilt from their commit by make views. The
+ports, pins and their sides are the same in both releases, and the clock
+figures and supply feed below are release 1.1's.
+
 2. Hand-off views
 =================
 
@@ -284,10 +290,10 @@ while scan_en is 0.
 ============================
 
 The clock figures of clk_core by region are given in the following table,
-from the routed database and extracted parasitics of the release run
-(runs/signoff_release.rst, commit 40bf916, make clock-targets). Each figure
-carries the 5% early and late derates of the constraints. The trunk is the
-late arrival at the regional gate's clock pin, and the leaves are the
+from the routed database and extracted parasitics of the release 1.1 run
+(runs/signoff_release_1_1.rst, run 16, commit ccc3242, make clock-targets). Each
+figure carries the 5% early and late derates of the constraints. The trunk is
+the late arrival at the regional gate's clock pin, and the leaves are the
 earliest and latest arrival at the flop and SRAM clock pins of the region.
 The func and shift modes give the same figures at both corners (ps).
 
@@ -295,16 +301,16 @@ The func and shift modes give the same figures at both corners (ps).
 Region          Gate          Trunk    Leaves, SS      Skew   Trunk    Leaves, FF      Skew
                               SS                       SS     FF                       FF
 ==============  ============  =======  ==============  =====  =======  ==============  =====
-ungated         none          n/a      224.8 to 271.0  46.2   n/a      136.2 to 164.2  28.0
-tx              u_gate_tx     135.4    222.5 to 273.6  51.1   85.9     137.3 to 168.5  31.3
-capture         u_gate_cap    135.7    226.0 to 273.3  47.3   87.3     140.8 to 173.3  32.5
-fit             u_gate_fit    111.9    225.6 to 279.9  54.2   71.5     139.4 to 175.8  36.3
-solve           u_gate_solve  134.6    224.3 to 271.1  46.8   85.8     140.1 to 169.8  29.7
-all clk_core                           222.5 to 279.9  57.4            136.2 to 175.8  39.6
+ungated         none          n/a      221.2 to 266.4  45.3   n/a      136.4 to 166.1  29.6
+tx              u_gate_tx     132.4    219.9 to 266.6  46.6   85.0     136.3 to 166.6  30.3
+capture         u_gate_cap    130.2    220.7 to 267.1  46.4   83.3     138.0 to 166.4  28.5
+fit             u_gate_fit    107.1    217.8 to 270.1  52.3   70.2     136.0 to 172.5  36.5
+solve           u_gate_solve  135.1    219.3 to 265.6  46.3   87.0     136.7 to 167.2  30.5
+all clk_core                           217.8 to 270.1  52.3            136.0 to 172.5  36.5
 ==============  ============  =======  ==============  =====  =======  ==============  =====
 
-The nominal trunk delay from the clk_core port to the gates is 106.6 ps (fit)
-to 129.3 ps (capture) at SS and 68.1 ps to 83.2 ps at FF. The enable check of
+The nominal trunk delay from the clk_core port to the gates is 102.0 ps (fit)
+to 128.6 ps (solve) at SS and 66.9 ps to 82.9 ps at FF. The enable check of
 each regional gate is given in the following table as its slack in func mode
 with the 5% derates (ps). Each enable is launched by its register in
 gate_enables (gate_open_tx and so on). In shift the setup slack is 8,730 ps
@@ -314,10 +320,10 @@ larger, because of the 10 ns period, and the hold slack is the same.
 Gate            Setup    Hold    Setup    Hold
                 SS       SS      FF       FF
 ==============  =======  ======  =======  ======
-u_gate_tx       655.3    241.5   805.7    123.9
-u_gate_cap      577.9    304.4   766.2    152.1
-u_gate_fit      529.9    356.2   740.8    180.9
-u_gate_solve    635.9    258.5   799.8    130.2
+u_gate_tx       536.3    348.1   750.5    172.5
+u_gate_cap      694.6    197.6   822.0    105.1
+u_gate_fit      676.7    216.3   807.2    118.3
+u_gate_solve    601.1    291.2   779.9    147.4
 ==============  =======  ======  =======  ======
 
 The crossing registers of clk_dac and clk_axi are compared with their
@@ -331,10 +337,10 @@ other's early arrival. Both modes give the same pairs and figures.
 Clock    Corner  Pairs  clk_core registers      Clock registers         Worst    Worst
                                                                         pair     pair, 5%
 =======  ======  =====  ======================  ======================  =======  ========
-clk_dac  SS      39     251.7 (246.4 to 254.0)  248.2 (246.5 to 248.8)  5.2      37.0
-clk_dac  FF      39     154.0 (149.4 to 156.3)  145.0 (143.7 to 145.6)  10.8     29.2
-clk_axi  SS      282    253.6 (245.9 to 257.7)  251.7 (249.8 to 253.1)  6.8      41.1
-clk_axi  FF      282    153.6 (148.4 to 155.9)  149.2 (146.8 to 150.6)  7.9      27.1
+clk_dac  SS      39     249.3 (248.1 to 252.5)  252.1 (250.5 to 253.0)  4.1      43.4
+clk_dac  FF      39     155.4 (153.8 to 156.6)  144.1 (142.8 to 144.9)  13.8     31.4
+clk_axi  SS      282    250.8 (243.6 to 253.8)  244.7 (243.1 to 246.3)  10.3     43.5
+clk_axi  FF      282    153.8 (150.0 to 157.0)  147.9 (146.7 to 149.6)  8.1      27.7
 =======  ======  =====  ======================  ======================  =======  ========
 
 9. Supply and IR drop
@@ -363,10 +369,13 @@ Edge bumps             a bump whose pad lies partly over the block feeds the
                        straps under that part
 =====================  ==========================================================
 
-A block of about 2.1 W/mm2 in a nine-layer stack is fed by an area array of
+A block of about 2.2 W/mm2 in a nine-layer stack is fed by an area array of
 bumps above it rather than from its edges, and the top two layers carry the
 supply. A 45 um array is a fine-pitch copper-pillar pitch, and at the block's
-average density each bump carries about 12 mA. Both rails are treated alike,
+average density each bump carries about 13 mA. On the release 1.1 die
+(179.874 x 150.660 um) the full bump columns and rows stand at 45, 90 and 135
+um, and the SRAMs that draw most are placed against those pads, so the chip's
+array must keep this registration. Both rails are treated alike,
 and the edges are covered as the chip's array covers them, by the bumps that
 fall on them. The analysis feeds each bump at five points along each of the
 three M9 straps of its net under the pad (signoff/power_feed.toml, written

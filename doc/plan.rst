@@ -27,7 +27,10 @@ and starts rounds over AXI4-Lite.
 The block is implemented as one flat level, ``okenite_dpd``, in ASAP7 at
 1.0 GHz, with eight SRAMs. About 50,000 placed cells were planned. The number
 of fit columns, ``FIT_COLUMNS`` (C), was set to 3 from the first synthesis
-(section 15). The ports, registers and windows are specified in
+(section 15). This specification describes release 1.1 (commit ccc3242),
+which recovered area in the fit feed and the solver and was laid out again
+in a smaller outline. Figures of release 1.0 (commit 40bf916) are named as
+such where they are kept for comparison. The ports, registers and windows are specified in
 the Okenite-DPD ports and register map, the chip-level requirements in the
 Okenite-DPD integration notes, and the test plan in the Okenite-DPD
 verification plan.
@@ -898,6 +901,44 @@ The figures by region are given in the Okenite-DPD integration notes, section
 The latest clk_core clock pin at SS is traced stage by stage by make
 clock-trace (section 8.6).
 
+8.6 Insertion delay
+-------------------
+
+Release 1.0's insertion delay grew by 15 ps at SS (264.9 to 279.9 ps) when
+the grid of section 12 replaced the earlier one. The cause was traced on the
+release 1.1 layout by building the same netlist and floorplan twice, once
+with the grid of section 12 and once with M8 and M9 at release 1.0's earlier
+21.6 um pitch, and by walking the latest clk_core clock path of each (make
+clock-trace). The two gave 270.1 and 268.3 ps at SS and 172.5 and 170.5 ps at
+FF, and the same pair of builds on release 1.0's netlist gave 268.0 and 271.2
+ps. The M8 and M9 straps therefore do not hold the insertion delay. The trees
+that the tree builder makes from slightly different placements differ by up
+to 15 ps, and the growth in release 1.0 was one such difference.
+
+The latest clk_core clock pin of release 1.1 at SS is given stage by stage in
+the following table (ps, with the 5% late derate). The first wire includes
+the driving cell that the constraints put on the port.
+
+==========================  ====================  ======  ======  ======
+Stage                       Cell                  Cell    Wire    Fanout
+==========================  ====================  ======  ======  ======
+clk_core port                                     0.0     24.6    1
+Root at the south-west pin  BUFx16f_ASAP7_75t_SL  26.6    17.4    1
+Hub                         BUFx16f_ASAP7_75t_SL  29.9    8.6     4
+Fit region gate             ICGx2_ASAP7_75t_L     25.9    0.1     1
+Region root                 BUFx16f_ASAP7_75t_SL  28.8    12.2    7
+Region branch               BUFx16f_ASAP7_75t_L   43.4    6.3     13
+Leaf                        BUFx16f_ASAP7_75t_L   41.8    4.6     64
+Total, 270.1 ps                                   196.3   73.8
+==========================  ====================  ======  ======  ======
+
+Seven stages hold the insertion delay, three quarters of it in cells. The
+two levels of the fit region's tree below its root take 85 ps, because a
+leaf drives up to 64 flops. The path from the port through the fit gate
+takes 133 ps, 51 ps of it in wires, mostly the port's driver and the trunk's
+run of about 136 um from the root at the pin to the hub near the die's
+centre. The limit of 350 ps leaves 80 ps.
+
 9. Resets
 =========
 
@@ -1162,7 +1203,10 @@ Wire by layer, M2 to M7 (um)         63,211; 130,088; 85,753; 64,918; 46,733; 19
 
 Timing is the func mode, with propagated clocks. After the tree the
 parasitics are placement estimates. After routing they are extracted and read
-as a SPEF for each corner. The figures are given in the following table (ps).
+as a SPEF for each corner. The figures of release 1.0's first full layout
+are given in the following table (ps). Release 1.1's route stage read +13.3
+ps of setup at SS and +15.7 ps of hold at FF with a 15 ps hold margin, and
+its sign-off figures are in section 8.5 and the run records.
 
 ==============================  ==============  ==============
 Figure                          After the tree  After routing
@@ -1192,27 +1236,29 @@ Static IR drop is limited to 2% of the 0.7 V supply on each rail, 14 mV. The
 drop is analysed at the power of the workload run on the final netlist, with
 each 256x64 SRAM carrying 4 mW and each smaller SRAM 2 mW on top of its own
 Liberty power, because the sign-off command adds the specified figure to the
-macro's Liberty power. The SRAMs therefore carry 43.4 mW in the analysis
+macro's Liberty power. The SRAMs therefore carry 43.3 mW in the analysis
 rather than the 28 mW that the specification names, and the grid is designed
 to the larger figure. The current of each rail is given in the following
-table (workload run of the layout of section 12.5).
+table (workload run of release 1.1, run 16, with release 1.0's in the last
+column).
 
-==========================  ========  ==========  ============  ===============
-Load                        Power     Current     Area          Density
-                            (mW)      (mA)        (um2)         (W/mm2)
-==========================  ========  ==========  ============  ===============
-Logic                       18.5      26.4        24,672        0.75
-SRAMs, Liberty              15.4      22.0
-SRAMs, specified            28.0      40.0
-SRAMs, all                  43.4      62.0        4,662         9.3
-One 256x64 SRAM             6.1       8.8         702           8.7
-Ramp SRAM (64x28)           4.2       5.9         88            47
-Block                       61.9      88.4        29,335        2.1
-==========================  ========  ==========  ============  ===============
+==========================  ========  ==========  ============  ===============  ============
+Load                        Power     Current     Area          Density          Release 1.0
+                            (mW)      (mA)        (um2)         (W/mm2)          (mW)
+==========================  ========  ==========  ============  ===============  ============
+Logic                       16.2      23.2        22,437        0.72             18.5
+SRAMs, Liberty              15.3      21.9                                       15.4
+SRAMs, specified            28.0      40.0                                       28.0
+SRAMs, all                  43.3      61.9        4,662         9.3              43.4
+One 256x64 SRAM             6.1       8.8         702           8.7              6.1
+Ramp SRAM (64x28)           4.2       5.9         88            47               4.2
+Block                       59.5      85.1        27,100        2.2              61.9
+==========================  ========  ==========  ============  ===============  ============
 
 Nearly three quarters of the current is drawn by the SRAMs, and the ramp SRAM
-draws 5.9 mA from 14.6 x 6.0 um at the south edge, where the capture SRAMs
-also stand. The worst drop is therefore at the SRAMs.
+draws 5.9 mA from 14.6 x 6.0 um at the south edge. The worst drop is
+therefore at the SRAMs, and the smaller logic of release 1.1 changes the
+current little.
 
 12.2 Feed
 ---------
@@ -1220,14 +1266,20 @@ also stand. The worst drop is therefore at the SRAMs.
 The block is fed from a bump array above it at a pitch of 45 um, both rails
 alternating in rows and columns, with 16 um pads on the M9 straps
 (Okenite-DPD integration notes, section 9). Each rail has one bump per
-4,050 um2 of die, so a bump carries 12.2 mA at the average density and more
-over the SRAM rows.
+4,050 um2 of die, so a bump carries 12.7 mA at the average density of
+release 1.1 and more over the SRAM rows. The SRAMs that draw most are placed
+against the pads (section 11.3).
 
 12.3 Drop budget
 ----------------
 
 The 14 mV are shared out between the grid levels as given in the following
-table. Each level is sized to its share in section 12.4.
+table. Each level is sized to its share in section 12.4. The budget was set
+for release 1.0 from its current and holds for release 1.1, whose current
+and bump pitch are the same and whose SRAMs stand against the pads. The drop
+of the placed design was solved before the outline was frozen (make
+ir-placed, each cell at its master's mean power of release 1.0), and every
+level was within its share, so the grid was kept.
 
 ==========================================  ========  =====================================
 Level                                       Budget    Set by
@@ -1313,30 +1365,34 @@ The worst drop of each rail was solved again with the level's resistance
 made ideal, from the top down (make ir-levels, with the instance power of the
 sign-off run's power check), so that each level's share is the fall of the
 drop at the worst pin. The first solve of each case equals the sign-off
-command's figure. The split is given in the following table for the earlier
-grid with its nine feed points a rail, and for this grid with the bump feed,
-both at the ramp SRAM, which holds the worst pin of every case (mV). The
-layouts are those of runs 11 and 12 in runs/.
+command's figure. The split is given in the following table for release 1.1
+(run 16), for release 1.0 (run 12) and for the earlier grid of release 1.0's
+first layout with its nine feed points a rail (run 11), all at the ramp SRAM,
+which holds the worst pin of every case (mV). The drop maps of run 16 are
+runs/images/drop_run16_VDD.png and drop_run16_VSS.png.
 
-==========================================  =============  =============  =============  =============
-Level                                       Earlier, VDD   Earlier, VSS   This, VDD      This, VSS
-==========================================  =============  =============  =============  =============
-Bump feed, spreading through M9 and M8      16.71          71.88          5.60           3.71
-M9, V8 and M8 under a fed strap             1.80           0.66           0.62           0.34
-V7 to M5                                    10.53          9.59           3.35           3.17
-V4 to V2 and the SRAM pins (M4 bars)        5.80           5.47           1.85           1.83
-M2, V1 and M1 rails                         0.00           0.00           0.00           0.00
-Worst drop                                  34.84 (4.98%)  87.61 (12.5%)  11.42 (1.63%)  9.05 (1.29%)
-==========================================  =============  =============  =============  =============
+==========================================  =============  =============  =============  =============  =============  =============
+Level                                       Run 11, VDD    Run 11, VSS    Run 12, VDD    Run 12, VSS    Run 16, VDD    Run 16, VSS
+==========================================  =============  =============  =============  =============  =============  =============
+Bump feed, spreading through M9 and M8      16.71          71.88          5.60           3.71           4.98           5.56
+M9, V8 and M8 under a fed strap             1.80           0.66           0.62           0.34           0.52           0.31
+V7 to M5                                    10.53          9.59           3.35           3.17           3.36           3.18
+V4 to V2 and the SRAM pins (M4 bars)        5.80           5.47           1.85           1.83           1.85           1.84
+M2, V1 and M1 rails                         0.00           0.00           0.00           0.00           0.00           0.00
+Worst drop                                  34.84 (4.98%)  87.61 (12.5%)  11.42 (1.63%)  9.05 (1.29%)   10.72 (1.53%)  10.89 (1.56%)
+==========================================  =============  =============  =============  =============  =============  =============
 
-Every level is within its budget at the worst pin. The worst standard cell
-pin of this grid drops 6.51 mV on VDD (3.26 mV bump feed, 0.76 mV V7 to M5,
-0.46 mV stacks, 2.01 mV rails) and 5.31 mV on VSS. It is the root buffer of
-the clk_core tree, whose own current on its rail segment is well above the
-0.1 mV estimated for average logic, so the rails exceed their share there
-while the total stays at half the limit. The earlier grid with the bump feed read
-35.28 mV on VDD and 25.62 mV on VSS, so the feed alone would not have closed
-the drop.
+Every level is within its budget at the worst pin. In release 1.1 the ramp
+SRAM stands between the half pads of VDD at the origin and VSS at 45 um on
+the south edge, so the two rails' feed shares moved toward each other (4.98
+and 5.56 mV against 5.60 and 3.71 mV). The worst standard cell pin drops 5.09
+mV on VDD (2.56 mV bump feed, 0.82 mV V7 to M5, 0.52 mV stacks, 1.16 mV
+rails) at a buffer of the clk_core tree, and 6.66 mV on VSS at the clk_axi
+root buffer in the south-west corner. A clock buffer's own current on its
+rail segment exceeds the 0.1 mV estimated for average logic, so the rails
+exceed their share there while the total stays at half the limit. The
+earlier grid with the bump feed read 35.28 mV on VDD and 25.62 mV on VSS, so
+the feed alone would not have closed the drop.
 
 13. Threshold voltages
 ======================
@@ -1493,6 +1549,9 @@ At the first placement, with ideal clocks and the 5% derates, the worst
 clk_core setup slack was +33.9 ps. The worst paths stay inside one unit
 (delay search, fit feed and fit columns) and run through 22 to 27 logic
 levels. That slack is all that remains for the tree's skew and for routing.
+In release 1.1 the fit feed's T3 stage sums the two halves of each tap
+product and rounds in one cycle (section 15.4), and its sign-off slack is
++32.3 ps at SS, while the interpolator's products bind at +26.1 ps.
 
 15. Size and the number of fit columns
 ======================================
@@ -1519,7 +1578,10 @@ A column costs about 5,800 placed cells, so 4 columns would place about 70,000
 cells and 5 about 76,000. C is set to the value that places nearest 50,000
 cells, which is 3, the smallest in range. The round budget of section 7.5
 holds at C = 3. The fit feed and the solver are the largest departures from
-the estimate, and the block is 28% above the planned size.
+the estimate, and the block is 28% above the planned size. After the area
+recovery of release 1.1 the fit feed places 12,796 cells and the solver with
+the refresh 8,463, and the block places 58,973 cells before the tree and
+repair (sections 15.1 to 15.4).
 
 15.1 Fit feed and solver side
 -----------------------------
@@ -1779,11 +1841,13 @@ follows from the first synthesis and placement.
   core cycle can fall between two clk_axi edges.
 * The hardware port of an SRAM never waits. Window accesses use its idle
   cycles, where the plan let a table read wait one cycle for a window write.
-* The block places 64,152 cells at C = 3, against about 50,000 planned, and C
-  is 3, not 4. The round then takes 43,001 cycles plus the trigger wait.
-* The core is 182.358 um x 152.820 um, against 163 um x 136 um, because the
-  cells take 9,827 um2 at scan size against 6,800 um2 estimated. The outline
-  was frozen at these numbers (section 11.1).
+* The block placed 64,152 cells at C = 3 in its first synthesis (58,973 in
+  release 1.1), against about 50,000 planned, and C is 3, not 4. The round
+  then took 43,001 cycles plus the trigger wait (43,235 in release 1.1).
+* Release 1.0's core was 182.358 um x 152.820 um, against 163 um x 136 um,
+  because its cells took 9,827 um2 at scan size against 6,800 um2
+  estimated. Release 1.1's is 175.554 um x 146.340 um for 8,696 um2
+  (section 11.1).
 * The grid repeats each rail's M8 and M9 straps at 5.4 um, not 21.6 um, and
   every SRAM has its own M5 to M7 straps, because the plan's grid dropped
   34.8 mV on VDD and 87.6 mV on VSS at the ramp SRAM (section 12).

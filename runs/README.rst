@@ -32,6 +32,9 @@ Run    Record                    Stage       WNS (ps)   TNS (ps)  Hold    Overfl
 11     grid_runs.rst 1           sign-off    +22.8      0         +12.2   0          0      10,601       4.98 / 12.5%
 12     grid_runs.rst 2           sign-off    +25.4      0         +7.4    7          0      10,494       1.63 / 1.29%
 13     signoff_release.rst       sign-off    +25.4      0         +7.4    7          0      10,493       1.63 / 1.29%
+14     release_1_1_runs.rst 1    sign-off    +19.5      0         -11.8   9          0      9,582        1.53 / 1.55%
+15     release_1_1_runs.rst 2    sign-off    +20.7      0         +6.0    1          0      9,543        1.53 / 1.56%
+16     signoff_release_1_1.rst   sign-off    +26.1      0         +15.5   3          0      9,551        1.53 / 1.56%
 =====  ========================  ==========  =========  ========  ======  =========  =====  ===========  ==============
 
 Run 1 is the sizing synthesis that set FIT_COLUMNS. Run 2 is the first
@@ -53,12 +56,21 @@ seven gcell edges on M6 one track over, which detailed routing cleared. The IR
 column gives the static drop of each rail as a share of the supply. Run 13 is
 make signoff on a clean checkout of the release commit, which ended SIGNOFF
 PASS, wrote runs/signoff.csv and gives the five worst paths of each mode and
-corner.
+corner. Runs 14 to 16 carry the area recovery of release 1.1 (its synthesis
+runs are in area_recovery.rst) on the outline derived again from it, with
+the SRAMs placed against the bump array. Run 14's hold miss was shift hold at
+a scan input, run 15 was the release candidate, whose scan inputs held only
++6.0 ps, and run 16 is make signoff on a clean checkout of release 1.1's
+commit, which ended SIGNOFF OPEN with only the release's die goal open and
+wrote runs/signoff.csv. Their overflow is the route stage's global route,
+nine, one and three gcell edges one track over, which detailed routing
+cleared.
 
 2. Other records
 ================
 
 The function checks (bench and mutants) and the early constraint checks are
 recorded in ``function_checks.rst``. Excerpts of the sign-off reports, the
-clock regions and the worst paths are in ``excerpts/``, and the drop maps of
-runs 11 and 12 in ``images/``.
+clock regions and the worst paths are in ``excerpts/`` (the files ending in
+_1_1 belong to run 16), and the drop maps of runs 11, 12 and 16 in
+``images/``.
