@@ -465,3 +465,8 @@ signoff: final views
 	$(MAKE) --no-print-directory worst-paths || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Release 1.2: the engineering change on the routed release 1.1
+# ------------------------------------------------------------------------------
+include eco/eco.mk

@@ -246,7 +246,11 @@ Offset  Name             Access  Reset         Fields
 0x0044  RESULT_GAIN      RO      0             {Q[15:0], I[15:0]} gain of the last round
 0x0048  RESULT_EXPONENT  RO      0             [5:0] block exponent of the last round
 0x004C  ROUND_CYCLES     RO      0             [31:0] clk_core cycles of the last round
+0x0050  RESULT_PEAK      RO      0             [29:0] peak metric M of the last round
 ======  ===============  ======  ============  ==========================================
+
+RESULT_PEAK is present from release 1.2. In release 1.1 and earlier, offset
+0x0050 lies outside the map and is answered DECERR.
 
 7.2 Control and command
 -----------------------
@@ -331,7 +335,8 @@ CAPTURE_TIMEOUT   round length in clk_core cycles at which a capture not yet com
 ENERGY_FLOOR      unsigned. The round ends with code 6 when the peak metric M of the
                   delay search is below it. The reset value rejects only an absent
                   observation, so it should be set to about a tenth of the peak that
-                  the system's observation level gives
+                  the system's observation level gives, which RESULT_PEAK reports
+                  after a round (release 1.2)
 GAIN_FLOOR        unsigned. The round ends with code 7 when the squared gain magnitude
                   in Q28 (1.0 is 2^28) is below it. The reset value rejects a gain
                   below 1/16
@@ -352,6 +357,15 @@ which the round's end is decided. The results are cleared when a round starts
 and by a core reset. RESULT_GAIN and RESULT_EXPONENT are loaded when the gain
 pass ends, so a round that stops with code 7, or with code 4 after its gain
 pass has started, still reports them.
+
+RESULT_PEAK (release 1.2) holds the peak metric M of the round's delay search
+(Okenite-DPD block specification, section 5.4), the largest of the 32
+lag metrics, in bits 29:0. Bits 31:30 read 0. It is loaded and cleared in
+exactly the clk_core cycles in which RESULT_DELAY is, so it also reports a
+round that ended at the search with code 5 or 6, and reads 0 during the
+capture and the search, after a core reset, and after a round that ended
+before its search finished. An AXI reset or an observation reset leaves it
+unchanged.
 
 7.7 Lag found by the delay search
 ---------------------------------
