@@ -1884,7 +1884,180 @@ follows from the first synthesis and placement.
   arrival, because a chain whose first flop is clocked late missed shift
   hold at FF by 11.8 ps.
 
-17. References
+17. Engineering change orders
+=============================
+
+17.1 Release 1.2: RESULT_PEAK
+-----------------------------
+
+Release 1.2 adds the read-only register RESULT_PEAK at 0x0050, which holds the
+peak metric M of the last round's delay search (section 5.4) in bits 29:0
+(interface specification, sections 7.1 and 7.6). Software sets ENERGY_FLOOR
+from it. Release 1.1's outline, pins and placement are in the chip's
+floorplan, so the register is added as a change order on release 1.1's routed
+database. Release 1.1's RTL, constraints and scripts stay as they are, and
+make rebuilds its database, which is compared with a committed digest of the
+release's layout before the change runs. The RTL and test changes are patches
+in eco/ that make applies to a copy under build/eco.
+
+Release 1.1 has no spare cells. The change therefore places new cells in the
+free sites, after their fill is taken out, and changes base layers. It moves
+and removes no cell of release 1.1.
+
+17.2 Held value
+---------------
+
+The delay search keeps its best metric in best_metric (30 bits, u_align_corr,
+on the gated capture clock). It rises during the search and was cleared
+whenever the search state is idle, which is two cycles after the search ends,
+because the capture gate stays open through the gain pass and the fit. Two
+ways of holding the peak were costed on release 1.1's netlist, as the
+following table shows.
+
+=============================  ===================  ======================
+Cost                           30-bit copy          best_metric held, flag
+=============================  ===================  ======================
+New flops (clock sinks, scan)  31                   1
+Gates at the flops             30                   3
+Gates of the read path         about 64             about 64
+New clk_core paths             30 (search to copy)  1 (flag)
+Cells in all, before hold      about 125            84
+=============================  ===================  ======================
+
+The second way is chosen. best_metric and best_index are cleared as a search
+starts (state idle while search_run is high) rather than whenever idle, so
+best_metric still holds the peak after the search. The search itself is
+unchanged, since the clear still comes in the cycle before the first group.
+A flag res_peak_valid in clk_core is loaded and cleared exactly with
+RESULT_DELAY (cleared by reset and an accepted start, set by the search's
+result in stage 2), and the register reads {2'b0, best_metric} while the flag
+is set and 0 otherwise. The read path is the one of the other results, from
+clk_core into the clk_axi read data.
+
+17.3 RTL difference
+-------------------
+
+The RTL patch (eco/rtl.patch) changes five files, as listed in the following
+table.
+
+=============  ===============================================================
+File           Change
+=============  ===============================================================
+cfg_axi.v      word address 20 decodes as a register (was DECERR)
+cfg_regs.v     input res_peak, read mux word 20 gives {2'b0, res_peak}
+align_corr.v   best_metric and best_index cleared on reset, or idle while
+               search_run is high, output search_peak = best_metric
+train_ctrl.v   res_peak_valid, res_peak = res_peak_valid ? search_peak : 0
+okenite_dpd.v  search_peak and res_peak wired between the units
+=============  ===============================================================
+
+A write to 0x0050 becomes a register write that no register decodes, so it is
+ignored and answered OKAY. cfg_regs decodes every write by the whole 5-bit
+word address.
+
+17.4 Netlist difference
+-----------------------
+
+The change is made by hand on release 1.1's final netlist (eco/eco.tcl). Each
+register is found by its RTL name. The gates that the change joins are found
+from there by their function, and the script stops if a gate is not the one
+expected. In the following table, C is a read waiting at 0x0050 (ar_held,
+rvalid and read_on_path low, no AXI reset, address bits 15:2 equal to 0x0014)
+and W the same for a write. Flops have only QN, so the decodes take QN.
+
+==============  ========================================  =====  ============
+Group           Function                                  Cells  Placed near
+==============  ========================================  =====  ============
+Peak clear      clear_n = (not idle or not search_run)    2      u_align_corr
+                and not reset (OA21), and its inverse,
+                into the AO332 hold select (A1, B1, C1)
+                and the AO21 load select (B)
+Flag            res_peak_valid (SDFHx1) with              2      u_train_ctrl
+                D = OAI21(QN, enable, not load) on the
+                enable and not load nets of RESULT_DELAY
+Read decode     C from ar_addr QN, ar_held, rvalid,       7      u_cfg_axi
+                read_on_path and the AXI reset (five
+                AND4, NOR3, INV)
+Read response   rresp[1:0] D = old D and not C (AND2)     2      u_cfg_axi
+Read data       peak_off = not C or not valid (OR2),      61     u_cfg_axi
+                rdata[i] D = old D or (not peak_off and
+                best_metric[i]) (NOR2, OR2), i = 0 to 29
+Write decode    W from aw_addr QN, aw_held, w_held,       8      u_cfg_axi
+                bvalid, write_on_path and the AXI reset
+                (four AND4, AND5, two NOR2, INV)
+Write response  bresp[1:0] D = old D and not W (AND2)     2      u_cfg_axi
+Total                                                     84
+==============  ========================================  =====  ============
+
+Under C release 1.1 wrote DECERR and data 0 into the read response, and under
+W DECERR into the write response. The new terms change exactly those cases,
+so the old D nets need no other change. Equivalence proves the edited netlist
+against the synthesis of the patched RTL, register by register.
+
+17.5 Placement, clock and scan
+------------------------------
+
+The start cells are set FIRM, every fill and decap cell is taken out, and
+each new cell is put at the mean of the cells on its nets and legalized into
+the nearest free sites. The start cells stay FIRM through routing and the
+routed repair, so a repair can resize a start cell only in its own site, and
+are released before fill and decap are laid again. Global routing is
+incremental, and every net whose pins changed loses its wires and is routed
+again.
+
+res_peak_valid joins the leaf net that clocks RESULT_DELAY's flops
+(clknet_leaf_13_clk_core, ungated clk_core), so its insertion delay and skew
+are those of RESULT_DELAY. Its scan connection goes into one chain: the flag
+follows the nearest flop of a 713-flop clk_core chain, which becomes 714 flops.
+The 13 clk_core chains then hold 9,277 flops at 713 and 714, the longest chain
+still takes 714 shift cycles, and the chain check's balance rule holds without
+a change of its settings. The chain and the flop behind which the flag goes
+are chosen by the script, which follows every chain from its scan_in port.
+
+17.6 Timing of the new paths
+----------------------------
+
+The new paths and their budgets at SS with OCV are given in the following
+table. The estimates are a clock-to-output of 50 ps, 15 ps a gate and 1 ps
+per 2 um of wire. Measured slacks are in the run record of the change.
+
+===============================  ===================  ========  ======================
+Path                             Clocks               Budget    Estimate
+===============================  ===================  ========  ======================
+best_metric to rdata D           clk_core to clk_axi  970 ps    150 ps
+res_peak_valid to rdata D        clk_core to clk_axi  970 ps    130 ps
+ar_addr to rresp and rdata D     clk_axi              1,940 ps  160 ps
+aw_addr to bresp D               clk_axi              1,940 ps  110 ps
+RESULT_DELAY's load to the flag  clk_core             970 ps    RESULT_DELAY's + 15 ps
+search_run and state to best_*   clk_core to capture  970 ps    release 1.1 + 5 ps
+===============================  ===================  ========  ======================
+
+Hold is repaired to 15 ps on the extracted routes, as in release 1.1. The new
+flag's scan input sits on the QN net of the flop ahead of it, and the hold
+buffers that followed that flop now follow the flag.
+
+17.7 Estimates and goals
+------------------------
+
+The change adds 84 cells, and up to 12 hold buffers were allowed for (the new
+paths within clk_axi and the flag's scan input), 96 in all. It routes 194
+nets (84 new, 110 whose pins change), and up to 24 more for hold buffers,
+218 in all. No start cell is resized, moved or removed. The change's goals
+in its sign-off configuration are one and a half times these estimates:
+cells_added at most 144 and nets_rerouted at most 327.
+
+17.8 Spare cells
+----------------
+
+Spare cells in the three places would have made this change metal-only: in
+u_cfg_axi's region, 30 two-input NOR and 30 two-input OR gates (or 30 AO21
+with a positive best_metric), 8 AND4, an AND5, a NOR3, two NOR2, two INV and
+four AND2; beside u_train_ctrl's results, one scan flop and one OAI21; beside
+u_align_corr's peak, an OA21 and an INV. That is 84 cells, about 0.13% of the
+block's cells, and at least the flop would have had to sit on a clk_core leaf
+net already.
+
+18. References
 ==============
 
 The design cites two documents by title and section:
