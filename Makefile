@@ -454,16 +454,23 @@ own-checks:
 # ------------------------------------------------------------------------------
 # Sign-off: every stage to GDS and views, the sign-off command, the own checks
 # ------------------------------------------------------------------------------
-SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
-SIGNOFF_CORES ?= 8
-SIGNOFF_FLAGS ?=
+# Release 1.1 is built and signed off first, then the change on its routed
+# database, each with its own configuration and its own checks.
+SIGNOFF_OUT     ?= build/signoff/$(DESIGN)
+ECO_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_eco1
+SIGNOFF_CORES   ?= 8
+SIGNOFF_FLAGS   ?=
 
-signoff: final views
+signoff: final views eco eco-views eco-picture
 	@status=0; \
 	$(MAKE) --no-print-directory power-feed-check || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-power-feed-check || status=1; \
+	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory worst-paths SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) REPORTS=build/eco/reports || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -93,12 +93,13 @@ $(ECO_RESULTS)/0_start.odb: $(ECO_REPORTS)/start_digest.rpt $(ORFS_RESULTS)/6_fi
 # Netlist change, placement of the new cells, global routing of their nets
 # ------------------------------------------------------------------------------
 $(ECO_BUILD)/stamps/edit.sum: $(ECO_RESULTS)/0_start.odb FORCE
-	$(call stamp,$(ECO_RESULTS)/0_start.odb $(ECO_RESULTS)/0_start.sdc eco/eco.tcl flow/config.mk flow/set_rc.tcl,$(ECO_ORFS))
+	$(call stamp,$(ECO_RESULTS)/0_start.odb $(ECO_RESULTS)/0_start.sdc $(ORFS_REPORTS)/scan_chains.rpt eco/eco.tcl flow/config.mk flow/set_rc.tcl,$(ECO_ORFS))
 
 $(ECO_RESULTS)/5_1_grt.odb: $(ECO_BUILD)/stamps/edit.sum
 	@mkdir -p $(ECO_REPORTS) $(ECO_BUILD)/logs
 	@echo "eco edit: log $(ECO_BUILD)/logs/edit.log"
-	@env ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_cells.rpt) \
+	@env ECO_REPORT=$(abspath $(ECO_REPORTS)/eco_cells.rpt) ECO_CHAINS=$(abspath $(ECO_REPORTS)/scan_chains.rpt) \
+	    BASE_CHAINS=$(ORFS_REPORTS)/scan_chains.rpt \
 	    $(ECO_ORFS) run RUN_LOG_NAME_STEM=eco_edit RUN_SCRIPT=$(abspath eco/eco.tcl) \
 	    > $(ECO_BUILD)/logs/edit.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/edit.log; exit 1; }
 	@mv $(ECO_RESULTS)/1_edit.odb $@
@@ -120,6 +121,17 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_BUILD)/stamps/route.sum
 	        do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	        > $(ECO_BUILD)/logs/route.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/route.log; exit 1; }; \
 	    echo "eco route $$(( $$(date +%s) - start )) s"
+	@cp $(ECO_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_2_route.sdc
+	@grep "^ECO:\|RCX-0910" $(ECO_BUILD)/logs/route.log
+
+# The placed and repaired change before fill, for the floorplan check
+ECO_PLACED_DEF = $(ECO_BUILD)/$(ECO)_placed.def
+
+$(ECO_PLACED_DEF): RUN_SCRIPT = flow/write_def.tcl
+$(ECO_PLACED_DEF): RUN_LOG    = eco_write_def_placed
+$(ECO_PLACED_DEF): $(ECO_RESULTS)/5_route.odb flow/write_def.tcl
+	@env DEF_STAGE=5_2_route OUT_DEF=$(abspath $@) $(ECO_RUN) > $(ECO_BUILD)/logs/$(RUN_LOG).log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/logs/$(RUN_LOG).log; exit 1; }
 
 $(ECO_BUILD)/stamps/final.sum: $(ECO_RESULTS)/5_route.odb FORCE
 	$(call stamp,$(ECO_RESULTS)/5_route.odb $(FINAL_SCRIPTS),$(ECO_ORFS))
@@ -134,3 +146,154 @@ $(ECO_FINAL_DEF): $(ECO_RESULTS)/6_final.gds
 
 $(ECO_FINAL_GDS): $(ECO_RESULTS)/6_final.gds
 	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Own checks on the change's layout
+# ------------------------------------------------------------------------------
+# The same scripts as for release 1.1, on the change's final DEF and netlist,
+# its chain report and the patched RTL.
+ECO_NETLIST = $(ECO_RESULTS)/6_final.v
+ECO_CHECKS  = $(ECO_BUILD)/checks
+ECO_RUN     = $(ECO_ORFS) run RUN_LOG_NAME_STEM=$(RUN_LOG) RUN_SCRIPT=$(abspath $(RUN_SCRIPT))
+
+.PHONY: eco-check-floorplan eco-scan-shift eco-reset-x eco-slvt-share eco-clock-targets eco-unit-check \
+        eco-own-checks
+
+eco-check-floorplan: $(ECO_PLACED_DEF) $(FLOORPLAN_DEF)
+	@python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) \
+	    --placed $(ECO_PLACED_DEF) --lef $(CHECK_LEFS) --report $(ECO_REPORTS)/check_floorplan.rpt
+
+eco-scan-shift: eco-final
+	python3 scripts/scan_shift_sim.py --netlist $(ECO_NETLIST) --chains $(ECO_REPORTS)/scan_chains.rpt \
+	    --kit $(CELL_MODELS) --models $(SIM_MODELS) --work $(ECO_CHECKS)/scan_shift --simulator "$(CHECK_SIM)" \
+	    --report $(ECO_REPORTS)/scan_shift.rpt
+
+eco-reset-x: eco-final eco-synth
+	python3 scripts/reset_x_sim.py --design $(ECO_SRC)/design.json --models $(SIM_MODELS) \
+	    --work $(ECO_CHECKS)/reset_x_rtl --simulator "$(CHECK_SIM)" --report $(ECO_REPORTS)/reset_x_rtl.rpt
+	python3 scripts/reset_x_sim.py --netlist $(ECO_SYNTH) --kit $(CELL_MODELS) --models $(SIM_MODELS) \
+	    --work $(ECO_CHECKS)/reset_x_synth --simulator "$(CHECK_SIM)" --report $(ECO_REPORTS)/reset_x_synth.rpt
+	python3 scripts/reset_x_sim.py --netlist $(ECO_NETLIST) --kit $(CELL_MODELS) --models $(SIM_MODELS) \
+	    --work $(ECO_CHECKS)/reset_x_final --simulator "$(CHECK_SIM)" --report $(ECO_REPORTS)/reset_x_final.rpt
+
+eco-slvt-share: eco-final
+	python3 scripts/slvt_share.py --def $(ECO_FINAL_DEF) --lef $(CHECK_LEFS) --report $(ECO_REPORTS)/slvt_share.rpt
+
+$(ECO_REPORTS)/clocks.rpt: RUN_SCRIPT = flow/report_clocks.tcl
+$(ECO_REPORTS)/clocks.rpt: RUN_LOG    = report_clocks
+$(ECO_REPORTS)/clocks.rpt: $(ECO_RESULTS)/6_final.gds flow/report_clocks.tcl constraints/shift.sdc
+	@mkdir -p $(ECO_REPORTS)
+	@for corner in slow fast; do \
+	    env CLOCK_REPORT=$(abspath $@)_$$corner SPEF_FILE=$(ECO_RESULTS)/6_final.spef \
+	        $(ECO_RUN) CORNERS=$$corner > $(ECO_BUILD)/logs/$(RUN_LOG)_$$corner.log 2>&1 \
+	        || { tail -20 $(ECO_BUILD)/logs/$(RUN_LOG)_$$corner.log; exit 1; }; \
+	    env CLOCK_MODE=shift SHIFT_SDC=$(abspath constraints/shift.sdc) CLOCK_REPORT=$(abspath $@)_shift_$$corner \
+	        SPEF_FILE=$(ECO_RESULTS)/6_final.spef $(ECO_RUN) CORNERS=$$corner \
+	        > $(ECO_BUILD)/logs/$(RUN_LOG)_shift_$$corner.log 2>&1 \
+	        || { tail -20 $(ECO_BUILD)/logs/$(RUN_LOG)_shift_$$corner.log; exit 1; }; \
+	done
+	@cat $@_slow $@_fast > $@ && cat $@_shift_slow $@_shift_fast > $(ECO_REPORTS)/clocks_shift.rpt
+	@rm $@_slow $@_fast $@_shift_slow $@_shift_fast
+
+eco-clock-targets: $(ECO_REPORTS)/clocks.rpt
+	@python3 scripts/check_clocks.py --regions $(ECO_REPORTS)/clock_regions.rpt $(ECO_REPORTS)/clocks.rpt \
+	    $(ECO_REPORTS)/clocks_shift.rpt > $(ECO_REPORTS)/clock_targets.rpt; status=$$?; \
+	    cat $(ECO_REPORTS)/clock_targets.rpt $(ECO_REPORTS)/clock_regions.rpt; exit $$status
+
+eco-unit-check: eco-src
+	python3 tb/units/unit_check.py --simulator "$(CHECK_SIM)" --work $(ECO_CHECKS)/units \
+	    --report $(ECO_REPORTS)/unit_check.rpt $(UNIT_ARGS)
+
+eco-own-checks:
+	@failed=0; \
+	for check in eco-check-floorplan eco-scan-shift eco-reset-x eco-slvt-share eco-clock-targets eco-unit-check; do \
+	    $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAILED"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Hand-off views of the change
+# ------------------------------------------------------------------------------
+# As for release 1.1: each view in a session of its own, one corner a
+# session for the timing models.
+ECO_VIEWS      = $(ECO_BUILD)/views
+ECO_VIEW_FILES = $(addprefix $(ECO_VIEWS)/$(DESIGN),.gds .lef .v .spef .sdc _shift.sdc \
+                     _slow.lib _fast.lib _shift_slow.lib _shift_fast.lib)
+ECO_FUNC_SDC_VIEWS  = $(ECO_VIEWS)/$(DESIGN).sdc $(ECO_VIEWS)/$(DESIGN)_model.sdc
+ECO_SHIFT_SDC_VIEWS = $(ECO_VIEWS)/$(DESIGN)_shift.sdc $(ECO_VIEWS)/$(DESIGN)_shift_model.sdc
+
+.PHONY: eco-views eco-picture
+eco-views: $(ECO_VIEW_FILES)
+
+$(ECO_VIEWS)/%: RUN_SCRIPT = flow/write_views.tcl
+$(ECO_VIEWS)/%: RUN_LOG    = eco_views_$(subst .,_,$(@F))
+
+define eco_view_session
+	@mkdir -p $(ECO_VIEWS) $(ECO_BUILD)/logs
+	@echo "eco views: $(notdir $(1)), log $(ECO_BUILD)/logs/$(RUN_LOG).log"
+	@env SPEF_FILE=$(ECO_RESULTS)/6_final.spef VIEW_FILE=$(abspath $(firstword $(1))) $(2) \
+	    $(ECO_RUN) $(3) > $(ECO_BUILD)/logs/$(RUN_LOG).log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/logs/$(RUN_LOG).log; exit 1; }
+	@for view in $(1); do test -s $$view || { echo "eco views: $$view was not written"; exit 1; }; done
+endef
+
+$(ECO_VIEWS)/$(DESIGN).lef: $(ECO_RESULTS)/6_final.gds flow/write_views.tcl
+	$(call eco_view_session,$@,VIEW_PART=abstract)
+
+$(ECO_FUNC_SDC_VIEWS) &: $(ECO_RESULTS)/6_final.gds flow/write_views.tcl $(SDC_FUNC)
+	$(call eco_view_session,$(ECO_FUNC_SDC_VIEWS),VIEW_PART=constraints MODE_SDC=$(abspath $(SDC_FUNC)) \
+	    MODEL_SDC=$(abspath $(lastword $(ECO_FUNC_SDC_VIEWS))))
+
+$(ECO_SHIFT_SDC_VIEWS) &: $(ECO_RESULTS)/6_final.gds flow/write_views.tcl constraints/shift.sdc
+	$(call eco_view_session,$(ECO_SHIFT_SDC_VIEWS),VIEW_PART=constraints MODE_SDC=$(abspath constraints/shift.sdc) \
+	    MODEL_SDC=$(abspath $(lastword $(ECO_SHIFT_SDC_VIEWS))))
+
+$(ECO_VIEWS)/$(DESIGN)_shift_%.lib: $(ECO_VIEWS)/$(DESIGN)_shift_model.sdc $(ECO_RESULTS)/6_final.gds flow/write_views.tcl
+	$(call eco_view_session,$@,VIEW_PART=model MODEL_SDC=$(abspath $<) MODEL_LIBRARY=$(DESIGN)_shift_$*,CORNERS=$*)
+
+$(ECO_VIEWS)/$(DESIGN)_%.lib: $(ECO_VIEWS)/$(DESIGN)_model.sdc $(ECO_RESULTS)/6_final.gds flow/write_views.tcl
+	$(call eco_view_session,$@,VIEW_PART=model MODEL_SDC=$(abspath $<) MODEL_LIBRARY=$(DESIGN)_$*,CORNERS=$*)
+
+$(ECO_VIEWS)/$(DESIGN).gds: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+$(ECO_VIEWS)/$(DESIGN).v: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(ECO_VIEWS)
+	cp $(ECO_RESULTS)/6_final.v $@
+
+$(ECO_VIEWS)/$(DESIGN).spef: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(ECO_VIEWS)
+	cp $(ECO_RESULTS)/6_final.spef $@
+
+# The change's cells and their nets on the final layout
+eco-picture: $(ECO_BUILD)/$(ECO)_cells.png
+
+$(ECO_BUILD)/$(ECO)_cells.png: $(ECO_FINAL_DEF) scripts/eco_map.py
+	python3 scripts/eco_map.py $(ECO_FINAL_DEF) --cells '*eco1_*' '*res_peak_valid*' \
+	    --lef $(foreach m,fakeram_256x64 fakeram7_128x64 fakeram7_64x28,$(ASAP7_LEF_DIR)/$(m).lef) --out $@
+
+# The change leaves the grid as it is, so release 1.1's feed points serve.
+.PHONY: eco-power-feed-check
+eco-power-feed-check: eco-final
+	@python3 scripts/power_feed.py $(ECO_FINAL_DEF) --out $(ECO_BUILD)/power_feed.toml
+	@diff -q signoff/power_feed.toml $(ECO_BUILD)/power_feed.toml > /dev/null \
+	    || { echo "power feed: signoff/power_feed.toml does not match $(ECO_FINAL_DEF)"; exit 1; }
+	@echo "power feed: signoff/power_feed.toml matches $(ECO_FINAL_DEF)"
+
+# Worst setup and hold of each new path group at SS and FF, from the final
+# database and its extraction (a record of the change, not a check)
+$(ECO_REPORTS)/eco_paths.rpt: RUN_SCRIPT = flow/report_eco_paths.tcl
+$(ECO_REPORTS)/eco_paths.rpt: RUN_LOG    = report_eco_paths
+
+.PHONY: eco-paths
+eco-paths: $(ECO_REPORTS)/eco_paths.rpt
+
+$(ECO_REPORTS)/eco_paths.rpt: $(ECO_RESULTS)/6_final.gds flow/report_eco_paths.tcl
+	@for corner in slow fast; do \
+	    env PATH_REPORT=$(abspath $@)_$$corner MODE_SDC=$(abspath $(SDC_FUNC)) SPEF_FILE=$(ECO_RESULTS)/6_final.spef \
+	        $(ECO_RUN) CORNERS=$$corner > $(ECO_BUILD)/logs/$(RUN_LOG)_$$corner.log 2>&1 \
+	        || { tail -20 $(ECO_BUILD)/logs/$(RUN_LOG)_$$corner.log; exit 1; }; \
+	done
+	@cat $@_slow > $@ && tail -n +2 $@_fast >> $@ && rm $@_slow $@_fast
+	@cat $@

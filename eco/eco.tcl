@@ -124,6 +124,7 @@ foreach inst [$block getInsts] {
         incr fill_removed
     } elseif {[$inst getPlacementStatus] == "PLACED"} {
         $inst setPlacementStatus FIRM
+        odb::dbIntProperty_create $inst eco_held 1
         incr start_cells
     }
 }
@@ -367,6 +368,31 @@ $scan_load connect $valid_qn
 lappend touched $scan_net
 puts "ECO: res_peak_valid joins chain $behind_chain behind [$behind getName],\
       [expr {[llength [dict get $chains $behind_chain]] + 1}] flops"
+
+# Chain report of the change, in the format of the stitch's report, with the
+# clock of each chain taken from release 1.1's report
+set clocks {}
+set base_report [open $::env(BASE_CHAINS)]
+gets $base_report
+while {[gets $base_report line] >= 0} {
+    if {[llength $line] >= 2} {
+        dict set clocks [lindex $line 0] [lindex $line 1]
+    }
+}
+close $base_report
+set report [open $::env(ECO_CHAINS) w]
+puts $report [format "%-6s %-9s %6s  %-10s  %-52s  %s" chain clock length inversions "first flop" "last flop"]
+foreach index [lsort -integer [dict keys $chains]] {
+    set flops {}
+    set step [scan_next [[$block findBTerm "scan_in\[$index\]"] getNet]]
+    while {[llength $step] > 0} {
+        lappend flops [lindex $step 0]
+        set step [scan_next [pin_net [lindex $step 0] QN]]
+    }
+    puts $report [format "%-6s %-9s %6d  %-10d  %-52s  %s" $index [dict get $clocks $index] [llength $flops] \
+                      [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+}
+close $report
 
 # ------------------------------------------------------------------------------
 # Placement of the new cells, routing of the changed nets

@@ -138,7 +138,7 @@ diff -ru a/rtl/okenite_dpd.v b/rtl/okenite_dpd.v
          .align_tx_rd_data    (align_tx_rd_data),
 diff -ru a/rtl/train_ctrl.v b/rtl/train_ctrl.v
 --- a/rtl/train_ctrl.v	2026-12-20 19:28:34.708608119 +0000
-+++ b/rtl/train_ctrl.v	2026-12-20 19:28:34.924474146 +0000
++++ b/rtl/train_ctrl.v	2026-12-20 19:44:44.940927712 +0000
 @@ -37,6 +37,7 @@
      input  wire [9:0]  search_lag,
      input  wire        search_end_lag,
@@ -157,19 +157,24 @@ diff -ru a/rtl/train_ctrl.v b/rtl/train_ctrl.v
  );
  
      // ------------------------------------------------------------------------
-@@ -377,6 +379,20 @@
+@@ -377,6 +379,25 @@
          end
      end
  
++    // Loaded and cleared by the statements that load and clear res_delay,
++    // in the same order.
 +    reg res_peak_valid;
 +
 +    always @(posedge clk) begin
 +        if (rst) begin
 +            res_peak_valid <= 1'b0;
-+        end else if (accept) begin
-+            res_peak_valid <= 1'b0;
-+        end else if ((round_stage == STAGE_SEARCH) & launched & search_done) begin
-+            res_peak_valid <= 1'b1;
++        end else begin
++            if (accept) begin
++                res_peak_valid <= 1'b0;
++            end
++            if ((round_stage == STAGE_SEARCH) & launched & search_done) begin
++                res_peak_valid <= 1'b1;
++            end
 +        end
 +    end
 +

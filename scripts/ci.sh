@@ -9,6 +9,7 @@ export TMPDIR=/tmp
 export QT_QPA_PLATFORM=offscreen
 
 CONFIG=signoff/okenite_dpd.toml
+ECO_CONFIG=signoff/okenite_dpd_eco1.toml
 PLACED_DEF=build/flow/okenite_dpd_placed.def
 CI_DIR=build/ci
 CORES=4
@@ -57,6 +58,13 @@ early() {
     signoff run "${CONFIG}" --early "${PLACED_DEF}" -j "${CORES}" --out "${CI_DIR}/early"
 }
 
+# The release 1.2 change: its patched copy of the sources, run after the
+# release's own function checks
+change() {
+    make eco-src
+    signoff run "${ECO_CONFIG}" --only lock,design,bench -j "${CORES}" --out "${CI_DIR}/change"
+}
+
 step model       make model-check
 step units       make unit-check
 step synthesis   make synth
@@ -65,6 +73,7 @@ step equivalence make equiv
 step function    function_checks
 step early       early
 step floorplan   make check-floorplan
+step change      change
 
 if [ "${failed}" -ne 0 ]; then
     echo "failed: ${failures[*]}"

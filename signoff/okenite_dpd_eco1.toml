@@ -128,11 +128,11 @@ mode = "func"
 # Goals of the change
 # ------------------------------------------------------------------------------
 # One and a half times the estimates of the change's plan (block
-# specification, engineering change orders).
+# specification, section 17.7): 96 cells and 218 nets.
 [[goal]]
 figure = "cells_added"
-max    = 0   # set from the plan
+max    = 144
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 0   # set from the plan
+max    = 327
