@@ -18,6 +18,20 @@ variant v follow at offset + v * count. A round block holds {fixed code,
 first table variant, lag count, first lag} in word 0, {exponent, code, gain}
 for each lag from word 1, the offset of the equation words in word 14 and of
 the captures in word 15.
+
+With --peaks the generator writes the peak data of release 1.2 instead, a
+file RUN.hex for every run, which eco/tests.patch adds as tests/cases/peaks
+and the patched testbench reads to check RESULT_PEAK. The file is one array
+of 64-bit words. Word 0
+is PEAK_TAG, and word 1 holds {lags a round, round count} in bits 47:32 and
+31:0. Each round block of the case file then has PEAK_LAGS words, in the
+order of the blocks. Word 2 + PEAK_LAGS * r + k belongs to the capture that
+round r makes at lag first lag + k, the lags that the bench accepts for the
+round, and holds that lag in bits 47:32 and the peak metric M of the delay
+search on that capture in bits 29:0. A round that ends before its search,
+which stores no observed capture, has zero words. The peak is kept for every
+lag, also where the case file lists no lag because the round ends with a
+fixed code.
 """
 
 import argparse
@@ -37,6 +51,7 @@ import tx_model  # noqa: E402
 # File layout
 # ----------------------------------------------------------------------------
 CASE_TAG = 0x4F4B_4431_0000_0001
+PEAK_TAG = 0x4F4B_4431_5045_414B
 HEADER_WORDS = 16
 HDR_WORDS = 1
 HDR_BURSTS = 2
@@ -95,6 +110,7 @@ DEFAULT_SETTINGS = {
 # the bench accepts one sample either side for the FIFO crossing.
 LAG_LOW = 1
 LAG_COUNT = 3
+PEAK_LAGS = LAG_COUNT
 
 # ----------------------------------------------------------------------------
 # PA loopback (the testbench holds the same arithmetic)
@@ -243,7 +259,8 @@ def round_outcome(tx, obs, settings):
     result = train_model.training_round(tx, obs, config)
     return {"code": result.code, "lag": result.delay, "gain": result.gain or (0, 0),
             "exponent": result.exponent or 0, "table": result.entries, "eq": result.eq,
-            "gain_squared": result.gain_detail["gsq"] if result.gain_detail else None}
+            "gain_squared": result.gain_detail["gsq"] if result.gain_detail else None,
+            "peak": result.search.metric}
 
 
 # ----------------------------------------------------------------------------
@@ -385,11 +402,31 @@ class Case:
             raise SystemExit("%s: %d words, more than the bench holds" % (self.name, len(image)))
         return image
 
-    def write(self, folder):
+    def peak_image(self):
+        image = [PEAK_TAG, (PEAK_LAGS << 32) | len(self.rounds)]
+        for number, block in enumerate(self.rounds):
+            entries = [0] * PEAK_LAGS
+            if block["obs"]:
+                if len(block["lags"]) != PEAK_LAGS:
+                    raise SystemExit("%s: round %d has %d lags, the peak data holds %d"
+                                     % (self.name, number, len(block["lags"]), PEAK_LAGS))
+                for lag_index, outcome in enumerate(block["lags"]):
+                    lag = block["lag_first"] + lag_index
+
+                    # The bench finds the capture from RESULT_DELAY where the
+                    # case file lists the lags, so the search must find it.
+                    if block["lag_count"] and outcome["lag"] != lag:
+                        raise SystemExit("%s: round %d finds lag %d on a capture made at lag %d"
+                                         % (self.name, number, outcome["lag"], lag))
+                    entries[lag_index] = (lag << 32) | outcome["peak"]
+            image.extend(entries)
+        return image
+
+    def write(self, folder, peaks=False):
         path = os.path.join(folder, self.name + ".hex")
         with open(path, "w") as handle:
             handle.write("// model/gen_cases.py generated this file\n")
-            for value in self.image():
+            for value in (self.peak_image() if peaks else self.image()):
                 handle.write("%x\n" % value)
         return path
 
@@ -639,6 +676,7 @@ RUNS = (case_workload, case_reset_core, case_reset_dac, case_reset_axi, case_res
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", default=os.path.join(HERE, "..", "tests", "cases"))
+    parser.add_argument("--peaks", action="store_true", help="write the peak data of release 1.2 instead")
     parser.add_argument("runs", nargs="*", help="run names (default: all)")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -647,7 +685,13 @@ def main():
         if args.runs and name not in args.runs:
             continue
         case = build()
-        path = case.write(args.out)
+        case.write(args.out, args.peaks)
+        if args.peaks:
+            summary = ", ".join("round %d: %s" % (number, [outcome["peak"] for outcome in block["lags"]]
+                                                  if block["obs"] else [0])
+                                for number, block in enumerate(case.rounds))
+            print("%-14s %6d words  %s" % (name, len(case.peak_image()), summary))
+            continue
         summary = ", ".join("round %d: %s" % (number, [outcome["code"] for outcome in block["lags"]]
                                               or [block["fixed_code"]])
                             for number, block in enumerate(case.rounds))
