@@ -223,6 +223,21 @@ def fit_vectors(folder, rng, corrupt, case):
 
 
 # ----------------------------------------------------------------------------
+# Held peak of release 1.2
+# ----------------------------------------------------------------------------
+# The unit runs the patched top-level testbench, whose case files come from
+# gen_cases.py, and watches the two result registers. A case is a testbench
+# run that ends at least one delay search.
+PEAK_RUNS = ("workload", "reset_core", "reset_axi", "reset_obs", "fail_silent", "fail_zero", "fail_range",
+             "full_scale", "rounds")
+
+
+def peak_vectors(folder, rng, corrupt, run):
+    with open(os.path.join(folder, "plusargs"), "w") as out:
+        out.write("+test=%s%s\n" % (run, " +shift=1" if corrupt else ""))
+
+
+# ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 UNITS = {"tx_path": {"bursts": tx_vectors}}
@@ -230,6 +245,8 @@ UNITS["capture_search"] = {case: (lambda folder, rng, corrupt, case=case: search
                            for case in SEARCH_CASES}
 UNITS["fit_side"] = {case: (lambda folder, rng, corrupt, case=case: fit_vectors(folder, rng, corrupt, case))
                      for case in FIT_CASES}
+UNITS["result_peak"] = {run: (lambda folder, rng, corrupt, run=run: peak_vectors(folder, rng, corrupt, run))
+                        for run in PEAK_RUNS}
 
 
 def main():

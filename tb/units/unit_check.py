@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import json
 import subprocess
 import sys
 from pathlib import Path
@@ -14,14 +15,21 @@ sys.path.insert(0, str(ROOT / "scripts"))
 from simulation import CheckError, Report, result_lines, simulate  # noqa: E402
 
 MODELS = ["tb/models/fakeram_256x64.v", "tb/models/fakeram7_64x28.v"]
+BLOCK_MODELS = MODELS + ["tb/models/fakeram7_128x64.v", "tb/models/ICGx2_ASAP7_75t_L.v"]
 
-# Unit, testbench top, RTL files
+# Unit, testbench top, further testbench files, RTL files (None for the
+# whole block as design.json lists it), models
 UNITS = [
-    ("tx_path", "tx_path_tb",
-     ["tx_mapper.v", "tx_table.v", "tx_rrc.v", "tx_ramp.v", "sram_256x64.v", "sram_64x28.v"]),
-    ("capture_search", "capture_search_tb", ["cap_ctrl.v", "align_corr.v", "sram_256x64.v"]),
-    ("fit_side", "fit_side_tb", ["cap_ctrl.v", "fit_feed.v", "fit_array.v", "fit_column.v", "sram_256x64.v"]),
+    ("tx_path", "tx_path_tb", [],
+     ["tx_mapper.v", "tx_table.v", "tx_rrc.v", "tx_ramp.v", "sram_256x64.v", "sram_64x28.v"], MODELS),
+    ("capture_search", "capture_search_tb", [], ["cap_ctrl.v", "align_corr.v", "sram_256x64.v"], MODELS),
+    ("fit_side", "fit_side_tb", [],
+     ["cap_ctrl.v", "fit_feed.v", "fit_array.v", "fit_column.v", "sram_256x64.v"], MODELS),
+    ("result_peak", "result_peak_tb", ["tb/okenite_dpd_tb.sv"], None, BLOCK_MODELS),
 ]
+
+# The release's own units. result_peak needs the patched copy of release 1.2.
+RELEASE_UNITS = ["tx_path", "capture_search", "fit_side"]
 
 
 def vector_cases(unit, folder, corrupt):
@@ -50,6 +58,13 @@ def check_case(report, simulator, unit, top, files, case, log, timeout):
     report.check(f"{unit}/{case.name}", clean and results and not failed, f"{detail}, log {log}")
 
 
+def rtl_files(source, rtl):
+    if rtl is not None:
+        return [source / "rtl" / name for name in rtl]
+    names = json.loads((ROOT / "design.json").read_text())["files"]
+    return [source / name for name in names]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare RTL units with the reference model, bit for bit.")
     parser.add_argument("--simulator", required=True, help="command with {top}, {files} and {args}")
@@ -57,14 +72,22 @@ def main():
     parser.add_argument("--report", help="report file")
     parser.add_argument("--corrupt", action="store_true", help="change one expected value of every case")
     parser.add_argument("--timeout", type=int, default=300, help="seconds a run")
+    parser.add_argument("--source", default=str(ROOT),
+                        help="tree whose rtl/ and tb/ are simulated, such as the patched copy build/eco/src")
+    parser.add_argument("--unit", action="append", choices=[unit[0] for unit in UNITS],
+                        help="unit to run, repeated (default: %s)" % ", ".join(RELEASE_UNITS))
     args = parser.parse_args()
 
     report = Report()
     work = Path(args.work).resolve()
-    for unit, top, rtl in UNITS:
+    source = Path(args.source).resolve()
+    chosen = args.unit or RELEASE_UNITS
+    for unit, top, benches, rtl, models in UNITS:
+        if unit not in chosen:
+            continue
         try:
-            files = [ROOT / "tb/units" / f"{top}.sv"] + [ROOT / "rtl" / name for name in rtl]
-            files += [ROOT / name for name in MODELS]
+            files = [source / "tb/units" / f"{top}.sv"] + [source / name for name in benches]
+            files += rtl_files(source, rtl) + [source / name for name in models]
             for case in vector_cases(unit, work / unit, args.corrupt):
                 check_case(report, args.simulator, unit, top, files, case, work / unit / f"{case.name}.log",
                            args.timeout)
