@@ -45,13 +45,17 @@ equiv:           $(REPORTS)/equiv.rpt
 ci:
 	bash scripts/ci.sh
 
-# Reference model: the diagonal load, and the committed vectors against a fresh
-# run of their generator
-model-check:
+# Reference model: the diagonal load, and the committed vectors (the
+# release's cases and the change's peaks) against a fresh run of their
+# generator
+model-check: eco-src
 	python3 model/check_diagonal_load.py
 	rm -rf $(BUILD)/cases
 	python3 model/gen_cases.py --out $(BUILD)/cases > /dev/null
 	diff -r -q tests/cases $(BUILD)/cases
+	rm -rf $(BUILD)/peaks
+	python3 model/gen_cases.py --peaks --out $(BUILD)/peaks > /dev/null
+	diff -r -q $(ECO_SRC)/tests/cases/peaks $(BUILD)/peaks
 
 # ------------------------------------------------------------------------------
 # Content stamps

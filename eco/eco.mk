@@ -200,9 +200,12 @@ eco-clock-targets: $(ECO_REPORTS)/clocks.rpt
 	    $(ECO_REPORTS)/clocks_shift.rpt > $(ECO_REPORTS)/clock_targets.rpt; status=$$?; \
 	    cat $(ECO_REPORTS)/clock_targets.rpt $(ECO_REPORTS)/clock_regions.rpt; exit $$status
 
+# The release's three units on the patched RTL, and the result_peak unit,
+# which compares RESULT_PEAK with RESULT_DELAY at every clk_core edge
 eco-unit-check: eco-src
-	python3 tb/units/unit_check.py --simulator "$(CHECK_SIM)" --work $(ECO_CHECKS)/units \
-	    --report $(ECO_REPORTS)/unit_check.rpt $(UNIT_ARGS)
+	python3 tb/units/unit_check.py --simulator "$(CHECK_SIM)" --source $(ECO_SRC) \
+	    --unit tx_path --unit capture_search --unit fit_side --unit result_peak \
+	    --work $(ECO_CHECKS)/units --report $(ECO_REPORTS)/unit_check.rpt $(UNIT_ARGS)
 
 eco-own-checks:
 	@failed=0; \

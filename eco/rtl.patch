@@ -1,6 +1,6 @@
 diff -ru a/rtl/align_corr.v b/rtl/align_corr.v
---- a/rtl/align_corr.v	2026-12-20 19:28:34.707268407 +0000
-+++ b/rtl/align_corr.v	2026-12-20 19:28:34.922051393 +0000
+--- a/rtl/align_corr.v
++++ b/rtl/align_corr.v
 @@ -12,6 +12,7 @@
      output reg  [9:0]  search_lag,
      output reg         search_end_lag,
@@ -45,8 +45,8 @@ diff -ru a/rtl/align_corr.v b/rtl/align_corr.v
          part_index <= abs_index;
          re_high_high <= abs_re[14:8] * abs_re[14:8];
 diff -ru a/rtl/cfg_axi.v b/rtl/cfg_axi.v
---- a/rtl/cfg_axi.v	2026-12-20 19:28:34.707505431 +0000
-+++ b/rtl/cfg_axi.v	2026-12-20 19:28:34.915072066 +0000
+--- a/rtl/cfg_axi.v
++++ b/rtl/cfg_axi.v
 @@ -62,7 +62,7 @@
      function [1:0] address_kind;
          input [15:2] address;
@@ -57,8 +57,8 @@ diff -ru a/rtl/cfg_axi.v b/rtl/cfg_axi.v
              end else if (address[15:12] >= 4'h1 && address[15:12] <= 4'h3) begin
                  address_kind = KIND_WINDOW;
 diff -ru a/rtl/cfg_regs.v b/rtl/cfg_regs.v
---- a/rtl/cfg_regs.v	2026-12-20 19:28:34.707562759 +0000
-+++ b/rtl/cfg_regs.v	2026-12-20 19:28:34.918380329 +0000
+--- a/rtl/cfg_regs.v
++++ b/rtl/cfg_regs.v
 @@ -30,6 +30,7 @@
      input  wire [31:0] res_gain,
      input  wire [5:0]  res_exponent,
@@ -84,8 +84,8 @@ diff -ru a/rtl/cfg_regs.v b/rtl/cfg_regs.v
          endcase
      end
 diff -ru a/rtl/okenite_dpd.v b/rtl/okenite_dpd.v
---- a/rtl/okenite_dpd.v	2026-12-20 19:28:34.708047708 +0000
-+++ b/rtl/okenite_dpd.v	2026-12-20 19:28:38.516308069 +0000
+--- a/rtl/okenite_dpd.v
++++ b/rtl/okenite_dpd.v
 @@ -210,6 +210,7 @@
      wire [31:0] res_gain;
      wire [5:0]  res_exponent;
@@ -137,8 +137,8 @@ diff -ru a/rtl/okenite_dpd.v b/rtl/okenite_dpd.v
          .align_tx_rd_addr    (align_tx_rd_addr),
          .align_tx_rd_data    (align_tx_rd_data),
 diff -ru a/rtl/train_ctrl.v b/rtl/train_ctrl.v
---- a/rtl/train_ctrl.v	2026-12-20 19:28:34.708608119 +0000
-+++ b/rtl/train_ctrl.v	2026-12-20 19:44:44.940927712 +0000
+--- a/rtl/train_ctrl.v
++++ b/rtl/train_ctrl.v
 @@ -37,6 +37,7 @@
      input  wire [9:0]  search_lag,
      input  wire        search_end_lag,

@@ -67,6 +67,7 @@ change() {
 
 step model       make model-check
 step units       make unit-check
+step change-units make eco-unit-check
 step synthesis   make synth
 step placement   make place
 step equivalence make equiv

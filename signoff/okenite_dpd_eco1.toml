@@ -136,3 +136,20 @@ max    = 144
 [[goal]]
 figure = "nets_rerouted"
 max    = 327
+
+# ------------------------------------------------------------------------------
+# Faults of the change
+# ------------------------------------------------------------------------------
+# Each patches eco/rtl.patch, so make eco-src remakes the faulty copy. A read
+# in clk_axi sees a load one clk_core cycle late at only one phase, so that
+# fault is caught by the unit comparison at every clk_core edge.
+[[fault]]
+patch = "eco/faults/peak_no_clear.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch   = "eco/faults/peak_load_late.patch"
+build   = "make eco-src"
+command = "make eco-unit-check"
+says    = "FAIL  result_peak/"

@@ -5,15 +5,17 @@ after the round the value is right again.
 
 --- a/eco/rtl.patch
 +++ b/eco/rtl.patch
-@@ -157,18 +157,23 @@
+@@ -157,13 +157,18 @@
   );
   
       // ------------------------------------------------------------------------
--@@ -377,6 +379,20 @@
-+@@ -377,6 +379,25 @@
+-@@ -377,6 +379,25 @@
++@@ -377,6 +379,30 @@
           end
       end
   
+ +    // Loaded and cleared by the statements that load and clear res_delay,
+ +    // in the same order.
  +    reg res_peak_valid;
 ++    reg search_end_seen;
 ++
@@ -23,11 +25,12 @@ after the round the value is right again.
  +
  +    always @(posedge clk) begin
  +        if (rst) begin
- +            res_peak_valid <= 1'b0;
- +        end else if (accept) begin
- +            res_peak_valid <= 1'b0;
--+        end else if ((round_stage == STAGE_SEARCH) & launched & search_done) begin
-++        end else if (search_end_seen) begin
- +            res_peak_valid <= 1'b1;
+@@ -172,7 +177,7 @@
+ +            if (accept) begin
+ +                res_peak_valid <= 1'b0;
+ +            end
+-+            if ((round_stage == STAGE_SEARCH) & launched & search_done) begin
+++            if (search_end_seen) begin
+ +                res_peak_valid <= 1'b1;
+ +            end
  +        end
- +    end

@@ -9,17 +9,18 @@ search's running peak after it.
   );
   
       // ------------------------------------------------------------------------
--@@ -377,6 +379,20 @@
-+@@ -377,6 +379,18 @@
+-@@ -377,6 +379,25 @@
++@@ -377,6 +379,22 @@
           end
       end
   
-@@ -166,8 +166,6 @@
- +    always @(posedge clk) begin
+@@ -169,9 +169,6 @@
  +        if (rst) begin
  +            res_peak_valid <= 1'b0;
--+        end else if (accept) begin
--+            res_peak_valid <= 1'b0;
- +        end else if ((round_stage == STAGE_SEARCH) & launched & search_done) begin
- +            res_peak_valid <= 1'b1;
- +        end
+ +        end else begin
+-+            if (accept) begin
+-+                res_peak_valid <= 1'b0;
+-+            end
+ +            if ((round_stage == STAGE_SEARCH) & launched & search_done) begin
+ +                res_peak_valid <= 1'b1;
+ +            end
