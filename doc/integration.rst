@@ -273,17 +273,23 @@ the first and last flop and the inversion count of each chain, is written by
 that step to scan_chains.rpt among the flow's reports. The chains are given
 in the following table.
 
-=======  ========  ======  =====================================
+=======  ========  ======  =====================================================
 Chains   Clock     Flops   Note
-=======  ========  ======  =====================================
-0 to 12  clk_core  879     chains 6 and 12 hold 880
+=======  ========  ======  =====================================================
+0 to 12  clk_core  713     chains 1, 3, 5, 6, 7, 9, 11 and 12 hold 714
 13       clk_axi   303
 14       clk_dac   37
 15       clk_obs   492
-=======  ========  ======  =====================================
+=======  ========  ======  =====================================================
+
+In release 1.2 chain 6 holds 714 flops, 713 in release 1.1, because the
+change's new flop (res_peak_valid) follows u_train_ctrl's res_delay[1] in it.
+It went into a chain of 713 so that the clk_core chains stay within one flop
+of each other, and the release 1.2 chain report is written by the change
+(build/eco/reports/scan_chains.rpt).
 
 Every SDFH flop inverts the shifted bit, so each chain's output is its input
-inverted once a flop. The longest chain takes 8.8 us to load. scan_out is 0
+inverted once a flop. The longest chain takes 7.14 us to load. scan_out is 0
 while scan_en is 0.
 
 8. Clock figures at hand-off
