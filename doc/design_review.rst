@@ -436,3 +436,122 @@ the last columns of sections 4 and 5 passed: the twelve testbench runs on
 RTL and on the synthesized and final netlists, with the equations compared
 after every round and every cut round, the unit comparison of the fit side
 at C = 4, and setup at SS (+26.1 ps worst, the folded T3 sums at +32.3 ps).
+
+6. Release 1.2 change review
+============================
+
+The change plan for RESULT_PEAK (Okenite-DPD block specification, section 17)
+was read once before the change's release run by a reading that took no part
+in it. It worked the load and clear cycles against RESULT_DELAY, a core reset
+in and after the search, an AXI reset alone, an observation reset after the
+search, a read in the first cycle after each reset, a write to 0x0050, a
+window access to the capture SRAMs while idle, every group of the netlist
+change against the two final netlists (with a netlist evaluator over random
+states and near-miss addresses), the fan-out and sites of the new cells, the
+scan chain and the estimates. The following table lists the cases that the
+change had to answer from the start, in the order of the change request,
+then the reading's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - Chain balance. The new flop in a 714-flop clk_core chain makes 715
+       against 713, and the chain check's rule (each domain's chains within
+       one flop) fails. Several new flops in one chain lengthen the longest
+       chain's shift.
+     - The flag goes into the nearest chain of 713 flops, found by the
+       change script from the scan_in ports. The chains become eight of 714
+       and five of 713, the longest still 714, and the settings are
+       unchanged.
+     - make eco-own-checks (floorplan check, scan chain lengths, and the scan
+       shift through all 16 chains with the change's chain report).
+   * - C2
+     - high
+     - Drift of the rebuilt base. The Makefile and the flow's settings are
+       not locked, so a rebuilt start can differ from release 1.1's layout.
+       With PLACE_DENSITY at 0.63 instead of 0.62, 33 of the 34 groups of
+       the layout differ, the pin shapes among them.
+     - make compares the rebuilt start with the committed digest of release
+       1.1's layout (eco/release_1_1.digest) before the change runs, and
+       stops on any difference.
+     - make eco-start-check in every make signoff, shown failing on that
+       setting (runs/eco_release_1_2.rst).
+   * - C3
+     - medium
+     - New clock sinks. Every way of holding the peak adds a flop, so
+       [frozen] clock_tree cannot be kept, and a flop on a new or far leaf
+       could break the insertion and skew targets.
+     - clock_tree is left out of [frozen], with the reason in the
+       configuration. The flag joins the leaf net of RESULT_DELAY's flops.
+     - make eco-clock-targets, sign-off clocks and slack (the flag's paths in
+       make eco-paths).
+   * - C4
+     - high
+     - Faulty copies that a clk_axi read cannot see. RESULT_PEAK loaded one
+       clk_core cycle late is read right at one of the two phases, and right
+       again soon after, so the testbench's reads pass.
+     - The result_peak unit compares RESULT_PEAK with RESULT_DELAY at every
+       clk_core edge. Two faults (load one cycle late, no clear) stand in
+       the change's configuration.
+     - make eco-unit-check (9 of 9 cases fail on the late load), the
+       testbench (4 runs fail without the clear), sign-off faults.
+   * - C5
+     - medium
+     - Expected peaks against the locked cases. The case files are locked
+       and hold no peak, and peaks taken from an RTL run would test nothing.
+     - The model writes the peaks of every round and accepted lag into new
+       files that the test patch carries. make model-check writes them
+       again and compares.
+     - make model-check, in CI.
+   * - E1
+     - medium
+     - The change's final DEF gave all eight SRAMs PLACED instead of FIXED at
+       the same places, because the step before fill freed every FIRM cell,
+       not only the cells that the change held. A later placing step of the
+       chip's flow could then move them.
+     - The change marks the cells it holds and frees only those.
+     - make eco-own-checks (floorplan check: macros placed and fixed),
+       sign-off frozen.
+   * - E2
+     - medium
+     - With round_busy low, stage 2, launched and search_done high and a
+       start command, the patch as reviewed gave the start priority (flag 0)
+       while the netlist copies RESULT_DELAY's gate, where the search result
+       wins (flag 1). The state is unreachable, but equivalence found it.
+     - The flag's RTL takes RESULT_DELAY's statements and order.
+     - Sign-off equiv and rtl on the change's layout.
+   * - E3
+     - low
+     - The plan placed the read data gates at u_cfg_axi, while the NOR2
+       gates stood beside best_metric and their driver peak_off between the
+       two groups, 29 to 35 um from each of its 30 loads. The estimates of
+       the flag and address paths were short by 30 to 40 ps.
+     - peak_off is moved among its loads, and the plan states where each
+       group stands and estimates from the distances as placed.
+     - make eco-paths (measured slack of each new path group in both modes
+       at SS and FF).
+   * - E4
+     - low
+     - The plan's mode section still gave release 1.0's chains (879 and 880
+       flops, 12,261 scan flops, 8.8 us a load), against release 1.1's 713
+       and 714 (9,276 on clk_core).
+     - The table, counts and load time are those of release 1.1, with the
+       chain that release 1.2 lengthens.
+     - The chain report of make place and of the change.
+
+The reading also found correct the load and clear in every case listed
+above, both reset cases, the reads after each reset, the write that no
+register takes, the held peak under an idle window access, every netlist
+group against the patched RTL, the fan-out of each net that gains a load
+(one load each), the scan parity and the counts of 84 cells and 197 nets.
+It did not time the new scan hop in shift, which the change's path report
+and the sign-off slack check do, and did not know whether fill counts as
+added cells, which the sign-off frozen check does not (84 cells added).

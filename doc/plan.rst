@@ -969,8 +969,9 @@ The block has a functional mode (func) and a scan shift mode (shift). In
 shift every clock runs at 100 MHz, scan_en is 1 and the gates pass the clock.
 Scan flops are swapped in directly after the floorplan, and the 16 chains are
 stitched by location after global placement. Each chain stays inside one
-clock domain, so no lockup latch is needed. The longest chain holds 880 flops,
-so one load takes 8.8 us. In func the chip holds scan_en and scan_in low.
+clock domain, so no lockup latch is needed. The longest chain holds 714 flops
+(880 in release 1.0), so one load takes 7.14 us. In func the chip holds
+scan_en and scan_in low.
 
 Scan flops are stitched by location after global placement. The flops of
 each clock domain are ordered along a serpentine over bands of 10.8 um (west
@@ -990,27 +991,38 @@ s_axi_rready and ``scan_in[15]`` (runs/ records the sign-off run that found it).
 and placement repair builds the tree behind it. Its slews are repaired after
 the clock tree with its case analysis lifted (the same record).
 
-The chains are listed in the following table. SDFH has only QN, so each flop
-inverts the shifted bit once, and a chain's inversion count equals its length.
-Repair adds buffers and inverter pairs on the scan nets, which keep the
-parity. The table is written to ``build/flow/reports/scan_chains.rpt``, with
-the first and last flop of each chain, for the scan shift simulation.
+The chains of release 1.1 are listed in the following table. SDFH has only
+QN, so each flop inverts the shifted bit once, and a chain's inversion count
+equals its length. Repair adds buffers and inverter pairs on the scan nets,
+which keep the parity. The table is written to
+``build/flow/reports/scan_chains.rpt``, with the first and last flop of each
+chain, for the scan shift simulation. Release 1.2 adds one flop to chain 6,
+which then holds 714 (section 17.5).
 
 =======  ========  ======  ==========  ==============================================
 Chain    Clock     Flops   Inversions  First flop
 =======  ========  ======  ==========  ==============================================
-0        clk_core  879     879         ``u_tx_symbol_in/in_word[12]``
-1 to 5   clk_core  879     879         from ``u_cap_ctrl/u_cap_tx0/word[17]``
-6        clk_core  880     880         ``u_tx_table/u_tbl0/word[59]``
-7 to 11  clk_core  879     879         from ``u_solver/corr_im[5]``
-12       clk_core  880     880         ``u_fit_array/g_column[2].u_column/acc_im[6]``
+0        clk_core  713     713         ``u_align_corr/acc_im[0][20]``
+1        clk_core  714     714         ``u_fit_feed/line_yn[0][15]``
+2        clk_core  713     713         ``u_tx_rrc/odd_q_product[22]``
+3        clk_core  714     714         ``u_fit_feed/ii_high[16]``
+4        clk_core  713     713         ``u_align_corr/square_im[8]``
+5        clk_core  714     714         ``u_fit_feed/select_b[0][2]``
+6        clk_core  713     713         ``u_tx_rrc/line_i[7][6]``
+7        clk_core  714     714         ``u_solver/norm_gain[12]``
+8        clk_core  713     713         ``u_fit_feed/feed_b[63]``
+9        clk_core  714     714         ``u_solver/u_refresh/result_symbol[2]``
+10       clk_core  713     713         ``u_fit_array/g_column[2].u_column/prod_re[4]``
+11       clk_core  714     714         ``u_fit_array/res1_re[30]``
+12       clk_core  714     714         ``u_fit_array/g_column[1].u_column/rr_high[6]``
 13       clk_axi   303     303         ``u_obs_rst_in_axi/meta``
 14       clk_dac   37      37          ``u_dac_rst/meta``
-15       clk_obs   492     492         ``u_obs_rst/rst``
+15       clk_obs   492     492         ``u_obs_fifo/u_wr_ack_sync/meta``
 =======  ========  ======  ==========  ==============================================
 
-The 12,261 scan flops split into 11,429 on clk_core, 303 on clk_axi, 37 on
-clk_dac and 492 on clk_obs. The chain count of each domain is a flow setting
+The 10,108 scan flops of release 1.1 split into 9,276 on clk_core, 303 on
+clk_axi, 37 on clk_dac and 492 on clk_obs (release 1.0: 12,261, with 11,429
+on clk_core). The chain count of each domain is a flow setting
 (``SCAN_CHAINS``). The floorplan check traces every chain through the DEF,
 from ``scan_in[i]`` through buffers, inverters and SI pins to the scan_en gate
 and ``scan_out[i]``. It fails unless there are 16 chains, each in one clock,
@@ -1979,7 +1991,7 @@ Read decode     C from ar_addr QN, ar_held, rvalid,       7      u_cfg_axi
                 read_on_path and the AXI reset (five
                 AND4, NOR3, INV)
 Read response   rresp[1:0] D = old D and not C (AND2)     2      u_cfg_axi
-Read data       peak_off = not C or not valid (OR2),      61     u_cfg_axi
+Read data       peak_off = not C or not valid (OR2),      61     see below
                 rdata[i] D = old D or (not peak_off and
                 best_metric[i]) (NOR2, OR2), i = 0 to 29
 Write decode    W from aw_addr QN, aw_held, w_held,       8      u_cfg_axi
@@ -1989,7 +2001,10 @@ Write response  bresp[1:0] D = old D and not W (AND2)     2      u_cfg_axi
 Total                                                     84
 ==============  ========================================  =====  ============
 
-Under C release 1.1 wrote DECERR and data 0 into the read response, and under
+The read data's NOR2 gates and peak_off stand beside best_metric and the
+flag, between u_align_corr and u_train_ctrl, and the OR2 gates beside the
+read data flops, so the 30 long wires run from the NOR2 gates to the OR2
+gates. Under C release 1.1 wrote DECERR and data 0 into the read response, and under
 W DECERR into the write response. The new terms change exactly those cases,
 so the old D nets need no other change. Equivalence proves the edited netlist
 against the synthesis of the patched RTL, register by register.
@@ -2019,14 +2034,14 @@ are chosen by the script, which follows every chain from its scan_in port.
 
 The new paths and their budgets at SS with OCV are given in the following
 table. The estimates are a clock-to-output of 50 ps, 15 ps a gate and 1 ps
-per 2 um of wire. Measured slacks are in the run record of the change.
+per 2 um of wire, over the distances between the cells as placed. Measured slacks are in the run record of the change.
 
 ===============================  ===================  ========  ======================
 Path                             Clocks               Budget    Estimate
 ===============================  ===================  ========  ======================
 best_metric to rdata D           clk_core to clk_axi  970 ps    150 ps
 res_peak_valid to rdata D        clk_core to clk_axi  970 ps    130 ps
-ar_addr to rresp and rdata D     clk_axi              1,940 ps  160 ps
+ar_addr to rresp and rdata D     clk_axi              1,940 ps  190 ps
 aw_addr to bresp D               clk_axi              1,940 ps  110 ps
 RESULT_DELAY's load to the flag  clk_core             970 ps    RESULT_DELAY's + 15 ps
 search_run and state to best_*   clk_core to capture  970 ps    release 1.1 + 5 ps

@@ -292,11 +292,16 @@ $(ECO_REPORTS)/eco_paths.rpt: RUN_LOG    = report_eco_paths
 .PHONY: eco-paths
 eco-paths: $(ECO_REPORTS)/eco_paths.rpt
 
-$(ECO_REPORTS)/eco_paths.rpt: $(ECO_RESULTS)/6_final.gds flow/report_eco_paths.tcl
-	@for corner in slow fast; do \
-	    env PATH_REPORT=$(abspath $@)_$$corner MODE_SDC=$(abspath $(SDC_FUNC)) SPEF_FILE=$(ECO_RESULTS)/6_final.spef \
-	        $(ECO_RUN) CORNERS=$$corner > $(ECO_BUILD)/logs/$(RUN_LOG)_$$corner.log 2>&1 \
-	        || { tail -20 $(ECO_BUILD)/logs/$(RUN_LOG)_$$corner.log; exit 1; }; \
+$(ECO_REPORTS)/eco_paths.rpt: $(ECO_RESULTS)/6_final.gds flow/report_eco_paths.tcl constraints/shift.sdc
+	@for mode in func shift; do \
+	    for corner in slow fast; do \
+	        env PATH_REPORT=$(abspath $@)_$${mode}_$$corner MODE_SDC=$(abspath constraints/$$mode.sdc) \
+	            SPEF_FILE=$(ECO_RESULTS)/6_final.spef $(ECO_RUN) CORNERS=$$corner \
+	            > $(ECO_BUILD)/logs/$(RUN_LOG)_$${mode}_$$corner.log 2>&1 \
+	            || { tail -20 $(ECO_BUILD)/logs/$(RUN_LOG)_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
 	done
-	@cat $@_slow > $@ && tail -n +2 $@_fast >> $@ && rm $@_slow $@_fast
+	@{ echo "mode func"; cat $@_func_slow; tail -n +2 $@_func_fast; \
+	   echo; echo "mode shift"; cat $@_shift_slow; tail -n +2 $@_shift_fast; } > $@
+	@rm $@_func_slow $@_func_fast $@_shift_slow $@_shift_fast
 	@cat $@

@@ -267,6 +267,20 @@ for {set bit 0} {$bit < 30} {incr bit} {
     give_d $data [new_cell u_cfg_axi/eco1_rdata_$bit OR2x2_ASAP7_75t_R [list A $old B $term]]
 }
 
+# peak_off drives the 30 NOR2 gates, so it is moved among them.
+set peak_off_cell [$block findInst u_cfg_axi/eco1_peak_off]
+set xs {}
+set ys {}
+foreach iterm [$peak_off getITerms] {
+    if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+}
+$peak_off_cell setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                           [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+
 # ------------------------------------------------------------------------------
 # Write of word 20
 # ------------------------------------------------------------------------------
