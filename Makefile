@@ -442,10 +442,12 @@ ir-placed: $(PLACED_DEF)
 
 # Five worst setup and hold paths of each mode at SS and FF, from the sign-off
 # run's timing reports
+WORST_PATHS ?= $(REPORTS)/worst_paths.rpt
+
 worst-paths:
-	@mkdir -p $(REPORTS)
-	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/timing > $(REPORTS)/worst_paths.rpt
-	@cat $(REPORTS)/worst_paths.rpt
+	@mkdir -p $(dir $(WORST_PATHS))
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/timing > $(WORST_PATHS)
+	@cat $(WORST_PATHS)
 
 # Every own check runs, and a miss fails the target after all have run.
 own-checks:
@@ -473,7 +475,8 @@ signoff: final views eco eco-views eco-picture
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-power-feed-check || status=1; \
 	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory worst-paths SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) REPORTS=build/eco/reports || status=1; \
+	$(MAKE) --no-print-directory worst-paths SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) WORST_PATHS=build/eco/reports/worst_paths.rpt \
+	    || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 

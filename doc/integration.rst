@@ -15,11 +15,15 @@ it. The ports and registers are specified in the Okenite-DPD ports and
 register map, and the design, floorplan and clocking in the Okenite-DPD block
 specification.
 
-The views of release 1.1 (commit ccc3242) describe a die of 179.874 x
-150.660 um, 27,099.8 um2, and replace those of release 1.0 (commit 40bf916,
-186.678 x 157.140 um). Both are rebuilt from their commit by make views. The
-ports, pins and their sides are the same in both releases, and the clock
-figures and supply feed below are release 1.1's.
+The views of release 1.2 (commit 7bd3ffe) describe the die of release 1.1
+(commit ccc3242), 179.874 x 150.660 um, 27,099.8 um2, with the register
+RESULT_PEAK added by a change on release 1.1's routed database. The change
+moves no cell of release 1.1 and keeps its ports, pins, pin order and
+outline, so release 1.2's views replace release 1.1's in the chip without a
+change of floorplan. Release 1.1's views replaced those of release 1.0
+(commit 40bf916, 186.678 x 157.140 um). The ports, pins and their sides are
+the same in all three releases, and the clock figures and supply feed below
+are release 1.2's, which equal release 1.1's to 0.1 ps and 0.01 mV.
 
 2. Hand-off views
 =================
@@ -27,8 +31,9 @@ figures and supply feed below are release 1.1's.
 2.1 Views
 ---------
 
-``make views`` writes the views from the routed database into the build's
-``views`` folder (``build/flow/views`` by default). They are listed in the
+``make eco-views`` writes release 1.2's views from the change's routed
+database into ``build/eco/views``, and ``make views`` release 1.1's into
+``build/flow/views``. make signoff builds both. They are listed in the
 following table. SS is the ASAP7 slow library at 0.63 V and 100 C, and FF the
 fast library at 0.77 V and 0 C.
 
@@ -297,7 +302,10 @@ while scan_en is 0.
 
 The clock figures of clk_core by region are given in the following table,
 from the routed database and extracted parasitics of the release 1.1 run
-(runs/signoff_release_1_1.rst, run 16, commit ccc3242, make clock-targets). Each
+(runs/signoff_release_1_1.rst, run 16, commit ccc3242, make clock-targets).
+Release 1.2's run (runs/eco_release_1_2.rst, run 18, commit 7bd3ffe, make
+eco-clock-targets) gives the same figures, with the new flop on the leaf of
+RESULT_DELAY's flops. Each
 figure carries the 5% early and late derates of the constraints. The trunk is
 the late arrival at the regional gate's clock pin, and the leaves are the
 earliest and latest arrival at the flop and SRAM clock pins of the region.
@@ -406,7 +414,9 @@ with, so software must load them before the first burst:
    system's stored table.
 #. Write the 64 words of RAMP.
 #. Set PA_TAIL, NOMINAL_DELAY to the system's loop delay, ENERGY_FLOOR to the
-   system's observation level, and IRQ_ENABLE.
+   system's observation level, and IRQ_ENABLE. From release 1.2, a first
+   round with ENERGY_FLOOR at its reset value gives the system's peak metric
+   in RESULT_PEAK, and ENERGY_FLOOR is then set to about a tenth of it.
 #. Set CTRL.TX_ENABLE to 1. The framer can then send bursts.
 #. Write COMMAND.TRAIN_START while bursts run, since the capture triggers on
    the start of a burst.

@@ -35,6 +35,8 @@ Run    Record                    Stage       WNS (ps)   TNS (ps)  Hold    Overfl
 14     release_1_1_runs.rst 1    sign-off    +19.5      0         -11.8   9          0      9,582        1.53 / 1.55%
 15     release_1_1_runs.rst 2    sign-off    +20.7      0         +6.0    1          0      9,543        1.53 / 1.56%
 16     signoff_release_1_1.rst   sign-off    +26.1      0         +15.5   3          0      9,551        1.53 / 1.56%
+17     eco_release_1_2.rst 2     sign-off    +26.1      0         +15.5   n/a        0      9,559        1.53 / 1.56%
+18     eco_release_1_2.rst 3     sign-off    +26.1      0         +15.5   n/a        0      9,559        1.53 / 1.56%
 =====  ========================  ==========  =========  ========  ======  =========  =====  ===========  ==============
 
 Run 1 is the sizing synthesis that set FIT_COLUMNS. Run 2 is the first
@@ -64,7 +66,12 @@ a scan input, run 15 was the release candidate, whose scan inputs held only
 commit, which ended SIGNOFF OPEN with only the release's die goal open and
 wrote runs/signoff.csv. Their overflow is the route stage's global route,
 nine, one and three gcell edges one track over, which detailed routing
-cleared.
+cleared. Runs 17 and 18 are the release 1.2 change on release 1.1's routed
+database: run 17 its development, judged by the sign-off command's checks in
+groups, and run 18 make signoff on a clean checkout of commit 7bd3ffe, which
+signed off release 1.1 (OPEN on its die goal alone) and the change (SIGNOFF
+PASS) and wrote the change's rows of runs/signoff.csv. The change routes its
+nets incrementally, so no overflow is reported.
 
 2. Other records
 ================
@@ -72,5 +79,7 @@ cleared.
 The function checks (bench and mutants) and the early constraint checks are
 recorded in ``function_checks.rst``. Excerpts of the sign-off reports, the
 clock regions and the worst paths are in ``excerpts/`` (the files ending in
-_1_1 belong to run 16), and the drop maps of runs 11, 12 and 16 in
-``images/``.
+_1_1 belong to run 16, those ending in _1_2 to run 18, with the change's new
+paths in eco_paths_1_2.txt and the digest compare that failed on a changed
+setting in start_digest_drift.txt), and the drop maps of runs 11, 12 and 16
+and the change's cells of run 18 in ``images/``.
