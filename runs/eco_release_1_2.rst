@@ -191,5 +191,5 @@ timing views are typical only, as in release 1.1. Bits 27 to 29 of
 RESULT_PEAK are never 1 in the testbench's cases, and the result_peak unit is
 not part of the sign-off command's mutant check (verification plan, section
 8). DRC ran on the deck's own sample of windows, and LVS traces metal to the
-cell pins without device extraction. The change was not tried with laypnr's
-own change commands.
+cell pins without device extraction. The router's own change commands were not
+tried (tools/README.rst).
