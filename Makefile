@@ -45,17 +45,13 @@ equiv:           $(REPORTS)/equiv.rpt
 ci:
 	bash scripts/ci.sh
 
-# Reference model: the diagonal load, and the committed vectors (the
-# release's cases and the change's peaks) against a fresh run of their
-# generator
-model-check: eco-src
+# Reference model: the diagonal load, and the committed vectors against a fresh
+# run of their generator
+model-check:
 	python3 model/check_diagonal_load.py
 	rm -rf $(BUILD)/cases
 	python3 model/gen_cases.py --out $(BUILD)/cases > /dev/null
 	diff -r -q tests/cases $(BUILD)/cases
-	rm -rf $(BUILD)/peaks
-	python3 model/gen_cases.py --peaks --out $(BUILD)/peaks > /dev/null
-	diff -r -q $(ECO_SRC)/tests/cases/peaks $(BUILD)/peaks
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -442,12 +438,10 @@ ir-placed: $(PLACED_DEF)
 
 # Five worst setup and hold paths of each mode at SS and FF, from the sign-off
 # run's timing reports
-WORST_PATHS ?= $(REPORTS)/worst_paths.rpt
-
 worst-paths:
-	@mkdir -p $(dir $(WORST_PATHS))
-	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/timing > $(WORST_PATHS)
-	@cat $(WORST_PATHS)
+	@mkdir -p $(REPORTS)
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/timing > $(REPORTS)/worst_paths.rpt
+	@cat $(REPORTS)/worst_paths.rpt
 
 # Every own check runs, and a miss fails the target after all have run.
 own-checks:
@@ -460,24 +454,19 @@ own-checks:
 # ------------------------------------------------------------------------------
 # Sign-off: every stage to GDS and views, the sign-off command, the own checks
 # ------------------------------------------------------------------------------
-# Release 1.1 is built and signed off first, then the change on its routed
-# database, each with its own configuration and its own checks.
-SIGNOFF_OUT     ?= build/signoff/$(DESIGN)
-ECO_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_eco1
-SIGNOFF_CORES   ?= 8
-SIGNOFF_FLAGS   ?=
+# Release 1.1 first, then the release 1.2 change on its routed database
+# (eco-signoff, eco/eco.mk).
+SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
+SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 
-signoff: final views eco eco-views eco-picture
+signoff: final views
 	@status=0; \
 	$(MAKE) --no-print-directory power-feed-check || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-power-feed-check || status=1; \
-	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory worst-paths SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) WORST_PATHS=build/eco/reports/worst_paths.rpt \
-	    || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -305,3 +305,31 @@ $(ECO_REPORTS)/eco_paths.rpt: $(ECO_RESULTS)/6_final.gds flow/report_eco_paths.t
 	   echo; echo "mode shift"; cat $@_shift_slow; tail -n +2 $@_shift_fast; } > $@
 	@rm $@_func_slow $@_func_fast $@_shift_slow $@_shift_fast
 	@cat $@
+
+# ------------------------------------------------------------------------------
+# Peaks of the change's cases, and its sign-off
+# ------------------------------------------------------------------------------
+# The test patch carries the peaks that the model gives, which are written
+# again and compared, as make model-check does for release 1.1's cases.
+.PHONY: eco-model-check eco-worst-paths eco-signoff
+
+eco-model-check: eco-src
+	rm -rf $(ECO_BUILD)/peaks
+	python3 model/gen_cases.py --peaks --out $(ECO_BUILD)/peaks > /dev/null
+	diff -r -q $(ECO_SRC)/tests/cases/peaks $(ECO_BUILD)/peaks
+
+ECO_SIGNOFF_OUT ?= build/signoff/$(ECO)
+
+eco-worst-paths:
+	@mkdir -p $(ECO_REPORTS)
+	python3 scripts/worst_paths.py $(ECO_SIGNOFF_OUT)/timing > $(ECO_REPORTS)/worst_paths.rpt
+	@cat $(ECO_REPORTS)/worst_paths.rpt
+
+# Run by make signoff after release 1.1's sign-off, with its SIGNOFF_FLAGS
+eco-signoff: eco eco-views eco-picture
+	@status=0; \
+	$(MAKE) --no-print-directory eco-power-feed-check || status=1; \
+	signoff run signoff/$(ECO).toml -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-worst-paths || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status

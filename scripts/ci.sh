@@ -65,7 +65,7 @@ change() {
     signoff run "${ECO_CONFIG}" --only lock,design,bench -j "${CORES}" --out "${CI_DIR}/change"
 }
 
-step model       make model-check
+step model       make model-check eco-model-check
 step units       make unit-check
 step change-units make eco-unit-check
 step synthesis   make synth

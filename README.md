@@ -146,6 +146,8 @@ Debian packages it needs and calls it.
 | `make clock-trace` | stages of the latest clk_core clock path at SS and FF |
 | `make equiv`, `make early` | equivalence of the placed netlist, placed DEF for the early run |
 | `make eco-unit-check` | unit comparisons on the patched RTL, RESULT_PEAK against RESULT_DELAY at every clk_core edge |
+| `make eco-model-check` | the change's peaks, written again by the model and compared with the test patch's copy |
+| `make eco-signoff` | the change's part of `make signoff`: its build, views, sign-off run, worst paths and own checks |
 | `make ci` | the checks of every landing |
 
 Each stage runs again only when the content of its inputs changes. `build/`
