@@ -15,7 +15,7 @@ it. The ports and registers are specified in the Okenite-DPD ports and
 register map, and the design, floorplan and clocking in the Okenite-DPD block
 specification.
 
-The views of release 1.2 (commit 7bd3ffe) describe the die of release 1.1
+The views of release 1.2 (commit ac77be2) describe the die of release 1.1
 (commit ccc3242), 179.874 x 150.660 um, 27,099.8 um2, with the register
 RESULT_PEAK added by a change on release 1.1's routed database. The change
 moves no cell of release 1.1 and keeps its ports, pins, pin order and
@@ -303,7 +303,7 @@ while scan_en is 0.
 The clock figures of clk_core by region are given in the following table,
 from the routed database and extracted parasitics of the release 1.1 run
 (runs/signoff_release_1_1.rst, run 16, commit ccc3242, make clock-targets).
-Release 1.2's run (runs/eco_release_1_2.rst, run 18, commit 7bd3ffe, make
+Release 1.2's run (runs/eco_release_1_2.rst, run 19, commit ac77be2, make
 eco-clock-targets) gives the same figures, with the new flop on the leaf of
 RESULT_DELAY's flops. Each
 figure carries the 5% early and late derates of the constraints. The trunk is

@@ -2060,7 +2060,7 @@ nets (84 new, 110 whose pins change), and up to 24 more for hold buffers,
 218 in all. No start cell is resized, moved or removed. The change's goals
 in its sign-off configuration are one and a half times these estimates:
 cells_added at most 144 and nets_rerouted at most 327. The sign-off run of
-release 1.2 (run 18) measured 84 cells added, none resized, moved or
+release 1.2 (runs 18 and 19) measured 84 cells added, none resized, moved or
 removed, and 200 nets rerouted, because the routed repair added no hold
 buffer and the router rerouted six nets beside the changed ones.
 

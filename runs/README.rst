@@ -37,6 +37,7 @@ Run    Record                    Stage       WNS (ps)   TNS (ps)  Hold    Overfl
 16     signoff_release_1_1.rst   sign-off    +26.1      0         +15.5   3          0      9,551        1.53 / 1.56%
 17     eco_release_1_2.rst 2     sign-off    +26.1      0         +15.5   n/a        0      9,559        1.53 / 1.56%
 18     eco_release_1_2.rst 3     sign-off    +26.1      0         +15.5   n/a        0      9,559        1.53 / 1.56%
+19     eco_release_1_2.rst 3     sign-off    +26.1      0         +15.5   n/a        0      9,559        1.53 / 1.56%
 =====  ========================  ==========  =========  ========  ======  =========  =====  ===========  ==============
 
 Run 1 is the sizing synthesis that set FIT_COLUMNS. Run 2 is the first
@@ -66,11 +67,13 @@ a scan input, run 15 was the release candidate, whose scan inputs held only
 commit, which ended SIGNOFF OPEN with only the release's die goal open and
 wrote runs/signoff.csv. Their overflow is the route stage's global route,
 nine, one and three gcell edges one track over, which detailed routing
-cleared. Runs 17 and 18 are the release 1.2 change on release 1.1's routed
+cleared. Runs 17 to 19 are the release 1.2 change on release 1.1's routed
 database: run 17 its development, judged by the sign-off command's checks in
-groups, and run 18 make signoff on a clean checkout of commit 7bd3ffe, which
+groups, run 18 make signoff on a clean checkout of commit 7bd3ffe, which
 signed off release 1.1 (OPEN on its die goal alone) and the change (SIGNOFF
-PASS) and wrote the change's rows of runs/signoff.csv. The change routes its
+PASS) and wrote the change's rows of runs/signoff.csv, and run 19 the same on
+the release commit ac77be2, with the same layout and figures and the release
+bars. The change routes its
 nets incrementally, so no overflow is reported.
 
 2. Other records

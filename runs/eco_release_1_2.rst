@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ===============================================
-Runs 17 and 18: RESULT_PEAK on release 1.1
+Runs 17 to 19: RESULT_PEAK on release 1.1
 ===============================================
 
 Release 1.2 adds RESULT_PEAK at 0x0050 as a change on release 1.1's routed
@@ -11,7 +11,8 @@ database (Okenite-DPD block specification, section 17). Run 17 is the
 development of the change on a rebuilt release 1.1, judged by the sign-off
 command's checks run in groups. Run 18 is ``make signoff
 SIGNOFF_FLAGS=--record`` on a clean checkout of commit 7bd3ffe, which builds
-release 1.1 and then the change, and signs off both.
+release 1.1 and then the change, and signs off both. Run 19 is the same on
+the release commit ac77be2, followed by the release bars.
 
 1. The change
 =============
@@ -96,8 +97,8 @@ cleared by a round start failed four testbench runs:
     fail run/test=reset_obs: BENCH FAIL   33704.5 ns: RESULT_PEAK after TRAIN_START of the round cut in stage 4: register 0x0050 reads 0x0005659a, expected 0x00000000
     fail run/test=rounds: BENCH FAIL   63462.5 ns: RESULT_PEAK after TRAIN_START of round 2: register 0x0050 reads 0x00057d20, expected 0x00000000
 
-3. Sign-off run (run 18)
-========================
+3. Sign-off runs (runs 18 and 19)
+=================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of 7bd3ffe
 with an empty build folder, beside the locked limits, and took 68 minutes on
@@ -117,7 +118,7 @@ chains, the four-state reset on the RTL and the synthesized and final
 netlists, the SLVT share, the clock targets by region in both modes at SS
 and FF, the unit comparisons (7 of 7, and 16 of 16 on the patched RTL with
 the result_peak unit), and the feed point check. The check lines of both
-runs are in excerpts/signoff_release_1_2.txt, the worst paths of the change
+configurations, from run 19, are in excerpts/signoff_release_1_2.txt, the worst paths of the change
 in excerpts/worst_paths_1_2.txt and its clock regions in
 excerpts/clock_regions_1_2.txt. The main figures of the two layouts are
 given in the following table.
@@ -142,6 +143,21 @@ Mutants caught                 27 of 30, 18 of 20 (26 and 16 by the      27 of 3
 Faults                         2 of 2 caught                             none listed
 =============================  ========================================  ========================================
 
+Commit ac77be2 then moved the change's model check, worst paths and
+sign-off call from the Makefile into eco/eco.mk, so that the Makefile differs
+from release 1.1's only by the include and one call. Run 19, ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of ac77be2, took 70 minutes and
+ended as run 18 did, with every own check passed:
+
+::
+
+    SIGNOFF OPEN okenite_dpd (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS okenite_dpd_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Its final DEF of the change is byte for byte run 18's, and its record left
+runs/signoff.csv unchanged, so the figures of this section hold for both
+runs.
+
 The new paths of the change were timed on run 18's final database and
 extraction by make eco-paths, one corner a session. Their worst slacks are
 given in the following table (ps), with the whole table in
@@ -164,21 +180,24 @@ flag scan output       806.6       82.3       887.5       33.2
 4. Release bars
 ===============
 
-``signoff run signoff/okenite_dpd_eco1.toml --release`` ran on run 18's
-build, on the tree of commit 8fd775e (7bd3ffe with run 18's
-runs/signoff.csv), and took 35 minutes. It ended:
+The release bars first ran on run 18's build, on the tree of commit 8fd775e
+(7bd3ffe with run 18's runs/signoff.csv), and took 35 minutes. They ran
+again on run 19's build, on the release commit ac77be2, for 35 minutes, and
+ended the same, with SIGNOFF PASS, 31 checks passed and the record 18 of 18.
+The second run ended:
 
 ::
 
-    PASS  mutants      2 of 2 items passed, 1796 s
-    PASS  faults       2 of 2 items passed, 336 s
+    PASS  mutants      2 of 2 items passed, 1653 s
+    PASS  faults       2 of 2 items passed, 288 s
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS okenite_dpd_eco1: 31 passed; not applicable: antenna, rebuilt, levels
 
 At the bars the mutant check counts the design's own testbench alone: 26 of
-30 and 16 of 20, exactly at the bars of 85% and 70% for the first. Coverage
-is 97.8% of lines and 96.3% of branches. Every figure of run 18 lies within
-2% of runs/signoff.csv. The check lines are in
+30 (86.7% against a bar of 85%, the least count that passes) and 16 of 20
+(80% against 70%). Coverage
+is 97.8% of lines and 96.3% of branches. Every figure of runs 18 and 19 lies within
+2% of runs/signoff.csv. The check lines of the second run are in
 excerpts/signoff_release_bars_1_2.txt. Release 1.1's configuration was not
 run at the bars: its own die goal stays open, and nothing may be open there.
 

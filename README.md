@@ -21,7 +21,7 @@ Release 1.2 adds 84 cells to it, shown in `runs/images/eco1_cells_run18.png`.
 
 ## Status
 
-Release 1.2 is commit `7bd3ffe`. It adds the read-only register RESULT_PEAK
+Release 1.2 is commit `ac77be2`. It adds the read-only register RESULT_PEAK
 at 0x0050, which holds the peak metric of the last round's delay search, so
 that software can set ENERGY_FLOOR from it (ports and register map,
 sections 7.1 and 7.6). It is made as a change on release 1.1's routed
@@ -31,15 +31,17 @@ changes are patches in `eco/` that make applies to a copy, and the change
 script adds 84 cells, and moves, removes and resizes none (block
 specification, section 17).
 
-`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of `7bd3ffe`,
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of `ac77be2`,
 with an empty `build/` and the locked limits compared, ended SIGNOFF PASS
 for the change's configuration (`signoff/okenite_dpd_eco1.toml`, 30 checks
 passed, the two faults of the change caught) and SIGNOFF OPEN for release
 1.1's configuration on its own die goal alone, as in release 1.1. Every own
-check passed on both layouts (run 18 in `runs/`). That run wrote
-`runs/signoff.csv`, committed at `8fd775e`. The release bars on the change (`signoff run
-signoff/okenite_dpd_eco1.toml --release`) on the same build, on the tree of
-`8fd775e`, ended SIGNOFF PASS with 31 checks passed, the record check among
+check passed on both layouts (run 19 in `runs/`). Its figures equal those
+of run 18 on `7bd3ffe`, whose record in `runs/signoff.csv` it matched, and
+its final layout is the same file; `ac77be2` only moved the change's make
+rules into `eco/eco.mk`. The release bars on the change (`signoff run
+signoff/okenite_dpd_eco1.toml --release`) on the same build, on `ac77be2`,
+ended SIGNOFF PASS with 31 checks passed, the record check among
 them. Release 1.2 is therefore signed off. Release 1.1's configuration stays
 open on that goal, so its bars would fail.
 
@@ -51,11 +53,11 @@ release is also rebuilt from its own commit, with `git checkout ccc3242` or
 `git checkout 40bf916` and `make signoff` with an empty `build/`.
 
 The differences between releases 1.1 and 1.2 are given in the following
-table, both from run 18.
+table, both from run 19.
 
 | Figure | Release 1.1 (`okenite_dpd`) | Release 1.2 (`okenite_dpd_eco1`) |
 |---|---|---|
-| Registers | 19 | 20 (RESULT_PEAK at 0x0050) |
+| Registers in the map | 17 | 18 (RESULT_PEAK at 0x0050) |
 | Placed cells, final | 66,664 | 66,748 (84 added, 0 moved, removed or resized) |
 | Nets rerouted by the change | n/a | 200 (goal 327) |
 | Cell area | 9,550.9 um2 | 9,558.7 um2 |
@@ -66,7 +68,7 @@ table, both from run 18.
 | Scan chains | 13 on clk_core of 713 and 714 flops | chain 6 grows from 713 to 714 |
 
 The following table gives the targets against the measured results of
-release 1.2, all from run 18 on commit `7bd3ffe`.
+release 1.2, all from run 19 on commit `ac77be2`.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
