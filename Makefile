@@ -41,16 +41,28 @@ picture:         $(PICTURE)
 check-floorplan: $(REPORTS)/check_floorplan.rpt
 equiv:           $(REPORTS)/equiv.rpt
 
+# The testbench reads its case files and peak data from this folder (its
+# CASE_FOLDER), which holds a copy of tests/cases. The copy is made again
+# whenever its content differs.
+BENCH_CASES = build/eco/src/tests/cases
+
+.PHONY: bench-cases
+bench-cases:
+	@diff -r -q tests/cases $(BENCH_CASES) > /dev/null 2>&1 \
+	    || { rm -rf $(BENCH_CASES) && mkdir -p $(dir $(BENCH_CASES)) && cp -r tests/cases $(BENCH_CASES); }
+	@diff -r -q tests/cases $(BENCH_CASES) && echo "bench cases: $(BENCH_CASES) equals tests/cases"
+
 # Checks of every landing, counted one by one
 ci:
 	bash scripts/ci.sh
 
-# Reference model: the diagonal load, and the committed vectors against a fresh
-# run of their generator
+# Reference model: the diagonal load, and the committed vectors and peak data
+# against a fresh run of their generator
 model-check:
 	python3 model/check_diagonal_load.py
 	rm -rf $(BUILD)/cases
 	python3 model/gen_cases.py --out $(BUILD)/cases > /dev/null
+	python3 model/gen_cases.py --peaks --out $(BUILD)/cases/peaks > /dev/null
 	diff -r -q tests/cases $(BUILD)/cases
 
 # ------------------------------------------------------------------------------
@@ -454,22 +466,14 @@ own-checks:
 # ------------------------------------------------------------------------------
 # Sign-off: every stage to GDS and views, the sign-off command, the own checks
 # ------------------------------------------------------------------------------
-# Release 1.1 first, then the release 1.2 change on its routed database
-# (eco-signoff, eco/eco.mk).
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
-signoff: final views
+signoff: final views bench-cases
 	@status=0; \
 	$(MAKE) --no-print-directory power-feed-check || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
-
-# ------------------------------------------------------------------------------
-# Release 1.2: the engineering change on the routed release 1.1
-# ------------------------------------------------------------------------------
-include eco/eco.mk

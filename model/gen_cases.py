@@ -19,9 +19,9 @@ first table variant, lag count, first lag} in word 0, {exponent, code, gain}
 for each lag from word 1, the offset of the equation words in word 14 and of
 the captures in word 15.
 
-With --peaks the generator writes the peak data of release 1.2 instead, a
-file RUN.hex for every run, which eco/tests.patch adds as tests/cases/peaks
-and the patched testbench reads to check RESULT_PEAK. The file is one array
+With --peaks the generator writes the peak data instead, a file RUN.hex for
+every run, committed as tests/cases/peaks, which the testbench reads to check
+RESULT_PEAK. The file is one array
 of 64-bit words. Word 0
 is PEAK_TAG, and word 1 holds {lags a round, round count} in bits 47:32 and
 31:0. Each round block of the case file then has PEAK_LAGS words, in the
@@ -676,7 +676,7 @@ RUNS = (case_workload, case_reset_core, case_reset_dac, case_reset_axi, case_res
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", default=os.path.join(HERE, "..", "tests", "cases"))
-    parser.add_argument("--peaks", action="store_true", help="write the peak data of release 1.2 instead")
+    parser.add_argument("--peaks", action="store_true", help="write the peak data of RESULT_PEAK instead")
     parser.add_argument("runs", nargs="*", help="run names (default: all)")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)

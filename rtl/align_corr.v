@@ -12,6 +12,7 @@ module align_corr (
     output reg  [9:0]  search_lag,
     output reg         search_end_lag,
     output reg         search_low_energy,
+    output wire [29:0] search_peak,
 
     output reg         align_tx_rd_en,
     output reg  [8:0]  align_tx_rd_addr,
@@ -289,19 +290,27 @@ module align_corr (
             square_valid <= 1'b0;
             metric_valid <= 1'b0;
             final_compare <= 1'b0;
-            best_metric <= 30'd0;
-            best_index <= 5'd0;
         end else begin
             part_valid <= abs_valid;
             square_valid <= part_valid;
             metric_valid <= square_valid;
             final_compare <= metric_valid & (metric_index == 5'd31);
-            if (metric_valid & (metric > best_metric)) begin
-                best_metric <= metric;
-                best_index <= metric_index;
-            end
         end
     end
+
+    // The peak is cleared as a search starts, not while idle, so it is
+    // still there for RESULT_PEAK after the search.
+    always @(posedge clk) begin
+        if (rst | ((state == ST_IDLE) & search_run)) begin
+            best_metric <= 30'd0;
+            best_index <= 5'd0;
+        end else if (metric_valid & (metric > best_metric)) begin
+            best_metric <= metric;
+            best_index <= metric_index;
+        end
+    end
+
+    assign search_peak = best_metric;
 
     always @(posedge clk) begin
         part_index <= abs_index;

@@ -62,7 +62,7 @@ module cfg_axi (
     function [1:0] address_kind;
         input [15:2] address;
         begin
-            if (address[15:7] == 9'd0 && (address[6:2] <= 5'd12 || address[6:4] == 3'b100)) begin
+            if (address[15:7] == 9'd0 && (address[6:2] <= 5'd12 || address[6:4] == 3'b100 || address[6:2] == 5'd20)) begin
                 address_kind = KIND_REG;
             end else if (address[15:12] >= 4'h1 && address[15:12] <= 4'h3) begin
                 address_kind = KIND_WINDOW;

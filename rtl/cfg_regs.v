@@ -30,6 +30,7 @@ module cfg_regs #(
     input  wire [31:0] res_gain,
     input  wire [5:0]  res_exponent,
     input  wire [31:0] res_cycles,
+    input  wire [29:0] res_peak,
     input  wire [7:0]  event_hold,
 
     // reset views
@@ -72,6 +73,7 @@ module cfg_regs #(
     localparam [4:0] ADDR_RESULT_GAIN     = 5'd17;
     localparam [4:0] ADDR_RESULT_EXPONENT = 5'd18;
     localparam [4:0] ADDR_ROUND_CYCLES    = 5'd19;
+    localparam [4:0] ADDR_RESULT_PEAK     = 5'd20;
 
     localparam [31:0] ID_VALUE        = 32'h4F4B4431;
     localparam [3:0]  CODE_CORE_RESET = 4'd3;
@@ -252,6 +254,7 @@ module cfg_regs #(
             ADDR_RESULT_GAIN:     rd_data = res_gain;
             ADDR_RESULT_EXPONENT: rd_data = {26'd0, res_exponent};
             ADDR_ROUND_CYCLES:    rd_data = res_cycles;
+            ADDR_RESULT_PEAK:     rd_data = {2'd0, res_peak};
             default:              rd_data = 32'd0;
         endcase
     end

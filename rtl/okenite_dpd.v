@@ -210,6 +210,7 @@ module okenite_dpd #(
     wire [31:0] res_gain;
     wire [5:0]  res_exponent;
     wire [31:0] res_cycles;
+    wire [29:0] res_peak;
 
     cfg_regs u_cfg_regs (
         .clk                 (clk_axi),
@@ -231,6 +232,7 @@ module okenite_dpd #(
         .res_gain            (res_gain),
         .res_exponent        (res_exponent),
         .res_cycles          (res_cycles),
+        .res_peak            (res_peak),
         .event_hold          (event_hold),
         .core_rst_in_axi     (core_rst_in_axi),
         .dac_rst_in_axi      (dac_rst_in_axi),
@@ -619,6 +621,7 @@ module okenite_dpd #(
     wire [9:0]  search_lag;
     wire        search_end_lag;
     wire        search_low_energy;
+    wire [29:0] search_peak;
     wire        gain_start;
     wire [9:0]  gain_lag;
     wire        gain_done;
@@ -667,6 +670,7 @@ module okenite_dpd #(
         .search_lag          (search_lag),
         .search_end_lag      (search_end_lag),
         .search_low_energy   (search_low_energy),
+        .search_peak         (search_peak),
         .gain_start          (gain_start),
         .gain_lag            (gain_lag),
         .gain_done           (gain_done),
@@ -695,7 +699,8 @@ module okenite_dpd #(
         .res_delay           (res_delay),
         .res_gain            (res_gain),
         .res_exponent        (res_exponent),
-        .res_cycles          (res_cycles)
+        .res_cycles          (res_cycles),
+        .res_peak            (res_peak)
     );
 
     // ------------------------------------------------------------------------
@@ -788,6 +793,7 @@ module okenite_dpd #(
         .search_lag          (search_lag),
         .search_end_lag      (search_end_lag),
         .search_low_energy   (search_low_energy),
+        .search_peak         (search_peak),
         .align_tx_rd_en      (align_tx_rd_en),
         .align_tx_rd_addr    (align_tx_rd_addr),
         .align_tx_rd_data    (align_tx_rd_data),

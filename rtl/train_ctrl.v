@@ -37,6 +37,7 @@ module train_ctrl (
     input  wire [9:0]  search_lag,
     input  wire        search_end_lag,
     input  wire        search_low_energy,
+    input  wire [29:0] search_peak,
 
     output reg         gain_start,
     output reg  [9:0]  gain_lag,
@@ -68,7 +69,8 @@ module train_ctrl (
     output reg  [9:0]  res_delay,
     output reg  [31:0] res_gain,
     output reg  [5:0]  res_exponent,
-    output reg  [31:0] res_cycles
+    output reg  [31:0] res_cycles,
+    output wire [29:0] res_peak
 );
 
     // ------------------------------------------------------------------------
@@ -376,6 +378,25 @@ module train_ctrl (
             end
         end
     end
+
+    // Loaded and cleared by the statements that load and clear res_delay,
+    // in the same order.
+    reg res_peak_valid;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            res_peak_valid <= 1'b0;
+        end else begin
+            if (accept) begin
+                res_peak_valid <= 1'b0;
+            end
+            if ((round_stage == STAGE_SEARCH) & launched & search_done) begin
+                res_peak_valid <= 1'b1;
+            end
+        end
+    end
+
+    assign res_peak = res_peak_valid ? search_peak : 30'd0;
 
     // ------------------------------------------------------------------------
     // Round cycle count

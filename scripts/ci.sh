@@ -9,7 +9,6 @@ export TMPDIR=/tmp
 export QT_QPA_PLATFORM=offscreen
 
 CONFIG=signoff/okenite_dpd.toml
-ECO_CONFIG=signoff/okenite_dpd_eco1.toml
 PLACED_DEF=build/flow/okenite_dpd_placed.def
 CI_DIR=build/ci
 CORES=4
@@ -39,9 +38,11 @@ mkdir -p "${CI_DIR}"
 # Checks
 # ------------------------------------------------------------------------------
 
-# The function checks read only the sources, so they run beside synthesis and
+# The function checks read only the sources (and the bench's copy of the case
+# files, make bench-cases), so they run beside synthesis and
 # placement. The early checks wait for them, so that no two sign-off runs
 # share the machine.
+make bench-cases
 signoff run "${CONFIG}" --only lock,design,bench,coverage,mutants -j "${CORES}" --out "${CI_DIR}/function" \
     > "${CI_DIR}/function.log" 2>&1 &
 function_pid=$!
@@ -58,23 +59,14 @@ early() {
     signoff run "${CONFIG}" --early "${PLACED_DEF}" -j "${CORES}" --out "${CI_DIR}/early"
 }
 
-# The release 1.2 change: its patched copy of the sources, run after the
-# release's own function checks
-change() {
-    make eco-src
-    signoff run "${ECO_CONFIG}" --only lock,design,bench -j "${CORES}" --out "${CI_DIR}/change"
-}
-
-step model       make model-check eco-model-check
+step model       make model-check
 step units       make unit-check
-step change-units make eco-unit-check
 step synthesis   make synth
 step placement   make place
 step equivalence make equiv
 step function    function_checks
 step early       early
 step floorplan   make check-floorplan
-step change      change
 
 if [ "${failed}" -ne 0 ]; then
     echo "failed: ${failures[*]}"

@@ -52,6 +52,21 @@ files    = ["tb/okenite_dpd_tb.sv", "tb/okenite_dpd_enable_tb.sv"]
 plusargs = ["+test=workload", "+test=reset_core", "+test=reset_dac", "+test=reset_axi", "+test=reset_obs", "+test=axi_windows", "+test=fail_silent", "+test=fail_zero", "+test=fail_range", "+test=full_scale", "+test=framing", "+test=rounds"]
 
 # ------------------------------------------------------------------------------
+# Faults of RESULT_PEAK
+# ------------------------------------------------------------------------------
+# A read in clk_axi sees a load one clk_core cycle late at only one phase, so
+# that fault is caught by the result_peak unit, which compares RESULT_PEAK
+# with RESULT_DELAY at every clk_core edge.
+[[fault]]
+patch = "tests/faults/peak_no_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch   = "tests/faults/peak_load_late.patch"
+command = "make unit-check UNIT_ARGS=--unit=result_peak"
+says    = "FAIL  result_peak/"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 

@@ -28,8 +28,9 @@ UNITS = [
     ("result_peak", "result_peak_tb", ["tb/okenite_dpd_tb.sv"], None, BLOCK_MODELS),
 ]
 
-# The release's own units. result_peak needs the patched copy of release 1.2.
-RELEASE_UNITS = ["tx_path", "capture_search", "fit_side"]
+# The release's own units: result_peak compares RESULT_PEAK with RESULT_DELAY
+# at every clk_core edge in the whole block.
+RELEASE_UNITS = ["tx_path", "capture_search", "fit_side", "result_peak"]
 
 
 def vector_cases(unit, folder, corrupt):
@@ -73,7 +74,7 @@ def main():
     parser.add_argument("--corrupt", action="store_true", help="change one expected value of every case")
     parser.add_argument("--timeout", type=int, default=300, help="seconds a run")
     parser.add_argument("--source", default=str(ROOT),
-                        help="tree whose rtl/ and tb/ are simulated, such as the patched copy build/eco/src")
+                        help="tree whose rtl/ and tb/ are simulated (default: the project)")
     parser.add_argument("--unit", action="append", choices=[unit[0] for unit in UNITS],
                         help="unit to run, repeated (default: %s)" % ", ".join(RELEASE_UNITS))
     args = parser.parse_args()
