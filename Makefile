@@ -81,7 +81,8 @@ endef
 
 FLOORPLAN_SCRIPTS = flow/config.mk flow/set_rc.tcl flow/floorplan.tcl flow/macros.tcl \
                     flow/scan_swap.tcl flow/pdn.tcl flow/check_grid.tcl
-PLACE_SCRIPTS     = flow/config.mk flow/set_rc.tcl flow/pins.tcl flow/scan_stitch.tcl flow/port_buffers.tcl
+PLACE_SCRIPTS     = flow/config.mk flow/set_rc.tcl flow/pins.tcl flow/release_1_2_floorplan.def \
+                    flow/scan_stitch.tcl flow/port_buffers.tcl
 CTS_SCRIPTS       = flow/config.mk flow/set_rc.tcl flow/clock_prep.tcl flow/post_cts.tcl $(SDC_FUNC)
 ROUTE_SCRIPTS     = flow/config.mk flow/set_rc.tcl $(ROUTE_HOOKS)
 FINAL_SCRIPTS     = flow/config.mk flow/set_rc.tcl

@@ -76,7 +76,10 @@ export POST_PDN_TCL        = $(FLOW_DIR)/check_grid.tcl
 # ------------------------------------------------------------------------------
 # Regions get no guides, because the placer takes every region, suggested
 # ones too, as a fence (GPL-0301). They follow from the SRAM and pin positions.
+# The pins are the chip floorplan's: release 1.2's, written from its final
+# layout by scripts/floorplan_def.py.
 export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
+export PIN_FLOORPLAN_DEF      = $(FLOW_DIR)/release_1_2_floorplan.def
 export IO_PLACER_H            = M4
 export IO_PLACER_V            = M5
 export PLACE_DENSITY          = 0.62
