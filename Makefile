@@ -82,7 +82,7 @@ endef
 FLOORPLAN_SCRIPTS = flow/config.mk flow/set_rc.tcl flow/floorplan.tcl flow/macros.tcl \
                     flow/scan_swap.tcl flow/pdn.tcl flow/check_grid.tcl
 PLACE_SCRIPTS     = flow/config.mk flow/set_rc.tcl flow/pins.tcl flow/release_1_2_floorplan.def \
-                    flow/scan_stitch.tcl flow/port_buffers.tcl
+                    flow/scan_stitch.tcl flow/spares.tcl scripts/spare_plan.py flow/port_buffers.tcl
 CTS_SCRIPTS       = flow/config.mk flow/set_rc.tcl flow/clock_prep.tcl flow/post_cts.tcl $(SDC_FUNC)
 ROUTE_SCRIPTS     = flow/config.mk flow/set_rc.tcl $(ROUTE_HOOKS)
 FINAL_SCRIPTS     = flow/config.mk flow/set_rc.tcl
@@ -292,11 +292,19 @@ ASAP7_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 CHECK_LEFS    = $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(foreach m,fakeram_256x64 fakeram7_128x64 fakeram7_64x28,$(ASAP7_LEF_DIR)/$(m).lef)
 
-$(REPORTS)/check_floorplan.rpt: $(FLOORPLAN_DEF) $(PLACED_DEF) scripts/check_floorplan.py flow/config.mk
+SPARE_LISTING = $(ORFS_RESULTS)/spares.tsv
+
+# The spares of the placed design are held to their plan with the floorplan.
+$(REPORTS)/check_floorplan.rpt: $(FLOORPLAN_DEF) $(PLACED_DEF) scripts/check_floorplan.py scripts/check_spares.py \
+                                scripts/spare_plan.py flow/config.mk
 	@mkdir -p $(REPORTS)
-	@python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) \
-	    --placed $(PLACED_DEF) --lef $(CHECK_LEFS) --report $@.new
-	@mv $@.new $@
+	@status=0; \
+	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) \
+	    --placed $(PLACED_DEF) --lef $(CHECK_LEFS) --report $@.floorplan || status=1; \
+	python3 scripts/check_spares.py --def $(PLACED_DEF) --listing $(SPARE_LISTING) --lef $(CHECK_LEFS) \
+	    --report $@.spares || status=1; \
+	cat $@.floorplan $@.spares > $@.new; rm -f $@.floorplan $@.spares; \
+	if [ $$status -eq 0 ]; then mv $@.new $@; else echo "floorplan check: FAILED"; exit 1; fi
 
 # The README's copies, reduced to 800 pixels and 64 colours
 doc-picture: $(PICTURE) $(ROUTE_PICTURE)
@@ -340,7 +348,7 @@ SIM_MODELS    = $(sort $(wildcard tb/models/*.v))
 FINAL_NETLIST = $(ORFS_RESULTS)/6_final.v
 SCAN_REPORT   = $(ORFS_REPORTS)/scan_chains.rpt
 
-.PHONY: scan-shift reset-x reset-x-rtl reset-x-synth reset-x-final slvt-share clock-targets own-checks signoff \
+.PHONY: scan-shift reset-x reset-x-rtl reset-x-synth reset-x-final slvt-share spare-check spare-list clock-targets own-checks signoff \
         power-feed power-feed-check ir-levels ir-placed worst-paths clock-trace
 
 scan-shift: final
@@ -360,6 +368,17 @@ reset-x-synth: synth
 reset-x-final: final
 	python3 scripts/reset_x_sim.py --netlist $(FINAL_NETLIST) --kit $(CELL_MODELS) --models $(SIM_MODELS) \
 	    --work $(CHECK_DIR)/reset_x_final --simulator "$(CHECK_SIM)" --report $(REPORTS)/reset_x_final.rpt
+
+# Spares of the final layout against their plan
+spare-check: final
+	python3 scripts/check_spares.py --def $(FINAL_DEF) --listing $(SPARE_LISTING) --lef $(CHECK_LEFS) \
+	    --report $(REPORTS)/spare_check.rpt
+
+# The spare and tie cells of the final layout as a table for the integration
+# notes (doc/spare_cells.csv is generated here)
+spare-list: final
+	python3 scripts/check_spares.py --def $(FINAL_DEF) --listing $(SPARE_LISTING) --lef $(CHECK_LEFS) \
+	    --csv doc/spare_cells.csv > /dev/null
 
 slvt-share: final
 	python3 scripts/slvt_share.py --def $(FINAL_DEF) --lef $(CHECK_LEFS) --report $(REPORTS)/slvt_share.rpt
@@ -459,7 +478,7 @@ worst-paths:
 # Every own check runs, and a miss fails the target after all have run.
 own-checks:
 	@failed=0; \
-	for check in check-floorplan scan-shift reset-x slvt-share clock-targets unit-check; do \
+	for check in check-floorplan spare-check scan-shift reset-x slvt-share clock-targets unit-check; do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAILED"; failed=1; }; \
 	done; \
 	exit $$failed

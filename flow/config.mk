@@ -91,6 +91,14 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS            = clk_core:13 clk_axi:1 clk_dac:1 clk_obs:1
 export SCAN_BAND_UM           = 10.8
 
+# Spare flops stay out of the chains: their clock pins are tied, so they have
+# no clock to be grouped by, and a later change that uses one scans it.
+export SCAN_EXCLUDE           = spare_*
+
+# Spare cell clusters, inserted after global placement and the stitch
+# (doc/plan.rst, section 18)
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/spares.tcl
+
 # ------------------------------------------------------------------------------
 # Clock tree and repair
 # ------------------------------------------------------------------------------

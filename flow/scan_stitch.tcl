@@ -48,6 +48,15 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
+    set spare 0
+    foreach pattern $::env(SCAN_EXCLUDE) {
+        if {[string match $pattern [$inst getName]]} {
+            set spare 1
+        }
+    }
+    if {$spare} {
+        continue
+    }
     set clock_net [[$inst findITerm CLK] getNet]
     set net_name  [$clock_net getName]
     if {![dict exists $port_of_net $net_name]} {

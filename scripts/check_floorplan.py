@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import fnmatch
 import math
 import re
 import sys
@@ -369,7 +370,23 @@ class Netlist:
 def check_chains(report, design, outputs, settings):
     netlist = Netlist(design, outputs)
     plan = dict(entry.split(":") for entry in settings["SCAN_CHAINS"].split())
-    flops = [c["name"] for c in design["components"] if c["master"].startswith("SDFH")]
+
+    # Unused spare flops (clock pin on a tie cell) stay out of scan. A spare
+    # whose clock has been connected is judged like every other flop.
+    excluded = settings.get("SCAN_EXCLUDE", "").split()
+    def unused_spare(name):
+        driver = netlist.driver.get(netlist.net_of.get((name, "CLK")))
+        return (any(fnmatch.fnmatchcase(name, pattern) for pattern in excluded)
+                and driver is not None and netlist.kind(driver[0]) == "TIELO")
+    scan = [c["name"] for c in design["components"] if c["master"].startswith("SDFH")]
+    flops = [name for name in scan if not unused_spare(name)]
+    spares = [name for name in scan if any(fnmatch.fnmatchcase(name, pattern) for pattern in excluded)]
+    floating = [name for name in spares if not unused_spare(name)
+                and netlist.source_port(netlist.net_of.get((name, "CLK"))) is None]
+    report.check("spare flop clocks", not floating,
+                 f"{len(scan) - len(flops)} of {len(spares)} SDFH matching {' '.join(excluded) or 'no pattern'} "
+                 "on a tie cell and left out of the chain checks, the rest on a clock"
+                 + (f", not {', '.join(floating[:3])}" if floating else ""))
     domain = {flop: netlist.source_port(netlist.net_of.get((flop, "CLK"))) for flop in flops}
 
     chains, problems = [], []
@@ -390,9 +407,12 @@ def check_chains(report, design, outputs, settings):
             net = netlist.net_of.get((flop, "QN"))
         chains.append(chain)
 
-        gate = [c for c, pin in netlist.loads.get(net, []) if pin == "A" and netlist.kind(c) == "AND"]
+        # The last flop may also drive functional AND gates: the chain's own
+        # gate is the one enabled by scan_en.
+        gate = [c for c, pin in netlist.loads.get(net, []) if pin == "A" and netlist.kind(c) == "AND"
+                and netlist.source_port(netlist.net_of.get((c, "B"))) == "scan_en"]
         gated_net = netlist.net_of.get((gate[0], "Y")) if gate else None
-        enable = netlist.source_port(netlist.net_of.get((gate[0], "B"))) if gate else None
+        enable = "scan_en" if gate else None
         if not chain or not gate or enable != "scan_en":
             problems.append(f"chain {index} stops after {len(chain)} flops without a scan_en gate")
             continue

@@ -10,8 +10,10 @@ radius of given places.
 
 This is the plan's estimate. It takes cluster points as they fall, moved out
 of macros and halos to the nearest free point, and does not look for free
-sites; the flow's insertion (flow/spares.tcl) does, and scripts/check_spares.py
-measures what it placed.
+sites. With --points it writes the clusters for the flow's insertion
+(flow/spares.tcl), which looks for free sites near each point, one line a
+cluster: name, kind, x and y in um, and the masters of its spare cells.
+scripts/check_spares.py measures what was placed.
 """
 
 import argparse
@@ -139,11 +141,19 @@ def main():
     parser.add_argument("--place", action="append", default=[],
                         help="NAME=PATTERN: cells whose names match, whose mean place is the place")
     parser.add_argument("--radius", type=float, default=30.0)
+    parser.add_argument("--points", help="file to write the clusters to, for the flow")
     args = parser.parse_args()
 
     cells, control, macros, core = read_def(args.def_file)
     general, controls = plan(cells, control, macros, core)
     clusters = [(p, GENERAL) for p in general] + [(p, CONTROL) for p in controls]
+    if args.points:
+        with open(args.points, "w") as out:
+            for prefix, kind, points, contents in (("g", "general", general, GENERAL),
+                                                   ("c", "control", controls, CONTROL)):
+                masters = [m for m, n in contents.items() for _ in range(n)]
+                for index, (x, y) in enumerate(points, 1):
+                    out.write(f"spare_{prefix}{index:02d} {kind} {x:.3f} {y:.3f} {' '.join(masters)}\n")
     count = Counter()
     for _, kind in clusters:
         count.update(kind)

@@ -14,6 +14,16 @@ def   = "build/flow/okenite_dpd_final.def"
 gds   = "build/flow/okenite_dpd_final.gds"
 
 # ------------------------------------------------------------------------------
+# Floorplan of the chip
+# ------------------------------------------------------------------------------
+# The start is release 1.2's floorplan (die, rows and pins), written from its
+# final layout by scripts/floorplan_def.py.
+[frozen]
+start  = "flow/release_1_2_floorplan.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the chip's floorplan keeps release 1.2's outline, ports, pins and pin order; placement and netlist are not kept, because release 1.3 is laid out again from synthesis with RESULT_PEAK in the RTL and with spare cells"
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
