@@ -25,7 +25,7 @@ EQUIV_DIR     = $(BUILD)/equiv
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route final views early picture route-picture doc-picture \
+.PHONY: synth floorplan place cts route final views early picture route-picture doc-picture spare-picture \
         check-floorplan equiv ci model-check FORCE
 .DELETE_ON_ERROR:
 
@@ -305,6 +305,15 @@ $(REPORTS)/check_floorplan.rpt: $(FLOORPLAN_DEF) $(PLACED_DEF) scripts/check_flo
 	    --report $@.spares || status=1; \
 	cat $@.floorplan $@.spares > $@.new; rm -f $@.floorplan $@.spares; \
 	if [ $$status -eq 0 ]; then mv $@.new $@; else echo "floorplan check: FAILED"; exit 1; fi
+
+# The spare and tie cells on the final layout, with their tie nets
+SPARE_PICTURE = $(BUILD)/$(DESIGN)_spares.png
+
+spare-picture: $(SPARE_PICTURE)
+
+$(SPARE_PICTURE): $(FINAL_DEF) scripts/cell_map.py
+	python3 scripts/cell_map.py $(FINAL_DEF) --cells 'spare_*' 'sparetie_*' \
+	    --lef $(foreach m,fakeram_256x64 fakeram7_128x64 fakeram7_64x28,$(ASAP7_LEF_DIR)/$(m).lef) --out $@
 
 # The README's copies, reduced to 800 pixels and 64 colours
 doc-picture: $(PICTURE) $(ROUTE_PICTURE)

@@ -2069,11 +2069,11 @@ buffer and the router rerouted six nets beside the changed ones.
 
 Spare cells in the three places would have made this change metal-only: in
 u_cfg_axi's region, 30 two-input NOR and 30 two-input OR gates (or 30 AO21
-with a positive best_metric), 8 AND4, an AND5, a NOR3, two NOR2, two INV and
-four AND2; beside u_train_ctrl's results, one scan flop and one OAI21; beside
-u_align_corr's peak, an OA21 and an INV. That is 84 cells, about 0.13% of the
-block's cells, and at least the flop would have had to sit on a clk_core leaf
-net already.
+with a positive best_metric), an OR2 for their select, nine AND4, an AND5, a
+NOR3, two NOR2, two INV and four AND2; beside u_train_ctrl's results, one
+scan flop and one OAI21; beside u_align_corr's peak, an OA21 and an INV.
+That is 84 cells, about 0.13% of the block's cells. Release 1.3 adds such
+cells over the whole core (section 18).
 
 18. Spare cells
 ===============
@@ -2083,13 +2083,13 @@ the base layers. Release 1.3 is a new base layout, from synthesis, with
 RESULT_PEAK in the RTL and spare cells spread over the core, so that the next
 change of that kind can be made in the metal and via layers alone. This
 section is the plan of the spare cells. It was written before the scripts
-that insert and measure them, and reviewed before the layout runs (design
-review, section 7).
+that insert and measure them, and the findings of its review (design review,
+section 7) are applied here.
 
 18.1 The worked case
 --------------------
 
-Release 1.2's change (section 17.4) used, in three places:
+Release 1.2's change (section 17.4) used the following cells in three places.
 
 ==================  ===================================================  =====
 Place               Cells                                                Count
@@ -2098,8 +2098,8 @@ Delay search        OA21x2 and INVx1 (the peak clear)                    2
 (best_metric)
 Round controller    SDFHx1 in clk_core (res_peak_valid) with OAI21x1     2
 (results)           at its D
-AXI slave (decode   30 NOR2x1 and 30 OR2x2 (read data), OR2x6 (its       80
-and read data)      select, 30 loads), 8 AND4x1, AND5x1, NOR3x1, two
+AXI slave (decode   30 NOR2x1 and 30 OR2x2 (read data), OR2x6 (their     80
+and read data)      select, 30 loads), 9 AND4x1, AND5x1, NOR3x1, two
                     NOR2x1, two INVx1, four AND2x2
 Total                                                                    84
 ==================  ===================================================  =====
@@ -2114,14 +2114,15 @@ delay. The clusters are built from these.
 18.2 What a cluster holds
 -------------------------
 
-There are two kinds of cluster. A general cluster is laid everywhere; a
+There are two kinds of cluster. A general cluster is laid everywhere, and a
 control cluster also near the configuration registers, the AXI slave, the
 round controller and the state machines. Gates are RVT, the Vt that release
 1.2's change used, because a spare leaks for the life of the part and its
 paths will be short control paths with slack (the change's worst new path
 had 384 ps of setup slack). The flop is SDFHx1_ASAP7_75t_L, the scan twin
 that the scan swap (section 10) gives every LVT DFFHQNx1, so a used spare is
-a flop of the block's own kind.
+a flop of the block's own kind. The contents of each kind are given in the
+following table.
 
 ====================  =======  =======  =========================================
 Master                General  Control  For
@@ -2140,30 +2141,35 @@ AOI22x1_ASAP7_75t_R   1        1        an inverted multiplexer bit
 XOR2x1_ASAP7_75t_R    1        1        a sum or compare bit
 INVx1_ASAP7_75t_R     1        1        an inverse
 BUFx2_ASAP7_75t_R     1        1        a repeater, a fanout or a hold delay
-AND4x1_ASAP7_75t_R             1        a word's address decode
+AND4x1_ASAP7_75t_R             2        a word's address decode
 NOR3x1_ASAP7_75t_R             1        a zero decode
-Spares                16       25
-Inputs                40       64
-TIELOx1_ASAP7_75t_R   5        8        ties, at most 8 inputs each
+Spares                16       26
+Inputs                40       68
+TIELOx1_ASAP7_75t_R   5        9        ties, at most 8 inputs each
 ====================  =======  =======  =========================================
 
 The clusters hold no AND5 (the kit's AND5x1): a decode of more than four
-terms is rarer than one of four, and an AND4 and an AND2 stand for it. A cluster takes 144 sites (general) or 226
-sites (control), in two rows, about 3.9 x 0.54 um or 6.1 x 0.54 um.
+terms is rarer than one of four, and an AND4 and an AND2 stand for it. A
+general cluster takes 144 sites and a control cluster 242, in two rows,
+about 3.9 x 0.54 um and 6.5 x 0.54 um. The flop stands in the middle of its
+row, so its distances are those of the cluster.
 
 18.3 Connections
 ----------------
 
-Every spare input is tied to a TIELOx1 of its own cluster, and every output
-is left open. Low inputs keep each gate at a known state, and the tie cell
-keeps the gate oxide off the rail. Neither the kit's Liberty (the tie output
-has no maximum capacitance or fanout) nor the block's constraints give a
-fanout limit for a tie net, so the plan sets its own: at most 8 inputs a tie
-net, every one in the same cluster. The wire then stays under about 7 um,
-and a change that takes one gate cuts only that gate's inputs from a local
-net.
+Every spare input, clock pins included, is tied to a TIELOx1 of its own
+cluster, and every output is left open. Low inputs keep each gate at a known
+state, and the tie cell keeps the gate oxide off the rail. Neither the kit's
+Liberty (the tie output has no maximum capacitance or fanout) nor the
+block's constraints give a fanout limit for a tie net, so the plan sets its
+own: at most 8 inputs a tie net, every one in the same cluster. The wire
+then stays within the cluster, under about 7 um, and a change that takes one
+gate cuts only that gate's inputs from a local net. The placement repair
+reports each spare tie net as a constant output with too many pins
+(RSZ-9918) and leaves it, because the net is dont_touch. That warning is
+expected, about 300 times a repair.
 
-The spare flop's pins:
+The spare flop's pins are connected as given in the following table.
 
 ==========  ===============  ==================================================
 Pin         Connection       Reason
@@ -2176,34 +2182,39 @@ QN          open             nothing to drive
 ==========  ===============  ==================================================
 
 SDFH has no reset pin. With its clock tied, a spare flop is not in the
-fanout of any clock: the tree builder never reaches it, it adds no sink, no
-pin load (0.6 fF a pin) and no clock power, and it can carry dont_touch from
-insertion, as every other spare does. A metal-only change that uses it
-connects CLK to the nearest leaf net of its region (a leaf net's sinks lie
-within about 15 um, so within about 25 um of a general cluster), D to its
-logic, and SE and SI to the nearest scan enable net and a chain, or leaves
-SE and SI tied and keeps the flop out of scan, as a listed exception. The
-cost is one more sink on that leaf, whose delay and skew the change's timing
-judges.
+fanout of any clock: the tree builder never reaches it, and it adds no sink,
+no pin load (0.6 fF a pin) and no clock power, so it can carry dont_touch
+from insertion, as every other spare does. The timer's check_setup lists
+each spare flop's clock pin as an unclocked register pin (about 60 lines),
+because a case analysis does not clear that report. The sign-off command's
+constrained and crossings checks leave out register pins at a constant, so
+they do not count them. A metal-only change that uses a spare flop connects
+its clock to the nearest leaf net of its region (section 18.9), which costs
+one more sink on that leaf, judged by the change's timing.
 
-A spare flop on a clock leaf instead would be a sink: 63 sinks (0.6% of the
-10,100 registers) counted in the clock targets and in the share behind the
-regional gates, about 38 fF more on the leaf nets, and clock power on every
-edge. It would also have to stay free of dont_touch until the tree is built,
-because the tree builder reconnects every sink's clock pin and stops on a
-dont_touch instance. That choice is not taken.
+A spare flop on a clock leaf instead would be a sink: about 64 sinks (0.6%
+of the 10,100 registers) counted in the clock targets and in the share
+behind the regional gates, about 38 fF more on the leaf nets, and clock
+power on every edge. It would also have to stay free of dont_touch until the
+tree is built: the database refuses to reconnect a pin of a dont_touch cell
+(ODB-0370), and the tree builder reconnects every sink's clock pin. The tree
+builder of this flow reconnected a dont_touch sink in a trial without that
+error, but the rule is kept because a later version of either may enforce
+it. That choice is not taken.
 
 18.4 Scan
 ---------
 
 Spare flops stay out of the scan chains. The stitch (flow/scan_stitch.tcl)
 and the floorplan and chain check (scripts/check_floorplan.py) leave out
-instances named ``spare_*`` by that pattern, with the reason in their
-settings: a spare scan flop outside a chain would otherwise fail the check's
-"scan flops in chains" and chain-length rules, and a tied clock gives the
-stitch no clock port to group it by. The check still judges a spare flop
-whose clock pin is on a clock net, so a used spare cannot leave scan
-unseen.
+instances named ``spare_*`` by that pattern (SCAN_EXCLUDE in the flow's
+settings), with the reason there: a spare scan flop outside a chain would
+otherwise fail the check's "scan flops in chains" and chain-length rules,
+and a tied clock gives the stitch no clock port to group it by. The stitch
+runs before the spares are inserted, so its exclusion is a guard. The check
+leaves out only a spare flop whose clock pin is on a tie cell, and fails on
+one whose clock pin is on neither a tie cell nor a clock net, so a used
+spare cannot leave scan unseen.
 
 18.5 How many and where
 -----------------------
@@ -2217,66 +2228,73 @@ lie in a macro halo (2 um) or keep-out.
 General clusters stand on a square lattice of 32.4 um (15 steps of 2.16 um)
 that starts half a pitch inside the core. A point on such a lattice is at
 most 22.9 um from every place, which leaves 2.1 um for moving a cluster to
-free sites and for the flop's place in its cluster. A point in a macro or
-its halo is moved to the nearest free point outside, and is dropped if that
-lands within 8.1 um of another point. Then every row point farther than 23
-um from every cluster (points every 1 um along x and 1.08 um along y,
-macros and halos aside) gets a general cluster at the nearest free point,
-in order of x within y, so that the cells beside the SRAMs are covered too.
+free sites. A point from which a cluster would reach a macro's halo is moved
+to the nearest such point clear of it, and is dropped if that lands within
+8.1 um of another point. Then every row point farther than 23 um from every
+cluster (points every 1 um along x and 1.08 um along y, clear of the halos)
+gets a general cluster at the nearest clear point, in order of y within x,
+so that the cells beside the SRAMs are covered too.
 
 Control clusters stand on a lattice of 16.2 um offset by 8.1 um. A point is
 kept where a control cell lies within 10.8 um in x and y: a cell of
 u_cfg_axi, u_cfg_regs or u_train_ctrl, or a state register of a state
 machine (a register named ``state``: the delay search, the capture, the core
-window, the solver, the refresh and the reciprocal square root). Points in
-macros and halos are dropped, and so are points within 4 um of a general
-cluster. Over the fit array and the fit feed, where no control cell lies,
-only the general lattice stands, so the spares there are sparser.
+window, the solver, the refresh and the reciprocal square root). Points that
+a cluster would take into a halo are dropped, and so are points within 4 um
+of a general cluster. Over the fit array and the fit feed, where no control
+cell lies, only the general lattice stands, so the spares there are
+sparser.
 
 Laid on release 1.2's final layout (scripts/spare_plan.py, which models
-these rules without looking for free sites), the lattice gives 31 general
-and 16 control clusters: 896 spares, 1.35% of 66,609 functional cells, with
-the largest distance from a functional cell to a spare flop 23.1 um. On the
-no-spare layout of release 1.3's RTL (run 20) it gives 31 and 15 clusters,
-871 spares, 1.30%. By master (release 1.2's layout): SDFHx1 63, NAND2x1 126,
-NOR2x1 126, AND2x2 47, OR2x2 63, AO21x1 63, OAI21x1 47, OA21x2 47, AOI21x1
-47, AO22x1 47, AOI22x1 47, XOR2x1 47, INVx1 47, BUFx2 47, AND4x1 16, NOR3x1
-16, and 319 TIELOx1.
+these rules without looking for free sites), the lattice gives 32 general
+and 16 control clusters: 928 spares, 1.39% of 66,609 functional cells, with
+the largest distance from a functional cell to a cluster point 23.6 um. By
+master: SDFHx1 64, NAND2x1 128, NOR2x1 128, AND2x2 48, OR2x2 64, AO21x1 64,
+OAI21x1 48, OA21x2 48, AOI21x1 48, AO22x1 48, AOI22x1 48, XOR2x1 48, INVx1
+48, BUFx2 48, AND4x1 32, NOR3x1 16, and 304 TIELOx1.
+
+The plan's count of a layout is the one that the insertion lays on that
+layout's globally placed cells: the flow writes it as a list of every spare
+and tie cell with its master, place and cluster (section 18.7), and the
+final layout is held to that list. The share, the reach and the halos are
+fixed targets.
 
 18.6 Release 1.2's change on this plan
 --------------------------------------
 
 The spares within 30 um of release 1.2's three places, by the same model on
-release 1.2's layout, and what the change needed there:
+release 1.2's layout, and what the change needed there are given in the
+following table.
 
 =================  ============================================  ===============================
 Place (clusters)   Spares within 30 um                           Release 1.2 needed
 =================  ============================================  ===============================
 Delay search (10)  SDFHx1 16, NAND2 32, NOR2 32, AND2 10,        OA21 1, INV 1: held
                    OR2 16, AO21 16, OAI21 10, OA21 10, INV 10,
-                   AND4 6, NOR3 6
+                   AND4 12, NOR3 6
 Round controller   SDFHx1 19, NAND2 38, NOR2 38, AND2 11,        SDFHx1 1, OAI21 1: held
 (11)               OR2 19, AO21 19, OAI21 11, OA21 11, INV 11,
-                   AND4 8, NOR3 8
+                   AND4 16, NOR3 8
 AXI slave (13)     SDFHx1 22, NAND2 44, NOR2 44, AND2 13,        NOR2 32, OR2 30, OR2x6 1,
-                   OR2 22, AO21 22, OAI21 13, OA21 13, INV 13,   AND4 8, AND5 1, NOR3 1, INV 2,
-                   AND4 9, NOR3 9, BUFx2 13                      AND2 4
+                   OR2 22, AO21 22, OAI21 13, OA21 13, INV 13,   AND4 9, AND5 1, NOR3 1, INV 2,
+                   AND4 18, NOR3 9, BUFx2 13                     AND2 4
 =================  ============================================  ===============================
 
 The delay search and the round controller would have been held. The slave
-would have been held only with substitutions, and falls short in three
-places:
+would have been held with substitutions, and is short of the exact masters
+in three places:
 
-* OR2: 22 against 30 read data bits. Eight more come from AO21 with both A
-  inputs on one net (A or B), leaving 14 AO21.
-* AND5: the clusters hold none. An AND4 and an AND2 stand for it, which takes
-  all 9 AND4 within 30 um, with no AND4 left.
+* OR2: 22 against 31 (30 read data bits and their select). Nine more come
+  from AO21 with both A inputs on one net (A or B), leaving 13 AO21.
+* AND5: the clusters hold none. An AND4 and an AND2 stand for it, so the
+  slave takes 10 of the 18 AND4 within 30 um.
 * The select of the 30 read data gates (OR2x6 in release 1.2): the largest
-  spare is x2. Two BUFx2 split its load into two nets of 15.
+  spare is x2. The OR2 drives two BUFx2, each with 15 of the loads.
 
 So the plan would have held release 1.2's change, and its tightest masters
-near the slave are the AND4 and the OR2. A read data change wider than 30
-bits, or two decodes, would need spares from beyond 30 um.
+near the slave are the OR2 (with the AO21 standing in) and the BUFx2. A read
+data change wider than 30 bits, or two of them, would need spares from
+beyond 30 um.
 
 18.7 When in the flow
 ---------------------
@@ -2285,41 +2303,75 @@ The spares are inserted in the placement stage, after global placement and
 the scan stitch and before the placement repair (flow/spares.tcl, the flow's
 PRE_RESIZE_TCL hook), so the placed DEF that CI checks holds them. The
 script writes the globally placed design, takes the cluster points from
-scripts/spare_plan.py (the same rules as above, on the cells as placed),
-finds for each point the nearest two rows of free sites (no tap, macro,
-halo or other cluster), and inserts the cluster's cells there with their tie
-nets. Every spare and tie cell is FIXED and dont_touch from then on, so no
-stage moves, resizes, buffers or removes them. Detailed placement then
-legalizes the functional cells around them. The list of the inserted cells
-(instance, master, place, cluster) is written beside the placed database.
+scripts/spare_plan.py (the rules above, on the cells as placed), finds for
+each point the nearest two rows of free sites within 12 um (no tap, macro,
+halo or other cluster), and inserts the cluster's cells there on the site
+grid and in each row's orientation, with their tie nets. Every spare and
+tie cell is FIXED (FIRM in the database) and dont_touch, and so is every
+spare tie net, so no stage moves, resizes, buffers or removes them. The
+database refuses connections to a dont_touch cell, so dont_touch is set once
+the cells and supplies are connected. Detailed placement then legalizes the
+functional cells around them and runs its placement check. The list of the
+inserted cells (instance, master, place, orientation, cluster) is written
+beside the placed database (spares.tsv).
 
-scripts/check_spares.py measures the final DEF: the count by master against
-the plan's, by cluster and region, the largest distance of section 18.5, the
-share of spares, the tie nets' loads, and that no spare lies in a halo. It
-fails outside these targets, runs in make signoff, and the CI floorplan
-check holds the spares' count and places.
+No script of the flow removes buffers by name after the placement stage,
+because a named buffer removal takes a dont_touch buffer too. The unnamed
+removal, the dead-logic removal, the placement repair and the tree builder
+keep the spares (design review, section 7).
+
+scripts/check_spares.py measures a placed or final DEF against the list: every
+listed cell at its place with its master and fixed, no other spare, each
+cluster with its kind's cells, the share of section 18.5, the largest distance
+from a functional cell's center to a spare flop's center, no spare within a
+halo, every spare input (clock pins too) on a tie net of its own cluster with
+at most 8 loads, every output open, and more spares for each cell near the
+control units than over the fit array and feed. Spare ties are counted by
+name, because the logic uses TIELOx1_ASAP7_75t_R too. It fails outside these
+targets, runs in make signoff on the final DEF, and the CI floorplan check
+runs it on the placed DEF, so the spares' count and places are held there.
 
 18.8 Cost against release 1.2
 -----------------------------
 
+The estimated cost of the spares against release 1.2 is given in the
+following table. The measured figures are in the run record of release 1.3.
+
 ==================  ================================================================
 Item                Estimate
 ==================  ================================================================
-Area                about 900 spares and 320 ties, about 380 um2 of cells; the
-                    utilization rises by about 1.5 points on the same core
+Area                about 930 spares and 300 ties, about 124 um2 of cells; the
+                    utilization rises by about 0.5 points on the same core
 Setup, hold         spares have no timing paths. The functional cells move by up
-                    to a cluster's width (6 um) around 47 clusters; paths through
-                    those places may lose a few ps. Targets unchanged (setup met,
-                    hold 15 ps margin after routed repair)
+                    to a cluster's width (6.5 um) around 48 clusters, so paths
+                    through those places may lose a few ps. Targets unchanged
+                    (setup met, hold 15 ps margin after routed repair)
 Clock               no new sink; insertion and skew within the tree builder's
                     variation between placements (section 8.6: a few ps)
-Drop per rail       spares switch nothing; their leakage is a few uW. The drop map
-                    moves with the new placement, within a few tenths of a mV
+Drop per rail       spares switch nothing and leak a few uW. The drop map moves
+                    with the new placement, within a few tenths of a mV
 Workload power      leakage of the spares only, well under 0.1 mW; RESULT_PEAK in
                     the RTL as in release 1.2
 ==================  ================================================================
 
-The measured figures are in the run record of release 1.3.
+18.9 Using a spare
+------------------
+
+A metal-only change on release 1.3 takes these steps for each spare it uses:
+
+1. Clear dont_touch on the spare and on the tie nets of its cluster, since
+   the database refuses to disconnect a pin of a dont_touch cell (ODB-0370).
+2. Disconnect the spare's inputs from the tie net and connect them, and its
+   output, to the change's nets. A flop's clock goes to the nearest leaf net
+   of its region, and its SE and SI to the scan enable and a chain, or they
+   stay tied and the flop is listed as unscanned.
+3. Rename a used spare flop to the RTL register it implements, so that the
+   sign-off command's register checks pair it by name.
+4. Set dont_touch again, route the changed nets incrementally, and hold the
+   result with [frozen] base_layers against release 1.3's final layout, with
+   clock_tree left out or the added sink listed under except, with a reason.
+
+These steps are a plan. No metal-only change has been made on release 1.3.
 
 19. References
 ==============

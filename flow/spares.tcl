@@ -148,6 +148,17 @@ foreach cluster $clusters {
     }
     set width [tcl::mathfunc::max {*}$widths]
 
+    # The flop in the middle of its row, so its distances are the cluster's
+    foreach side {0 1} {
+        set row [lindex $rows $side]
+        set flop [lsearch -glob -all [lmap master $row {$master getName}] SDFH*]
+        if {[llength $flop] == 1} {
+            set master [lindex $row $flop]
+            set row [lreplace $row $flop $flop]
+            lset rows $side [linsert $row [expr {[llength $row] / 2}] $master]
+        }
+    }
+
     # Nearest window of two free rows to the point
     set best {}
     set best_distance {}

@@ -26,6 +26,7 @@ CONTROL_PITCH = 16.2  # control lattice
 CONTROL_REACH = 10.8  # a control point is kept with a control cell this near
 COVER = 23.0          # fill-in: every row point within this of a spare flop
 HALO = 2.0
+CLUSTER = (3.3, 0.6)  # half a cluster's width and height, kept clear of the halos
 
 GENERAL = {
     "SDFHx1_ASAP7_75t_L": 1, "NAND2x1_ASAP7_75t_R": 2, "NOR2x1_ASAP7_75t_R": 2,
@@ -36,7 +37,7 @@ GENERAL = {
 }
 CONTROL = dict(GENERAL)
 for master, count in {"SDFHx1_ASAP7_75t_L": 1, "NAND2x1_ASAP7_75t_R": 2, "NOR2x1_ASAP7_75t_R": 2,
-                      "OR2x2_ASAP7_75t_R": 1, "AO21x1_ASAP7_75t_R": 1, "AND4x1_ASAP7_75t_R": 1, "NOR3x1_ASAP7_75t_R": 1}.items():
+                      "OR2x2_ASAP7_75t_R": 1, "AO21x1_ASAP7_75t_R": 1, "AND4x1_ASAP7_75t_R": 2, "NOR3x1_ASAP7_75t_R": 1}.items():
     CONTROL[master] = CONTROL.get(master, 0) + count
 
 CONTROL_PATTERNS = [re.compile(p) for p in (r"^u_cfg_axi/", r"^u_cfg_regs/", r"^u_train_ctrl/",
@@ -76,8 +77,10 @@ def read_def(path):
 
 
 def blocked(point, macros):
+    """A point is blocked if a cluster centred on it would reach a macro's halo."""
     x, y = point
-    return any(a - HALO <= x <= c + HALO and b - HALO <= y <= d + HALO for a, b, c, d in macros)
+    return any(a - HALO - CLUSTER[0] <= x <= c + HALO + CLUSTER[0]
+               and b - HALO - CLUSTER[1] <= y <= d + HALO + CLUSTER[1] for a, b, c, d in macros)
 
 
 def move_out(point, macros, core):

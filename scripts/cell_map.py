@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# eco_map.py : the change's cells on the layout as a PNG
+# cell_map.py : chosen cells on the layout as a PNG
 # ==============================================================================
-"""Draw a final DEF with the cells of a change picked out.
+"""Draw a final DEF with some cells picked out (a change's cells, or the
+spare cells).
 
-Standard cells are grey, SRAMs dark blue, fill is left out. The change's
+Standard cells are grey, SRAMs dark blue, fill is left out. The chosen
 cells (names matching the given patterns) are red squares, and each new net
 between them and the start cells is drawn as a yellow line from the new cell
 to every other cell on it.
@@ -48,7 +49,7 @@ def macro_sizes(lefs):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
-    parser.add_argument("--cells", nargs="+", required=True, help="name patterns of the change's cells")
+    parser.add_argument("--cells", nargs="+", required=True, help="name patterns of the cells to pick out")
     parser.add_argument("--lef", nargs="+", required=True, help="macro LEF files")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -90,7 +91,7 @@ def main():
         if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.cells):
             new.add(name)
     if not new:
-        raise SystemExit(f"eco_map: no cell of {args.def_file} matches {args.cells}")
+        raise SystemExit(f"cell_map: no cell of {args.def_file} matches {args.cells}")
 
     # nets of the new cells
     text = "\n".join(lines)
@@ -110,7 +111,7 @@ def main():
     for cell in new:
         dot(*place[cell], (210, 20, 20), radius=2)
     write_png(args.out, pixels, columns, rows)
-    print(f"eco_map: {len(new)} cells drawn in {args.out}")
+    print(f"cell_map: {len(new)} cells drawn in {args.out}")
 
 
 if __name__ == "__main__":
