@@ -362,6 +362,7 @@ SCAN_REPORT   = $(ORFS_REPORTS)/scan_chains.rpt
 
 scan-shift: final
 	python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --chains $(SCAN_REPORT) --kit $(CELL_MODELS) \
+	    --exclude 'spare_*' \
 	    --models $(SIM_MODELS) --work $(CHECK_DIR)/scan_shift --simulator "$(CHECK_SIM)" --report $(REPORTS)/scan_shift.rpt
 
 reset-x: reset-x-rtl reset-x-synth reset-x-final

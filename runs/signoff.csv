@@ -15,19 +15,3 @@ okenite_dpd,setup_slack_ns,0.02608
 okenite_dpd,synth_cells,56130
 okenite_dpd,timed_endpoints,41339
 okenite_dpd,wire_length_um,364020
-okenite_dpd_eco1,bench_core_cycles_per_sample,4
-okenite_dpd_eco1,bench_training_cycles,43251
-okenite_dpd_eco1,bench_tx_latency_cycles,20
-okenite_dpd_eco1,cell_area_um2,9558.72
-okenite_dpd_eco1,core_area_um2,25690.6
-okenite_dpd_eco1,die_area_um2,27099.8
-okenite_dpd_eco1,excepted_endpoints,430
-okenite_dpd_eco1,exceptions,17
-okenite_dpd_eco1,hold_slack_ns,0.015459
-okenite_dpd_eco1,max_delays_ns,1
-okenite_dpd_eco1,period_ns,1
-okenite_dpd_eco1,power_mw,59.5662
-okenite_dpd_eco1,setup_slack_ns,0.02608
-okenite_dpd_eco1,synth_cells,55920
-okenite_dpd_eco1,timed_endpoints,41343
-okenite_dpd_eco1,wire_length_um,366678

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -15,6 +16,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\w+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUFx|HB\d|CKBUF)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INVx|CKINV)\w*_ASAP7_75t_\w+$")
 SCAN_GATE = re.compile(r"^AND2x\w+_ASAP7_75t_\w+$")
+TIE = re.compile(r"^TIE(LO|HI)x\w+_ASAP7_75t_\w+$")
 
 
 # ------------------------------------------------------------------------------
@@ -147,6 +149,8 @@ def main():
     parser.add_argument("--simulator", required=True, help="command with {top}, {files} and {args}")
     parser.add_argument("--timeout", type=int, default=120, help="seconds")
     parser.add_argument("--report", help="report file")
+    parser.add_argument("--exclude", nargs="*", default=[],
+                        help="name patterns of spare flops, left out while their clock pin is on a tie cell")
     args = parser.parse_args()
 
     report = Report()
@@ -158,6 +162,17 @@ def main():
         # Structure against the report
         instances, aliases = read_netlist(args.netlist, args.top)
         scan_flops = {name for name, (master, _) in instances.items() if SCAN_FLOP.match(master)}
+        tie_nets = {net for master, pins in instances.values() if TIE.match(master) for net in pins.values()}
+        spares = {name for name in scan_flops if any(fnmatch.fnmatchcase(name, p) for p in args.exclude)
+                  and instances[name][1].get("CLK") in tie_nets}
+        scan_flops -= spares
+        floating = sorted(name for name, (master, pins) in instances.items()
+                          if SCAN_FLOP.match(master) and any(fnmatch.fnmatchcase(name, p) for p in args.exclude)
+                          and not pins.get("CLK"))
+        report.check("spare flop clocks", not floating,
+                     f"{len(spares)} scan flops matching {' '.join(args.exclude) or 'no pattern'} with the clock "
+                     "pin on a tie cell are left out, the rest judged as every flop"
+                     + (f", not {', '.join(floating[:3])} (clock pin open)" if floating else ""))
         walked = walk_chains(instances, aliases)
         on_chains = set()
         for index in range(CHAINS):

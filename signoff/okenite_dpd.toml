@@ -16,12 +16,14 @@ gds   = "build/flow/okenite_dpd_final.gds"
 # ------------------------------------------------------------------------------
 # Floorplan of the chip
 # ------------------------------------------------------------------------------
-# The start is release 1.2's floorplan (die, rows and pins), written from its
-# final layout by scripts/floorplan_def.py.
+# The start is release 1.2's floorplan: die, rows, pins and the eight SRAMs,
+# fixed where release 1.2 has them, written from its final layout by
+# scripts/floorplan_def.py. The SRAM places follow the chip's bump array, and
+# the frozen check reads a netlist from its start, which must hold a cell.
 [frozen]
 start  = "flow/release_1_2_floorplan.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the chip's floorplan keeps release 1.2's outline, ports, pins and pin order; placement and netlist are not kept, because release 1.3 is laid out again from synthesis with RESULT_PEAK in the RTL and with spare cells"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the chip's floorplan keeps release 1.2's outline, ports, pins, pin order and SRAM places (the start's only cells); the standard cells' placement and the netlist are not kept, because release 1.3 is laid out again from synthesis with RESULT_PEAK in the RTL and with spare cells"
 
 # ------------------------------------------------------------------------------
 # Modes
