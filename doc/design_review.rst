@@ -13,7 +13,9 @@ The plan was reviewed against the specification before any design work, by
 readings that took no part in writing it. Each reading worked concrete cases
 through the plan and reported only faults it could show. A second reading of
 the plan followed, and its cases are listed in section 3. Every finding below
-is fixed in the plan (Okenite-DPD block specification) and has a test or a run that shows the fix.
+is fixed in the plan (Okenite-DPD block specification) and has a test or a
+run that shows the fix, except R6 of section 7, whose trial change has not
+been made.
 The last column gives the result of the release run (runs/signoff_release.rst,
 commit 40bf916).
 
@@ -555,3 +557,193 @@ group against the patched RTL, the fan-out of each net that gains a load
 It did not time the new scan hop in shift, which the change's path report
 and the sign-off slack check do, and did not know whether fill counts as
 added cells, which the sign-off frozen check does not (84 cells added).
+
+7. Spare cell review
+====================
+
+The spare cell plan of release 1.3 (Okenite-DPD block specification, section
+18) was read once, at commit 9ef3c80, by a reading that took no part in it.
+It worked the spare flop's clock, the tie nets' fanout, a spare at the edge of
+a macro halo, the structure and equivalence checks on cells without loads and
+the spare count after repair, each by reading and, where cheap, by one test
+cluster inserted in copies of the no-spare layout of run 20 in the router. It
+ran no whole flow and no sign-off. The first layouts with spares (runs 21
+and 22) were made while the reading was under way; its findings were applied
+before the layouts of run 23 and later. The following table lists the five
+cases that the plan had to answer from the start, in the order of its
+request, then the reading's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - high
+     - The die goal of release 1.1 (26,600 um2) dropped from the
+       configuration, so that release 1.3 would end SIGNOFF PASS. Release
+       1.2's outline (27,099.8 um2) is frozen, so the goal stays missed.
+     - The goal and its pending row stay with their figure and cause, and
+       release 1.3 may end SIGNOFF OPEN on that item alone.
+     - The release run of release 1.3 (SIGNOFF OPEN on goals:die_area_um2
+       alone) and its release bars, which fail on it alone.
+   * - K2
+     - high
+     - The locked tb/pending (one row, ``*``) copied into the project beside
+       signoff/pending. A second list of open items stops every sign-off run
+       with an error.
+     - tb/pending stays out of the project. The locked row only bounds the
+       rows that signoff/pending may hold.
+     - signoff lock ("0 pending rows are not on the locked list") and every
+       sign-off run.
+   * - K3
+     - high
+     - A spare flop on a clock leaf with dont_touch from insertion. The tree
+       builder reconnects every sink's clock pin, and the database refuses
+       to reconnect a pin of a dont_touch cell (ODB-0370).
+     - The spare flop's clock is tied to a TIELO, so it is no sink, and every
+       spare carries dont_touch from insertion.
+     - Runs 21 to 23: the tree was built with 61 to 64 tied-clock dont_touch
+       spare flops present; make spare-check (clock pins on tie nets).
+   * - K4
+     - high
+     - Spare scan flops outside every chain fail the chain check's "scan
+       flops in chains" and chain-length rules, and a tied clock gives the
+       stitch no clock port to group them by.
+     - SCAN_EXCLUDE = spare_* in the flow's settings, read by the stitch and
+       the chain check. The check leaves out only spare flops whose clock is
+       on a tie cell, and fails on one whose clock is on neither a tie cell
+       nor a clock net.
+     - make check-floorplan (CI and make signoff). It failed on run 21's
+       placed DEF, whose spare flops had their clock pins left open
+       ("spare flop clocks ... not spare_c01_00").
+   * - K5
+     - medium
+     - Entries for the spares written ahead in the structure and
+       equivalence settings. An entry that matches nothing fails, and one
+       that matches can hide a real finding.
+     - Both checks run once with no entry for the spares. An entry is added
+       only for a finding that a check prints, naming it and its reason.
+     - The sign-off run on run 23's layout (structure, equiv and rtl with no
+       entry for the spares), recorded in the run record of release 1.3.
+   * - R1
+     - medium
+     - The slave's row of the worked case counted eight AND4, where section
+       17.4 has nine. With the AND5 built from an AND4 and an AND2, the slave
+       needs ten, and only nine lay within 30 um.
+     - Sections 17.8, 18.1 and 18.6 count nine AND4 and the select's OR2.
+       Control clusters hold two AND4, which gives 18 within 30 um of the
+       slave on release 1.2's layout.
+     - scripts/spare_plan.py with the three places on release 1.2's final
+       layout (section 18.6).
+   * - R2
+     - low
+     - The tie count (319) and the control cluster's sites (226) did not
+       follow from the cluster table.
+     - Counts derived again from the table: 5 and 9 ties a cluster, 144 and
+       242 sites.
+     - make spare-check (tie count by name and cluster contents).
+   * - R3
+     - medium
+     - The area cost was given as about 380 um2 and 1.5 points of
+       utilization. The LEF sizes give about 120 um2 and 0.5 points.
+     - Section 18.8 corrected.
+     - make spare-check (spare and tie area) and the utilization in the run
+       record.
+   * - R4
+     - low
+     - The timer's check_setup lists every spare flop's clock pin as an
+       unclocked register pin, and neither a case analysis nor a disabled
+       arc clears that report.
+     - Stated in section 18.3 as expected. The sign-off command's
+       constrained and crossings checks leave out pins at a constant.
+     - Sign-off constrained and crossings on run 23's layout.
+   * - R5
+     - low
+     - The plan said that the tree builder stops on a dont_touch sink. In a
+       trial the tree builder reconnected a dont_touch sink without error;
+       only a direct database edit stops (ODB-0370).
+     - Section 18.3 states what was seen and keeps the rule as a
+       precaution. The choice of tied clocks rests on sinks, load and power.
+     - The reading's trial (a test cluster on a copy of run 20's placed
+       database).
+   * - R6
+     - medium
+     - The plan gave no steps for a metal-only change to use a spare: a pin
+       of a dont_touch spare cannot be disconnected (ODB-0370), the added
+       clock sink needs [frozen] to leave the clock tree out or list it, and
+       a used flop named spare_* needs a name for the register checks.
+     - Section 18.9 gives the steps.
+     - Not run: no metal-only change has been made on release 1.3. A trial
+       change (release 1.2's flag from one spare flop and one OAI21, then
+       sign-off frozen, equiv and rtl) is left open.
+   * - R7
+     - low
+     - A buffer removal that names a dont_touch spare buffer removes it.
+     - No script of the flow removes buffers by name after the placement
+       stage (section 18.7), and the final count is held to the insertion's
+       list.
+     - make spare-check on the final DEF.
+   * - R8
+     - low
+     - The router's tie repair splits the loads of dont_touch cells unless
+       the net itself is dont_touch, and the logic uses the same TIELO master
+       as the spares.
+     - Spare tie nets are dont_touch, RSZ-9918 on them is expected, and spare
+       ties are counted by name.
+     - make spare-check (tie nets of their own cluster, at most 8 loads).
+   * - R9
+     - low
+     - Ten estimate points lay 2.0 to 2.5 um from an SRAM, so a cluster
+       centred there would reach into the halo, and a point could be moved
+       into the 0.02 um gap between two halos, where there is no row.
+     - A point is clear only where the whole cluster misses every halo. The
+       insertion takes free sites on rows, outside every halo.
+     - make spare-check (no spare within 2 um of an SRAM) and
+       check-floorplan (macro keep-outs).
+   * - R10
+     - low
+     - With the flop 2 to 4 um off its cluster's point, the worst distance
+       rises to 23.4 to 24.9 um against 25 um.
+     - The flop stands in the middle of its row, and the check measures
+       cell center to flop center.
+     - make spare-check (largest distance on the placed and final DEF).
+   * - R11
+     - low
+     - The fill-in order in the text (x within y) differed from the script's
+       (y within x).
+     - The text follows the script.
+     - Reading.
+   * - R12
+     - medium
+     - "The plan's count" was undefined: the lattice gives 896 on release
+       1.2's layout and 871 on run 20's.
+     - The plan's count of a layout is the insertion's list (spares.tsv), and
+       the final DEF is held to it by master, cluster and place. The share,
+       reach and halos are fixed targets.
+     - make spare-check and make check-floorplan.
+   * - R13
+     - low
+     - The database refuses the placement status FIXED, and cells placed off
+       the site grid fail the placement check.
+     - Spares are FIRM (FIXED in the DEF), on the site grid and in each
+       row's orientation.
+     - The placement check of detailed placement, and sign-off placement.
+
+The reading also found the following cases correct. The tree builder ran
+with tied-clock dont_touch spares present and left them in place. The
+placement repair, the unnamed buffer removal and the dead-logic removal kept
+the spares. No Liberty or constraint limit binds the tie fanout. Every row
+segment, the short ones beside the SRAMs too, has taps at both ends. An
+equivalence run on a small circuit with a spare flop and gates added found
+the designs equal. From reading the sign-off command's checks, the structure
+check judges no spare (its constant and unread rules look at ports, and the
+spares' inputs are driven), and the four-state reset check judges only the
+output ports, which no spare reaches. The reading did not try timing repair,
+routed hold repair, routing or fill with spares (runs 22 and 23 did), did not
+check the leakage figure, and did not measure the leaf-net distance of
+section 18.3.
