@@ -2165,9 +2165,9 @@ block's constraints give a fanout limit for a tie net, so the plan sets its
 own: at most 8 inputs a tie net, every one in the same cluster. The wire
 then stays within the cluster, under about 7 um, and a change that takes one
 gate cuts only that gate's inputs from a local net. The placement repair
-reports each spare tie net as a constant output with too many pins
-(RSZ-9918) and leaves it, because the net is dont_touch. That warning is
-expected, about 300 times a repair.
+reports the spare tie nets as constant outputs with too many pins (RSZ-9918,
+once a repair, counting about 300 nets) and leaves them, because they are
+dont_touch. That warning is expected.
 
 The spare flop's pins are connected as given in the following table.
 
