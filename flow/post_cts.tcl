@@ -151,10 +151,10 @@ estimate_parasitics -placement
 # its budget is the mean clock arrival. A chain whose first flop is clocked
 # later than the mean misses hold there at FF. Each such path is timed here
 # with scan_en high and the shift budget, and its net gets buffers beside the
-# first flop until hold holds 45 ps at the fast corner. That is the flow's
-# 15 ps and 30 ps for the routes, because the extracted routes read these
-# paths 11 to 27 ps below this placement estimate, and no later stage times
-# them.
+# first flop until hold holds 55 ps at the fast corner. That is the flow's
+# 15 ps and 40 ps for the routes, because the extracted routes read these
+# paths up to 32 ps below this placement estimate (scan_in[5] of release
+# 1.3's first layout with spares), and no later stage times them.
 set chain_clocks {}
 foreach entry $::env(SCAN_CHAINS) {
     lassign [split $entry :] clock count
@@ -179,7 +179,7 @@ foreach clock $chain_clocks {
     set port  [get_ports scan_in\[$chain\]]
     set path  [find_timing_paths -from $port -path_delay min -corner fast -group_path_count 1]
     set added 0
-    while {[llength $path] && [get_property [lindex $path 0] slack] < 45.0 && $added < 8} {
+    while {[llength $path] && [get_property [lindex $path 0] slack] < 55.0 && $added < 8} {
         set end  [get_property [lindex $path 0] endpoint]
         set flop [$block findInst [get_full_name [get_cells -of_objects $end]]]
         set location [$flop getLocation]
