@@ -139,8 +139,9 @@ def main():
             near = [f for dx in (-1, 0, 1) for dy in (-1, 0, 1) for f in grid.get((gx + dx, gy + dy), [])]
             distance = min((math.dist(point, f) for f in near), default=float("inf"))
             worst = max(worst, (distance, component["name"]))
+        shown = f"{worst[0]:.1f} um" if math.isfinite(worst[0]) else f"over {2 * REACH_UM:.0f} um"
         report.check("spare flop reach", worst[0] <= REACH_UM,
-                     f"largest distance from a functional cell to a spare flop {worst[0]:.1f} um "
+                     f"largest distance from a functional cell to a spare flop {shown} "
                      f"({worst[1]}), at most {REACH_UM:.0f}")
 
         # Halos
