@@ -27,10 +27,14 @@ and starts rounds over AXI4-Lite.
 The block is implemented as one flat level, ``okenite_dpd``, in ASAP7 at
 1.0 GHz, with eight SRAMs. About 50,000 placed cells were planned. The number
 of fit columns, ``FIT_COLUMNS`` (C), was set to 3 from the first synthesis
-(section 15). This specification describes release 1.1 (commit ccc3242),
-which recovered area in the fit feed and the solver and was laid out again
-in a smaller outline. Figures of release 1.0 (commit 40bf916) are named as
-such where they are kept for comparison. The ports, registers and windows are specified in
+(section 15). This specification describes release 1.3, a new layout from
+synthesis on release 1.1's outline and pins, with the register RESULT_PEAK
+of release 1.2 in the RTL and spare cells over the core (section 18).
+Release 1.1 (commit ccc3242) recovered area in the fit feed and the solver
+and was laid out again in a smaller outline, and release 1.2 (commit
+ac77be2) added RESULT_PEAK as a change on its routed database (section 17).
+Figures of earlier releases are named as such where they are kept for
+comparison. The ports, registers and windows are specified in
 the Okenite-DPD ports and register map, the chip-level requirements in the
 Okenite-DPD integration notes, and the test plan in the Okenite-DPD
 verification plan.
