@@ -589,8 +589,9 @@ request, then the reading's findings.
        1.2's outline (27,099.8 um2) is frozen, so the goal stays missed.
      - The goal and its pending row stay with their figure and cause, and
        release 1.3 may end SIGNOFF OPEN on that item alone.
-     - The release run of release 1.3 (SIGNOFF OPEN on goals:die_area_um2
-       alone) and its release bars, which fail on it alone.
+     - Run 25, the release run of release 1.3 (SIGNOFF OPEN on
+       goals:die_area_um2 alone), and its release bars, which fail on it
+       alone.
    * - K2
      - high
      - The locked tb/pending (one row, ``*``) copied into the project beside
@@ -607,7 +608,7 @@ request, then the reading's findings.
        to reconnect a pin of a dont_touch cell (ODB-0370).
      - The spare flop's clock is tied to a TIELO, so it is no sink, and every
        spare carries dont_touch from insertion.
-     - Runs 21 to 23: the tree was built with 61 to 64 tied-clock dont_touch
+     - Runs 22 to 25: the tree was built with 61 or 62 tied-clock dont_touch
        spare flops present; make spare-check (clock pins on tie nets).
    * - K4
      - high
@@ -628,8 +629,9 @@ request, then the reading's findings.
        that matches can hide a real finding.
      - Both checks run once with no entry for the spares. An entry is added
        only for a finding that a check prints, naming it and its reason.
-     - The sign-off run on run 23's layout (structure, equiv and rtl with no
-       entry for the spares), recorded in the run record of release 1.3.
+     - Runs 23 and 25 (sign-off structure, equiv and rtl passed with no entry
+       for the spares and printed no finding about them), recorded in the run
+       record of release 1.3.
    * - R1
      - medium
      - The slave's row of the worked case counted eight AND4, where section
@@ -661,7 +663,7 @@ request, then the reading's findings.
        arc clears that report.
      - Stated in section 18.3 as expected. The sign-off command's
        constrained and crossings checks leave out pins at a constant.
-     - Sign-off constrained and crossings on run 23's layout.
+     - Sign-off constrained and crossings on runs 23 and 25 (passed).
    * - R5
      - low
      - The plan said that the tree builder stops on a dont_touch sink. In a

@@ -15,15 +15,17 @@ it. The ports and registers are specified in the Okenite-DPD ports and
 register map, and the design, floorplan and clocking in the Okenite-DPD block
 specification.
 
-The views of release 1.2 (commit ac77be2) describe the die of release 1.1
-(commit ccc3242), 179.874 x 150.660 um, 27,099.8 um2, with the register
-RESULT_PEAK added by a change on release 1.1's routed database. The change
-moves no cell of release 1.1 and keeps its ports, pins, pin order and
-outline, so release 1.2's views replace release 1.1's in the chip without a
-change of floorplan. Release 1.1's views replaced those of release 1.0
-(commit 40bf916, 186.678 x 157.140 um). The ports, pins and their sides are
-the same in all three releases, and the clock figures and supply feed below
-are release 1.2's, which equal release 1.1's to 0.1 ps and 0.01 mV.
+The views of release 1.3 describe a new layout, from synthesis, on the die of
+releases 1.1 and 1.2 (179.874 x 150.660 um, 27,099.8 um2), with the
+register RESULT_PEAK of release 1.2 in the RTL and spare cells for later
+metal-only changes (section 11). The chip's floorplan hands the block
+release 1.2's outline, ports, pins, pin order and SRAM places, and the
+sign-off command holds release 1.3 to them, so its views replace release
+1.2's (commit ac77be2) without a change of floorplan. The base layers
+differ, so release 1.3 needs a full mask set. Release 1.1's views replaced
+those of release 1.0 (commit 40bf916, 186.678 x 157.140 um). The ports,
+pins and their sides are the same in all four releases, and the clock
+figures and supply feed below are release 1.3's.
 
 2. Hand-off views
 =================
@@ -31,9 +33,8 @@ are release 1.2's, which equal release 1.1's to 0.1 ps and 0.01 mV.
 2.1 Views
 ---------
 
-``make eco-views`` writes release 1.2's views from the change's routed
-database into ``build/eco/views``, and ``make views`` release 1.1's into
-``build/flow/views``. make signoff builds both. They are listed in the
+``make views`` writes release 1.3's views from the routed database into
+``build/flow/views``, and make signoff builds them. They are listed in the
 following table. SS is the ASAP7 slow library at 0.63 V and 100 C, and FF the
 fast library at 0.77 V and 0 C.
 
@@ -145,7 +146,9 @@ the models have not been compared with flat timing of the netlist and SPEF.
 
 Pins lie on the edges of the following table, on M4 on the west and east
 edges and on M5 on the north and south edges. The supply pins are the M9
-straps (section 9).
+straps (section 9). From release 1.3 every signal pin is placed from the
+chip's floorplan DEF (flow/release_1_2_floorplan.def, release 1.2's pins),
+so a new netlist moves no pin.
 
 =================================================  ======  ===============================
 Ports                                              Edge    Stretch
@@ -281,17 +284,15 @@ in the following table.
 =======  ========  ======  =====================================================
 Chains   Clock     Flops   Note
 =======  ========  ======  =====================================================
-0 to 12  clk_core  713     chains 1, 3, 5, 6, 7, 9, 11 and 12 hold 714
+0 to 12  clk_core  713     chains 1, 3, 4, 6, 8, 9, 11 and 12 hold 714
 13       clk_axi   303
 14       clk_dac   37
 15       clk_obs   492
 =======  ========  ======  =====================================================
 
-In release 1.2 chain 6 holds 714 flops, 713 in release 1.1, because the
-change's new flop (res_peak_valid) follows u_train_ctrl's res_delay[1] in it.
-It went into a chain of 713 so that the clk_core chains stay within one flop
-of each other, and the release 1.2 chain report is written by the change
-(build/eco/reports/scan_chains.rpt).
+These are release 1.3's chains (run 25), stitched again on the new
+placement. The 62 spare flops are in no chain until a change uses them
+(section 11).
 
 Every SDFH flop inverts the shifted bit, so each chain's output is its input
 inverted once a flop. The longest chain takes 7.14 us to load. scan_out is 0
@@ -301,11 +302,8 @@ while scan_en is 0.
 ============================
 
 The clock figures of clk_core by region are given in the following table,
-from the routed database and extracted parasitics of the release 1.1 run
-(runs/signoff_release_1_1.rst, run 16, commit ccc3242, make clock-targets).
-Release 1.2's run (runs/eco_release_1_2.rst, run 19, commit ac77be2, make
-eco-clock-targets) gives the same figures, with the new flop on the leaf of
-RESULT_DELAY's flops. Each
+from the routed database and extracted parasitics of the release 1.3 run
+(runs/release_1_3.rst, run 25, commit 750b1c4, make clock-targets). Each
 figure carries the 5% early and late derates of the constraints. The trunk is
 the late arrival at the regional gate's clock pin, and the leaves are the
 earliest and latest arrival at the flop and SRAM clock pins of the region.
@@ -315,16 +313,16 @@ The func and shift modes give the same figures at both corners (ps).
 Region          Gate          Trunk    Leaves, SS      Skew   Trunk    Leaves, FF      Skew
                               SS                       SS     FF                       FF
 ==============  ============  =======  ==============  =====  =======  ==============  =====
-ungated         none          n/a      221.2 to 266.4  45.3   n/a      136.4 to 166.1  29.6
-tx              u_gate_tx     132.4    219.9 to 266.6  46.6   85.0     136.3 to 166.6  30.3
-capture         u_gate_cap    130.2    220.7 to 267.1  46.4   83.3     138.0 to 166.4  28.5
-fit             u_gate_fit    107.1    217.8 to 270.1  52.3   70.2     136.0 to 172.5  36.5
-solve           u_gate_solve  135.1    219.3 to 265.6  46.3   87.0     136.7 to 167.2  30.5
-all clk_core                           217.8 to 270.1  52.3            136.0 to 172.5  36.5
+ungated         none          n/a      221.8 to 273.2  51.4   n/a      136.1 to 169.0  32.8
+tx              u_gate_tx     140.7    221.3 to 272.5  51.2   90.2     137.8 to 168.5  30.7
+capture         u_gate_cap    130.0    220.8 to 272.7  51.9   84.6     138.6 to 172.3  33.8
+fit             u_gate_fit    109.7    221.3 to 275.0  53.7   72.5     138.7 to 176.5  37.7
+solve           u_gate_solve  134.0    219.2 to 265.6  46.4   88.5     139.8 to 169.2  29.4
+all clk_core                           219.2 to 275.0  55.8            136.2 to 176.5  40.3
 ==============  ============  =======  ==============  =====  =======  ==============  =====
 
-The nominal trunk delay from the clk_core port to the gates is 102.0 ps (fit)
-to 128.6 ps (solve) at SS and 66.9 ps to 82.9 ps at FF. The enable check of
+The nominal trunk delay from the clk_core port to the gates is 104.5 ps (fit)
+to 134.0 ps (tx) at SS and 69.0 ps to 85.9 ps at FF. The enable check of
 each regional gate is given in the following table as its slack in func mode
 with the 5% derates (ps). Each enable is launched by its register in
 gate_enables (gate_open_tx and so on). In shift the setup slack is 8,730 ps
@@ -334,10 +332,10 @@ larger, because of the 10 ns period, and the hold slack is the same.
 Gate            Setup    Hold    Setup    Hold
                 SS       SS      FF       FF
 ==============  =======  ======  =======  ======
-u_gate_tx       536.3    348.1   750.5    172.5
-u_gate_cap      694.6    197.6   822.0    105.1
-u_gate_fit      676.7    216.3   807.2    118.3
-u_gate_solve    601.1    291.2   779.9    147.4
+u_gate_tx       605.4    287.5   782.4    145.0
+u_gate_cap      674.9    215.7   811.1    113.3
+u_gate_fit      665.8    225.3   800.8    123.5
+u_gate_solve    529.7    340.1   746.6    167.8
 ==============  =======  ======  =======  ======
 
 The crossing registers of clk_dac and clk_axi are compared with their
@@ -351,10 +349,10 @@ other's early arrival. Both modes give the same pairs and figures.
 Clock    Corner  Pairs  clk_core registers      Clock registers         Worst    Worst
                                                                         pair     pair, 5%
 =======  ======  =====  ======================  ======================  =======  ========
-clk_dac  SS      39     249.3 (248.1 to 252.5)  252.1 (250.5 to 253.0)  4.1      43.4
-clk_dac  FF      39     155.4 (153.8 to 156.6)  144.1 (142.8 to 144.9)  13.8     31.4
-clk_axi  SS      282    250.8 (243.6 to 253.8)  244.7 (243.1 to 246.3)  10.3     43.5
-clk_axi  FF      282    153.8 (150.0 to 157.0)  147.9 (146.7 to 149.6)  8.1      27.7
+clk_dac  SS      39     252.6 (244.8 to 254.9)  250.9 (250.1 to 251.4)  5.4      40.8
+clk_dac  FF      39     157.4 (148.9 to 159.8)  143.1 (142.4 to 143.6)  16.8     34.8
+clk_axi  SS      282    251.6 (247.6 to 260.0)  246.7 (244.8 to 248.5)  14.4     47.7
+clk_axi  FF      282    153.8 (150.2 to 160.3)  144.3 (142.8 to 146.4)  15.5     35.0
 =======  ======  =====  ======================  ======================  =======  ========
 
 9. Supply and IR drop
@@ -426,3 +424,55 @@ with, so software must load them before the first burst:
 
 Every window access opens its own clock gate, so the loads work with the
 block idle.
+
+11. Spare cells
+===============
+
+Release 1.3 holds 902 spare cells and 295 tie cells in 47 clusters for
+metal-only changes (Okenite-DPD block specification, section 18). A general
+cluster (32, named spare_gNN) holds 16 spares and a control cluster (15, near
+the configuration registers, the AXI slave, the round controller and the
+state machines, named spare_cNN) holds 26. Every spare input, the flops'
+clock pins too, is tied to a TIELOx1_ASAP7_75t_R of its cluster (named
+sparetie_*, at most 8 inputs a tie net), every output is open, and every
+spare and tie cell is fixed and dont_touch. A spare flop is out of the scan
+chains and of the clock tree until a change connects it. The spares by
+master are given in the following table.
+
+====================  =====  ==================================
+Master                Count  Per cluster (general, control)
+====================  =====  ==================================
+SDFHx1_ASAP7_75t_L    62     1, 2
+NAND2x1_ASAP7_75t_R   124    2, 4
+NOR2x1_ASAP7_75t_R    124    2, 4
+AND2x2_ASAP7_75t_R    47     1, 1
+OR2x2_ASAP7_75t_R     62     1, 2
+AO21x1_ASAP7_75t_R    62     1, 2
+OAI21x1_ASAP7_75t_R   47     1, 1
+OA21x2_ASAP7_75t_R    47     1, 1
+AOI21x1_ASAP7_75t_R   47     1, 1
+AO22x1_ASAP7_75t_R    47     1, 1
+AOI22x1_ASAP7_75t_R   47     1, 1
+XOR2x1_ASAP7_75t_R    47     1, 1
+INVx1_ASAP7_75t_R     47     1, 1
+BUFx2_ASAP7_75t_R     47     1, 1
+AND4x1_ASAP7_75t_R    30     0, 2
+NOR3x1_ASAP7_75t_R    15     0, 1
+====================  =====  ==================================
+
+Every placed functional cell has a spare flop within 23.8 um. A change that
+uses a spare clears dont_touch on it and on its cluster's tie nets, moves its
+inputs from the tie net to the change's nets, connects a flop's clock to the
+nearest leaf net of its region, renames a used flop to its RTL register, and
+routes the changed nets incrementally (block specification, section 18.9).
+No such change has been made on release 1.3.
+
+The following table lists every spare and tie cell with its master, place
+(lower-left corner, um) and orientation, from the final layout of run 25. It
+is generated by make spare-list (scripts/check_spares.py) into
+doc/spare_cells.csv.
+
+.. csv-table::
+   :file: spare_cells.csv
+   :header-rows: 1
+   :widths: 26 26 12 12 10 14

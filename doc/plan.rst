@@ -1914,7 +1914,9 @@ floorplan, so the register is added as a change order on release 1.1's routed
 database. Release 1.1's RTL, constraints and scripts stay as they are, and
 make rebuilds its database, which is compared with a committed digest of the
 release's layout before the change runs. The RTL and test changes are patches
-in eco/ that make applies to a copy under build/eco.
+in eco/ that make applies to a copy under build/eco. The files of this
+section named under eco/ are those of commit ac77be2. From release 1.3 the
+patches are in the sources and the change's scripts are no longer built.
 
 Release 1.1 has no spare cells. The change therefore places new cells in the
 free sites, after their fill is taken out, and changes base layers. It moves

@@ -38,6 +38,12 @@ Run    Record                    Stage       WNS (ps)   TNS (ps)  Hold    Overfl
 17     eco_release_1_2.rst 2     sign-off    +26.1      0         +15.5   n/a        0      9,559        1.53 / 1.56%
 18     eco_release_1_2.rst 3     sign-off    +26.1      0         +15.5   n/a        0      9,559        1.53 / 1.56%
 19     eco_release_1_2.rst 3     sign-off    +26.1      0         +15.5   n/a        0      9,559        1.53 / 1.56%
+20     release_1_3.rst 2         routing     +16.7      0         +16.2   0          0      9,568        n/a
+21     release_1_3.rst 2         placement   n/a        n/a       n/a     n/a        n/a    n/a          n/a
+22     release_1_3.rst 2         routing     +22.9      0         +16.1   0          0      9,657        n/a
+23     release_1_3.rst 2         sign-off    +27.0      0         +13.5   0          0      9,657        1.54 / 1.56%
+24     release_1_3.rst 2         sign-off    +31.1      0         +15.6   n/a        n/a    n/a          n/a
+25     release_1_3.rst 4         sign-off    +31.1      0         +15.6   0          0      9,671        1.53 / 1.56%
 =====  ========================  ==========  =========  ========  ======  =========  =====  ===========  ==============
 
 Run 1 is the sizing synthesis that set FIT_COLUMNS. Run 2 is the first
@@ -74,7 +80,14 @@ signed off release 1.1 (OPEN on its die goal alone) and the change (SIGNOFF
 PASS) and wrote the change's rows of runs/signoff.csv, and run 19 the same on
 the release commit ac77be2, with the same layout and figures and the release
 bars. The change routes its
-nets incrementally, so no overflow is reported.
+nets incrementally, so no overflow is reported. Runs 20 to 25 are release
+1.3, a new layout with spare cells: run 20 without spares, runs 21 to 24 the
+spares' development (run 21 stopped at its placed DEF, whose spare flops had
+open clock pins, and run 24 was judged by the slack check alone), and run 25
+make signoff on a clean checkout of the release commit 750b1c4, which ended
+SIGNOFF OPEN with only release 1.1's die goal open and wrote
+runs/signoff.csv, followed by the release bars. Slack and hold of runs 20
+and 22 are the routing stage's report.
 
 2. Other records
 ================
@@ -84,5 +97,7 @@ recorded in ``function_checks.rst``. Excerpts of the sign-off reports, the
 clock regions and the worst paths are in ``excerpts/`` (the files ending in
 _1_1 belong to run 16, those ending in _1_2 to run 18, with the change's new
 paths in eco_paths_1_2.txt and the digest compare that failed on a changed
-setting in start_digest_drift.txt), and the drop maps of runs 11, 12 and 16
-and the change's cells of run 18 in ``images/``.
+setting in start_digest_drift.txt, those ending in _1_3 to run 25, and the
+spare checks on bad inputs in spare_checks_bad_inputs.txt), and the drop maps
+of runs 11, 12 and 16, the change's cells of run 18 and the spares of run 25
+in ``images/``.

@@ -139,9 +139,10 @@ mode = "func"
 # ------------------------------------------------------------------------------
 # Goals of this release
 # ------------------------------------------------------------------------------
-# The die that the area target for the fit feed and the solver side
-# (2,500 um2 at synthesis) would give at 52% and 1.2:1. The locked goal
-# (29,335 um2) stands beside it.
+# Release 1.1's own goal: the die that the area target for the fit feed and
+# the solver side (2,500 um2 at synthesis) would give at 52% and 1.2:1. It
+# stays, open in signoff/pending, because the chip's floorplan freezes the
+# outline. The locked goal (29,335 um2) stands beside it.
 [[goal]]
 figure = "die_area_um2"
 max    = 26600
