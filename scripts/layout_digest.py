@@ -1,13 +1,17 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# layout_digest.py : digest of a layout's components and pins
+# layout_digest.py : digest of a layout's cells, pins and wiring
 # ==============================================================================
-"""Digest of a DEF's placement: every component with its master, location and
-orientation, and every pin with its shapes, by SHA-256 in groups.
+"""Digest of a DEF: every component with its master, location and
+orientation, every pin with its shapes, and every net with its connections,
+routed wires and vias, by SHA-256 in groups.
 
 Components are grouped by their first path level (u_cfg_axi, u_solver, fill
-and top-level cells), so a difference is located to a unit. With --write the
-digest is written; with --compare it is read and every group must match.
+and top-level cells), so a difference is located to a unit. Each net's whole
+entry (connections, wires, vias, rules) is hashed on its own, and the nets
+are grouped by the first path level of their names, supply nets apart. With
+--write the digest is written; with --compare it is read and every group must
+match. With --nets OTHER_DEF the nets whose entries differ are listed.
 """
 
 import argparse
@@ -46,6 +50,25 @@ def component_group(name):
     return "top level"
 
 
+def net_group(name):
+    name = name.lstrip("\\")
+    if "/" in name:
+        return "nets " + name.split("/", 1)[0]
+    return "nets top level"
+
+
+def net_hashes(lines, section="NETS "):
+    """One SHA-256 a net over its whole entry, blanks normalised."""
+    hashes = {}
+    end = "END " + section.strip()
+    for entry in statements(lines, section, end):
+        fields = entry.split()
+        if len(fields) < 2 or fields[0] != "-":
+            raise ValueError(f"net entry not read: {entry[:80]}")
+        hashes[fields[1]] = hashlib.sha256(" ".join(fields).encode()).hexdigest()
+    return hashes
+
+
 def digest(path):
     lines = open(path).read().splitlines()
     groups = defaultdict(list)
@@ -67,6 +90,10 @@ def digest(path):
     if die is None:
         raise ValueError("no DIEAREA")
     groups["outline"].append(die.strip())
+    for name, value in net_hashes(lines).items():
+        groups[net_group(name)].append(f"{name} {value}")
+    for name, value in net_hashes(lines, "SPECIALNETS ").items():
+        groups["supply nets"].append(f"{name} {value}")
     result = {}
     for group, items in groups.items():
         items.sort()
@@ -80,7 +107,7 @@ def write(result, path, source):
         out.write("# group, entries, SHA-256 of the sorted entries\n")
         for group in sorted(result):
             count, value = result[group]
-            out.write(f"{group:<20} {count:>7} {value}\n")
+            out.write(f"{group:<26} {count:>7} {value}\n")
 
 
 def read(path):
@@ -94,12 +121,28 @@ def read(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Digest of a DEF's components and pins.")
+    parser = argparse.ArgumentParser(description="Digest of a DEF's components, pins and nets.")
     parser.add_argument("def_file")
     action = parser.add_mutually_exclusive_group(required=True)
     action.add_argument("--write", metavar="DIGEST")
     action.add_argument("--compare", metavar="DIGEST")
+    action.add_argument("--nets", metavar="OTHER_DEF", help="list the nets whose entries differ")
     args = parser.parse_args()
+
+    if args.nets:
+        try:
+            ours = net_hashes(open(args.def_file).read().splitlines())
+            theirs = net_hashes(open(args.nets).read().splitlines())
+        except (OSError, ValueError) as error:
+            print(f"layout digest: FAIL, {error}")
+            return 1
+        differ = sorted(name for name in set(ours) | set(theirs) if ours.get(name) != theirs.get(name))
+        for name in differ:
+            state = "only in " + (args.def_file if name not in theirs else args.nets) \
+                if name not in ours or name not in theirs else "differs"
+            print(f"{name} {state}")
+        print(f"layout digest: {len(differ)} of {len(set(ours) | set(theirs))} nets differ")
+        return 0
 
     try:
         result = digest(args.def_file)
