@@ -230,7 +230,7 @@ results, which are held in clk_core.
 Offset  Name             Access  Reset         Fields
 ======  ===============  ======  ============  ==========================================
 0x0000  ID               RO      0x4F4B4431    identification
-0x0004  CTRL             RW      0x00000000    [0] TX_ENABLE
+0x0004  CTRL             RW      0x00000000    [0] TX_ENABLE, [1] MANUAL_SWAP
 0x0008  COMMAND          WO      reads 0       [0] TRAIN_START, [1] SWAP
 0x000C  STATUS           RO      see 7.3       levels of the block's state
 0x0010  EVENTS           W1C     0x00000000    [7:0] events, see 7.4
@@ -250,7 +250,9 @@ Offset  Name             Access  Reset         Fields
 ======  ===============  ======  ============  ==========================================
 
 RESULT_PEAK is present from release 1.2. In release 1.1 and earlier, offset
-0x0050 lies outside the map and is answered DECERR.
+0x0050 lies outside the map and is answered DECERR. CTRL.MANUAL_SWAP is present
+from release 1.4. In earlier releases, CTRL bit 1 reads 0 and a write to it is
+ignored.
 
 7.2 Control and command
 -----------------------
@@ -258,6 +260,26 @@ RESULT_PEAK is present from release 1.2. In release 1.1 and earlier, offset
 CTRL.TX_ENABLE must be 1 for sym_ready to rise. Clearing it refuses new words
 at once and stops no burst, so a burst whose words are still arriving ends by
 underrun unless its end word was already taken.
+
+CTRL.MANUAL_SWAP (release 1.4) lets software check a round's results before
+its table is transmitted. A round latches the bit at its start with its other
+settings (section 7.5). A round that latched 1 and ends with code 1 requests
+no swap, so SWAP_PENDING stays 0 and the refreshed table waits in the spare
+table. ROUND_DONE, LAST_CODE and the results are given as in the automatic
+mode. Software reads RESULT_GAIN, RESULT_EXPONENT and RESULT_PEAK and then
+approves the table with a SWAP command, which swaps it in at the next gap
+between bursts. A SWAP command acts the same whatever the bit. Both CTRL bits
+are written from byte lane 0 and are cleared by rst_axi_n only.
+
+The manual mode has two hazards:
+
+* A SWAP command given while a round refreshes (stage 7) is held to the end of
+  the stage and then approves that round's table unseen. Software therefore
+  gives SWAP only while STATUS.ROUND_BUSY is 0.
+* A core reset returns LIVE_TABLE to 0 while the SRAMs keep their contents and
+  CTRL keeps its value. A refused table that waits in TABLE0 therefore goes
+  live after a core reset, with TX_ENABLE still 1, unless software has first
+  copied the live table over it through the window (section 8).
 
 A write to COMMAND gives one pulse per bit set, and both bits may be set
 together. TRAIN_START starts a training round (Okenite-DPD block specification, section 7) when
@@ -343,6 +365,8 @@ GAIN_FLOOR        unsigned. The round ends with code 7 when the squared gain mag
 PIVOT_FLOOR       unsigned, in the solver's equilibrated units with the diagonal load
                   of 2^20 included. The round ends with code 8 when a pivot is at or
                   below it. It must stay below 2^20
+CTRL.MANUAL_SWAP  1 for a round whose code 1 requests no swap (release 1.4). The
+                  latched copy is read only when stage 7 ends
 ================  ====================================================================
 
 7.6 Round results
@@ -533,11 +557,16 @@ TRAIN_START while a swap is pending        The round starts. If the swap is stil
                                            refreshes the new spare table.
 SWAP while a swap is pending               No effect. The tables are swapped once.
 SWAP during a refresh (stage 7)            Held, and sets SWAP_PENDING when the stage ends, whatever its
-                                           outcome.
+                                           outcome. A command that reaches the core in the stage's last
+                                           cycle counts as held (release 1.4; earlier releases lose it
+                                           unless the round ends with code 1).
+Round started with MANUAL_SWAP at 1 that   No swap is requested. The table stays in the spare table until a
+ends with code 1                           SWAP command, and a later round refreshes the spare table again.
 Swap and a burst's first word in one       The swap goes first and the burst reads the new live table. The
 cycle                                      latency grows by up to 2 cycles when the tx gate was closed.
-Register writes during a round             Round settings take effect at the next round. CTRL, IRQ_ENABLE
-                                           and EVENTS act at once, and PA_TAIL from the next burst end.
+Register writes during a round             Round settings and CTRL.MANUAL_SWAP take effect at the next
+                                           round. CTRL.TX_ENABLE, IRQ_ENABLE and EVENTS act at once, and
+                                           PA_TAIL from the next burst end.
 EVENTS clear and an event on the same bit  The bit stays set.
 Any COMMAND while CORE_IN_RESET is 1       Dropped.
 =========================================  ==================================================================
@@ -574,10 +603,11 @@ rst_dac_n      dac_i and dac_q at 0, dac_valid and         Core: a burst in prog
 rst_axi_n      s_axi_awready, s_axi_wready and             Core: a window access in flight completes
                s_axi_arready low at once. bvalid, rvalid   (a write is performed) and its response is
                and irq fall at the third clk_axi edge.     dropped. A round continues with its latched
-               Every register returns to its reset         settings. TX_ENABLE returns to 0, so new
-               value, EVENTS and LAST_CODE included.       words are refused and a burst whose words are
-                                                           still arriving ends by underrun. A burst whose
-                                                           end word was taken completes.
+               Every register returns to its reset         settings, MANUAL_SWAP included. CTRL
+               value, EVENTS and LAST_CODE included.       returns to 0, so new words are refused and a
+                                                           burst whose words are still arriving ends by
+                                                           underrun. A burst whose end word was taken
+                                                           completes.
 rst_obs_n      Observation input registers and FIFO        FIFO read side flushed. A round in progress
                write side reset.                           ends with ROUND_ERROR and LAST_CODE 4
                                                            (Okenite-DPD block specification, section
