@@ -583,8 +583,8 @@ floating-point coefficients by 12 to 18 LSB.
 ----------
 
 A round is started by COMMAND.TRAIN_START while no round runs. At the start it
-latches NOMINAL_DELAY (clamped), CAPTURE_SKIP, CAPTURE_TIMEOUT and the three
-floors, and clears the round results. Each stage requests the gates of the
+latches NOMINAL_DELAY (clamped), CAPTURE_SKIP, CAPTURE_TIMEOUT, the three
+floors and, from release 1.4, CTRL.MANUAL_SWAP, and clears the round results. Each stage requests the gates of the
 regions it uses and starts its unit once they have been open for a full
 cycle. The stages are listed in the following table, numbered as
 STATUS.STAGE shows them.
@@ -601,14 +601,15 @@ No.    Stage          Gates requested        Ends
 5      solve          fit, solve             done, to stage 6 with a swap pending and to
                                              stage 7 otherwise, or code 8
 6      swap wait      tx                     swap done, to stage 7
-7      refresh        fit, solve, tx         done, code 1 and a swap request
+7      refresh        fit, solve, tx         done, code 1 and a swap request unless
+                                             MANUAL_SWAP was latched at 1
 =====  =============  =====================  ============================================
 
 7.2 Round codes
 ---------------
 
 A round ends with one of the codes in the following table. Only code 1
-requests a swap. Code 1 sets the ROUND_DONE event and codes 2 to 9 set
+requests a swap, and only when the round latched MANUAL_SWAP at 0. Code 1 sets the ROUND_DONE event and codes 2 to 9 set
 ROUND_ERROR.
 
 ====  ======================  ==================================================
@@ -650,14 +651,27 @@ their contents, so a capture cut short leaves a mix of old and new samples.
 7.4 Swap interlock
 ------------------
 
-SWAP_PENDING is set by a round that ends with code 1 and by a SWAP command,
-and cleared when the tables are swapped in a burst gap. A set and a clear in
+SWAP_PENDING is set by a round that ends with code 1 with MANUAL_SWAP latched
+at 0, and by a SWAP command, and cleared when the tables are swapped in a
+burst gap. A set and a clear in
 the same cycle leave it set, and a SWAP command while a swap is pending adds
 nothing. A refresh never starts while a swap is pending, and the round waits
 in stage 6 instead, because the pending swap would otherwise put a
 half-written table live. A SWAP command during stage 7 is held and sets
-SWAP_PENDING when the stage ends, whatever its outcome. The spare table of a
-refresh is latched at its start.
+SWAP_PENDING when the stage ends, whatever its outcome. A command in the
+stage's last cycle is taken as held (release 1.4). Release 1.3 and earlier
+cleared the held flag in that cycle without holding the new command, so such
+a SWAP was lost unless the round's own code 1 request covered it. The spare
+table of a refresh is latched at its start.
+
+The latched MANUAL_SWAP (release 1.4) is loaded with the other round settings
+by the start command, with an enable and no reset. It is read only in the
+last cycle of stage 7, and every way into stage 7 passes the start that loads
+it, so a reset value could never be seen. A round that latched 1 and ends with
+code 1 leaves the refreshed table spare for software to approve by SWAP. The
+tx gate request that comes with code 1 is kept in both modes, which opens the
+tx gate for one cycle that no swap uses in the manual mode. Keeping it
+changes no gate and costs no spare cell.
 
 7.5 Round budget
 ----------------
@@ -2081,6 +2095,204 @@ scan flop and one OAI21; beside u_align_corr's peak, an OA21 and an INV.
 That is 84 cells, about 0.13% of the block's cells. Release 1.3 adds such
 cells over the whole core (section 18).
 
+17.9 Release 1.4: MANUAL_SWAP
+-----------------------------
+
+Release 1.4 adds CTRL.MANUAL_SWAP, which holds a round's table in the spare
+table until software approves it by SWAP (interface specification, section
+7.2), and fixes the SWAP command that release 1.3 lost in the last cycle of
+stage 7 (section 7.4). Release 1.3's base layers are in the mask set, so the
+change is made in the metal layers alone, on release 1.3's spare cells
+(section 18). No cell is added, removed, moved or resized, and the filler
+cells stay. The change script (eco2/edit.tcl, eco2/route.tcl) runs on
+release 1.3's final database as make rebuilds it, after the rebuild has been
+held to the committed digest of release 1.3's final layout.
+
+17.10 RTL difference
+--------------------
+
+The RTL difference is the patch eco2/rtl.patch, which make applies to a copy
+of the sources. The following table lists it.
+
+============  ==============================================================
+Module        Change
+============  ==============================================================
+cfg_regs      cfg_manual_swap in clk_axi, cleared by the AXI reset and loaded
+              with wr_data[1] by a CTRL write with wstrb[0], as TX_ENABLE. The
+              read mux gives {30'd0, cfg_manual_swap, cfg_tx_enable} at CTRL
+okenite_dpd   cfg_manual_swap from cfg_regs to train_ctrl
+train_ctrl    round_manual_swap in clk_core, loaded by the round start with
+              the other settings, with no reset. swap_pending is set in the
+              last cycle of stage 7 by swap_held, by cmd_swap, or by code 1
+              with round_manual_swap at 0
+============  ==============================================================
+
+The tx gate request that comes with code 1 is kept, so with the bit at 1 the
+tx gate stays requested for one cycle after stage 7 with no swap behind it.
+Dropping it would need two more gates on the request path, and it changes no
+gate enable check. With the bit at 0 the block is release 1.3 cycle for cycle,
+apart from the SWAP command in the last cycle of stage 7.
+
+17.11 Netlist difference on the spares
+--------------------------------------
+
+The change is made by hand on release 1.3's final netlist. Each register is
+found by its RTL name and each gate that the change reads from it by its
+function, and the script stops where a gate is not the one expected. Every
+flop has QN only, so the new registers store their true value and their
+next-state logic is written on the complements. With en the CTRL write enable
+(a CTRL write with wstrb[0], or the AXI reset), q the register and a the
+start of a round, the new logic is:
+
+* manual_next = en ? (not rst and wdata[1]) : q, as an AOI22 of en with
+  (rst or not wdata[1]) and of not en with not q,
+* read term of bit 1 = read and ar_addr[6:2] = 1 and manual, as a NOR3, an
+  AND4 and an AO21 that ORs it into the existing terms of bit 1,
+* latched_next = a ? manual : latched, as an AOI22 of a with not manual and of
+  not a with not latched,
+* the swap request's AOI21 in stage 7 takes not (done and not latched, or
+  cmd_swap) on its input that was not done, so it gives leave and (held or
+  cmd_swap or done and not latched).
+
+The following table maps each cell onto a spare. Cluster spare_c09 lies
+beside the AXI slave's read mux and CTRL, and spare_c04 beside the swap
+request. The net names are those of release 1.3's final netlist.
+
+============  =======  ====================================  ===========================
+Spare         Master   Inputs (net, source)                  Output net, loads
+============  =======  ====================================  ===========================
+spare_c09_08  SDFHx1   D eco2_manual_next, CLK               eco2_manual_swap_n: c09_14
+                       clknet_leaf_5_clk_axi (CTRL's leaf),  B2, c09_13 B, c04_14 A2,
+                       SI eco2_manual_scan_in, SE net652     hold9843 (chain 13)
+                       (scan enable of its neighbours)
+spare_c09_10  OR2x2    A net1068 (AXI reset), B _0358_       eco2_manual_data_n:
+                       (QN of u_cfg_axi/w_data[1])           c09_14 A2
+spare_c09_14  AOI22x1  A1 u_cfg_regs/_0306_ (en), A2         eco2_manual_next:
+                       eco2_manual_data_n, B1                c09_08 D
+                       u_cfg_regs/_0307_ (not en), B2
+                       eco2_manual_swap_n
+spare_c09_13  NOR3x1   A u_cfg_axi/_0212_ (not read, the     eco2_read_manual: c09_04 A
+                       register read qualification), B
+                       eco2_manual_swap_n, C
+                       u_cfg_axi/_0170_ (ar_addr[3])
+spare_c09_04  AND4x1   A eco2_read_manual, B, C, D           eco2_read_ctrl: c09_11 A1
+                       u_cfg_axi/_0003_, _0004_, _0005_
+                       (QN of ar_addr[4], [5], [6])
+spare_c09_11  AO21x1   A1 eco2_read_ctrl, A2                 eco2_read_bit1:
+                       u_cfg_axi/_0171_ (ar_addr[2]), B      u_cfg_axi/_0983_ B, which
+                       u_cfg_axi/_0492_ (bit 1's terms,      was on _0492_
+                       OR4)
+spare_c09_25  BUFx2    A _0021_ (QN of s_axi_rdata[16],      eco2_manual_scan_in:
+                       chain 13)                             c09_08 SI
+spare_c04_08  SDFHx1   D eco2_round_manual_next, CLK         eco2_round_manual_n:
+                       clknet_leaf_4_clk_core (leaf of       c04_14 B2, c04_15 A2,
+                       swap_pending), SI                     hold7797 (chain 5)
+                       eco2_round_manual_scan_in, SE net663
+spare_c04_14  AOI22x1  A1 u_train_ctrl/_0108_ (start),       eco2_round_manual_next:
+                       A2 eco2_manual_swap_n, B1             c04_08 D
+                       u_train_ctrl/_0109_ (its
+                       complement), B2 eco2_round_manual_n
+spare_c04_15  AOI21x1  A1 u_train_ctrl/_0515_ (refresh done  eco2_swap_request_n:
+                       with no fault, code 1), A2            u_train_ctrl/_1472_ A2,
+                       eco2_round_manual_n, B                which was on _0516_ (not
+                       u_train_ctrl/_0183_ (cmd_swap)        done)
+spare_c04_25  BUFx2    A u_cap_ctrl/_0275_ (QN of            eco2_round_manual_scan_in:
+                       tap_valid_r, chain 5)                 c04_08 SI
+============  =======  ====================================  ===========================
+
+Every input that is not listed stays on its cluster's TIELO, and no input
+needs a constant 1, so no spare inverter is spent on one. Eleven of the 902
+spares are used: two SDFHx1 and nine gates, all in two control clusters.
+Release 1.3's nets _0516_, _0492_ and the two chain nets keep their other
+loads. Equivalence proves the changed netlist against the synthesis of the
+patched RTL, register by register.
+
+17.12 Clocks of the used flops
+------------------------------
+
+spare_c09_08 is a clk_axi register and joins clknet_leaf_5_clk_axi, the leaf
+of cfg_tx_enable and of the read data flops, whose buffer stands 10 um from
+the cluster. spare_c04_08 is a round setting of the training control, which
+is ungated (section 8.2), and joins clknet_leaf_4_clk_core, the leaf of
+swap_pending, 4 um away. Neither joins a region behind a regional gate, so
+both are clocked in every cycle. The trees are not rebuilt, so each flop takes
+its leaf's latency. A trial of the script on a copy of the rebuilt start gave
+the following clock figures, with one more sink in the ungated region (624)
+and in clk_axi (307).
+
+==================================  ============  ============
+Figure                              Release 1.3   Trial
+==================================  ============  ============
+clk_core insertion / skew, SS (ps)  275.0 / 55.8  275.0 / 55.8
+clk_core insertion / skew, FF (ps)  176.5 / 40.3  176.5 / 40.3
+Gated clk_core flops                8655 / 9278   8655 / 9279
+Worst clk_axi to clk_core, SS (ps)  47.7          47.7
+==================================  ============  ============
+
+17.13 Scan
+----------
+
+The chain check wants each clock's chains to hold the floor or the ceiling of
+its flops over its chain count. The clk_core chains hold 713 and 714 flops,
+so the latched copy can only join a chain of 713 (0, 2, 5, 7 or 10), and the
+clk_axi register joins chain 13. The script follows every chain from its
+scan_in port and puts each used flop behind the nearest flop of the allowed
+chains, with SI from that flop's QN through the cluster's spare BUFx2, SE on
+that flop's scan enable net, and its QN onward to the old next load. Chain 5
+(behind u_cap_ctrl/tap_valid_r) goes to 714 flops and chain 13 (behind
+u_cfg_axi/s_axi_rdata[16]) to 304. The longest chain still takes 714 shift
+cycles. The change writes its own chain report, which the chain check and the
+scan shift check read. No flop is left out of scan.
+
+17.14 Names
+-----------
+
+The used spares keep their instance names. A trial renamed the two flops to
+their RTL registers (u_cfg_regs/cfg_manual_swap, u_train_ctrl/round_manual_swap),
+and the frozen check then counted two cells removed and two added, against
+goals of zero. With the names kept, base_layers found no change. Equivalence
+pairs the two flops with their RTL registers by function.
+
+17.15 Timing of the new paths
+-----------------------------
+
+The new paths have the budgets of their clocks. Hold is kept at 15 ps in both
+modes, as in the base. A trial of the script gave a direct hop from the chain
+into each used flop of 12.8 ps at FF, so each SI takes a spare BUFx2 of its
+cluster. The following table gives the trial's worst slack of each new path,
+from the final extraction at each corner (one corner a session, 5% derate in
+the SDC).
+
+=============================  ==========  ==========  ==========
+Path                           Setup SS    Hold FF     Hold SS
+=============================  ==========  ==========  ==========
+CTRL write (clk_axi)           1446.5      47.5        109.6
+CTRL read data (clk_axi)       300.8       90.7        193.6
+CTRL to latched copy           759.6       19.4        72.4
+Latched copy to swap request   753.1       65.7        147.1
+SWAP command to swap request   739.0       59.8        134.5
+Chain into CTRL bit (shift)    1840.1      29.1        35.5
+Chain into latched copy        840.3       29.0        27.8
+=============================  ==========  ==========  ==========
+
+The CTRL to latched copy path is a clk_axi to clk_core crossing of related
+clocks, timed as release 1.3's settings are. No setup path is near its limit,
+so no spare goes to a setup fix.
+
+17.16 Estimates and goals
+-------------------------
+
+The change touches 44 nets: 11 new output nets, the 11 cells' functional
+input nets, the two leaf nets, two scan enable nets, the two chain nets, the
+two nets that lose a load (_0492_ and _0516_), and the nine tie nets of the two
+clusters that lose inputs. The router is expected to route these again and to
+move few others, because each touched net is short and lies in a cluster of
+its own. The estimate is 45 nets rerouted. A trial of the script rerouted 45,
+the 44 and one neighbour. The goals of the change's sign-off configuration,
+written before the change runs, are cells_added, cells_removed, cells_moved and
+cells_resized at most 0 and nets_rerouted at most 67, one and a half times the
+estimate.
+
 18. Spare cells
 ===============
 
@@ -2371,13 +2583,15 @@ A metal-only change on release 1.3 takes these steps for each spare it uses:
    output, to the change's nets. A flop's clock goes to the nearest leaf net
    of its region, and its SE and SI to the scan enable and a chain, or they
    stay tied and the flop is listed as unscanned.
-3. Rename a used spare flop to the RTL register it implements, so that the
-   sign-off command's register checks pair it by name.
+3. Keep the spare's instance name. A renamed spare reads as a cell removed
+   and a cell added to the frozen check (section 17.14), and equivalence
+   pairs a used flop with its RTL register by function.
 4. Set dont_touch again, route the changed nets incrementally, and hold the
    result with [frozen] base_layers against release 1.3's final layout, with
    clock_tree left out or the added sink listed under except, with a reason.
 
-These steps are a plan. No metal-only change has been made on release 1.3.
+Release 1.4 takes these steps (section 17.9). Step 3 was first written as a
+rename, which a trial of the frozen check refused.
 
 19. References
 ==============
