@@ -66,6 +66,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--report", help="report file")
     parser.add_argument("--csv", help="table of the spare and tie cells as placed, for the integration notes")
+    parser.add_argument("--used", help="cell report of a metal-only change: the spares it uses, one a line")
     args = parser.parse_args()
 
     report = Report()
@@ -77,6 +78,14 @@ def main():
         design = read_def(args.def_file)
         listing = read_listing(args.listing)
         components = {c["name"]: c for c in design["components"]}
+        used = set()
+        if args.used:
+            for line in Path(args.used).read_text().splitlines():
+                if line and not line[0].isspace():
+                    used.add(line.split()[0])
+            unknown = sorted(name for name in used if name not in listing)
+            if unknown:
+                raise ValueError(f"{args.used} names cells that are not listed spares: {', '.join(unknown[:3])}")
 
         spares = [c for c in design["components"] if c["name"].startswith("spare_")]
         ties = [c for c in design["components"] if c["name"].startswith("sparetie_")]
@@ -163,6 +172,8 @@ def main():
                 tie_of_net[net] = tie["name"]
         loads = Counter()
         for spare in spares:
+            if spare["name"] in used:
+                continue
             outs = outputs.get(spare["master"], set())
             cluster = listing[spare["name"]]["cluster"] if spare["name"] in listing else ""
             connected = {pin for pin, net in pins_of[spare["name"]]}
@@ -179,10 +190,27 @@ def main():
                     loads[net] += 1
         heavy = [f"{net} {count}" for net, count in loads.items() if count > TIE_LOADS]
         report.check("spare connections", not problems and not heavy,
-                     f"{sum(loads.values())} spare inputs on {len(loads)} tie nets of their own cluster, "
+                     (f"unused spares: " if used else "")
+                     + f"{sum(loads.values())} spare inputs on {len(loads)} tie nets of their own cluster, "
                      f"at most {max(loads.values(), default=0)} a net (limit {TIE_LOADS}), outputs open"
                      + (f", not {'; '.join(problems[:3])}" if problems else "")
                      + (f", over the limit {'; '.join(heavy[:3])}" if heavy else ""))
+
+        # Used spares: every input off the tie nets and every output driving a net
+        if args.used:
+            wrong_use = []
+            for name in sorted(used):
+                component = components[name]
+                connected = dict(pins_of[name])
+                for pin in sorted(inputs.get(component["master"], set())):
+                    if connected.get(pin) in tie_of_net or pin not in connected:
+                        wrong_use.append(f"{name}/{pin} on {connected.get(pin, 'no net')}")
+                for pin in sorted(outputs.get(component["master"], set())):
+                    if pin not in connected:
+                        wrong_use.append(f"{name}/{pin} open")
+            report.check("used spares", used and not wrong_use,
+                         f"{len(used)} used: " + ", ".join(f"{n} ({components[n]['master']})" for n in sorted(used))
+                         + (f"; not {'; '.join(wrong_use[:3])}" if wrong_use else ""))
 
         # Density by region: the unit with most cells within 10 um of a cluster
         unit_cells = Counter()
@@ -213,10 +241,12 @@ def main():
 
         if args.csv:
             with open(args.csv, "w") as out:
-                out.write("Instance,Master,x (um),y (um),Orientation,Cluster\n")
+                out.write("Instance,Master,x (um),y (um),Orientation,Cluster" + (",Used\n" if args.used else "\n"))
                 for component in sorted(spares + ties, key=lambda c: (listing[c["name"]]["cluster"], c["name"])):
+                    mark = ("," + ("yes" if component["name"] in used else "")) if args.used else ""
                     out.write(f"{component['name']},{component['master']},{component['x']:.3f},"
-                              f"{component['y']:.3f},{component['orient']},{listing[component['name']]['cluster']}\n")
+                              f"{component['y']:.3f},{component['orient']},{listing[component['name']]['cluster']}"
+                              f"{mark}\n")
 
         masters = Counter(c["master"] for c in spares)
         figures.append("spares by master: " + ", ".join(f"{m} {n}" for m, n in sorted(masters.items())))
