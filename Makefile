@@ -496,6 +496,8 @@ own-checks:
 # ------------------------------------------------------------------------------
 # Sign-off: every stage to GDS and views, the sign-off command, the own checks
 # ------------------------------------------------------------------------------
+# Release 1.3 first, then the release 1.4 change on it (eco2-signoff,
+# eco2/eco2.mk), each with the same SIGNOFF_FLAGS.
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
@@ -506,4 +508,8 @@ signoff: final views bench-cases
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	exit $$status
+
+# The release 1.4 change on the spare cells
+include eco2/eco2.mk
