@@ -749,3 +749,154 @@ output ports, which no spare reaches. The reading did not try timing repair,
 routed hold repair, routing or fill with spares (runs 22 and 23 did), did not
 check the leakage figure, and did not measure the leaf-net distance of
 section 18.3.
+
+8. Release 1.4 change review
+============================
+
+The change plan of release 1.4 (Okenite-DPD block specification, sections
+17.9 to 17.16) was read once, at commit 47332a2 with the change script of
+f183f86, by a reading that took no part in it. It worked a CTRL write in the
+cycle the round starts, a core reset and an AXI reset during a round, a SWAP
+command in the first, a middle and the last cycle of stage 7 with the bit at 0
+and 1 and with codes 1 and 4, the used flops' clock leaves and the clock
+targets, the chain around each used flop, and the spares' constant inputs. It
+simulated small harnesses of the patched round controller and slave, and it
+proved swap_pending's and swap_held's next state in a trial netlist of the
+change equal to the patched RTL's over their 50 source flops with a solver.
+The trial netlist came from the change script on a copy of the rebuilt start,
+before the change's own run. The following table lists the five cases that
+the plan had to answer from the start, in the order of its request, then the
+reading's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - high
+     - A SWAP command in the last clk_core cycle of stage 7 is lost: release
+       1.3 clears the held flag in that cycle without holding the command, and
+       only the round's own code 1 request covers it. With MANUAL_SWAP at 1,
+       or with the bit at 0 on a round that ends with code 4, SWAP_PENDING
+       stays 0.
+     - A command in that cycle counts as held, for both values of the bit
+       (swap_pending's term in stage 7 reads cmd_swap).
+     - The round controller's unit comparison with the command in the last
+       cycle of stage 7, bit at 1 and at 0 with code 4; equivalence of the
+       change's netlist with the patched RTL.
+   * - M2
+     - medium
+     - A core reset returns LIVE_TABLE to 0 while the SRAMs keep their
+       contents and TX_ENABLE survives, so a refused table that waits in
+       TABLE0 goes on air after a core reset.
+     - No change of the design. The interface specification (section 7.2)
+       states the hazard and the remedy (copy the live table over TABLE0
+       through the window first). Listed as a weakness of release 1.4.
+     - Bench case of a core reset after a refused manual round, against the
+       model.
+   * - M3
+     - high
+     - The chain check wants each clock's chains to hold the floor or the
+       ceiling of its flops over its chain count (713 and 714 on clk_core), so
+       a used flop in a chain of 714 fails it. SCAN_EXCLUDE is locked and
+       covers only tied clocks.
+     - The latched copy joins a chain of 713 (chain 5) and the CTRL bit
+       chain 13. The change writes its own chain report. No flop is left out
+       of scan.
+     - make eco2-check-floorplan (chain lengths) and make eco2-scan-shift
+       (16 chains) on the change's layout.
+   * - M4
+     - high
+     - Nothing of run 25's layout is committed, so a digest written from a
+       rebuild proves only that rebuilds agree with each other.
+     - Before the digest was committed, the rebuild of release 1.3's flow
+       inputs gave run 25's final DEF and netlist byte for byte, the same
+       spare list, every recorded figure of runs/signoff.csv, and the same
+       clock and chain reports (runs/excerpts/release_1_3_anchor_1_4.txt).
+     - make eco2-start-check before every change run; its failures on a
+       changed clock routing layer and on one moved wire point
+       (runs/excerpts/digest_bad_inputs_1_4.txt).
+   * - M5
+     - low
+     - A test of a reset of the latched copy could never fail: the copy is
+       read only when stage 7 ends, and every way there passes the start,
+       which loads it.
+     - The copy has an enable and no reset, like the other round settings,
+       and that test is not written.
+     - Equivalence of the change's netlist with the patched RTL, and the
+       four-state reset check on the RTL and both netlists.
+   * - N1
+     - medium
+     - Present since release 1.3. A SWAP that reaches the core in the cycle
+       that ends stage 5, or in the cycle that leaves stage 6, sets
+       SWAP_PENDING on the edge that enters stage 7. The refresh then starts
+       with a swap pending, the swap can fall in a burst gap during it, and
+       the refresh writes part of its entries into each table (a 12-write
+       harness split 5 and 7).
+     - No change of the design, because release 1.4 must equal release 1.3
+       cycle for cycle with the bit at 0, apart from M1. The specifications
+       state the case (block specification, section 7.4, and the interface
+       specification, section 9), and software gives SWAP only while
+       ROUND_BUSY is 0. Listed as a weakness of releases 1.3 and 1.4.
+     - The reading's harness only. No test of the project covers it.
+   * - N2
+     - medium
+     - The floorplan check read the change's final DEF as the placed
+       design and counted the filler and decap cells: utilization 93.9%
+       against at most 70%.
+     - scripts/placed_view.py writes the final DEF without filler and decap
+       cells, which the check reads (56.2%, as release 1.3's placed DEF).
+     - make eco2-check-floorplan.
+   * - N3
+     - medium
+     - The change had no test of its own yet: no tests patch, no cases of
+       the manual mode, and the model check's command undefined.
+     - The test patch, the manual-mode cases and their model check (section
+       9 of the verification plan).
+     - The change configuration's bench, mutants and faults.
+   * - N4
+     - low
+     - The timing table of section 17.15 mixed two trial runs and left out
+       the paths out of the two used flops.
+     - The table is taken from the change's own path report.
+     - make eco2-paths.
+   * - N5
+     - minor
+     - The breakdown of the 44 touched nets summed to 39, and _0492_ was said
+       to keep other loads.
+     - 15 functional input nets and 11 tie nets; _0492_ and _0516_ each lose
+       their one moved load.
+     - The change's nets_changed.rpt.
+   * - N6
+     - minor
+     - Section 18.9 sent a used flop's clock to the nearest leaf, while the
+       script takes the leaf of the register the flop works with (9.8 um
+       against 3.9 um for the CTRL bit).
+     - Section 18.9 names the script's rule.
+     - The change's clock report.
+   * - N7
+     - minor
+     - The change's cell report left out the flops' clock pins.
+     - The report lists clock pins too.
+     - The change's eco_cells.rpt.
+   * - N8
+     - minor
+     - Section 17.13 said that the chain check reads the change's chain
+       report. It follows the chains in the DEF, and only the scan shift
+       check reads the report, whose inversion column counts one a flop.
+     - Section 17.13 corrected.
+     - make eco2-scan-shift.
+
+The reading also found the following correct. A CTRL write cannot meet the
+edge at which a round latches the bit, because the slave holds one write at a
+time, so a round takes the last CTRL write answered before its COMMAND write.
+An AXI reset clears the bit and leaves the latched copy. Every input net of
+the nine used gates is the one that section 17.11 names, the new read term is
+0 outside a register read of CTRL, and both clock leaves are ungated with
+every clock target kept. The reading did not run equivalence, the sign-off
+command or the top-level bench.

@@ -562,6 +562,10 @@ SWAP during a refresh (stage 7)            Held, and sets SWAP_PENDING when the 
                                            unless the round ends with code 1).
 Round started with MANUAL_SWAP at 1 that   No swap is requested. The table stays in the spare table until a
 ends with code 1                           SWAP command, and a later round refreshes the spare table again.
+SWAP in the cycle that ends stage 5 or     SWAP_PENDING is set as stage 7 starts, so the swap can fall in a
+stage 6                                    burst gap during the refresh, which then writes part of its
+                                           entries into each table. Software gives SWAP only while
+                                           ROUND_BUSY is 0.
 Swap and a burst's first word in one       The swap goes first and the burst reads the new live table. The
 cycle                                      latency grows by up to 2 cycles when the tx gate was closed.
 Register writes during a round             Round settings and CTRL.MANUAL_SWAP take effect at the next

@@ -655,9 +655,13 @@ SWAP_PENDING is set by a round that ends with code 1 with MANUAL_SWAP latched
 at 0, and by a SWAP command, and cleared when the tables are swapped in a
 burst gap. A set and a clear in
 the same cycle leave it set, and a SWAP command while a swap is pending adds
-nothing. A refresh never starts while a swap is pending, and the round waits
-in stage 6 instead, because the pending swap would otherwise put a
-half-written table live. A SWAP command during stage 7 is held and sets
+nothing. A refresh does not start while a swap is pending, and the round waits in
+stage 6 instead, because the pending swap would otherwise put a half-written
+table live. A SWAP command that reaches the core in the cycle that ends stage
+5 or stage 6 is the exception: it sets SWAP_PENDING on the edge that enters
+stage 7, the swap can then fall in a burst gap during the refresh, and the
+refresh writes part of its entries into each table. Releases 1.3 and 1.4
+behave so, and software gives SWAP only while ROUND_BUSY is 0. A SWAP command during stage 7 is held and sets
 SWAP_PENDING when the stage ends, whatever its outcome. A command in the
 stage's last cycle is taken as held (release 1.4). Release 1.3 and earlier
 cleared the held flag in that cycle without holding the new command, so such
@@ -2203,8 +2207,8 @@ spare_c04_25  BUFx2    A u_cap_ctrl/_0275_ (QN of            eco2_round_manual_s
 Every input that is not listed stays on its cluster's TIELO, and no input
 needs a constant 1, so no spare inverter is spent on one. Eleven of the 902
 spares are used: two SDFHx1 and nine gates, all in two control clusters.
-Release 1.3's nets _0516_, _0492_ and the two chain nets keep their other
-loads. Equivalence proves the changed netlist against the synthesis of the
+Release 1.3's nets _0516_ and _0492_ each lose the one load that moves to a
+new net, and the two chain nets keep their other loads. Equivalence proves the changed netlist against the synthesis of the
 patched RTL, register by register.
 
 17.12 Clocks of the used flops
@@ -2241,8 +2245,9 @@ chains, with SI from that flop's QN through the cluster's spare BUFx2, SE on
 that flop's scan enable net, and its QN onward to the old next load. Chain 5
 (behind u_cap_ctrl/tap_valid_r) goes to 714 flops and chain 13 (behind
 u_cfg_axi/s_axi_rdata[16]) to 304. The longest chain still takes 714 shift
-cycles. The change writes its own chain report, which the chain check and the
-scan shift check read. No flop is left out of scan.
+cycles. The chain check follows the chains in the change's final DEF, and the
+change writes its own chain report, in the stitch's format with one inversion
+a flop, for the scan shift check. No flop is left out of scan.
 
 17.14 Names
 -----------
@@ -2257,35 +2262,38 @@ pairs the two flops with their RTL registers by function.
 -----------------------------
 
 The new paths have the budgets of their clocks. Hold is kept at 15 ps in both
-modes, as in the base. A trial of the script gave a direct hop from the chain
-into each used flop of 12.8 ps at FF, so each SI takes a spare BUFx2 of its
-cluster. The following table gives the trial's worst slack of each new path,
-from the final extraction at each corner (one corner a session, 5% derate in
-the SDC).
+modes, as in the base. A first trial of the script gave a direct hop from the
+chain into each used flop of 12.8 ps at FF, so each SI takes a spare BUFx2 of
+its cluster. The following table gives the worst slack of each new path in ps
+from make eco2-paths on the change's final database and extraction (one corner
+a session, 5% derate in the SDC). The setup figures are the func mode's, the
+shift mode's being larger, and the hold figures are equal in both modes.
 
 =============================  ==========  ==========  ==========
-Path                           Setup SS    Hold FF     Hold SS
+Path                           Setup SS    Hold SS     Hold FF
 =============================  ==========  ==========  ==========
-CTRL write (clk_axi)           1446.5      47.5        109.6
-CTRL read data (clk_axi)       300.8       90.7        193.6
-CTRL to latched copy           759.6       19.4        72.4
-Latched copy to swap request   753.1       65.7        147.1
-SWAP command to swap request   739.0       59.8        134.5
-Chain into CTRL bit (shift)    1840.1      29.1        35.5
-Chain into latched copy        840.3       29.0        27.8
+CTRL write (clk_axi)           1447.3      107.6       47.5
+CTRL read data (clk_axi)       298.1       192.9       90.7
+CTRL to latched copy           760.7       71.2        19.4
+Latched copy to swap request   754.7       145.7       65.7
+SWAP command to swap request   739.0       134.5       59.8
+Chain into CTRL bit            1803.3      70.1        29.1
+Chain out of CTRL bit          1753.4      107.0       47.2
+Chain into latched copy        806.0       62.2        29.0
+Chain out of latched copy      798.7       78.0        29.0
 =============================  ==========  ==========  ==========
 
-The CTRL to latched copy path is a clk_axi to clk_core crossing of related
-clocks, timed as release 1.3's settings are. No setup path is near its limit,
-so no spare goes to a setup fix.
+The CTRL to latched copy path is a clk_axi to clk_core path of related clocks,
+timed as release 1.3's settings are. No setup path is near its limit, so no
+spare goes to a setup fix.
 
 17.16 Estimates and goals
 -------------------------
 
-The change touches 44 nets: 11 new output nets, the 11 cells' functional
-input nets, the two leaf nets, two scan enable nets, the two chain nets, the
-two nets that lose a load (_0492_ and _0516_), and the nine tie nets of the two
-clusters that lose inputs. The router is expected to route these again and to
+The change touches 44 nets: 11 new output nets, 15 functional input nets of
+the nine gates (_0492_ among them, which also loses its old load), _0516_,
+which loses its load, the two leaf nets, two scan enable nets, the two chain
+nets, and the 11 tie nets of the two clusters that lose inputs. The router is expected to route these again and to
 move few others, because each touched net is short and lies in a cluster of
 its own. The estimate is 45 nets rerouted. A trial of the script rerouted 45,
 the 44 and one neighbour. The goals of the change's sign-off configuration,
@@ -2580,7 +2588,8 @@ A metal-only change on release 1.3 takes these steps for each spare it uses:
 1. Clear dont_touch on the spare and on the tie nets of its cluster, since
    the database refuses to disconnect a pin of a dont_touch cell (ODB-0370).
 2. Disconnect the spare's inputs from the tie net and connect them, and its
-   output, to the change's nets. A flop's clock goes to the nearest leaf net
+   output, to the change's nets. A flop's clock goes to the leaf net of the
+   register that it works with, in the same region, else to the nearest leaf
    of its region, and its SE and SI to the scan enable and a chain, or they
    stay tied and the flop is listed as unscanned.
 3. Keep the spare's instance name. A renamed spare reads as a cell removed
