@@ -336,7 +336,7 @@ foreach bterm [$block getBTerms] {
 # so only a chain one flop short of the longest of its clock can take it. The
 # shift path into the flop passes a spare buffer of its cluster, because the
 # direct hop held only 12.8 ps at FF against the 15 ps kept.
-proc stitch {flop clock cluster name} {
+proc stitch {flop clock cluster name {ahead_of {}}} {
     set lengths {}
     dict for {index flops} $::chains {
         if {[dict get $::clocks $index] == $clock} {
@@ -357,15 +357,21 @@ proc stitch {flop clock cluster name} {
         if {[lsearch -exact $allowed $index] < 0} {
             continue
         }
-        foreach candidate [lrange $flops 0 end-1] {
+        foreach candidate [lrange $flops 0 end-1] next [lrange $flops 1 end] {
             lassign [$candidate getLocation] x y
             set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+            if {$ahead_of != "" && $next != $ahead_of} {
+                continue
+            }
             if {$best < 0 || $distance < $best} {
                 set best $distance
                 set behind $candidate
                 set chain $index
             }
         }
+    }
+    if {$best < 0} {
+        error "ECO: no place in the chains of $clock for [$flop getName]"
     }
     set scan_net [pin_net $behind QN]
     lassign [scan_next $scan_net] next_flop scan_load
@@ -392,7 +398,12 @@ while {[gets $base_report line] >= 0} {
 }
 close $base_report
 
-stitch $manual clk_axi spare_c09 eco2_manual_scan_in
+# The CTRL bit shares its leaf with s_axi_rdata[0], whose scan input held 16.3
+# ps from cfg_capture_timeout[7] on another leaf and 15.0 ps once the bit's
+# sink had slowed the leaf. The bit therefore takes that hop: it feeds
+# s_axi_rdata[0] from its own leaf, and its buffered scan input takes the
+# hop from the other leaf.
+stitch $manual clk_axi spare_c09 eco2_manual_scan_in [register {u_cfg_axi/s_axi_rdata[0]}]
 stitch $latched clk_core spare_c04 eco2_round_manual_scan_in
 
 # Chain report of the change, in the stitch's format
