@@ -2167,8 +2167,8 @@ Spare         Master   Inputs (net, source)                  Output net, loads
 ============  =======  ====================================  ===========================
 spare_c09_08  SDFHx1   D eco2_manual_next, CLK               eco2_manual_swap_n: c09_14
                        clknet_leaf_5_clk_axi (CTRL's leaf),  B2, c09_13 B, c04_14 A2,
-                       SI eco2_manual_scan_in, SE net652     hold9843 (chain 13)
-                       (scan enable of its neighbours)
+                       SI eco2_manual_scan_in, SE net651     s_axi_rdata[0] SI (chain
+                       (scan enable of its neighbours)       13)
 spare_c09_10  OR2x2    A net1068 (AXI reset), B _0358_       eco2_manual_data_n:
                        (QN of u_cfg_axi/w_data[1])           c09_14 A2
 spare_c09_14  AOI22x1  A1 u_cfg_regs/_0306_ (en), A2         eco2_manual_next:
@@ -2186,8 +2186,8 @@ spare_c09_11  AO21x1   A1 eco2_read_ctrl, A2                 eco2_read_bit1:
                        u_cfg_axi/_0171_ (ar_addr[2]), B      u_cfg_axi/_0983_ B, which
                        u_cfg_axi/_0492_ (bit 1's terms,      was on _0492_
                        OR4)
-spare_c09_25  BUFx2    A _0021_ (QN of s_axi_rdata[16],      eco2_manual_scan_in:
-                       chain 13)                             c09_08 SI
+spare_c09_25  BUFx2    A _0088_ (QN of                       eco2_manual_scan_in:
+                       cfg_capture_timeout[7], chain 13)     c09_08 SI
 spare_c04_08  SDFHx1   D eco2_round_manual_next, CLK         eco2_round_manual_n:
                        clknet_leaf_4_clk_core (leaf of       c04_14 B2, c04_15 A2,
                        swap_pending), SI                     hold7797 (chain 5)
@@ -2243,8 +2243,13 @@ clk_axi register joins chain 13. The script follows every chain from its
 scan_in port and puts each used flop behind the nearest flop of the allowed
 chains, with SI from that flop's QN through the cluster's spare BUFx2, SE on
 that flop's scan enable net, and its QN onward to the old next load. Chain 5
-(behind u_cap_ctrl/tap_valid_r) goes to 714 flops and chain 13 (behind
-u_cfg_axi/s_axi_rdata[16]) to 304. The longest chain still takes 714 shift
+(behind u_cap_ctrl/tap_valid_r) goes to 714 flops and chain 13 to 304. In
+chain 13 the CTRL bit stands between cfg_capture_timeout[7] and
+s_axi_rdata[0] rather than behind the nearest flop (s_axi_rdata[16]). Its
+sink slowed the clk_axi leaf that it shares with s_axi_rdata[0], whose scan
+input from cfg_capture_timeout[7] on another leaf then held 14.96 ps at FF
+against the 15 ps kept (16.3 ps in release 1.3). The bit now takes that hop
+through its buffer and feeds s_axi_rdata[0] from the same leaf. The longest chain still takes 714 shift
 cycles. The chain check follows the chains in the change's final DEF, and the
 change writes its own chain report, in the stitch's format with one inversion
 a flop, for the scan shift check. No flop is left out of scan.
@@ -2272,15 +2277,15 @@ shift mode's being larger, and the hold figures are equal in both modes.
 =============================  ==========  ==========  ==========
 Path                           Setup SS    Hold SS     Hold FF
 =============================  ==========  ==========  ==========
-CTRL write (clk_axi)           1447.3      107.6       47.5
-CTRL read data (clk_axi)       298.1       192.9       90.7
-CTRL to latched copy           760.7       71.2        19.4
+CTRL write (clk_axi)           1445.5      121.1       53.2
+CTRL read data (clk_axi)       298.3       201.0       94.8
+CTRL to latched copy           749.6       83.4        24.5
 Latched copy to swap request   754.7       145.7       65.7
-SWAP command to swap request   739.0       134.5       59.8
-Chain into CTRL bit            1803.3      70.1        29.1
-Chain out of CTRL bit          1753.4      107.0       47.2
-Chain into latched copy        806.0       62.2        29.0
-Chain out of latched copy      798.7       78.0        29.0
+SWAP command to swap request   739.0       134.4       59.7
+Chain into CTRL bit            1775.3      93.6        40.8
+Chain out of CTRL bit          1788.3      80.9        37.8
+Chain into latched copy        804.2       63.8        29.7
+Chain out of latched copy      798.7       78.1        29.0
 =============================  ==========  ==========  ==========
 
 The CTRL to latched copy path is a clk_axi to clk_core path of related clocks,
@@ -2296,7 +2301,8 @@ which loses its load, the two leaf nets, two scan enable nets, the two chain
 nets, and the 11 tie nets of the two clusters that lose inputs. The router is expected to route these again and to
 move few others, because each touched net is short and lies in a cluster of
 its own. The estimate is 45 nets rerouted. A trial of the script rerouted 45,
-the 44 and one neighbour. The goals of the change's sign-off configuration,
+the 44 and one neighbour, and the change with the CTRL bit in its final place
+in chain 13 rerouted 46 by the frozen check. The goals of the change's sign-off configuration,
 written before the change runs, are cells_added, cells_removed, cells_moved and
 cells_resized at most 0 and nets_rerouted at most 67, one and a half times the
 estimate.
