@@ -154,7 +154,7 @@ $(ECO2_PLACED_DEF): $(ECO2_FINAL_DEF) scripts/placed_view.py
 	python3 scripts/placed_view.py $(ECO2_FINAL_DEF) --out $@
 
 .PHONY: eco2-check-floorplan eco2-spare-check eco2-spare-list eco2-scan-shift eco2-reset-x eco2-slvt-share \
-        eco2-clock-targets eco2-unit-check eco2-own-checks
+        eco2-clock-targets eco2-unit-check eco2-gds-layers eco2-own-checks
 
 eco2-check-floorplan: $(ECO2_PLACED_DEF) $(FLOORPLAN_DEF)
 	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) \
@@ -183,6 +183,15 @@ eco2-reset-x: eco2-final eco2-synth
 	    --work $(ECO2_CHECKS)/reset_x_synth --simulator "$(CHECK_SIM)" --report $(ECO2_REPORTS)/reset_x_synth.rpt
 	python3 scripts/reset_x_sim.py --netlist $(ECO2_NETLIST) --kit $(CELL_MODELS) --models $(SIM_MODELS) \
 	    --work $(ECO2_CHECKS)/reset_x_final --simulator "$(CHECK_SIM)" --report $(ECO2_REPORTS)/reset_x_final.rpt
+
+# Only metal and via masks from M2 to M7 may differ from release 1.3's GDS.
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+ECO2_LAYERS     = M2 V1 M3 V2 M4 V3 M5 V4 M6 V5 M7 V6
+
+eco2-gds-layers: eco2-final
+	$(KLAYOUT_PYTHON) scripts/gds_layers.py $(FINAL_GDS) $(ECO2_FINAL_GDS) \
+	    --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --allow $(ECO2_LAYERS) \
+	    --report $(ECO2_REPORTS)/gds_layers.rpt
 
 eco2-slvt-share: eco2-final
 	python3 scripts/slvt_share.py --def $(ECO2_FINAL_DEF) --lef $(CHECK_LEFS) --report $(ECO2_REPORTS)/slvt_share.rpt
@@ -215,8 +224,8 @@ eco2-unit-check: eco2-src
 
 eco2-own-checks:
 	@failed=0; \
-	for check in eco2-check-floorplan eco2-spare-check eco2-scan-shift eco2-reset-x eco2-slvt-share \
-	             eco2-clock-targets eco2-unit-check; do \
+	for check in eco2-check-floorplan eco2-spare-check eco2-gds-layers eco2-scan-shift eco2-reset-x \
+	             eco2-slvt-share eco2-clock-targets eco2-unit-check; do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAILED"; failed=1; }; \
 	done; \
 	exit $$failed
