@@ -32,6 +32,16 @@ search on that capture in bits 29:0. A round that ends before its search,
 which stores no observed capture, has zero words. The peak is kept for every
 lag, also where the case file lists no lag because the round ends with a
 fixed code.
+
+With --manual the generator writes the runs of release 1.4's manual swap
+instead, each as RUN.hex and peaks/RUN.hex, committed as eco2/cases. Word 13
+of a round block then holds the round's flags: MANUAL_SWAP as latched in bit
+0, a swap requested at the round's end (by its code or by a SWAP command held
+in its refresh) in bit 1, and a refresh run to its end in bit 2. Header word
+HDR_CHECKS points at the checkpoints that the swap model gives. A checkpoint
+is {SWAP_PENDING, LIVE_TABLE, TABLE1, TABLE0} in bits 48, 32, 31:16 and 15:0,
+where a table below ROUND_TABLE is a variant and ROUND_TABLE + r is the table
+of round r at the lag that it finds.
 """
 
 import argparse
@@ -44,6 +54,7 @@ sys.path.insert(0, HERE)
 
 import align_model  # noqa: E402
 import fit_model  # noqa: E402
+import swap_model  # noqa: E402
 import train_model  # noqa: E402
 import tx_model  # noqa: E402
 
@@ -61,10 +72,17 @@ HDR_ROUNDS = 5
 HDR_RAMP = 6
 HDR_SETTINGS = 7
 HDR_SEGMENTS = 8
+HDR_CHECKS = 9
 CASE_LIMIT = 1 << 17
 ROUND_BLOCK = 16
+ROUND_MANUAL = 13
 CAPTURE_STEP = 4
 EQ_WORDS = 102
+
+MANUAL_LATCHED = 1 << 0
+MANUAL_REQUEST = 1 << 1
+MANUAL_REFRESHED = 1 << 2
+ROUND_TABLE = 0x8000
 
 BURST_TRUNCATE = 1 << 0
 BURST_LATENCY = 1 << 1
@@ -277,6 +295,8 @@ class Case:
         self.expected = []
         self.tables = [marked_table(0), marked_table(1)]
         self.rounds = []
+        self.checks = []
+        self.generator = "model/gen_cases.py"
         self.ramp = tx_model.linear_ramp()
         for phase, latency in enumerate(idle_latencies()):
             self.settings["latency_%d" % phase] = latency
@@ -356,6 +376,8 @@ class Case:
         section(HDR_RAMP, ramp)
         settings = [self.settings[name] & 0xFFFFFFFF for name in SETTING_NAMES]
         section(HDR_SETTINGS, settings)
+        if self.checks:
+            section(HDR_CHECKS, self.checks)
         tables = [pack_entry(entry) for table in self.tables for entry in table]
         section(HDR_TABLES, tables, variants)
         header[HDR_VARIANTS] = variants << 32
@@ -383,6 +405,8 @@ class Case:
             for lag_index, outcome in enumerate(block["lags"]):
                 gain = pack_entry(outcome["gain"])
                 body[at + 1 + lag_index] = (outcome["exponent"] << 48) | (outcome["code"] << 32) | gain
+            if "manual" in block:
+                body[at + ROUND_MANUAL] = block["manual"]
             # Equation SRAM words 0 to 101 of each lag's round, then every
             # fourth captured sample. A round stopped by its first pivot
             # leaves the equations of the fit stage in words 0 to 89.
@@ -425,7 +449,7 @@ class Case:
     def write(self, folder, peaks=False):
         path = os.path.join(folder, self.name + ".hex")
         with open(path, "w") as handle:
-            handle.write("// model/gen_cases.py generated this file\n")
+            handle.write("// %s generated this file\n" % self.generator)
             for value in (self.peak_image() if peaks else self.image()):
                 handle.write("%x\n" % value)
         return path
@@ -673,19 +697,151 @@ RUNS = (case_workload, case_reset_core, case_reset_dac, case_reset_axi, case_res
         case_fail_silent, case_fail_zero, case_fail_range, case_full_scale, case_framing, case_rounds)
 
 
+# ----------------------------------------------------------------------------
+# Runs of the manual swap (release 1.4)
+# ----------------------------------------------------------------------------
+# Every run bursts on segment 0, triggers its rounds with segment 1 and
+# checks the live table with segment 2 after each checkpoint.
+def manual_case(name, seed, **settings):
+    case = Case(name, seed, **settings)
+    case.generator = "model/gen_cases.py --manual"
+    case.model = swap_model.Tables(0, 1)
+    case.segment(burst(case.symbols(12)))
+    case.segment(burst(case.symbols(300)))
+    case.segment(burst(case.symbols(40), trained=True))
+    return case
+
+
+def table_word(content):
+    if isinstance(content, tuple):
+        return ROUND_TABLE + content[1]
+    return content
+
+
+def checkpoint(case):
+    pending, live, table0, table1 = case.model.state()
+    case.checks.append((int(pending) << 48) | (live << 32) | (table_word(table1) << 16) | table_word(table0))
+
+
+def manual_round(case, trigger, variant, manual_swap, held_swap=False, cut=False, **changes):
+    """A round and what it leaves in the tables. held_swap is a SWAP command
+    held in its refresh, cut an observation reset once the refresh has
+    started, which it runs to its end."""
+    number = len(case.rounds)
+    block = case.add_round(trigger, variant, **changes)
+    codes = {outcome["code"] for outcome in block["lags"]}
+    if len(codes) != 1:
+        raise SystemExit("%s: round %d ends with codes %s at its lags" % (case.name, number, sorted(codes)))
+    code = codes.pop()
+    refreshed = code == align_model.CODE_DONE
+    if cut:
+        if not refreshed:
+            raise SystemExit("%s: round %d never reaches its refresh" % (case.name, number))
+        code = align_model.CODE_OBS_RESET
+        for outcome in block["lags"]:
+            outcome["code"] = code
+    if code != align_model.CODE_DONE:
+        block["fixed_code"] = code
+    case.model.round_end(code, manual_swap, ("round", number) if refreshed else None, held_swap)
+    request = held_swap or swap_model.swap_requested(code, manual_swap)
+    block["manual"] = ((MANUAL_LATCHED if manual_swap else 0) | (MANUAL_REQUEST if request else 0)
+                       | (MANUAL_REFRESHED if refreshed else 0))
+    return code
+
+
+def case_manual_swap():
+    # Two rounds refused in turn, then the second table approved by SWAP
+    case = manual_case("manual_swap", 21, pa_compression_next=12288)
+    manual_round(case, 1, 0, manual_swap=True)
+    checkpoint(case)
+    manual_round(case, 1, 0, manual_swap=True, pa_compression=case.settings["pa_compression_next"])
+    checkpoint(case)
+    case.model.swap_command()
+    case.model.gap()
+    checkpoint(case)
+    return case
+
+
+def case_manual_latch():
+    # The bit written during each round acts from the next. A SWAP command
+    # brings TABLE0 back, so that every round triggers on variant 0.
+    case = manual_case("manual_latch", 22, pa_compression_next=12288)
+    manual_round(case, 1, 0, manual_swap=False)
+    case.model.gap()
+    checkpoint(case)
+    case.model.swap_command()
+    case.model.gap()
+    checkpoint(case)
+    manual_round(case, 1, 0, manual_swap=True, pa_compression=case.settings["pa_compression_next"])
+    checkpoint(case)
+    manual_round(case, 1, 0, manual_swap=False)
+    case.model.gap()
+    checkpoint(case)
+    return case
+
+
+def case_manual_codes():
+    # With the bit at 1: code 6, a SWAP held in the refresh, and code 4 from
+    # an observation reset in the refresh
+    case = manual_case("manual_codes", 23, pa_compression_next=12288, energy_floor_next=0x4000_0000)
+    code = manual_round(case, 1, 0, manual_swap=True, energy_floor=case.settings["energy_floor_next"])
+    if code != align_model.CODE_LOW_ENERGY:
+        raise SystemExit("manual_codes: the model gives code %d with the raised energy floor" % code)
+    checkpoint(case)
+    manual_round(case, 1, 0, manual_swap=True, held_swap=True)
+    case.model.gap()
+    checkpoint(case)
+    case.model.swap_command()
+    case.model.gap()
+    checkpoint(case)
+    manual_round(case, 1, 0, manual_swap=True, cut=True, pa_compression=case.settings["pa_compression_next"])
+    checkpoint(case)
+    return case
+
+
+def case_manual_resets():
+    # rst_axi_n in a refused round, then a refused round with TABLE1 live
+    # and rst_core_n after it. TABLE1 is written back to variant 1 through
+    # its window before the SWAP command.
+    case = manual_case("manual_resets", 24)
+    manual_round(case, 1, 0, manual_swap=True)
+    checkpoint(case)
+    case.model.window_write(1, 1)
+    case.model.swap_command()
+    case.model.gap()
+    checkpoint(case)
+    manual_round(case, 1, 1, manual_swap=True)
+    checkpoint(case)
+    case.model.core_reset()
+    checkpoint(case)
+    return case
+
+
+MANUAL_RUNS = (case_manual_swap, case_manual_latch, case_manual_codes, case_manual_resets)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--out", default=os.path.join(HERE, "..", "tests", "cases"))
+    parser.add_argument("--out", help="folder (default: tests/cases, or eco2/cases with --manual)")
     parser.add_argument("--peaks", action="store_true", help="write the peak data of RESULT_PEAK instead")
+    parser.add_argument("--manual", action="store_true",
+                        help="write the runs of the manual swap and their peak data instead")
     parser.add_argument("runs", nargs="*", help="run names (default: all)")
     args = parser.parse_args()
-    os.makedirs(args.out, exist_ok=True)
-    for build in RUNS:
+    out = args.out or os.path.join(HERE, "..", "eco2" if args.manual else "tests", "cases")
+    os.makedirs(out, exist_ok=True)
+    if args.manual:
+        os.makedirs(os.path.join(out, "peaks"), exist_ok=True)
+    for build in (MANUAL_RUNS if args.manual else RUNS):
         name = build.__name__[len("case_"):]
         if args.runs and name not in args.runs:
             continue
         case = build()
-        case.write(args.out, args.peaks)
+        if args.manual:
+            case.write(out)
+            case.write(os.path.join(out, "peaks"), peaks=True)
+        else:
+            case.write(out, args.peaks)
         if args.peaks:
             summary = ", ".join("round %d: %s" % (number, [outcome["peak"] for outcome in block["lags"]]
                                                   if block["obs"] else [0])

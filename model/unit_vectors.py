@@ -19,6 +19,7 @@ sys.path.insert(0, HERE)
 
 import align_model  # noqa: E402
 import fit_model  # noqa: E402
+import swap_model  # noqa: E402
 import tx_model  # noqa: E402
 
 
@@ -238,6 +239,66 @@ def peak_vectors(folder, rng, corrupt, run):
 
 
 # ----------------------------------------------------------------------------
+# Swap interlock of the round controller (release 1.4)
+# ----------------------------------------------------------------------------
+# One round runs to its refresh, whose last cycle E is that of its done pulse,
+# refresh_cycles after its start pulse. Cut 1 is an observation reset from
+# five cycles after that start, so the refresh completes and the round ends
+# with code 4. Cut 2 is one in cycle E while the tx gate holds the refresh
+# back, with stage 7 entered at E - 4. SWAP_PENDING is compared from E - 3 on.
+REFRESH_CYCLES = 40
+INTERLOCK_FIRST = -3
+INTERLOCK_WINDOW = 12
+OFFSET_BIAS = 1024
+
+# MANUAL_SWAP in the accepting cycle, after it and from cycle E on; cut;
+# SWAP commands in cycles relative to E
+INTERLOCK_CASES = {
+    "automatic_done": ((0, 0, 0), 0, ()),
+    "automatic_last": ((0, 0, 0), 0, (0,)),
+    "manual_done": ((1, 1, 1), 0, ()),
+    "manual_held": ((1, 1, 1), 0, (5 - REFRESH_CYCLES,)),
+    "manual_second_last": ((1, 1, 1), 0, (-1,)),
+    "manual_last": ((1, 1, 1), 0, (0,)),
+    "manual_after": ((1, 1, 1), 0, (1,)),
+    "manual_repeated": ((1, 1, 1), 0, (-1, 0, 1, 2)),
+    "automatic_cut": ((0, 0, 0), 1, ()),
+    "automatic_cut_held": ((0, 0, 0), 1, (5 - REFRESH_CYCLES,)),
+    "automatic_cut_last": ((0, 0, 0), 1, (0,)),
+    "manual_cut_last": ((1, 1, 1), 1, (0,)),
+    "automatic_waiting_cut_last": ((0, 0, 0), 2, (0,)),
+    "manual_waiting_cut_last": ((1, 1, 1), 2, (0,)),
+    "latched_one": ((1, 0, 0), 0, ()),
+    "latched_zero": ((0, 1, 1), 0, ()),
+}
+
+
+def interlock_vectors(folder, rng, corrupt, case):
+    (start, later, end), cut, commands = INTERLOCK_CASES[case]
+    code = align_model.CODE_OBS_RESET if cut else align_model.CODE_DONE
+    stage_first = -4 if cut == 2 else -REFRESH_CYCLES
+    if any(offset <= stage_first for offset in commands):
+        raise SystemExit("train_ctrl %s: a command ahead of the refresh" % case)
+
+    interlock = swap_model.Interlock()
+    level = False
+    levels = []
+    for offset in range(stage_first, INTERLOCK_FIRST + INTERLOCK_WINDOW):
+        if offset >= INTERLOCK_FIRST:
+            levels.append(level)
+        level = interlock.step(command=offset in commands, refresh=offset <= 0, refresh_ends=offset == 0, code=code,
+                               manual_swap=bool(start))
+    if corrupt:
+        levels[1 - INTERLOCK_FIRST] = not levels[1 - INTERLOCK_FIRST]
+
+    write_hex(os.path.join(folder, "pending.hex"), levels, 1)
+    write_hex(os.path.join(folder, "commands.hex"), [offset + OFFSET_BIAS for offset in commands] or [0], 4)
+    write_plusargs(folder, refresh_cycles=REFRESH_CYCLES, window=INTERLOCK_WINDOW, cut=cut,
+                   command_count=len(commands), manual_start=start, manual_later=later, manual_end=end,
+                   expect_code=code, expect_live=int(level))
+
+
+# ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 UNITS = {"tx_path": {"bursts": tx_vectors}}
@@ -247,6 +308,8 @@ UNITS["fit_side"] = {case: (lambda folder, rng, corrupt, case=case: fit_vectors(
                      for case in FIT_CASES}
 UNITS["result_peak"] = {run: (lambda folder, rng, corrupt, run=run: peak_vectors(folder, rng, corrupt, run))
                         for run in PEAK_RUNS}
+UNITS["train_ctrl"] = {case: (lambda folder, rng, corrupt, case=case: interlock_vectors(folder, rng, corrupt, case))
+                       for case in INTERLOCK_CASES}
 
 
 def main():
