@@ -326,9 +326,11 @@ $(ECO2_REPORTS)/eco_paths.rpt: $(ECO2_RESULTS)/6_final.gds eco2/report_paths.tcl
 # ------------------------------------------------------------------------------
 .PHONY: eco2-model-check eco2-worst-paths eco2-signoff
 
+# The manual mode's cases come from the model (gen_cases.py --manual) and are
+# committed in eco2/cases; they are written again and compared.
 eco2-model-check:
 	rm -rf $(ECO2_BUILD)/cases
-	$(ECO2_CASES_CMD)
+	python3 model/gen_cases.py --manual --out $(ECO2_BUILD)/cases > /dev/null
 	diff -r -q eco2/cases $(ECO2_BUILD)/cases
 
 ECO2_SIGNOFF_OUT ?= build/signoff/$(ECO2)

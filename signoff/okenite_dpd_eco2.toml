@@ -58,11 +58,15 @@ model = ["build/eco2/src/tb/models/fakeram7_64x28.v"]
 # Extra bench
 # ------------------------------------------------------------------------------
 # The same runs with monitors on the regional clock gates and SRAM enables,
-# which the design bench may not reach inside the block.
+# which the design bench may not reach inside the block. Four runs carry a
+# manual-mode run after a release 1.3 run, from a full reset, because the
+# design bench takes at most twelve runs.
 [[extra_bench]]
 top      = "okenite_dpd_enable_tb"
 files    = ["build/eco2/src/tb/okenite_dpd_tb.sv", "build/eco2/src/tb/okenite_dpd_enable_tb.sv"]
-plusargs = ["+test=workload", "+test=reset_core", "+test=reset_dac", "+test=reset_axi", "+test=reset_obs", "+test=axi_windows", "+test=fail_silent", "+test=fail_zero", "+test=fail_range", "+test=full_scale", "+test=framing", "+test=rounds"]
+plusargs = ["+test=workload", "+test=reset_core", "+test=reset_dac,manual_resets", "+test=reset_axi", "+test=reset_obs",
+            "+test=axi_windows,manual_swap", "+test=fail_silent,manual_codes", "+test=fail_zero", "+test=fail_range",
+            "+test=full_scale", "+test=framing,manual_latch", "+test=rounds"]
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -146,3 +150,19 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 67
+
+# ------------------------------------------------------------------------------
+# Faults of the change
+# ------------------------------------------------------------------------------
+# Each patches the change's copy of the RTL under the build folder, after
+# eco2/rtl.patch. A SWAP in the last cycle of stage 7 cannot be placed from
+# the ports, so the suppressed command is caught by the round controller's
+# unit comparison.
+[[fault]]
+patch = "eco2/faults/manual_live.patch"
+fails = "bench"
+
+[[fault]]
+patch   = "eco2/faults/swap_suppressed.patch"
+command = "make eco2-unit-check UNIT_ARGS=--unit=train_ctrl"
+says    = "FAIL  train_ctrl/"
