@@ -398,8 +398,9 @@ def code_weights(code):
     return segment_weight(power)
 
 
-def ring_gain(coefficients, ring, previous, following):
-    """Complex ring gain, Q13, from the six terms of the three taps."""
+def ring_gain_rounded(coefficients, ring, previous, following):
+    """Complex ring gain, Q13, from the six terms of the three taps, rounded
+    but not yet saturated."""
     real = 0
     imag = 0
     for tap, code in ((-1, previous), (0, ring), (1, following)):
@@ -408,7 +409,13 @@ def ring_gain(coefficients, ring, previous, following):
             a = coefficients[basis_index(term, tap)]
             real += factor * a[0]
             imag += factor * a[1]
-    return sat_sym(rnd(real, RING_GAIN_SHIFT)), sat_sym(rnd(imag, RING_GAIN_SHIFT))
+    return rnd(real, RING_GAIN_SHIFT), rnd(imag, RING_GAIN_SHIFT)
+
+
+def ring_gain(coefficients, ring, previous, following):
+    """Complex ring gain, Q13, saturated to +-32767."""
+    real, imag = ring_gain_rounded(coefficients, ring, previous, following)
+    return sat_sym(real), sat_sym(imag)
 
 
 def table_entries(coefficients):

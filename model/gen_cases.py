@@ -702,14 +702,29 @@ RUNS = (case_workload, case_reset_core, case_reset_dac, case_reset_axi, case_res
 # ----------------------------------------------------------------------------
 # Every run bursts on segment 0, triggers its rounds with segment 1 and
 # checks the live table with segment 2 after each checkpoint.
-def manual_case(name, seed, **settings):
+def manual_case(name, seed, ring_weights=None, **settings):
     case = Case(name, seed, **settings)
     case.generator = "model/gen_cases.py --manual"
     case.model = swap_model.Tables(0, 1)
     case.segment(burst(case.symbols(12)))
-    case.segment(burst(case.symbols(300)))
+    if ring_weights is None:
+        case.segment(burst(case.symbols(300)))
+    else:
+        case.segment(burst(ring_symbols(case.random, 300, ring_weights)))
     case.segment(burst(case.symbols(40), trained=True))
     return case
+
+
+RING_SYMBOLS = ((0, 4), (4, 16), (16, 32))
+
+
+def ring_symbols(generator, count, weights):
+    """Random symbols whose rings are drawn with these weights."""
+    symbols = []
+    for _ in range(count):
+        ring = generator.choices(range(3), weights)[0]
+        symbols.append(generator.randrange(*RING_SYMBOLS[ring]))
+    return symbols
 
 
 def table_word(content):
@@ -817,7 +832,40 @@ def case_manual_resets():
     return case
 
 
-MANUAL_RUNS = (case_manual_swap, case_manual_latch, case_manual_codes, case_manual_resets)
+def saturated_gains(coefficients):
+    """Ring gains of lane 0 (next ring code 0 or 2) whose real or imaginary
+    part is above +32767 after rounding."""
+    found = []
+    for ring in range(3):
+        for previous in range(4):
+            for following in (0, 2):
+                gain = fit_model.ring_gain_rounded(coefficients, ring, previous, following)
+                if max(gain) > 32767:
+                    found.append((ring, previous, following, gain))
+    return found
+
+
+def case_manual_saturate():
+    # Strong compression on a burst mostly of inner-ring symbols drives the
+    # upper coefficients of segment 2 to full scale, and ring code 2 reads
+    # them at full weight, so lane 0 ring gains pass +32767 before their
+    # saturation at every lag. The refused table is read through its window,
+    # then approved by SWAP and sent.
+    case = manual_case("manual_saturate", 26, ring_weights=(2, 4, 1), pa_compression=150000)
+    manual_round(case, 1, 0, manual_swap=True)
+    for lag_index, outcome in enumerate(case.rounds[0]["lags"]):
+        coefficients = fit_model.coefficients_of(outcome["eq"])
+        if not saturated_gains(coefficients):
+            raise SystemExit("manual_saturate: no lane 0 ring gain above +32767 at lag %d"
+                             % (case.rounds[0]["lag_first"] + lag_index))
+    checkpoint(case)
+    case.model.swap_command()
+    case.model.gap()
+    checkpoint(case)
+    return case
+
+
+MANUAL_RUNS = (case_manual_swap, case_manual_latch, case_manual_codes, case_manual_resets, case_manual_saturate)
 
 
 def main():

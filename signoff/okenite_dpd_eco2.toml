@@ -58,7 +58,7 @@ model = ["build/eco2/src/tb/models/fakeram7_64x28.v"]
 # Extra bench
 # ------------------------------------------------------------------------------
 # The same runs with monitors on the regional clock gates and SRAM enables,
-# which the design bench may not reach inside the block. Four runs carry a
+# which the design bench may not reach inside the block. Five runs carry a
 # manual-mode run after a release 1.3 run, from a full reset, because the
 # design bench takes at most twelve runs.
 [[extra_bench]]
@@ -66,7 +66,7 @@ top      = "okenite_dpd_enable_tb"
 files    = ["build/eco2/src/tb/okenite_dpd_tb.sv", "build/eco2/src/tb/okenite_dpd_enable_tb.sv"]
 plusargs = ["+test=workload", "+test=reset_core", "+test=reset_dac,manual_resets", "+test=reset_axi", "+test=reset_obs",
             "+test=axi_windows,manual_swap", "+test=fail_silent,manual_codes", "+test=fail_zero", "+test=fail_range",
-            "+test=full_scale", "+test=framing,manual_latch", "+test=rounds"]
+            "+test=full_scale,manual_saturate", "+test=framing,manual_latch", "+test=rounds"]
 
 # ------------------------------------------------------------------------------
 # Scan
