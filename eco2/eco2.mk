@@ -154,7 +154,7 @@ $(ECO2_PLACED_DEF): $(ECO2_FINAL_DEF) scripts/placed_view.py
 	python3 scripts/placed_view.py $(ECO2_FINAL_DEF) --out $@
 
 .PHONY: eco2-check-floorplan eco2-spare-check eco2-spare-list eco2-scan-shift eco2-reset-x eco2-slvt-share \
-        eco2-clock-targets eco2-unit-check eco2-gds-layers eco2-own-checks
+        eco2-clock-targets eco2-unit-check eco2-unit-run eco2-gds-layers eco2-own-checks
 
 eco2-check-floorplan: $(ECO2_PLACED_DEF) $(FLOORPLAN_DEF)
 	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) \
@@ -217,8 +217,13 @@ eco2-clock-targets: $(ECO2_REPORTS)/clocks.rpt
 	    $(ECO2_REPORTS)/clocks_shift.rpt > $(ECO2_REPORTS)/clock_targets.rpt; status=$$?; \
 	    cat $(ECO2_REPORTS)/clock_targets.rpt $(ECO2_REPORTS)/clock_regions.rpt; exit $$status
 
-# The release's units on the patched RTL and bench, with the change's own
+# The release's units on the patched RTL and bench, with the change's own.
+# eco2-unit-run runs them on the copy as it stands, with no remake of it, so a
+# fault planted in the copy stays there.
 eco2-unit-check: eco2-src
+	@$(MAKE) --no-print-directory eco2-unit-run
+
+eco2-unit-run:
 	python3 $(ECO2_SRC)/tb/units/unit_check.py --simulator "$(CHECK_SIM)" --source $(ECO2_SRC) \
 	    --work $(ECO2_CHECKS)/units --report $(ECO2_REPORTS)/unit_check.rpt $(UNIT_ARGS)
 

@@ -157,12 +157,13 @@ max    = 67
 # Each patches the change's copy of the RTL under the build folder, after
 # eco2/rtl.patch. A SWAP in the last cycle of stage 7 cannot be placed from
 # the ports, so the suppressed command is caught by the round controller's
-# unit comparison.
+# unit comparison, run on the copy as it stands (make eco2-unit-check would
+# remake the copy in the fault's copy of the project, as in run 30).
 [[fault]]
 patch = "eco2/faults/manual_live.patch"
 fails = "bench"
 
 [[fault]]
 patch   = "eco2/faults/swap_suppressed.patch"
-command = "make eco2-unit-check UNIT_ARGS=--unit=train_ctrl"
+command = "make eco2-unit-run UNIT_ARGS=--unit=train_ctrl"
 says    = "FAIL  train_ctrl/"
