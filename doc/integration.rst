@@ -15,6 +15,17 @@ it. The ports and registers are specified in the Okenite-DPD ports and
 register map, and the design, floorplan and clocking in the Okenite-DPD block
 specification.
 
+Release 1.4 is release 1.3's layout with a metal-only change on its spare
+cells, which adds CTRL.MANUAL_SWAP (section 10 and the register map in
+section 12). It is a candidate: its release run (run 30) ended SIGNOFF FAIL on
+one fault check of the project's harness, fixed since, and no clean run of
+the fixed commit has passed yet, so release 1.3's views stay the hand-off
+views until one does. The figures below are the candidate's, from run 30. Every cell, filler cells included, stands where release 1.3
+has it, so release 1.4 keeps release 1.3's base layers. Its GDS differs from
+release 1.3's on M2 to M7 and V1 to V6 alone (make eco2-gds-layers), and M1,
+every layer below it and the supply layers M8 and M9 are unchanged. Eleven of the 902 spares are used
+(section 11), and 46 nets are routed again.
+
 The views of release 1.3 describe a new layout, from synthesis, on the die of
 releases 1.1 and 1.2 (179.874 x 150.660 um, 27,099.8 um2), with the
 register RESULT_PEAK of release 1.2 in the RTL and spare cells for later
@@ -25,7 +36,8 @@ sign-off command holds release 1.3 to them, so its views replace release
 differ, so release 1.3 needs a full mask set. Release 1.1's views replaced
 those of release 1.0 (commit 40bf916, 186.678 x 157.140 um). The ports,
 pins and their sides are the same in all four releases, and the clock
-figures and supply feed below are release 1.3's.
+figures and supply feed below are release 1.4's, which differ from release
+1.3's only where stated.
 
 2. Hand-off views
 =================
@@ -33,8 +45,10 @@ figures and supply feed below are release 1.3's.
 2.1 Views
 ---------
 
-``make views`` writes release 1.3's views from the routed database into
-``build/flow/views``, and make signoff builds them. They are listed in the
+``make eco2-views`` writes release 1.4's views from the change's routed
+database into ``build/eco2/views``, and ``make views`` writes release 1.3's
+into ``build/flow/views``. make signoff builds both. Release 1.3's are the
+hand-off views until release 1.4 is signed off (section 1). They are listed in the
 following table. SS is the ASAP7 slow library at 0.63 V and 100 C, and FF the
 fast library at 0.77 V and 0 C.
 
@@ -284,15 +298,19 @@ in the following table.
 =======  ========  ======  =====================================================
 Chains   Clock     Flops   Note
 =======  ========  ======  =====================================================
-0 to 12  clk_core  713     chains 1, 3, 4, 6, 8, 9, 11 and 12 hold 714
-13       clk_axi   303
+0 to 12  clk_core  713     chains 1, 3, 4, 5, 6, 8, 9, 11 and 12 hold 714
+13       clk_axi   304
 14       clk_dac   37
 15       clk_obs   492
 =======  ========  ======  =====================================================
 
-These are release 1.3's chains (run 25), stitched again on the new
-placement. The 62 spare flops are in no chain until a change uses them
-(section 11).
+These are release 1.4's chains. Release 1.3's chains 5 and 13 held 713 and
+303 flops. Release 1.4 puts the latched MANUAL_SWAP (spare_c04_08) into chain
+5 behind u_cap_ctrl/tap_valid_r, and CTRL.MANUAL_SWAP (spare_c09_08) into
+chain 13 between u_cfg_regs/cfg_capture_timeout[7] and
+u_cfg_axi/s_axi_rdata[0], each through a spare buffer. The other 60 spare
+flops are in no chain (section 11). The chain report of release 1.4 is
+written by the change (build/eco2/reports/scan_chains.rpt).
 
 Every SDFH flop inverts the shifted bit, so each chain's output is its input
 inverted once a flop. The longest chain takes 7.14 us to load. scan_out is 0
@@ -302,8 +320,10 @@ while scan_en is 0.
 ============================
 
 The clock figures of clk_core by region are given in the following table,
-from the routed database and extracted parasitics of the release 1.3 run
-(runs/release_1_3.rst, run 25, commit 750b1c4, make clock-targets). Each
+from the routed database and extracted parasitics of the release 1.4 run
+(runs/release_1_4.rst, make eco2-clock-targets). The two used spare flops add
+one sink to the ungated region and one to clk_axi, which moves only the
+ungated region's latest SS arrival, from 273.2 to 273.3 ps. Each
 figure carries the 5% early and late derates of the constraints. The trunk is
 the late arrival at the regional gate's clock pin, and the leaves are the
 earliest and latest arrival at the flop and SRAM clock pins of the region.
@@ -313,7 +333,7 @@ The func and shift modes give the same figures at both corners (ps).
 Region          Gate          Trunk    Leaves, SS      Skew   Trunk    Leaves, FF      Skew
                               SS                       SS     FF                       FF
 ==============  ============  =======  ==============  =====  =======  ==============  =====
-ungated         none          n/a      221.8 to 273.2  51.4   n/a      136.1 to 169.0  32.8
+ungated         none          n/a      221.8 to 273.3  51.5   n/a      136.1 to 169.0  32.8
 tx              u_gate_tx     140.7    221.3 to 272.5  51.2   90.2     137.8 to 168.5  30.7
 capture         u_gate_cap    130.0    220.8 to 272.7  51.9   84.6     138.6 to 172.3  33.8
 fit             u_gate_fit    109.7    221.3 to 275.0  53.7   72.5     138.7 to 176.5  37.7
@@ -351,8 +371,8 @@ Clock    Corner  Pairs  clk_core registers      Clock registers         Worst   
 =======  ======  =====  ======================  ======================  =======  ========
 clk_dac  SS      39     252.6 (244.8 to 254.9)  250.9 (250.1 to 251.4)  5.4      40.8
 clk_dac  FF      39     157.4 (148.9 to 159.8)  143.1 (142.4 to 143.6)  16.8     34.8
-clk_axi  SS      282    251.6 (247.6 to 260.0)  246.7 (244.8 to 248.5)  14.4     47.7
-clk_axi  FF      282    153.8 (150.2 to 160.3)  144.3 (142.8 to 146.4)  15.5     35.0
+clk_axi  SS      283    251.7 (247.6 to 260.0)  246.8 (244.8 to 248.6)  14.4     47.7
+clk_axi  FF      283    153.8 (150.3 to 160.3)  144.4 (142.8 to 146.4)  15.5     35.0
 =======  ======  =====  ======================  ======================  =======  ========
 
 9. Supply and IR drop
@@ -422,6 +442,17 @@ with, so software must load them before the first burst:
    and SWAP_DONE follows. On ROUND_ERROR, STATUS.LAST_CODE gives the cause and
    the live table is unchanged.
 
+From release 1.4, software that checks a round's results before its table is
+transmitted sets CTRL.MANUAL_SWAP to 1 (CTRL = 0x3 with TX_ENABLE) before
+TRAIN_START. A round takes the bit at its start. On ROUND_DONE the trained
+table then waits in the spare table. Software reads RESULT_GAIN,
+RESULT_EXPONENT and RESULT_PEAK and, to approve the table, writes
+COMMAND.SWAP while STATUS.ROUND_BUSY is 0, since a SWAP given during a round
+would approve that round's table unseen. A refused table can stay where it is
+and is overwritten by the next round. A core reset returns LIVE_TABLE to 0, so
+a refused table that waits in TABLE0 goes live after a core reset unless
+software first copies the live table (TABLE1) over it through the window.
+
 Every window access opens its own clock gate, so the loads work with the
 block idle.
 
@@ -463,16 +494,68 @@ NOR3x1_ASAP7_75t_R    15     0, 1
 Every placed functional cell has a spare flop within 23.8 um. A change that
 uses a spare clears dont_touch on it and on its cluster's tie nets, moves its
 inputs from the tie net to the change's nets, connects a flop's clock to the
-nearest leaf net of its region, renames a used flop to its RTL register, and
-routes the changed nets incrementally (block specification, section 18.9).
-No such change has been made on release 1.3.
+leaf net of the register it works with, keeps the spare's name, and routes
+the changed nets incrementally (block specification, section 18.9).
+
+Release 1.4 uses eleven spares in two control clusters (block specification,
+section 17.11), listed in the following table. The other 891 spares, 60 flops
+among them, stay tied, and the spare check holds them to the plan.
+
+============  ====================  =====================================================
+Spare         Master                Function in release 1.4
+============  ====================  =====================================================
+spare_c09_08  SDFHx1_ASAP7_75t_L    CTRL.MANUAL_SWAP (clk_axi, clknet_leaf_5_clk_axi)
+spare_c09_10  OR2x2_ASAP7_75t_R     its data, the AXI reset or not wdata[1]
+spare_c09_14  AOI22x1_ASAP7_75t_R   its next state on a CTRL write
+spare_c09_13  NOR3x1_ASAP7_75t_R    CTRL read of bit 1, read qualification and ar_addr[3]
+spare_c09_04  AND4x1_ASAP7_75t_R    CTRL read of bit 1, ar_addr[6:4]
+spare_c09_11  AO21x1_ASAP7_75t_R    read data bit 1, ar_addr[2] and the old terms
+spare_c09_25  BUFx2_ASAP7_75t_R     scan input of spare_c09_08 (chain 13)
+spare_c04_08  SDFHx1_ASAP7_75t_L    MANUAL_SWAP latched at the round start (clk_core,
+                                    clknet_leaf_4_clk_core, ungated)
+spare_c04_14  AOI22x1_ASAP7_75t_R   its next state at the round start
+spare_c04_15  AOI21x1_ASAP7_75t_R   swap request at the end of stage 7
+spare_c04_25  BUFx2_ASAP7_75t_R     scan input of spare_c04_08 (chain 5)
+============  ====================  =====================================================
 
 The following table lists every spare and tie cell with its master, place
-(lower-left corner, um) and orientation, from the final layout of run 25. It
-is generated by make spare-list (scripts/check_spares.py) into
-doc/spare_cells.csv.
+(lower-left corner, um) and orientation, and marks the spares that release
+1.4 uses, from the final layout of release 1.4. It is generated by make
+eco2-spare-list (scripts/check_spares.py) into doc/spare_cells.csv.
 
 .. csv-table::
    :file: spare_cells.csv
    :header-rows: 1
-   :widths: 26 26 12 12 10 14
+   :widths: 24 24 11 11 9 13 8
+
+12. Register map
+================
+
+The registers are specified in the Okenite-DPD ports and register map, section
+7, and the SRAM windows in its section 8. The following table repeats the
+register map as release 1.4 has it.
+
+======  ===============  ======  ============  ==========================================
+Offset  Name             Access  Reset         Content
+======  ===============  ======  ============  ==========================================
+0x0000  ID               RO      0x4F4B4431    identification
+0x0004  CTRL             RW      0x00000000    [0] TX_ENABLE, [1] MANUAL_SWAP (release
+                                               1.4)
+0x0008  COMMAND          WO      reads 0       [0] TRAIN_START, [1] SWAP
+0x000C  STATUS           RO      see the map   levels of the block's state
+0x0010  EVENTS           W1C     0x00000000    [7:0] events
+0x0014  IRQ_ENABLE       RW      0x00000000    [7:0] one bit per event
+0x0018  NOMINAL_DELAY    RW      32            [9:0] centre lag, samples
+0x001C  CAPTURE_SKIP     RW      64            [9:0] samples skipped after the trigger
+0x0020  CAPTURE_TIMEOUT  RW      0x00100000    [23:0] clk_core cycles
+0x0024  ENERGY_FLOOR     RW      4096          [31:0] delay search metric floor
+0x0028  GAIN_FLOOR       RW      0x00100000    [31:0] gain floor, Q28
+0x002C  PIVOT_FLOOR      RW      0x00010000    [31:0] pivot floor, solver units
+0x0030  PA_TAIL          RW      4             [5:0] sample slots
+0x0040  RESULT_DELAY     RO      0             [9:0] lag of the last round
+0x0044  RESULT_GAIN      RO      0             {Q[15:0], I[15:0]} gain of the last round
+0x0048  RESULT_EXPONENT  RO      0             [5:0] block exponent of the last round
+0x004C  ROUND_CYCLES     RO      0             [31:0] clk_core cycles of the last round
+0x0050  RESULT_PEAK      RO      0             [29:0] peak metric M of the last round
+                                               (release 1.2)
+======  ===============  ======  ============  ==========================================

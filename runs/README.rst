@@ -44,6 +44,11 @@ Run    Record                    Stage       WNS (ps)   TNS (ps)  Hold    Overfl
 23     release_1_3.rst 2         sign-off    +27.0      0         +13.5   0          0      9,657        1.54 / 1.56%
 24     release_1_3.rst 2         sign-off    +31.1      0         +15.6   n/a        n/a    n/a          n/a
 25     release_1_3.rst 4         sign-off    +31.1      0         +15.6   0          0      9,671        1.53 / 1.56%
+26     release_1_4.rst 1         sign-off    +31.1      0         +15.6   0          0      9,671        1.53 / 1.56%
+27     release_1_4.rst 2         frozen      n/a        n/a       n/a     n/a        n/a    9,671        n/a
+28     release_1_4.rst 2         sign-off    +31.1      0         +15.0   n/a        0      9,671        1.53 / 1.56%
+29     release_1_4.rst 2         sign-off    +31.1      0         +15.5   n/a        0      9,671        n/a
+30     release_1_4.rst 4         sign-off    +31.1      0         +15.5   n/a        0      9,671        1.54 / 1.56%
 =====  ========================  ==========  =========  ========  ======  =========  =====  ===========  ==============
 
 Run 1 is the sizing synthesis that set FIT_COLUMNS. Run 2 is the first
@@ -87,7 +92,18 @@ open clock pins, and run 24 was judged by the slack check alone), and run 25
 make signoff on a clean checkout of the release commit 750b1c4, which ended
 SIGNOFF OPEN with only release 1.1's die goal open and wrote
 runs/signoff.csv, followed by the release bars. Slack and hold of runs 20
-and 22 are the routing stage's report.
+and 22 are the routing stage's report. Runs 26 to 30 are release 1.4, the
+metal-only change on release 1.3's spares: run 26 rebuilt release 1.3 and
+anchored the change's start to run 25, run 27 tried the change on copies of
+the start (judged by the frozen and equivalence checks), run 28 was the
+change by make, whose hold read 14.96 ps against the 15 ps kept (the table
+rounds it), run 29 the change with the CTRL bit moved in chain 13, judged by
+the sign-off command's checks in groups, and run 30 make signoff on a clean
+checkout of the release candidate f26b305, which ended OPEN for release 1.3
+on its die goal and FAIL for the change on one fault check whose command
+remade the faulty copy (fixed at 6902e57), and wrote runs/signoff.csv,
+followed by the release bars on its build with the fixed configuration. The change routes its
+nets incrementally, so no overflow is reported.
 
 2. Other records
 ================
@@ -98,6 +114,7 @@ clock regions and the worst paths are in ``excerpts/`` (the files ending in
 _1_1 belong to run 16, those ending in _1_2 to run 18, with the change's new
 paths in eco_paths_1_2.txt and the digest compare that failed on a changed
 setting in start_digest_drift.txt, those ending in _1_3 to run 25, and the
-spare checks on bad inputs in spare_checks_bad_inputs.txt), and the drop maps
-of runs 11, 12 and 16, the change's cells of run 18 and the spares of run 25
-in ``images/``.
+spare checks on bad inputs in spare_checks_bad_inputs.txt, those ending in
+_1_4 to runs 26 to 30), and the drop maps
+of runs 11, 12 and 16, the change's cells of run 18, the spares of run 25
+and the used spares of run 30 in ``images/``.
