@@ -16,57 +16,67 @@ eight SRAMs and three fit columns.
 The picture shows the routed block of release 1.3 (`make doc-picture`): the
 table SRAMs on the west edge, the capture SRAMs along the south edge under
 the chip's first full row of supply bumps, the equation SRAM on the last
-full bump column and the ramp SRAM on the south edge in the south-west. Its
-spare cells are shown in `runs/images/spares_run25.png`.
+full bump column and the ramp SRAM on the south edge in the south-west.
+The release 1.4 candidate changes only its metal, on eleven spare cells, which
+are shown in `runs/images/spares_used_run30.png`.
 
 ## Status
 
-Release 1.3 is commit `750b1c4`. It is a new layout from synthesis on
-release 1.2's outline, pins, pin order and SRAM places, with the register
-RESULT_PEAK of release 1.2 in the RTL and 902 spare cells in 47
-clusters over the core, so that a later change of release 1.2's kind can be
-made in the metal layers alone (block specification, section 18). Its base
-layers differ from release 1.2's, so it needs a full mask set.
+Release 1.3 (`750b1c4`) stays the release. Release 1.4 is prepared on main
+but not yet made: it adds CTRL.MANUAL_SWAP, with which a round's table waits
+in the spare table until software approves it by SWAP, and it makes a SWAP
+command in the last cycle of stage 7 count as held. It is a metal-only change
+on release 1.3: eleven of release 1.3's 902 spare cells are wired in (block
+specification, sections 17.9 to 17.16), no cell is added, removed, moved or
+resized, and its GDS differs from release 1.3's on M2 to M7 and V1 to V6
+alone.
 
-`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of `750b1c4`, with
-an empty `build/` and the locked limits compared, ended SIGNOFF OPEN with
-29 checks passed and one item open, release 1.1's own die goal
-(27,099.8 against 26,600 um2), which the frozen outline keeps missed. Every
-other check passed, the frozen check of the chip's floorplan among them, and
-every own check passed (run 25 in `runs/`). The release bars on the same
-build (`signoff run signoff/okenite_dpd.toml --release`, 30 checks passed,
-the record 18 of 18) fail on that item alone. Release 1.3 is therefore not signed
-off, on release 1.1's die goal alone.
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of the release
+candidate `f26b305`, with an empty `build/` and the locked limits compared,
+built release 1.3 and then the change (run 30 in `runs/`). Release 1.3's
+configuration ended SIGNOFF OPEN on release 1.1's die goal alone, as in
+release 1.3's own run. The change's configuration `okenite_dpd_eco2` ended
+SIGNOFF FAIL on one item: the fault `swap_suppressed` was not seen caught,
+because its command remade the patched copy of the RTL in the fault's copy
+of the project and so ran the unit comparison on the unfaulted RTL. All 29
+other checks passed, every goal of the change among them, and every own
+check of both layouts passed. Commit `6902e57` runs that fault's unit
+comparison on the copy as it stands. The release bars of the change's
+configuration then ran on run 30's build with the fixed configuration and
+ended SIGNOFF PASS, with 31 checks passed, both faults caught and the record
+18 of 18. A clean make signoff of the fixed commit has not been run, so
+release 1.4 is not signed off and not released.
 
-Release 1.2 (commit `ac77be2`, its change configuration
-`signoff/okenite_dpd_eco1.toml` at that commit, SIGNOFF PASS in run 19) stays
-the last signed-off release. Each earlier release is rebuilt from its own
-commit with an empty `build/`: `git checkout ac77be2` (release 1.2),
-`git checkout ccc3242` (release 1.1) or `git checkout 40bf916` (release 1.0),
-then `make signoff`. Their sign-off runs compare the lock with the files
-locked now, which differ from theirs (release 1.2's RTL and testbench were
-locked after it), so an older commit's lock check reads those files as
-changed, while its recorded run stands.
+Release 1.3 is not signed off, on release 1.1's die goal alone, and release
+1.2 (`ac77be2`, SIGNOFF PASS in run 19) stays the last signed-off release.
+Each earlier release is rebuilt from its own commit with an empty `build/`:
+`git checkout 750b1c4` (release 1.3), `git checkout ac77be2` (release 1.2,
+with its change configuration `signoff/okenite_dpd_eco1.toml`),
+`git checkout ccc3242` (release 1.1) or `git checkout 40bf916` (release
+1.0), then `make signoff`. Their sign-off runs compare the lock with the
+files locked now, which differ from theirs, so an older commit's lock check
+reads those files as changed, while its recorded run stands. `make signoff`
+on main also rebuilds release 1.3's layout, held to its committed digest.
 
-The differences between releases 1.2 and 1.3 are given in the following
-table, release 1.2 from run 19 and release 1.3 from run 25.
+The differences between releases 1.3 and 1.4 are given in the following
+table, release 1.3 from run 25 and the release 1.4 candidate from run 30.
 
-| Figure | Release 1.2 (`ac77be2`) | Release 1.3 (`750b1c4`) |
+| Figure | Release 1.3 (`750b1c4`) | Release 1.4 candidate (`f26b305`, run 30) |
 |---|---|---|
-| Registers in the map | 18 (RESULT_PEAK at 0x0050) | 18, RESULT_PEAK in the RTL |
-| Placed cells, final (fill, decap, taps aside) | 66,748 | 67,879, of them 902 spares and 295 spare ties |
-| Spare cells | none | 902 in 47 clusters, 1.36% of the functional cells, a spare flop within 23.8 um of every cell |
-| Cell area, utilization | 9,558.7 um2, 55.8% | 9,671.0 um2, 56.2% |
-| Worst setup, worst hold | +26.1 ps, +15.5 ps | +31.1 ps, +15.6 ps |
-| clk_core insertion and skew, SS (5% derate) | 270.1 ps, 52.3 ps | 275.0 ps, 55.8 ps |
-| clk_core insertion and skew, FF (5% derate) | 172.5 ps, 36.5 ps | 176.5 ps, 40.3 ps |
-| Static drop, VDD and VSS | 10.7 mV (1.53%), 10.9 mV (1.56%) | 10.7 mV (1.53%), 10.9 mV (1.56%) |
-| Workload power (leakage) | 59.57 mW (1.115 mW) | 59.47 mW (1.114 mW) |
+| CTRL | [0] TX_ENABLE | [0] TX_ENABLE, [1] MANUAL_SWAP |
+| SWAP in the last cycle of stage 7 | lost unless the round ends with code 1 | held |
+| Cells, placement, fill | 67,879 placed, 902 spares | the same cells in the same places; 11 spares used |
+| Masks changed | full mask set | M2 to M7 and V1 to V6 |
+| Nets routed again | n/a | 46 (goal at most 67) |
+| Worst setup, worst hold | +31.1 ps, +15.6 ps | +31.1 ps, +15.5 ps |
+| clk_core insertion and skew, SS and FF (5% derate) | 275.0 / 55.8 ps, 176.5 / 40.3 ps | the same |
+| Scan chains 5 and 13 | 713 and 303 flops | 714 and 304 flops |
+| Static drop, VDD and VSS | 10.7 mV (1.53%), 10.9 mV (1.56%) | the same |
+| Workload power | 59.47 mW | 59.48 mW |
 | Mutants caught (design's own testbench) | 27/30, 18/20 (26/30, 16/20) | 27/30, 18/20 (26/30, 16/20) |
-| Base layers | release 1.1's with 84 cells added | new; full mask set |
 
-The following table gives the targets against the measured results of
-release 1.3, all from run 25 on commit `750b1c4`.
+The following table gives the targets against the measured results of the
+release 1.4 candidate, all from run 30 on commit `f26b305`.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -74,42 +84,45 @@ release 1.3, all from run 25 on commit `750b1c4`.
 | Training round | 50,000 cycles or less | 43,251 | bench `test=workload` |
 | First-symbol latency | 24 cycles or less | 20 | bench `test=workload` |
 | Setup, func and shift, SS TT FF | met | +31.1 ps worst (func, SS) | sign-off `slack`, 42 of 42 |
-| Hold, func and shift, SS TT FF | met, 15 ps kept after routed repair | +15.6 ps worst (func and shift, FF) | sign-off `slack` |
-| clk_core insertion delay, every flop and SRAM | 350 ps | 275.0 ps SS, 176.5 ps FF (5% derate) | `make clock-targets` |
-| clk_core skew | 80 ps | 55.8 ps SS, 40.3 ps FF (5% derate) | `make clock-targets` |
-| clk_dac, clk_axi against clk_core at crossings | 80 ps | 47.7 ps worst with the derate | `make clock-targets` |
-| clk_core flops behind the four gates, enable checks | 85%, met at SS and FF | 93.3%, +529.7 ps setup and +113.3 ps hold worst | `make clock-targets` |
-| SLVT share | 35% | 6.4% | `make slvt-share` |
-| Static IR drop per rail | 2% | 1.53% VDD, 1.56% VSS (10.7 mV, 10.9 mV) | sign-off `ir` |
+| Hold, func and shift, SS TT FF | met, 15 ps kept | +15.5 ps worst (func and shift, FF) | sign-off `slack` |
+| clk_core insertion delay, every flop and SRAM | 350 ps | 275.0 ps SS, 176.5 ps FF (5% derate) | `make eco2-clock-targets` |
+| clk_core skew | 80 ps | 55.8 ps SS, 40.3 ps FF (5% derate) | `make eco2-clock-targets` |
+| clk_dac, clk_axi against clk_core at crossings | 80 ps | 47.7 ps worst with the derate | `make eco2-clock-targets` |
+| clk_core flops behind the four gates, enable checks | 85%, met at SS and FF | 93.3% (8,655 of 9,279), +529.7 ps setup and +113.3 ps hold worst | `make eco2-clock-targets` |
+| SLVT share | 35% | 6.4% | `make eco2-slvt-share` |
+| Static IR drop per rail | 2% | 1.54% VDD, 1.56% VSS (10.7 mV, 10.9 mV) | sign-off `ir` |
 | Die area, specification's goal | 29,335 um2 | 27,099.8 um2 | sign-off `goals` |
-| Die area, release 1.1's own goal | 26,600 um2 | 27,099.8 um2, open | sign-off `goals`, `signoff/pending` |
-| Release 1.2's ports, pins, pin order, outline, SRAM places | unchanged | unchanged | sign-off `frozen`, 5 of 5 |
-| Spare cells, share of functional cells | 1.0% to 2.0% | 1.36% (902 of 66,544) | `make spare-check` |
-| Spare flop within reach of every functional cell | 25 um | 23.8 um | `make spare-check` |
-| Spares in a halo, tie net loads | none, at most 8 | none, at most 8 | `make spare-check` |
+| Release 1.3's base layers, ports, pins, pin order, outline | unchanged | unchanged | sign-off `frozen`, 5 of 5 |
+| Cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 | sign-off `goals` |
+| Nets rerouted | 67 or fewer (1.5 times the plan's 45) | 46 | sign-off `goals` |
+| Masks that differ from release 1.3 | M2 to M7, V1 to V6 only | those 12 | `make eco2-gds-layers` |
+| Unused spares against their plan, used ones listed | plan | 891 to plan, 11 used | `make eco2-spare-check` |
 | Router violations, DRC, LVS | clean | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
-| Equivalence and structure, final netlist | proved, clean | pass, no entry for the spares | sign-off `equiv`, `rtl`, `structure` |
-| Bench on RTL and netlists | pass | 12 of 12 runs, gate level from four starts | sign-off `bench`, `gatesim` |
-| Faults of RESULT_PEAK caught | 2 of 2 | 2 of 2 | sign-off `faults` |
-| Coverage, lines and branches | 90% | 97.8%, 96.3% | sign-off `coverage` |
+| Equivalence with the patched RTL's synthesis, structure | proved, clean | pass, no entry | sign-off `equiv`, `rtl`, `structure` |
+| Bench on RTL and netlists | pass | 12 of 12 runs (five with a manual-mode run), gate level | sign-off `bench`, `gatesim` |
+| Faults of the change caught | 2 of 2 | 1 of 2 in run 30 (the other not seen, see above); 2 of 2 in the release bars with `6902e57`'s configuration | sign-off `faults` |
+| Coverage, lines and branches | 90% | 98.2%, 96.8% | sign-off `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 | 90.0%, 90.0% (86.7%, 80.0% by the design's own testbench) | sign-off `mutants` |
-| Scan chains shift through | every chain | 16 of 16 | `make scan-shift` |
-| Control outputs known after reset | every one | RTL, synthesized and final netlist | `make reset-x` |
-| Unit comparisons with the model | bit-exact | 16 of 16 cases, RESULT_PEAK at every clk_core edge | `make unit-check` |
-| Power of the workload | recorded | 59.47 mW | sign-off `power` |
+| Scan chains shift through | every chain | 16 of 16, chains 5 and 13 with the used flops | `make eco2-scan-shift` |
+| Control outputs known after reset | every one | patched RTL, synthesized and final netlist | `make eco2-reset-x` |
+| Unit comparisons with the model | bit-exact | 32 of 32 cases, 16 of them the round controller's | `make eco2-unit-check` |
+| Power of the workload | recorded | 59.48 mW | sign-off `power` |
 
-Open: release 1.1's own die goal (27,099.8 against 26,600 um2), listed in
-signoff/pending, for the cause given in the block specification, section
-15.4: the fit feed and the solver side came to 2,869.7 um2 at synthesis after
-three attempts against 2,500 um2, and the outline is frozen by the chip's
-floorplan. Left open as known weaknesses, with their records: eight mutants
-survive the design's own testbench (8, 23, 25 and 30 of the 30; 101, 102,
-107 and 109 of the 20), of which the enable testbench catches 25, 101 and
-102 but does not count at a release; bits 27 to 29 of RESULT_PEAK are never
-1 in the cases; no metal-only change has yet been tried on the spares
-(design review, section 7, R6); the timer's check_setup lists the 62 spare
-flops' clock pins as unclocked, which the sign-off command's checks leave
-out because the pins are at a constant.
+Left open as known weaknesses, with their records: a core reset returns
+LIVE_TABLE to 0, so a table refused in the manual mode that waits in TABLE0
+goes live after a core reset unless software has first copied the live table
+over it (interface specification, section 7.2); a SWAP given in the cycle
+that ends stage 5 or 6 lets a refresh start with a swap pending, as in
+release 1.3 (design review, N1, no test covers it); the SWAP command in the
+last cycle of stage 7 is tested in the round controller's unit only; the
+survivors of the mutant check are release 1.3's, of which 23, 30, 107 and
+109 reach no port or no input, and 8 (the positive saturation of a refresh
+gain's imaginary half) survives the test written for it, because the
+testbench's amplifier has no phase that changes with amplitude
+(verification plan, section 9.2); release 1.1's
+die goal stays open in release 1.3's configuration (27,099.8 against 26,600
+um2, signoff/pending); and release 1.4 awaits one clean `make signoff` of
+`6902e57` and its bars.
 
 Known limits of these figures: the SRAM timing views are typical only, so
 paths through the SRAMs are estimates; the SRAMs' power is Liberty's plus the
@@ -127,8 +140,11 @@ against RESULT_DELAY at every clk_core edge among them), the sign-off
 command's lock, design, bench, coverage and mutant checks, synthesis, the
 flow through placement with the scan chains and the spare cells,
 equivalence of the placed netlist with the RTL, the early sign-off run in
-both modes, and the floorplan check with the spares held to their plan, and
-ends with a line counting the steps that passed and failed. `.ci/run`
+both modes, and the floorplan check with the spares held to their plan. For
+the release 1.4 change it also regenerates and compares the manual mode's
+cases, runs the change's unit comparisons, and runs the change
+configuration's lock, design and bench checks on the patched copy. It ends
+with a line counting the steps that passed and failed. `.ci/run`
 installs the Debian packages it needs and calls it.
 
 | Command | Does |
@@ -138,7 +154,10 @@ installs the Debian packages it needs and calls it.
 | `make place` | pins from the chip's floorplan, placement, scan chains, spare cells, repair, placement report |
 | `make cts`, `make route`, `make final` | clock trunk and trees, routing, final database, DEF and GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS and FF in func and shift, netlist, SPEF, SDC of both modes |
-| `make signoff` | every stage, the views, the feed points, the sign-off command, the worst paths and the own checks (`SIGNOFF_FLAGS=--record` records) |
+| `make signoff` | release 1.3's every stage, views, feed points, sign-off command, worst paths and own checks, then the same for the release 1.4 change (`SIGNOFF_FLAGS=--record` records) |
+| `make eco2`, `make eco2-views` | the change: patched copy and its synthesis, release 1.3 held to its digest, netlist change on the spares, routing, final database, DEF and GDS; its hand-off views |
+| `make eco2-own-checks`, `make eco2-paths` | the change's own checks (floorplan and chains, spares, masks, scan shift, four-state reset, SLVT share, clock targets, unit comparisons), its new paths' slack |
+| `make eco2-model-check`, `make eco2-unit-check`, `make eco2-spare-list` | the manual mode's cases against a fresh run, the change's unit comparisons, the spare list with the used spares marked |
 | `make own-checks` | floorplan and chains, spares against their plan, scan shift, four-state reset, SLVT share, clock targets by region, unit comparisons |
 | `make spare-check`, `make spare-list`, `make spare-picture` | the final layout's spares against their plan, their list for the integration notes, their picture |
 | `make power-feed`, `make ir-levels` | bump feed points for the IR check, drop split by grid level with drop maps |
@@ -156,7 +175,9 @@ The project needs the machine's sign-off command (`signoff`), the
 OpenROAD-flow-scripts with the ASAP7 platform, Verilator, KLayout, and the
 synthesis, layout, simulation and equivalence tools listed with their
 versions and steps in `tools/README.rst`. Sign-off is `signoff run
-signoff/okenite_dpd.toml`, and only SIGNOFF PASS counts.
+signoff/okenite_dpd.toml` for release 1.3 and `signoff run
+signoff/okenite_dpd_eco2.toml` for the release 1.4 change, and only SIGNOFF
+PASS counts.
 
 ## Contents
 
@@ -167,6 +188,7 @@ signoff/okenite_dpd.toml`, and only SIGNOFF PASS counts.
 | `model/` | bit-exact reference model, the case generator and the diagonal-load check |
 | `tests/cases/` | vectors and peak data written by `model/gen_cases.py` |
 | `tests/faults/` | the RESULT_PEAK faults of the sign-off configuration |
+| `eco2/` | the release 1.4 change: its make rules, RTL and test patches, manual-mode cases (generated), faults, change scripts and the digest of release 1.3's layout |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | flow settings and layout scripts, and the chip's floorplan DEF (generated) |
 | `tools/` | tool command lines, the synthesis script and the equivalence job |
