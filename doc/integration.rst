@@ -17,11 +17,11 @@ specification.
 
 Release 1.4 is release 1.3's layout with a metal-only change on its spare
 cells, which adds CTRL.MANUAL_SWAP (section 10 and the register map in
-section 12). It is a candidate: its release run (run 30) ended SIGNOFF FAIL on
-one fault check of the project's harness, fixed since, and no clean run of
-the fixed commit has passed yet, so release 1.3's views stay the hand-off
-views until one does. The figures below are the candidate's, from run 30. Every cell, filler cells included, stands where release 1.3
-has it, so release 1.4 keeps release 1.3's base layers. Its GDS differs from
+section 12). It is commit 6902e57, signed off in its release run (run 31,
+SIGNOFF PASS for the change's configuration), and its views are the
+hand-off views. The figures below are release 1.4's, from run 31. Every
+cell, filler cells included, stands where release 1.3 has it, so release
+1.4 keeps release 1.3's base layers. Its GDS differs from
 release 1.3's on M2 to M7 and V1 to V6 alone (make eco2-gds-layers), and M1,
 every layer below it and the supply layers M8 and M9 are unchanged. Eleven of the 902 spares are used
 (section 11), and 46 nets are routed again.
@@ -47,9 +47,10 @@ figures and supply feed below are release 1.4's, which differ from release
 
 ``make eco2-views`` writes release 1.4's views from the change's routed
 database into ``build/eco2/views``, and ``make views`` writes release 1.3's
-into ``build/flow/views``. make signoff builds both. Release 1.3's are the
-hand-off views until release 1.4 is signed off (section 1). They are listed in the
-following table. SS is the ASAP7 slow library at 0.63 V and 100 C, and FF the
+into ``build/flow/views``. make signoff builds both. Release 1.4's are the
+hand-off views (section 1), and the sha256 sums of run 31's are recorded in
+runs/excerpts/views_run31_1_4.txt. They are listed in the following
+table. SS is the ASAP7 slow library at 0.63 V and 100 C, and FF the
 fast library at 0.77 V and 0 C.
 
 =================================  ==================================================  ========  ======

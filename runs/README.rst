@@ -49,6 +49,7 @@ Run    Record                    Stage       WNS (ps)   TNS (ps)  Hold    Overfl
 28     release_1_4.rst 2         sign-off    +31.1      0         +15.0   n/a        0      9,671        1.53 / 1.56%
 29     release_1_4.rst 2         sign-off    +31.1      0         +15.5   n/a        0      9,671        n/a
 30     release_1_4.rst 4         sign-off    +31.1      0         +15.5   n/a        0      9,671        1.54 / 1.56%
+31     release_1_4.rst 5         sign-off    +31.1      0         +15.5   n/a        0      9,671        1.54 / 1.56%
 =====  ========================  ==========  =========  ========  ======  =========  =====  ===========  ==============
 
 Run 1 is the sizing synthesis that set FIT_COLUMNS. Run 2 is the first
@@ -92,7 +93,7 @@ open clock pins, and run 24 was judged by the slack check alone), and run 25
 make signoff on a clean checkout of the release commit 750b1c4, which ended
 SIGNOFF OPEN with only release 1.1's die goal open and wrote
 runs/signoff.csv, followed by the release bars. Slack and hold of runs 20
-and 22 are the routing stage's report. Runs 26 to 30 are release 1.4, the
+and 22 are the routing stage's report. Runs 26 to 31 are release 1.4, the
 metal-only change on release 1.3's spares: run 26 rebuilt release 1.3 and
 anchored the change's start to run 25, run 27 tried the change on copies of
 the start (judged by the frozen and equivalence checks), run 28 was the
@@ -102,7 +103,11 @@ the sign-off command's checks in groups, and run 30 make signoff on a clean
 checkout of the release candidate f26b305, which ended OPEN for release 1.3
 on its die goal and FAIL for the change on one fault check whose command
 remade the faulty copy (fixed at 6902e57), and wrote runs/signoff.csv,
-followed by the release bars on its build with the fixed configuration. The change routes its
+followed by the release bars on its build with the fixed configuration. Run
+31 is make signoff on a clean checkout of 6902e57, after the machine was
+replaced, which ended OPEN for release 1.3 on its die goal and SIGNOFF PASS
+for the change, with run 30's figures and records, followed by the release
+bars on its build. The change routes its
 nets incrementally, so no overflow is reported.
 
 2. Other records
@@ -115,6 +120,6 @@ _1_1 belong to run 16, those ending in _1_2 to run 18, with the change's new
 paths in eco_paths_1_2.txt and the digest compare that failed on a changed
 setting in start_digest_drift.txt, those ending in _1_3 to run 25, and the
 spare checks on bad inputs in spare_checks_bad_inputs.txt, those ending in
-_1_4 to runs 26 to 30), and the drop maps
+_1_4 to runs 26 to 30, and those ending in _run31_1_4 to run 31), and the drop maps
 of runs 11, 12 and 16, the change's cells of run 18, the spares of run 25
 and the used spares of run 30 in ``images/``.

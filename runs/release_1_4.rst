@@ -1,9 +1,9 @@
 .. ============================================================================
-.. release_1_4.rst : release 1.4, MANUAL_SWAP on the spares, runs 26 to 30
+.. release_1_4.rst : release 1.4, MANUAL_SWAP on the spares, runs 26 to 31
 .. ============================================================================
 
 ==========================================================
-Runs 26 to 30: release 1.4, MANUAL_SWAP on the spare cells
+Runs 26 to 31: release 1.4, MANUAL_SWAP on the spare cells
 ==========================================================
 
 Release 1.4 adds CTRL.MANUAL_SWAP and the SWAP command in the last cycle of
@@ -11,10 +11,12 @@ stage 7 to release 1.3 as a metal-only change on its spare cells
 (Okenite-DPD block specification, sections 17.9 to 17.16). Run 26 rebuilt
 release 1.3 and anchored the start's digest to it, runs 27 to 29 are the
 change's development, and run 30 is ``make signoff SIGNOFF_FLAGS=--record``
-on a clean checkout of the release candidate, followed by the release bars.
-Run 30 ended SIGNOFF FAIL on one fault check whose command remade the faulty
-copy, which commit 6902e57 fixes, so release 1.4 is not yet made and release
-1.3 stays the release.
+on a clean checkout of the release candidate f26b305, followed by the release
+bars. Run 30 ended SIGNOFF FAIL on one fault check whose command remade the
+faulty copy, which commit 6902e57 fixes. Run 31 is the same make signoff on a
+clean checkout of 6902e57, followed by the release bars on its build: the
+change's configuration ended SIGNOFF PASS in both, so release 1.4 is commit
+6902e57.
 
 1. The start and its anchor (run 26)
 ====================================
@@ -175,10 +177,76 @@ At the bars the mutant check counts the design's own testbench alone: 26 of
 30 and 16 of 20, with release 1.3's survivors. Coverage is 98.2% of lines and
 96.8% of branches.
 
-A clean make signoff of commit 6902e57 was not run in this record, because
-it takes 89 minutes. Release 1.4 is made when one passes and its bars pass.
+A clean make signoff of commit 6902e57 remained, and run 31 (section 5) is
+that run.
 
-5. The change as measured
+5. Release run of 6902e57 (run 31)
+==================================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit
+6902e57 with an empty build folder, beside the locked limits, on a new
+machine of the same kind, and took 152 minutes on 8 cores (run 30 took 89 on
+the earlier machine, with the same thread count). It rebuilt release 1.3,
+held it to the digest (PASS in all 62 groups), made the change and ran the
+sign-off command on both configurations
+(excerpts/signoff_release_run31_1_4.txt):
+
+::
+
+    OPEN  goals        4 of 5 items passed, 0 s
+            fail die_area_um2: 27100 (at most 26600) [open: ...]
+    SIGNOFF OPEN okenite_dpd (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, record
+
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 993 s
+    SIGNOFF PASS okenite_dpd_eco2: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Release 1.3's configuration ended as in runs 25, 26 and 30, OPEN on release
+1.1's die goal alone. The change's configuration passed every check it ran,
+both faults caught (excerpts/faults_run31_1_4.txt): swap_suppressed by the
+train_ctrl unit comparison on the faulty copy, 6 of 16 cases failed, and
+manual_live by the bench, 2 of its runs failed. With --record the figures are
+written, not compared. The 32 rows that run 31 wrote to runs/signoff.csv
+equal the committed file, which holds run 30's rows, so that file is
+unchanged. Every own check of both layouts passed. The change's are in
+excerpts/own_checks_run31_1_4.txt: floorplan and chains 31 of 31, spares 8 of
+8 with the 11 used listed, the mask check (M2 to M7 and V1 to V6 alone), scan
+shift 36 of 36 through all 16 chains, the four-state reset 13 of 13 on each
+of the patched RTL and the change's synthesized and final netlists, the SLVT
+share (6.4%), the clock targets 76 of 76 and the unit comparisons 32 of 32.
+
+The change's worst paths, its new paths' slack, its changed nets and its
+clock regions, as make wrote them in run 31, equal run 30's excerpts line
+for line (worst_paths_1_4.txt, eco_paths_1_4.txt, nets_changed_1_4.txt and
+the table of clock_regions_1_4.txt), and the spare list that make
+eco2-spare-list regenerated from run 31's layout equals doc/spare_cells.csv.
+Mutants (27 of 30 and 18 of 20, 26 of 30 and 16 of 20 by the design's own
+testbench, with release 1.3's survivors), coverage (98.2% of lines, 96.8% of
+branches), power (59.48 mW) and the static drop (1.535% VDD, 1.563% VSS)
+are run 30's. The sha256 sums of the change's final DEF and GDS and of its
+hand-off views are in excerpts/views_run31_1_4.txt. Run 30's sums were not
+recorded, so the equality of the two runs' layouts rests on these reports
+and figures, not on a compare of the files.
+
+The release bars then ran on run 31's build, on the same tree of 6902e57
+with its runs/signoff.csv, and took 59 minutes on 8 cores
+(excerpts/signoff_release_bars_run31_1_4.txt):
+
+::
+
+    PASS  mutants      2 of 2 items passed, 2656 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 858 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS okenite_dpd_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+At the bars the mutant check counts the design's own testbench alone: 26 of
+30 (86.7%) and 16 of 20 (80.0%), with release 1.3's survivors. Coverage is
+98.2% of lines and 96.8% of branches, and each of the 16 recorded figures
+equals its row in runs/signoff.csv. Release 1.4 is therefore commit 6902e57,
+signed off by run 31 and its bars.
+
+6. The change as measured
 =========================
 
 The netlist change is the plan's (block specification, section 17.11): eleven
@@ -192,7 +260,7 @@ yellow (make eco2-picture), the clock leaf and scan enable nets among them.
    :width: 600
 
 The change's figures against its goals and against release 1.3 are given in
-the following table, from run 30.
+the following table, from run 30, which run 31 gave again.
 
 ==================================  =============  ==================  ==================
 Figure                              Goal           Release 1.3         Release 1.4
@@ -219,12 +287,13 @@ The new paths' worst slack from make eco2-paths is given in the block
 specification, section 17.15. The worst is the CTRL bit to its latched copy
 at FF, 24.5 ps of hold, and the shift paths hold at least 29.0 ps.
 
-6. What went unchecked
+7. What went unchecked
 ======================
 
 * The digest's anchor is the rebuild's equality with run 25, which was still
   on the machine. A later machine can rebuild and compare with the digest,
-  but not with run 25's files.
+  but not with run 25's files. Run 31 ran after the machine was replaced,
+  and its rebuild of release 1.3 matched the digest in all 62 groups.
 * The change was routed with the router's own detailed routing of the
   touched nets, and 1 to 2 other nets were routed again with them. The
   worst hold path lost 1.1 ps with the change's routes, which was not traced

@@ -17,51 +17,47 @@ The picture shows the routed block of release 1.3 (`make doc-picture`): the
 table SRAMs on the west edge, the capture SRAMs along the south edge under
 the chip's first full row of supply bumps, the equation SRAM on the last
 full bump column and the ramp SRAM on the south edge in the south-west.
-The release 1.4 candidate changes only its metal, on eleven spare cells, which
-are shown in `runs/images/spares_used_run30.png`.
+Release 1.4 changes only its metal, on eleven spare cells, which are shown
+in `runs/images/spares_used_run30.png`.
 
 ## Status
 
-Release 1.3 (`750b1c4`) stays the release. Release 1.4 is prepared on main
-but not yet made: it adds CTRL.MANUAL_SWAP, with which a round's table waits
-in the spare table until software approves it by SWAP, and it makes a SWAP
-command in the last cycle of stage 7 count as held. It is a metal-only change
-on release 1.3: eleven of release 1.3's 902 spare cells are wired in (block
+Release 1.4 (`6902e57`) is the release, and is signed off: `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of `6902e57`, with an empty
+`build/` and the locked limits compared, built release 1.3, held its
+layout to the committed digest, made the change and ended SIGNOFF PASS for
+the change's configuration `okenite_dpd_eco2` (30 checks passed, every goal
+and both faults among them), with every own check of both layouts passed
+(run 31 in `runs/`). The release bars of the change's configuration on run
+31's build then ended SIGNOFF PASS, with 31 checks passed, both faults
+caught and the record 18 of 18. All figures below are run 31's, which equal
+run 30's on the candidate `f26b305`.
+
+Release 1.4 adds CTRL.MANUAL_SWAP, with which a round's table waits in the
+spare table until software approves it by SWAP, and it makes a SWAP command
+in the last cycle of stage 7 count as held. It is a metal-only change on
+release 1.3: eleven of release 1.3's 902 spare cells are wired in (block
 specification, sections 17.9 to 17.16), no cell is added, removed, moved or
 resized, and its GDS differs from release 1.3's on M2 to M7 and V1 to V6
-alone.
+alone. Its hand-off views are `build/eco2/views` (`make eco2-views`).
 
-`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of the release
-candidate `f26b305`, with an empty `build/` and the locked limits compared,
-built release 1.3 and then the change (run 30 in `runs/`). Release 1.3's
-configuration ended SIGNOFF OPEN on release 1.1's die goal alone, as in
-release 1.3's own run. The change's configuration `okenite_dpd_eco2` ended
-SIGNOFF FAIL on one item: the fault `swap_suppressed` was not seen caught,
-because its command remade the patched copy of the RTL in the fault's copy
-of the project and so ran the unit comparison on the unfaulted RTL. All 29
-other checks passed, every goal of the change among them, and every own
-check of both layouts passed. Commit `6902e57` runs that fault's unit
-comparison on the copy as it stands. The release bars of the change's
-configuration then ran on run 30's build with the fixed configuration and
-ended SIGNOFF PASS, with 31 checks passed, both faults caught and the record
-18 of 18. A clean make signoff of the fixed commit has not been run, so
-release 1.4 is not signed off and not released.
-
-Release 1.3 is not signed off, on release 1.1's die goal alone, and release
-1.2 (`ac77be2`, SIGNOFF PASS in run 19) stays the last signed-off release.
-Each earlier release is rebuilt from its own commit with an empty `build/`:
-`git checkout 750b1c4` (release 1.3), `git checkout ac77be2` (release 1.2,
-with its change configuration `signoff/okenite_dpd_eco1.toml`),
-`git checkout ccc3242` (release 1.1) or `git checkout 40bf916` (release
-1.0), then `make signoff`. Their sign-off runs compare the lock with the
-files locked now, which differ from theirs, so an older commit's lock check
-reads those files as changed, while its recorded run stands. `make signoff`
-on main also rebuilds release 1.3's layout, held to its committed digest.
+Release 1.3 (`750b1c4`), whose base layers release 1.4 keeps, is not signed
+off, on release 1.1's die goal alone: its configuration ended SIGNOFF OPEN in
+run 31 as in its own run 25 (27,099.8 against 26,600 um2,
+signoff/pending). Release 1.2 (`ac77be2`, SIGNOFF PASS in run 19) was the
+last signed-off release before 1.4. Each earlier release is rebuilt from its
+own commit with an empty `build/`: `git checkout 750b1c4` (release 1.3),
+`git checkout ac77be2` (release 1.2, with its change configuration
+`signoff/okenite_dpd_eco1.toml`), `git checkout ccc3242` (release 1.1) or
+`git checkout 40bf916` (release 1.0), then `make signoff`. Their sign-off
+runs compare the lock with the files locked now, which differ from theirs,
+so an older commit's lock check reads those files as changed, while its
+recorded run stands.
 
 The differences between releases 1.3 and 1.4 are given in the following
-table, release 1.3 from run 25 and the release 1.4 candidate from run 30.
+table, release 1.3 from run 25 and release 1.4 from run 31.
 
-| Figure | Release 1.3 (`750b1c4`) | Release 1.4 candidate (`f26b305`, run 30) |
+| Figure | Release 1.3 (`750b1c4`) | Release 1.4 (`6902e57`, run 31) |
 |---|---|---|
 | CTRL | [0] TX_ENABLE | [0] TX_ENABLE, [1] MANUAL_SWAP |
 | SWAP in the last cycle of stage 7 | lost unless the round ends with code 1 | held |
@@ -71,12 +67,12 @@ table, release 1.3 from run 25 and the release 1.4 candidate from run 30.
 | Worst setup, worst hold | +31.1 ps, +15.6 ps | +31.1 ps, +15.5 ps |
 | clk_core insertion and skew, SS and FF (5% derate) | 275.0 / 55.8 ps, 176.5 / 40.3 ps | the same |
 | Scan chains 5 and 13 | 713 and 303 flops | 714 and 304 flops |
-| Static drop, VDD and VSS | 10.7 mV (1.53%), 10.9 mV (1.56%) | the same |
+| Static drop, VDD and VSS | 10.7 mV (1.53%), 10.9 mV (1.56%) | 10.7 mV (1.54%), 10.9 mV (1.56%) |
 | Workload power | 59.47 mW | 59.48 mW |
 | Mutants caught (design's own testbench) | 27/30, 18/20 (26/30, 16/20) | 27/30, 18/20 (26/30, 16/20) |
 
-The following table gives the targets against the measured results of the
-release 1.4 candidate, all from run 30 on commit `f26b305`.
+The following table gives the targets against the measured results of
+release 1.4, all from run 31 on commit `6902e57`.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -100,7 +96,7 @@ release 1.4 candidate, all from run 30 on commit `f26b305`.
 | Router violations, DRC, LVS | clean | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
 | Equivalence with the patched RTL's synthesis, structure | proved, clean | pass, no entry | sign-off `equiv`, `rtl`, `structure` |
 | Bench on RTL and netlists | pass | 12 of 12 runs (five with a manual-mode run), gate level | sign-off `bench`, `gatesim` |
-| Faults of the change caught | 2 of 2 | 1 of 2 in run 30 (the other not seen, see above); 2 of 2 in the release bars with `6902e57`'s configuration | sign-off `faults` |
+| Faults of the change caught | 2 of 2 | 2 of 2 | sign-off `faults` |
 | Coverage, lines and branches | 90% | 98.2%, 96.8% | sign-off `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 | 90.0%, 90.0% (86.7%, 80.0% by the design's own testbench) | sign-off `mutants` |
 | Scan chains shift through | every chain | 16 of 16, chains 5 and 13 with the used flops | `make eco2-scan-shift` |
@@ -119,10 +115,10 @@ survivors of the mutant check are release 1.3's, of which 23, 30, 107 and
 109 reach no port or no input, and 8 (the positive saturation of a refresh
 gain's imaginary half) survives the test written for it, because the
 testbench's amplifier has no phase that changes with amplitude
-(verification plan, section 9.2); release 1.1's
-die goal stays open in release 1.3's configuration (27,099.8 against 26,600
-um2, signoff/pending); and release 1.4 awaits one clean `make signoff` of
-`6902e57` and its bars.
+(verification plan, section 9.2); the worst hold path lost 1.1 ps with the
+change's routes, not traced to a net; and release 1.1's die goal stays open
+in release 1.3's configuration (27,099.8 against 26,600 um2,
+signoff/pending).
 
 Known limits of these figures: the SRAM timing views are typical only, so
 paths through the SRAMs are estimates; the SRAMs' power is Liberty's plus the
