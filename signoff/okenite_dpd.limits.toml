@@ -1,5 +1,5 @@
 # ==============================================================================
-# okenite_dpd.limits.toml : specification limits for okenite_dpd
+# okenite_dpd.limits.toml : specification limits for okenite_dpd, 1.1 GHz grade
 # ==============================================================================
 
 kind  = "block"
@@ -14,37 +14,38 @@ top_layer        = "M7"        # signals on M1 to M7
 top_supply_layer = "M9"        # grid on M8 and M9
 
 [power]
-macro_mw.fakeram_256x64  = 4.0 # capture and table SRAMs
-macro_mw.fakeram7_128x64 = 2.0 # equation SRAM
-macro_mw.fakeram7_64x28  = 2.0 # ramp profile SRAM
+macro_mw.fakeram_256x64  = 4.4 # capture and table SRAMs, 4 mW at 1.0 GHz scaled
+macro_mw.fakeram7_128x64 = 2.2 # equation SRAM, 2 mW at 1.0 GHz scaled
+macro_mw.fakeram7_64x28  = 2.2 # ramp profile SRAM, 2 mW at 1.0 GHz scaled
 
 # ------------------------------------------------------------------------------
-# Clocks: setup uncertainty 3% of the period, hold uncertainty 8 ps
+# Clocks at 1.1 GHz: period rounded down to 1 ps, setup uncertainty 3% of
+# the period rounded up, hold uncertainty 8 ps
 # ------------------------------------------------------------------------------
 
 [[timing.clock]]
 name           = "clk_core"
 modes          = ["func"]
-period_ns      = 1.0
-uncertainty_ns = [0.008, 0.030]
+period_ns      = 0.909
+uncertainty_ns = [0.008, 0.0273]
 
 [[timing.clock]]
 name           = "clk_axi"
 modes          = ["func"]
-period_ns      = 2.0
-uncertainty_ns = [0.008, 0.060]
+period_ns      = 1.818
+uncertainty_ns = [0.008, 0.0546]
 
 [[timing.clock]]
 name           = "clk_dac"
 modes          = ["func"]
-period_ns      = 4.0
-uncertainty_ns = [0.008, 0.120]
+period_ns      = 3.636
+uncertainty_ns = [0.008, 0.1091]
 
 [[timing.clock]]
 name           = "clk_obs"
 modes          = ["func"]
-period_ns      = 4.0
-uncertainty_ns = [0.008, 0.120]
+period_ns      = 3.636
+uncertainty_ns = [0.008, 0.1091]
 
 [[timing.clock]]
 name           = "*"               # every clock shifts at 100 MHz
@@ -53,43 +54,43 @@ period_ns      = 10.0
 uncertainty_ns = [0.008, 0.300]
 
 # ------------------------------------------------------------------------------
-# Ports
+# Ports: each budget keeps its share of its clock period at 1.0 GHz, rounded up
 # ------------------------------------------------------------------------------
 
 [[timing.port]]
 name      = "sym_*"                # framer, west
 modes     = ["func"]
-input_ns  = [0.0, 0.45]
-output_ns = [0.0, 0.45]
+input_ns  = [0.0, 0.410]
+output_ns = [0.0, 0.410]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = "dac_*"                # converter, south west half
 modes     = ["func"]
-output_ns = [-0.3, 1.6]            # 0.3 ns hold at the converter
+output_ns = [-0.3, 1.455]          # 40% of clk_dac, 0.3 ns hold at the converter
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = "obs_*"                # observation receiver, south east half
 modes     = ["func"]
-input_ns  = [0.0, 2.0]
+input_ns  = [0.0, 1.818]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = "s_axi_*"              # configuration, north
 modes     = ["func"]
-input_ns  = [0.0, 0.9]
-output_ns = [0.0, 0.9]
+input_ns  = [0.0, 0.819]
+output_ns = [0.0, 0.819]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = "irq"
 modes     = ["func"]
-output_ns = [0.0, 0.9]
+output_ns = [0.0, 0.819]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
@@ -111,7 +112,7 @@ load_ff   = 4.0
 # ------------------------------------------------------------------------------
 
 [[goal]]
-figure = "bench_core_cycles_per_sample"   # 250 MS/s at 1.0 GHz
+figure = "bench_core_cycles_per_sample"   # 275 MS/s at 1.1 GHz
 max    = 4.0
 
 [[goal]]
