@@ -32,10 +32,10 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_dac",  "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "clk_axi",  "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "clk_obs",  "period_ns": 4.0, "target_ns": 4.0}
+    {"port": "clk_core", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "clk_dac",  "period_ns": 3.636, "target_ns": 3.636},
+    {"port": "clk_axi",  "period_ns": 1.818, "target_ns": 1.818},
+    {"port": "clk_obs",  "period_ns": 3.636, "target_ns": 3.636}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [

@@ -138,8 +138,8 @@ set_false_path -to   [concat $framer_out [get_ports dac_*] $axi_out]
 # The paths keep the functional bound of one core period, and hold is not
 # checked.
 set synthesizer [get_clocks {clk_core clk_axi clk_dac}]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_obs] -to $synthesizer
-set_max_delay 1000 -ignore_clock_latency -from $synthesizer -to [get_clocks clk_obs]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_obs] -to $synthesizer
+set_max_delay 909 -ignore_clock_latency -from $synthesizer -to [get_clocks clk_obs]
 set_false_path -hold -from [get_clocks clk_obs] -to $synthesizer
 set_false_path -hold -from $synthesizer -to [get_clocks clk_obs]
 
@@ -151,5 +151,5 @@ set_false_path -hold -from $synthesizer -to [get_clocks clk_obs]
 # ready flops' asynchronous clears. Delay is bounded as in functional mode,
 # and the release edge has no hold requirement.
 set resets [get_ports {rst_core_n rst_dac_n rst_axi_n rst_obs_n}]
-set_max_delay 1000 -ignore_clock_latency -from $resets
+set_max_delay 909 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
