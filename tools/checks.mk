@@ -16,6 +16,6 @@ CHECK_SIM = $(POPPY) sim -nospecify --threads 1 --top {top} {files} {args}
 UNIT_ARGS ?=
 
 .PHONY: unit-check
-unit-check: bench-cases
+unit-check:
 	python3 tb/units/unit_check.py --simulator "$(CHECK_SIM)" --work $(CHECK_DIR)/units \
 	    --report $(REPORTS)/unit_check.rpt $(UNIT_ARGS)
