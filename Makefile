@@ -41,28 +41,18 @@ picture:         $(PICTURE)
 check-floorplan: $(REPORTS)/check_floorplan.rpt
 equiv:           $(REPORTS)/equiv.rpt
 
-# The testbench reads its case files and peak data from this folder (its
-# CASE_FOLDER), which holds a copy of tests/cases. The copy is made again
-# whenever its content differs.
-BENCH_CASES = build/eco/src/tests/cases
-
-.PHONY: bench-cases
-bench-cases:
-	@diff -r -q tests/cases $(BENCH_CASES) > /dev/null 2>&1 \
-	    || { rm -rf $(BENCH_CASES) && mkdir -p $(dir $(BENCH_CASES)) && cp -r tests/cases $(BENCH_CASES); }
-	@diff -r -q tests/cases $(BENCH_CASES) && echo "bench cases: $(BENCH_CASES) equals tests/cases"
-
 # Checks of every landing, counted one by one
 ci:
 	bash scripts/ci.sh
 
-# Reference model: the diagonal load, and the committed vectors and peak data
-# against a fresh run of their generator
+# Reference model: the diagonal load, and the committed vectors, peak data
+# and manual-mode cases against a fresh run of their generator
 model-check:
 	python3 model/check_diagonal_load.py
 	rm -rf $(BUILD)/cases
 	python3 model/gen_cases.py --out $(BUILD)/cases > /dev/null
 	python3 model/gen_cases.py --peaks --out $(BUILD)/cases/peaks > /dev/null
+	python3 model/gen_cases.py --manual --out $(BUILD)/cases/manual > /dev/null
 	diff -r -q tests/cases $(BUILD)/cases
 
 # ------------------------------------------------------------------------------
@@ -496,20 +486,14 @@ own-checks:
 # ------------------------------------------------------------------------------
 # Sign-off: every stage to GDS and views, the sign-off command, the own checks
 # ------------------------------------------------------------------------------
-# Release 1.3 first, then the release 1.4 change on it (eco2-signoff,
-# eco2/eco2.mk), each with the same SIGNOFF_FLAGS.
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
-signoff: final views bench-cases
+signoff: final views
 	@status=0; \
 	$(MAKE) --no-print-directory power-feed-check || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	exit $$status
-
-# The release 1.4 change on the spare cells
-include eco2/eco2.mk

@@ -52,15 +52,15 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
-      "+test=reset_dac",
+      "+test=reset_dac,manual_resets",
       "+test=reset_axi",
       "+test=reset_obs",
-      "+test=axi_windows",
-      "+test=fail_silent",
+      "+test=axi_windows,manual_swap",
+      "+test=fail_silent,manual_codes",
       "+test=fail_zero",
       "+test=fail_range",
-      "+test=full_scale",
-      "+test=framing",
+      "+test=full_scale,manual_saturate",
+      "+test=framing,manual_latch",
       "+test=rounds"
     ]
   },

@@ -33,8 +33,8 @@ which stores no observed capture, has zero words. The peak is kept for every
 lag, also where the case file lists no lag because the round ends with a
 fixed code.
 
-With --manual the generator writes the runs of release 1.4's manual swap
-instead, each as RUN.hex and peaks/RUN.hex, committed as eco2/cases. Word 13
+With --manual the generator writes the runs of the manual swap instead,
+each as RUN.hex and peaks/RUN.hex, committed as tests/cases/manual. Word 13
 of a round block then holds the round's flags: MANUAL_SWAP as latched in bit
 0, a swap requested at the round's end (by its code or by a SWAP command held
 in its refresh) in bit 1, and a refresh run to its end in bit 2. Header word
@@ -698,7 +698,7 @@ RUNS = (case_workload, case_reset_core, case_reset_dac, case_reset_axi, case_res
 
 
 # ----------------------------------------------------------------------------
-# Runs of the manual swap (release 1.4)
+# Runs of the manual swap
 # ----------------------------------------------------------------------------
 # Every run bursts on segment 0, triggers its rounds with segment 1 and
 # checks the live table with segment 2 after each checkpoint.
@@ -870,13 +870,13 @@ MANUAL_RUNS = (case_manual_swap, case_manual_latch, case_manual_codes, case_manu
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--out", help="folder (default: tests/cases, or eco2/cases with --manual)")
+    parser.add_argument("--out", help="folder (default: tests/cases, or tests/cases/manual with --manual)")
     parser.add_argument("--peaks", action="store_true", help="write the peak data of RESULT_PEAK instead")
     parser.add_argument("--manual", action="store_true",
                         help="write the runs of the manual swap and their peak data instead")
     parser.add_argument("runs", nargs="*", help="run names (default: all)")
     args = parser.parse_args()
-    out = args.out or os.path.join(HERE, "..", "eco2" if args.manual else "tests", "cases")
+    out = args.out or os.path.join(HERE, "..", "tests", "cases", "manual" if args.manual else "")
     os.makedirs(out, exist_ok=True)
     if args.manual:
         os.makedirs(os.path.join(out, "peaks"), exist_ok=True)

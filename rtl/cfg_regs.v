@@ -40,6 +40,7 @@ module cfg_regs #(
 
     // settings and commands
     output reg         cfg_tx_enable,
+    output reg         cfg_manual_swap,
     output reg  [5:0]  cfg_pa_tail,
     output reg  [9:0]  cfg_nominal_delay,
     output reg  [9:0]  cfg_capture_skip,
@@ -112,6 +113,7 @@ module cfg_regs #(
     always @(posedge clk) begin
         if (rst) begin
             cfg_tx_enable       <= 1'b0;
+            cfg_manual_swap     <= 1'b0;
             irq_enable          <= 8'd0;
             cfg_nominal_delay   <= 10'd32;
             cfg_capture_skip    <= 10'd64;
@@ -123,6 +125,7 @@ module cfg_regs #(
         end else begin
             if (write_ctrl && wr_strb[0]) begin
                 cfg_tx_enable <= wr_data[0];
+                cfg_manual_swap <= wr_data[1];
             end
             if (write_irq && wr_strb[0]) begin
                 irq_enable <= wr_data[7:0];
@@ -239,7 +242,7 @@ module cfg_regs #(
     always @(*) begin
         case (rd_addr)
             ADDR_ID:              rd_data = ID_VALUE;
-            ADDR_CTRL:            rd_data = {31'd0, cfg_tx_enable};
+            ADDR_CTRL:            rd_data = {30'd0, cfg_manual_swap, cfg_tx_enable};
             ADDR_STATUS:          rd_data = status_word;
             ADDR_EVENTS:          rd_data = {24'd0, events};
             ADDR_IRQ_ENABLE:      rd_data = {24'd0, irq_enable};

@@ -145,6 +145,7 @@ module okenite_dpd #(
     wire        core_win_err;
 
     wire        cfg_tx_enable;
+    wire        cfg_manual_swap;
     wire [5:0]  cfg_pa_tail;
     wire [9:0]  cfg_nominal_delay;
     wire [9:0]  cfg_capture_skip;
@@ -238,6 +239,7 @@ module okenite_dpd #(
         .dac_rst_in_axi      (dac_rst_in_axi),
         .obs_rst_in_axi      (obs_rst_in_axi),
         .cfg_tx_enable       (cfg_tx_enable),
+        .cfg_manual_swap     (cfg_manual_swap),
         .cfg_pa_tail         (cfg_pa_tail),
         .cfg_nominal_delay   (cfg_nominal_delay),
         .cfg_capture_skip    (cfg_capture_skip),
@@ -649,6 +651,7 @@ module okenite_dpd #(
         .cfg_energy_floor    (cfg_energy_floor),
         .cfg_gain_floor      (cfg_gain_floor),
         .cfg_pivot_floor     (cfg_pivot_floor),
+        .cfg_manual_swap     (cfg_manual_swap),
         .obs_rst_in_core     (obs_rst_in_core),
         .gate_open_tx        (gate_open_tx),
         .gate_open_cap       (gate_open_cap),

@@ -13,6 +13,7 @@ module train_ctrl (
     input  wire [31:0] cfg_energy_floor,
     input  wire [31:0] cfg_gain_floor,
     input  wire [31:0] cfg_pivot_floor,
+    input  wire        cfg_manual_swap,
     input  wire        obs_rst_in_core,
 
     input  wire        gate_open_tx,
@@ -297,8 +298,11 @@ module train_ctrl (
     // ------------------------------------------------------------------------
     // Round settings
     // ------------------------------------------------------------------------
+    reg        round_manual_swap;
+
     always @(posedge clk) begin
         if (accept) begin
+            round_manual_swap <= cfg_manual_swap;
             round_capture_skip <= cfg_capture_skip;
             if (cfg_nominal_delay < 10'd16) begin
                 round_nominal_delay <= 10'd16;
@@ -415,16 +419,19 @@ module train_ctrl (
     // Swap interlock
     // ------------------------------------------------------------------------
     // A SWAP command during a refresh is held until the refresh ends, so the
-    // table being written never goes live half filled.
+    // table being written never goes live half filled. A command in the
+    // stage's last cycle counts as held. A round started in the manual mode
+    // leaves its table in the spare table for software to approve by SWAP.
     wire in_refresh = (round_stage == STAGE_REFRESH);
     wire leave_refresh = in_refresh & (next_stage != STAGE_REFRESH);
+    wire round_swap_req = (end_code == CODE_DONE) & ~round_manual_swap;
 
     always @(posedge clk) begin
         if (rst) begin
             swap_pending <= 1'b0;
             swap_held <= 1'b0;
         end else begin
-            if ((cmd_swap & ~in_refresh) | (leave_refresh & (swap_held | (end_code == CODE_DONE)))) begin
+            if ((cmd_swap & ~in_refresh) | (leave_refresh & (swap_held | cmd_swap | round_swap_req))) begin
                 swap_pending <= 1'b1;
             end else if (swap_done) begin
                 swap_pending <= 1'b0;

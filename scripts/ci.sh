@@ -9,7 +9,6 @@ export TMPDIR=/tmp
 export QT_QPA_PLATFORM=offscreen
 
 CONFIG=signoff/okenite_dpd.toml
-CHANGE_CONFIG=signoff/okenite_dpd_eco2.toml
 PLACED_DEF=build/flow/okenite_dpd_placed.def
 CI_DIR=build/ci
 CORES=4
@@ -39,19 +38,11 @@ mkdir -p "${CI_DIR}"
 # Checks
 # ------------------------------------------------------------------------------
 
-# The function checks read only the sources (and the bench's copy of the case
-# files, make bench-cases), so they run beside synthesis and placement, those
-# of release 1.3 and of the release 1.4 change on its patched copy side by
-# side. The early checks wait for them.
-make bench-cases
-make eco2-src
+# The function checks read only the sources, so they run beside synthesis and
+# placement. The early checks wait for them.
 signoff run "${CONFIG}" --only lock,design,bench,coverage,mutants -j "${CORES}" --out "${CI_DIR}/function" \
     > "${CI_DIR}/function.log" 2>&1 &
 function_pid=$!
-
-signoff run "${CHANGE_CONFIG}" --only lock,design,bench -j "${CORES}" --out "${CI_DIR}/change" \
-    > "${CI_DIR}/change.log" 2>&1 &
-change_pid=$!
 
 function_checks() {
     local status=0
@@ -60,26 +51,17 @@ function_checks() {
     return "${status}"
 }
 
-change_checks() {
-    local status=0
-    wait "${change_pid}" || status=$?
-    cat "${CI_DIR}/change.log"
-    return "${status}"
-}
-
 early() {
     make early
     signoff run "${CONFIG}" --early "${PLACED_DEF}" -j "${CORES}" --out "${CI_DIR}/early"
 }
 
-step model       make model-check eco2-model-check
+step model       make model-check
 step units       make unit-check
-step change-units make eco2-unit-check
 step synthesis   make synth
 step placement   make place
 step equivalence make equiv
 step function    function_checks
-step change      change_checks
 step early       early
 step floorplan   make check-floorplan
 

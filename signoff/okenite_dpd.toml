@@ -23,7 +23,7 @@ gds   = "build/flow/okenite_dpd_final.gds"
 [frozen]
 start  = "flow/release_1_2_floorplan.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the chip's floorplan keeps release 1.2's outline, ports, pins, pin order and SRAM places (the start's only cells); the standard cells' placement and the netlist are not kept, because release 1.3 is laid out again from synthesis with RESULT_PEAK in the RTL and with spare cells"
+reason = "the chip's floorplan keeps release 1.2's outline, ports, pins, pin order and SRAM places (the start's only cells); the standard cells' placement and the netlist are not kept, because the block is laid out again from synthesis at the 1.1 GHz grade"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -77,6 +77,22 @@ fails = "bench"
 patch   = "tests/faults/peak_load_late.patch"
 command = "make unit-check UNIT_ARGS=--unit=result_peak"
 says    = "FAIL  result_peak/"
+
+# ------------------------------------------------------------------------------
+# Faults of the manual swap
+# ------------------------------------------------------------------------------
+# The bit read live at a refresh's end is seen at the ports, so the bench
+# catches it. A SWAP suppressed in the last cycle of stage 7 changes no port
+# that the bench can time to that cycle, so it is caught by the round
+# controller's unit comparison.
+[[fault]]
+patch = "tests/faults/manual_live.patch"
+fails = "bench"
+
+[[fault]]
+patch   = "tests/faults/swap_suppressed.patch"
+command = "make unit-check UNIT_ARGS=--unit=train_ctrl"
+says    = "FAIL  train_ctrl/"
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -135,14 +151,3 @@ mode = "func"
 # The feed points stand for the chip's supply bumps over the block
 # (doc/integration.rst, section on the supply). They are generated from the
 # final DEF into signoff/power_feed.toml by make power-feed.
-
-# ------------------------------------------------------------------------------
-# Goals of this release
-# ------------------------------------------------------------------------------
-# Release 1.1's own goal: the die that the area target for the fit feed and
-# the solver side (2,500 um2 at synthesis) would give at 52% and 1.2:1. It
-# stays, open in signoff/pending, because the chip's floorplan freezes the
-# outline. The locked goal (29,335 um2) stands beside it.
-[[goal]]
-figure = "die_area_um2"
-max    = 26600

@@ -34,6 +34,9 @@ module okenite_dpd_tb;
   localparam logic [15:0] WIN_RAMP            = 16'h4400;
 
   localparam logic [31:0] ID_VALUE            = 32'h4F4B4431;
+  localparam logic [31:0] CTRL_TX_ENABLE      = 32'h0000_0001;
+  localparam logic [31:0] CTRL_MANUAL_SWAP    = 32'h0000_0002;
+  localparam logic [31:0] COMMAND_SWAP        = 32'h0000_0002;
 
   localparam int EV_ROUND_DONE     = 0;
   localparam int EV_ROUND_ERROR    = 1;
@@ -60,6 +63,7 @@ module okenite_dpd_tb;
   localparam int CODE_DONE         = 1;
   localparam int CODE_CORE_RESET   = 3;
   localparam int CODE_OBS_RESET    = 4;
+  localparam int CODE_LOW_ENERGY   = 6;
   localparam int CODE_GAIN         = 7;
   localparam int CODE_PIVOT        = 8;
   localparam int CODE_OVERFLOW     = 9;
@@ -70,7 +74,8 @@ module okenite_dpd_tb;
   // Header words: 0 format tag, then {count, offset} of each section.
   localparam logic [63:0] CASE_TAG       = 64'h4F4B_4431_0000_0001;
   localparam int          CASE_WORDS     = 1 << 17;
-  localparam string       CASE_FOLDER    = "build/eco/src/tests/cases/";
+  localparam string       CASE_FOLDER    = "tests/cases/";
+  localparam string       MANUAL_FOLDER  = "manual/";
   localparam int          HDR_WORDS      = 1;
   localparam int          HDR_BURSTS     = 2;
   localparam int          HDR_VARIANTS   = 3;
@@ -79,6 +84,7 @@ module okenite_dpd_tb;
   localparam int          HDR_RAMP       = 6;
   localparam int          HDR_SETTINGS   = 7;
   localparam int          HDR_SEGMENTS   = 8;
+  localparam int          HDR_CHECKS     = 9;
 
   localparam int          SET_PA_DELAY        = 0;
   localparam int          SET_PA_SCALE        = 1;
@@ -112,6 +118,7 @@ module okenite_dpd_tb;
   localparam int          OBS_ZERO            = 2;
 
   localparam int          ROUND_BLOCK         = 16;
+  localparam int          ROUND_MANUAL        = 13;
   localparam int          EQ_WORDS            = 102;
   localparam int          FIT_EQ_WORDS        = 90;
 
@@ -120,6 +127,14 @@ module okenite_dpd_tb;
   localparam logic [63:0] PEAK_TAG            = 64'h4F4B_4431_5045_414B;
   localparam int          PEAK_WORDS          = 256;
   localparam int          PEAK_LAGS           = 3;
+
+  // Manual swap runs (release 1.4): flags of a round in word 13 of its
+  // block, and checkpoints {SWAP_PENDING, LIVE_TABLE, TABLE1, TABLE0} in bits
+  // 48, 32, 31:16 and 15:0, where ROUND_TABLE + r names round r's table.
+  localparam int          MANUAL_REQUEST      = 1;
+  localparam int          MANUAL_REFRESHED    = 2;
+  localparam int          ROUND_TABLE         = 16'h8000;
+  localparam int          MAX_ROUNDS          = 16;
 
   // ==========================================================================
   // Limits
@@ -337,16 +352,22 @@ module okenite_dpd_tb;
     return case_data[section_offset(HDR_ROUNDS) + round * ROUND_BLOCK + index];
   endfunction
 
+  function automatic bit manual_run(input string name);
+    return name.len() > 7 && name.substr(0, 6) == "manual_";
+  endfunction
+
   task automatic load_case();
     string path;
-    path = {CASE_FOLDER, test_name, ".hex"};
+    string folder;
+    folder = manual_run(test_name) ? {CASE_FOLDER, MANUAL_FOLDER} : CASE_FOLDER;
+    path = {folder, test_name, ".hex"};
     case_data[0] = 64'd0;
     $readmemh(path, case_data);
     if (case_data[0] !== CASE_TAG) begin
       fail({"case file missing or unreadable: ", path});
       finish_run();
     end
-    path = {CASE_FOLDER, "peaks/", test_name, ".hex"};
+    path = {folder, "peaks/", test_name, ".hex"};
     peak_data[0] = 64'd0;
     $readmemh(path, peak_data);
     if (peak_data[0] !== PEAK_TAG || int'(peak_data[1][47:32]) != PEAK_LAGS ||
@@ -2408,17 +2429,386 @@ module okenite_dpd_tb;
 
 
   // ==========================================================================
+  // Manual swap (release 1.4)
+  // ==========================================================================
+  // Table variant that each round refreshed, -1 where it refreshed none
+  int round_variant [0:MAX_ROUNDS-1];
+
+  function automatic int checkpoint_table(input logic [15:0] content);
+    if (int'(content) >= ROUND_TABLE)
+      return (int'(content) - ROUND_TABLE < MAX_ROUNDS) ? round_variant[int'(content) - ROUND_TABLE] : -1;
+    return int'(content);
+  endfunction
+
+  // STATUS and both tables against a checkpoint of the swap model. The
+  // monitor then expects the live table that the model gives.
+  task automatic expect_checkpoint(input int index, input string what);
+    logic [63:0] entry;
+    logic [31:0] status;
+    if (index >= section_count(HDR_CHECKS)) begin
+      fail($sformatf("%s: checkpoint %0d missing from the case file", what, index));
+      return;
+    end
+    entry = case_data[section_offset(HDR_CHECKS) + index];
+    reg_read(REG_STATUS, status);
+    check(status[ST_SWAP_PENDING] === entry[48] && status[ST_LIVE_TABLE] === entry[32],
+          $sformatf("%s: SWAP_PENDING %b and LIVE_TABLE %b, the model gives %b and %b", what,
+                    status[ST_SWAP_PENDING], status[ST_LIVE_TABLE], entry[48], entry[32]));
+    table_content[0] = checkpoint_table(entry[15:0]);
+    table_content[1] = checkpoint_table(entry[31:16]);
+    live_index = int'(entry[32]);
+    swap_possible = entry[48];
+    verify_table(WIN_TABLE0, table_content[0], 8, {what, ", TABLE0"});
+    verify_table(WIN_TABLE1, table_content[1], 8, {what, ", TABLE1"});
+  endtask
+
+  // Checks a round's end against the model and keeps the variant of the
+  // table that it refreshed. A round that requests a swap, by its code or
+  // by a held SWAP command, has it done in the gap that follows.
+  task automatic finish_manual_round(input int round, output int code);
+    int          cycles;
+    int          variant;
+    int          lag_first;
+    logic [63:0] block;
+    logic [63:0] flags;
+    wait_round(code, cycles);
+    check_round(round, code, cycles, variant);
+    block = round_word(round, 0);
+    flags = round_word(round, ROUND_MANUAL);
+    lag_first = int'(block[15:0]);
+    if (int'(block[63:48]) != 0)
+      check(code == int'(block[63:48]),
+            $sformatf("round %0d: LAST_CODE %0d, the model gives %0d", round, code, int'(block[63:48])));
+    round_variant[round] = -1;
+    if (flags[MANUAL_REFRESHED] && round_result_lag >= lag_first && round_result_lag < lag_first + PEAK_LAGS)
+      round_variant[round] = int'(block[47:32]) + round_result_lag - lag_first;
+    if (flags[MANUAL_REQUEST]) begin
+      table_content[1 - live_index] = round_variant[round];
+      swap_possible = 1'b1;
+      wait_swap(100000);
+    end
+  endtask
+
+  // Sends the checking burst after a checkpoint and holds the gap after it,
+  // in which no swap may happen.
+  task automatic expect_no_swap(input string what);
+    send_segment(2);
+    expect_all_bursts(100000);
+    core_cycles(2000);
+    expect_events(32'h0000_0040, 32'h0000_0000, {what, ": no SWAP_DONE"});
+    reg_check(REG_STATUS, 32'h0000_0002, 32'h0000_0000, {what, ": SWAP_PENDING still 0 after a gap"});
+  endtask
+
+  task automatic approve_swap(input int index, input string what);
+    reg_write(REG_COMMAND, COMMAND_SWAP);
+    swap_possible = 1'b1;
+    wait_swap(20000);
+    expect_checkpoint(index, what);
+  endtask
+
+  // Runs a round on segment 1, and writes CTRL during it where ctrl_during
+  // is not negative.
+  task automatic manual_round(input int round, input int ctrl_during, output int code);
+    events_seen = 32'd0;
+    start_round();
+    expect_results_cleared(1, $sformatf("after TRAIN_START of round %0d", round));
+    fork
+      send_segment(1);
+      begin
+        if (ctrl_during >= 0) begin
+          core_cycles(3000);
+          reg_write(REG_CTRL, ctrl_during);
+          reg_check(REG_CTRL, 32'hFFFF_FFFF, ctrl_during, $sformatf("CTRL written during round %0d", round));
+          reg_check(REG_STATUS, 32'h0000_0001, 32'h0000_0001, $sformatf("round %0d running after the CTRL write",
+                                                                      round));
+        end
+        finish_manual_round(round, code);
+      end
+    join
+  endtask
+
+  // Segments: 0 short burst, 1 long burst that triggers each round, 2 burst
+  // after each checkpoint. Two rounds with MANUAL_SWAP at 1 end with code 1
+  // and leave their tables spare, and a SWAP command then puts the second
+  // live.
+  task automatic run_manual_swap();
+    int code;
+    bring_up(1'b1);
+    reg_write(REG_CTRL, CTRL_TX_ENABLE | CTRL_MANUAL_SWAP);
+    send_segment(0);
+    wait_bursts(bursts_queued, 20000);
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1)
+        pa_compression = longint'(setting(SET_PA_NEXT));
+      manual_round(round, -1, code);
+      check(code == CODE_DONE, $sformatf("refused round %0d ended with code %0d", round, code));
+      expect_events(32'h0000_0043, 32'h0000_0001, $sformatf("refused round %0d: ROUND_DONE only", round));
+      expect_checkpoint(round, $sformatf("after refused round %0d", round));
+      expect_no_swap($sformatf("refused round %0d", round));
+    end
+    approve_swap(2, "after the SWAP command");
+    send_segment(2);
+    expect_all_bursts(100000);
+    check(swaps_seen == 1, $sformatf("%0d swaps seen, expected 1", swaps_seen));
+  endtask
+
+  // Segments as for manual_swap. Round 0 starts with MANUAL_SWAP at 0, which
+  // is set during it, round 1 starts with it at 1 and it is cleared during
+  // it, and round 2 starts with it at 0. Each follows the bit it started
+  // with. A SWAP command brings TABLE0 back after round 0.
+  task automatic run_manual_latch();
+    int code;
+    bring_up(1'b1);
+    send_segment(0);
+    wait_bursts(bursts_queued, 20000);
+
+    manual_round(0, CTRL_TX_ENABLE | CTRL_MANUAL_SWAP, code);
+    check(code == CODE_DONE, $sformatf("round 0 ended with code %0d", code));
+    expect_checkpoint(0, "after round 0, started with MANUAL_SWAP at 0");
+    send_segment(2);
+    expect_all_bursts(100000);
+    approve_swap(1, "TABLE0 live again");
+
+    pa_compression = longint'(setting(SET_PA_NEXT));
+    manual_round(1, CTRL_TX_ENABLE, code);
+    check(code == CODE_DONE, $sformatf("round 1 ended with code %0d", code));
+    expect_checkpoint(2, "after round 1, started with MANUAL_SWAP at 1");
+    expect_no_swap("round 1");
+
+    pa_compression = longint'(setting(SET_PA_COMPRESSION));
+    manual_round(2, -1, code);
+    check(code == CODE_DONE, $sformatf("round 2 ended with code %0d", code));
+    expect_checkpoint(3, "after round 2, started with MANUAL_SWAP at 0");
+    send_segment(2);
+    expect_all_bursts(100000);
+    check(swaps_seen == 3, $sformatf("%0d swaps seen, expected 3", swaps_seen));
+  endtask
+
+  // Segments as for manual_swap, with MANUAL_SWAP at 1 throughout: code 6
+  // from the energy floor, a SWAP command held in the refresh, which puts
+  // that round's table live, and an observation reset in the refresh, after
+  // which the refresh completes and the round ends with code 4.
+  task automatic run_manual_codes();
+    int          code;
+    logic [31:0] status;
+    bring_up(1'b1);
+    reg_write(REG_CTRL, CTRL_TX_ENABLE | CTRL_MANUAL_SWAP);
+    send_segment(0);
+    wait_bursts(bursts_queued, 20000);
+
+    reg_write(REG_ENERGY_FLOOR, setting(SET_FLOOR_NEXT));
+    manual_round(0, -1, code);
+    check(code == CODE_LOW_ENERGY, $sformatf("round with the raised energy floor ended with code %0d", code));
+    expect_events(32'h0000_0043, 32'h0000_0002, "code 6 with MANUAL_SWAP at 1: ROUND_ERROR only");
+    expect_checkpoint(0, "after code 6");
+    expect_no_swap("code 6");
+    reg_write(REG_ENERGY_FLOOR, setting(SET_ENERGY_FLOOR));
+
+    events_seen = 32'd0;
+    start_round();
+    fork
+      send_segment(1);
+      begin
+        wait_stage(7, status);
+        check(int'(status[15:12]) == 7 && status[ST_ROUND_BUSY] === 1'b1,
+              $sformatf("round 1 never seen in its refresh (STATUS 0x%04h)", status[15:0]));
+        reg_write(REG_COMMAND, COMMAND_SWAP);
+        reg_read(REG_STATUS, status);
+        check(int'(status[15:12]) == 7 && status[ST_SWAP_PENDING] === 1'b0,
+              $sformatf("SWAP command in the refresh: STATUS 0x%04h, expected stage 7 with no swap pending",
+                        status[15:0]));
+        finish_manual_round(1, code);
+      end
+    join
+    check(code == CODE_DONE, $sformatf("round with a held SWAP ended with code %0d", code));
+    expect_checkpoint(1, "after the SWAP held in the refresh");
+    send_segment(2);
+    expect_all_bursts(100000);
+    approve_swap(2, "TABLE0 live again");
+
+    pa_compression = longint'(setting(SET_PA_NEXT));
+    events_seen = 32'd0;
+    start_round();
+    fork
+      send_segment(1);
+      begin
+        wait_stage(7, status);
+        check(int'(status[15:12]) == 7 && status[ST_ROUND_BUSY] === 1'b1,
+              $sformatf("round 2 never seen in its refresh (STATUS 0x%04h)", status[15:0]));
+        core_cycles(50);
+        @(posedge clk_obs);
+        #(1.0 * period_ns);
+        rst_obs_n = 1'b0;
+        core_cycles(40);
+        reg_check(REG_STATUS, 32'h0000_F041, 32'h0000_7041, "refresh still running during rst_obs_n");
+        core_cycles(100);
+        @(posedge clk_obs);
+        #(1.5 * period_ns);
+        rst_obs_n = 1'b1;
+        finish_manual_round(2, code);
+      end
+    join
+    check(code == CODE_OBS_RESET, $sformatf("round cut in its refresh ended with code %0d", code));
+    expect_events(32'h0000_0043, 32'h0000_0002, "code 4 from the refresh: ROUND_ERROR only");
+    expect_checkpoint(3, "after code 4 from the refresh");
+    expect_no_swap("code 4 from the refresh");
+    check(swaps_seen == 2, $sformatf("%0d swaps seen, expected 2", swaps_seen));
+  endtask
+
+  // Segments as for manual_swap. CTRL's bits and byte lane, a refused round
+  // through rst_axi_n, and rst_core_n after a refused round whose table
+  // waits in TABLE0.
+  task automatic run_manual_resets();
+    int          code;
+    logic [1:0]  response;
+    logic [31:0] status;
+    logic [31:0] written [0:5];
+    logic [3:0]  strobe [0:5];
+    logic [31:0] reads [0:5];
+    written = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hFFFF_FFFE, 32'h0000_0001, 32'h0000_0302, 32'h0000_0003};
+    strobe = '{4'b1111, 4'b1110, 4'b0001, 4'b0001, 4'b0011, 4'b0001};
+    reads = '{32'h0000_0003, 32'h0000_0003, 32'h0000_0002, 32'h0000_0001, 32'h0000_0002, 32'h0000_0003};
+    bring_up(1'b1);
+
+    // CTRL holds bits 1:0, written from byte lane 0
+    reg_check(REG_CTRL, 32'hFFFF_FFFF, CTRL_TX_ENABLE, "CTRL after bring-up");
+    foreach (written[index]) begin
+      axi_write(REG_CTRL, written[index], strobe[index], response);
+      check(response === RESP_OKAY, $sformatf("CTRL write %0d: response %0d", index, response));
+      reg_check(REG_CTRL, 32'hFFFF_FFFF, reads[index],
+                $sformatf("CTRL after writing 0x%08h with strobe %b", written[index], strobe[index]));
+    end
+
+    // rst_axi_n in the fit stage of a round started with MANUAL_SWAP at 1
+    send_segment(0);
+    wait_bursts(bursts_queued, 20000);
+    events_seen = 32'd0;
+    start_round();
+    send_segment(1);
+    wait_stage(4, status);
+    check(int'(status[15:12]) == 4, $sformatf("round 0 never seen in its fit stage (STATUS 0x%04h)", status[15:0]));
+    @(negedge clk_axi);
+    rst_axi_n = 1'b0;
+    axi_cycles(20);
+    #(0.3 * period_ns);
+    rst_axi_n = 1'b1;
+    reg_check(REG_CTRL, 32'hFFFF_FFFF, 32'd0, "CTRL cleared by rst_axi_n");
+    reg_check(REG_STATUS, 32'h0000_F001, 32'h0000_4001, "round 0 still in its fit stage after rst_axi_n");
+    reg_write(REG_IRQ_ENABLE, 32'h0000_00FF);
+    reg_write(REG_CTRL, CTRL_TX_ENABLE);
+    finish_manual_round(0, code);
+    check(code == CODE_DONE, $sformatf("round through rst_axi_n ended with code %0d", code));
+    expect_checkpoint(0, "after the round through rst_axi_n");
+    expect_no_swap("round through rst_axi_n");
+    reg_check(REG_CTRL, 32'hFFFF_FFFF, CTRL_TX_ENABLE, "CTRL after the round");
+
+    // TABLE1 written back to variant 1 and made live
+    load_table(WIN_TABLE1, 1);
+    approve_swap(1, "TABLE1 live");
+
+    // A refused round leaves its table in TABLE0
+    reg_write(REG_CTRL, CTRL_TX_ENABLE | CTRL_MANUAL_SWAP);
+    manual_round(1, -1, code);
+    check(code == CODE_DONE, $sformatf("refused round with TABLE1 live ended with code %0d", code));
+    expect_checkpoint(2, "after the refused round with TABLE1 live");
+    expect_no_swap("refused round with TABLE1 live");
+
+    // rst_core_n alone: CTRL is kept and the refused table goes live
+    @(negedge clk_axi);
+    rst_core_n = 1'b0;
+    #(0.05 * period_ns);
+    ready_must_be_low = 1'b1;
+    core_cycles(40);
+    reg_check(REG_CTRL, 32'hFFFF_FFFF, CTRL_TX_ENABLE | CTRL_MANUAL_SWAP, "CTRL during rst_core_n");
+    reg_check(REG_STATUS, 32'h0000_0010, 32'h0000_0010, "CORE_IN_RESET during rst_core_n");
+    @(negedge clk_axi);
+    #(0.45 * period_ns);
+    ready_must_be_low = 1'b0;
+    rst_core_n = 1'b1;
+    core_cycles(20);
+    reg_check(REG_CTRL, 32'hFFFF_FFFF, CTRL_TX_ENABLE | CTRL_MANUAL_SWAP, "CTRL after rst_core_n");
+    expect_checkpoint(3, "after rst_core_n");
+    send_segment(2);
+    expect_all_bursts(100000);
+    check(swaps_seen == 1, $sformatf("%0d swaps seen, expected 1", swaps_seen));
+  endtask
+
+  // Segments as for manual_swap, on a strongly compressed loop with a trigger
+  // burst mostly of inner-ring symbols. The refresh saturates ring gains of
+  // lane 0, so the refused table is read in full before SWAP puts it live.
+  task automatic run_manual_saturate();
+    int code;
+    bring_up(1'b1);
+    reg_write(REG_CTRL, CTRL_TX_ENABLE | CTRL_MANUAL_SWAP);
+    send_segment(0);
+    wait_bursts(bursts_queued, 20000);
+
+    manual_round(0, -1, code);
+    check(code == CODE_DONE, $sformatf("saturating round ended with code %0d", code));
+    expect_events(32'h0000_0043, 32'h0000_0001, "saturating round: ROUND_DONE only");
+    expect_checkpoint(0, "after the saturating round");
+    verify_table(WIN_TABLE1, table_content[1], 1, "saturated table in TABLE1, every entry");
+    expect_no_swap("saturating round");
+
+    approve_swap(1, "saturated table live");
+    send_segment(2);
+    expect_all_bursts(100000);
+    check(swaps_seen == 1, $sformatf("%0d swaps seen, expected 1", swaps_seen));
+  endtask
+
+  // ==========================================================================
+  // Runs in sequence
+  // ==========================================================================
+  // +test may name a run of release 1.3 and a manual swap run after it,
+  // separated by a comma, so that the bench keeps to twelve runs. The second
+  // starts from a full reset, and the bench's own state is set back here.
+  task automatic restart_bench();
+    monitor_enable = 1'b0;
+    burst_open = 1'b0;
+    burst_length = 0;
+    burst_index = 0;
+    bursts_queued = 0;
+    words_sent = 0;
+    table_content[0] = 0;
+    table_content[1] = 1;
+    live_index = 0;
+    swap_possible = 1'b0;
+    swaps_seen = 0;
+    tail_open = 1'b0;
+    latency_worst = -1;
+    last_close_time = 0.0;
+    cycles_per_sample = -1.0;
+    pa_tail_setting = 4;
+    events_seen = 32'd0;
+    axi_hold_ready = 0;
+    dac_mask_slots = 0;
+    ready_must_be_low = 1'b0;
+    obs_mode = OBS_LOOP;
+    sym_valid = 1'b0;
+    sym_data = 32'd0;
+    axi_idle();
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   initial begin : main_sequence
+    string tests;
+    string next_test;
+    int    comma;
     $timeformat(-9, 1, " ns", 12);
     error_count = 0;
     events_seen = 32'd0;
     axi_hold_ready = 0;
     dac_mask_slots = 0;
     period_ns = read_period();
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", tests))
+      tests = "workload";
+    comma = 0;
+    while (comma < tests.len() && tests[comma] != ",")
+      comma++;
+    test_name = tests.substr(0, comma - 1);
+    next_test = (comma < tests.len()) ? tests.substr(comma + 1, tests.len() - 1) : "";
     rst_core_n = 1'b0;
     rst_dac_n = 1'b0;
     rst_axi_n = 1'b0;
@@ -2426,22 +2816,49 @@ module okenite_dpd_tb;
     scan_en = 1'b0;
     scan_in = 16'd0;
     axi_idle();
-    load_case();
-    case (test_name)
-      "workload":      run_workload();
-      "reset_core":    run_reset_core();
-      "reset_dac":     run_reset_dac();
-      "reset_axi":     run_reset_axi();
-      "reset_obs":     run_reset_obs();
-      "axi_windows":   run_axi_windows();
-      "fail_silent":   run_round_failure();
-      "fail_zero":     run_round_failure();
-      "fail_range":    run_round_failure();
-      "full_scale":    run_round_failure();
-      "framing":       run_framing();
-      "rounds":        run_rounds();
-      default:         fail({"unknown test ", test_name});
-    endcase
+
+    // Release 1.3's runs
+    if (!manual_run(test_name)) begin
+      load_case();
+      case (test_name)
+        "workload":      run_workload();
+        "reset_core":    run_reset_core();
+        "reset_dac":     run_reset_dac();
+        "reset_axi":     run_reset_axi();
+        "reset_obs":     run_reset_obs();
+        "axi_windows":   run_axi_windows();
+        "fail_silent":   run_round_failure();
+        "fail_zero":     run_round_failure();
+        "fail_range":    run_round_failure();
+        "full_scale":    run_round_failure();
+        "framing":       run_framing();
+        "rounds":        run_rounds();
+        default:         fail({"unknown test ", test_name});
+      endcase
+      if (next_test.len() > 0) begin
+        note($sformatf("%0d bursts checked, %0d swaps followed, %0d framer words sent", burst_index, swaps_seen,
+                       words_sent));
+        note({"next run: ", next_test});
+        restart_bench();
+      end
+      test_name = next_test;
+      next_test = "";
+    end
+
+    // Manual swap runs, alone or after one of release 1.3
+    if (test_name.len() > 0) begin
+      if (next_test.len() > 0)
+        fail({"a manual swap run must be the last of +test: ", tests});
+      load_case();
+      case (test_name)
+        "manual_swap":     run_manual_swap();
+        "manual_latch":    run_manual_latch();
+        "manual_codes":    run_manual_codes();
+        "manual_resets":   run_manual_resets();
+        "manual_saturate": run_manual_saturate();
+        default:         fail({"unknown test ", test_name});
+      endcase
+    end
     finish_run();
   end
 

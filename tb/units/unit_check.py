@@ -9,7 +9,11 @@ import subprocess
 import sys
 from pathlib import Path
 
+# A patched copy of the sources has no model/ or scripts/ of its own, so it is
+# run from the project's root and takes them from there.
 ROOT = Path(__file__).resolve().parents[2]
+if not (ROOT / "model").is_dir():
+    ROOT = Path.cwd()
 sys.path.insert(0, str(ROOT / "scripts"))
 
 from simulation import CheckError, Report, result_lines, simulate  # noqa: E402
@@ -26,11 +30,13 @@ UNITS = [
     ("fit_side", "fit_side_tb", [],
      ["cap_ctrl.v", "fit_feed.v", "fit_array.v", "fit_column.v", "sram_256x64.v"], MODELS),
     ("result_peak", "result_peak_tb", ["tb/okenite_dpd_tb.sv"], None, BLOCK_MODELS),
+    ("train_ctrl", "train_ctrl_tb", [], ["train_ctrl.v"], []),
 ]
 
 # The release's own units: result_peak compares RESULT_PEAK with RESULT_DELAY
-# at every clk_core edge in the whole block.
-RELEASE_UNITS = ["tx_path", "capture_search", "fit_side", "result_peak"]
+# at every clk_core edge in the whole block, and train_ctrl places SWAP
+# commands around the refresh's last cycle.
+RELEASE_UNITS = ["tx_path", "capture_search", "fit_side", "result_peak", "train_ctrl"]
 
 
 def vector_cases(unit, folder, corrupt):
