@@ -273,9 +273,10 @@ are written from byte lane 0 and are cleared by rst_axi_n only.
 
 The manual mode has two hazards:
 
-* A SWAP command given while a round refreshes (stage 7) is held to the end of
-  the stage and then approves that round's table unseen. Software therefore
-  gives SWAP only while STATUS.ROUND_BUSY is 0.
+* A SWAP command given from the end of stage 5 to the end of the refresh
+  (stage 7) is held to the end of the refresh and then approves that
+  round's table unseen. Software therefore gives SWAP only while
+  STATUS.ROUND_BUSY and STATUS.SWAP_PENDING are 0.
 * A core reset returns LIVE_TABLE to 0 while the SRAMs keep their contents and
   CTRL keeps its value. A refused table that waits in TABLE0 therefore goes
   live after a core reset, with TX_ENABLE still 1, unless software has first
@@ -555,17 +556,17 @@ TRAIN_START while a round runs             Ignored, START_IGNORED set.
 TRAIN_START while a swap is pending        The round starts. If the swap is still pending when stage 5
                                            ends, the round waits in stage 6 until it is done, and then
                                            refreshes the new spare table.
-SWAP while a swap is pending               No effect. The tables are swapped once.
-SWAP during a refresh (stage 7)            Held, and sets SWAP_PENDING when the stage ends, whatever its
-                                           outcome. A command that reaches the core in the stage's last
-                                           cycle counts as held (release 1.4; earlier releases lose it
-                                           unless the round ends with code 1).
+SWAP while a swap is pending               No effect. The tables are swapped once. This holds also in the
+                                           cycle after the swap, in which SWAP_PENDING still reads 1, and
+                                           SWAP_PENDING then falls. A SWAP one cycle later requests a new
+                                           swap.
+SWAP from the cycle that ends stage 5 or   Held, with MANUAL_SWAP at 0 and at 1, and sets SWAP_PENDING
+stage 6 towards the refresh to the end of  when stage 7 ends, whatever its outcome. The table that the
+stage 7                                    refresh wrote goes live at the first burst gap after stage 7,
+                                           and no swap is taken while the refresh writes the spare table.
+                                           A command in the last cycle of stage 7 counts as held.
 Round started with MANUAL_SWAP at 1 that   No swap is requested. The table stays in the spare table until a
 ends with code 1                           SWAP command, and a later round refreshes the spare table again.
-SWAP in the cycle that ends stage 5 or     SWAP_PENDING is set as stage 7 starts, so the swap can fall in a
-stage 6                                    burst gap during the refresh, which then writes part of its
-                                           entries into each table. Software gives SWAP only while
-                                           ROUND_BUSY is 0.
 Swap and a burst's first word in one       The swap goes first and the burst reads the new live table. The
 cycle                                      latency grows by up to 2 cycles when the tx gate was closed.
 Register writes during a round             Round settings and CTRL.MANUAL_SWAP take effect at the next

@@ -652,23 +652,34 @@ their contents, so a capture cut short leaves a mix of old and new samples.
 ------------------
 
 SWAP_PENDING is set by a round that ends with code 1 with MANUAL_SWAP latched
-at 0, and by a SWAP command, and cleared when the tables are swapped in a
-burst gap. A set and a clear in
-the same cycle leave it set, and a SWAP command while a swap is pending adds
-nothing. A refresh does not start while a swap is pending, and the round waits in
-stage 6 instead, because the pending swap would otherwise put a half-written
-table live. A SWAP command that reaches the core in the cycle that ends stage
-5 or stage 6 is the exception: it sets SWAP_PENDING on the edge that enters
-stage 7, the swap can then fall in a burst gap during the refresh, and the
-refresh writes part of its entries into each table. Releases 1.3 and 1.4
-behave so, and software gives SWAP only while ROUND_BUSY is 0. A SWAP command during stage 7 is held and sets
-SWAP_PENDING when the stage ends, whatever its outcome. A command in the
-stage's last cycle is taken as held (release 1.4). Release 1.3 and earlier
-cleared the held flag in that cycle without holding the new command, so such
-a SWAP was lost unless the round's own code 1 request covered it. The spare
-table of a refresh is latched at its start.
+at 0, and by a SWAP command, and cleared one cycle after the tables are
+swapped in a burst gap. A SWAP command that reaches the core while
+SWAP_PENDING is 1 adds nothing, also in the cycle after the swap, in which
+SWAP_PENDING still reads 1, so the tables are swapped once and SWAP_PENDING
+falls. A command one cycle later requests a new swap.
 
-The latched MANUAL_SWAP (release 1.4) is loaded with the other round settings
+No swap is taken while a refresh writes the spare table. A refresh does not
+start while a swap is pending, and the round waits in stage 6 instead. A SWAP
+command that reaches the core in any cycle whose next stage is 7 (the cycle
+that ends stage 5 or stage 6 towards the refresh, and every cycle of stage 7)
+is held, with MANUAL_SWAP at 0 and at 1, and sets SWAP_PENDING when stage 7
+ends, whatever its outcome. The table that the refresh has just written is
+then swapped in at the first burst gap after stage 7. Since no swap is
+pending during stage 7, the round's own request at its end never meets a
+swap. The spare table of a refresh is latched at its start.
+
+Releases 1.0 to 1.4 differ in two cases. A SWAP command in the cycle that ends
+stage 5 or stage 6 set SWAP_PENDING on the edge that enters stage 7 (releases
+1.3 and 1.4), so the swap could fall in a burst gap during the refresh, which
+then wrote part of its entries into each table. A SWAP command in the cycle
+after a swap kept SWAP_PENDING at 1, because the set took priority over the
+clear, and the table's swap arming waits to see SWAP_PENDING at 0, so no swap
+was taken again until rst_core_n (releases 1.0 to 1.4). Software avoids both
+by giving SWAP only while SWAP_PENDING and ROUND_BUSY read 0. Releases 1.3 and
+earlier also lost a SWAP command in the last cycle of stage 7 unless the
+round's own code 1 request covered it.
+
+The latched MANUAL_SWAP is loaded with the other round settings
 by the start command, with an enable and no reset. It is read only in the
 last cycle of stage 7, and every way into stage 7 passes the start that loads
 it, so a reset value could never be seen. A round that latched 1 and ends with
