@@ -24,19 +24,21 @@ is a register loaded at c and visible in the cycle that follows.
 2. Ports
 ========
 
-The ports are listed in the following table. Every output is driven straight
-from a flop. The edges and timing budgets of each group are given in
-the Okenite-DPD integration notes.
+The ports are listed in the following table, with the clock rates of the
+1.1 GHz grade. Release 1.4 takes clk_core at 1.0 GHz, with the other clocks
+in the same ratios. Every output is driven straight from a flop. The edges
+and timing budgets of each group are given in the Okenite-DPD integration
+notes.
 
 ==============  ====  =====  =========  ==================================================
 Port            Dir   Width  Clock      Function
 ==============  ====  =====  =========  ==================================================
-clk_core        in    1                 1.0 GHz
-clk_dac         in    1                 250 MHz, rising edges on every fourth clk_core
+clk_core        in    1                 1.1 GHz
+clk_dac         in    1                 275 MHz, rising edges on every fourth clk_core
                                         rising edge
-clk_axi         in    1                 500 MHz, rising edges on every second clk_core
+clk_axi         in    1                 550 MHz, rising edges on every second clk_core
                                         rising edge
-clk_obs         in    1                 250 MHz, asynchronous
+clk_obs         in    1                 275 MHz, asynchronous
 rst_core_n      in    1      async      core reset, active low
 rst_dac_n       in    1      async      converter side reset, active low
 rst_axi_n       in    1      async      configuration reset, active low
@@ -118,9 +120,10 @@ condition below:
 
 Symbol k is issued at I0 + 16k. A word that continues a burst must be taken
 at I0 + 16k - 2 or earlier, where k is the last symbol of the word before it.
-A framer that keeps one word ahead sustains 62.5 Mbaud, one word every 80
-cycles, and so does a framer that offers the first two words of a burst
-together and then one word every 80 cycles.
+A framer that keeps one word ahead sustains one symbol every 16 cycles
+(68.75 Mbaud at 1.1 GHz), one word every 80 cycles, and so does a framer
+that offers the first two words of a burst together and then one word every
+80 cycles.
 
 After the last symbol, issued at edge IL, the interpolator is fed zero points
 for 15 more symbol slots, and the burst ends at IL + 256. A start word that is
@@ -399,8 +402,9 @@ The lag in RESULT_DELAY is counted between the capture's input registers. The
 transmitted capture registers a sample at the clk_core edge T at which
 clk_dac launches the same sample on dac_i and dac_q. Let the loop outside the
 block return the echo so that the clk_obs edge E that takes it from obs_i and
-obs_q lies 4P to 4P + 4 ns after T (4P <= E - T < 4P + 4), for a whole number
-P of converter samples. The observed capture registers the echo D clk_core
+obs_q lies 4P to 4P + 4 clk_core cycles after T (4P <= E - T < 4P + 4, in
+cycles), for a whole number P of converter samples. The observed capture
+registers the echo D clk_core
 cycles after T, made up as the following table gives.
 
 =============================================  ==================================

@@ -14,7 +14,7 @@ each terminal has one. It is a 32APSK burst modulator with adaptive
 symbol-level predistortion. Symbols from the framer are mapped through a
 512-entry predistortion table, interpolated by four with a root-raised-cosine
 filter and ramped, and the block delivers one complex 16-bit sample every four
-core cycles (250 MS/s, up to 62.5 Mbaud) to the converter.
+core cycles (275 MS/s at 1.1 GHz, up to 68.75 Mbaud) to the converter.
 
 The table is trained in the background while bursts continue on the live
 table. A training round captures 1,024 transmitted and 1,024 observed samples,
@@ -24,17 +24,24 @@ evaluates the model over all 512 entries into the spare table. The spare table
 is swapped in at the next gap between bursts. Software configures the block
 and starts rounds over AXI4-Lite.
 
-The block is implemented as one flat level, ``okenite_dpd``, in ASAP7 at
-1.0 GHz, with eight SRAMs. About 50,000 placed cells were planned. The number
-of fit columns, ``FIT_COLUMNS`` (C), was set to 3 from the first synthesis
-(section 15). This specification describes release 1.3, a new layout from
-synthesis on release 1.1's outline and pins, with the register RESULT_PEAK
-of release 1.2 in the RTL and spare cells over the core (section 18).
-Release 1.1 (commit ccc3242) recovered area in the fit feed and the solver
-and was laid out again in a smaller outline, and release 1.2 (commit
-ac77be2) added RESULT_PEAK as a change on its routed database (section 17).
-Figures of earlier releases are named as such where they are kept for
-comparison. The ports, registers and windows are specified in
+The block is implemented as one flat level, ``okenite_dpd``, in ASAP7 with
+eight SRAMs. About 50,000 placed cells were planned. The number of fit
+columns, ``FIT_COLUMNS`` (C), was set to 3 from the first synthesis (section
+15). This specification describes release 2.0: the function of release 1.4
+with the two faults of its swap interlock fixed (section 7.4), at a faster
+speed grade, clk_core at 1.1 GHz, on new base layers (section 19). Release
+2.0 is placed only, so the layout figures below are those of the release
+that each names.
+
+Release 1.4 (commit 6902e57) stays the released block at 1.0 GHz and is
+rebuilt from its own commit. It added CTRL.MANUAL_SWAP as a metal-only change
+on the spare cells of release 1.3 (section 17.9). Release 1.3 (commit
+750b1c4) was a new layout from synthesis on release 1.1's outline and pins,
+with the register RESULT_PEAK of release 1.2 in the RTL and spare cells over
+the core (section 18). Release 1.1 (commit ccc3242) recovered area in the fit
+feed and the solver and was laid out again in a smaller outline, and release
+1.2 (commit ac77be2) added RESULT_PEAK as a change on its routed database
+(section 17). The ports, registers and windows are specified in
 the Okenite-DPD ports and register map, the chip-level requirements in the
 Okenite-DPD integration notes, and the test plan in the Okenite-DPD
 verification plan.
@@ -218,7 +225,7 @@ n >= 4(N - 1)                  down gain of word n - 4(N - 1)
 
 The crossing registers in tx_ramp are clk_core flops that load one cycle
 before a clk_dac edge and hold for four cycles, so the crossing is a
-one-cycle path of 1 ns. dac_port toggles a flop at every clk_dac edge, and
+one-cycle path of one core period. dac_port toggles a flop at every clk_dac edge, and
 tx_symbol_in compares it with its value one cycle earlier to find the sample
 slot phase with no synchronizer. The capture tap is taken at the crossing
 registers.
@@ -584,9 +591,9 @@ floating-point coefficients by 12 to 18 LSB.
 
 A round is started by COMMAND.TRAIN_START while no round runs. At the start it
 latches NOMINAL_DELAY (clamped), CAPTURE_SKIP, CAPTURE_TIMEOUT, the three
-floors and, from release 1.4, CTRL.MANUAL_SWAP, and clears the round results. Each stage requests the gates of the
-regions it uses and starts its unit once they have been open for a full
-cycle. The stages are listed in the following table, numbered as
+floors and CTRL.MANUAL_SWAP, and clears the round results. Each stage
+requests the gates of the regions it uses and starts its unit once they have
+been open for a full cycle. The stages are listed in the following table, numbered as
 STATUS.STAGE shows them.
 
 =====  =============  =====================  ============================================
@@ -726,11 +733,13 @@ round's end, trigger wait included.
 8.1 Clocks
 ----------
 
-The clocks are listed in the following table. clk_core, clk_dac and clk_axi
-come from the transmit synthesizer, and their rising edges coincide (every
-clk_dac and clk_axi edge is a clk_core edge). Signals among these three are
-timed as one-cycle paths of 1 ns and pass without synchronizers. clk_obs comes
-from the observation receiver and is asynchronous to all of them.
+The clocks are listed in the following table with release 1.4's periods, at
+1.0 GHz. Release 2.0 keeps their ratios and relations at the 1.1 GHz grade,
+whose periods are derived in section 19. clk_core, clk_dac and clk_axi come
+from the transmit synthesizer, and their rising edges coincide (every clk_dac
+and clk_axi edge is a clk_core edge). Signals among these three are timed as
+one-cycle paths of one core period and pass without synchronizers. clk_obs
+comes from the observation receiver and is asynchronous to all of them.
 
 =========  ======  ==================  ==================  ======================================
 Clock      Period  Relation            Pin                 Sinks
@@ -809,10 +818,12 @@ skew. The clk_dac and clk_axi trees are padded to within 80 ps of clk_core at
 their crossing registers.
 
 An enable register sits beside its gate on the ungated branch, so it launches
-at leaf latency (315 ps) against the gate's early clock (150 ps). The setup
-budget of the enable is 1,000 + 150 - 315 - 30 - 50 - 55 = 700 ps, after the
-setup uncertainty, the register's clock to output and the gate's setup, and
-the hold check passes by about 200 ps. Both are checked at SS and FF.
+at leaf latency (315 ps) against the gate's early clock (150 ps). At release
+1.4's 1.0 GHz the setup budget of the enable is
+1,000 + 150 - 315 - 30 - 50 - 55 = 700 ps, after the setup uncertainty, the
+register's clock to output and the gate's setup, and the hold check passes
+by about 200 ps. Both are checked at SS and FF. Section 19 gives the budget
+at the grade.
 
 8.4 Built trunk and trees
 -------------------------
@@ -1096,12 +1107,13 @@ Die                                  179.874 x 150.660 um  186.678 x 157.140 um
 Die area                             27,099.8 um2          29,334.6 um2
 ===================================  ====================  ====================
 
-The die area is held by the specification's goal of at most 29,335 um2. The
-goal of this release, at most 26,600 um2, is the die that the area target of
-section 15.3 (2,500 um2 for the fit feed and the solver side) would give.
-The recovery reached 2,869.7 um2 in three attempts (section 15.4), so the
-die is 27,099.8 um2, 1.9% above that goal, and the goal stands open with this
-figure.
+The die area is held by the specification's goal of at most 29,335 um2.
+Release 1.1 also set itself a goal of at most 26,600 um2, the die that the
+area target of section 15.3 (2,500 um2 for the fit feed and the solver side)
+would give. The recovery reached 2,869.7 um2 in three attempts (section
+15.4), so the die is 27,099.8 um2, 1.9% above that goal, which stayed open in
+releases 1.1 to 1.4. That goal belonged to release 1.1's outline and is not a
+target of release 2.0 (section 19).
 
 11.2 Region map
 ---------------
@@ -1283,7 +1295,8 @@ each 256x64 SRAM carrying 4 mW and each smaller SRAM 2 mW on top of its own
 Liberty power, because the sign-off command adds the specified figure to the
 macro's Liberty power. The SRAMs therefore carry 43.3 mW in the analysis
 rather than the 28 mW that the specification names, and the grid is designed
-to the larger figure. The current of each rail is given in the following
+to the larger figure. These are the figures of 1.0 GHz, and the 1.1 GHz grade
+takes 4.4 and 2.2 mW (section 19). The current of each rail is given in the following
 table (workload run of release 1.1, run 16, with release 1.0's in the last
 column).
 
@@ -1455,7 +1468,10 @@ cells.
 -------------------------
 
 Setup uncertainty is 3% of each period and hold uncertainty 8 ps. The clocks
-of the functional mode are given in the following table (times in ps).
+of the functional mode at release 1.4's 1.0 GHz are given in the following
+table (times in ps). The constraints of release 2.0 hold the 1.1 GHz grade,
+derived in section 19, and its budgets and bounds follow the rules of this
+section.
 
 ========  ======  ===========  ==========  ==============================
 Clock     Period  Setup unc.   Hold unc.   Relation
@@ -1483,9 +1499,10 @@ held +7.4 ps at its AXI address inputs, which left too little for the chip.
 
 Each port budget is an external delay against the clock of its interface,
 counted from the mean clock arrival at that clock's registers. Every port is
-driven by BUFx2_ASAP7_75t_R and loaded with 4 fF. The budgets are given in the
-following table, with the time left inside the block (period less the budget
-and the setup uncertainty).
+driven by BUFx2_ASAP7_75t_R and loaded with 4 fF. Release 1.4's budgets at
+1.0 GHz are given in the following table, with the time left inside the block
+(period less the budget and the setup uncertainty). Each budget is a share of
+its clock's period, which the grade keeps (section 19).
 
 =====================  =============  ==========  ====  ====  ======
 Interface              Ports          Clock       Max   Min   Inside
@@ -1507,8 +1524,8 @@ reference pin nearest the mean arrival at every corner.
 -------------------------
 
 Every path between clk_obs and the three synthesizer clocks is a crossing, and
-no other crossing exists. These paths are bounded at one core period
-(1000 ps) with clock latency ignored, in both directions, and their hold
+no other crossing exists. These paths are bounded at one core period with
+clock latency ignored, in both directions, and their hold
 checks are removed. The four bits of the Gray pointer then reach their
 synchronizer within one sampling window, a quarter of the write period, and
 a FIFO word, which is read only after its pointer has passed two clk_core
@@ -1526,8 +1543,8 @@ Write-side acknowledge                 clk_obs         clk_core     two-flop syn
 Observation reset view                 clk_obs         clk_axi      two-flop sync
 =====================================  ==============  ===========  ================
 
-The reset inputs are asynchronous. Their paths are bounded at 1000 ps and
-their hold checks removed, because a synchronizer samples the release through
+The reset inputs are asynchronous. Their paths are bounded at one core period
+and their hold checks removed, because a synchronizer samples the release through
 two flops and a ready flop's D input stays low until its domain's reset
 releases.
 
@@ -1539,14 +1556,14 @@ The differences between the modes are listed in the following table.
 =======================  ====================================  ====================================
 Item                     func                                  shift
 =======================  ====================================  ====================================
-Clocks                   as in section 14.1                    all four at 10000 ps, rising at 0
+Clocks                   as in sections 14.1 and 19            all four at 10000 ps, rising at 0
 Setup, hold uncertainty  3% of the period, 8 ps                300 ps, 8 ps
 scan_en                  0 by case analysis                    1 by case analysis
 Regional gates           follow their enable registers         pass the clock
 Functional port budgets  as in section 14.2                    none, paths cut
 Scan port budgets        scan_in held at 0, scan_out cut       3000 ps against the chain's clock
-clk_obs crossings        bounded at 1000 ps, no hold           bounded at 1000 ps, no hold
-Resets                   bounded at 1000 ps, no hold           bounded at 1000 ps, no hold
+clk_obs crossings        one core period, no hold              one core period, no hold
+Resets                   one core period, no hold              one core period, no hold
 =======================  ====================================  ====================================
 
 In shift the tester holds the functional inputs still and ignores the
@@ -1563,9 +1580,10 @@ No.   Exception                                              Modes        Reason
 3     case analysis 0 on scan_in                             func         held low by the chip
 4     false path to scan_out                                 func         not observed outside shift
 5     false paths from and to the functional ports           shift        held and ignored by the tester
-6     max delay 1000 ps between clk_obs and the others       func, shift  crossing bound
+6     max delay of one core period between clk_obs and the   func, shift  crossing bound
+      others
 7     hold false path between clk_obs and the others         func, shift  no hold between asynchronous clocks
-8     max delay 1000 ps from the reset inputs                func, shift  asynchronous assertion
+8     max delay of one core period from the reset inputs     func, shift  asynchronous assertion
 9     hold false path from the reset inputs                  func, shift  release sampled by synchronizers
 ====  =====================================================  ===========  ======================================
 
@@ -1583,10 +1601,12 @@ Path                            Plan
 Capture SRAM to fit             SRAM output register, feed pipeline, two-stage multiplier,
 accumulator                     then the accumulator loop local to its column
 Fit feed weights                up to 27 logic levels at placement, +33.9 ps worst slack
-Gate enable to ICG              enable register beside the gate, 700 ps of setup budget
+Gate enable to ICG              enable register beside the gate, setup budget of sections 8.3
+                                and 19
 sym_* port                      input and output registers beside the west pins
-clk_core to clk_dac, clk_axi    one-cycle paths of 1 ns, trees within 80 ps
-clk_obs to clk_core             Gray pointer through two flops, words qualified, 1000 ps bound
+clk_core to clk_dac, clk_axi    one-cycle paths of one core period, trees within 80 ps
+clk_obs to clk_core             Gray pointer through two flops, words qualified, bound of one
+                                core period
 Ready outputs                   asynchronous-clear flops beside the pins
 ==============================  ==============================================================
 
@@ -2119,15 +2139,17 @@ table until software approves it by SWAP (interface specification, section
 stage 7 (section 7.4). Release 1.3's base layers are in the mask set, so the
 change is made in the metal layers alone, on release 1.3's spare cells
 (section 18). No cell is added, removed, moved or resized, and the filler
-cells stay. The change script (eco2/edit.tcl, eco2/route.tcl) runs on
-release 1.3's final database as make rebuilds it, after the rebuild has been
-held to the committed digest of release 1.3's final layout.
+cells stay. The change script ran on release 1.3's final database as make
+rebuilt it, after the rebuild had been held to the committed digest of
+release 1.3's final layout. The change's scripts, patches and sign-off
+configuration stand at commit 6902e57, and release 2.0 holds its RTL in the
+sources.
 
 17.10 RTL difference
 --------------------
 
-The RTL difference is the patch eco2/rtl.patch, which make applies to a copy
-of the sources. The following table lists it.
+The RTL difference was a patch that make applied to a copy of release 1.3's
+sources. The following table lists it.
 
 ============  ==============================================================
 Module        Change
@@ -2281,7 +2303,7 @@ The new paths have the budgets of their clocks. Hold is kept at 15 ps in both
 modes, as in the base. A first trial of the script gave a direct hop from the
 chain into each used flop of 12.8 ps at FF, so each SI takes a spare BUFx2 of
 its cluster. The following table gives the worst slack of each new path in ps
-from make eco2-paths on the change's final database and extraction (one corner
+from the change's path report on its final database and extraction (one corner
 a session, 5% derate in the SDC). The setup figures are the func mode's, the
 shift mode's being larger, and the hold figures are equal in both modes.
 
