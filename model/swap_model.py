@@ -14,26 +14,99 @@ def swap_requested(code, manual_swap):
 
 class Interlock:
     """SWAP_PENDING at clk_core edges. step() takes the inputs of one cycle
-    and returns the level loaded at the edge that closes it."""
+    and returns the level loaded at the edge that closes it.
+
+    toward_refresh marks a cycle whose next stage is 7 or that is in stage 7,
+    refresh_ends the last cycle of stage 7 whatever the round's code, and
+    swap_done the cycle after the tables were swapped."""
 
     def __init__(self):
         self.pending = False
         self.held = False
 
-    def step(self, command=False, refresh=False, refresh_ends=False, code=0, manual_swap=False,
+    def step(self, command=False, toward_refresh=False, refresh_ends=False, code=0, manual_swap=False,
              swap_done=False):
-        # A command in the refresh's last cycle counts as held.
-        sets = (command and not refresh) or (
+        sets = (command and not toward_refresh) or (
             refresh_ends and (self.held or command or swap_requested(code, manual_swap)))
-        if sets:
-            self.pending = True
-        elif swap_done:
+
+        # SWAP_PENDING still reads 1 in the cycle after a swap, so a request
+        # in that cycle adds nothing and the level falls.
+        if swap_done:
             self.pending = False
+        elif sets:
+            self.pending = True
+
         if refresh_ends:
             self.held = False
-        elif command and refresh:
+        elif command and toward_refresh:
             self.held = True
         return self.pending
+
+
+class TableSwap:
+    """LIVE_TABLE at clk_core edges. A swap is taken in a burst gap while a
+    swap is pending, and never in the cycle after a swap, so the tables are
+    swapped once for each request."""
+
+    def __init__(self):
+        self.live = 0
+        self.done = False
+        self.count = 0
+
+    def step(self, pending, gap):
+        swap = pending and gap and not self.done
+        if swap:
+            self.live = 1 - self.live
+            self.count += 1
+        self.done = swap
+        return swap
+
+
+# ----------------------------------------------------------------------------
+# Round stages around the refresh
+# ----------------------------------------------------------------------------
+STAGE_IDLE = 0
+STAGE_SOLVE = 5
+STAGE_SWAP_WAIT = 6
+STAGE_REFRESH = 7
+
+
+def next_stage(stage, pending, solve_done=False, refresh_done=False):
+    """Stage 5 goes to stage 6 while a swap is pending and to the refresh
+    otherwise, stage 6 waits for SWAP_PENDING at 0, and the refresh ends the
+    round."""
+    if stage == STAGE_SOLVE and solve_done:
+        return STAGE_SWAP_WAIT if pending else STAGE_REFRESH
+    if stage == STAGE_SWAP_WAIT and not pending:
+        return STAGE_REFRESH
+    if stage == STAGE_REFRESH and refresh_done:
+        return STAGE_IDLE
+    return stage
+
+
+class Pair:
+    """The round controller's interlock and the tables' swap, cycle by
+    cycle, from a cycle in stage 5 or from idle. step() takes one cycle's
+    inputs and returns SWAP_PENDING, the stage, LIVE_TABLE and the number of
+    swaps as they read in that cycle."""
+
+    def __init__(self, stage=STAGE_IDLE, code=align_model.CODE_DONE, manual_swap=False):
+        self.interlock = Interlock()
+        self.tables = TableSwap()
+        self.stage = stage
+        self.code = code
+        self.manual_swap = manual_swap
+
+    def step(self, command=False, gap=False, solve_done=False, refresh_done=False):
+        seen = (self.interlock.pending, self.stage, self.tables.live, self.tables.count)
+        swap_done = self.tables.done
+        following = next_stage(self.stage, self.interlock.pending, solve_done, refresh_done)
+        toward_refresh = STAGE_REFRESH in (self.stage, following)
+        refresh_ends = self.stage == STAGE_REFRESH and following != STAGE_REFRESH
+        self.tables.step(self.interlock.pending, gap)
+        self.interlock.step(command, toward_refresh, refresh_ends, self.code, self.manual_swap, swap_done)
+        self.stage = following
+        return seen
 
 
 class Tables:

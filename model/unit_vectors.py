@@ -286,8 +286,8 @@ def interlock_vectors(folder, rng, corrupt, case):
     for offset in range(stage_first, INTERLOCK_FIRST + INTERLOCK_WINDOW):
         if offset >= INTERLOCK_FIRST:
             levels.append(level)
-        level = interlock.step(command=offset in commands, refresh=offset <= 0, refresh_ends=offset == 0, code=code,
-                               manual_swap=bool(start))
+        level = interlock.step(command=offset in commands, toward_refresh=offset <= 0, refresh_ends=offset == 0,
+                               code=code, manual_swap=bool(start))
     if corrupt:
         levels[1 - INTERLOCK_FIRST] = not levels[1 - INTERLOCK_FIRST]
 
@@ -296,6 +296,92 @@ def interlock_vectors(folder, rng, corrupt, case):
     write_plusargs(folder, refresh_cycles=REFRESH_CYCLES, window=INTERLOCK_WINDOW, cut=cut,
                    command_count=len(commands), manual_start=start, manual_later=later, manual_end=end,
                    expect_code=code, expect_live=int(level))
+
+
+# ----------------------------------------------------------------------------
+# Swap interlock cycle by cycle (release 2.0)
+# ----------------------------------------------------------------------------
+# Cycle 0 is the one in which the testbench sees solve_start, or a cycle after
+# reset for a case out of a round. The solve ends in cycle SOLVE_END and the
+# refresh in the last of REFRESH_LENGTH cycles of stage 7. A gap is a burst gap
+# (tx_idle, or a swap made by the round controller testbench). Cycles are
+# given as a number or as an event and an offset: S the solve's last cycle,
+# first7 stage 7's first, leave6 the cycle that leaves stage 6, E stage 7's
+# last, swap the first swap's cycle.
+SOLVE_END = 10
+REFRESH_LENGTH = 12
+CYCLE_COUNT = 64
+CORRUPT_CYCLE = 40
+LATER_COMMAND = 46
+
+# In a round, MANUAL_SWAP latched, SWAP commands, gaps as (first, last) with
+# None for no end
+CYCLE_CASES = {
+    "stage5_last": (True, ["S"], [(0, None)]),
+    "stage6_leave": (True, [2, "leave6"], [(16, None)]),
+    "stage7_first": (True, ["first7"], [(0, None)]),
+}
+
+PAIR_CASES = {
+    "idle_swap_cycle": (False, [2, "swap", LATER_COMMAND], [(6, None)]),
+    "idle_done_cycle": (False, [2, "swap+1", LATER_COMMAND], [(6, None)]),
+    "idle_after_done": (False, [2, "swap+2", LATER_COMMAND], [(6, None)]),
+    "wait_swap_cycle": (True, [2, "swap", LATER_COMMAND], [(16, None)]),
+    "wait_done_cycle": (True, [2, "swap+1", LATER_COMMAND], [(16, None)]),
+    "wait_after_done": (True, [2, "swap+2", LATER_COMMAND], [(16, None)]),
+    "leave_swap_cycle": (True, ["S", "E-4", LATER_COMMAND], [("E", "E"), ("E+3", None)]),
+    "leave_done_cycle": (True, ["S", "E-4", LATER_COMMAND], [("E-1", "E-1"), ("E+3", None)]),
+    "leave_after_done": (True, ["S", "E-4", LATER_COMMAND], [("E-2", "E-2"), ("E+3", None)]),
+}
+
+
+def event_cycle(events, cycle):
+    """A cycle as a number, or None while its event has not happened."""
+    if isinstance(cycle, int) or cycle is None:
+        return cycle
+    name, sign, offset = cycle.partition("+") if "+" in cycle else cycle.partition("-")
+    if name not in events:
+        return None
+    return events[name] + (int(offset) if sign == "+" else -int(offset) if sign else 0)
+
+
+def cycle_vectors(folder, corrupt, case, in_round, manual_swap, commands, gaps):
+    pair = swap_model.Pair(swap_model.STAGE_SOLVE if in_round else swap_model.STAGE_IDLE,
+                           manual_swap=manual_swap)
+    events = {"S": SOLVE_END} if in_round else {}
+    stimulus = []
+    expected = []
+    for cycle in range(CYCLE_COUNT):
+        if pair.stage == swap_model.STAGE_REFRESH and "first7" not in events:
+            events["first7"] = cycle
+            events["E"] = cycle + REFRESH_LENGTH - 1
+        solve_done = in_round and cycle == SOLVE_END
+        refresh_done = cycle == events.get("E")
+        if swap_model.next_stage(pair.stage, pair.interlock.pending, solve_done, refresh_done) \
+                == swap_model.STAGE_REFRESH and pair.stage == swap_model.STAGE_SWAP_WAIT:
+            events["leave6"] = cycle
+
+        gap = False
+        for first, last in gaps:
+            start, end = event_cycle(events, first), event_cycle(events, last)
+            if start is not None and start <= cycle and (last is None or end is not None and cycle <= end):
+                gap = True
+        if gap and pair.interlock.pending and not pair.tables.done and "swap" not in events:
+            events["swap"] = cycle
+        command = any(event_cycle(events, at) == cycle for at in commands)
+
+        pending, stage, live, count = pair.step(command, gap, solve_done, refresh_done)
+        stimulus.append(int(command) | int(gap) << 1 | int(solve_done) << 2 | int(refresh_done) << 3)
+        expected.append(int(pending) | stage << 1 | live << 5 | count << 8)
+
+    for name in ("swap", "E") if in_round else ("swap",):
+        if name not in events and any(isinstance(at, str) and at.startswith(name) for at in commands):
+            raise SystemExit("%s: no %s within %d cycles" % (case, name, CYCLE_COUNT))
+    if corrupt:
+        expected[CORRUPT_CYCLE] ^= 1
+    write_hex(os.path.join(folder, "stimulus.hex"), stimulus, 1)
+    write_hex(os.path.join(folder, "expected.hex"), expected, 4)
+    write_plusargs(folder, cycles=CYCLE_COUNT, in_round=int(in_round), manual_start=int(manual_swap))
 
 
 # ----------------------------------------------------------------------------
@@ -310,6 +396,17 @@ UNITS["result_peak"] = {run: (lambda folder, rng, corrupt, run=run: peak_vectors
                         for run in PEAK_RUNS}
 UNITS["train_ctrl"] = {case: (lambda folder, rng, corrupt, case=case: interlock_vectors(folder, rng, corrupt, case))
                        for case in INTERLOCK_CASES}
+UNITS["swap_pair"] = {}
+for base, (in_round, commands, gaps) in CYCLE_CASES.items():
+    for mode, manual in (("automatic", False), ("manual", True)):
+        UNITS["train_ctrl"]["%s_%s" % (base, mode)] = (
+            lambda folder, rng, corrupt, case="%s_%s" % (base, mode), arguments=(in_round, manual, commands, gaps):
+            cycle_vectors(folder, corrupt, case, *arguments))
+for base, (in_round, commands, gaps) in PAIR_CASES.items():
+    for mode, manual in (("automatic", False), ("manual", True)):
+        UNITS["swap_pair"]["%s_%s" % (base, mode)] = (
+            lambda folder, rng, corrupt, case="%s_%s" % (base, mode), arguments=(in_round, manual, commands, gaps):
+            cycle_vectors(folder, corrupt, case, *arguments))
 
 
 def main():

@@ -70,6 +70,8 @@ module train_ctrl_tb;
   wire         ev_round_done;
   wire         ev_round_error;
 
+  bit          cycle_mode = 1'b0;
+  logic        solve_done_given = 1'b0;
   int          cap_count = 0;
   int          search_count = 0;
   int          gain_count = 0;
@@ -120,7 +122,7 @@ module train_ctrl_tb;
     .fit_done            (fit_count == UNIT_CYCLES),
     .fit_overflow        (1'b0),
     .solve_start         (solve_start),
-    .solve_done          (solve_count == UNIT_CYCLES),
+    .solve_done          (cycle_mode ? solve_done_given : solve_count == UNIT_CYCLES),
     .solve_pivot_fail    (1'b0),
     .refresh_start       (refresh_start),
     .refresh_done        (refresh_done),
@@ -200,16 +202,15 @@ module train_ctrl_tb;
   int wrong;
   int pending_seen [0:WINDOW_MAX-1];
 
-  initial begin
+  task automatic interlock_case();
     if (!$value$plusargs("vectors=%s", folder) || !$value$plusargs("refresh_cycles=%d", refresh_cycles)
         || !$value$plusargs("window=%d", window) || !$value$plusargs("cut=%d", cut)
         || !$value$plusargs("command_count=%d", command_count) || !$value$plusargs("manual_start=%d", manual_start)
         || !$value$plusargs("manual_later=%d", manual_later) || !$value$plusargs("manual_end=%d", manual_end)
         || !$value$plusargs("expect_code=%d", expect_code) || !$value$plusargs("expect_live=%d", expect_live)
         || window > WINDOW_MAX || command_count > COMMAND_MAX) begin
-      $display("FAIL  vectors           plusargs missing or out of range");
-      $display("train_ctrl: 0 passed, 1 failed");
-      $finish;
+      result(1'b0, "vectors            plusargs missing or out of range");
+      return;
     end
     $readmemh({folder, "/commands.hex"}, command_offset);
     $readmemh({folder, "/pending.hex"}, expected_pending);
@@ -289,6 +290,84 @@ module train_ctrl_tb;
     result(swap_pending === 1'b0 && int'(live_table) == expect_live,
            $sformatf("swap in the gap    SWAP_PENDING %b, live table %b, model %0d", swap_pending, live_table,
                      expect_live));
+  endtask
+
+  // ==========================================================================
+  // Cycle by cycle around stages 5 to 7
+  // ==========================================================================
+  // Cycle 0 is the one in which solve_start is seen. Each cycle takes its
+  // SWAP command, gap, solve done and refresh done from stimulus.hex, and
+  // SWAP_PENDING, STATUS.STAGE, LIVE_TABLE and the swaps made so far are
+  // compared with expected.hex, {swaps[7:0], 2'b00, live, stage[3:0], pending}.
+  localparam int CYCLE_MAX = 256;
+
+  int          cycle_count;
+  logic [3:0]  stimulus [0:CYCLE_MAX-1];
+  logic [15:0] expected_cycle [0:CYCLE_MAX-1];
+
+  task automatic cycle_case();
+    int          swaps;
+    logic        live_before;
+    logic [15:0] seen;
+
+    if (!$value$plusargs("vectors=%s", folder) || !$value$plusargs("manual_start=%d", manual_start)
+        || cycle_count > CYCLE_MAX) begin
+      result(1'b0, "vectors            plusargs missing or out of range");
+      return;
+    end
+    $readmemh({folder, "/stimulus.hex"}, stimulus);
+    $readmemh({folder, "/expected.hex"}, expected_cycle);
+    cycle_mode = 1'b1;
+
+    repeat (8) @(negedge clk);
+    rst = 1'b0;
+    repeat (4) @(negedge clk);
+    cfg_manual_swap = manual_start[0];
+    cmd_train_start = 1'b1;
+    @(negedge clk);
+    cmd_train_start = 1'b0;
+    cfg_manual_swap = ~manual_start[0];
+
+    waited = 0;
+    while (solve_start !== 1'b1 && waited < WAIT_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    result(waited < WAIT_LIMIT, $sformatf("solve reached      after %0d cycles", waited));
+
+    wrong = 0;
+    swaps = 0;
+    live_before = live_table;
+    for (int step = 0; step < cycle_count; step++) begin
+      if (live_table !== live_before)
+        swaps++;
+      live_before = live_table;
+      seen = {swaps[7:0], 2'b00, live_table, round_stage, swap_pending};
+      if (seen !== expected_cycle[step]) begin
+        wrong++;
+        if (wrong <= 4)
+          $display("note: cycle %0d: SWAP_PENDING %b, stage %0d, live %b, %0d swaps; model %b, %0d, %b, %0d", step,
+                   swap_pending, round_stage, live_table, swaps, expected_cycle[step][0], expected_cycle[step][4:1],
+                   expected_cycle[step][5], expected_cycle[step][15:8]);
+      end
+      cmd_swap = stimulus[step][0];
+      swaps_open = stimulus[step][1];
+      solve_done_given = stimulus[step][2];
+      refresh_done = stimulus[step][3];
+      @(negedge clk);
+    end
+    cmd_swap = 1'b0;
+    swaps_open = 1'b0;
+    solve_done_given = 1'b0;
+    refresh_done = 1'b0;
+    result(wrong == 0, $sformatf("cycles             %0d of %0d differ from the model", wrong, cycle_count));
+  endtask
+
+  initial begin
+    if ($value$plusargs("cycles=%d", cycle_count))
+      cycle_case();
+    else
+      interlock_case();
     $display("train_ctrl: %0d passed, %0d failed", passed, failed);
     $finish;
   end
