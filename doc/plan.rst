@@ -2641,7 +2641,147 @@ A metal-only change on release 1.3 takes these steps for each spare it uses:
 Release 1.4 takes these steps (section 17.9). Step 3 was first written as a
 rename, which a trial of the frozen check refused.
 
-19. References
+19. Release 2.0 at 1.1 GHz
+==========================
+
+Release 2.0 is a faster speed grade of the block on new base layers. clk_core
+runs at 1.1 GHz, clk_dac and clk_axi keep their ratios to it, and clk_obs
+runs at the converter rate, because the observation receiver samples the PA
+output at the rate that the converter sends. Release 1.4 stays the released
+block at 1.0 GHz and is rebuilt from its own commit. The figures of the grade
+are derived in this section, and the constraints and the specification's
+limits hold them.
+
+19.1 Clocks
+-----------
+
+The clocks of the grade are given in the following table. The core period is
+1/1.1 GHz rounded down to 1 ps, clk_axi and clk_dac take two and four core
+periods so that their edges stay on clk_core's, and each setup uncertainty is
+3% of its period rounded up to 0.1 ps. The shift mode does not change.
+
+==========  ===========  ===============  ===============  ============================
+Clock       Period (ns)  Setup unc. (ps)  Hold unc. (ps)   Relation
+==========  ===========  ===============  ===============  ============================
+clk_core    0.909        27.3             8                reference
+clk_axi     1.818        54.6             8                1:2, edges aligned
+clk_dac     3.636        109.1            8                1:4, edges aligned
+clk_obs     3.636        109.1            8                asynchronous
+all, shift  10           300              8                one tester clock
+==========  ===========  ===============  ===============  ============================
+
+19.2 Port budgets
+-----------------
+
+Each port budget of section 14.2 is a fixed share of its clock's period, and
+the neighbouring blocks move to the same synthesizer setting, so the grade
+keeps each share and rounds the budget up to 1 ps. The converter's 0.3 ns hold
+is a figure of the device and stays. The budgets are given in the following
+table (ps).
+
+=====================  =============  ==========  =====  ===========  ===========  ====
+Interface              Ports          Clock       Share  Max, 1.0     Max, 1.1     Min
+                                                         GHz          GHz
+=====================  =============  ==========  =====  ===========  ===========  ====
+Framer, west           sym_*          clk_core    45%    450          410          0
+Converter, south       dac_*          clk_dac     40%    1600         1455         -300
+Observation, south     obs_*          clk_obs     50%    2000         1818         0
+Configuration, north   s_axi_*, irq   clk_axi     45%    900          819          0
+Scan, shift only       scan_*         chain's     30%    3000         3000         0
+=====================  =============  ==========  =====  ===========  ===========  ====
+
+19.3 Bounds and the gate enable
+-------------------------------
+
+The clk_obs crossings and the reset inputs are bounded at one core period
+(section 14.3), so both max delays are 909 ps in both modes. The gate enable
+keeps the other terms of section 8.3 (the gate's early clock 150 ps, the
+register's leaf latency 315 ps, its clock to output 50 ps and the gate's
+setup 55 ps), so its setup budget at SS is
+909 + 150 - 315 - 27.3 - 50 - 55 = 611.7 ps, about 612 ps. It is checked at
+SS and FF as before.
+
+19.4 Slack lost by group
+------------------------
+
+The slack that each group of paths loses at the grade is given in the
+following table. Inside a clock and across the one-cycle crossings among the
+synthesizer's clocks, the time available is the period less the capturing
+clock's setup uncertainty (section 14.1). At a port it is the time left
+inside the block, the period less the budget and the uncertainty. The loss is
+the difference of the two (ps).
+
+========================================  ====================  ===========================  =====
+Group                                     1.0 GHz               1.1 GHz                      Loss
+========================================  ====================  ===========================  =====
+clk_core to clk_core                      1000 - 30 = 970       909 - 27.3 = 881.7           88.3
+clk_dac or clk_axi to clk_core            1000 - 30 = 970       909 - 27.3 = 881.7           88.3
+clk_core to clk_axi                       1000 - 60 = 940       909 - 54.6 = 854.4           85.6
+clk_core to clk_dac                       1000 - 120 = 880      909 - 109.1 = 799.9          80.1
+clk_axi to clk_axi                        2000 - 60 = 1940      1818 - 54.6 = 1763.4         176.6
+clk_dac to clk_dac, clk_obs to clk_obs    4000 - 120 = 3880     3636 - 109.1 = 3526.9        353.1
+sym_*                                     1000 - 450 - 30       909 - 410 - 27.3 = 471.7     48.3
+                                          = 520
+s_axi_*, irq                              2000 - 900 - 60       1818 - 819 - 54.6 = 944.4    95.6
+                                          = 1040
+dac_* outputs                             4000 - 1600 - 120     3636 - 1455 - 109.1          208.1
+                                          = 2280                = 2071.9
+obs_* inputs                              4000 - 2000 - 120     3636 - 1818 - 109.1          171.1
+                                          = 1880                = 1708.9
+clk_obs crossings and reset inputs        1000                  909                          91
+Gate enables                              700                   611.7                        88.3
+========================================  ====================  ===========================  =====
+
+A clk_core path loses 88.3 ps, so release 1.4's worst clk_core setup path
+(+31.1 ps at SS, run 31) would read 31.1 - 88.3 = -57.2 ps at the grade by
+this arithmetic. The crossings into clk_axi and clk_dac lose less than those
+into clk_core, because the capturing clock's uncertainty falls further.
+
+19.5 Targets
+------------
+
+The targets that the grade keeps are given in the following table. The
+SRAM power for the drop scales with the clock. Release 1.1's area goal
+(26,600 um2) belonged to that release's outline and is not a target of the
+grade.
+
+============================================  ===============================================
+Target                                        Limit
+============================================  ===============================================
+clk_core insertion delay through the gates    at most 350 ps at every flop and SRAM
+clk_core skew                                 at most 80 ps at every flop and SRAM
+clk_dac and clk_axi against clk_core          within 80 ps at the crossing registers
+clk_core flops behind the regional gates      at least 85%, enable checks met at SS and FF
+SLVT cells                                    at most 35%
+Static IR drop                                at most 2% per rail, with 4.4 mW per 256x64
+                                              SRAM and 2.2 mW per smaller SRAM
+Die                                           at most 29,335 um2 at 1.2:1
+Core cycles a sample                          at most 4
+Training round                                at most 50,000 core cycles
+First ramped sample                           at most 24 core cycles
+============================================  ===============================================
+
+19.6 Cycle margins
+------------------
+
+The cycle budgets are counted in core cycles and do not move with the clock.
+The margins that the grade starts from are those of release 1.4's RTL, given
+in the following table.
+
+=======================  =======  ==============================================  =====
+Budget                   Limit    Release 1.4                                     Spare
+=======================  =======  ==============================================  =====
+First-symbol latency     24       17 to 20 from idle, 22 when a swap meets the    2
+                                  first word (section 4.5)
+Training round, C = 3    50,000   43,251, trigger wait included (workload run,    6,749
+                                  run 31)
+Core cycles a sample     4        4.00 (workload run, run 31)                     0
+=======================  =======  ==============================================  =====
+
+A stage added to the transmit path therefore costs one of the two spare
+cycles of latency.
+
+20. References
 ==============
 
 The design cites two documents by title and section:
