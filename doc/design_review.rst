@@ -15,7 +15,8 @@ through the plan and reported only faults it could show. A second reading of
 the plan followed, and its cases are listed in section 3. Every finding below
 is fixed in the plan (Okenite-DPD block specification) and has a test or a
 run that shows the fix, except R6 of section 7, whose trial change has not
-been made.
+been made, and the findings of section 9, whose tests are given there with
+their state.
 The last column gives the result of the release run (runs/signoff_release.rst,
 commit 40bf916).
 
@@ -900,3 +901,134 @@ the nine used gates is the one that section 17.11 names, the new read term is
 0 outside a register read of CTRL, and both clock leaves are ungated with
 every clock target kept. The reading did not run equivalence, the sign-off
 command or the top-level bench.
+
+9. Release 2.0 RTL review
+=========================
+
+The plan of release 2.0's RTL (one set of sources, the swap interlock fixed
+and the 1.1 GHz grade of the block specification, section 19) was read by
+two independent readings, with no runs. The following table lists N1 of
+section 8, which release 2.0 fixes, then the readings' findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - N1
+     - medium
+     - A SWAP that reaches the core in the cycle that ends stage 5, or in
+       the cycle that leaves stage 6, sets SWAP_PENDING on the edge that
+       enters stage 7 (releases 1.3 and 1.4). The refresh then starts with a
+       swap pending, the swap can fall in a burst gap during it, and the
+       refresh writes part of its entries into each table.
+     - A SWAP in any cycle whose next stage is 7 is held to the end of the
+       refresh, with MANUAL_SWAP at 0 and at 1, and sets SWAP_PENDING when
+       stage 7 ends (block specification, section 7.4). No swap is pending
+       while the refresh writes the spare table.
+     - Round controller unit cases with the SWAP in the last cycle of stage
+       5, in the cycle that leaves stage 6 and in the first cycle of stage 7,
+       MANUAL_SWAP at 0 and 1. A bench assertion that LIVE_TABLE never
+       changes between the first and the last table write of stage 7, run as
+       an extra bench. Fault swap_race.
+   * - P1
+     - high
+     - The bench compares each burst's latency with its case file and
+       requires a window read of exactly 6 clk_axi cycles, and the model
+       check compares the case files. A transmit or window stage added after
+       the bench is locked fails every burst (latency 21 cycles where the
+       model gives 20), with no way left to move the model.
+     - RTL stages that move a cycle count that the bench checks are decided
+       and land before the bench is locked, with the model and the case
+       files, after the timing survey at the grade and a trial placement
+       within 5% of the period at SS. The bench and its case files are locked
+       after that, and no bench change loosens a check.
+     - The bench and make model-check on the restaged RTL, and the lock
+       check after landing.
+   * - P2
+     - medium
+     - The latency margin was counted as 4 cycles from the bench's 20, but a
+       swap that meets a burst's first word adds up to 2 cycles (22 at
+       worst). Three transmit stages would then give 25 against the limit of
+       24, and no run would show it.
+     - The block specification (section 19.6) gives 2 spare cycles, and a
+       test drives the worst case.
+     - A bench test of a swap meeting a burst's first word with the tx gate
+       closed, its latency compared with the model.
+   * - P3
+     - medium
+     - Retiring the patched copy removed release 1.4's two faults (MANUAL_SWAP
+       read live, a SWAP suppressed in the last cycle of stage 7), while the
+       N1 fix rewrites the same logic of train_ctrl.
+     - Both stand in tests/faults as [[fault]] entries of the block's sign-off
+       configuration (manual_live, swap_suppressed), rebased onto the RTL
+       after the N1 fix, and each is seen caught once.
+     - Sign-off faults check.
+   * - P4
+     - low
+     - The unit comparisons depended on make bench-cases, which the one set
+       of sources removes, so the units step of CI would fail.
+     - The dependency is removed in a change of the tools folder alone
+       (commit 8aa0438), because the bench reads tests/cases in the checkout.
+     - The units step of CI.
+   * - P5
+     - medium
+     - The rule that a path fails at the grade below 88 ps of slack holds for
+       clk_core alone. clk_axi paths lose 176.6 ps, clk_dac paths 353.1 ps and
+       the ports 48.3 to 208.1 ps, and the max delays of the clk_obs crossings
+       and the reset inputs stayed at release 1.4's 1,000 ps.
+     - The block specification (section 19.4) gives each group's loss, and the
+       constraints of both modes bound those paths at one core period, 909 ps
+       (commit 2b8f83a).
+     - The timing survey record against that table, and the sign-off slack
+       checks.
+   * - P6
+     - high
+     - The sign-off runs every bench at the first clock's period, 0.909 ns.
+       With a 1ns/1ps time scale the 454.5 ps half period rounds, so the
+       clk_dac phase that the bench takes from absolute time drifts after
+       about 455 core cycles and each burst's latency is judged against the
+       wrong phase. clk_obs, timed from its own edge count, runs about 1,070
+       ppm fast against clk_dac, so captures slip a sample.
+     - Every bench and extra bench run passes at 0.909 ns on the RTL and at
+       gate level before the lock, with the clocks in exact ratios and clk_obs
+       at its planned offset.
+     - Bench, gate-level and power runs at the grade's period.
+   * - P7
+     - high
+     - A SWAP in the cycle after tx_table takes a swap (swap_done) keeps
+       SWAP_PENDING at 1, because its set wins over the clear. swap_armed
+       waits to see SWAP_PENDING at 0, so no swap is taken again, every later
+       burst is held and a round waits in stage 6 until rst_core_n. Present
+       since release 1.0. The model copied the RTL's priority and the round
+       controller's unit drives swap_done as an input, so no test could show
+       it.
+     - The RTL gives the outcome of the block specification, section 7.4: the
+       command has no effect and SWAP_PENDING falls. The model follows the
+       specification. Erratum of release 1.4 and earlier, with the software
+       rule to give SWAP only while SWAP_PENDING reads 0 (integration notes,
+       section 10.2).
+     - A comparison that holds train_ctrl and tx_table together, with the
+       command in the swap_done cycle and in the cycles either side,
+       leave_refresh in that cycle too, MANUAL_SWAP at 0 and 1, in and out of
+       a round. Fault swap_hang with the old priority.
+   * - minor
+     - minor
+     - tb/pending is the lock's own list and is not kept in the project.
+     - None in the project. Its open items stand in signoff/pending.
+     - The lock check.
+
+The state of each fix and test at commit ff4bf56 is as follows. P4 and the
+bounds of P5 are committed (8aa0438, 2b8f83a), and section 19 of the block
+specification gives the losses of P5 and the margin of P2. The model of the
+fixed interlock and the six round controller cases of N1 are committed
+(284185f), and the four cases in stages 5 and 6 fail on the round controller
+of release 1.4, which the sources still hold. The RTL fixes of N1 and P7,
+the bench assertion of N1, the comparison of P7, the faults swap_race and
+swap_hang, the rebased faults of P3, the latency test of P2, the bench at the
+grade's period of P6 and the survey, restaging and lock of P1 and P5 are not
+committed.
