@@ -15,16 +15,22 @@ it. The ports and registers are specified in the Okenite-DPD ports and
 register map, and the design, floorplan and clocking in the Okenite-DPD block
 specification.
 
-Release 1.4 is release 1.3's layout with a metal-only change on its spare
-cells, which adds CTRL.MANUAL_SWAP (section 10 and the register map in
-section 12). It is commit 6902e57, signed off in its release run (run 31,
-SIGNOFF PASS for the change's configuration), and its views are the
-hand-off views. The figures below are release 1.4's, from run 31. Every
-cell, filler cells included, stands where release 1.3 has it, so release
-1.4 keeps release 1.3's base layers. Its GDS differs from
-release 1.3's on M2 to M7 and V1 to V6 alone (make eco2-gds-layers), and M1,
-every layer below it and the supply layers M8 and M9 are unchanged. Eleven of the 902 spares are used
-(section 11), and 46 nets are routed again.
+Release 1.4 (commit 6902e57) is the released block, at 1.0 GHz. It is release
+1.3's layout with a metal-only change on its spare cells, which adds
+CTRL.MANUAL_SWAP (section 10 and the register map in section 12). It was
+signed off in its release run (run 31, SIGNOFF PASS for the change's
+configuration), and its views are the hand-off views. The figures below are
+release 1.4's, from run 31. Every cell, filler cells included, stands where
+release 1.3 has it, so release 1.4 keeps release 1.3's base layers. Its GDS
+differs from release 1.3's on M2 to M7 and V1 to V6 alone, and M1, every
+layer below it and the supply layers M8 and M9 are unchanged. Eleven of the
+902 spares are used (section 11), and 46 nets are routed again.
+
+Release 2.0 is the block on main. It has release 1.4's function with the two
+errata of section 10.2 fixed, at the 1.1 GHz grade (Okenite-DPD block
+specification, section 19), on new base layers, with release 1.4's ports,
+pins and register map. It is placed only, not routed, so it has no hand-off
+views.
 
 The views of release 1.3 describe a new layout, from synthesis, on the die of
 releases 1.1 and 1.2 (179.874 x 150.660 um, 27,099.8 um2), with the
@@ -35,9 +41,9 @@ sign-off command holds release 1.3 to them, so its views replace release
 1.2's (commit ac77be2) without a change of floorplan. The base layers
 differ, so release 1.3 needs a full mask set. Release 1.1's views replaced
 those of release 1.0 (commit 40bf916, 186.678 x 157.140 um). The ports,
-pins and their sides are the same in all four releases, and the clock
-figures and supply feed below are release 1.4's, which differ from release
-1.3's only where stated.
+pins and their sides are the same in every release, and the clock figures
+and supply feed below are release 1.4's, which differ from release 1.3's
+only where stated.
 
 2. Hand-off views
 =================
@@ -45,13 +51,14 @@ figures and supply feed below are release 1.4's, which differ from release
 2.1 Views
 ---------
 
-``make eco2-views`` writes release 1.4's views from the change's routed
-database into ``build/eco2/views``, and ``make views`` writes release 1.3's
-into ``build/flow/views``. make signoff builds both. Release 1.4's are the
-hand-off views (section 1), and the sha256 sums of run 31's are recorded in
-runs/excerpts/views_run31_1_4.txt. They are listed in the following
-table. SS is the ASAP7 slow library at 0.63 V and 100 C, and FF the
-fast library at 0.77 V and 0 C.
+Release 1.4's views are the hand-off views and are built from its own
+commit: make signoff on a clean checkout of 6902e57 writes them from the
+change's routed database (into build/eco2/views in that commit). The sha256
+sums of run 31's views are recorded in runs/excerpts/views_run31_1_4.txt. On
+main, make views writes release 2.0's views into build/flow/views once its
+layout is routed. The views are listed in the following table. SS is the
+ASAP7 slow library at 0.63 V and 100 C, and FF the fast library at 0.77 V
+and 0 C.
 
 =================================  ==================================================  ========  ======
 File                               Content                                             Corner    Mode
@@ -425,8 +432,11 @@ For the analysis each 256x64 SRAM carries 4 mW and each smaller SRAM 2 mW on
 top of its own Liberty power. The measured drop is given in the README and in
 the block specification (Okenite-DPD block specification, section 12).
 
-10. Software start-up
-=====================
+10. Software
+============
+
+10.1 Start-up
+-------------
 
 After reset the tables and the ramp profile hold whatever the SRAMs powered up
 with, so software must load them before the first burst:
@@ -453,14 +463,45 @@ transmitted sets CTRL.MANUAL_SWAP to 1 (CTRL = 0x3 with TX_ENABLE) before
 TRAIN_START. A round takes the bit at its start. On ROUND_DONE the trained
 table then waits in the spare table. Software reads RESULT_GAIN,
 RESULT_EXPONENT and RESULT_PEAK and, to approve the table, writes
-COMMAND.SWAP while STATUS.ROUND_BUSY is 0, since a SWAP given during a round
-would approve that round's table unseen. A refused table can stay where it is
+COMMAND.SWAP while STATUS.ROUND_BUSY and STATUS.SWAP_PENDING are 0 (section
+10.2), since a SWAP given during a round would approve that round's table
+unseen. A refused table can stay where it is
 and is overwritten by the next round. A core reset returns LIVE_TABLE to 0, so
 a refused table that waits in TABLE0 goes live after a core reset unless
 software first copies the live table (TABLE1) over it through the window.
 
 Every window access opens its own clock gate, so the loads work with the
 block idle.
+
+10.2 Errata of releases 1.0 to 1.4
+----------------------------------
+
+The errata of release 1.4 and earlier are given in the following table, each
+with the software rule that avoids it. Release 2.0 fixes both and gives the
+outcomes that the Okenite-DPD ports and register map (section 9) and the
+block specification (section 7.4) state.
+
+==================  ========  ========================================  ==============================
+Erratum             Releases  Failing case                              Software rule
+==================  ========  ========================================  ==============================
+Interlock hang      1.0 to    A SWAP command that reaches the core in   Give SWAP only while
+                    1.4       the cycle after a swap, while             STATUS.SWAP_PENDING reads 0.
+                              SWAP_PENDING still reads 1, keeps
+                              SWAP_PENDING at 1. No swap is taken
+                              again, every later burst is held, and a
+                              round waits in stage 6, until
+                              rst_core_n.
+Swap during the     1.3, 1.4  A SWAP command that reaches the core in   Give SWAP only while
+refresh (N1)                  the cycle that ends stage 5, or in the    STATUS.ROUND_BUSY reads 0.
+                              cycle that leaves stage 6, sets
+                              SWAP_PENDING as the refresh starts. The
+                              swap can then fall in a burst gap during
+                              the refresh, which writes part of its
+                              entries into each table.
+==================  ========  ========================================  ==============================
+
+Software that gives SWAP only while both bits read 0 avoids both errata on
+every release, in the automatic and the manual mode.
 
 11. Spare cells
 ===============
