@@ -418,28 +418,40 @@ module train_ctrl (
     // ------------------------------------------------------------------------
     // Swap interlock
     // ------------------------------------------------------------------------
-    // A SWAP command during a refresh is held until the refresh ends, so the
-    // table being written never goes live half filled. A command in the
-    // stage's last cycle counts as held. A round started in the manual mode
-    // leaves its table in the spare table for software to approve by SWAP.
+    // A SWAP command in any cycle whose next stage is the refresh is held
+    // until the refresh ends, so no swap is taken while the spare table is
+    // written. A command in the stage's last cycle counts as held. A round
+    // started in the manual mode leaves its table in the spare table for
+    // software to approve by SWAP.
     wire in_refresh = (round_stage == STAGE_REFRESH);
-    wire leave_refresh = in_refresh & (next_stage != STAGE_REFRESH);
+    wire to_refresh = (next_stage == STAGE_REFRESH);
+    wire leave_refresh = in_refresh & ~to_refresh;
+    wire swap_blocked = in_refresh | to_refresh;
     wire round_swap_req = (end_code == CODE_DONE) & ~round_manual_swap;
+
+    // The swap's done clears swap_pending ahead of every set term, also the
+    // round's own request, which cannot meet a swap because none is pending
+    // during the refresh. Were a set to win, swap_pending would stay high
+    // across the swap, tx_table would never re-arm and every later burst
+    // would be held. swap_done counts only while swap_pending is high,
+    // because it stays high while the tx gate is shut, and a command one
+    // cycle after the swap must still set swap_pending.
+    wire swap_clear = swap_done & swap_pending;
 
     always @(posedge clk) begin
         if (rst) begin
             swap_pending <= 1'b0;
             swap_held <= 1'b0;
         end else begin
-            if ((cmd_swap & ~in_refresh) | (leave_refresh & (swap_held | cmd_swap | round_swap_req))) begin
-                swap_pending <= 1'b1;
-            end else if (swap_done) begin
+            if (swap_clear) begin
                 swap_pending <= 1'b0;
+            end else if ((cmd_swap & ~swap_blocked) | (leave_refresh & (swap_held | cmd_swap | round_swap_req))) begin
+                swap_pending <= 1'b1;
             end
 
             if (leave_refresh) begin
                 swap_held <= 1'b0;
-            end else if (cmd_swap & in_refresh) begin
+            end else if (cmd_swap & to_refresh) begin
                 swap_held <= 1'b1;
             end
         end
