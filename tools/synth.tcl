@@ -43,6 +43,11 @@ set_keep_hierarchy -all -across
 
 read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
 
+# The layout estimate leaves out the constraints' 5% late derate unless it is
+# given as a figure. Without it every path is built to the bare period and
+# reads about 40 ps late at placement.
+set_layout_estimate -figures {derate 0.05}
+
 # ------------------------------------------------------------------------------
 # Build
 # ------------------------------------------------------------------------------
