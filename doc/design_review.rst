@@ -1022,13 +1022,17 @@ section 8, which release 2.0 fixes, then the readings' findings.
      - None in the project. Its open items stand in signoff/pending.
      - The lock check.
 
-The state of each fix and test at commit ff4bf56 is as follows. P4 and the
+The state of each fix and test at commit d4f379c is as follows. P4 and the
 bounds of P5 are committed (8aa0438, 2b8f83a), and section 19 of the block
-specification gives the losses of P5 and the margin of P2. The model of the
-fixed interlock and the six round controller cases of N1 are committed
-(284185f), and the four cases in stages 5 and 6 fail on the round controller
-of release 1.4, which the sources still hold. The RTL fixes of N1 and P7,
-the bench assertion of N1, the comparison of P7, the faults swap_race and
-swap_hang, the rebased faults of P3, the latency test of P2, the bench at the
-grade's period of P6 and the survey, restaging and lock of P1 and P5 are not
+specification gives the losses of P5 and the margin of P2. The RTL fixes of
+N1 and P7 are committed (3232cb8) with the model (284185f), the six round
+controller cases of N1 (284185f) and the swap_pair comparison of P7
+(c257faf), and make unit-check passed all 56 cases on a clean copy of
+d4f379c. The faults swap_race and swap_hang and the rebased manual_live and
+swap_suppressed are committed (d4f379c) and fail the units on patched copies
+(Okenite-DPD verification plan, section 10.2), but swap_race and swap_hang
+are not yet faults of the sign-off configuration and no sign-off faults
+check has run.
+The bench assertion of N1, the latency test of P2, the bench at the grade's
+period of P6 and the survey, restaging and lock of P1 and P5 are not
 committed.

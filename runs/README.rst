@@ -113,6 +113,13 @@ nets incrementally, so no overflow is reported.
 2. Other records
 ================
 
+The timing survey at the 1.1 GHz grade is recorded in
+``timing_survey_2_0.rst``: the sign-off's slack check and the survey's own
+sessions on 6902e57's run-31 build, release 1.4's final layout unchanged,
+with the grade's constraints (worst clk_core setup -57.2 ps at SS, TNS
+-8,255 ps, 444 endpoints failing, hold +15.5 ps at FF). It is named survey,
+which the Run column does not hold, so it has no row above.
+
 The function checks (bench and mutants) and the early constraint checks are
 recorded in ``function_checks.rst``. Excerpts of the sign-off reports, the
 clock regions and the worst paths are in ``excerpts/`` (the files ending in
@@ -120,6 +127,7 @@ _1_1 belong to run 16, those ending in _1_2 to run 18, with the change's new
 paths in eco_paths_1_2.txt and the digest compare that failed on a changed
 setting in start_digest_drift.txt, those ending in _1_3 to run 25, and the
 spare checks on bad inputs in spare_checks_bad_inputs.txt, those ending in
-_1_4 to runs 26 to 30, and those ending in _run31_1_4 to run 31), and the drop maps
+_1_4 to runs 26 to 30, those ending in _run31_1_4 to run 31, and those
+beginning with ``survey_`` to the survey), and the drop maps
 of runs 11, 12 and 16, the change's cells of run 18, the spares of run 25
 and the used spares of run 30 in ``images/``.
