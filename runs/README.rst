@@ -50,6 +50,9 @@ Run    Record                    Stage       WNS (ps)   TNS (ps)  Hold    Overfl
 29     release_1_4.rst 2         sign-off    +31.1      0         +15.5   n/a        0      9,671        n/a
 30     release_1_4.rst 4         sign-off    +31.1      0         +15.5   n/a        0      9,671        1.54 / 1.56%
 31     release_1_4.rst 5         sign-off    +31.1      0         +15.5   n/a        0      9,671        1.54 / 1.56%
+32     placement_2_0.rst 2       placement   -23.6      -68.6     n/a     0          n/a    9,121        n/a
+33     placement_2_0.rst 3       placement   +17.3      0         n/a     0          n/a    9,173        n/a
+34     placement_2_0.rst 3       placement   +17.5      0         n/a     0          n/a    9,169        n/a
 =====  ========================  ==========  =========  ========  ======  =========  =====  ===========  ==============
 
 Run 1 is the sizing synthesis that set FIT_COLUMNS. Run 2 is the first
@@ -109,6 +112,12 @@ replaced, which ended OPEN for release 1.3 on its die goal and SIGNOFF PASS
 for the change, with run 30's figures and records, followed by the release
 bars on its build. The change routes its
 nets incrementally, so no overflow is reported.
+Runs 32 to 34 are trial placements of release 2.0 at the 1.1 GHz grade on
+release 1.3's floorplan, each built from a clean export of its commit: run 32
+the RTL as it came to the grade, run 33 the same RTL with synthesis counting
+the constraints' 5% derate, and run 34 main at d4f379c with the round
+controller's interlock fix. Their slack is the placement report's, within the
+specification's 5% of the period in runs 33 and 34.
 
 2. Other records
 ================
@@ -128,6 +137,7 @@ paths in eco_paths_1_2.txt and the digest compare that failed on a changed
 setting in start_digest_drift.txt, those ending in _1_3 to run 25, and the
 spare checks on bad inputs in spare_checks_bad_inputs.txt, those ending in
 _1_4 to runs 26 to 30, those ending in _run31_1_4 to run 31, and those
-beginning with ``survey_`` to the survey), and the drop maps
+beginning with ``survey_`` to the survey, and those beginning with
+``placement_run`` to runs 32 to 34), and the drop maps
 of runs 11, 12 and 16, the change's cells of run 18, the spares of run 25
 and the used spares of run 30 in ``images/``.
