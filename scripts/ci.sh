@@ -51,19 +51,32 @@ function_checks() {
     return "${status}"
 }
 
-early() {
+# The early run reads only the placed DEF, so it runs beside equivalence and
+# the function checks.
+start_early() {
     make early
-    signoff run "${CONFIG}" --early "${PLACED_DEF}" -j "${CORES}" --out "${CI_DIR}/early"
+    signoff run "${CONFIG}" --early "${PLACED_DEF}" -j "${CORES}" --out "${CI_DIR}/early" \
+        > "${CI_DIR}/early.log" 2>&1 &
+    early_pid=$!
+}
+
+early_checks() {
+    local status=0
+    [ -n "${early_pid:-}" ] || { echo "early: not started, because placement failed"; return 1; }
+    wait "${early_pid}" || status=$?
+    cat "${CI_DIR}/early.log"
+    return "${status}"
 }
 
 step model       make model-check
 step units       make unit-check
 step synthesis   make synth
 step placement   make place
+step early-start start_early
 step equivalence make equiv
-step function    function_checks
-step early       early
 step floorplan   make check-floorplan
+step function    function_checks
+step early       early_checks
 
 if [ "${failed}" -ne 0 ]; then
     echo "failed: ${failures[*]}"
