@@ -1,39 +1,10 @@
 # ==============================================================================
 # survey_paths.tcl : path reports of a timing survey, one mode and corner
 # ==============================================================================
-# Loads a layout as the sign-off's timing session does (Liberty, database,
-# SPEF read before and after the SDC, the SDC sourced from the project's root
-# with SIGNOFF_MODE, _CORNER and _ROLE set, clocks propagated, on-chip
-# variation, recovery, removal and clock gating checks on) and writes:
-#
-#   setup.rpt       every endpoint whose worst max path has slack <= 0, one
-#                   path each, with input pins (wire and cell delay apart)
-#   hold.rpt        the same for min paths
-#   hold_worst.rpt  the 20 worst min paths, failing or not
-#   groups.tsv      worst slack, failing endpoints and TNS of each group
-#                   (register pairs by clock, port groups, crossings, resets,
-#                   clock gate enables), with the worst path's ends
-#   groups.rpt      the worst path of each group
-#
-# Inputs, by environment variable:
-#   SURVEY_FROM    a sign-off sta.tcl (OUT/timing/MODE/CORNER/sta.tcl): its
-#                  libs, odb, spef, sdc, vars and root are taken from it.
-#   or, without it:
-#   SURVEY_LIBS, SURVEY_ODB, SURVEY_SPEF (empty: estimate_parasitics
-#                  -placement, for a placed database), SURVEY_SDC,
-#                  SURVEY_ROOT, SURVEY_MODE, SURVEY_CORNER, SURVEY_ROLE
-#                  SURVEY_SDC and SURVEY_ROOT still override its SDC and root.
-#   SURVEY_PRE     optional Tcl file sourced after the database is read (for
-#                  a placed database: set_wire_rc, set_layer_rc)
-#   SURVEY_IDEAL   1 for a database without a clock tree: clocks stay ideal
-#                  and the port budgets count from the clock edge
-#   SURVEY_OUT     folder for the reports (made if missing)
-#   SURVEY_COUNT   most paths a path group reports (default 100000)
-#
-#   openroad -no_splash -no_init -threads 1 -exit flow/survey_paths.tcl
-#
-# OpenROAD's own commands only; one corner in each session.
-# ==============================================================================
+# The sign-off's timing session is repeated from its own sta.tcl
+# (SURVEY_FROM), or from SURVEY_LIBS, SURVEY_ODB, SURVEY_SPEF and SURVEY_SDC.
+# The SPEF is read again after the SDC, as the sign-off does, because a load
+# set by the SDC is timed wrongly until the parasitics are read again.
 
 proc survey_env {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }

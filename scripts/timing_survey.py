@@ -1,44 +1,14 @@
 #!/usr/bin/env python3
-"""Classify the paths of OpenSTA/OpenROAD report_checks output.
+# ==============================================================================
+# timing_survey.py : failing endpoints grouped by unit and register pair
+# ==============================================================================
+"""Classify the paths of OpenSTA report_checks output.
 
-Reads reports written by flow/survey_paths.tcl (report_checks -fields
-{input_pin fanout} -digits 1, one path per endpoint, times in ps) and groups
-the failing endpoints by unit and by start-end register pair:
-
-    python3 scripts/timing_survey.py units setup.rpt
-    python3 scripts/timing_survey.py classes setup.rpt [--rst] [--top N]
-    python3 scripts/timing_survey.py readings setup.rpt [--rst] [--top N]
-    python3 scripts/timing_survey.py worst setup.rpt [CLASS] [--all]
-    python3 scripts/timing_survey.py summary setup.rpt
-    python3 scripts/timing_survey.py signoff OUT/timing/MODE/CORNER/sta.tsv
-
-'units' and 'classes' tabulate the failing endpoints, 'readings' gives one
-line on each class's worst path (its ends, depth, the kinds of cell that take
-the most time, buffers and inverters, wire, skew and threshold voltages),
-'worst' prints each class's worst path in full, 'summary' the count, worst
-slack and TNS. --all takes passing paths too (for a report of worst paths
-by group, or a trial placement that meets timing). 'signoff' reads the
-sign-off's own list of every endpoint's worst slack and groups it by launch
-and capture clock (from its sink lines; SRAM pins show as '?') and port
-group; there an endpoint counts once, under the group of its worst path.
-
-A class is the pair of the start and end register names with every index
-replaced by [*] and the synthesis suffix ($_DFF_P_ and the like) dropped;
-ports stand as themselves. The unit is the end's first hierarchy level (u_*),
-or 'top'; the names are the instance names of a flat layout, so the
-classifier serves any report of the same form, placed or routed. For each
-class: the endpoints, the worst slack, the logic depth (cells on the data
-path after the launching register or port, buffers and inverters included,
-a cell counted once where the path runs through two of its outputs, as a full
-adder's CON to SN; the worst path's and the most in the class), and where
-the time of the data path goes: cell delay (clock-to-output included; an
-input port's driving cell too) and wire delay (driver pin to load pin) as
-shares of the data path's delay, and the clock skew (capture latency plus
-reconvergence credit less launch latency; negative works against setup) in
-ps and as a share of the data path's delay, summed over the class.
-
-Any line that no rule reads, and any path without its start, end, arrival,
-required time or slack, stops the script with the line's number.
+A class is the pair of start and end register names with every index made
+[*]. Depth counts the cells after the launching register, and a full
+adder's two outputs on one path count once. Skew is capture latency plus
+reconvergence credit less launch latency, so a negative skew works against
+setup. A line that no rule reads stops the script with its number.
 """
 import argparse
 import re
