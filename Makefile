@@ -497,3 +497,32 @@ signoff: final views
 	$(MAKE) --no-print-directory worst-paths || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Timing survey of release 1.4 at the 1.1 GHz grade
+# ------------------------------------------------------------------------------
+# Release 1.4 is built from its own commit in a worktree with its own
+# constraints. Only then are the grade's constraints and limits copied in, and
+# the sign-off's slack check and the path reports time its routed layout. The
+# slack check fails at the grade, which is what the survey records.
+SURVEY_RELEASE ?= 6902e57
+SURVEY_DIR     ?= $(BUILD)/survey
+SURVEY_SRC      = $(SURVEY_DIR)/release_1_4
+
+.PHONY: timing-survey
+timing-survey:
+	@test -d $(SURVEY_SRC) || git worktree add --detach $(SURVEY_SRC) $(SURVEY_RELEASE)
+	@git -C $(SURVEY_SRC) checkout -q -- constraints signoff
+	$(MAKE) -C $(SURVEY_SRC) eco2
+	cp constraints/func.sdc constraints/shift.sdc $(SURVEY_SRC)/constraints/
+	cp signoff/okenite_dpd.limits.toml $(SURVEY_SRC)/signoff/
+	-cd $(SURVEY_SRC) && signoff run signoff/okenite_dpd_eco2.toml --only slack -j $(SIGNOFF_CORES) \
+	    --out $(abspath $(SURVEY_DIR))/slack
+	@for corner in SS FF; do \
+	    env SURVEY_FROM=$(abspath $(SURVEY_DIR))/slack/timing/func/$$corner/sta.tcl \
+	        SURVEY_OUT=$(abspath $(SURVEY_DIR))/paths/func_$$corner \
+	        openroad -no_splash -no_init -threads 1 -exit flow/survey_paths.tcl \
+	        > $(SURVEY_DIR)/paths_$$corner.log 2>&1 || { tail -20 $(SURVEY_DIR)/paths_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/timing_survey.py units $(SURVEY_DIR)/paths/func_SS/setup.rpt
+	python3 scripts/timing_survey.py classes $(SURVEY_DIR)/paths/func_SS/setup.rpt --rst
