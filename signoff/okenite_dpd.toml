@@ -94,6 +94,20 @@ patch   = "tests/faults/swap_suppressed.patch"
 command = "make unit-check UNIT_ARGS=--unit=train_ctrl"
 says    = "FAIL  train_ctrl/"
 
+# The swap interlock's two faults of releases 1.0 to 1.4. The race needs a
+# SWAP in the cycle that ends stage 5 or 6, and the hang a SWAP in the cycle
+# after a swap, which the bench cannot time from the ports, so the round
+# controller's unit and the unit that holds it with the tables catch them.
+[[fault]]
+patch   = "tests/faults/swap_race.patch"
+command = "make unit-check UNIT_ARGS=--unit=train_ctrl"
+says    = "FAIL  train_ctrl/stage5_last"
+
+[[fault]]
+patch   = "tests/faults/swap_hang.patch"
+command = "make unit-check UNIT_ARGS=--unit=swap_pair"
+says    = "FAIL  swap_pair/idle_done_cycle"
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
