@@ -53,6 +53,10 @@ Run    Record                    Stage       WNS (ps)   TNS (ps)  Hold    Overfl
 32     placement_2_0.rst 2       placement   -23.6      -68.6     n/a     0          n/a    9,121        n/a
 33     placement_2_0.rst 3       placement   +17.3      0         n/a     0          n/a    9,173        n/a
 34     placement_2_0.rst 3       placement   +17.5      0         n/a     0          n/a    9,169        n/a
+35     placement_2_0.rst 7       clock tree  +18.5      0         +14.8   n/a        n/a    9,590        n/a
+36     placement_2_0.rst 7       global      +9.6       0         +14.7   0          n/a    9,700        n/a
+                                 route
+37     placement_2_0.rst 7       routing     +15.1      0         +15.9   0          0      9,794        n/a
 =====  ========================  ==========  =========  ========  ======  =========  =====  ===========  ==============
 
 Run 1 is the sizing synthesis that set FIT_COLUMNS. Run 2 is the first
@@ -118,6 +122,12 @@ the RTL as it came to the grade, run 33 the same RTL with synthesis counting
 the constraints' 5% derate, and run 34 main at d4f379c with the round
 controller's interlock fix. Their slack is the placement report's, within the
 specification's 5% of the period in runs 33 and 34.
+Runs 35 to 37 are one build of main at fb2b607, whose netlist and placement
+equal run 34's, taken through the clock tree (run 35), the route stage's
+global route (run 36) and the detailed route (run 37) at the grade. Their
+slack and hold are the stage reports' (run 36's from a copy of the stage
+report script that reads the global route estimate, kept in the build folder),
+and the overflow is that of the global route of runs 36 and 37.
 
 2. Other records
 ================
@@ -138,6 +148,7 @@ setting in start_digest_drift.txt, those ending in _1_3 to run 25, and the
 spare checks on bad inputs in spare_checks_bad_inputs.txt, those ending in
 _1_4 to runs 26 to 30, those ending in _run31_1_4 to run 31, and those
 beginning with ``survey_`` to the survey, and those beginning with
-``placement_run`` to runs 32 to 34), and the drop maps
+``placement_run`` to runs 32 to 34, and cts_run35_2_0.txt to runs 35 to 37),
+and the drop maps
 of runs 11, 12 and 16, the change's cells of run 18, the spares of run 25
 and the used spares of run 30 in ``images/``.
