@@ -2778,8 +2778,94 @@ Training round, C = 3    50,000   43,251, trigger wait included (workload run,  
 Core cycles a sample     4        4.00 (workload run, run 31)                     0
 =======================  =======  ==============================================  =====
 
-A stage added to the transmit path therefore costs one of the two spare
-cycles of latency.
+A stage on the transmit path delays each sample past the clk_dac edge that
+would launch it, so it costs a converter period of four core cycles unless
+the issue edge of section 4.5 moves with it, which changes every burst's
+latency.
+
+
+19.7 Survey of release 1.4 at the grade
+---------------------------------------
+
+Release 1.4's routed layout (run 31's build of 6902e57) was timed with the
+grade's constraints by the sign-off's own slack check, with extracted
+parasitics and the 5% derates (run record "Timing survey of release 1.4's routed
+layout at 1.1 GHz"). Only setup in func at SS fails, at -57.2 ps with a TNS of
+-8,255 ps over 444 of 20,631 endpoints. Hold at FF (+15.5 ps), the ports,
+the gate enables (+448.4 ps) and the crossings pass. Every group lost exactly
+the slack of section 19.4. The failing endpoints sit in six units, and the
+time of their paths is in the cells (99.3%), not in the wires. The units are
+given in the following table.
+
+============  =========  ==========  =====================================================
+Unit          Failing    Worst (ps)  Paths
+============  =========  ==========  =====================================================
+u_solver      23         -57.2       reciprocal square root divide step, shift and round
+u_align_corr  69         -55.6       accumulate select into the 26-bit add, lane products
+u_fit_array   123        -54.0       16 x 8 partial products, product sums
+u_fit_feed    185        -39.2       tap weighting partial products and their sum
+u_tx_rrc      27         -38.2       delay line into the tap products
+u_tx_ramp     17         -25.5       ramp gain into the split 16 x 14 products
+============  =========  ==========  =====================================================
+
+19.8 Fixes by class
+-------------------
+
+Release 1.4's layout was synthesized for 1 ns. The synthesis of the grade
+builds its paths against the constraints' 5% late derate, which the layout
+estimate of synthesis had left out, so every class is first answered by
+sizing and threshold voltage at the new target. No class needs an RTL stage
+at the grade, so release 2.0 adds no cycle to any budget of section 19.6.
+The class, its fix and the cost a stage would have are given in the
+following table. The slack is that of the trial layout after detailed
+routing (section 19.9), and the costs of a stage are counted from the stage
+structure of sections 4 to 7, not simulated.
+
+=======================================  ==========  =====================  ==========================
+Class                                    Slack (ps)  Fix                    Cost of a stage instead
+=======================================  ==========  =====================  ==========================
+Delay search, metric square              +15.2       sizing, Vt             1 round cycle
+Ramp product of the filter output        +18.1       sizing, Vt             none allowed: latency 22
+                                                                            to 26 against 24
+Delay search, lane products              +20.0       sizing, Vt             8 round cycles
+Fit column products                      +17.0       sizing, Vt             about 30 round cycles
+Fit feed, tap sums and weighting         +18.0       sizing, Vt             about 30 round cycles
+Interpolator tap products                +18.2       sizing, Vt             none allowed: latency
+Alignment accumulate                     +47.6       sizing, Vt             4,096 round cycles
+Solver divide step                       +79.5       sizing, Vt             about 400 round cycles
+=======================================  ==========  =====================  ==========================
+
+A stage on the transmit path would make the first ramped sample miss its
+clk_dac edge, which costs four cycles against the two that are spare, so the
+interpolator and the ramp must close by sizing. A copy of the alignment's
+lane select registers for each lane would take the fan-out off the lane
+products with no cycle cost. It is kept in reserve for the layout.
+
+19.9 Trial layout at the grade
+------------------------------
+
+The merged RTL was synthesized, placed, given its tree and routed at the
+grade on release 1.3's floorplan, with scan flops, clock gates, the derates
+and the uncertainty in (run record "Runs 32 to 37: release
+2.0 laid out at the 1.1 GHz grade"). The worst clk_core setup slack at SS is given
+in the following table. The goal of the RTL work was 5% of the period at
+placement, that is -45 ps or better.
+
+=============================  ===============  ==========  ===============
+Stage                          Run              WNS (ps)    Hold at FF (ps)
+=============================  ===============  ==========  ===============
+Placement, bare period         32               -23.6       n/a
+Placement, derate counted      34               +17.5       n/a
+Clock tree                     35               +18.5       +14.8
+Global route                   36               +9.6        +14.7
+Detailed route                 37               +15.1       +15.9
+=============================  ===============  ==========  ===============
+
+The tree of run 37 reads 272.9 ps of insertion and 54.1 ps of skew at SS,
+with 93.3% of the clk_core flops behind the four gates. These are the flow's
+own figures, not the sign-off's, and one synthesis draw moved single classes
+by up to 20 ps between runs, so the layout is closed with margin and not
+from these runs.
 
 20. References
 ==============
