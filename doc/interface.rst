@@ -563,7 +563,8 @@ TRAIN_START while a swap is pending        The round starts. If the swap is stil
 SWAP while a swap is pending               No effect. The tables are swapped once. This holds also in the
                                            cycle after the swap, in which SWAP_PENDING still reads 1, and
                                            SWAP_PENDING then falls. A SWAP one cycle later requests a new
-                                           swap.
+                                           swap. In a round that waits in stage 6, that cycle leaves the
+                                           stage, so the SWAP is held as the next row states.
 SWAP from the cycle that ends stage 5 or   Held, with MANUAL_SWAP at 0 and at 1, and sets SWAP_PENDING
 stage 6 towards the refresh to the end of  when stage 7 ends, whatever its outcome. The table that the
 stage 7                                    refresh wrote goes live at the first burst gap after stage 7,
