@@ -48,12 +48,12 @@
     "files": ["tb/okenite_dpd_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "timescale": "1ns/1ps",
+    "timescale": "1ns/1fs",
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
       "+test=reset_dac,manual_resets",
-      "+test=reset_axi",
+      "+test=reset_axi,manual_ampm",
       "+test=reset_obs",
       "+test=axi_windows,manual_swap",
       "+test=fail_silent,manual_codes",

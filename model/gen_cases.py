@@ -98,6 +98,12 @@ SETTING_NAMES = ("pa_delay", "pa_scale", "nominal_delay", "capture_skip", "energ
                  "energy_floor_next", "pivot_floor_next", "eq_words", "overwrite_first", "overwrite_count",
                  "overwrite_value", "nominal_delay_next", "gain_floor_next", "gain_floor_last")
 
+# Settings that only some runs write after the others, so that the files of
+# the other runs keep their layout. The testbench reads one as 0 where the
+# section is shorter.
+EXTENDED_NAMES = ("pa_phase", "swap_command_edges", "swap_latency_0", "swap_latency_1", "swap_latency_2",
+                  "swap_latency_3")
+
 DEFAULT_SETTINGS = {
     "pa_delay": 30,
     "pa_scale": 16384,
@@ -141,13 +147,16 @@ def saturate14(value):
     return max(-8192, min(8191, value))
 
 
-def pa_output(sample, scale, compression):
-    """Observed (i, q) for a converter sample (i, q)."""
+def pa_output(sample, scale, compression, phase=0):
+    """Observed (i, q) for a converter sample (i, q). phase turns the sample
+    by an angle that grows with its power (AM/PM), and at 0 the compression
+    is real."""
     in_i, in_q = sample
     power = (in_i * in_i + in_q * in_q) >> 15
     gain = 16384 - ((power * compression) >> 16)
-    compressed_i = (in_i * gain) >> 14
-    compressed_q = (in_q * gain) >> 14
+    turn = (power * phase) >> 16
+    compressed_i = (in_i * gain - in_q * turn) >> 14
+    compressed_q = (in_q * gain + in_i * turn) >> 14
     rotated_i = (compressed_i * PA_COS - compressed_q * PA_SIN) >> 14
     rotated_q = (compressed_i * PA_SIN + compressed_q * PA_COS) >> 14
     return saturate14((rotated_i * scale) >> 16), saturate14((rotated_q * scale) >> 16)
@@ -245,7 +254,8 @@ def capture_of(samples, settings, lag):
     if settings["obs_mode"] == OBS_ZERO:
         obs = [(0, 0)] * align_model.CAPTURE_SAMPLES
     else:
-        obs = [pa_output(slot(skip + m - lag), settings["pa_scale"], settings["pa_compression"])
+        obs = [pa_output(slot(skip + m - lag), settings["pa_scale"], settings["pa_compression"],
+                         settings.get("pa_phase", 0))
                for m in range(align_model.CAPTURE_SAMPLES)]
     return tx, obs
 
@@ -297,6 +307,7 @@ class Case:
         self.rounds = []
         self.checks = []
         self.generator = "model/gen_cases.py"
+        self.extended = False
         self.ramp = tx_model.linear_ramp()
         for phase, latency in enumerate(idle_latencies()):
             self.settings["latency_%d" % phase] = latency
@@ -374,7 +385,8 @@ class Case:
 
         ramp = list(self.ramp)
         section(HDR_RAMP, ramp)
-        settings = [self.settings[name] & 0xFFFFFFFF for name in SETTING_NAMES]
+        names = SETTING_NAMES + (EXTENDED_NAMES if self.extended else ())
+        settings = [self.settings[name] & 0xFFFFFFFF for name in names]
         section(HDR_SETTINGS, settings)
         if self.checks:
             section(HDR_CHECKS, self.checks)
@@ -865,7 +877,64 @@ def case_manual_saturate():
     return case
 
 
-MANUAL_RUNS = (case_manual_swap, case_manual_latch, case_manual_codes, case_manual_resets, case_manual_saturate)
+# Core edges from the handshake of a COMMAND write with SWAP, at a clk_axi
+# edge, to the first edge that sees swap_pending: the command register in
+# clk_axi, the pulse in clk_core and the pending flag.
+SWAP_COMMAND_EDGES = 5
+
+
+def swap_latencies():
+    """Latency of a burst from idle whose first word is taken at the first
+    edge that sees a pending swap, with the tx gate closed, for a handshake
+    0 to 3 clk_core edges after a clk_dac edge."""
+    latencies = []
+    for phase in range(4):
+        handshake = 100 + phase
+        offers = [(handshake, word) for word in tx_model.burst_words(list(range(4, 16)))]
+        result = tx_model.simulate(offers, swap_requests=[handshake])
+        first = result.bursts[0]
+        if first.handshake_cycle != handshake or first.issue_cycle < result.swap_edges[0]:
+            raise SystemExit("the transmit model does not take the swap ahead of the first word")
+        latencies.append(first.latency)
+    return latencies
+
+
+def imaginary_saturated(coefficients):
+    """Ring gains of lane 0 whose imaginary part is above +32767 after
+    rounding."""
+    return [found for found in saturated_gains(coefficients) if found[3][1] > 32767]
+
+
+def case_manual_ampm():
+    # The loop's amplifier turns each sample by an angle that grows with its
+    # power, against the fixed turn that the gain pass takes out, so the
+    # refresh drives imaginary halves of ring gains past +32767 on the same
+    # inner-ring burst as manual_saturate. The refused table is read through
+    # its window, approved by SWAP and sent. Segment 3 is then sent with a
+    # SWAP command whose pending flag meets its first word.
+    case = manual_case("manual_ampm", 26, ring_weights=(2, 4, 1), pa_compression=150000, pa_phase=-80000,
+                       swap_command_edges=SWAP_COMMAND_EDGES)
+    case.extended = True
+    for phase, latency in enumerate(swap_latencies()):
+        case.settings["swap_latency_%d" % phase] = latency
+    manual_round(case, 1, 0, manual_swap=True)
+    for lag_index, outcome in enumerate(case.rounds[0]["lags"]):
+        if outcome["code"] != align_model.CODE_DONE:
+            raise SystemExit("manual_ampm: code %d at lag %d" % (outcome["code"],
+                                                                 case.rounds[0]["lag_first"] + lag_index))
+        if not imaginary_saturated(fit_model.coefficients_of(outcome["eq"])):
+            raise SystemExit("manual_ampm: no lane 0 ring gain with its imaginary half above +32767 at lag %d"
+                             % (case.rounds[0]["lag_first"] + lag_index))
+    checkpoint(case)
+    case.model.swap_command()
+    case.model.gap()
+    checkpoint(case)
+    case.segment(burst(case.symbols(12), trained=True))
+    return case
+
+
+MANUAL_RUNS = (case_manual_swap, case_manual_latch, case_manual_codes, case_manual_resets, case_manual_saturate,
+               case_manual_ampm)
 
 
 def main():

@@ -240,7 +240,7 @@ class _Entry:
 
 
 def simulate(offers, table=None, ramp=None, dac_offset=0, pa_tail=4, end_cycle=None,
-             tx_enable=None, dac_reset=(), swaps=(), other_table=None):
+             tx_enable=None, dac_reset=(), swaps=(), other_table=None, swap_requests=()):
     """Run the port over offers [(cycle, word), ...] in order.
 
     tx_enable(cycle) and dac_reset [(first, last_plus_one), ...] give
@@ -249,6 +249,12 @@ def simulate(offers, table=None, ramp=None, dac_offset=0, pa_tail=4, end_cycle=N
     pending_cycle to done_cycle, and the edge at which the table swapped
     (swap_done seen one edge later). Bursts whose table read follows a swap
     read other_table, then table again after the next swap.
+
+    swap_requests [pending_cycle, ...] are swaps whose done edge the model
+    finds itself, with the tx clock gate closed before the first offer and
+    no round running. The gate enable register then follows the port's gate
+    request and swap_pending, and the table swaps at the first tx clock
+    edge that sees swap_pending and tx_idle. They are added to swaps.
     """
     table = ideal_table() if table is None else table
     other_table = ideal_table() if other_table is None else other_table
@@ -285,9 +291,17 @@ def simulate(offers, table=None, ramp=None, dac_offset=0, pa_tail=4, end_cycle=N
     busy_until = -1
     swap_hold = False
     idle = False
+    swaps = list(swaps)
+    requests = sorted(swap_requests)
+    waiting = None
+    gate_model = bool(requests)
+    gate_open = not gate_model
+    gate_request = False
+    train_request = False
 
     def swap_pending(cycle):
-        return any(first <= cycle <= done for first, done in swaps)
+        return (any(first <= cycle <= done for first, done in swaps)
+                or (waiting is not None and waiting <= cycle))
 
     def swap_done(cycle):
         return any(cycle == done + 1 for _, done in swaps)
@@ -310,7 +324,7 @@ def simulate(offers, table=None, ramp=None, dac_offset=0, pa_tail=4, end_cycle=N
         underrun_cond = head is not None and not more_in_word and not head.end and second is None
         successor_known = head is not None and (head.count > 1 or head.end or second is not None)
         start_ready = (head is not None and head.first and successor_known and not dac_reset_now
-                       and not swap_hold)
+                       and not swap_hold and gate_open)
         slot_due = bursting and slot_count == 15
         tail_end = slot_due and tail and tail_count == 15
         start_idle = (not bursting) and start_ready and phase_before == 0
@@ -405,10 +419,26 @@ def simulate(offers, table=None, ramp=None, dac_offset=0, pa_tail=4, end_cycle=N
             current = None
         flush = dac_reset_now
 
+        # Swap taken by the table on a tx clock edge
+        if waiting is None and requests and requests[0] <= cycle:
+            waiting = requests.pop(0)
+        taken = waiting is not None and waiting <= cycle and gate_open and idle
+        if taken:
+            swaps.append((waiting, cycle))
+            waiting = None
+
         # Swap hold and idle flag
         swap_hold = (not swap_done(cycle)) and swap_pending(cycle) and (swap_hold or idle)
         busy_next = bool(queue) or accept or bursting or busy or dac_reset_now
         idle = (not busy_next) or swap_hold
+
+        # Gate enable register behind the port's request and the round
+        # controller's, which follows swap_pending and the SWAP command
+        if gate_model:
+            gate_open = gate_request or train_request
+            gate_request = busy_next
+            train_request = (waiting is not None or bool(requests and requests[0] <= cycle + 1)
+                             or any(first <= cycle + 1 and cycle <= done + 1 for first, done in swaps))
 
         # Input register and ready flop
         held = len(queue) + (1 if accept else 0)
@@ -423,6 +453,7 @@ def simulate(offers, table=None, ramp=None, dac_offset=0, pa_tail=4, end_cycle=N
                 offer_from = max(offers[offer_index][0], cycle + 1)
 
     swap_edges = sorted(done for _, done in swaps)
+    result.swap_edges = swap_edges
     for burst in result.bursts:
         swapped = sum(1 for done in swap_edges if done < burst.issue_cycle + 2) % 2
         burst.samples, burst.indices = burst_samples(burst.symbols, other_table if swapped else table, ramp)

@@ -1,4 +1,4 @@
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 // ============================================================================
 // okenite_dpd_tb.sv : self-checking top-level testbench
 // ============================================================================
@@ -108,6 +108,9 @@ module okenite_dpd_tb;
   localparam int          SET_NOMINAL_NEXT    = 22;
   localparam int          SET_GAIN_FLOOR_NEXT = 23;
   localparam int          SET_GAIN_FLOOR_LAST = 24;
+  localparam int          SET_PA_PHASE        = 25;
+  localparam int          SET_SWAP_COMMAND    = 26;
+  localparam int          SET_SWAP_LATENCY    = 27;
 
   localparam int          BURST_TRUNCATE      = 0;
   localparam int          BURST_LATENCY       = 1;
@@ -273,18 +276,24 @@ module okenite_dpd_tb;
   // Clocks
   // ==========================================================================
   // clk_core, clk_axi and clk_dac come from one process so that their
-  // rising edges fall in the same time step.
+  // rising edges fall in the same time step. Edge n is placed at n half
+  // periods from time 0, computed afresh for every edge, so the rounding of
+  // a half period such as 0.4545 ns never accumulates and the clk_dac phase
+  // stays tied to the clk_core edge count over any run length.
   int unsigned half_count;
 
   initial begin : related_clocks
     real half_period;
+    real next_edge;
     half_period = read_period() / 2.0;
     clk_core = 1'b0;
     clk_axi = 1'b0;
     clk_dac = 1'b0;
     half_count = 0;
     forever begin
-      #(half_period);
+      next_edge = (half_count + 1) * half_period;
+      if (next_edge > $realtime)
+        #(next_edge - $realtime);
       half_count = half_count + 1;
       clk_core = half_count[0];
       clk_axi = (half_count % 4 == 1) || (half_count % 4 == 2);
@@ -342,6 +351,12 @@ module okenite_dpd_tb;
 
   function automatic logic [31:0] setting(input int index);
     return case_data[section_offset(HDR_SETTINGS) + index][31:0];
+  endfunction
+
+  // Settings from SET_PA_PHASE on are written only by the runs that use
+  // them, and read as 0 elsewhere.
+  function automatic logic [31:0] extended_setting(input int index);
+    return (index < section_count(HDR_SETTINGS)) ? setting(index) : 32'd0;
   endfunction
 
   function automatic logic [31:0] table_entry(input int variant, input int entry);
@@ -575,6 +590,8 @@ module okenite_dpd_tb;
   real  word_handshake_time;
   real  burst_handshake_time [0:4095];
   bit   burst_near_swap [0:4095];
+  bit   burst_meets_swap [0:4095];
+  bit   next_burst_meets_swap;
   int   expected_burst [0:4095];
   int   bursts_queued;
   int   words_sent;
@@ -584,6 +601,7 @@ module okenite_dpd_tb;
     sym_valid = 1'b0;
     words_sent = 0;
     bursts_queued = 0;
+    next_burst_meets_swap = 1'b0;
   end
 
   // Offers a word from the next falling edge and returns at the rising edge
@@ -644,6 +662,7 @@ module okenite_dpd_tb;
       if (burst >= 0) begin
         burst_handshake_time[first_position + burst] = word_handshake_time;
         burst_near_swap[first_position + burst] = swap_possible;
+        burst_meets_swap[first_position + burst] = next_burst_meets_swap;
       end
     end
     @(negedge clk_core);
@@ -670,6 +689,7 @@ module okenite_dpd_tb;
   int          tail_count;
   bit          tail_open;
   int          latency_worst;
+  int          swap_meet_latency [0:3];
   real         last_close_time;
   real         cycles_per_sample;
   int          pa_tail_setting;
@@ -793,6 +813,17 @@ module okenite_dpd_tb;
                 latency != int'(setting(SET_LATENCY + phase)))
               fail($sformatf("burst %0d: latency %0d cycles, the model gives %0d at clk_dac phase %0d", burst_index,
                              latency, setting(SET_LATENCY + phase), phase));
+
+            // A burst whose first word was taken at the first edge that saw
+            // a pending swap has the model's latency for that case.
+            if (burst_meets_swap[burst_index]) begin
+              note($sformatf("burst %0d: latency %0d cycles with a swap met at its first word, the model gives %0d at clk_dac phase %0d",
+                             burst_index, latency, extended_setting(SET_SWAP_LATENCY + phase), phase));
+              if (latency != int'(extended_setting(SET_SWAP_LATENCY + phase)))
+                fail($sformatf("burst %0d: latency %0d cycles with a swap met at its first word, the model gives %0d at clk_dac phase %0d",
+                               burst_index, latency, extended_setting(SET_SWAP_LATENCY + phase), phase));
+              swap_meet_latency[phase] = latency;
+            end
           end
         end
         if (burst_length < 16384)
@@ -898,7 +929,8 @@ module okenite_dpd_tb;
   // ==========================================================================
   // PA loopback
   // ==========================================================================
-  // Memoryless compression, a fixed rotation and a delay of pa_delay converter
+  // Memoryless compression, a turn that grows with power (AM/PM, 0 unless
+  // the run sets it), a fixed rotation and a delay of pa_delay converter
   // samples, fed back on the observation port. model/gen_cases.py holds the
   // same arithmetic.
   localparam longint PA_COS         = 15396;
@@ -909,6 +941,7 @@ module okenite_dpd_tb;
   int          pa_delay;
   longint      pa_scale;
   longint      pa_compression;
+  longint      pa_phase;
   int          obs_mode;
 
   initial begin
@@ -916,6 +949,7 @@ module okenite_dpd_tb;
     pa_delay = 40;
     pa_scale = 16384;
     pa_compression = 8192;
+    pa_phase = 0;
     obs_mode = OBS_LOOP;
     obs_i = 14'd0;
     obs_q = 14'd0;
@@ -940,6 +974,7 @@ module okenite_dpd_tb;
     longint in_q;
     longint power;
     longint gain;
+    longint turn;
     longint compressed_i;
     longint compressed_q;
     longint rotated_i;
@@ -950,8 +985,9 @@ module okenite_dpd_tb;
     in_q = longint'($signed(sample[31:16]));
     power = (in_i * in_i + in_q * in_q) >>> 15;
     gain = 16384 - ((power * pa_compression) >>> 16);
-    compressed_i = (in_i * gain) >>> 14;
-    compressed_q = (in_q * gain) >>> 14;
+    turn = (power * pa_phase) >>> 16;
+    compressed_i = (in_i * gain - in_q * turn) >>> 14;
+    compressed_q = (in_q * gain + in_i * turn) >>> 14;
     rotated_i = (compressed_i * PA_COS - compressed_q * PA_SIN) >>> 14;
     rotated_q = (compressed_i * PA_SIN + compressed_q * PA_COS) >>> 14;
     out_i = saturate14((rotated_i * pa_scale) >>> 16);
@@ -1020,6 +1056,7 @@ module okenite_dpd_tb;
     pa_delay = int'(setting(SET_PA_DELAY));
     pa_scale = longint'(setting(SET_PA_SCALE));
     pa_compression = longint'(setting(SET_PA_COMPRESSION));
+    pa_phase = longint'($signed(extended_setting(SET_PA_PHASE)));
     obs_mode = int'(setting(SET_OBS_MODE));
     pa_tail_setting = int'(setting(SET_PA_TAIL));
     reg_write(REG_NOMINAL_DELAY, setting(SET_NOMINAL_DELAY));
@@ -2756,6 +2793,83 @@ module okenite_dpd_tb;
     check(swaps_seen == 1, $sformatf("%0d swaps seen, expected 1", swaps_seen));
   endtask
 
+  // Segments as for manual_swap, and 3 a short burst for the swap trials.
+  // The loop's amplifier turns each sample by an angle that grows with its
+  // power, so the refresh saturates the imaginary half of ring gains in both
+  // lanes. The refused table is read in full before SWAP puts it live.
+  task automatic run_manual_ampm();
+    int code;
+    bring_up(1'b1);
+    reg_write(REG_CTRL, CTRL_TX_ENABLE | CTRL_MANUAL_SWAP);
+    send_segment(0);
+    wait_bursts(bursts_queued, 20000);
+
+    manual_round(0, -1, code);
+    check(code == CODE_DONE, $sformatf("round on the AM/PM loop ended with code %0d", code));
+    expect_events(32'h0000_0043, 32'h0000_0001, "round on the AM/PM loop: ROUND_DONE only");
+    expect_checkpoint(0, "after the round on the AM/PM loop");
+    verify_table(WIN_TABLE1, table_content[1], 1, "AM/PM table in TABLE1, every entry");
+    expect_no_swap("round on the AM/PM loop");
+
+    approve_swap(1, "AM/PM table live");
+    send_segment(2);
+    expect_all_bursts(100000);
+    check(swaps_seen == 1, $sformatf("%0d swaps seen, expected 1", swaps_seen));
+    swap_at_first_word();
+  endtask
+
+  // Sends segment 3 so that its first word is taken at the first clk_core
+  // edge that sees swap_pending, SET_SWAP_COMMAND edges after the handshake
+  // of the SWAP command's write, with the tx gate closed. A clk_axi edge is
+  // every second clk_core edge, so the trials are staggered by one clk_axi
+  // cycle to reach both clk_dac phases that such a handshake can have.
+  task automatic swap_at_first_word();
+    int  command_edges;
+    int  phases_reached;
+    int  swaps_before;
+    int  position;
+    real handshake_mark;
+    command_edges = int'(extended_setting(SET_SWAP_COMMAND));
+    foreach (swap_meet_latency[phase])
+      swap_meet_latency[phase] = -1;
+    for (int trial = 0; trial < 4; trial++) begin
+      core_cycles(300 + 2 * trial);
+      swaps_before = swaps_seen;
+      position = bursts_queued;
+      handshake_mark = axi_handshake_time;
+      fork
+        reg_write(REG_COMMAND, COMMAND_SWAP);
+        begin
+          do begin
+            @(posedge clk_core);
+            #(0.1 * period_ns);
+          end while (axi_handshake_time == handshake_mark);
+          repeat (command_edges - 1) @(posedge clk_core);
+          swap_possible = 1'b1;
+          next_burst_meets_swap = 1'b1;
+          send_segment(3);
+          next_burst_meets_swap = 1'b0;
+        end
+      join
+      check($rtoi((burst_handshake_time[position] - axi_handshake_time) / period_ns + 0.5) == command_edges,
+            $sformatf("swap trial %0d: first word not taken %0d clk_core edges after the SWAP write", trial,
+                      command_edges));
+      wait_bursts(bursts_queued, 20000);
+      check(swaps_seen == swaps_before + 1,
+            $sformatf("swap trial %0d: the burst whose first word met the swap did not run on the new table", trial));
+      wait_swap(20000);
+    end
+    foreach (swap_meet_latency[phase])
+      if (swap_meet_latency[phase] >= 0)
+        note($sformatf("latency with a swap met at the first word: %0d cycles at clk_dac phase %0d",
+                       swap_meet_latency[phase], phase));
+    phases_reached = 0;
+    foreach (swap_meet_latency[phase])
+      if (swap_meet_latency[phase] >= 0)
+        phases_reached = phases_reached + 1;
+    check(phases_reached == 2, $sformatf("swap trials reached %0d clk_dac phases, expected 2", phases_reached));
+  endtask
+
   // ==========================================================================
   // Runs in sequence
   // ==========================================================================
@@ -2779,6 +2893,7 @@ module okenite_dpd_tb;
     last_close_time = 0.0;
     cycles_per_sample = -1.0;
     pa_tail_setting = 4;
+    next_burst_meets_swap = 1'b0;
     events_seen = 32'd0;
     axi_hold_ready = 0;
     dac_mask_slots = 0;
@@ -2856,6 +2971,7 @@ module okenite_dpd_tb;
         "manual_codes":    run_manual_codes();
         "manual_resets":   run_manual_resets();
         "manual_saturate": run_manual_saturate();
+        "manual_ampm":     run_manual_ampm();
         default:         fail({"unknown test ", test_name});
       endcase
     end
