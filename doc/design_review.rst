@@ -957,8 +957,10 @@ section 8, which release 2.0 fixes, then the readings' findings.
        24, and no run would show it.
      - The block specification (section 19.6) gives 2 spare cycles, and a
        test drives the worst case.
-     - A bench test of a swap meeting a burst's first word with the tx gate
-       closed, its latency compared with the model.
+     - Bench run manual_ampm: four bursts whose first word is taken at the
+       first edge that sees SWAP_PENDING, with the tx gate closed, at clk_dac
+       phases 1 and 3, read 19 and 21 cycles, equal to the model. The model
+       gives 21 at worst over the four phases, within the 22 kept.
    * - P3
      - medium
      - Retiring the patched copy removed release 1.4's two faults (MANUAL_SWAP

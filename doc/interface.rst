@@ -573,7 +573,8 @@ stage 7                                    refresh wrote goes live at the first 
 Round started with MANUAL_SWAP at 1 that   No swap is requested. The table stays in the spare table until a
 ends with code 1                           SWAP command, and a later round refreshes the spare table again.
 Swap and a burst's first word in one       The swap goes first and the burst reads the new live table. The
-cycle                                      latency grows by up to 2 cycles when the tx gate was closed.
+cycle                                      latency grows to at most 22 cycles when the tx gate was closed
+                                           (21 at worst in the model's trials).
 Register writes during a round             Round settings and CTRL.MANUAL_SWAP take effect at the next
                                            round. CTRL.TX_ENABLE, IRQ_ENABLE and EVENTS act at once, and
                                            PA_TAIL from the next burst end.

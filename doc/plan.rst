@@ -257,7 +257,12 @@ I0+15           dac_port         dac_valid rises
 The tx gate costs no cycle, because its clock runs from E+2, the earliest
 issue edge. The wait for the converter phase is 0 to 3 cycles, so the latency
 is 17 to 20 cycles. A swap that meets the first word while the tx gate is
-closed adds up to 2 cycles, which gives at most 22.
+closed is made first, and the first issue edge then waits for the slot after
+it. With the word taken at the first edge that sees SWAP_PENDING, the model
+gives 20, 19, 18 and 21 cycles at clk_dac phases 0 to 3, and the bench
+checks phases 1 and 3 against it (run manual_ampm). Other alignments of the
+command and the word were not modelled, so the plan's bound of 22 cycles is
+kept for the margin.
 
 5. Capture and delay search
 ===========================
