@@ -120,10 +120,14 @@ module okenite_dpd_swap_tb;
   // ==========================================================================
   // Refresh writes
   // ==========================================================================
-  // A refresh writes each of the 256 words of the spare table once, from
-  // address 0 to address 255. The tables swap only by LIVE_TABLE, and the
-  // refresh writes the table that is not live, so all its writes land in one
-  // macro exactly when LIVE_TABLE holds from its first write to its last.
+  // A refresh writes each of the 256 words of the spare table once, gain
+  // group by gain group (24 groups, 8 for each ring), and in each group the
+  // words of the ring's symbols in order, at word address {symbol, group
+  // bits 2:0}. It writes the table that is not live, so its next word lands
+  // in the other macro exactly when LIVE_TABLE has changed since its first
+  // write. A write at any other address is a window write that the AXI snoop
+  // did not place (one cut by rst_axi_n, for example), and is left out.
+  int refresh_order [$];
   int core_high;
   int refresh_table;
   int refresh_writes;
@@ -131,6 +135,17 @@ module okenite_dpd_swap_tb;
   int failures;
 
   initial begin
+    for (int group = 0; group < 24; group++) begin
+      int first_symbol;
+      int last_symbol;
+
+      first_symbol = (group < 8) ? 0 : (group < 16) ? 4 : 16;
+      last_symbol = (group < 8) ? 3 : (group < 16) ? 15 : 31;
+      for (int symbol = first_symbol; symbol <= last_symbol; symbol++)
+        refresh_order.push_back(symbol * 8 + group % 8);
+    end
+    if (refresh_order.size() != TABLE_WORDS)
+      $fatal(1, "swap bench: refresh order holds %0d words", refresh_order.size());
     core_high = 0;
     refresh_table = NO_TABLE;
     refresh_writes = 0;
@@ -160,28 +175,27 @@ module okenite_dpd_swap_tb;
       if (table_index == window_write)
         continue;
 
-      if (refresh_table == NO_TABLE) begin
-        if (address != 0)
-          swap_fail($sformatf("refresh write to TABLE%0d address %0d with no refresh started", table_index,
-                              address));
+      // The first word starts a refresh, also over one that a core reset or
+      // a stray window write left unfinished.
+      if (address == refresh_order[0]) begin
         refresh_table = table_index;
-        refresh_writes = 0;
+        refresh_writes = 1;
+        continue;
       end
-      else if (table_index != refresh_table) begin
+      if (refresh_table == NO_TABLE || address != refresh_order[refresh_writes])
+        continue;
+
+      if (table_index != refresh_table)
         swap_fail($sformatf("LIVE_TABLE changed in stage 7: refresh write %0d (address %0d) went to TABLE%0d, the first to TABLE%0d",
                             refresh_writes, address, table_index, refresh_table));
-      end
       refresh_writes = refresh_writes + 1;
       if (refresh_writes == TABLE_WORDS) begin
-        if (address != TABLE_WORDS - 1)
-          swap_fail($sformatf("refresh ends at address %0d", address));
         refreshes_judged = refreshes_judged + 1;
         $display("swap bench %t: refresh %0d written to TABLE%0d", $realtime, refreshes_judged, refresh_table);
         refresh_table = NO_TABLE;
       end
     end
 
-    // A core reset cuts the refresh short, and the next starts again at 0.
     if (core_high == 0)
       refresh_table = NO_TABLE;
   end
