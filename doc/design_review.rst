@@ -1024,17 +1024,17 @@ section 8, which release 2.0 fixes, then the readings' findings.
      - None in the project. Its open items stand in signoff/pending.
      - The lock check.
 
-The state of each fix and test at commit d4f379c is as follows. P4 and the
-bounds of P5 are committed (8aa0438, 2b8f83a), and section 19 of the block
-specification gives the losses of P5 and the margin of P2. The RTL fixes of
-N1 and P7 are committed (3232cb8) with the model (284185f), the six round
-controller cases of N1 (284185f) and the swap_pair comparison of P7
-(c257faf), and make unit-check passed all 56 cases on a clean copy of
-d4f379c. The faults swap_race and swap_hang and the rebased manual_live and
-swap_suppressed are committed (d4f379c) and fail the units on patched copies
-(Okenite-DPD verification plan, section 10.2), but swap_race and swap_hang
-are not yet faults of the sign-off configuration and no sign-off faults
-check has run.
-The bench assertion of N1, the latency test of P2, the bench at the grade's
-period of P6 and the survey, restaging and lock of P1 and P5 are not
-committed.
+Every fix and test of the table is committed. The checks that cover them
+ran as follows (run records "Function checks and early constraint checks"
+and "Runs 32 to 37", and the timing survey's record). make unit-check passed all 56 cases, and each of
+the four interlock faults fails its unit on a patched copy. The bench and
+its two extra benches passed every run at 0.909 ns on the RTL (coverage
+check on 7ff6e2b), the swap bench judged 20 refreshes and failed on a copy
+whose refresh takes a swap, and the bench passed on the synthesized and
+final netlists of a trial layout (gatesim, 24 of 24). The latency with a
+swap at the first word read 19 and 21 cycles at clk_dac phases 1 and 3,
+equal to the model. The survey (P5) read the loss of every group as
+section 19.4 of the block specification gives it, and the placement of
+the merged RTL read +17.5 ps at SS with no RTL stage (P1), so the cycle
+counts that the bench locks are those of release 1.4. The power run at the
+grade's period is part of the layout's sign-off and has not run.
