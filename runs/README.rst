@@ -136,11 +136,14 @@ The timing survey at the 1.1 GHz grade is recorded in
 ``timing_survey_2_0.rst``: the sign-off's slack check and the survey's own
 sessions on 6902e57's run-31 build, release 1.4's final layout unchanged,
 with the grade's constraints (worst clk_core setup -57.2 ps at SS, TNS
--8,255 ps, 444 endpoints failing, hold +15.5 ps at FF). It is named survey,
-which the Run column does not hold, so it has no row above.
+-8,255 ps, 444 endpoints failing, hold +15.5 ps at FF), repeated from
+committed files by make timing-survey with the same figures. It is named
+survey, which the Run column does not hold, so it has no row above.
 
 The function checks (bench and mutants) and the early constraint checks are
-recorded in ``function_checks.rst``. Excerpts of the sign-off reports, the
+recorded in ``function_checks.rst``, those of release 2.0 at the grade in
+its section 6, with the swap bench's run on a bad copy in
+swap_bench_bad_input_2_0.txt. Excerpts of the sign-off reports, the
 clock regions and the worst paths are in ``excerpts/`` (the files ending in
 _1_1 belong to run 16, those ending in _1_2 to run 18, with the change's new
 paths in eco_paths_1_2.txt and the digest compare that failed on a changed
