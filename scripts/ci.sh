@@ -12,7 +12,7 @@ CONFIG=signoff/okenite_dpd.toml
 PLACED_DEF=build/flow/okenite_dpd_placed.def
 CI_DIR=build/ci
 CORES=4
-FUNCTION_CORES=8
+FUNCTION_CORES=12
 
 passed=0
 failed=0
@@ -40,7 +40,7 @@ mkdir -p "${CI_DIR}"
 # ------------------------------------------------------------------------------
 
 # The function checks read only the sources, so they run beside synthesis and
-# placement. They take eight threads, because their three benches are built
+# placement. They take twelve threads, because their three benches are built
 # and run for coverage and the mutants, and they bound the time of CI.
 signoff run "${CONFIG}" --only lock,design,bench,coverage,mutants -j "${FUNCTION_CORES}" --out "${CI_DIR}/function" \
     > "${CI_DIR}/function.log" 2>&1 &
