@@ -1036,5 +1036,6 @@ swap at the first word read 19 and 21 cycles at clk_dac phases 1 and 3,
 equal to the model. The survey (P5) read the loss of every group as
 section 19.4 of the block specification gives it, and the placement of
 the merged RTL read +17.5 ps at SS with no RTL stage (P1), so the cycle
-counts that the bench locks are those of release 1.4. The power run at the
-grade's period is part of the layout's sign-off and has not run.
+counts that the bench locks are those of release 1.4. The power check's
+workload ran at 0.909 ns on the trial layout (65.5 mW), and the power of
+the layout of release 2.0 belongs to its sign-off.

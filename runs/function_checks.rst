@@ -104,3 +104,60 @@ and need no exception. The second run passed:
 Gate-level simulation, equivalence of a routed netlist, crossings on a routed
 netlist, slack with parasitics and the layout checks need the routed design and
 belong to the whole sign-off run.
+
+6. Release 2.0 at the 1.1 GHz grade
+===================================
+
+The merged sources were checked at the grade's period of 0.909 ns, which the
+sign-off adds to every run from design.json's first clock. Each check ran in
+a sign-off run of its own with its own output folder, and the results are
+given in the following table.
+
+=========  ========  ===========================================  ================================
+Check      Commit    Result                                       Note
+=========  ========  ===========================================  ================================
+bench      df02b86   PASS, 18 of 18 items, 685 s                  twelve runs at 0.909 ns
+coverage   7ff6e2b   PASS, 3 of 3 items, 774 s                    design, enable and swap benches
+mutants    7ff6e2b   PASS, 28 of 30 and 18 of 20, 938 s           8 threads
+gatesim    7ff6e2b   PASS, 24 of 24 items, 1,740 s                netlists of a trial layout
+faults     3abc7e5   PASS, 6 of 6 items, 1,109 s                  four of them on units
+=========  ========  ===========================================  ================================
+
+Before the bench's clocks were placed from time 0 on a 1 fs grid, every run
+failed at 0.909 ns on the clk_dac phase of the latency check:
+
+::
+
+    fail run/test=workload: BENCH FAIL    8512.6 ns: burst 0: latency 17 cycles, the model gives 19 at clk_dac phase 1
+
+Coverage by the design bench alone is 98.2% of lines and 96.8% of branches.
+The swap bench judged 20 refreshes in 11 of its 12 runs (fail_zero ends its
+round before the refresh), and its first form failed the good RTL in
+reset_axi,manual_ampm on a window write that rst_axi_n had cut from its AXI
+snoop, so it now follows the refresh's own write order. It fails on a copy
+whose round requests its swap at the refresh's launch
+(excerpts/swap_bench_bad_input_2_0.txt).
+
+The mutant check drew from the merged sources. Mutant 8, the positive
+saturation of a refresh gain's imaginary half, is now caught by the run
+reset_axi,manual_ampm. The survivors are mutants 23 and 30 of the draw over
+all modules and 107 and 109 of the control draw, the same four whose
+reasons the verification plan gives (section 9.2): no port or input reaches
+them, by reasoning and not by proof. The design bench alone catches 28 of 30
+and 16 of 20, and the enable bench catches the other two control mutants.
+
+gatesim ran every run on the synthesized netlist and on the final netlist of
+the trial layout that make final builds from the same RTL (the flow's own
+figures of that layout are in the record of runs 32 to 37), from three
+random starts and from all ones. The faults check planted each of the six
+faults in a copy of the project. manual_live and peak_no_clear fail the
+bench, and swap_suppressed, swap_race, swap_hang and peak_load_late fail
+their unit comparisons with the texts that the configuration names.
+
+The power check (``signoff run --only power`` on 7ff6e2b, 1,345 s) ran the
+workload at +period_ns=0.909 on the trial layout's final netlist with its
+extracted parasitics and passed, 6 of 6 items, at 65.5 mW against release
+1.4's 59.48 mW at 1.0 GHz. The activity comes from a run without cell
+delays, so glitch power is left out, and the SRAMs' power is Liberty's and
+the specified figure, so the figure is an estimate of a trial layout.
+
