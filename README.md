@@ -66,9 +66,11 @@ The function checks ran on `7ff6e2b` (bench on `df02b86`, faults on
 final` built from the same RTL, the survey on release 1.4 rebuilt from `6902e57`, the
 placement on `d4f379c` (run 34) and the tree and routing on `fb2b607` (runs
 35 to 37). The RTL, the synthesis script and the constraints of main are
-those of `d4f379c`, and only the benches changed after it. Records:
-`runs/function_checks.rst` section 6, `runs/timing_survey_2_0.rst`,
-`runs/placement_2_0.rst`, and the block specification, section 19.
+those of `d4f379c`, and only the benches changed after it. The run
+records are "Function checks and early constraint checks" (section 6),
+"Timing survey of release 1.4's routed layout at 1.1 GHz" and "Runs 32 to
+37: release 2.0 laid out at the 1.1 GHz grade", and the plan of the grade is
+the block specification, section 19.
 
 Release 1.4's errata, both fixed in release 2.0, are the interlock hang (a
 SWAP command in the cycle after a swap keeps SWAP_PENDING at 1, so no swap is
