@@ -62,6 +62,23 @@ class TableSwap:
         return swap
 
 
+class TxGate:
+    """The tx region's clock gate at clk_core edges. Its enable register
+    loads the OR of the region's requests at every edge, so a request raised
+    at edge n opens the gate from edge n + 2, and the tables see only the
+    edges at which the enable reads 1. The enable is open after reset."""
+
+    def __init__(self):
+        self.enable = True
+        self.request = False
+
+    def load(self, busy, request):
+        """busy is the transmit path's request in this cycle, request the
+        round controller's in the next."""
+        self.enable = busy or self.request
+        self.request = request
+
+
 # ----------------------------------------------------------------------------
 # Round stages around the refresh
 # ----------------------------------------------------------------------------
@@ -88,24 +105,45 @@ class Pair:
     """The round controller's interlock and the tables' swap, cycle by
     cycle, from a cycle in stage 5 or from idle. step() takes one cycle's
     inputs and returns SWAP_PENDING, the stage, LIVE_TABLE and the number of
-    swaps as they read in that cycle."""
+    swaps as they read in that cycle.
 
-    def __init__(self, stage=STAGE_IDLE, code=align_model.CODE_DONE, manual_swap=False):
+    With a TxGate the tables take the tx clock. The round controller
+    requests it in stage 7, while SWAP_PENDING reads 1 and for one cycle
+    after, and in the cycle after a round ends with code 1. The transmit path
+    requests it outside burst gaps."""
+
+    def __init__(self, stage=STAGE_IDLE, code=align_model.CODE_DONE, manual_swap=False, gate=None):
         self.interlock = Interlock()
         self.tables = TableSwap()
         self.stage = stage
         self.code = code
         self.manual_swap = manual_swap
+        self.gate = gate
+
+    def clocked(self):
+        return self.gate is None or self.gate.enable
+
+    def swap_taken(self, gap):
+        """Whether the tables swap at the edge that closes this cycle."""
+        return gap and self.clocked() and self.interlock.pending and not self.tables.done
 
     def step(self, command=False, gap=False, solve_done=False, refresh_done=False):
         seen = (self.interlock.pending, self.stage, self.tables.live, self.tables.count)
+        pending = self.interlock.pending
         swap_done = self.tables.done
-        following = next_stage(self.stage, self.interlock.pending, solve_done, refresh_done)
+        following = next_stage(self.stage, pending, solve_done, refresh_done)
         toward_refresh = STAGE_REFRESH in (self.stage, following)
         refresh_ends = self.stage == STAGE_REFRESH and following != STAGE_REFRESH
-        self.tables.step(self.interlock.pending, gap)
+        self.tables.step(pending, gap and self.clocked())
         self.interlock.step(command, toward_refresh, refresh_ends, self.code, self.manual_swap, swap_done)
         self.stage = following
+
+        # The plan does not fix when the round controller's request falls,
+        # so it follows train_ctrl, one cycle after SWAP_PENDING.
+        if self.gate is not None:
+            request = pending or self.interlock.pending or following == STAGE_REFRESH or (
+                refresh_ends and self.code == align_model.CODE_DONE)
+            self.gate.load(not gap, request)
         return seen
 
 

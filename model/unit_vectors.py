@@ -322,16 +322,29 @@ CYCLE_CASES = {
     "stage7_first": (True, ["first7"], [(0, None)]),
 }
 
+# The swap_pair unit clocks the tables through the tx gate. Its shut_* cases
+# end the refresh with an observation reset (code 4) and a SWAP held from
+# stage 7, so that SWAP_PENDING rises without the round controller's tx
+# request. A burst gap from E + 1 then shuts the gate at the edge after the
+# swap, and swap_done stays high into the following cycle. Their testbench
+# must see that happen.
+OBS_RESET = "first7+5"
+
+# In a round, SWAP commands, gaps as (first, last) with None for no end,
+# observation reset
 PAIR_CASES = {
-    "idle_swap_cycle": (False, [2, "swap", LATER_COMMAND], [(6, None)]),
-    "idle_done_cycle": (False, [2, "swap+1", LATER_COMMAND], [(6, None)]),
-    "idle_after_done": (False, [2, "swap+2", LATER_COMMAND], [(6, None)]),
-    "wait_swap_cycle": (True, [2, "swap", LATER_COMMAND], [(16, None)]),
-    "wait_done_cycle": (True, [2, "swap+1", LATER_COMMAND], [(16, None)]),
-    "wait_after_done": (True, [2, "swap+2", LATER_COMMAND], [(16, None)]),
-    "leave_swap_cycle": (True, ["S", "E-4", LATER_COMMAND], [("E", "E"), ("E+3", None)]),
-    "leave_done_cycle": (True, ["S", "E-4", LATER_COMMAND], [("E-1", "E-1"), ("E+3", None)]),
-    "leave_after_done": (True, ["S", "E-4", LATER_COMMAND], [("E-2", "E-2"), ("E+3", None)]),
+    "idle_swap_cycle": (False, [2, "swap", LATER_COMMAND], [(6, None)], None),
+    "idle_done_cycle": (False, [2, "swap+1", LATER_COMMAND], [(6, None)], None),
+    "idle_after_done": (False, [2, "swap+2", LATER_COMMAND], [(6, None)], None),
+    "wait_swap_cycle": (True, [2, "swap", LATER_COMMAND], [(16, None)], None),
+    "wait_done_cycle": (True, [2, "swap+1", LATER_COMMAND], [(16, None)], None),
+    "wait_after_done": (True, [2, "swap+2", LATER_COMMAND], [(16, None)], None),
+    "leave_swap_cycle": (True, ["S", "E-4", LATER_COMMAND], [("E", "E"), ("E+3", None)], None),
+    "leave_done_cycle": (True, ["S", "E-4", LATER_COMMAND], [("E-1", "E-1"), ("E+3", None)], None),
+    "leave_after_done": (True, ["S", "E-4", LATER_COMMAND], [("E-2", "E-2"), ("E+3", None)], None),
+    "shut_swap_cycle": (True, ["E-4", "swap", LATER_COMMAND], [("E+1", None)], OBS_RESET),
+    "shut_done_cycle": (True, ["E-4", "swap+1", LATER_COMMAND], [("E+1", None)], OBS_RESET),
+    "shut_after_done": (True, ["E-4", "swap+2", LATER_COMMAND], [("E+1", None)], OBS_RESET),
 }
 
 
@@ -345,10 +358,12 @@ def event_cycle(events, cycle):
     return events[name] + (int(offset) if sign == "+" else -int(offset) if sign else 0)
 
 
-def cycle_vectors(folder, corrupt, case, in_round, manual_swap, commands, gaps):
-    pair = swap_model.Pair(swap_model.STAGE_SOLVE if in_round else swap_model.STAGE_IDLE,
-                           manual_swap=manual_swap)
+def cycle_vectors(folder, corrupt, case, in_round, manual_swap, commands, gaps, obs_reset=None, gated=False):
+    code = align_model.CODE_OBS_RESET if obs_reset else align_model.CODE_DONE
+    pair = swap_model.Pair(swap_model.STAGE_SOLVE if in_round else swap_model.STAGE_IDLE, code=code,
+                           manual_swap=manual_swap, gate=swap_model.TxGate() if gated else None)
     events = {"S": SOLVE_END} if in_round else {}
+    reset_cycle = -1
     stimulus = []
     expected = []
     for cycle in range(CYCLE_COUNT):
@@ -366,9 +381,16 @@ def cycle_vectors(folder, corrupt, case, in_round, manual_swap, commands, gaps):
             start, end = event_cycle(events, first), event_cycle(events, last)
             if start is not None and start <= cycle and (last is None or end is not None and cycle <= end):
                 gap = True
-        if gap and pair.interlock.pending and not pair.tables.done and "swap" not in events:
+        if pair.swap_taken(gap) and "swap" not in events:
             events["swap"] = cycle
         command = any(event_cycle(events, at) == cycle for at in commands)
+
+        # The refresh runs to its done pulse after an observation reset,
+        # which must come after its start.
+        if obs_reset and event_cycle(events, obs_reset) == cycle:
+            if pair.stage != swap_model.STAGE_REFRESH or cycle >= events["E"]:
+                raise SystemExit("%s: observation reset outside the refresh" % case)
+            reset_cycle = cycle
 
         pending, stage, live, count = pair.step(command, gap, solve_done, refresh_done)
         stimulus.append(int(command) | int(gap) << 1 | int(solve_done) << 2 | int(refresh_done) << 3)
@@ -377,11 +399,16 @@ def cycle_vectors(folder, corrupt, case, in_round, manual_swap, commands, gaps):
     for name in ("swap", "E") if in_round else ("swap",):
         if name not in events and any(isinstance(at, str) and at.startswith(name) for at in commands):
             raise SystemExit("%s: no %s within %d cycles" % (case, name, CYCLE_COUNT))
+    if obs_reset and reset_cycle < 0:
+        raise SystemExit("%s: no observation reset within %d cycles" % (case, CYCLE_COUNT))
     if corrupt:
         expected[CORRUPT_CYCLE] ^= 1
     write_hex(os.path.join(folder, "stimulus.hex"), stimulus, 1)
     write_hex(os.path.join(folder, "expected.hex"), expected, 4)
-    write_plusargs(folder, cycles=CYCLE_COUNT, in_round=int(in_round), manual_start=int(manual_swap))
+    counts = {"cycles": CYCLE_COUNT, "in_round": int(in_round), "manual_start": int(manual_swap)}
+    if gated:
+        counts.update(obs_reset=reset_cycle, held_done=int(bool(obs_reset)))
+    write_plusargs(folder, **counts)
 
 
 # ----------------------------------------------------------------------------
@@ -402,11 +429,12 @@ for base, (in_round, commands, gaps) in CYCLE_CASES.items():
         UNITS["train_ctrl"]["%s_%s" % (base, mode)] = (
             lambda folder, rng, corrupt, case="%s_%s" % (base, mode), arguments=(in_round, manual, commands, gaps):
             cycle_vectors(folder, corrupt, case, *arguments))
-for base, (in_round, commands, gaps) in PAIR_CASES.items():
+for base, (in_round, commands, gaps, obs_reset) in PAIR_CASES.items():
     for mode, manual in (("automatic", False), ("manual", True)):
         UNITS["swap_pair"]["%s_%s" % (base, mode)] = (
-            lambda folder, rng, corrupt, case="%s_%s" % (base, mode), arguments=(in_round, manual, commands, gaps):
-            cycle_vectors(folder, corrupt, case, *arguments))
+            lambda folder, rng, corrupt, case="%s_%s" % (base, mode),
+            arguments=(in_round, manual, commands, gaps, obs_reset):
+            cycle_vectors(folder, corrupt, case, *arguments, gated=True))
 
 
 def main():

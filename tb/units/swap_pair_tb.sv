@@ -15,11 +15,15 @@ module swap_pair_tb;
   // ==========================================================================
   // Each cycle takes its SWAP command, gap, solve done and refresh done from
   // stimulus.hex. expected.hex holds {swaps[7:0], 2'b00, live, stage[3:0],
-  // pending} as each cycle reads.
+  // pending} as each cycle reads. obs_reset is the cycle of a one-cycle
+  // observation reset (-1 for none), and held_done asks for a swap_done
+  // held high across a shut tx gate.
   string       folder;
   int          cycle_count;
   int          in_round;
   int          manual_start;
+  int          obs_reset;
+  int          held_done;
   logic [3:0]  stimulus [0:CYCLE_MAX-1];
   logic [15:0] expected_cycle [0:CYCLE_MAX-1];
 
@@ -34,10 +38,12 @@ module swap_pair_tb;
   logic        cmd_train_start = 1'b0;
   logic        cmd_swap = 1'b0;
   logic        cfg_manual_swap = 1'b0;
-  logic        gate_open_tx = 1'b0;
-  logic        gate_open_cap = 1'b0;
-  logic        gate_open_fit = 1'b0;
-  logic        gate_open_solve = 1'b0;
+  logic        obs_rst_in_core = 1'b0;
+  wire         gate_open_tx;
+  wire         gate_open_cap;
+  wire         gate_open_fit;
+  wire         gate_open_solve;
+  wire         clk_tx;
   logic        solve_done = 1'b0;
   logic        refresh_done = 1'b0;
   logic        tx_idle = 1'b0;
@@ -74,7 +80,7 @@ module swap_pair_tb;
     .cfg_gain_floor      (32'h0010_0000),
     .cfg_pivot_floor     (32'h0001_0000),
     .cfg_manual_swap     (cfg_manual_swap),
-    .obs_rst_in_core     (1'b0),
+    .obs_rst_in_core     (obs_rst_in_core),
     .gate_open_tx        (gate_open_tx),
     .gate_open_cap       (gate_open_cap),
     .gate_open_fit       (gate_open_fit),
@@ -128,11 +134,30 @@ module swap_pair_tb;
     .res_peak            ()
   );
 
-  // Both units run on one clock here. In the block the tables take the tx
-  // clock, which the round controller's tx request keeps running while a
-  // swap is pending.
+  // Gate enables and tx gate of the block
+  //
+  // The transmit path asks for its gate outside burst gaps, as tx_symbol_in
+  // gives tx_gate_req and tx_idle from one busy term. A word held behind a
+  // pending swap, which raises both, is not driven here.
+  gate_enables u_gate_enables (
+    .clk             (clk),
+    .rst             (rst),
+    .tx_gate_req     (~tx_idle),
+    .train_tx_req    (train_tx_req),
+    .train_cap_req   (train_cap_req),
+    .train_fit_req   (train_fit_req),
+    .train_solve_req (train_solve_req),
+    .win_gate_req    (4'd0),
+    .gate_open_tx    (gate_open_tx),
+    .gate_open_cap   (gate_open_cap),
+    .gate_open_fit   (gate_open_fit),
+    .gate_open_solve (gate_open_solve)
+  );
+
+  clock_gate u_gate_tx (.clk(clk), .enable(gate_open_tx), .scan_en(1'b0), .gclk(clk_tx));
+
   tx_table u_tx_table (
-    .clk              (clk),
+    .clk              (clk_tx),
     .rst              (rst),
     .tx_flush         (1'b0),
     .map_valid        (1'b0),
@@ -174,14 +199,9 @@ module swap_pair_tb;
   // ==========================================================================
   // Surroundings
   // ==========================================================================
-  // Each gate opens one cycle after its request. The units before the solve
-  // end UNIT_CYCLES after their start, and the solve and refresh end when
-  // the vectors say.
+  // The units before the solve end UNIT_CYCLES after their start, and the
+  // solve and refresh end when the vectors say.
   always @(posedge clk) begin
-    gate_open_tx <= train_tx_req;
-    gate_open_cap <= train_cap_req;
-    gate_open_fit <= train_fit_req;
-    gate_open_solve <= train_solve_req;
     cap_count <= cap_run ? cap_count + 1 : 0;
     search_count <= search_run ? search_count + 1 : 0;
     gain_count <= gain_start ? 1 : ((gain_count > 0) ? gain_count + 1 : 0);
@@ -214,11 +234,13 @@ module swap_pair_tb;
     int          waited;
     int          wrong;
     int          swaps;
+    int          held;
     logic        live_before;
     logic [15:0] seen;
 
     if (!$value$plusargs("vectors=%s", folder) || !$value$plusargs("cycles=%d", cycle_count)
         || !$value$plusargs("in_round=%d", in_round) || !$value$plusargs("manual_start=%d", manual_start)
+        || !$value$plusargs("obs_reset=%d", obs_reset) || !$value$plusargs("held_done=%d", held_done)
         || cycle_count > CYCLE_MAX) begin
       result(1'b0, "vectors            plusargs missing or out of range");
       return;
@@ -246,11 +268,20 @@ module swap_pair_tb;
 
     wrong = 0;
     swaps = 0;
+    held = 0;
     live_before = live_table;
     for (int step = 0; step < cycle_count; step++) begin
       if (live_table !== live_before)
         swaps++;
       live_before = live_table;
+
+      // The tables see no edge at the end of this cycle
+      if (swap_done === 1'b1 && gate_open_tx === 1'b0) begin
+        held++;
+        $display("note: cycle %0d: tx gate shut, swap_done 1, live %b, SWAP_PENDING %b, %0d swaps", step,
+                 live_table, swap_pending, swaps);
+      end
+
       seen = {swaps[7:0], 2'b00, live_table, round_stage, swap_pending};
       if (seen !== expected_cycle[step]) begin
         wrong++;
@@ -263,13 +294,16 @@ module swap_pair_tb;
       tx_idle = stimulus[step][1];
       solve_done = stimulus[step][2];
       refresh_done = stimulus[step][3];
+      obs_rst_in_core = (step == obs_reset);
       @(negedge clk);
     end
     cmd_swap = 1'b0;
     tx_idle = 1'b0;
     solve_done = 1'b0;
     refresh_done = 1'b0;
+    obs_rst_in_core = 1'b0;
     result(wrong == 0, $sformatf("cycles             %0d of %0d differ from the model", wrong, cycle_count));
+    result(held > 0 || held_done == 0, $sformatf("gate shut          swap_done held high in %0d cycles", held));
     result(round_busy === 1'b0, $sformatf("round over         busy %b, stage %0d", round_busy, round_stage));
   endtask
 

@@ -31,13 +31,15 @@ UNITS = [
      ["cap_ctrl.v", "fit_feed.v", "fit_array.v", "fit_column.v", "sram_256x64.v"], MODELS),
     ("result_peak", "result_peak_tb", ["tb/okenite_dpd_tb.sv"], None, BLOCK_MODELS),
     ("train_ctrl", "train_ctrl_tb", [], ["train_ctrl.v"], []),
-    ("swap_pair", "swap_pair_tb", [], ["train_ctrl.v", "tx_table.v", "sram_256x64.v"], ["tb/models/fakeram_256x64.v"]),
+    ("swap_pair", "swap_pair_tb", [], ["train_ctrl.v", "tx_table.v", "sram_256x64.v", "gate_enables.v", "clock_gate.v"],
+     ["tb/models/fakeram_256x64.v", "tb/models/ICGx2_ASAP7_75t_L.v"]),
 ]
 
 # The release's own units: result_peak compares RESULT_PEAK with RESULT_DELAY
 # at every clk_core edge in the whole block, train_ctrl places SWAP commands
-# around stage 7, and swap_pair holds train_ctrl and tx_table together, since
-# only tx_table's swap_done closes the swap handshake.
+# around stage 7, and swap_pair holds train_ctrl and tx_table together, the
+# tables behind the tx gate, since only tx_table's swap_done closes the swap
+# handshake.
 RELEASE_UNITS = ["tx_path", "capture_search", "fit_side", "result_peak", "train_ctrl", "swap_pair"]
 
 
