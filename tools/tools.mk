@@ -50,9 +50,12 @@ ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
 
 # laypnr's own commands and options: the tree builder's skew bound (without
 # it, skew is spent on timing), the trunk's layers before global routing, and
-# hold repair on the extracted routes after detailed routing.
+# the ECO on the routed database, which opens the final stage and repairs
+# timing and limits on the extracted routes before the final DEF, GDS,
+# netlist and SPEF are written.
 CTS_SKEW_ARGS = -max_skew 40
-ROUTE_HOOKS   = tools/trunk_layers.tcl tools/routed_repair.tcl
+ROUTE_HOOKS   = tools/trunk_layers.tcl
+FINAL_HOOKS   = tools/routed_repair.tcl
 
 # The netlist comes from gatesyn: -o keeps the flow's own synthesis from running.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -60,7 +63,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS) \
            CTS_SKEW_ARGS="$(CTS_SKEW_ARGS)" \
            PRE_GLOBAL_ROUTE_TCL=$(abspath tools/trunk_layers.tcl) \
-           POST_DETAIL_ROUTE_TCL=$(abspath tools/routed_repair.tcl) \
+           PRE_FINAL_REPORT_TCL=$(abspath tools/routed_repair.tcl) \
            VERILOG_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(abspath $(SDC_FUNC)) \
            SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
            -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
