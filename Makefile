@@ -73,9 +73,10 @@ FLOORPLAN_SCRIPTS = flow/config.mk flow/set_rc.tcl flow/floorplan.tcl flow/macro
                     flow/scan_swap.tcl flow/pdn.tcl flow/check_grid.tcl
 PLACE_SCRIPTS     = flow/config.mk flow/set_rc.tcl flow/pins.tcl flow/release_1_2_floorplan.def \
                     flow/scan_stitch.tcl flow/spares.tcl scripts/spare_plan.py flow/port_buffers.tcl
-CTS_SCRIPTS       = flow/config.mk flow/set_rc.tcl flow/clock_prep.tcl flow/post_cts.tcl $(SDC_FUNC)
+CTS_SCRIPTS       = flow/config.mk flow/set_rc.tcl flow/clock_prep.tcl flow/post_cts.tcl flow/scan_reorder.tcl \
+                    $(SDC_FUNC)
 ROUTE_SCRIPTS     = flow/config.mk flow/set_rc.tcl $(ROUTE_HOOKS)
-FINAL_SCRIPTS     = flow/config.mk flow/set_rc.tcl
+FINAL_SCRIPTS     = flow/config.mk flow/set_rc.tcl $(FINAL_HOOKS)
 
 $(STAMPS)/synth.sum: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(SYNTH_CMD))
@@ -179,7 +180,7 @@ $(REPORTS)/route.rpt: $(ORFS_RESULTS)/5_route.odb flow/report_stage.tcl
 # Fill, final database, DEF and GDS
 # ------------------------------------------------------------------------------
 $(ORFS_RESULTS)/6_final.gds: $(STAMPS)/final.sum
-	$(call layout_stage,final,do-finish do-gds)
+	$(call layout_stage,final,NUM_CORES=$(ROUTE_THREADS) do-finish do-gds)
 
 $(FINAL_DEF): $(ORFS_RESULTS)/6_final.gds
 	cp $(ORFS_RESULTS)/6_final.def $@

@@ -136,6 +136,12 @@ report_tns
 report_wns
 
 # ------------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------------------
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Repair at both corners and legalize
 # ------------------------------------------------------------------------------
 repair_timing_helper
