@@ -435,17 +435,26 @@ IR_POWER ?= $(SIGNOFF_OUT)/power/instances.tsv
 IR_SOLVE  = env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_splash -no_init -threads 1 -exit
 DIE_SIZE  = $(shell awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(FINAL_DEF))
 
+# Each level's share at the worst pin is held to its budget at the grade
+# (Okenite-DPD block specification, section 19.10), in mV from the bump feed
+# down to the rails.
+IR_LEVEL_BUDGETS ?= 6.5 0.7 3.8 2.0 1.0
+
 ir-levels: final
 	@rm -rf $(BUILD)/ir_levels && mkdir -p $(BUILD)/ir_levels
-	@for net in VDD VSS; do \
+	@test -s $(IR_POWER) || { echo "ir-levels: no power table $(IR_POWER) (run the sign-off power check)"; exit 1; }
+	@pids=""; for net in VDD VSS; do \
 	    python3 scripts/ir_levels.py --def $(FINAL_DEF) --power $(IR_POWER) --feed signoff/power_feed.toml \
-	        --runner "$(IR_SOLVE)" --work $(BUILD)/ir_levels --nets $$net > $(BUILD)/ir_levels/$$net.log 2>&1 & \
-	done; wait
-	@cat $(BUILD)/ir_levels/ir_levels_VDD.rpt $(BUILD)/ir_levels/ir_levels_VSS.rpt
-	@for net in VDD VSS; do \
+	        --runner "$(IR_SOLVE)" --work $(BUILD)/ir_levels --nets $$net --budgets $(IR_LEVEL_BUDGETS) \
+	        > $(BUILD)/ir_levels/$$net.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(BUILD)/ir_levels/VDD.log $(BUILD)/ir_levels/VSS.log | grep -v "^$$" > $(REPORTS)/ir_levels.rpt; \
+	cat $(REPORTS)/ir_levels.rpt; \
+	for net in VDD VSS; do \
 	    python3 scripts/drop_map.py $(BUILD)/ir_levels/$${net}_bumps/voltage.csv --net $$net --die $(DIE_SIZE) \
-	        --sources $(BUILD)/ir_levels/$${net}_bumps/sources.txt --out $(BUILD)/ir_levels/drop_map_$$net.png; \
-	done
+	        --sources $(BUILD)/ir_levels/$${net}_bumps/sources.txt --out $(BUILD)/ir_levels/drop_map_$$net.png || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "ir-levels: FAILED"; fi; exit $$status
 
 # Drop of the placed design, before routing: each instance takes its master's
 # mean power from release 1.0's sign-off run (flow/cell_power.tsv), the SRAMs
@@ -479,7 +488,7 @@ worst-paths:
 # Every own check runs, and a miss fails the target after all have run.
 own-checks:
 	@failed=0; \
-	for check in check-floorplan spare-check scan-shift reset-x slvt-share clock-targets unit-check; do \
+	for check in check-floorplan spare-check scan-shift reset-x slvt-share clock-targets unit-check ir-levels; do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAILED"; failed=1; }; \
 	done; \
 	exit $$failed

@@ -1339,7 +1339,8 @@ against the pads (section 11.3).
 The 14 mV are shared out between the grid levels as given in the following
 table. Each level is sized to its share in section 12.4. The budget was set
 for release 1.0 from its current and holds for release 1.1, whose current
-and bump pitch are the same and whose SRAMs stand against the pads. The drop
+and bump pitch are the same and whose SRAMs stand against the pads. The
+1.1 GHz grade splits it again, with the same total (section 19.10). The drop
 of the placed design was solved before the outline was frozen (make
 ir-placed, each cell at its master's mean power of release 1.0), and every
 level was within its share, so the grid was kept.
@@ -2871,6 +2872,42 @@ with 93.3% of the clk_core flops behind the four gates. These are the flow's
 own figures, not the sign-off's, and one synthesis draw moved single classes
 by up to 20 ps between runs, so the layout is closed with margin and not
 from these runs.
+
+19.10 Drop budget at the grade
+------------------------------
+
+The SRAMs' specified power rises by 10% at the grade (4.4 and 2.2 mW), and
+the logic's power follows the clock. The bump feed at the ramp SRAM, which
+holds the worst pin of both rails, grows with that current. On the trial
+layout of section 19.9, with its workload power at 0.909 ns (65.5 mW), make
+ir-levels gave the split of the following table at the worst pin (mV), against
+the budget of section 12.3.
+
+==========================================  =========  =========  ============  ============
+Level                                       VDD        VSS        Budget of     Budget at
+                                                                  12.3          the grade
+==========================================  =========  =========  ============  ============
+Bump feed, spreading through M9 and M8      5.57       6.23       6.0           6.5
+M9, V8 and M8 under a fed strap             0.55       0.32       1.0           0.7
+V7 to M5                                    3.52       3.33       4.0           3.8
+V4 to V2 and the SRAM pins (M4 bars)        1.94       1.93       2.0           2.0
+M2, V1 and M1 rails                         0.00       0.00       1.0           1.0
+Worst drop                                  11.58      11.81      14.0          14.0
+==========================================  =========  =========  ============  ============
+
+The VSS bump feed is over its share, so the grid was tried first. The M9
+straps are the block's supply pins, which the chip's floorplan keeps, and M8
+and M9 already carry 1.6 um straps at 1.1 um spacing on a 5.4 um pitch, the
+densest that the spacing rule of wide straps allows. Straps of 2.0 um (the
+widest the kit takes) on a 6.2 um pitch on M8 and M9 cut the VSS bump feed
+by 0.41 mV on a placed design, but move the supply pins. The same straps on
+M8 alone moved the VSS straps off the path from the south-edge pad to the
+ramp SRAM and raised the worst VSS drop by 0.77 mV. The grid is therefore
+kept, and the budget is split again at the grade with the total held at 14
+mV: the bump feed takes 0.5 mV from the levels below it that have room, 0.3
+mV from M9, V8 and M8 (0.55 mV used) and 0.2 mV from V7 to M5 (3.52 mV
+used). The rails keep their share, because the standard cells' own pins
+need it. The release run's split is given in section 12.5.
 
 20. References
 ==============

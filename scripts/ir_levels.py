@@ -7,8 +7,10 @@
 The drop is solved again with the sign-off run's instance power, first with
 the bump feed points, then fed along every M9 strap, and then with the grid
 levels made ideal one after another from the top. Each level's share is the
-fall of the drop at the worst pin of the first solve. This is a diagnosis of
-the grid; the sign-off run's ir check alone judges the drop.
+fall of the drop at the worst pin of the first solve. With --budgets, each
+level's share at the worst pin is held to its budget, and a share over it
+fails the check. The worst standard cell pin is reported, not judged. The
+sign-off run's ir check alone judges the total drop.
 """
 
 import argparse
@@ -104,10 +106,13 @@ def main():
     parser.add_argument("--runner", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    parser.add_argument("--budgets", nargs=len(LEVELS), type=float, metavar="MV",
+                        help="budget of each level at the worst pin, in mV, from the top")
     args = parser.parse_args()
 
     macros = macro_instances(args.power)
     lines = []
+    over = []
     for net in args.nets:
         bumps = feed_points(args.feed, net)
         straps = strap_points(args.def_file, net)
@@ -128,11 +133,23 @@ def main():
                 after = solves[index + 1].get(worst) if index + 1 < len(solves) else 0.0
                 if after is None:
                     sys.exit(f"ir_levels: pin {worst} missing from level {index + 1}")
-                lines.append(f"  {level:<24} {1000 * (solves[index][worst] - after):7.2f} mV")
+                share = 1000 * (solves[index][worst] - after)
+                if args.budgets and title == "worst pin":
+                    budget = args.budgets[index]
+                    verdict = "PASS" if share <= budget else "FAIL"
+                    if verdict == "FAIL":
+                        over.append(f"{net} {level}")
+                    lines.append(f"  {level:<24} {share:7.2f} mV   budget {budget:5.2f} mV   {verdict}")
+                else:
+                    lines.append(f"  {level:<24} {share:7.2f} mV")
+    if args.budgets:
+        lines.append(f"levels over budget: {', '.join(over) if over else 'none'}")
     report = "\n".join(lines) + "\n"
     print(report, end="")
     with open(os.path.join(args.work, f"ir_levels_{'_'.join(args.nets)}.rpt"), "w") as out:
         out.write(report)
+    if over:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
