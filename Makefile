@@ -438,7 +438,7 @@ DIE_SIZE  = $(shell awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(FINAL_DE
 # Each level's share at the worst pin is held to its budget at the grade
 # (Okenite-DPD block specification, section 19.10), in mV from the bump feed
 # down to the rails.
-IR_LEVEL_BUDGETS ?= 6.5 0.7 3.8 2.0 1.0
+IR_LEVEL_BUDGETS ?= 6.8 0.7 4.2 1.5 0.8
 
 ir-levels: final
 	@rm -rf $(BUILD)/ir_levels && mkdir -p $(BUILD)/ir_levels

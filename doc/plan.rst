@@ -1033,6 +1033,17 @@ first SI of chain i through a buffer, and ``scan_out[i]`` is the last QN of
 chain i ANDed with scan_en (an AND2 gate, then a buffer), so it is 0 whenever
 scan_en is 0.
 
+From release 2.0 each chain is reordered once the tree is built, before the
+tree stage's repair. It keeps its flops and its first and last flop, and its
+flops of one leaf net of the tree follow each other, in the order in which the
+chain first reaches each leaf and in the stitch's order within a leaf. A link
+inside a leaf shares its whole clock path but the last wire, so the derates
+cancel on it, while a link between leaves keeps those of the last two
+levels, about 7 ps at FF, and needs a hold buffer in three cases of four at
+the 15 ps kept. The reorder cut the links between leaves from 4,178 to 422 of
+10,095 and the hold buffers of the routed layout from 6,263 to 4,108 (run
+record "Runs 38 to 43: release 2.0 laid out and signed off", section 1).
+
 Every signal port except the four clocks then has one buffer next to it,
 which later repair may not remove. Port buffering passes over ports under case
 analysis, and in the first routed run repair had removed the buffers of
@@ -1376,12 +1387,13 @@ M9     vertical    1.600        1.100          5.40         1.000
 =====  ==========  ===========  =============  ===========  ============
 
 Each SRAM and 1 um around it get a grid of their own, given in the following
-table, in place of the core's M5 to M7 straps.
+table, in place of the core's M5 to M7 straps. Release 2.0 halves the M5
+pitch from 2.16 to 1.08 um (section 19.10).
 
 =====  ==========  ===========  =============  ===========  ============
 Layer  Direction   Width (um)   Spacing (um)   Pitch (um)   Offset (um)
 =====  ==========  ===========  =============  ===========  ============
-M5     vertical    0.216        0.864          2.16         0.300
+M5     vertical    0.216        0.324          1.08         0.300
 M6     horizontal  0.288        0.792          2.16         0.300
 M7     vertical    0.544        2.156          5.40         0.600
 =====  ==========  ===========  =============  ===========  ============
@@ -2877,37 +2889,54 @@ from these runs.
 ------------------------------
 
 The SRAMs' specified power rises by 10% at the grade (4.4 and 2.2 mW), and
-the logic's power follows the clock. The bump feed at the ramp SRAM, which
-holds the worst pin of both rails, grows with that current. On the trial
-layout of section 19.9, with its workload power at 0.909 ns (65.5 mW), make
-ir-levels gave the split of the following table at the worst pin (mV), against
-the budget of section 12.3.
+the logic's power follows the clock. The ramp SRAM holds the worst pin of
+both rails, and the levels that carry its current grow with it. On the
+layout of run 41 (grade RTL, release 1.3's grid), with its sign-off workload
+power at 0.909 ns (65.4 mW), make ir-levels split the worst drop at the ramp
+SRAM as given in the following table (mV), against the budget of section
+12.3.
 
-==========================================  =========  =========  ============  ============
-Level                                       VDD        VSS        Budget of     Budget at
-                                                                  12.3          the grade
-==========================================  =========  =========  ============  ============
-Bump feed, spreading through M9 and M8      5.57       6.23       6.0           6.5
-M9, V8 and M8 under a fed strap             0.55       0.32       1.0           0.7
-V7 to M5                                    3.52       3.33       4.0           3.8
-V4 to V2 and the SRAM pins (M4 bars)        1.94       1.93       2.0           2.0
-M2, V1 and M1 rails                         0.00       0.00       1.0           1.0
-Worst drop                                  11.58      11.81      14.0          14.0
-==========================================  =========  =========  ============  ============
+==========================================  =========  =========  ============
+Level                                       VDD        VSS        Budget of
+                                                                  12.3
+==========================================  =========  =========  ============
+Bump feed, spreading through M9 and M8      5.80       6.49       6.0
+M9, V8 and M8 under a fed strap             0.57       0.34       1.0
+V7 to M5                                    3.69       3.49       4.0
+V4 to V2 and the SRAM pins (M4 bars)        2.03       2.01       2.0
+M2, V1 and M1 rails                         0.00       0.00       1.0
+Worst drop                                  12.09      12.33      14.0
+==========================================  =========  =========  ============
 
-The VSS bump feed is over its share, so the grid was tried first. The M9
-straps are the block's supply pins, which the chip's floorplan keeps, and M8
-and M9 already carry 1.6 um straps at 1.1 um spacing on a 5.4 um pitch, the
-densest that the spacing rule of wide straps allows. Straps of 2.0 um (the
-widest the kit takes) on a 6.2 um pitch on M8 and M9 cut the VSS bump feed
-by 0.41 mV on a placed design, but move the supply pins. The same straps on
-M8 alone moved the VSS straps off the path from the south-edge pad to the
-ramp SRAM and raised the worst VSS drop by 0.77 mV. The grid is therefore
-kept, and the budget is split again at the grade with the total held at 14
-mV: the bump feed takes 0.5 mV from the levels below it that have room, 0.3
-mV from M9, V8 and M8 (0.55 mV used) and 0.2 mV from V7 to M5 (3.52 mV
-used). The rails keep their share, because the standard cells' own pins
-need it. The release run's split is given in section 12.5.
+Two levels are over their share, and the grid was tried first. The V4
+arrays on the SRAM bars are set by the SRAM grid's M5 pitch, so that pitch
+was halved to 1.08 um (section 12.4), which took the level to 0.49 and 1.39
+mV on a placed copy. The bump feed is set by the M8 and M9 straps, which
+already run at 1.6 um with 1.1 um spacing on a 5.4 um pitch, the densest that
+the spacing rule of wide straps allows. The M9 straps are the block's supply
+pins, which the chip's floorplan keeps. Straps of 2.0 um (the widest the kit
+takes) on a 6.2 um pitch on M8 and M9 cut the VSS bump feed by 0.41 mV on a
+placed design but move those pins, and the same straps on M8 alone moved the
+VSS straps off the path from the south-edge pad to the ramp SRAM and raised
+the worst VSS drop by 0.77 mV. The budget is therefore split again at the
+grade with its total of 14 mV, as given in the following table, and make
+ir-levels holds each level at the worst pin to it.
+
+==========================================  ============  =============
+Level                                       Budget of     Budget at the
+                                            12.3 (mV)     grade (mV)
+==========================================  ============  =============
+Bump feed, spreading through M9 and M8      6.0           6.8
+M9, V8 and M8 under a fed strap             1.0           0.7
+V7 to M5                                    4.0           4.2
+V4 to V2 and the SRAM pins (M4 bars)        2.0           1.5
+M2, V1 and M1 rails                         1.0           0.8
+Total                                       14.0          14.0
+==========================================  ============  =============
+
+The rails carry no current at the SRAM's M4 pins, so their share counts for
+the standard cells, whose worst pin drops well under the total. The release
+run's split is given in section 12.5.
 
 20. References
 ==============

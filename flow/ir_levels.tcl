@@ -10,8 +10,12 @@ set layer_ohms {
     M9 0.401  V9 6.3   Pad 0.401
 }
 
-# Specified SRAM power on top of the Liberty power (mW)
-set macro_mw {fakeram_256x64 4.0 fakeram7_128x64 2.0 fakeram7_64x28 2.0}
+# Specified SRAM power on top of the Liberty power (mW), from the limits
+# file, as the sign-off command adds it
+if {![info exists ::env(IR_MACRO_MW)] || [llength $::env(IR_MACRO_MW)] == 0} {
+    utl::error FLW 951 "IR_MACRO_MW gives no SRAM power."
+}
+set macro_mw $::env(IR_MACRO_MW)
 
 # ------------------------------------------------------------------------------
 # Layout

@@ -42,9 +42,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAM grids
 # ------------------------------------------------------------------------------
 # The SRAM supply pins are M4 bars across the whole macro. The ramp SRAM draws
-# 2 mW from 88 um2, so every SRAM gets its own dense M5 to M7 straps: M5 meets
-# each bar every 2.16 um, M6 gathers M5 every 2.16 um, and M7 takes M6 to the
-# M8 straps every 5.4 um.
+# 2.2 mW from 88 um2 at the 1.1 GHz grade, so every SRAM gets its own dense M5
+# to M7 straps: M5 meets each bar every 1.08 um, M6 gathers M5 every 2.16 um,
+# and M7 takes M6 to the M8 straps every 5.4 um. At 2.16 um the V4 arrays on
+# the ramp SRAM's bars dropped 2.03 mV against their 2.0 mV share.
 set sram_masters {}
 foreach inst [find_macros] {
     set name [[$inst getMaster] getName]
@@ -59,7 +60,7 @@ set halo [expr {$::env(MACRO_HALO_UM) / 2.0}]
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
     -halo [list $halo $halo $halo $halo]
 
-add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 0.300
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.300
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.300
 add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 2.156 -pitch 5.40 -offset 0.600
 

@@ -64,6 +64,15 @@ def strap_points(def_path, net, step=1.6):
     return points
 
 
+def macro_power(limits_path):
+    """Specified SRAM power of the limits file's [power] table, in mW."""
+    text = open(limits_path).read()
+    found = re.findall(r"^macro_mw\.(\w+)\s*=\s*([\d.]+)", text, re.M)
+    if not found:
+        sys.exit(f"ir_levels: no macro_mw in {limits_path}")
+    return " ".join(f"{name} {mw}" for name, mw in found)
+
+
 def solve(args, net, points, ideal, name):
     work = os.path.abspath(os.path.join(args.work, f"{net}_{name}"))
     os.makedirs(work, exist_ok=True)
@@ -74,7 +83,7 @@ def solve(args, net, points, ideal, name):
     voltage = os.path.join(work, "voltage.csv")
     env = dict(os.environ, IR_DEF=os.path.abspath(args.def_file), IR_NET=net,
                IR_POWER=os.path.abspath(args.power), IR_SOURCES=sources,
-               IR_IDEAL=" ".join(ideal), IR_OUT=voltage)
+               IR_IDEAL=" ".join(ideal), IR_OUT=voltage, IR_MACRO_MW=macro_power(args.limits))
     command = shlex.split(args.runner) + [os.path.abspath(args.script)]
     with open(os.path.join(work, "solve.log"), "w") as log:
         status = subprocess.call(command, cwd=work, env=env, stdout=log, stderr=subprocess.STDOUT)
@@ -102,6 +111,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--power", required=True, help="power/instances.tsv of a sign-off run")
     parser.add_argument("--feed", required=True, help="signoff/power_feed.toml")
+    parser.add_argument("--limits", default="signoff/okenite_dpd.limits.toml",
+                        help="limits file whose [power] table gives the SRAMs' specified power")
     parser.add_argument("--script", default="flow/ir_levels.tcl")
     parser.add_argument("--runner", required=True)
     parser.add_argument("--work", required=True)
