@@ -57,6 +57,12 @@ Run    Record                    Stage       WNS (ps)   TNS (ps)  Hold    Overfl
 36     placement_2_0.rst 7       global      +9.6       0         +14.7   0          n/a    9,700        n/a
                                  route
 37     placement_2_0.rst 7       routing     +15.1      0         +15.9   0          0      9,794        n/a
+38     release_2_0.rst 1, 2      routing     +9.2       0         +15.0   0          0      9,532        n/a
+39     release_2_0.rst 3         placement   n/a        n/a       n/a     n/a        n/a    n/a          1.52 / 1.64%
+40     release_2_0.rst 3         placement   n/a        n/a       n/a     n/a        n/a    n/a          1.60 / 1.77%
+41     release_2_0.rst 4         sign-off    +14.6      0         +13.7   0          0      9,621        1.73 / 1.76%
+42     release_2_0.rst 3         routing     +14.9      0         +15.8   0          0      9,528        1.52 / 1.68%
+43     release_2_0.rst 5         sign-off    +21.5      0         +15.2   0          0      9,614        1.52 / 1.68%
 =====  ========================  ==========  =========  ========  ======  =========  =====  ===========  ==============
 
 Run 1 is the sizing synthesis that set FIT_COLUMNS. Run 2 is the first
@@ -128,6 +134,17 @@ global route (run 36) and the detailed route (run 37) at the grade. Their
 slack and hold are the stage reports' (run 36's from a copy of the stage
 report script that reads the global route estimate, kept in the build folder),
 and the overflow is that of the global route of runs 36 and 37.
+Runs 38 to 43 are release 2.0's layout and release. Run 38 adds the scan
+chain order by clock leaf and the ECO at the start of make final, and its
+slack and hold are the ECO's own figures. Runs 39 and 40 are grid trials on
+placed copies, with the instance power of run 37 reduced to each copy, so
+only their drop is given. Run 41 is make signoff with --record on a clean
+checkout of bcf5253, SIGNOFF PASS, whose port hold at FF read under the 15
+ps kept (its record was not committed). Run 42 is the development build with
+the ECO reading the SDC again and the SRAM grid at 1.08 um, and its drop is
+that of a power table reduced to its instances. Run 43 is make signoff with
+--record on a clean checkout of the release candidate 4d86aab, which ended
+SIGNOFF PASS with every own check passed and wrote runs/signoff.csv.
 
 2. Other records
 ================
