@@ -15,35 +15,23 @@ it. The ports and registers are specified in the Okenite-DPD ports and
 register map, and the design, floorplan and clocking in the Okenite-DPD block
 specification.
 
-Release 1.4 (commit 6902e57) is the released block, at 1.0 GHz. It is release
-1.3's layout with a metal-only change on its spare cells, which adds
-CTRL.MANUAL_SWAP (section 10 and the register map in section 12). It was
-signed off in its release run (run 31, SIGNOFF PASS for the change's
-configuration), and its views are the hand-off views. The figures below are
-release 1.4's, from run 31. Every cell, filler cells included, stands where
-release 1.3 has it, so release 1.4 keeps release 1.3's base layers. Its GDS
-differs from release 1.3's on M2 to M7 and V1 to V6 alone, and M1, every
-layer below it and the supply layers M8 and M9 are unchanged. Eleven of the
-902 spares are used (section 11), and 46 nets are routed again.
+Release 2.0 (commit 5d3a425) is the released block, at the 1.1 GHz grade
+(Okenite-DPD block specification, section 19). It has release 1.4's function
+and register map with the two errata of section 10.2 fixed, on new base
+layers laid out from synthesis on the chip's floorplan: release 1.2's outline
+(179.874 x 150.660 um, 27,099.8 um2), ports, pins, pin order and SRAM places,
+which the sign-off command holds it to. It was signed off in its release run
+(run 43, SIGNOFF PASS), and its views are the hand-off views. The figures
+below are release 2.0's, from that run. Release 2.0 needs a full mask set.
 
-Release 2.0 is the block on main. It has release 1.4's function with the two
-errata of section 10.2 fixed, at the 1.1 GHz grade (Okenite-DPD block
-specification, section 19), on new base layers, with release 1.4's ports,
-pins and register map. It is placed only, not routed, so it has no hand-off
-views.
-
-The views of release 1.3 describe a new layout, from synthesis, on the die of
-releases 1.1 and 1.2 (179.874 x 150.660 um, 27,099.8 um2), with the
-register RESULT_PEAK of release 1.2 in the RTL and spare cells for later
-metal-only changes (section 11). The chip's floorplan hands the block
-release 1.2's outline, ports, pins, pin order and SRAM places, and the
-sign-off command holds release 1.3 to them, so its views replace release
-1.2's (commit ac77be2) without a change of floorplan. The base layers
-differ, so release 1.3 needs a full mask set. Release 1.1's views replaced
-those of release 1.0 (commit 40bf916, 186.678 x 157.140 um). The ports,
-pins and their sides are the same in every release, and the clock figures
-and supply feed below are release 1.4's, which differ from release 1.3's
-only where stated.
+Release 1.4 (commit 6902e57) is release 1.3's layout at 1.0 GHz with a
+metal-only change on eleven spare cells, which added CTRL.MANUAL_SWAP. Its
+views and figures stand at its own commit, and release 2.0's ports, pins,
+pin order and register map are the same, so its views replace release 1.4's
+without a change of floorplan. Release 1.3 was a new layout on the same die,
+release 1.1's views replaced those of release 1.0 (commit 40bf916, 186.678 x
+157.140 um), and the ports, pins and their sides are the same in every
+release.
 
 2. Hand-off views
 =================
@@ -51,12 +39,12 @@ only where stated.
 2.1 Views
 ---------
 
-Release 1.4's views are the hand-off views and are built from its own
-commit: make signoff on a clean checkout of 6902e57 writes them from the
-change's routed database (into build/eco2/views in that commit). The sha256
-sums of run 31's views are recorded in runs/excerpts/views_run31_1_4.txt. On
-main, make views writes release 2.0's views into build/flow/views once its
-layout is routed. The views are listed in the following table. SS is the
+Release 2.0's views are the hand-off views. make views writes them into
+build/flow/views from the final layout, and make signoff builds them first,
+so the release run's build holds them. The sha256 sums of the release
+build's views are recorded in the run record excerpts (views of release
+2.0). Release 1.4's views are built from its own commit 6902e57.
+The views are listed in the following table. SS is the
 ASAP7 slow library at 0.63 V and 100 C, and FF the fast library at 0.77 V
 and 0 C.
 
@@ -190,19 +178,18 @@ converter and the observation receiver below the south edge.
 4. Clocks
 =========
 
-The block needs the four clocks of the following table, given at release
-1.4's 1.0 GHz, the grade of the hand-off views. Release 2.0 takes them at the
-1.1 GHz grade in the same ratios (Okenite-DPD block specification, section
-19).
+The block needs the four clocks of the following table. Release 2.0 runs at
+the 1.1 GHz grade (Okenite-DPD block specification, section 19), and
+release 1.4 at 1.0 GHz in the same ratios.
 
-=========  =======  ============================================  =====================
-Clock      Period   Relation                                      Pin
-=========  =======  ============================================  =====================
-clk_core   1.0 ns   reference                                     south-west corner
-clk_dac    4.0 ns   divided by 4, rising edges aligned            south-west corner
-clk_axi    2.0 ns   divided by 2, rising edges aligned            south-west corner
-clk_obs    4.0 ns   asynchronous                                  south edge, east half
-=========  =======  ============================================  =====================
+=========  ===========  ===========  ==================================  =====================
+Clock      Period, 2.0  Period, 1.4  Relation                            Pin
+=========  ===========  ===========  ==================================  =====================
+clk_core   0.909 ns     1.0 ns       reference                           south-west corner
+clk_dac    3.636 ns     4.0 ns       divided by 4, rising edges aligned  south-west corner
+clk_axi    1.818 ns     2.0 ns       divided by 2, rising edges aligned  south-west corner
+clk_obs    3.636 ns     4.0 ns       asynchronous                        south edge, east half
+=========  ===========  ===========  ==================================  =====================
 
 clk_core, clk_dac and clk_axi must come from one synthesizer, with every
 rising edge of clk_dac and clk_axi on a rising edge of clk_core at the pins.
@@ -270,25 +257,24 @@ resets are held high.
 
 Each budget is an external delay against the clock of the interface, counted
 from the mean clock arrival at the block's registers of that clock, with a
-BUFx2_ASAP7_75t_R driver and a 4 fF load at every port. Release 1.4's budgets
-are given in the following table (times in ps). Release 2.0 keeps each
-budget's share of its clock's period (Okenite-DPD block specification,
-section 19).
+BUFx2_ASAP7_75t_R driver and a 4 fF load at every port. The budgets are given
+in the following table (times in ps). Release 2.0 keeps each budget's share
+of its clock's period (Okenite-DPD block specification, section 19.2).
 
-=====================  ======  ======================  ==========  ====  ====
-Interface              Edge    Ports                   Clock       Max   Min
-=====================  ======  ======================  ==========  ====  ====
-Framer                 west    sym_*                   clk_core    450   0
-Converter              south   dac_*                   clk_dac     1600  -300
-Observation            south   obs_*                   clk_obs     2000  0
-Configuration          north   s_axi_*, irq            clk_axi     900   0
-Scan, shift only       east    scan_in, scan_out       chain's     3000  0
-=====================  ======  ======================  ==========  ====  ====
+=====================  ======  ======================  ==========  =========  =========  ====
+Interface              Edge    Ports                   Clock       Max, 2.0   Max, 1.4   Min
+=====================  ======  ======================  ==========  =========  =========  ====
+Framer                 west    sym_*                   clk_core    410        450        0
+Converter              south   dac_*                   clk_dac     1455       1600       -300
+Observation            south   obs_*                   clk_obs     1818       2000       0
+Configuration          north   s_axi_*, irq            clk_axi     819        900        0
+Scan, shift only       east    scan_in, scan_out       chain's     3000       3000       0
+=====================  ======  ======================  ==========  =========  =========  ====
 
 The converter holds its data 300 ps after its clock edge, and the block meets
 that hold at the fast corner. The reset inputs are bounded to one core
-period from the pin, with no hold check, because each release is sampled by
-a synchronizer.
+period from the pin (909 ps in release 2.0), with no hold check, because each
+release is sampled by a synchronizer.
 
 7. Scan
 =======
@@ -303,27 +289,23 @@ clock with the budgets of section 6, and the shift models give their arcs.
 scan_en has no timing arc, so the chip switches it with the shift clock
 stopped.
 
-The chains are stitched by location after placement. The chain order, with
-the first and last flop and the inversion count of each chain, is written by
-that step to scan_chains.rpt among the flow's reports. The chains are given
-in the following table.
+The chains are stitched by location after placement, and from release 2.0
+each chain is reordered by leaf net of the clock tree once the tree is built,
+with its first and last flop kept. The first and last flop and the inversion
+count of each chain are written by the stitch to scan_chains.rpt among the
+flow's reports, and the order is the netlist's. The chains are given in the
+following table.
 
 =======  ========  ======  =====================================================
 Chains   Clock     Flops   Note
 =======  ========  ======  =====================================================
-0 to 12  clk_core  713     chains 1, 3, 4, 5, 6, 8, 9, 11 and 12 hold 714
+0 to 12  clk_core  713     chains 1, 2, 4, 5, 7, 8, 10, 11 and 12 hold 714
 13       clk_axi   304
 14       clk_dac   37
 15       clk_obs   492
 =======  ========  ======  =====================================================
 
-These are release 1.4's chains. Release 1.3's chains 5 and 13 held 713 and
-303 flops. Release 1.4 puts the latched MANUAL_SWAP (spare_c04_08) into chain
-5 behind u_cap_ctrl/tap_valid_r, and CTRL.MANUAL_SWAP (spare_c09_08) into
-chain 13 between u_cfg_regs/cfg_capture_timeout[7] and
-u_cfg_axi/s_axi_rdata[0], each through a spare buffer. The other 60 spare
-flops are in no chain (section 11). Release 1.4's chain report was written by
-its change, whose scripts stand at commit 6902e57.
+These are release 2.0's chains. The spare flops are in no chain (section 11).
 
 Every SDFH flop inverts the shifted bit, so each chain's output is its input
 inverted once a flop. The longest chain takes 7.14 us to load. scan_out is 0
@@ -333,12 +315,10 @@ while scan_en is 0.
 ============================
 
 The clock figures of clk_core by region are given in the following table,
-from the routed database and extracted parasitics of the release 1.4 run
-(runs/release_1_4.rst). The two used spare flops add
-one sink to the ungated region and one to clk_axi, which moves only the
-ungated region's latest SS arrival, from 273.2 to 273.3 ps. Each
-figure carries the 5% early and late derates of the constraints. The trunk is
-the late arrival at the regional gate's clock pin, and the leaves are the
+from the routed database and extracted parasitics of release 2.0's release
+run (make clock-targets, runs 42 and 43 build the same layout). Each figure
+carries the 5% early and late derates of the constraints. The trunk is the
+late arrival at the regional gate's clock pin, and the leaves are the
 earliest and latest arrival at the flop and SRAM clock pins of the region.
 The func and shift modes give the same figures at both corners (ps).
 
@@ -346,29 +326,32 @@ The func and shift modes give the same figures at both corners (ps).
 Region          Gate          Trunk    Leaves, SS      Skew   Trunk    Leaves, FF      Skew
                               SS                       SS     FF                       FF
 ==============  ============  =======  ==============  =====  =======  ==============  =====
-ungated         none          n/a      221.8 to 273.3  51.5   n/a      136.1 to 169.0  32.8
-tx              u_gate_tx     140.7    221.3 to 272.5  51.2   90.2     137.8 to 168.5  30.7
-capture         u_gate_cap    130.0    220.8 to 272.7  51.9   84.6     138.6 to 172.3  33.8
-fit             u_gate_fit    109.7    221.3 to 275.0  53.7   72.5     138.7 to 176.5  37.7
-solve           u_gate_solve  134.0    219.2 to 265.6  46.4   88.5     139.8 to 169.2  29.4
-all clk_core                           219.2 to 275.0  55.8            136.2 to 176.5  40.3
+ungated         none          n/a      217.2 to 258.5  41.3   n/a      135.7 to 161.4  25.7
+tx              u_gate_tx     131.3    218.8 to 266.3  47.6   86.0     138.5 to 168.1  29.6
+capture         u_gate_cap    130.1    218.2 to 263.2  44.9   84.3     137.4 to 165.8  28.4
+fit             u_gate_fit    108.2    218.3 to 270.8  52.5   71.1     135.8 to 174.4  38.6
+solve           u_gate_solve  130.7    218.1 to 263.1  45.0   84.9     137.2 to 165.1  27.9
+all clk_core                           217.2 to 270.8  53.6            135.7 to 174.4  38.7
 ==============  ============  =======  ==============  =====  =======  ==============  =====
 
-The nominal trunk delay from the clk_core port to the gates is 104.5 ps (fit)
-to 134.0 ps (tx) at SS and 69.0 ps to 85.9 ps at FF. The enable check of
-each regional gate is given in the following table as its slack in func mode
-with the 5% derates (ps). Each enable is launched by its register in
-gate_enables (gate_open_tx and so on). In shift the setup slack is 8,730 ps
+The nominal trunk delay from the clk_core port to the gates is 103.1 ps (fit)
+to 125.0 ps (tx) at SS and 67.8 ps to 81.9 ps at FF. The capture region
+holds the capture SRAMs and the delay search, and the solve region the
+solver, its equation SRAM and the refresh. The enable check of each
+regional gate is given in the following table as its slack in func mode with
+the 5% derates (ps), against the budget of 612 ps of the block
+specification, section 19.3. Each enable is launched by its register in
+gate_enables (gate_open_tx and so on). In shift the setup slack is 8,818 ps
 larger, because of the 10 ns period, and the hold slack is the same.
 
 ==============  =======  ======  =======  ======
 Gate            Setup    Hold    Setup    Hold
                 SS       SS      FF       FF
 ==============  =======  ======  =======  ======
-u_gate_tx       605.4    287.5   782.4    145.0
-u_gate_cap      674.9    215.7   811.1    113.3
-u_gate_fit      665.8    225.3   800.8    123.5
-u_gate_solve    529.7    340.1   746.6    167.8
+u_gate_tx       574.9    233.5   718.3    122.2
+u_gate_cap      489.1    304.7   675.8    156.6
+u_gate_fit      520.7    276.9   691.6    145.5
+u_gate_solve    478.1    316.3   672.9    157.4
 ==============  =======  ======  =======  ======
 
 The crossing registers of clk_dac and clk_axi are compared with their
@@ -382,10 +365,10 @@ other's early arrival. Both modes give the same pairs and figures.
 Clock    Corner  Pairs  clk_core registers      Clock registers         Worst    Worst
                                                                         pair     pair, 5%
 =======  ======  =====  ======================  ======================  =======  ========
-clk_dac  SS      39     252.6 (244.8 to 254.9)  250.9 (250.1 to 251.4)  5.4      40.8
-clk_dac  FF      39     157.4 (148.9 to 159.8)  143.1 (142.4 to 143.6)  16.8     34.8
-clk_axi  SS      283    251.7 (247.6 to 260.0)  246.8 (244.8 to 248.6)  14.4     47.7
-clk_axi  FF      283    153.8 (150.3 to 160.3)  144.4 (142.8 to 146.4)  15.5     35.0
+clk_dac  SS      39     246.9 (240.7 to 248.2)  244.9 (243.5 to 245.4)  4.5      37.6
+clk_dac  FF      39     156.8 (151.6 to 158.1)  142.8 (141.3 to 143.3)  16.5     34.4
+clk_axi  SS      283    243.9 (240.8 to 247.5)  232.9 (231.3 to 234.3)  15.1     46.4
+clk_axi  FF      283    150.8 (148.8 to 155.8)  140.3 (138.8 to 141.7)  16.2     34.9
 =======  ======  =====  ======================  ======================  =======  ========
 
 9. Supply and IR drop
@@ -414,10 +397,9 @@ Edge bumps             a bump whose pad lies partly over the block feeds the
                        straps under that part
 =====================  ==========================================================
 
-A block of about 2.2 W/mm2 in a nine-layer stack is fed by an area array of
+A block of about 2.4 W/mm2 in a nine-layer stack is fed by an area array of
 bumps above it rather than from its edges, and the top two layers carry the
-supply. A 45 um array is a fine-pitch copper-pillar pitch, and at the block's
-average density each bump carries about 13 mA. On the release 1.1 die
+supply. A 45 um array is a fine-pitch copper-pillar pitch. On the die
 (179.874 x 150.660 um) the full bump columns and rows stand at 45, 90 and 135
 um, and the SRAMs that draw most are placed against those pads, so the chip's
 array must keep this registration. Both rails are treated alike,
@@ -428,9 +410,44 @@ from the final layout by make power-feed). Feeding every M9 strap would hide
 the drop between bumps, and one point a bump would overstate it, because a
 pad meets its straps over its whole width.
 
-For the analysis each 256x64 SRAM carries 4 mW and each smaller SRAM 2 mW on
-top of its own Liberty power. The measured drop is given in the README and in
-the block specification (Okenite-DPD block specification, section 12).
+The supply figures of release 2.0 are given in the following table, from the
+sign-off power check of the release run (run 43) on the workload test at
+0.909 ns, at TT. For the analysis each 256x64 SRAM carries 4.4 mW and each
+smaller SRAM 2.2 mW on top of its own Liberty power, the 1.0 GHz figures of
+the specification scaled by the clock.
+
+==================================================  ===================
+Item                                                Release 2.0
+==================================================  ===================
+Workload power, whole block                         65.3 mW
+SRAMs (Liberty and specified)                       47.5 mW
+Leakage                                             1.1 mW
+Current of each rail at 0.7 V                       93.3 mA
+Power density over the die                          2.41 W/mm2
+Current a bump, at the average density              13.9 mA
+Worst static drop, VDD and VSS                      10.6 mV (1.52%),
+                                                    11.8 mV (1.68%)
+==================================================  ===================
+
+Both worst pins lie at the ramp SRAM on the south edge. The worst drop of
+each rail is split by grid level in the following table (make ir-levels on
+the release layout, with the instance power of the sign-off run), against
+the split of the 14 mV budget at the grade (Okenite-DPD block specification,
+section 19.10). The chip's package and bumps are outside these figures.
+
+==========================================  ======  ======  ======
+Level (mV)                                  VDD     VSS     Budget
+==========================================  ======  ======  ======
+Bump feed, spreading through M9 and M8      5.68    6.48    6.8
+M9, V8 and M8 under a fed strap             0.59    0.35    0.7
+V7 to M5                                    3.85    3.57    4.2
+V4 to V2 and the SRAM pins (M4 bars)        0.49    1.39    1.5
+M2, V1 and M1 rails                         0.00    0.00    0.8
+Worst drop                                  10.62   11.79   14.0
+==========================================  ======  ======  ======
+
+The drop is an estimate, because the SRAMs' power is Liberty's plus the
+specified figure.
 
 10. Software
 ============
@@ -479,7 +496,8 @@ block idle.
 The errata of release 1.4 and earlier are given in the following table, each
 with the software rule that avoids it. Release 2.0 fixes both and gives the
 outcomes that the Okenite-DPD ports and register map (section 9) and the
-block specification (section 7.4) state.
+block specification (section 7.4) state, so the rules are needed only where
+a chip may carry an earlier release.
 
 ==================  ========  ========================================  ==============================
 Erratum             Releases  Failing case                              Software rule
@@ -506,18 +524,17 @@ every release, in the automatic and the manual mode.
 11. Spare cells
 ===============
 
-Release 1.3 holds 902 spare cells and 295 tie cells in 47 clusters for
-metal-only changes (Okenite-DPD block specification, section 18). Release
-2.0 inserts spare cells by the same plan on its new base layers, and the
-figures of this section are those of releases 1.3 and 1.4. A general
-cluster (32, named spare_gNN) holds 16 spares and a control cluster (15, near
-the configuration registers, the AXI slave, the round controller and the
-state machines, named spare_cNN) holds 26. Every spare input, the flops'
-clock pins too, is tied to a TIELOx1_ASAP7_75t_R of its cluster (named
-sparetie_*, at most 8 inputs a tie net), every output is open, and every
-spare and tie cell is fixed and dont_touch. A spare flop is out of the scan
-chains and of the clock tree until a change connects it. The spares by
-master are given in the following table.
+Release 2.0 holds 902 spare cells and 295 tie cells in 47 clusters for
+metal-only changes, on its own base layers, by the plan of releases 1.3 and
+1.4 (Okenite-DPD block specification, section 18). A general cluster (32,
+named spare_gNN) holds 16 spares and a control cluster (15, near the
+configuration registers, the AXI slave, the round controller and the state
+machines, named spare_cNN) holds 26. Every spare input, the flops' clock pins
+too, is tied to a TIELOx1_ASAP7_75t_R of its cluster (named sparetie_*, at
+most 8 inputs a tie net), every output is open, and every spare and tie cell
+is fixed and dont_touch. A spare flop is out of the scan chains and of the
+clock tree until a change connects it. No spare is used in release 2.0. The
+spares by master are given in the following table.
 
 ====================  =====  ==================================
 Master                Count  Per cluster (general, control)
@@ -540,42 +557,22 @@ AND4x1_ASAP7_75t_R    30     0, 2
 NOR3x1_ASAP7_75t_R    15     0, 1
 ====================  =====  ==================================
 
-Every placed functional cell has a spare flop within 23.8 um. A change that
+Every placed functional cell has a spare flop within 23.7 um. A change that
 uses a spare clears dont_touch on it and on its cluster's tie nets, moves its
 inputs from the tie net to the change's nets, connects a flop's clock to the
 leaf net of the register it works with, keeps the spare's name, and routes
-the changed nets incrementally (block specification, section 18.9).
-
-Release 1.4 uses eleven spares in two control clusters (block specification,
-section 17.11), listed in the following table. The other 891 spares, 60 flops
-among them, stay tied, and the spare check holds them to the plan.
-
-============  ====================  =====================================================
-Spare         Master                Function in release 1.4
-============  ====================  =====================================================
-spare_c09_08  SDFHx1_ASAP7_75t_L    CTRL.MANUAL_SWAP (clk_axi, clknet_leaf_5_clk_axi)
-spare_c09_10  OR2x2_ASAP7_75t_R     its data, the AXI reset or not wdata[1]
-spare_c09_14  AOI22x1_ASAP7_75t_R   its next state on a CTRL write
-spare_c09_13  NOR3x1_ASAP7_75t_R    CTRL read of bit 1, read qualification and ar_addr[3]
-spare_c09_04  AND4x1_ASAP7_75t_R    CTRL read of bit 1, ar_addr[6:4]
-spare_c09_11  AO21x1_ASAP7_75t_R    read data bit 1, ar_addr[2] and the old terms
-spare_c09_25  BUFx2_ASAP7_75t_R     scan input of spare_c09_08 (chain 13)
-spare_c04_08  SDFHx1_ASAP7_75t_L    MANUAL_SWAP latched at the round start (clk_core,
-                                    clknet_leaf_4_clk_core, ungated)
-spare_c04_14  AOI22x1_ASAP7_75t_R   its next state at the round start
-spare_c04_15  AOI21x1_ASAP7_75t_R   swap request at the end of stage 7
-spare_c04_25  BUFx2_ASAP7_75t_R     scan input of spare_c04_08 (chain 5)
-============  ====================  =====================================================
+the changed nets incrementally (block specification, section 18.9). The
+eleven spares that release 1.4 used on release 1.3's layout hold functions
+that release 2.0 has in its RTL.
 
 The following table lists every spare and tie cell with its master, place
-(lower-left corner, um) and orientation, and marks the spares that release
-1.4 uses, from the final layout of release 1.4. It was generated by
-scripts/check_spares.py from that layout at commit 6902e57.
+(lower-left corner, um) and orientation, from the final layout of release
+2.0. It is generated by scripts/check_spares.py (make spare-list).
 
 .. csv-table::
    :file: spare_cells.csv
    :header-rows: 1
-   :widths: 24 24 11 11 9 13 8
+   :widths: 24 24 12 12 14 14
 
 12. Register map
 ================
