@@ -1042,7 +1042,7 @@ cancel on it, while a link between leaves keeps those of the last two
 levels, about 7 ps at FF, and needs a hold buffer in three cases of four at
 the 15 ps kept. The reorder cut the links between leaves from 4,178 to 422 of
 10,095 and the hold buffers of the routed layout from 6,263 to 4,108 (run
-record "Runs 38 to 43: release 2.0 laid out and signed off", section 1).
+record "Runs 38 to 45: release 2.0 laid out and signed off", section 1).
 
 Every signal port except the four clocks then has one buffer next to it,
 which later repair may not remove. Port buffering passes over ports under case
@@ -2935,8 +2935,24 @@ Total                                       14.0          14.0
 ==========================================  ============  =============
 
 The rails carry no current at the SRAM's M4 pins, so their share counts for
-the standard cells, whose worst pin drops well under the total. The release
-run's split is given in section 12.5.
+the standard cells, whose worst pin drops well under the total. The split of
+release 2.0's release run (run 43, 65.3 mW) is given in the following table
+(mV). Every level is within the grade's split at the worst pin.
+
+==========================================  =========  =========  ============
+Level                                       VDD        VSS        Budget
+==========================================  =========  =========  ============
+Bump feed, spreading through M9 and M8      5.68       6.48       6.8
+M9, V8 and M8 under a fed strap             0.59       0.35       0.7
+V7 to M5                                    3.85       3.57       4.2
+V4 to V2 and the SRAM pins (M4 bars)        0.49       1.39       1.5
+M2, V1 and M1 rails                         0.00       0.00       0.8
+Worst drop                                  10.62      11.79      14.0
+==========================================  =========  =========  ============
+
+The worst standard cell pins drop 6.99 mV on VDD and 8.57 mV on VSS, with
+1.96 and 1.64 mV in their rails, as in release 1.1, where a clock buffer's
+or a flop's own current on its rail segment exceeds the average.
 
 20. References
 ==============
