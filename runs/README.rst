@@ -63,6 +63,7 @@ Run    Record                    Stage       WNS (ps)   TNS (ps)  Hold    Overfl
 41     release_2_0.rst 4         sign-off    +14.6      0         +13.7   0          0      9,621        1.73 / 1.76%
 42     release_2_0.rst 3         routing     +14.9      0         +15.8   0          0      9,528        1.52 / 1.68%
 43     release_2_0.rst 5         sign-off    +21.5      0         +15.2   0          0      9,614        1.52 / 1.68%
+44     release_2_0.rst 6         sign-off    +21.5      0         +15.2   0          0      9,614        1.52 / 1.68%
 =====  ========================  ==========  =========  ========  ======  =========  =====  ===========  ==============
 
 Run 1 is the sizing synthesis that set FIT_COLUMNS. Run 2 is the first
@@ -134,7 +135,7 @@ global route (run 36) and the detailed route (run 37) at the grade. Their
 slack and hold are the stage reports' (run 36's from a copy of the stage
 report script that reads the global route estimate, kept in the build folder),
 and the overflow is that of the global route of runs 36 and 37.
-Runs 38 to 43 are release 2.0's layout and release. Run 38 adds the scan
+Runs 38 to 45 are release 2.0's layout and release. Run 38 adds the scan
 chain order by clock leaf and the ECO at the start of make final, and its
 slack and hold are the ECO's own figures. Runs 39 and 40 are grid trials on
 placed copies, with the instance power of run 37 reduced to each copy, so
@@ -144,7 +145,9 @@ ps kept (its record was not committed). Run 42 is the development build with
 the ECO reading the SDC again and the SRAM grid at 1.08 um, and its drop is
 that of a power table reduced to its instances. Run 43 is make signoff with
 --record on a clean checkout of the release candidate 4d86aab, which ended
-SIGNOFF PASS with every own check passed and wrote runs/signoff.csv.
+SIGNOFF PASS with every own check passed and wrote runs/signoff.csv. Run 44
+is the release bars on run 43's build at the release commit 5d3a425, and run
+45 a clean make signoff of 5d3a425 without --record.
 
 2. Other records
 ================

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. release_2_0.rst : release 2.0 at 1.1 GHz, runs 38 to 43
+.. release_2_0.rst : release 2.0 at 1.1 GHz, runs 38 to 45
 .. ============================================================================
 
 ====================================================
-Runs 38 to 43: release 2.0 laid out and signed off
+Runs 38 to 45: release 2.0 laid out and signed off
 ====================================================
 
 Release 2.0 is release 1.4's function with the swap race and the interlock
@@ -11,9 +11,9 @@ hang fixed, laid out from synthesis at the 1.1 GHz grade on the chip's
 floorplan (release 1.2's outline, pins, pin order and SRAM places). Runs 32
 to 37 ("Runs 32 to 37: release 2.0 laid out at the 1.1 GHz grade") were the
 trial layouts of the RTL work. Run 38 is the layout that was signed off,
-runs 39 and 40 the grid trials for the drop at the grade, and runs 41 to 43
-the release run, its release bars and the clean rebuild of the release
-commit. Every layout run used 4 threads for synthesis, floorplan, placement
+runs 39, 40 and 42 the grid trials for the drop at the grade, run 41 the
+first release run, run 43 the release run, run 44 its release bars and run
+45 the clean rebuild of the release commit. Every layout run used 4 threads for synthesis, floorplan, placement
 and the tree and 8 for routing and the final stage.
 
 1. Hold buffers by class (run 37 against run 38)
@@ -29,18 +29,18 @@ its tree stage, so the 4,300 or so quoted for release 1.3 is the tree
 stage's share and not the layout's total. The classes are given in the
 following table.
 
-=====================================================  =======  =======  ===========
-Pins fed by the chain                                  Run 31   Run 37   Run 38
+=====================================================  =======  =======  =======  =======
+Pins fed by the chain                                  Run 31   Run 37   Run 38   Run 43
                                                        (1.4)
-=====================================================  =======  =======  ===========
-Scan input (SI) of a scan flop                         4,729    4,714    2,318
-Data input of a flop                                   881      591      868
-Converter outputs, through the dac_* port buffers      502      514      530
-SRAM inputs, through the inverters before them         551      391      380
-Other                                                  36       53       12
-All hold buffers                                       6,699    6,263    4,108
-Inserted at the tree stage                             4,481    4,288    2,176
-=====================================================  =======  =======  ===========
+=====================================================  =======  =======  =======  =======
+Scan input (SI) of a scan flop                         4,729    4,714    2,318    2,351
+Data input of a flop                                   881      591      868      920
+Output ports, through their port buffers (dac_*)       502      514      530      493
+SRAM inputs, through the inverters before them         551      391      380      414
+Other                                                  36       53       12       10
+All hold buffers                                       6,699    6,263    4,108    4,188
+Inserted at the tree stage                             4,481    4,288    2,176    2,173
+=====================================================  =======  =======  =======  =======
 
 Three quarters of run 37's hold buffers sat on scan links, which are timed
 for hold in func mode with scan_en at 0 because the flop's SI hold check has
@@ -72,7 +72,9 @@ reached each leaf and in the old order within a leaf. The links across leaf
 nets fell from 4,178 to 422, the tree stage's hold repair from 3,542
 endpoints and 4,288 buffers to 1,401 and 2,176, and the hold buffers of the
 routed layout from 6,263 to 4,108. Cells fell from 68,989 to 65,135 and cell
-area from 9,794.1 to 9,532.5 um2 at the routing stage.
+area from 9,794.1 to 9,532.5 um2 at the routing stage. The released layout
+(run 43, another placement draw after the SRAM grid change of section 3)
+holds 4,188 hold buffers, against 6,699 in release 1.4's layout.
 
 The scan links that still carry a buffer (2,291 of 10,095) lie inside one
 leaf net, with a nominal skew within 2 ps, so they are the links whose own
@@ -265,4 +267,28 @@ worst hold path at FF is a scan link in the solver (+15.2 ps). The mutant
 survivors are 23 and 30 of the 30 and 107 and 109 of the 20, as before
 (verification plan, section 10). By the design's own testbench alone the
 figures are 28 of 30 and 16 of 20.
+
+6. Release bars (run 44)
+========================
+
+The release commit 5d3a425 adds to 4d86aab only run 43's runs/signoff.csv,
+this record with its excerpts, the layout pictures and the spare list, so no
+input of any stage changed. The release bars ran on run 43's build, with the
+tree of 5d3a425, ``signoff run signoff/okenite_dpd.toml --release -j 12``,
+and took 46 minutes (excerpts/signoff_release_bars_2_0.txt):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2057 s
+   PASS  faults       6 of 6 items passed, 609 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS okenite_dpd: 31 passed; not applicable: antenna, rebuilt, levels
+
+At the bars the mutant and coverage checks count the design testbench alone:
+28 of 30 and 16 of 20 mutants, 98.2% of lines and 96.8% of branches. The two
+control mutants that the sign-off run caught and the bars do not, 101 and
+102, are caught by the enable testbench (fail_range). The survivors and their
+reasons are in the verification plan, section 10.8. The record check compared
+all 16 figures with runs/signoff.csv, each equal to the recorded value up to
+the file's rounding.
 
