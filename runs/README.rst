@@ -64,6 +64,7 @@ Run    Record                    Stage       WNS (ps)   TNS (ps)  Hold    Overfl
 42     release_2_0.rst 3         routing     +14.9      0         +15.8   0          0      9,528        1.52 / 1.68%
 43     release_2_0.rst 5         sign-off    +21.5      0         +15.2   0          0      9,614        1.52 / 1.68%
 44     release_2_0.rst 6         sign-off    +21.5      0         +15.2   0          0      9,614        1.52 / 1.68%
+45     release_2_0.rst 7         sign-off    +21.5      0         +15.2   0          0      9,614        1.52 / 1.68%
 =====  ========================  ==========  =========  ========  ======  =========  =====  ===========  ==============
 
 Run 1 is the sizing synthesis that set FIT_COLUMNS. Run 2 is the first

@@ -292,3 +292,36 @@ reasons are in the verification plan, section 10.8. The record check compared
 all 16 figures with runs/signoff.csv, each equal to the recorded value up to
 the file's rounding.
 
+7. Clean rebuild of the release commit (run 45)
+===============================================
+
+``make signoff SIGNOFF_CORES=12`` ran without --record on a clean checkout of
+5d3a425 with an empty build folder and took 64 minutes
+(excerpts/signoff_clean_rebuild_2_0.txt). It built the same final DEF as run
+43 (the same sha1), and views equal to run 43's but for the date in the GDS
+header, and ended:
+
+.. code-block:: text
+
+   PASS  faults       6 of 6 items passed, 618 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS okenite_dpd: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every figure of the record check equals the committed value up to the file's
+rounding, and every own check passed as in run 43, the drop split among
+them. The release commit therefore holds its own record.
+
+8. Not checked
+==============
+
+* The grid trials of runs 39, 40 and 42 used instance power reduced to the
+  instances of each copy, so their figures compare with each other only.
+* The SRAM timing views are typical only, and the SRAMs' power is Liberty's
+  plus the specified figure, so paths through the SRAMs, the power and the
+  drop are estimates.
+* DRC ran on the deck's sample of 58 of the die's 288 windows, and LVS traces
+  metal to the cell pins without device extraction.
+* No chip-level timing, extraction or LVS was run with the views, and the
+  models were not compared with flat timing of the netlist and SPEF.
+* The CI dry run on 5d3a425 (9 of 9 steps) ran at lower priority beside the
+  release bars and took 1,509 s, so it does not show the time of CI alone.
