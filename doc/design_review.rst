@@ -1039,3 +1039,89 @@ the merged RTL read +17.5 ps at SS with no RTL stage (P1), so the cycle
 counts that the bench locks are those of release 1.4. The power check's
 workload ran at 0.909 ns on the trial layout (65.5 mW), and the power of
 the layout of release 2.0 belongs to its sign-off.
+
+10. Release 2.0 layout
+======================
+
+The layout of release 2.0 at the 1.1 GHz grade, its sign-off and its
+release were planned against the six cases of the following table, each with
+the run or check that covers it. The results are those of the release run
+(run record "Runs 38 to 45: release 2.0 laid out and signed off").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - A target that the layout misses after repeated attempts blocks the
+       release, or a release is made that reads as signed off while a
+       target is missed.
+     - A miss stands in signoff/pending with its figure and cause while
+       closure goes on. After three different, well-founded attempts the
+       release is made from the best routed database at a named commit, its
+       views are built there, the release bars are run, and the README
+       states that it is not signed off and which targets it misses.
+     - signoff/pending and the README of the release commit. Release 2.0 met every target in its release run (run 43), signoff/pending holds no row, and the three-attempt path was not needed.
+   * - S2
+     - high
+     - The release commit does not hold its own record: runs/signoff.csv is
+       committed after the run that wrote it together with a change of a
+       stage's input, so a clean rebuild of the release commit builds
+       another layout and its record check fails.
+     - The candidate is a clean checkout with an empty build folder, whose
+       make signoff with --record passes. The release commit adds only the
+       record, the run records, the excerpts and the documents, none of
+       them an input of any stage.
+     - A clean make signoff of the release commit without --record, whose
+       record check compares it with the committed file. Run 45 (clean checkout of 5d3a425, no --record) ended SIGNOFF PASS with the record check 18 of 18, on the same final DEF as run 43.
+   * - S3
+     - high
+     - The last violations are repaired after the final DEF, GDS, netlist and
+       SPEF are written, so the sign-off command, the own checks or the
+       views read a layout that is not the repaired one.
+     - The ECO on the routed database opens make final, before the final
+       database, DEF, netlist and SPEF are written and the GDS is merged.
+       make route leaves the routed database unrepaired.
+     - The sign-off run on the final DEF and GDS. In run 43 the ECO found 117 hold endpoints under 15 ps on the routed database (hold +12.8 ps), inserted 1,556 hold buffers and resized 392 cells, and the sign-off command read hold +15.2 ps at FF on the final DEF. Run 41 found the port budgets of the ECO fixed at the tree stage (section 4 of the run record), which the ECO now reads again.
+   * - S4
+     - medium
+     - The SRAM power rises to 4.4 and 2.2 mW at the grade, and the bump feed
+       at the ramp SRAM, scaled by the clock, passes its 6.0 mV share while
+       the total stays under 2%, so a level check would fail or the split
+       would be judged on the wrong layout.
+     - The grid was tried first (runs 39 and 40). M9 carries the frozen
+       supply pins, and M8 and M9 are at the densest pitch that the spacing
+       rule allows, so the split was derived again at the grade with the
+       same 14 mV (block specification, section 19.10). make ir-levels
+       holds every level to it and joins the own checks.
+     - make ir-levels on the sign-off layout, with the power of the sign-off
+       run. On run 43's layout every level is within the grade's split: VSS bump feed 6.48 of 6.8 mV, V4 level 1.39 of 1.5 mV after the SRAM grid's M5 pitch was halved. The split script first read the SRAMs at the 1.0 GHz power, which run 41 showed.
+   * - S5
+     - medium
+     - The release bars count the design bench alone, so mutants that only
+       the extra benches catch survive there, and the README gives only the
+       sign-off run's figure.
+     - Both figures are reported, and every survivor of either run is
+       listed with its test or its reason (verification plan, section 10).
+     - The mutants check of the sign-off run and of the release bars. Run
+       43: 28 of 30 and 18 of 20. Release bars (run 44, SIGNOFF PASS): 28 of 30 and 16 of 20 by the design testbench alone. Survivors
+       23, 30, 107 and 109 by reasoning, 101 and 102 caught only by the
+       enable testbench.
+   * - S6
+     - medium
+     - Hold repair adds thousands of buffers (7,030 in the trial route)
+       that cost area, routing and power, and their cause is not known.
+     - The hold buffers were classed by the pins they feed. Three quarters
+       sat on scan links between leaf nets of the tree, so each chain is
+       reordered by leaf net once the tree is built (block specification,
+       section 10).
+     - The run table before and after: 6,263 hold buffers on run 37's
+       routed layout, 4,108 on run 38's and 4,188 on the released layout of
+       run 43 (6,699 on release 1.4's). The tree stage's repair fell from
+       4,288 to 2,173 buffers.
