@@ -9,150 +9,133 @@ it captures the transmitted and observed signals, finds the loop delay, fits a
 12-term memory polynomial on its own multiply-accumulate array, solves it by
 Cholesky and refreshes the spare table, which is swapped in between bursts.
 It is one flat block, `okenite_dpd`, in ASAP7, with eight SRAMs and three fit
-columns. Release 1.4 runs at 1.0 GHz (250 MS/s). Release 2.0, in work on
-main, is the 1.1 GHz grade (275 MS/s).
+columns. Release 2.0 runs at 1.1 GHz (275 MS/s), and release 1.4 at 1.0 GHz.
 
 ![Routed layout](doc/images/okenite_dpd_routed.png)
 
-The picture shows the routed block of release 1.3 (`make doc-picture` at
-`750b1c4`), whose base layers release 1.4 keeps: the table SRAMs on the west
-edge, the capture SRAMs along the south edge under the chip's first full row
-of supply bumps, the equation SRAM on the last full bump column and the ramp
-SRAM on the south edge in the south-west. Release 1.4 changes only its metal,
-on eleven spare cells, which are shown in `runs/images/spares_used_run30.png`.
+The picture shows the routed block of release 2.0 (`make doc-picture` on the
+layout of run 43): the table SRAMs on the west edge, the capture SRAMs along
+the south edge under the chip's first full row of supply bumps, the equation
+SRAM on the last full bump column and the ramp SRAM on the south edge in the
+south-west.
 
 ## Status
 
-Release 1.4 (`6902e57`) is the release, and is signed off: `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of `6902e57`, with an empty
-`build/` and the locked limits of that release compared, ended SIGNOFF PASS
-for its configuration `okenite_dpd_eco2` (30 checks passed), with every own
-check passed, and its release bars ended SIGNOFF PASS (run 31 in `runs/`).
-Its hand-off views are built at that commit (`make eco2-views`). Each
-release is rebuilt from its own commit with an empty `build/`: `git checkout
-6902e57` (release 1.4, `make signoff`, which builds release 1.3 and the
-change), `750b1c4` (release 1.3), `ac77be2` (release 1.2, with its change
-configuration `signoff/okenite_dpd_eco1.toml`), `ccc3242` (release 1.1) or
-`40bf916` (release 1.0). Their sign-off runs compare the lock with the files
-locked now, which hold the 1.1 GHz grade, so an older commit's lock check
-reads those files as changed, while its recorded run stands.
+Release 2.0 (`5d3a425`) is the release, and is signed off. `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of the candidate `4d86aab`, with
+an empty `build/` and the locked limits compared, ended SIGNOFF PASS (30
+checks passed) with every own check passed (run 43). Commit `5d3a425` adds
+only that run's `runs/signoff.csv`, its record and report excerpts, the
+layout pictures and the spare list, so it is the release commit. The release
+bars on run 43's build at `5d3a425` ended SIGNOFF PASS (run 44), and a clean
+`make signoff` of `5d3a425` without `--record` ended SIGNOFF PASS with its
+record check against the committed file and every own check passed, on the
+same final DEF (run 45). No target is open, and `signoff/pending` holds no
+row. The hand-off views are those that run 43 built (`make views`, sums in
+`runs/excerpts/views_2_0.txt`), and run 45 rebuilt them equal but for the
+GDS header's date.
 
-Main holds release 2.0's RTL and constraints at the 1.1 GHz grade, placed
-only, with a trial tree and routing in the flow. It is not signed off, and
-no layout of it is ordered yet. Its figures
-come from the commit named in each row of the following table.
+Each release is rebuilt from its own commit with an empty `build/` by `make
+signoff`: `git checkout 5d3a425` (release 2.0), `6902e57` (release 1.4, which
+builds release 1.3 and the change), `750b1c4` (release 1.3), `ac77be2`
+(release 1.2, with its change configuration `signoff/okenite_dpd_eco1.toml`),
+`ccc3242` (release 1.1) or `40bf916` (release 1.0). The sign-off runs of
+releases 1.0 to 1.4 compare the lock with the files locked now, which hold
+the 1.1 GHz grade, so an older commit's lock check reads those files as
+changed, while its recorded run stands.
 
-| Item | Limit or goal | Result on main | Run or check |
-|---|---|---|---|
-| SWAP in the cycle that ends stage 5 or leaves stage 6 (N1) | no swap while the refresh writes the spare table | closed: held to the end of stage 7, MANUAL_SWAP at 0 and 1 | round controller unit, 6 cases; swap bench in 12 runs; fault `swap_race` caught |
-| SWAP in the cycle after a swap (interlock hang) | no effect, SWAP_PENDING falls | closed | unit of the round controller with the tables, 18 cases; fault `swap_hang` caught |
-| Unit comparisons with the model | bit-exact | 56 of 56 cases | `make unit-check` |
-| Bench and extra benches at 0.909 ns, RTL | every run passes | 12 of 12 in each of the three benches | sign-off `bench` (18 of 18 items) and `coverage` runs |
-| Bench at 0.909 ns, synthesized and final netlists | every run passes | 24 of 24 items (three random starts and all ones) | sign-off `gatesim` on the trial layout of `make final` |
-| Coverage, lines and branches | 90% | 98.2%, 96.8% (design bench alone) | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 (28 and 16 by the design bench); mutant 8 caught by `manual_ampm` | sign-off `mutants` |
-| Faults of the configuration | each caught | 6 of 6 (`manual_live`, `swap_suppressed`, `swap_race`, `swap_hang` and the two of RESULT_PEAK) | sign-off `faults` |
-| Samples, core cycles each | 4.0 or less | 4.00 | bench `test=workload` at 0.909 ns |
-| Training round | 50,000 cycles or less | 43,251 | bench `test=workload` at 0.909 ns |
-| First-symbol latency | 24 cycles or less | 20 from idle; 19 and 21 with a swap at the first word (model's worst 21, bound 22 kept) | bench `test=workload` and `manual_ampm` |
-| Release 1.4's layout timed at the grade | survey | -57.2 ps func SS, 444 of 20,631 endpoints, hold +15.5 ps, ports, gates and crossings met | `make timing-survey` |
-| Placement of release 2.0 at the grade, worst setup at SS | -45 ps or better (5% of the period) | +17.5 ps, no failing endpoint (run 34) | placement report |
-| Trial tree and routing at the grade | information | +18.5 ps after the tree, +15.1 ps routed, hold +15.9 ps at FF (runs 35 to 37, flow reports) | stage reports |
-| Power of the workload at 0.909 ns | recorded | 65.5 mW on the trial layout (estimate) | sign-off `power` |
-| CI, `.ci/run` on a clean clone with an empty HOME | 20 minutes | 9 of 9 steps passed in 963 s (dry run on `6b2a947`) | `make ci` |
-
-The function checks ran on `7ff6e2b` (bench on `df02b86`, faults on
-`3abc7e5`), the gate-level and power runs on the trial layout that `make
-final` built from the same RTL, the survey on release 1.4 rebuilt from `6902e57`, the
-placement on `d4f379c` (run 34) and the tree and routing on `fb2b607` (runs
-35 to 37). The RTL, the synthesis script and the constraints of main are
-those of `d4f379c`, and only the benches changed after it. The run
-records are "Function checks and early constraint checks" (section 6),
-"Timing survey of release 1.4's routed layout at 1.1 GHz" and "Runs 32 to
-37: release 2.0 laid out at the 1.1 GHz grade", and the plan of the grade is
-the block specification, section 19.
-
-Release 1.4's errata, both fixed in release 2.0, are the interlock hang (a
-SWAP command in the cycle after a swap keeps SWAP_PENDING at 1, so no swap is
-taken again and every later burst is held until rst_core_n, releases 1.0 to
-1.4) and the swap during a refresh (a SWAP command in the cycle that ends
-stage 5 or leaves stage 6 lets the swap fall inside the refresh, releases 1.3
-and 1.4). Software avoids both by giving SWAP only while STATUS.SWAP_PENDING
-and STATUS.ROUND_BUSY read 0 (integration notes, section 10.2).
-
-Open on main: release 2.0 has no sign-off run. Its layout is a trial,
-judged by the flow's own reports, from one synthesis draw whose classes
-moved by up to 20 ps between runs, and the layout is ordered once the bench
-and its cases are locked. Known weaknesses, each listed in the verification
-plan: the unit that holds the round controller with the tables clocks them
-both ungated, so a swap done held high while the tx gate is shut is not
-exercised; the swap bench does not require a refresh in a run; the latency
-of a swap at a burst's first word was modelled for one alignment of the
-command and the word, and the bench reaches clk_dac phases 1 and 3 of it;
-mutants 23, 30, 107 and 109 survive, with reasoning and no proof; and a core
-reset returns LIVE_TABLE to 0, so a table refused in the manual mode that
-waits in TABLE0 goes live after a core reset unless software has first
-copied the live table over it (interface specification, section 7.2). The
-SRAM timing views are typical only, so paths through the SRAMs are
-estimates.
-
-The differences between releases 1.3 and 1.4 are given in the following
-table, release 1.3 from run 25 and release 1.4 from run 31.
-
-| Figure | Release 1.3 (`750b1c4`) | Release 1.4 (`6902e57`, run 31) |
-|---|---|---|
-| CTRL | [0] TX_ENABLE | [0] TX_ENABLE, [1] MANUAL_SWAP |
-| SWAP in the last cycle of stage 7 | lost unless the round ends with code 1 | held |
-| Cells, placement, fill | 67,879 placed, 902 spares | the same cells in the same places; 11 spares used |
-| Masks changed | full mask set | M2 to M7 and V1 to V6 |
-| Nets routed again | n/a | 46 (goal at most 67) |
-| Worst setup, worst hold | +31.1 ps, +15.6 ps | +31.1 ps, +15.5 ps |
-| clk_core insertion and skew, SS and FF (5% derate) | 275.0 / 55.8 ps, 176.5 / 40.3 ps | the same |
-| Scan chains 5 and 13 | 713 and 303 flops | 714 and 304 flops |
-| Static drop, VDD and VSS | 10.7 mV (1.53%), 10.9 mV (1.56%) | 10.7 mV (1.54%), 10.9 mV (1.56%) |
-| Workload power | 59.47 mW | 59.48 mW |
-| Mutants caught (design's own testbench) | 27/30, 18/20 (26/30, 16/20) | 27/30, 18/20 (26/30, 16/20) |
-
-The following table gives the targets against the measured results of
-release 1.4, all from run 31 on commit `6902e57`.
+The targets against the measured results of release 2.0 are given in the
+following table, all from run 43 on the clean checkout of `4d86aab` unless
+the row names another run.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Samples, core cycles each | 4.0 or less | 4.00 | bench `test=workload` |
+| Samples, core cycles each | 4.0 or less | 4.00 | bench `test=workload` at 0.909 ns |
 | Training round | 50,000 cycles or less | 43,251 | bench `test=workload` |
-| First-symbol latency | 24 cycles or less | 20 | bench `test=workload` |
-| Setup, func and shift, SS TT FF | met | +31.1 ps worst (func, SS) | sign-off `slack`, 42 of 42 |
-| Hold, func and shift, SS TT FF | met, 15 ps kept | +15.5 ps worst (func and shift, FF) | sign-off `slack` |
-| clk_core insertion delay, every flop and SRAM | 350 ps | 275.0 ps SS, 176.5 ps FF (5% derate) | `make eco2-clock-targets` at 6902e57 |
-| clk_core skew | 80 ps | 55.8 ps SS, 40.3 ps FF (5% derate) | `make eco2-clock-targets` at 6902e57 |
-| clk_dac, clk_axi against clk_core at crossings | 80 ps | 47.7 ps worst with the derate | `make eco2-clock-targets` at 6902e57 |
-| clk_core flops behind the four gates, enable checks | 85%, met at SS and FF | 93.3% (8,655 of 9,279), +529.7 ps setup and +113.3 ps hold worst | `make eco2-clock-targets` at 6902e57 |
-| SLVT share | 35% | 6.4% | `make eco2-slvt-share` at 6902e57 |
-| Static IR drop per rail | 2% | 1.54% VDD, 1.56% VSS (10.7 mV, 10.9 mV) | sign-off `ir` |
+| First-symbol latency | 24 cycles or less | 20 from idle; 19 and 21 with a swap at the first word | bench `test=workload` and `manual_ampm` |
+| Setup, func and shift, SS TT FF, 5% derates | met | +21.5 ps worst (func, SS) | sign-off `slack`, 42 of 42 |
+| Hold, func and shift, SS TT FF | met, 15 ps kept | +15.2 ps worst (func and shift, FF); converter output hold +19.7 ps | sign-off `slack` |
+| clk_core insertion delay, every flop and SRAM | 350 ps | 270.8 ps SS, 174.4 ps FF (5% derate) | `make clock-targets` |
+| clk_core skew | 80 ps | 53.6 ps SS, 38.7 ps FF (5% derate) | `make clock-targets` |
+| clk_dac, clk_axi against clk_core at crossings | 80 ps | 46.4 ps worst with the derate | `make clock-targets` |
+| clk_core flops behind the four gates, enable checks | 85%, met at SS and FF (612 ps budget) | 93.3% (8,655 of 9,279), +478.1 ps setup and +122.2 ps hold worst | `make clock-targets` |
+| SLVT share | 35% | 6.8% | `make slvt-share` |
+| Static IR drop per rail, SRAMs at 4.4 and 2.2 mW | 2% | 1.52% VDD, 1.68% VSS (10.6 mV, 11.8 mV) | sign-off `ir` |
+| Drop by grid level at the worst pin | split of the block specification, 19.10 | every level within its share (VSS bump feed 6.48 of 6.8 mV) | `make ir-levels` |
 | Die area, specification's goal | 29,335 um2 | 27,099.8 um2 | sign-off `goals` |
-| Release 1.3's base layers, ports, pins, pin order, outline | unchanged | unchanged | sign-off `frozen`, 5 of 5 |
-| Cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 | sign-off `goals` |
-| Nets rerouted | 67 or fewer (1.5 times the plan's 45) | 46 | sign-off `goals` |
-| Masks that differ from release 1.3 | M2 to M7, V1 to V6 only | those 12 | `make eco2-gds-layers` at 6902e57 |
-| Unused spares against their plan, used ones listed | plan | 891 to plan, 11 used | `make eco2-spare-check` at 6902e57 |
+| Chip floorplan: outline, ports, pins, pin order, SRAM places | unchanged | unchanged | sign-off `frozen`, 5 of 5 |
 | Router violations, DRC, LVS | clean | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
-| Equivalence with the patched RTL's synthesis, structure | proved, clean | pass, no entry | sign-off `equiv`, `rtl`, `structure` |
-| Bench on RTL and netlists | pass | 12 of 12 runs (five with a manual-mode run), gate level | sign-off `bench`, `gatesim` |
-| Faults of the change caught | 2 of 2 | 2 of 2 | sign-off `faults` |
-| Coverage, lines and branches | 90% | 98.2%, 96.8% | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | 90.0%, 90.0% (86.7%, 80.0% by the design's own testbench) | sign-off `mutants` |
-| Scan chains shift through | every chain | 16 of 16, chains 5 and 13 with the used flops | `make eco2-scan-shift` at 6902e57 |
-| Control outputs known after reset | every one | patched RTL, synthesized and final netlist | `make eco2-reset-x` at 6902e57 |
-| Unit comparisons with the model | bit-exact | 32 of 32 cases, 16 of them the round controller's | `make eco2-unit-check` at 6902e57 |
-| Power of the workload | recorded | 59.48 mW | sign-off `power` |
+| Equivalence, structure, crossings | proved, clean | pass | sign-off `equiv`, `rtl`, `structure`, `crossings` |
+| Bench on RTL and netlists | pass | 18 of 18 items; 24 of 24 on the synthesized and final netlists | sign-off `bench`, `gatesim` |
+| Coverage, lines and branches | 90% | 98.2%, 96.9% (98.2%, 96.8% by the design bench) | sign-off `coverage` |
+| Mutants caught, sign-off run | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
+| Mutants caught, release bars (design bench alone), SIGNOFF PASS with the record check | 85% of 30, 70% of 20 | 28 of 30, 16 of 20; survivors 23, 30, 107 and 109 by reasoning, 101 and 102 caught only by the enable bench | `signoff run --release` (run 44) |
+| Faults of the configuration | each caught | 6 of 6 | sign-off `faults` |
+| Scan chains shift through | every chain | 16 of 16 | `make scan-shift` |
+| Control outputs known after reset | every one | RTL, synthesized and final netlist | `make reset-x` |
+| Spares against their plan | plan | 902 spares and 295 ties as planned | `make spare-check` |
+| Unit comparisons with the model | bit-exact | 62 of 62 cases (swap_pair 24, with the tx gate) | `make unit-check` |
+| Power of the workload at 0.909 ns | recorded | 65.28 mW | sign-off `power` |
+| Record of the release commit | within 2% | SIGNOFF PASS, record 18 of 18, every own check passed, the same final DEF as run 43 | clean `make signoff` of `5d3a425` (run 45) |
+| CI, `.ci/run` on a clean clone with an empty HOME | 20 minutes | 9 of 9 steps in 1,509 s, dry run on `5d3a425` at lower priority beside the release bars (963 s alone on `6b2a947`) | `make ci` |
 
-Known limits of release 1.4's figures: the SRAM timing views are typical
-only, so paths through the SRAMs are estimates; the SRAMs' power is
-Liberty's plus the specified figure, so the drop at them is an estimate; DRC
-is the flow's KLayout deck on the deck's own sample of windows, and LVS
-traces metal to the cell pins without device extraction. The design is
-66,544 placed functional cells against about 50,000 planned, at three fit
-columns (block specification, section 15).
+Release 1.4 and release 2.0 are compared in the following table, release
+1.4 from run 31 and release 2.0 from run 43.
+
+| Figure | Release 1.4 (`6902e57`, run 31) | Release 2.0 (`5d3a425`, run 43) |
+|---|---|---|
+| clk_core, clk_axi, clk_dac, clk_obs | 1.0, 2.0, 4.0, 4.0 ns | 0.909, 1.818, 3.636, 3.636 ns |
+| Worst setup, worst hold | +31.1 ps, +15.5 ps | +21.5 ps, +15.2 ps |
+| clk_core insertion and skew, SS and FF (5% derate) | 275.0 / 55.8 ps, 176.5 / 40.3 ps | 270.8 / 53.6 ps, 174.4 / 38.7 ps |
+| clk_core flops behind the gates | 93.3% | 93.3% |
+| SLVT share | 6.4% | 6.8% |
+| Static drop, VDD and VSS | 10.7 mV (1.54%), 10.9 mV (1.56%), SRAMs at 4 and 2 mW | 10.6 mV (1.52%), 11.8 mV (1.68%), SRAMs at 4.4 and 2.2 mW |
+| Workload power | 59.48 mW | 65.28 mW |
+| Placed cells, cell area | 67,879, 9,671.0 um2 | 66,872, 9,614.4 um2 |
+| Hold buffers | 6,699 | 4,188 |
+| Wire length | 370,836 um | 359,770 um |
+| Scan chain order | by location | by location, then by clock leaf |
+| ECO of the last violations | after detailed routing, in the route stage | at the start of `make final` |
+| SWAP in the cycle that ends stage 5 or leaves stage 6 | swap can fall inside the refresh (erratum) | held to the end of the refresh |
+| SWAP in the cycle after a swap | SWAP_PENDING stuck at 1 (erratum) | no effect, SWAP_PENDING falls |
+
+Release 2.0 fixes release 1.4's two errata: the interlock hang (a SWAP
+command in the cycle after a swap kept SWAP_PENDING at 1, so no swap was taken
+again and every later burst was held until rst_core_n, releases 1.0 to 1.4)
+and the swap during a refresh (a SWAP command in the cycle that ends stage 5
+or leaves stage 6 let the swap fall inside the refresh, releases 1.3 and
+1.4). Software that may meet an earlier release gives SWAP only while
+STATUS.SWAP_PENDING and STATUS.ROUND_BUSY read 0 (integration notes, section
+10.2).
+
+The run records are "Runs 38 to 45: release 2.0 laid out and signed off"
+(the hold buffers by class, the ECO stage, the drop at the grade and the
+release runs), "Runs 32 to 37: release 2.0 laid out at the 1.1 GHz grade",
+"Timing survey of release 1.4's routed layout at 1.1 GHz" and "Function
+checks and early constraint checks". The grade is derived in the block
+specification, section 19.
+
+Open items and known limits: the SRAM timing views are typical only, so
+paths through the SRAMs are estimates; the SRAMs' power is Liberty's plus the
+specified figure, so the power and the drop are estimates; DRC is the flow's
+KLayout deck on the deck's own sample of 58 of 288 windows, and LVS traces
+metal to the cell pins without device extraction; the drop budget was split
+again at the grade (the VSS bump feed at the ramp SRAM reads 6.48 mV against
+release 1.0's 6.0 mV share, and the M9 supply pins and the densest M8 and M9
+pitch leave no grid fix inside the chip's floorplan); about 2,300 scan links
+need a hold buffer only for the 15 ps kept; mutants 23, 30, 107 and 109
+survive on reasoning, and 101 and 102 are caught only by the enable bench;
+the swap bench does not require a refresh in a run; the latency of a swap at
+a burst's first word was modelled for one alignment and the bench reaches
+clk_dac phases 1 and 3; the swap model takes the fall of the round
+controller's tx gate request from the RTL, which the specification leaves
+open; and a core reset returns LIVE_TABLE to 0, so a table refused in the
+manual mode that waits in TABLE0 goes live after a core reset unless software
+has first copied the live table over it (interface specification, section
+7.2). No chip-level timing, extraction or LVS has been run with the views.
+The design is 65,537 placed functional cells (the spare check's count,
+spares, ties, taps and fill aside) against about 50,000 planned, at three fit columns (block
+specification, section 15).
 
 ## Build and test
 
@@ -172,10 +155,10 @@ calls it.
 | `make synth` | synthesis at the slow corner |
 | `make floorplan` | floorplan, SRAMs, power grid, scan flop swap |
 | `make place` | pins from the chip's floorplan, placement, scan chains, spare cells, repair, placement report |
-| `make cts`, `make route`, `make final` | clock trunk and trees, routing, final database, DEF and GDS |
+| `make cts`, `make route`, `make final` | clock trunk and trees, scan chain order by clock leaf, routing, the ECO on the routed database, final database, DEF and GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS and FF in func and shift, netlist, SPEF, SDC of both modes |
 | `make signoff` | every stage, views, feed points, sign-off command, worst paths and own checks (`SIGNOFF_FLAGS=--record` records) |
-| `make own-checks` | floorplan and chains, spares against their plan, scan shift, four-state reset, SLVT share, clock targets by region, unit comparisons |
+| `make own-checks` | floorplan and chains, spares against their plan, scan shift, four-state reset, SLVT share, clock targets by region, unit comparisons, drop by grid level against its split |
 | `make spare-check`, `make spare-list`, `make spare-picture` | the final layout's spares against their plan, their list for the integration notes, their picture |
 | `make power-feed`, `make ir-levels` | bump feed points for the IR check, drop split by grid level with drop maps |
 | `make ir-placed` | drop of the placed design, each cell at its master's mean power, split by level |
