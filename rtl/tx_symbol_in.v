@@ -119,6 +119,7 @@ module tx_symbol_in (
     reg [3:0]  tail_count;
     reg [3:0]  slot_count;
     reg [4:2]  prev_group;
+    reg        swap_hold;
 
     // ------------------------------------------------------------------------
     // Symbol selection
@@ -153,24 +154,6 @@ module tx_symbol_in (
     wire       underrun_cond = ~more_in_word & ~a_end & ~b_valid;
 
     // ------------------------------------------------------------------------
-    // Swap before a burst
-    // ------------------------------------------------------------------------
-
-    // A swap that is pending in a burst gap is held here, because the table
-    // can only swap on a tx clock edge and the gate may still be closed. The
-    // next burst waits for swap_done, and tx_idle stays high meanwhile.
-    reg  swap_hold;
-    wire swap_hold_next = ~swap_done & swap_pending & (swap_hold | tx_idle);
-
-    always @(posedge clk) begin
-        if (rst) begin
-            swap_hold <= 1'b0;
-        end else begin
-            swap_hold <= swap_hold_next;
-        end
-    end
-
-    // ------------------------------------------------------------------------
     // Issue decision
     // ------------------------------------------------------------------------
 
@@ -189,6 +172,25 @@ module tx_symbol_in (
     wire last_issue      = symbol_issue & next_none;
     wire underrun_now    = symbol_issue & ~new_start & underrun_cond;
     wire pop             = symbol_issue & ~more_in_word;
+
+    // ------------------------------------------------------------------------
+    // Swap between bursts
+    // ------------------------------------------------------------------------
+
+    // A pending swap is held from the issue of a burst's last symbol, whose
+    // table read is then two edges away, until the table has swapped on a tx
+    // clock edge. The next burst's first issue waits for swap_done. A first
+    // issue in the cycle that first sees the swap pending goes ahead of it.
+    wire between_bursts = ~bursting | tail;
+    wire swap_hold_next = ~swap_done & swap_pending & ~new_start & (swap_hold | between_bursts);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            swap_hold <= 1'b0;
+        end else begin
+            swap_hold <= swap_hold_next;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Word classification
