@@ -197,7 +197,10 @@ module cfg_regs #(
 
     // A round is open from the rising edge of round_busy to its end event.
     // A core reset kills the round without an end event, so an open round
-    // at that moment is closed here with the core reset code.
+    // at that moment is closed here with the core reset code. The code is
+    // cleared while a round runs and reads 0 from the first cycle that sees
+    // round_busy. An end event arrives after round_busy falls, so one seen
+    // with round_busy high belongs to a round that a new start followed.
     always @(posedge clk) begin
         if (rst) begin
             round_open      <= 1'b0;
@@ -215,6 +218,8 @@ module cfg_regs #(
 
             if (round_lost) begin
                 last_code <= CODE_CORE_RESET;
+            end else if (round_busy) begin
+                last_code <= 4'd0;
             end else if (round_end) begin
                 last_code <= round_code;
             end
@@ -236,7 +241,8 @@ module cfg_regs #(
     // Read mux
     // ------------------------------------------------------------------------
 
-    wire [31:0] status_word = {16'd0, round_stage, last_code, discarding, obs_rst_in_axi, dac_rst_in_axi,
+    wire [3:0]  code_read   = round_busy ? 4'd0 : last_code;
+    wire [31:0] status_word = {16'd0, round_stage, code_read, discarding, obs_rst_in_axi, dac_rst_in_axi,
                                core_rst_in_axi, burst_active, live_table, swap_pending, round_busy};
 
     always @(*) begin

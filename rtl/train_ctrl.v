@@ -377,7 +377,9 @@ module train_ctrl (
                 res_exponent <= gain_exponent;
             end
 
-            if (end_code != 4'd0) begin
+            if (accept) begin
+                res_cycles <= 32'd0;
+            end else if (end_code != 4'd0) begin
                 res_cycles <= round_count;
             end
         end
