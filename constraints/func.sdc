@@ -113,10 +113,10 @@ set_false_path -hold -from $synthesizer -to [get_clocks clk_obs]
 # Resets
 # ------------------------------------------------------------------------------
 
-# Each raw reset is asynchronous. It reaches only the first flop of its
-# domain's synchronizer and the asynchronous clears of the ready flops, whose
-# D input stays low until the synchronized reset releases, so the release
-# edge has no hold requirement. Delay is bounded to one core period.
+# Each raw reset is asynchronous and reaches only the first flop of its
+# domain's synchronizer, so neither edge has a hold requirement. Delay is
+# bounded to one core period. The ready flops' asynchronous clears come from
+# the synchronized resets and are timed as recovery and removal.
 set resets [get_ports {rst_core_n rst_dac_n rst_axi_n rst_obs_n}]
 set_max_delay 909 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -147,9 +147,8 @@ set_false_path -hold -from $synthesizer -to [get_clocks clk_obs]
 # Resets
 # ------------------------------------------------------------------------------
 
-# Each raw reset is asynchronous and reaches only synchronizer inputs and the
-# ready flops' asynchronous clears. Delay is bounded as in functional mode,
-# and the release edge has no hold requirement.
+# Each raw reset is asynchronous and reaches only synchronizer inputs. Delay
+# is bounded as in functional mode, and neither edge has a hold requirement.
 set resets [get_ports {rst_core_n rst_dac_n rst_axi_n rst_obs_n}]
 set_max_delay 909 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

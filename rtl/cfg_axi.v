@@ -5,7 +5,6 @@
 module cfg_axi (
     input  wire        clk,
     input  wire        rst,
-    input  wire        rst_n,
 
     input  wire [15:0] s_axi_awaddr,
     input  wire        s_axi_awvalid,
@@ -103,6 +102,9 @@ module cfg_axi (
     reg         aw_held;
     reg         w_held;
     reg         ar_held;
+    reg         write_owed;
+    wire        write_kept;
+    wire        owed_answered;
 
     wire aw_fire = s_axi_awvalid & s_axi_awready;
     wire w_fire  = s_axi_wvalid & s_axi_wready;
@@ -110,14 +112,14 @@ module cfg_axi (
     wire b_fire  = s_axi_bvalid & s_axi_bready;
     wire r_fire  = s_axi_rvalid & s_axi_rready;
 
-    wire aw_held_next = (aw_held | aw_fire) & ~b_fire;
-    wire w_held_next  = (w_held | w_fire) & ~b_fire;
+    wire aw_held_next = (aw_held | aw_fire) & ~b_fire & ~owed_answered;
+    wire w_held_next  = (w_held | w_fire) & ~b_fire & ~owed_answered;
     wire ar_held_next = (ar_held | ar_fire) & ~r_fire;
 
     always @(posedge clk) begin
         if (rst) begin
-            aw_held <= 1'b0;
-            w_held  <= 1'b0;
+            aw_held <= write_kept;
+            w_held  <= write_kept;
             ar_held <= 1'b0;
         end else begin
             aw_held <= aw_held_next;
@@ -139,29 +141,31 @@ module cfg_axi (
         end
     end
 
-    // Ready flops clear at once on rst_axi_n, so no transfer is taken
-    // while the slave is in reset. They are kept out of the scan chains.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The synchronized reset clears the ready flops asynchronously, in the
+    // cycle before the slave's flops take their reset, so no handshake falls
+    // on that edge and every handshake is seen by all flops alike. They are
+    // kept out of the scan chains.
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
             s_axi_awready <= 1'b0;
         end else begin
-            s_axi_awready <= ~rst & ~aw_held_next;
+            s_axi_awready <= ~aw_held_next;
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
             s_axi_wready <= 1'b0;
         end else begin
-            s_axi_wready <= ~rst & ~w_held_next;
+            s_axi_wready <= ~w_held_next;
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
             s_axi_arready <= 1'b0;
         end else begin
-            s_axi_arready <= ~rst & ~ar_held_next;
+            s_axi_arready <= ~ar_held_next;
         end
     end
 
@@ -191,7 +195,7 @@ module cfg_axi (
     // AW and W for a write. A tie goes to the read.
     always @(posedge clk) begin
         if (rst) begin
-            write_older <= 1'b0;
+            write_older <= write_kept;
         end else if (write_for_path && !read_for_path) begin
             write_older <= 1'b1;
         end else if (!write_for_path) begin
@@ -202,6 +206,21 @@ module cfg_axi (
     wire read_to_path  = read_for_path & path_free & ~(write_for_path & write_older);
     wire write_to_path = write_for_path & path_free & ~read_to_path;
 
+    // A window write with both handshakes taken is owed to the core, also
+    // while it waits for the read's access. The slave's reset keeps it until
+    // the core has answered, and drops the response.
+    assign write_kept    = aw_held & w_held & (write_kind == KIND_WINDOW) & ~s_axi_bvalid & ~core_rst_in_axi
+                         & (write_owed | ~write_on_path) & ~owed_answered;
+    assign owed_answered = write_owed & (core_rst_in_axi | (write_on_path & path_answer));
+
+    always @(posedge clk) begin
+        if (rst) begin
+            write_owed <= write_kept;
+        end else if (owed_answered) begin
+            write_owed <= 1'b0;
+        end
+    end
+
     assign reg_wr_en     = write_waiting & (write_kind == KIND_REG);
     assign reg_wr_addr   = aw_addr[6:2];
     assign reg_wr_data   = w_data;
@@ -211,7 +230,7 @@ module cfg_axi (
     assign axi_win_wstrb = w_strb;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst & ~write_owed) begin
             axi_win_req    <= 1'b0;
             axi_win_write  <= 1'b0;
             axi_win_target <= 3'd0;
@@ -247,10 +266,10 @@ module cfg_axi (
             s_axi_bresp  <= RESP_OKAY;
         end else if (b_fire) begin
             s_axi_bvalid <= 1'b0;
-        end else if (write_on_path && path_answer) begin
+        end else if (write_on_path && path_answer && !write_owed) begin
             s_axi_bvalid <= 1'b1;
             s_axi_bresp  <= path_resp;
-        end else if (write_waiting) begin
+        end else if (write_waiting && !write_owed) begin
             case (write_kind)
                 KIND_REG: begin
                     s_axi_bvalid <= 1'b1;

@@ -162,7 +162,6 @@ module okenite_dpd #(
     cfg_axi u_cfg_axi (
         .clk             (clk_axi),
         .rst             (axi_rst),
-        .rst_n           (rst_axi_n),
         .s_axi_awaddr    (s_axi_awaddr),
         .s_axi_awvalid   (s_axi_awvalid),
         .s_axi_awready   (s_axi_awready),
@@ -457,7 +456,6 @@ module okenite_dpd #(
     tx_symbol_in u_tx_symbol_in (
         .clk             (clk_core),
         .rst             (core_rst),
-        .rst_core_n      (rst_core_n),
         .sym_data        (sym_data),
         .sym_valid       (sym_valid),
         .sym_ready       (sym_ready),

@@ -5,7 +5,6 @@
 module tx_symbol_in (
     input  wire        clk,
     input  wire        rst,
-    input  wire        rst_core_n,
 
     input  wire [31:0] sym_data,
     input  wire        sym_valid,
@@ -374,10 +373,13 @@ module tx_symbol_in (
     // and the input register never hold more than two words together.
     wire [1:0] queued_next = {1'b0, a_valid_next} + {1'b0, b_valid_next};
     wire [1:0] held_count  = queued_next + {1'b0, accept};
-    wire       ready_next  = ~rst & cfg_tx_enable & ~dac_rst_in_core & (held_count < 2'd2);
+    wire       ready_next  = cfg_tx_enable & ~dac_rst_in_core & (held_count < 2'd2);
 
-    always @(posedge clk or negedge rst_core_n) begin
-        if (!rst_core_n) begin
+    // The synchronized reset clears the flop asynchronously, in the cycle
+    // before the domain's flops take their reset, so no word is taken on
+    // that edge and every handshake is seen by all flops alike.
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
             sym_ready <= 1'b0;
         end else begin
             sym_ready <= ready_next;

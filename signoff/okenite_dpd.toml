@@ -140,17 +140,10 @@ reason = "AXI4-Lite byte address bits of 32-bit accesses: every register and win
 # ------------------------------------------------------------------------------
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_axi_n"]
-to     = ["*sym_ready", "*s_axi_awready", "*s_axi_wready", "*s_axi_arready"]
-modes  = ["func"]
-reason = "the raw reset clears the ready flops at once, so no port takes a transfer in reset; their D input stays low until the synchronized reset releases, so the release edge is not sampled"
-
-[[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_dac_n", "rst_axi_n", "rst_obs_n"]
 modes  = ["func"]
-reason = "each raw reset is asserted asynchronously and released through its domain's two-flop synchronizer"
+reason = "each raw reset reaches only its domain's two-flop synchronizer, which passes both its assertion and its release"
 
 [[crossing]]
 scheme = "synchroniser"
