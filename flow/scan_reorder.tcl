@@ -21,6 +21,26 @@ proc scan_load {net} {
     return NULL
 }
 
+# Next flop of a chain, also behind a slew buffer that placement put on a
+# long link. Such a buffer is noted, and removed once the link is restitched.
+proc next_flop {net} {
+    set flop [scan_load $net]
+    if {$flop ne "NULL"} {
+        return $flop
+    }
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[$pin getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+            set flop [scan_load [[$inst findITerm Y] getNet]]
+            if {$flop ne "NULL"} {
+                lappend ::link_buffers $inst
+                return $flop
+            }
+        }
+    }
+    return NULL
+}
+
 # First flop of a chain, behind the scan_in port's buffer
 proc chain_head {block index} {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -44,12 +64,13 @@ proc chain_head {block index} {
 set links_before 0
 set links_after  0
 set link_count   0
+set ::link_buffers {}
 for {set index 0} {$index < 16} {incr index} {
     set chain {}
     set flop [chain_head $block $index]
     while {$flop ne "NULL"} {
         lappend chain $flop
-        set flop [scan_load [[$flop findITerm QN] getNet]]
+        set flop [next_flop [[$flop findITerm QN] getNet]]
     }
 
     # Leaf net of each flop, and the old chain's leaf changes
@@ -106,4 +127,15 @@ for {set index 0} {$index < 16} {incr index} {
     }
     incr link_count [expr {[llength $chain] - 1}]
 }
-utl::report "Scan reorder: $link_count links, $links_before across leaf nets before, $links_after after"
+
+# Slew buffers left without a load
+set removed 0
+foreach inst $::link_buffers {
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+utl::report "Scan reorder: $link_count links, $links_before across leaf nets before, $links_after after, [llength $::link_buffers] link buffers, $removed removed"
