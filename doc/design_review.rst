@@ -237,8 +237,8 @@ the plan as it stood, and the fixes are now part of the specification.
        address can clear while the write enable stays set, and a wrong word is
        written with no error.
      - Synchronous-reset flops take a reset whose assertion also passes two
-       flops. The raw reset reaches only the asynchronous clears of the ready
-       flops and the synchronizers.
+       flops. The raw reset reaches only the synchronizers, and the ready
+       flops take their asynchronous clear from the synchronized reset.
      - Structure of reset_sync, and the sign-off crossing check of the reset
        tree. Bench run test=reset_core during an AXI table write checks that
        the word is written whole or not at all.

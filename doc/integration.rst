@@ -218,9 +218,11 @@ least 32 ns (8 clk_obs cycles) with every clock running, so that every other
 domain sees it. Assertion and release may come at any time and in any order.
 Each input passes a two-flop synchronizer in its domain, and the domain's
 registers take and leave their reset values at the third edge of its clock.
-Only sym_ready (by rst_core_n) and the three AXI readies (by rst_axi_n) fall
-at once. The other outputs reach their reset values only with their clock
-running. Every SRAM keeps its contents through every reset.
+sym_ready (by rst_core_n) and the three AXI readies (by rst_axi_n) fall one
+edge earlier, after the second edge, so a handshake at the first or second
+edge is taken whole and none follows. All outputs reach their reset values
+only with their clock running. Every SRAM keeps its contents through every
+reset.
 
 The effect of each reset asserted alone, and what the chip must do about it,
 are given in the following table. The whole behaviour is specified in the
@@ -229,18 +231,20 @@ Okenite-DPD ports and register map, section 10.
 =============  ====================================================  =================================================
 Reset          Seen at the ports                                     The chip must
 =============  ====================================================  =================================================
-rst_core_n     sym_ready low at once. dac_valid and dac_pa_en        wait for STATUS.CORE_IN_RESET at 0 before window
-               fall. Window accesses are answered SLVERR while       accesses and commands. The first framer word is
-               the core is in reset, and register accesses are       taken at the fourth clk_core edge after release
-               served. A round ends with code 3, and LIVE_TABLE      (TX_ENABLE at 1).
-               returns to 0.
+rst_core_n     sym_ready low from the second clk_core edge.          wait for STATUS.CORE_IN_RESET at 0 before window
+               dac_valid and dac_pa_en fall. Window accesses are     accesses and commands. The first framer word is
+               answered SLVERR while the core is in reset, and       taken at the fourth clk_core edge after release
+               register accesses are served. A round ends with       (TX_ENABLE at 1).
+               code 3, and LIVE_TABLE returns to 0.
 rst_dac_n      dac_i and dac_q at 0, dac_valid and dac_pa_en low.    restart the framer with a word that carries the
                A burst in progress is aborted, and sym_ready is      start flag. The converter outputs leave reset at
                low while the core sees the converter in reset.       the third clk_dac edge after release.
-rst_axi_n      The three AXI readies low at once. bvalid, rvalid     drop any outstanding AXI response, and write the
-               and irq fall at the third clk_axi edge. Every         settings again (section 10, steps 4 and 5). The
-               register returns to its reset value, TX_ENABLE        first handshake is at the fourth clk_axi edge
-               included.                                             after release.
+rst_axi_n      The three AXI readies low from the second clk_axi     drop any outstanding AXI response, and write the
+               edge. bvalid, rvalid and irq fall at the third.       settings again (section 10, steps 4 and 5). The
+               Every register returns to its reset value,            first handshake is at the fourth clk_axi edge
+               TX_ENABLE included. A window write whose AW and W     after release. A table or ramp write whose
+               handshakes were taken is performed, with no           response was not seen may have been performed.
+               response.
 rst_obs_n      The observation FIFO is flushed. A round in           start a new round if needed. Samples are taken
                progress ends with code 4. Bursts continue.           from the sixth clk_obs edge after release.
 =============  ====================================================  =================================================

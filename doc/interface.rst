@@ -115,7 +115,7 @@ condition below:
 * the start word and any word that supplies the successor were taken at
   I0 - 2 or earlier,
 * I0 follows a clk_dac edge by exactly one clk_core edge,
-* no swap is pending in the gap (section 9),
+* no swap was pending at I0 - 2 (section 9),
 * the previous burst has ended.
 
 Symbol k is issued at I0 + 16k. A word that continues a burst must be taken
@@ -130,6 +130,19 @@ for 15 more symbol slots, and the burst ends at IL + 256. A start word that is
 ready then issues at exactly IL + 256, so its first sample follows the
 previous burst's last sample with no gap. A start flag inside an open burst
 is ignored, and the word continues the burst.
+
+The last symbol's table read is made at IL + 2. The gap between two bursts,
+in which the tables are swapped, runs from that read to the next burst's
+first issue edge, and with no burst the block is always in a gap. A swap is
+pending at an edge when SWAP_PENDING reads 1 after it. A pending swap is made
+at IL + 2 or two edges after the edge that set SWAP_PENDING, whichever is
+later, once the tx clock gate is open (it is open through the zero tail), and
+SWAP_PENDING falls at the next edge. The next first issue edge comes two edges
+after the swap at the earliest. A start word that is ready at IL + 256
+therefore waits for no swap that was pending at IL + 252, and issues at
+IL + 260 after a swap that became pending at IL + 253 or IL + 254. A swap that
+becomes pending at I0 - 1 waits for the gap after the burst that issues at
+I0.
 
 3.3 Underrun and discard
 ------------------------
@@ -589,18 +602,21 @@ Any COMMAND while CORE_IN_RESET is 1       Dropped.
 ---------------------
 
 Each reset input is asynchronous, active low, and must be held for at least
-32 ns. The following table states what each reset does when it is asserted
-alone, with traffic in progress. Every SRAM keeps its contents through every
-reset.
+32 ns. Edges are counted from the falling edge of the reset input, and a fall
+within the setup window of an edge can cost one edge more. A port's ready
+falls after the second edge of its clock, so a handshake can fall on the
+first or second edge only, and is then taken whole. The following table
+states what each reset does when it is asserted alone, with traffic in
+progress. Every SRAM keeps its contents through every reset.
 
 =============  ==========================================  ==============================================
 Reset          Own domain                                  Other domains
 =============  ==========================================  ==============================================
-rst_core_n     sym_ready low at once. All clk_core logic   AXI: every window access not yet answered
-               returns to its reset state, the results     when CORE_IN_RESET rises is answered SLVERR,
-               and LIVE_TABLE included. The clock gates    and every window access made while it is 1 is
-               are held open.                              answered SLVERR in the next cycle. Register
-                                                           accesses are served and the registers keep
+rst_core_n     sym_ready low from the second clk_core      AXI: every window access not yet answered
+               edge. All clk_core logic returns to its     when CORE_IN_RESET rises is answered SLVERR,
+               reset state at the third, the results and   and every window access made while it is 1 is
+               LIVE_TABLE included. The clock gates are    answered SLVERR in the next cycle. Register
+               held open.                                  accesses are served and the registers keep
                                                            their values. COMMAND writes are dropped. A
                                                            round that was running ends with ROUND_ERROR
                                                            and LAST_CODE 3. Converter: dac_valid and
@@ -611,14 +627,17 @@ rst_dac_n      dac_i and dac_q at 0, dac_valid and         Core: a burst in prog
                                                            converter in reset. Words are then discarded
                                                            until a word with the start flag. A round
                                                            continues.
-rst_axi_n      s_axi_awready, s_axi_wready and             Core: a window access in flight completes
-               s_axi_arready low at once. bvalid, rvalid   (a write is performed) and its response is
-               and irq fall at the third clk_axi edge.     dropped. A round continues with its latched
-               Every register returns to its reset         settings, MANUAL_SWAP included. CTRL
-               value, EVENTS and LAST_CODE included.       returns to 0, so new words are refused and a
-                                                           burst whose words are still arriving ends by
-                                                           underrun. A burst whose end word was taken
-                                                           completes.
+rst_axi_n      s_axi_awready, s_axi_wready and             Core: a window access on the path completes,
+               s_axi_arready low from the second clk_axi   and a window write whose AW and W handshakes
+               edge. bvalid, rvalid and irq fall at the    were both taken is performed, also while it
+               third. Every register returns to its        waits for the read channel's window access.
+               reset value, EVENTS and LAST_CODE           Their responses are dropped, and every other
+               included.                                   access not yet answered is dropped. A round
+                                                           continues with its latched settings,
+                                                           MANUAL_SWAP included. CTRL returns to 0, so
+                                                           new words are refused and a burst whose words
+                                                           are still arriving ends by underrun. A burst
+                                                           whose end word was taken completes.
 rst_obs_n      Observation input registers and FIFO        FIFO read side flushed. A round in progress
                write side reset.                           ends with ROUND_ERROR and LAST_CODE 4
                                                            (Okenite-DPD block specification, section

@@ -148,11 +148,21 @@ Ring    Radius   Symbols      Phase of symbol s
 
 live_table selects the table that bursts read and is 0 after a core reset.
 The refresh writes the other table through its hardware port, registered once
-more in tx_table. A swap toggles live_table at a tx clock edge at which a swap
-is pending and the transmit path is idle (no word held, nothing in the
-pipeline), so every burst reads one table from its first symbol to its last.
-While a swap is pending in a gap, tx_symbol_in holds any new burst until the
-swap is done, even when the tx gate was closed at that edge.
+more in tx_table. A burst reads the table from I0 + 2 to IL + 2, two edges
+after each issue. tx_symbol_in holds a pending swap (swap_hold) from the cycle
+after a burst's last issue edge, or in any cycle with no burst, until the
+tables have swapped, and no first issue is made while the hold is set. A
+first issue in the cycle that first sees the swap pending goes ahead of it,
+and the hold then starts after that burst's last symbol. A swap toggles
+live_table at a tx clock edge at which a swap is pending and tx_idle is high,
+that is while the hold is set or with nothing held and the transmit path
+empty. The swap edge is IL + 2 at the earliest, whose read still takes the
+table from before the edge, so every burst reads one table from its first
+symbol to its last. The hold does not wait for the rest of the pipeline or
+for the PA tail, so a swap pending by IL + 252 costs a chained burst nothing
+(Okenite-DPD ports and register map, section 3.2). The tx gate is open
+through the zero tail, and in a gap with the gate closed the round
+controller's request opens it.
 
 4.3 Interpolator
 ----------------
@@ -999,12 +1009,18 @@ domain's registers take or leave their reset values at the third edge of its
 clock after the input changes. Most flops use this synchronous reset, because
 no ASAP7 scan flop has an asynchronous one.
 
-The raw inputs reach only the synchronizers and the asynchronous clears of the
-ready flops. sym_ready is cleared by rst_core_n, and s_axi_awready,
-s_axi_wready and s_axi_arready by rst_axi_n. These four are non-scan flops
-beside their pins, and their D input stays low until the synchronized reset
-of their domain releases, so a port refuses transfers from the moment its
-reset is asserted.
+The raw inputs reach only the synchronizers. The ready flops (sym_ready in
+clk_core, and s_axi_awready, s_axi_wready and s_axi_arready in clk_axi) are
+non-scan flops beside their pins with an asynchronous clear from their
+domain's synchronized reset. It rises after the second edge, so a port takes
+no transfer from then on, one edge before the domain's flops take their
+reset, and the ready flops rise again at the third edge after the release. A
+handshake that meets the fall of a reset input is taken whole or not at all,
+because only the synchronizer's first flop samples the raw input, and every
+flop that a handshake loads sees the ready change a whole cycle before it
+samples it. A window write whose AW and W handshakes are both taken is owed
+to the core: cfg_axi keeps it through its reset, sends it once the window
+path is free and drops its response.
 
 The domains see one another's resets through two-flop synchronizers. A reset
 must be held low for at least 8 clk_obs cycles (32 ns), so that every other
@@ -1561,10 +1577,11 @@ Write-side acknowledge                 clk_obs         clk_core     two-flop syn
 Observation reset view                 clk_obs         clk_axi      two-flop sync
 =====================================  ==============  ===========  ================
 
-The reset inputs are asynchronous. Their paths are bounded at one core period
-and their hold checks removed, because a synchronizer samples the release through
-two flops and a ready flop's D input stays low until its domain's reset
-releases.
+The reset inputs are asynchronous and reach only their synchronizers. Their
+paths are bounded at one core period and their hold checks removed, because a
+synchronizer samples both the assertion and the release through two flops.
+The ready flops' asynchronous clears come from the synchronized resets, and
+are timed as recovery and removal within their clock.
 
 14.4 Modes and exceptions
 -------------------------
@@ -1601,8 +1618,8 @@ No.   Exception                                              Modes        Reason
 6     max delay of one core period between clk_obs and the   func, shift  crossing bound
       others
 7     hold false path between clk_obs and the others         func, shift  no hold between asynchronous clocks
-8     max delay of one core period from the reset inputs     func, shift  asynchronous assertion
-9     hold false path from the reset inputs                  func, shift  release sampled by synchronizers
+8     max delay of one core period from the reset inputs     func, shift  asynchronous inputs
+9     hold false path from the reset inputs                  func, shift  both edges sampled by synchronizers
 ====  =====================================================  ===========  ======================================
 
 14.5 Binding paths
@@ -1902,9 +1919,9 @@ follows from the first synthesis and placement.
 * The symbol input and sym_ready are clocked ungated, and a first word is
   held until the tx gate is open, because a word taken with the gate closed
   was lost. The tx gate stays open from the refresh's start until the swap.
-* The AXI readies are cleared by rst_axi_n only, and a core reset is
-  synchronized into clk_axi, where core window accesses are answered SLVERR.
-  A core reset had left the interconnect waiting for ever.
+* The AXI readies are cleared by the synchronized rst_axi_n only, and a core
+  reset is synchronized into clk_axi, where core window accesses are answered
+  SLVERR. A core reset had left the interconnect waiting for ever.
 * Synchronous-reset flops take a reset whose assertion also passes two flops,
   because a raw reset reached their D inputs anywhere in the cycle.
 * The gain pass runs over all 1,024 samples, not 512, and records the peak
