@@ -100,8 +100,10 @@ Bits      Field
 A word is taken at an edge E where sym_valid and sym_ready are both high (the
 handshake edge). sym_ready is high in the cycle before edge c + 1 when
 CTRL.TX_ENABLE is 1, neither the core nor the converter side is in reset, and
-fewer than two words are held after edge c, counting a word taken at c. Words
-can therefore be taken on consecutive edges while the queue is short.
+fewer than two words are held after edge c, counting a word taken at c. A
+word is held from its handshake edge until the edge that issues its last
+symbol, and a dropped or discarded word until the edge after its handshake.
+Words can therefore be taken on consecutive edges while the queue is short.
 
 3.2 Bursts and symbol issue
 ---------------------------
@@ -152,22 +154,27 @@ nor excluded by the end flag. Symbol k is then taken as the burst's last
 (next ring 3), its ramp-down starts with its first sample, and the UNDERRUN
 event is raised at the issue edge. Later words without the start flag,
 including one taken at the same edge, are taken and discarded. A word without
-the start flag while no burst is open is discarded too. The port's events and
-status are given in the following table.
+the start flag while no burst is open is discarded too. A word taken after
+the deadline of section 3.2 is late. With the start flag it opens the next
+burst after the underrun, and without it it is discarded. The port's events
+and status are given in the following table.
 
 ===========  ===================================================================
 Name         Raised or set
 ===========  ===================================================================
 RESERVED     for every word taken with bits 31:30 nonzero, which is otherwise
-             used
+             used, raised at the clk_core edge after the word's handshake
 FORMAT       for a word with a count of 0, 6 or 7, which is dropped with its
-             flags
+             flags and leaves DISCARDING unchanged, raised at the clk_core edge
+             after the word's handshake
 UNDERRUN     at the issue edge of a symbol taken as last because its successor
              was late
 ABORT        at the first edge at which the converter reset is seen while a
-             word is held or a burst is in the pipeline
+             word is held or a burst is in the pipeline. A burst is in the
+             pipeline until dac_pa_en falls after its PA tail.
 DISCARDING   status bit, set by a discarded word, an underrun or an abort, and
-             cleared when a word with the start flag is queued
+             cleared when a word with the start flag is queued. A start word
+             queued at the underrun's edge leaves it clear.
 ===========  ===================================================================
 
 3.4 Latency
@@ -208,17 +215,25 @@ observation FIFO is being flushed after a reset are dropped.
 6. AXI4-Lite slave
 ==================
 
-The slave runs on clk_axi with a 16-bit byte address and 32-bit data. The read
-and write channels are independent, and each holds one access at a time.
+The slave runs on clk_axi with a 16-bit byte address and 32-bit data. The
+handshakes of the read and write channels are independent, and each channel
+holds one access at a time.
 After a handshake, the channel's ready stays low until its response has been
 taken. AW and W can arrive in either order or together. Address bits 1:0 are
 ignored.
 
 A register access is answered in the cycle after its address handshake (the
 later of AW and W for a write), so a register read takes two clk_axi cycles
-from the AR handshake to the R handshake. A window access to an idle SRAM
-takes six clk_axi cycles from the address handshake to the response
-handshake. The responses are given in the following table.
+from the AR handshake to the R handshake. The window accesses of both
+channels share one path and are served one at a time, in the order of their
+address handshakes (the later of AW and W for a write), and a tie goes to the
+read. A window access therefore
+waits for a window access of the other channel that is ahead of it,
+including that access's wait for a busy SRAM. With none ahead, a window read
+of an idle SRAM takes six clk_axi cycles from the address handshake to the
+response handshake, and a window write seven, because it reads the word and
+writes it back in a later cycle (section 8.3). The responses are given in
+the following table.
 
 =========  ======  ======================================================================
 Response   Code    Given for
@@ -274,8 +289,10 @@ ignored.
 -----------------------
 
 CTRL.TX_ENABLE must be 1 for sym_ready to rise. Clearing it refuses new words
-at once and stops no burst, so a burst whose words are still arriving ends by
-underrun unless its end word was already taken.
+and stops no burst, so a burst whose words are still arriving ends by
+underrun unless its end word was already taken. A word can still be taken up
+to the third clk_core edge after the CTRL write's handshake, and none after
+its response.
 
 CTRL.MANUAL_SWAP (release 1.4) lets software check a round's results before
 its table is transmitted. A round latches the bit at its start with its other
@@ -317,7 +334,8 @@ Bits     Name            Meaning
 0        ROUND_BUSY      a training round is running
 1        SWAP_PENDING    a table swap waits for the next gap between bursts
 2        LIVE_TABLE      table that bursts read, 0 for TABLE0, 0 after a core reset
-3        BURST_ACTIVE    a burst is in the transmit path
+3        BURST_ACTIVE    a burst is in the transmit path, until dac_pa_en falls after
+                         the burst's PA tail
 4        CORE_IN_RESET   the core side is in reset, as seen in clk_axi
 5        DAC_IN_RESET    the converter side is in reset, as seen in clk_axi
 6        OBS_IN_RESET    the observation side is in reset, as seen in clk_axi
@@ -332,7 +350,9 @@ time-out, 3 core reset, 4 observation reset, 5 peak at an end lag, 6 peak
 below the energy floor, 7 gain below the floor, 8 pivot at or below the floor
 and 9 exponent overflow. The causes are given in the Okenite-DPD block specification, section 7.2.
 LAST_CODE is loaded when a round ends, cleared when a round starts, and set to
-3 when the core side enters reset while a round runs.
+3 when the core side enters reset while a round runs. It reads 0 while
+ROUND_BUSY is 1. LAST_CODE is loaded, and ROUND_DONE or ROUND_ERROR set, up
+to two clk_axi cycles after ROUND_BUSY falls.
 
 7.4 Events and interrupt
 ------------------------
@@ -500,7 +520,8 @@ Words       After the fit stage (stage 4)             After the solve stage (sta
 A round that stops with code 8 leaves the rows before the failing pivot
 factored and the rest as R. A round that stops with code 4 after its fit or
 solve stage has started leaves the words of that stage, because the stage runs
-to its end. The EQ SRAM is not cleared by a round or a reset.
+to its end. Stages 1 to 3 leave the EQ SRAM unchanged. The EQ SRAM is not
+cleared by a round or a reset.
 
 8.3 Access
 ----------
@@ -511,9 +532,11 @@ uses the cycles in which it is idle. A read returns the SRAM's current
 contents. A write reads the 64-bit word in one idle cycle, merges the bytes
 that s_axi_wstrb selects into the addressed half, and writes the word back in
 a later idle cycle. The other half and the unselected bytes keep their
-contents. An access can take longer than six clk_axi cycles while the
+contents. An access takes longer than six or seven clk_axi cycles while the
 hardware uses the SRAM in every cycle, for example the capture SRAMs during a
-fit pass. An SRAM's chip enable is high only in the cycles in which its
+fit pass, and while it waits for a window access of the other channel (for
+example a RAMP read that follows a CAPTURE_TX write during a fit pass by one
+cycle is answered about 253 clk_axi cycles after its handshake). An SRAM's chip enable is high only in the cycles in which its
 hardware port uses it and in the read and write-back cycles of a window
 access, so an idle SRAM is never read.
 

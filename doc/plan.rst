@@ -1596,7 +1596,8 @@ Setup, hold uncertainty  3% of the period, 8 ps                300 ps, 8 ps
 scan_en                  0 by case analysis                    1 by case analysis
 Regional gates           follow their enable registers         pass the clock
 Functional port budgets  as in section 14.2                    none, paths cut
-Scan port budgets        scan_in held at 0, scan_out cut       3000 ps against the chain's clock
+Scan port budgets        scan_in held at 0, scan_out constant  3000 ps against the chain's clock
+                         by the case analysis on scan_en
 clk_obs crossings        one core period, no hold              one core period, no hold
 Resets                   one core period, no hold              one core period, no hold
 =======================  ====================================  ====================================
@@ -1613,7 +1614,8 @@ No.   Exception                                              Modes        Reason
 1     case analysis 0 on scan_en                             func         scan shift off
 2     case analysis 1 on scan_en                             shift        scan shift on, gates pass the clock
 3     case analysis 0 on scan_in                             func         held low by the chip
-4     false path to scan_out                                 func         not observed outside shift
+4     none on scan_out, held at 0 by the case analysis on    func         ANDed with scan_en
+      scan_en
 5     false paths from and to the functional ports           shift        held and ignored by the tester
 6     max delay of one core period between clk_obs and the   func, shift  crossing bound
       others
