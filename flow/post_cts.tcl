@@ -106,10 +106,13 @@ estimate_parasitics -placement
 # estimate leaves constant nets without wires, so repair passed over an
 # inverter of the scan_en tree that drove 11 loads at 0.323 ns against the
 # 0.32 ns limit. Their slews are repaired with the case analysis lifted and
-# the wires estimated again, with a margin for extraction.
+# the wires estimated again, with a margin for extraction. The routed slew
+# came out at least 13% over this estimate on a BUFx2 that drove 15
+# inverters of the scan_en tree (0.327 ns at sign-off, run 46), so the
+# margin is 25%.
 unset_case_analysis [get_ports {scan_en scan_in*}]
 estimate_parasitics -placement
-repair_design -slew_margin 10
+repair_design -slew_margin 25
 
 # Repair may not touch the kept port buffers, so an output port buffer with a
 # slow edge is sized up here. The scan_out buffers stand by their chain's
