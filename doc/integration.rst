@@ -242,9 +242,10 @@ rst_dac_n      dac_i and dac_q at 0, dac_valid and dac_pa_en low.    restart the
 rst_axi_n      The three AXI readies low from the second clk_axi     drop any outstanding AXI response, and write the
                edge. bvalid, rvalid and irq fall at the third.       settings again (section 10, steps 4 and 5). The
                Every register returns to its reset value,            first handshake is at the fourth clk_axi edge
-               TX_ENABLE included. A window write whose AW and W     after release. A table or ramp write whose
-               handshakes were taken is performed, with no           response was not seen may have been performed.
-               response.
+               TX_ENABLE included. A window write whose AW and W     after release, and a write waits while such a
+               handshakes were taken is performed, with no           window write is still in progress. A table or
+               response.                                             ramp write whose response was not seen may
+                                                                     have been performed.
 rst_obs_n      The observation FIFO is flushed. A round in           start a new round if needed. Samples are taken
                progress ends with code 4. Bursts continue.           from the sixth clk_obs edge after release.
 =============  ====================================================  =================================================

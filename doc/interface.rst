@@ -682,7 +682,10 @@ release that falls within the setup window of an edge can cost one edge more.
 Reset          First access served
 =============  ==================================================================================
 rst_axi_n      The three AXI readies load 1 at the third clk_axi edge, so the first handshake is
-               at the fourth. A transfer offered earlier is held by the master until then.
+               at the fourth. A transfer offered earlier is held by the master until then. A
+               window write that section 10.1 performs through the reset and that is still
+               waiting for the path keeps s_axi_awready and s_axi_wready low until the core
+               has answered it.
 rst_core_n     sym_ready loads 1 at the third clk_core edge when TX_ENABLE is 1, so the first
                word can be taken at the fourth. Register accesses are served throughout.
                CORE_IN_RESET falls at or before the third clk_axi edge. A window access whose
