@@ -696,12 +696,20 @@ def case_framing():
 
 
 def case_rounds():
+    # Round 1's swap is taken at the next burst boundary of the traffic, so
+    # round 2 triggers on round 1's table. Round blocks 1 to 3 are round 2
+    # for each lag that round 1 can find.
     case = Case("rounds", 12, pa_compression_next=12288)
     case.segment(burst(case.symbols(5), flags=0))
-    case.segment(burst(case.symbols(300), BURST_LATENCY))
+    case.segment(burst(case.symbols(300), BURST_LATENCY, trained=True))
     case.segment(burst(case.symbols(20), trained=True))
-    case.add_round(1, 0)
-    case.add_round(1, 0, pa_compression=case.settings["pa_compression_next"])
+    first = case.add_round(1, 0)
+    for lag_index in range(LAG_COUNT):
+        block = case.add_round(1, first["variant_first"] + lag_index,
+                               pa_compression=case.settings["pa_compression_next"])
+        codes = {outcome["code"] for outcome in block["lags"]}
+        if codes != {align_model.CODE_DONE}:
+            raise SystemExit("rounds: the model gives codes %s in round 2" % sorted(codes))
     return case
 
 

@@ -255,6 +255,11 @@ def simulate(offers, table=None, ramp=None, dac_offset=0, pa_tail=4, end_cycle=N
     no round running. The gate enable register then follows the port's gate
     request and swap_pending, and the table swaps at the first tx clock
     edge that sees swap_pending and tx_idle. They are added to swaps.
+
+    A pending swap is held between bursts, from the edge after a burst's
+    last issue or while no burst runs, and the next first issue waits for
+    it. A first issue at the edge that first sees the swap pending goes
+    ahead of it.
     """
     table = ideal_table() if table is None else table
     other_table = ideal_table() if other_table is None else other_table
@@ -310,6 +315,7 @@ def simulate(offers, table=None, ramp=None, dac_offset=0, pa_tail=4, end_cycle=N
     for cycle in range(start_cycle, end_cycle):
         dac_reset_now = dac_in_reset(cycle)
         phase_before = (cycle - 1 - dac_offset) % 4
+        between_bursts = (not bursting) or tail
 
         # Handshake
         valid = offer_index < len(offers) and cycle >= offer_from
@@ -428,7 +434,8 @@ def simulate(offers, table=None, ramp=None, dac_offset=0, pa_tail=4, end_cycle=N
             waiting = None
 
         # Swap hold and idle flag
-        swap_hold = (not swap_done(cycle)) and swap_pending(cycle) and (swap_hold or idle)
+        swap_hold = ((not swap_done(cycle)) and swap_pending(cycle) and not new_start
+                     and (swap_hold or between_bursts))
         busy_next = bool(queue) or accept or bursting or busy or dac_reset_now
         idle = (not busy_next) or swap_hold
 
@@ -455,6 +462,11 @@ def simulate(offers, table=None, ramp=None, dac_offset=0, pa_tail=4, end_cycle=N
     swap_edges = sorted(done for _, done in swaps)
     result.swap_edges = swap_edges
     for burst in result.bursts:
+        # Table reads fall two edges after each issue, so a swap edge inside
+        # a burst's reads would split it between the tables.
+        last_read = burst.issue_cycle + 2 + 16 * (len(burst.symbols) - 1)
+        if any(burst.issue_cycle + 2 <= done < last_read for done in swap_edges):
+            raise ValueError("a swap at an edge between the table reads of one burst")
         swapped = sum(1 for done in swap_edges if done < burst.issue_cycle + 2) % 2
         burst.samples, burst.indices = burst_samples(burst.symbols, other_table if swapped else table, ramp)
     result.discarding = discarding

@@ -147,6 +147,7 @@ module okenite_dpd_tb;
   localparam int          ROUND_WAIT_LIMIT    = 200000;
   localparam int          FAIL_PRINT_LIMIT    = 40;
   localparam int          LATENCY_LIMIT       = 24;
+  localparam int          ROUND_BUDGET        = 50000;
   localparam int          WINDOW_READ_CYCLES  = 6;
 
   // ==========================================================================
@@ -872,18 +873,36 @@ module okenite_dpd_tb;
   endtask
 
   // Brings the monitor's view of the live table in line with STATUS after a
-  // swap that fell into a gap with no burst after it yet.
+  // swap. A swap falls between bursts, from the zero tail of the burst before
+  // it on, so that burst can still be leaving the converter port. A burst
+  // issued before the STATUS read shows at the port within 17 cycles, and
+  // the one open then is judged first, on either table. Every later burst
+  // must run on the new table.
   task automatic follow_swap();
     logic [31:0] status;
+    int          position;
     reg_read(REG_STATUS, status);
     if (status[ST_SWAP_PENDING])
       return;
     if (int'(status[ST_LIVE_TABLE]) != live_index) begin
       if (!swap_possible)
         fail("LIVE_TABLE changed with no swap requested");
-      live_index = int'(status[ST_LIVE_TABLE]);
-      swap_possible = 1'b0;
-      swaps_seen = swaps_seen + 1;
+      core_cycles(20);
+      if (burst_open) begin
+        position = burst_index;
+        for (int waited = 0; burst_index == position; waited++) begin
+          if (waited > 16384) begin
+            fail($sformatf("burst %0d still open while following a swap", position));
+            break;
+          end
+          @(negedge clk_dac);
+        end
+      end
+      if (int'(status[ST_LIVE_TABLE]) != live_index) begin
+        live_index = int'(status[ST_LIVE_TABLE]);
+        swap_possible = 1'b0;
+        swaps_seen = swaps_seen + 1;
+      end
     end
   endtask
 
@@ -1445,10 +1464,9 @@ module okenite_dpd_tb;
     logic [31:0] data;
     logic [1:0]  response;
     @(negedge clk_axi);
-    rst_core_n = 1'b0;
-    #(0.05 * period_ns);
-    ready_must_be_low = 1'b1;
-    core_cycles(40);
+    #(0.3 * period_ns);
+    assert_core_reset({"rst_core_n ", what});
+    core_cycles(38);
     reg_check(REG_RESULT_PEAK, 32'hFFFF_FFFF, 32'd0, {"RESULT_PEAK during rst_core_n ", what});
     @(negedge clk_axi);
     s_axi_araddr = REG_RESULT_PEAK;
@@ -1472,6 +1490,56 @@ module okenite_dpd_tb;
             $sformatf("AXI readies %b%b%b after clk_axi edge %0d of the release", s_axi_awready, s_axi_wready,
                       s_axi_arready, count));
     end
+  endtask
+
+  // ==========================================================================
+  // Reset assertion at the ready flops
+  // ==========================================================================
+  // The synchronized reset clears the ready flops just after the second edge
+  // of their clock after the reset input falls. Until then they keep serving
+  // the port, so a handshake at the first or second edge is taken. Each task
+  // asserts its reset now, which must not be on an edge of that clock, and
+  // returns just after the second edge. An idle channel keeps its ready high
+  // up to that edge.
+  task automatic assert_core_reset(input string what);
+    logic kept;
+    logic offered;
+    kept = sym_ready;
+    rst_core_n = 1'b0;
+    #(0.05 * period_ns);
+    check(sym_ready === kept, $sformatf("%s: sym_ready %b, was %b, changed at once by rst_core_n", what,
+                                        sym_ready, kept));
+    offered = sym_valid;
+    @(posedge clk_core);
+    @(negedge clk_core);
+    if (kept === 1'b1 && offered !== 1'b1)
+      check(sym_ready === 1'b1, {what, ": sym_ready low before the second clk_core edge of rst_core_n"});
+    @(posedge clk_core);
+    #(0.05 * period_ns);
+    check(sym_ready === 1'b0, {what, ": sym_ready not low after the second clk_core edge of rst_core_n"});
+    ready_must_be_low = 1'b1;
+  endtask
+
+  task automatic assert_axi_reset(input string what);
+    logic [2:0] kept;
+    logic [2:0] idle;
+    kept = {s_axi_awready, s_axi_wready, s_axi_arready};
+    rst_axi_n = 1'b0;
+    #(0.05 * period_ns);
+    check({s_axi_awready, s_axi_wready, s_axi_arready} === kept,
+          $sformatf("%s: AXI readies %b%b%b, were %b, changed at once by rst_axi_n", what, s_axi_awready,
+                    s_axi_wready, s_axi_arready, kept));
+    idle = kept & ~{s_axi_awvalid, s_axi_wvalid, s_axi_arvalid};
+    @(posedge clk_axi);
+    @(negedge clk_axi);
+    check(({s_axi_awready, s_axi_wready, s_axi_arready} & idle) === idle,
+          $sformatf("%s: AXI readies %b%b%b low on an idle channel before the second clk_axi edge of rst_axi_n",
+                    what, s_axi_awready, s_axi_wready, s_axi_arready));
+    @(posedge clk_axi);
+    #(0.05 * period_ns);
+    check({s_axi_awready, s_axi_wready, s_axi_arready} === 3'b000,
+          $sformatf("%s: AXI readies %b%b%b not low after the second clk_axi edge of rst_axi_n", what,
+                    s_axi_awready, s_axi_wready, s_axi_arready));
   endtask
 
   // ==========================================================================
@@ -1562,14 +1630,9 @@ module okenite_dpd_tb;
             check(response === RESP_SLVERR,
                   $sformatf("capture read issued at rst_core_n: response %0d, expected SLVERR", response));
           end
-          begin
-            rst_core_n = 1'b0;
-            #(0.05 * period_ns);
-            check(sym_ready === 1'b0, "sym_ready not cleared at once by rst_core_n");
-            ready_must_be_low = 1'b1;
-          end
+          assert_core_reset("rst_core_n at a framer handshake");
         join
-        core_cycles(16);
+        core_cycles(14);
         check(dac_valid === 1'b0, "dac_valid still high 16 cycles into rst_core_n");
         reg_check(REG_STATUS, 32'h0000_0010, 32'h0000_0010, "CORE_IN_RESET during rst_core_n");
         reg_check(REG_RESULT_PEAK, 32'hFFFF_FFFF, 32'd0, "RESULT_PEAK during rst_core_n in the capture");
@@ -1596,6 +1659,7 @@ module okenite_dpd_tb;
               $sformatf("TABLE0 read at the release of rst_core_n: 0x%08h, response %0d", data, response));
         read_expect(WIN_TABLE0 + 16'd12, data, RESP_OKAY);
         check(data === table_entry(0, 3), $sformatf("TABLE0 entry 3 after rst_core_n: 0x%08h", data));
+        reg_check(REG_EVENTS, 32'h0000_0028, 32'd0, "no RESERVED or FORMAT from words taken at rst_core_n");
       end
     join
     send_segment(2);
@@ -1718,13 +1782,11 @@ module okenite_dpd_tb;
     s_axi_wdata = 32'h0000_0000;
     s_axi_wvalid = 1'b1;
     #(0.5 * period_ns);
-    rst_axi_n = 1'b0;
-    #(0.05 * period_ns);
-    check(s_axi_awready === 1'b0 && s_axi_wready === 1'b0 && s_axi_arready === 1'b0,
-          "AXI readies not cleared at once by rst_axi_n");
+    assert_axi_reset("rst_axi_n behind a window write");
     repeat (4) begin
       @(negedge clk_axi);
-      check(s_axi_awready === 1'b0 && s_axi_wready === 1'b0, "AXI readies high during rst_axi_n");
+      check(s_axi_awready === 1'b0 && s_axi_wready === 1'b0 && s_axi_arready === 1'b0,
+            "AXI readies high during rst_axi_n");
     end
     axi_idle();
     axi_cycles(40);
@@ -2345,7 +2407,8 @@ module okenite_dpd_tb;
   // Run: rounds and swaps
   // ==========================================================================
   // Segments: 0 five-symbol burst for the swap trials, 1 long burst repeated
-  // back to back through both rounds, 2 burst after the traffic.
+  // back to back from round 1's start to round 2's refresh, 2 burst after the
+  // traffic.
   task automatic run_rounds();
     int          code;
     int          variant_first;
@@ -2355,6 +2418,8 @@ module okenite_dpd_tb;
     logic [1:0]  response;
     bit          traffic_stop;
     bit          second_started;
+    bit          stage_six;
+    int          second_block;
     int          spare_writes;
     int          spare_refused;
     int          written_entry [0:63];
@@ -2382,7 +2447,9 @@ module okenite_dpd_tb;
     check(swaps_seen == 6, $sformatf("%0d swaps in six trials", swaps_seen));
     swaps_seen = 0;
 
-    // Round 1 on back-to-back traffic, then round 2 before round 1's swap
+    // Round 1 on back-to-back traffic. Its swap is taken at the next burst
+    // boundary, and round 2, started before that boundary, triggers on
+    // round 1's table. Its round block is the one of round 1's lag.
     traffic_stop = 1'b0;
     second_started = 1'b0;
     start_round();
@@ -2401,55 +2468,65 @@ module okenite_dpd_tb;
         finish_round(0, code, variant_first);
         check(code == CODE_DONE, $sformatf("round 1 ended with code %0d", code));
         reg_check(REG_STATUS, 32'h0000_0002, 32'h0000_0002, "round 1's swap pending during traffic");
+        second_block = 1 + round_result_lag - int'(round_word(0, 0)[15:0]);
+        if (second_block < 1 || second_block > PEAK_LAGS)
+          second_block = 1;
         pa_compression = longint'(setting(SET_PA_NEXT));
         start_round();
         expect_results_cleared(1, "after TRAIN_START of round 2");
         second_started = 1'b1;
 
-        // Round 2 must wait in stage 6 while round 1's swap waits for a gap.
+        // One burst of segment 1 lasts 300 symbol slots and its zero tail.
+        wait_swap(6000);
+        check(table_content[live_index] == variant_first, "round 1's table not live after the next burst boundary");
+        reg_check(REG_STATUS, 32'h0000_0003, 32'h0000_0001, "round 2 running after round 1's swap");
+
+        // Round 2 finds no swap pending when its solve ends, so it goes on
+        // to the refresh with the traffic still running.
+        stage_six = 1'b0;
         do begin
-          axi_cycles(200);
           reg_read(REG_STATUS, status);
-        end while (status[15:12] != 4'd6 && status[ST_ROUND_BUSY]);
-        check(status[ST_ROUND_BUSY] === 1'b1 && status[ST_SWAP_PENDING] === 1'b1,
-              $sformatf("round 2 not waiting for round 1's swap (STATUS 0x%04h)", status[15:0]));
-        axi_cycles(2000);
-        reg_check(REG_STATUS, 32'h0000_F003, 32'h0000_6003, "round 2 still in stage 6 with the swap pending");
+          if (status[ST_ROUND_BUSY] && status[15:12] == 4'd6)
+            stage_six = 1'b1;
+        end while (status[15:12] < 4'd6 && status[ST_ROUND_BUSY]);
         traffic_stop = 1'b1;
+        do begin
+          reg_read(REG_STATUS, status);
+          if (status[ST_ROUND_BUSY] && status[15:12] == 4'd6)
+            stage_six = 1'b1;
+        end while (status[15:12] != 4'd7 && status[ST_ROUND_BUSY]);
+        check(!stage_six, "round 2 in stage 6 with no swap pending");
+
+        // Writes to the spare while round 2 refreshes it
+        spare_writes = 0;
+        spare_refused = 0;
+        written_count = 0;
+        refresh_over = 1'b0;
+        do begin
+          axi_write(table_window(1 - live_index) + 16'(4 * (spare_writes % 64) * 8), 32'hBAD0_0000 + spare_writes,
+                    4'hF, response);
+          if (response === RESP_SLVERR && refresh_over)
+            fail("spare-table write refused after an earlier one was accepted");
+          if (response === RESP_OKAY)
+            refresh_over = 1'b1;
+          if (response === RESP_SLVERR)
+            spare_refused = spare_refused + 1;
+          else if (response === RESP_OKAY && written_count < 64) begin
+            written_entry[written_count] = (spare_writes % 64) * 8;
+            written_count = written_count + 1;
+          end
+          else if (response !== RESP_OKAY)
+            fail($sformatf("spare write during round 2: response %0d", response));
+          spare_writes = spare_writes + 1;
+        end while (irq !== 1'b1 && spare_writes < 4000);
+        note($sformatf("%0d spare-table writes from the refresh's start, %0d refused", spare_writes, spare_refused));
+        check(spare_refused > 0, "no spare-table write refused with SLVERR during the refresh");
+        finish_round(second_block, code, variant_second);
       end
     join
-    wait_swap(100000);
-    check(table_content[live_index] == variant_first, "round 1's table not live after the gap");
-
-    // Writes to the spare while round 2 refreshes it
-    do begin
-      reg_read(REG_STATUS, status);
-    end while (status[15:12] != 4'd7 && status[ST_ROUND_BUSY]);
-    spare_writes = 0;
-    spare_refused = 0;
-    written_count = 0;
-    refresh_over = 1'b0;
-    do begin
-      axi_write(table_window(1 - live_index) + 16'(4 * (spare_writes % 64) * 8), 32'hBAD0_0000 + spare_writes,
-                4'hF, response);
-      if (response === RESP_SLVERR && refresh_over)
-        fail("spare-table write refused after an earlier one was accepted");
-      if (response === RESP_OKAY)
-        refresh_over = 1'b1;
-      if (response === RESP_SLVERR)
-        spare_refused = spare_refused + 1;
-      else if (response === RESP_OKAY && written_count < 64) begin
-        written_entry[written_count] = (spare_writes % 64) * 8;
-        written_count = written_count + 1;
-      end
-      else if (response !== RESP_OKAY)
-        fail($sformatf("spare write during round 2: response %0d", response));
-      spare_writes = spare_writes + 1;
-    end while (irq !== 1'b1 && spare_writes < 4000);
-    note($sformatf("%0d spare-table writes from the refresh's start, %0d refused", spare_writes, spare_refused));
-    check(spare_refused > 0, "no spare-table write refused with SLVERR during the refresh");
-    finish_round(1, code, variant_second);
     check(code == CODE_DONE, $sformatf("round 2 ended with code %0d", code));
+    check(training_cycles <= ROUND_BUDGET, $sformatf("round 2 took %0d cycles, more than %0d", training_cycles,
+                                                     ROUND_BUDGET));
     if (variant_second >= 0) begin
       // Entries written before the refresh began or after it ended are put
       // back from the model, since the window rightly accepted them.
@@ -2752,10 +2829,9 @@ module okenite_dpd_tb;
 
     // rst_core_n alone: CTRL is kept and the refused table goes live
     @(negedge clk_axi);
-    rst_core_n = 1'b0;
-    #(0.05 * period_ns);
-    ready_must_be_low = 1'b1;
-    core_cycles(40);
+    #(0.3 * period_ns);
+    assert_core_reset("rst_core_n after a refused round");
+    core_cycles(38);
     reg_check(REG_CTRL, 32'hFFFF_FFFF, CTRL_TX_ENABLE | CTRL_MANUAL_SWAP, "CTRL during rst_core_n");
     reg_check(REG_STATUS, 32'h0000_0010, 32'h0000_0010, "CORE_IN_RESET during rst_core_n");
     @(negedge clk_axi);
