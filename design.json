@@ -61,7 +61,11 @@
       "+test=fail_range",
       "+test=full_scale,manual_saturate",
       "+test=framing,manual_latch",
-      "+test=rounds"
+      "+test=rounds",
+      "+test=swap_boundary",
+      "+test=swap_traffic",
+      "+test=round_clear",
+      "+test=reset_axi_window"
     ]
   },
   "spec": "doc/plan.rst",

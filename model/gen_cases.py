@@ -42,6 +42,14 @@ HDR_CHECKS points at the checkpoints that the swap model gives. A checkpoint
 is {SWAP_PENDING, LIVE_TABLE, TABLE1, TABLE0} in bits 48, 32, 31:16 and 15:0,
 where a table below ROUND_TABLE is a variant and ROUND_TABLE + r is the table
 of round r at the lag that it finds.
+
+Header word HDR_TIMING points at the transmit model's timing of the swap
+runs. In swap_boundary each trial is a burst A, a SWAP during A and a burst B
+whose first word is taken at IL + 256 + d, where IL is the issue edge of A's
+last symbol. Its entry holds {empty sample slots between A and B, latency of
+B, first issue of B less IL, d} in bits 63:48, 47:32, 31:16 and 15:0, with d
+signed. In swap_traffic each burst has an entry {empty sample slots before
+it, table index that it reads} in bits 63:48 and 15:0.
 """
 
 import argparse
@@ -73,6 +81,7 @@ HDR_RAMP = 6
 HDR_SETTINGS = 7
 HDR_SEGMENTS = 8
 HDR_CHECKS = 9
+HDR_TIMING = 10
 CASE_LIMIT = 1 << 17
 ROUND_BLOCK = 16
 ROUND_MANUAL = 13
@@ -306,6 +315,7 @@ class Case:
         self.tables = [marked_table(0), marked_table(1)]
         self.rounds = []
         self.checks = []
+        self.timing = []
         self.generator = "model/gen_cases.py"
         self.extended = False
         self.ramp = tx_model.linear_ramp()
@@ -390,6 +400,8 @@ class Case:
         section(HDR_SETTINGS, settings)
         if self.checks:
             section(HDR_CHECKS, self.checks)
+        if self.timing:
+            section(HDR_TIMING, self.timing)
         tables = [pack_entry(entry) for table in self.tables for entry in table]
         section(HDR_TABLES, tables, variants)
         header[HDR_VARIANTS] = variants << 32
@@ -713,8 +725,115 @@ def case_rounds():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Swap between bursts
+# ----------------------------------------------------------------------------
+BOUNDARY_OFFSETS = (-40, -3, -2, -1, 0, 3, 4, 32, 33)
+FIRST_OFFER = 100
+
+
+def offers_of(*bursts):
+    """Offers of a framer that keeps one word ahead, from FIRST_OFFER on."""
+    return [(FIRST_OFFER, word) for symbols in bursts for word in tx_model.burst_words(symbols)]
+
+
+def last_issue(burst_result):
+    return burst_result.issue_cycle + 16 * (len(burst_result.symbols) - 1)
+
+
+def gap_slots(earlier, later):
+    """Empty sample slots at the converter port between two bursts."""
+    last_sample = earlier.first_dac_cycle + 4 * (earlier.sample_count - 1)
+    return (later.first_dac_cycle - last_sample) // 4 - 1
+
+
+def boundary_entry(first, second, offset):
+    """Timing of burst B after burst A with a SWAP during A, B's first word
+    taken at IL + 256 + offset. Every edge from A's second issue to IL can
+    see the swap pending first, and each must give the same B."""
+    alone = tx_model.simulate(offers_of(first)).bursts[0]
+    il = last_issue(alone)
+    offers = offers_of(first) + [(il + 256 + offset, word) for word in tx_model.burst_words(second)]
+    outcomes = set()
+    for pending in (alone.issue_cycle + 1, alone.issue_cycle + 40, il, il + 252):
+        result = tx_model.simulate(offers, swap_requests=[pending])
+        a_burst, b_burst = result.bursts
+        handshake = result.handshakes[len(tx_model.burst_words(first))][1]
+        if a_burst.issue_cycle != alone.issue_cycle or handshake != il + 256 + offset:
+            raise SystemExit("swap_boundary: the model does not take B's first word at IL + %d" % (256 + offset))
+        swapped = sum(1 for done in result.swap_edges if done < b_burst.issue_cycle + 2) % 2
+        outcomes.add((b_burst.issue_cycle - il, b_burst.latency, gap_slots(a_burst, b_burst), swapped))
+    if len(outcomes) != 1:
+        raise SystemExit("swap_boundary: B depends on when A's swap became pending at d = %d: %s"
+                         % (offset, sorted(outcomes)))
+    issue, latency, gap, swapped = outcomes.pop()
+    if not swapped:
+        raise SystemExit("swap_boundary: B reads the old table at d = %d" % offset)
+    if offset <= -2 and (issue, gap) != (256, 0):
+        raise SystemExit("swap_boundary: B ready in time issues at IL + %d at d = %d" % (issue, offset))
+    if offset > -2 and not 17 <= latency <= 20:
+        raise SystemExit("swap_boundary: latency %d from idle at d = %d" % (latency, offset))
+    return (gap << 48) | (latency << 32) | (issue << 16) | (offset & 0xFFFF)
+
+
+def case_swap_boundary():
+    case = Case("swap_boundary", 31, pa_tail=4)
+    for offset in BOUNDARY_OFFSETS:
+        first = case.symbols(8)
+        second = case.symbols(10)
+        case.segment(burst(first, flags=0))
+        case.segment(burst(second, flags=0))
+        case.timing.append(boundary_entry(first, second, offset))
+    return case
+
+
+def case_swap_traffic():
+    # Five bursts back to back with a SWAP during the second. The swap must
+    # hold no burst back, and the third burst on reads the other table.
+    case = Case("swap_traffic", 32)
+    bursts = [case.symbols(case.random.randrange(20, 61)) for _ in range(5)]
+    case.segment(*[burst(symbols, flags=0) for symbols in bursts])
+    alone = tx_model.simulate(offers_of(*bursts)).bursts
+    outcomes = set()
+    for pending in (alone[1].issue_cycle + 1, alone[1].issue_cycle + 40, last_issue(alone[1])):
+        result = tx_model.simulate(offers_of(*bursts), swap_requests=[pending])
+        entries = []
+        for number, burst_result in enumerate(result.bursts):
+            swapped = sum(1 for done in result.swap_edges if done < burst_result.issue_cycle + 2) % 2
+            gap = gap_slots(result.bursts[number - 1], burst_result) if number else 0
+            entries.append((gap << 48) | swapped)
+        outcomes.add(tuple(entries))
+    if len(outcomes) != 1:
+        raise SystemExit("swap_traffic: the bursts depend on when the swap became pending")
+    case.timing = list(outcomes.pop())
+    if [entry & 1 for entry in case.timing] != [0, 0, 1, 1, 1] or any(entry >> 48 for entry in case.timing):
+        raise SystemExit("swap_traffic: the model gives %s" % ["%x" % entry for entry in case.timing])
+    return case
+
+
+def case_round_clear():
+    # Round 0 times out with no burst, round 1 completes on segment 1.
+    case = Case("round_clear", 33, capture_timeout=300)
+    case.segment(burst(case.symbols(12)))
+    case.segment(burst(case.symbols(300)))
+    case.segment(burst(case.symbols(40), trained=True))
+    case.add_round(1, 0, fixed_code=align_model.CODE_CAPTURE_TIMEOUT, lags=False)
+    block = case.add_round(1, 0, capture_timeout=DEFAULT_SETTINGS["capture_timeout"])
+    codes = {outcome["code"] for outcome in block["lags"]}
+    if codes != {align_model.CODE_DONE}:
+        raise SystemExit("round_clear: the model gives codes %s in round 1" % sorted(codes))
+    return case
+
+
+def case_reset_axi_window():
+    case = Case("reset_axi_window", 34)
+    case.segment(burst(case.symbols(12)))
+    return case
+
+
 RUNS = (case_workload, case_reset_core, case_reset_dac, case_reset_axi, case_reset_obs, case_axi_windows,
-        case_fail_silent, case_fail_zero, case_fail_range, case_full_scale, case_framing, case_rounds)
+        case_fail_silent, case_fail_zero, case_fail_range, case_full_scale, case_framing, case_rounds,
+        case_swap_boundary, case_swap_traffic, case_round_clear, case_reset_axi_window)
 
 
 # ----------------------------------------------------------------------------

@@ -61,6 +61,7 @@ module okenite_dpd_tb;
   localparam logic [1:0] RESP_DECERR = 2'd3;
 
   localparam int CODE_DONE         = 1;
+  localparam int CODE_TIMEOUT      = 2;
   localparam int CODE_CORE_RESET   = 3;
   localparam int CODE_OBS_RESET    = 4;
   localparam int CODE_LOW_ENERGY   = 6;
@@ -85,6 +86,7 @@ module okenite_dpd_tb;
   localparam int          HDR_SETTINGS   = 7;
   localparam int          HDR_SEGMENTS   = 8;
   localparam int          HDR_CHECKS     = 9;
+  localparam int          HDR_TIMING     = 10;
 
   localparam int          SET_PA_DELAY        = 0;
   localparam int          SET_PA_SCALE        = 1;
@@ -637,6 +639,12 @@ module okenite_dpd_tb;
   endtask
 
   task automatic send_segment(input int segment);
+    send_segment_from(segment, -1.0);
+  endtask
+
+  // With first_edge at 0 or above, the first word is offered from the falling
+  // edge before the clk_core edge at that time, and must be taken there.
+  task automatic send_segment_from(input int segment, input real first_edge);
     logic [63:0] header;
     logic [63:0] entry;
     int          first_position;
@@ -649,7 +657,15 @@ module okenite_dpd_tb;
       entry = case_data[section_offset(HDR_WORDS) + index];
       gap = int'(entry[47:32]);
       burst = int'(entry[63:48]) - 1;
-      if (gap > 0) begin
+      if (first_edge >= 0.0 && index == int'(header[23:0])) begin
+        if (first_edge < $realtime + 1.5 * period_ns)
+          fail($sformatf("segment %0d: first edge %t already past", segment, first_edge));
+        @(negedge clk_core);
+        sym_valid = 1'b0;
+        while ($realtime < first_edge - 1.75 * period_ns)
+          @(negedge clk_core);
+      end
+      else if (gap > 0) begin
         @(negedge clk_core);
         sym_valid = 1'b0;
         repeat (gap) @(posedge clk_core);
@@ -660,6 +676,10 @@ module okenite_dpd_tb;
         break;
       end
       words_sent = words_sent + 1;
+      if (first_edge >= 0.0 && index == int'(header[23:0]))
+        check(word_handshake_time > first_edge - 0.1 * period_ns && word_handshake_time < first_edge + 0.1 * period_ns,
+              $sformatf("segment %0d: first word taken at %t, offered for the edge at %t", segment,
+                        word_handshake_time, first_edge));
       if (burst >= 0) begin
         burst_handshake_time[first_position + burst] = word_handshake_time;
         burst_near_swap[first_position + burst] = swap_possible;
@@ -682,6 +702,8 @@ module okenite_dpd_tb;
   logic [31:0] burst_samples [0:16383];
   real         burst_first_time;
   real         burst_last_time;
+  real         burst_open_time [0:4095];
+  real         burst_end_time [0:4095];
   int          table_content [0:1];
   int          live_index;
   bit          swap_possible;
@@ -774,6 +796,7 @@ module okenite_dpd_tb;
       cycles_per_sample = (burst_last_time - burst_first_time) / period_ns / (burst_length - 1);
     if (burst_length < expected_length)
       tail_open = 1'b0;
+    burst_end_time[burst_index] = burst_last_time;
     last_close_time = $realtime;
     burst_index = burst_index + 1;
   endtask
@@ -793,6 +816,8 @@ module okenite_dpd_tb;
           burst_open = 1'b1;
           burst_length = 0;
           burst_first_time = $realtime;
+          if (burst_index < 4096)
+            burst_open_time[burst_index] = $realtime;
           if (dac_pa_en !== 1'b1)
             fail("dac_pa_en low with the first sample of a burst");
           // Latency counts only for a burst whose first word found the
@@ -2543,6 +2568,364 @@ module okenite_dpd_tb;
 
 
   // ==========================================================================
+  // Runs: swap between bursts
+  // ==========================================================================
+  function automatic logic [63:0] timing_entry(input int index);
+    return case_data[section_offset(HDR_TIMING) + index];
+  endfunction
+
+  function automatic int burst_symbols(input int position);
+    return (int'(burst_info(position)[47:32]) - 64) / 4 + 1;
+  endfunction
+
+  // Edge of a burst's first issue, from its first sample at the port
+  function automatic real first_issue_time(input int position);
+    return burst_open_time[position] - 17.0 * period_ns;
+  endfunction
+
+  function automatic real last_issue_time(input int position);
+    return first_issue_time(position) + 16.0 * (burst_symbols(position) - 1) * period_ns;
+  endfunction
+
+  // Empty sample slots at the port between a burst and the one before it
+  function automatic int gap_before(input int position);
+    return $rtoi((burst_open_time[position] - burst_end_time[position - 1]) / (4.0 * period_ns) + 0.5) - 1;
+  endfunction
+
+  task automatic wait_burst_open(input int position, input int limit);
+    for (int waited = 0; waited < limit; waited++) begin
+      if (burst_index > position || (burst_open && burst_index == position))
+        return;
+      @(negedge clk_dac);
+    end
+    fail($sformatf("burst %0d never reached the converter port", position));
+  endtask
+
+  // SWAP while a burst is sent, read back as pending before its last issue
+  task automatic swap_during_burst(input int position, input int live, input string what);
+    logic [31:0] status;
+    wait_burst_open(position, 20000);
+    reg_write(REG_COMMAND, COMMAND_SWAP);
+    swap_possible = 1'b1;
+    reg_read(REG_STATUS, status);
+    check(status[ST_SWAP_PENDING] === 1'b1 && int'(status[ST_LIVE_TABLE]) == live,
+          $sformatf("%s: STATUS 0x%04h after SWAP during burst %0d, expected a swap pending with table %0d live",
+                    what, status[15:0], position, live));
+    check($realtime < last_issue_time(position),
+          $sformatf("%s: SWAP_PENDING read after the last issue of burst %0d", what, position));
+  endtask
+
+  task automatic expect_swapped_at(input int position, input int live, input string what);
+    logic [31:0] status;
+    wait_burst_open(position, 20000);
+    reg_read(REG_STATUS, status);
+    check(status[ST_SWAP_PENDING] === 1'b0 && int'(status[ST_LIVE_TABLE]) == live,
+          $sformatf("%s: STATUS 0x%04h once burst %0d has started, expected no swap pending and table %0d live",
+                    what, status[15:0], position, live));
+  endtask
+
+  // Each trial: burst A on TABLE0, SWAP during A, and burst B whose first
+  // word is taken d clk_core edges after the end of A, IL + 256. B must run
+  // on TABLE1 at the model's issue edge. A SWAP with no burst running then
+  // puts TABLE0 back.
+  task automatic run_swap_boundary();
+    logic [63:0] entry;
+    int          offset;
+    int          position;
+    int          issue;
+    int          latency;
+    int          trials;
+    string       what;
+    bring_up(1'b1);
+    trials = section_count(HDR_TIMING);
+    check(trials > 0, "swap_boundary: no trial in the case file");
+    for (int trial = 0; trial < trials; trial++) begin
+      entry = timing_entry(trial);
+      offset = int'($signed(entry[15:0]));
+      what = $sformatf("B taken at IL + 256 %s %0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+      position = bursts_queued;
+      fork
+        send_segment(2 * trial);
+        swap_during_burst(position, 0, what);
+      join
+      fork
+        send_segment_from(2 * trial + 1, last_issue_time(position) + (256 + offset) * period_ns);
+        expect_swapped_at(position + 1, 1, what);
+      join
+      wait_bursts(position + 2, 4000);
+      check(variant_of_burst[position] == 0 && variant_of_burst[position + 1] == 1,
+            $sformatf("%s: A ran on variant %0d and B on variant %0d, expected 0 and 1", what,
+                      variant_of_burst[position], variant_of_burst[position + 1]));
+
+      // Timing against the transmit model
+      issue = $rtoi((first_issue_time(position + 1) - last_issue_time(position)) / period_ns + 0.5);
+      latency = $rtoi((burst_open_time[position + 1] - 2.0 * period_ns - burst_handshake_time[position + 1]) /
+                      period_ns + 0.5);
+      note($sformatf("%s: first issue IL + %0d, latency %0d, %0d empty slots after A", what, issue, latency,
+                     gap_before(position + 1)));
+      check(issue == int'(entry[31:16]),
+            $sformatf("%s: first issue of B at IL + %0d, the model gives IL + %0d", what, issue, entry[31:16]));
+      check(gap_before(position + 1) == int'(entry[63:48]),
+            $sformatf("%s: %0d empty sample slots between A and B, the model gives %0d", what,
+                      gap_before(position + 1), entry[63:48]));
+      if (offset <= -2)
+        check(gap_before(position + 1) == 0, $sformatf("%s: B ready in time but not sent without a gap", what));
+      else begin
+        check(latency == int'(entry[47:32]),
+              $sformatf("%s: latency %0d cycles, the model gives %0d", what, latency, entry[47:32]));
+        check(latency >= 17 && latency <= 20, $sformatf("%s: latency %0d cycles from idle", what, latency));
+      end
+
+      wait_swap(2000);
+      reg_write(REG_COMMAND, COMMAND_SWAP);
+      swap_possible = 1'b1;
+      wait_swap(2000);
+      check(live_index == 0, $sformatf("%s: TABLE0 not live again after a SWAP with no burst", what));
+    end
+    check(swaps_seen == 2 * trials, $sformatf("%0d swaps seen in %0d trials", swaps_seen, trials));
+  endtask
+
+  // Segment 0: five bursts of 20 to 60 symbols back to back, the framer one
+  // word ahead, with a SWAP during the second.
+  task automatic run_swap_traffic();
+    logic [63:0] entry;
+    int          entries;
+    bring_up(1'b1);
+    fork
+      send_segment(0);
+      begin
+        swap_during_burst(1, 0, "sustained traffic");
+        expect_swapped_at(2, 1, "sustained traffic");
+      end
+    join
+    expect_all_bursts(20000);
+    entries = section_count(HDR_TIMING);
+    check(entries == bursts_queued,
+          $sformatf("sustained traffic: %0d timing entries for %0d bursts", entries, bursts_queued));
+    for (int position = 0; position < bursts_queued && position < entries; position++) begin
+      entry = timing_entry(position);
+      check(variant_of_burst[position] == int'(entry[15:0]),
+            $sformatf("sustained traffic: burst %0d ran on variant %0d, the model gives %0d", position,
+                      variant_of_burst[position], entry[15:0]));
+      if (position > 0)
+        check(gap_before(position) == int'(entry[63:48]),
+              $sformatf("sustained traffic: %0d empty sample slots before burst %0d, the model gives %0d",
+                        gap_before(position), position, entry[63:48]));
+    end
+    wait_swap(2000);
+    check(swaps_seen == 1 && live_index == 1, $sformatf("sustained traffic: %0d swaps, table %0d live", swaps_seen,
+                                                        live_index));
+  endtask
+
+  // ==========================================================================
+  // Run: round results cleared at a round's start
+  // ==========================================================================
+  // Polls STATUS and ROUND_CYCLES until LAST_CODE is loaded. While ROUND_BUSY
+  // reads 1, LAST_CODE reads 0, and so does ROUND_CYCLES between two STATUS
+  // reads that both show the round. Once ROUND_BUSY has fallen, LAST_CODE
+  // reads 0 or the new code, never the previous one. Each rule is reported
+  // at its first miss, with the count of misses. Returns the new code.
+  task automatic poll_round(input int previous, input bit with_cycles, input string what, output int code,
+                            output int window_reads);
+    logic [31:0] status;
+    logic [31:0] last_status;
+    logic [31:0] cycles;
+    int          polls;
+    int          misses [0:2];
+    code = -1;
+    window_reads = 0;
+    polls = 0;
+    misses = '{0, 0, 0};
+    reg_read(REG_STATUS, last_status);
+    while (code < 0 && polls <= 20000) begin
+      if (with_cycles)
+        reg_read(REG_ROUND_CYCLES, cycles);
+      reg_read(REG_STATUS, status);
+      polls = polls + 1;
+      if (status[ST_ROUND_BUSY] && int'(status[11:8]) != 0) begin
+        if (misses[0] == 0)
+          fail($sformatf("%s: LAST_CODE %0d while ROUND_BUSY is 1", what, status[11:8]));
+        misses[0] = misses[0] + 1;
+      end
+      if (with_cycles && last_status[ST_ROUND_BUSY] && status[ST_ROUND_BUSY] && cycles !== 32'd0) begin
+        if (misses[1] == 0)
+          fail($sformatf("%s: ROUND_CYCLES %0d while ROUND_BUSY is 1", what, cycles));
+        misses[1] = misses[1] + 1;
+      end
+      if (!status[ST_ROUND_BUSY] && int'(status[11:8]) == previous) begin
+        if (misses[2] == 0)
+          fail($sformatf("%s: LAST_CODE %0d of the previous round after ROUND_BUSY fell", what, previous));
+        misses[2] = misses[2] + 1;
+      end
+      if (!status[ST_ROUND_BUSY] && int'(status[11:8]) == 0)
+        window_reads = window_reads + 1;
+      if (!status[ST_ROUND_BUSY] && int'(status[11:8]) != 0 && int'(status[11:8]) != previous)
+        code = int'(status[11:8]);
+      last_status = status;
+    end
+    if (code < 0)
+      fail($sformatf("%s: LAST_CODE never loaded with a new code", what));
+    note($sformatf("%s: %0d polls, misses %0d, %0d and %0d", what, polls, misses[0], misses[1], misses[2]));
+  endtask
+
+  // Segments: 0 short burst, 1 long burst that triggers round 1, 2 burst on
+  // round 1's table. Round 0 times out with no burst. After round 1, three
+  // time-out rounds that follow rounds cut by rst_core_n are polled from a
+  // few cycles before their end, one clk_axi cycle later each time, to read
+  // STATUS between the fall of ROUND_BUSY and the load of LAST_CODE.
+  task automatic run_round_clear();
+    int          code;
+    int          cycles;
+    int          variant;
+    int          window_reads;
+    int          window_total;
+    int          timeout_cycles;
+    real         poll_start;
+    logic [31:0] status;
+    logic [31:0] data;
+    bring_up(1'b0);
+    send_segment(0);
+    wait_bursts(bursts_queued, 20000);
+
+    events_seen = 32'd0;
+    start_round();
+    wait_round(code, cycles);
+    check(code == CODE_TIMEOUT, $sformatf("round 0 with no burst ended with code %0d", code));
+    reg_check(REG_ROUND_CYCLES, 32'hFFFF_FFFF, setting(SET_CAPTURE_TIMEOUT), "ROUND_CYCLES of the time-out");
+
+    // Round 1 after a round that ended with code 2
+    reg_write(REG_CAPTURE_TIMEOUT, 32'h0010_0000);
+    events_seen = 32'd0;
+    start_round();
+    fork
+      send_segment(1);
+      begin
+        for (int mark = 100; mark <= 200; mark += 100) begin
+          while ($realtime < round_start_time + (mark - 4) * period_ns)
+            @(negedge clk_core);
+          reg_read(REG_STATUS, status);
+          reg_read(REG_ROUND_CYCLES, data);
+          check(status[ST_ROUND_BUSY] === 1'b1 && int'(status[15:12]) == 1 && int'(status[11:8]) == 0,
+                $sformatf("%0d cycles into round 1: STATUS 0x%04h, expected stage 1 and LAST_CODE 0", mark,
+                          status[15:0]));
+          check(data === 32'd0, $sformatf("%0d cycles into round 1: ROUND_CYCLES %0d, expected 0", mark, data));
+        end
+        poll_round(CODE_TIMEOUT, 1'b1, "round 1", code, window_reads);
+        check(code == CODE_DONE, $sformatf("round 1: LAST_CODE %0d once loaded", code));
+        finish_round(1, code, variant);
+      end
+    join
+    check(code == CODE_DONE, $sformatf("round 1 ended with code %0d", code));
+    check(training_cycles <= ROUND_BUDGET, $sformatf("round 1 took %0d cycles", training_cycles));
+    if (variant >= 0) begin
+      wait_swap(20000);
+      send_segment(2);
+    end
+    expect_all_bursts(100000);
+    check(swaps_seen == 1, $sformatf("%0d swaps seen, expected 1", swaps_seen));
+
+    window_total = window_reads;
+    for (int trial = 0; trial < 3; trial++) begin
+      reg_write(REG_CAPTURE_TIMEOUT, 32'h0010_0000);
+      start_round();
+      core_cycles(100);
+      @(negedge clk_axi);
+      #(0.3 * period_ns);
+      assert_core_reset($sformatf("rst_core_n in probe round %0d", trial));
+      core_cycles(40);
+      @(negedge clk_axi);
+      #(0.3 * period_ns);
+      ready_must_be_low = 1'b0;
+      rst_core_n = 1'b1;
+      live_index = 0;
+      swap_possible = 1'b0;
+      wait_round(code, cycles);
+      check(code == CODE_CORE_RESET, $sformatf("probe round %0d cut by rst_core_n ended with code %0d", trial, code));
+      reg_write(REG_CAPTURE_TIMEOUT, setting(SET_CAPTURE_TIMEOUT));
+      start_round();
+      timeout_cycles = setting(SET_CAPTURE_TIMEOUT);
+      poll_start = round_start_time + (timeout_cycles - 24) * period_ns;
+      while ($realtime < poll_start)
+        @(negedge clk_core);
+      axi_cycles(trial);
+      poll_round(CODE_CORE_RESET, 1'b0, $sformatf("time-out round %0d after code 3", trial), code, window_reads);
+      window_total = window_total + window_reads;
+      check(code == CODE_TIMEOUT, $sformatf("time-out round %0d: LAST_CODE %0d", trial, code));
+      wait_round(code, cycles);
+    end
+    note($sformatf("%0d STATUS reads between the fall of ROUND_BUSY and the load of LAST_CODE", window_total));
+  endtask
+
+  // ==========================================================================
+  // Run: rst_axi_n behind a window read
+  // ==========================================================================
+  // A window read and a TABLE0 write have their address handshakes at one
+  // clk_axi edge H, so the write waits for the read. rst_axi_n falls in one
+  // of the three cycles after H and is held 40 ns. The write must be
+  // performed, with its response dropped.
+  task automatic run_reset_axi_window();
+    logic [15:0] targets [0:1];
+    logic [15:0] entry_address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    real         handshake_edge;
+    string       what;
+    targets = '{WIN_RAMP + 16'd20, WIN_TABLE1 + 16'd84};
+    entry_address = WIN_TABLE0 + 16'd148;
+    old_value = table_entry(0, 37);
+    new_value = ~old_value;
+    bring_up(1'b1);
+    foreach (targets[index]) begin
+      for (int cycle = 1; cycle <= 3; cycle++) begin
+        what = $sformatf("TABLE0 write behind a read of 0x%04h, rst_axi_n in cycle %0d after the handshakes",
+                         targets[index], cycle);
+        reg_check(entry_address, 32'hFFFF_FFFF, old_value, {what, ", entry before"});
+        @(negedge clk_axi);
+        check({s_axi_awready, s_axi_wready, s_axi_arready} === 3'b111, {what, ": readies not all high"});
+        s_axi_araddr = targets[index];
+        s_axi_arvalid = 1'b1;
+        s_axi_awaddr = entry_address;
+        s_axi_awvalid = 1'b1;
+        s_axi_wdata = new_value;
+        s_axi_wstrb = 4'hF;
+        s_axi_wvalid = 1'b1;
+        @(posedge clk_axi);
+        handshake_edge = $realtime;
+        fork
+          begin
+            @(negedge clk_axi);
+            axi_idle();
+          end
+          begin
+            #((2.0 * (cycle - 1) + 0.5) * period_ns);
+            rst_axi_n = 1'b0;
+          end
+        join
+        #(40.0);
+        @(negedge clk_axi);
+        #(0.3 * period_ns);
+        rst_axi_n = 1'b1;
+        expect_axi_ready_release();
+        repeat (40) begin
+          @(negedge clk_axi);
+          check(s_axi_bvalid === 1'b0 && s_axi_rvalid === 1'b0, {what, ": a response after the release"});
+        end
+        reg_check(entry_address, 32'hFFFF_FFFF, new_value, what);
+        reg_check(entry_address + 16'd4, 32'hFFFF_FFFF, table_entry(0, 38), {what, ", partner entry"});
+        reg_write(entry_address, old_value);
+        note($sformatf("%s: handshakes at %t", what, handshake_edge));
+      end
+    end
+
+    // The block still transmits from TABLE0
+    configure();
+    reg_write(REG_CTRL, 32'd1);
+    send_segment(0);
+    expect_all_bursts(20000);
+  endtask
+
+  // ==========================================================================
   // Manual swap (release 1.4)
   // ==========================================================================
   // Table variant that each round refreshed, -1 where it refreshed none
@@ -3024,6 +3407,10 @@ module okenite_dpd_tb;
         "full_scale":    run_round_failure();
         "framing":       run_framing();
         "rounds":        run_rounds();
+        "swap_boundary":    run_swap_boundary();
+        "swap_traffic":     run_swap_traffic();
+        "round_clear":      run_round_clear();
+        "reset_axi_window": run_reset_axi_window();
         default:         fail({"unknown test ", test_name});
       endcase
       if (next_test.len() > 0) begin
