@@ -61,7 +61,7 @@ model = ["tb/models/fakeram7_64x28.v"]
 [[extra_bench]]
 top      = "okenite_dpd_enable_tb"
 files    = ["tb/okenite_dpd_tb.sv", "tb/okenite_dpd_enable_tb.sv"]
-plusargs = ["+test=workload", "+test=reset_core", "+test=reset_dac,manual_resets", "+test=reset_axi,manual_ampm", "+test=reset_obs", "+test=axi_windows,manual_swap", "+test=fail_silent,manual_codes", "+test=fail_zero", "+test=fail_range", "+test=full_scale,manual_saturate", "+test=framing,manual_latch", "+test=rounds"]
+plusargs = ["+test=workload", "+test=reset_core", "+test=reset_dac,manual_resets", "+test=reset_axi,manual_ampm", "+test=reset_obs", "+test=axi_windows,manual_swap", "+test=fail_silent,manual_codes", "+test=fail_zero", "+test=fail_range", "+test=full_scale,manual_saturate", "+test=framing,manual_latch", "+test=rounds", "+test=swap_boundary", "+test=swap_traffic", "+test=round_clear", "+test=reset_axi_window"]
 
 # The same runs with a monitor on the two table SRAMs, which holds LIVE_TABLE
 # from the first to the last write of every refresh. The monitor binds to the
@@ -69,7 +69,7 @@ plusargs = ["+test=workload", "+test=reset_core", "+test=reset_dac,manual_resets
 [[extra_bench]]
 top      = "okenite_dpd_swap_tb"
 files    = ["tb/okenite_dpd_tb.sv", "tb/okenite_dpd_swap_tb.sv"]
-plusargs = ["+test=workload", "+test=reset_core", "+test=reset_dac,manual_resets", "+test=reset_axi,manual_ampm", "+test=reset_obs", "+test=axi_windows,manual_swap", "+test=fail_silent,manual_codes", "+test=fail_zero", "+test=fail_range", "+test=full_scale,manual_saturate", "+test=framing,manual_latch", "+test=rounds"]
+plusargs = ["+test=workload", "+test=reset_core", "+test=reset_dac,manual_resets", "+test=reset_axi,manual_ampm", "+test=reset_obs", "+test=axi_windows,manual_swap", "+test=fail_silent,manual_codes", "+test=fail_zero", "+test=fail_range", "+test=full_scale,manual_saturate", "+test=framing,manual_latch", "+test=rounds", "+test=swap_boundary", "+test=swap_traffic", "+test=round_clear", "+test=reset_axi_window"]
 
 # ------------------------------------------------------------------------------
 # Faults of RESULT_PEAK
@@ -115,6 +115,29 @@ says    = "FAIL  train_ctrl/stage5_last"
 patch   = "tests/faults/swap_hang.patch"
 command = "make unit-check UNIT_ARGS=--unit=swap_pair"
 says    = "FAIL  swap_pair/idle_done_cycle"
+
+# ------------------------------------------------------------------------------
+# Faults of release 2.0
+# ------------------------------------------------------------------------------
+# Each patch brings back one fault of release 2.0 that the design bench must
+# see at the ports: a swap that waits for a drained path, LAST_CODE and
+# ROUND_CYCLES kept through a round, and a window write that rst_axi_n drops
+# while it waits for the read's access.
+[[fault]]
+patch = "tests/faults/swap_idle_gap.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/last_code_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cycles_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/owed_write_dropped.patch"
+fails = "bench"
 
 # ------------------------------------------------------------------------------
 # Scan
