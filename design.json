@@ -53,19 +53,15 @@
       "+test=workload",
       "+test=reset_core",
       "+test=reset_dac,manual_resets",
-      "+test=reset_axi,manual_ampm",
+      "+test=reset_axi,reset_axi_window,manual_ampm",
       "+test=reset_obs",
       "+test=axi_windows,manual_swap",
-      "+test=fail_silent,manual_codes",
+      "+test=fail_silent,round_clear,manual_codes",
       "+test=fail_zero",
       "+test=fail_range",
       "+test=full_scale,manual_saturate",
       "+test=framing,manual_latch",
-      "+test=rounds",
-      "+test=swap_boundary",
-      "+test=swap_traffic",
-      "+test=round_clear",
-      "+test=reset_axi_window"
+      "+test=rounds,swap_boundary,swap_traffic"
     ]
   },
   "spec": "doc/plan.rst",

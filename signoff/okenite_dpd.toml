@@ -61,7 +61,7 @@ model = ["tb/models/fakeram7_64x28.v"]
 [[extra_bench]]
 top      = "okenite_dpd_enable_tb"
 files    = ["tb/okenite_dpd_tb.sv", "tb/okenite_dpd_enable_tb.sv"]
-plusargs = ["+test=workload", "+test=reset_core", "+test=reset_dac,manual_resets", "+test=reset_axi,manual_ampm", "+test=reset_obs", "+test=axi_windows,manual_swap", "+test=fail_silent,manual_codes", "+test=fail_zero", "+test=fail_range", "+test=full_scale,manual_saturate", "+test=framing,manual_latch", "+test=rounds", "+test=swap_boundary", "+test=swap_traffic", "+test=round_clear", "+test=reset_axi_window"]
+plusargs = ["+test=workload", "+test=reset_core", "+test=reset_dac,manual_resets", "+test=reset_axi,reset_axi_window,manual_ampm", "+test=reset_obs", "+test=axi_windows,manual_swap", "+test=fail_silent,round_clear,manual_codes", "+test=fail_zero", "+test=fail_range", "+test=full_scale,manual_saturate", "+test=framing,manual_latch", "+test=rounds,swap_boundary,swap_traffic"]
 
 # The same runs with a monitor on the two table SRAMs, which holds LIVE_TABLE
 # from the first to the last write of every refresh. The monitor binds to the
@@ -69,7 +69,7 @@ plusargs = ["+test=workload", "+test=reset_core", "+test=reset_dac,manual_resets
 [[extra_bench]]
 top      = "okenite_dpd_swap_tb"
 files    = ["tb/okenite_dpd_tb.sv", "tb/okenite_dpd_swap_tb.sv"]
-plusargs = ["+test=workload", "+test=reset_core", "+test=reset_dac,manual_resets", "+test=reset_axi,manual_ampm", "+test=reset_obs", "+test=axi_windows,manual_swap", "+test=fail_silent,manual_codes", "+test=fail_zero", "+test=fail_range", "+test=full_scale,manual_saturate", "+test=framing,manual_latch", "+test=rounds", "+test=swap_boundary", "+test=swap_traffic", "+test=round_clear", "+test=reset_axi_window"]
+plusargs = ["+test=workload", "+test=reset_core", "+test=reset_dac,manual_resets", "+test=reset_axi,reset_axi_window,manual_ampm", "+test=reset_obs", "+test=axi_windows,manual_swap", "+test=fail_silent,round_clear,manual_codes", "+test=fail_zero", "+test=fail_range", "+test=full_scale,manual_saturate", "+test=framing,manual_latch", "+test=rounds,swap_boundary,swap_traffic"]
 
 # ------------------------------------------------------------------------------
 # Faults of RESULT_PEAK

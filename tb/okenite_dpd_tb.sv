@@ -3368,7 +3368,7 @@ module okenite_dpd_tb;
   // ==========================================================================
   initial begin : main_sequence
     string tests;
-    string next_test;
+    string tests_left;
     int    comma;
     $timeformat(-9, 1, " ns", 12);
     error_count = 0;
@@ -3378,11 +3378,7 @@ module okenite_dpd_tb;
     period_ns = read_period();
     if (!$value$plusargs("test=%s", tests))
       tests = "workload";
-    comma = 0;
-    while (comma < tests.len() && tests[comma] != ",")
-      comma++;
-    test_name = tests.substr(0, comma - 1);
-    next_test = (comma < tests.len()) ? tests.substr(comma + 1, tests.len() - 1) : "";
+    tests_left = tests;
     rst_core_n = 1'b0;
     rst_dac_n = 1'b0;
     rst_axi_n = 1'b0;
@@ -3391,52 +3387,54 @@ module okenite_dpd_tb;
     scan_in = 16'd0;
     axi_idle();
 
-    // Release 1.3's runs
-    if (!manual_run(test_name)) begin
+    // Runs in the order given, each from a full reset of the block
+    while (tests_left.len() > 0) begin
+      comma = 0;
+      while (comma < tests_left.len() && tests_left[comma] != ",")
+        comma++;
+      test_name = tests_left.substr(0, comma - 1);
+      tests_left = (comma < tests_left.len()) ? tests_left.substr(comma + 1, tests_left.len() - 1) : "";
       load_case();
-      case (test_name)
-        "workload":      run_workload();
-        "reset_core":    run_reset_core();
-        "reset_dac":     run_reset_dac();
-        "reset_axi":     run_reset_axi();
-        "reset_obs":     run_reset_obs();
-        "axi_windows":   run_axi_windows();
-        "fail_silent":   run_round_failure();
-        "fail_zero":     run_round_failure();
-        "fail_range":    run_round_failure();
-        "full_scale":    run_round_failure();
-        "framing":       run_framing();
-        "rounds":        run_rounds();
-        "swap_boundary":    run_swap_boundary();
-        "swap_traffic":     run_swap_traffic();
-        "round_clear":      run_round_clear();
-        "reset_axi_window": run_reset_axi_window();
-        default:         fail({"unknown test ", test_name});
-      endcase
-      if (next_test.len() > 0) begin
+      if (manual_run(test_name)) begin
+        if (tests_left.len() > 0)
+          fail({"a manual swap run must be the last of +test: ", tests});
+        case (test_name)
+          "manual_swap":     run_manual_swap();
+          "manual_latch":    run_manual_latch();
+          "manual_codes":    run_manual_codes();
+          "manual_resets":   run_manual_resets();
+          "manual_saturate": run_manual_saturate();
+          "manual_ampm":     run_manual_ampm();
+          default:           fail({"unknown test ", test_name});
+        endcase
+      end
+      else begin
+        case (test_name)
+          "workload":         run_workload();
+          "reset_core":       run_reset_core();
+          "reset_dac":        run_reset_dac();
+          "reset_axi":        run_reset_axi();
+          "reset_obs":        run_reset_obs();
+          "axi_windows":      run_axi_windows();
+          "fail_silent":      run_round_failure();
+          "fail_zero":        run_round_failure();
+          "fail_range":       run_round_failure();
+          "full_scale":       run_round_failure();
+          "framing":          run_framing();
+          "rounds":           run_rounds();
+          "swap_boundary":    run_swap_boundary();
+          "swap_traffic":     run_swap_traffic();
+          "round_clear":      run_round_clear();
+          "reset_axi_window": run_reset_axi_window();
+          default:            fail({"unknown test ", test_name});
+        endcase
+      end
+      if (tests_left.len() > 0) begin
         note($sformatf("%0d bursts checked, %0d swaps followed, %0d framer words sent", burst_index, swaps_seen,
                        words_sent));
-        note({"next run: ", next_test});
+        note({"next run: ", tests_left});
         restart_bench();
       end
-      test_name = next_test;
-      next_test = "";
-    end
-
-    // Manual swap runs, alone or after one of release 1.3
-    if (test_name.len() > 0) begin
-      if (next_test.len() > 0)
-        fail({"a manual swap run must be the last of +test: ", tests});
-      load_case();
-      case (test_name)
-        "manual_swap":     run_manual_swap();
-        "manual_latch":    run_manual_latch();
-        "manual_codes":    run_manual_codes();
-        "manual_resets":   run_manual_resets();
-        "manual_saturate": run_manual_saturate();
-        "manual_ampm":     run_manual_ampm();
-        default:         fail({"unknown test ", test_name});
-      endcase
     end
     finish_run();
   end
