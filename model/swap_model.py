@@ -2,9 +2,11 @@
 # swap_model.py : swap interlock, live table and manual swap
 # ============================================================================
 """SWAP_PENDING, LIVE_TABLE and the contents of both tables after a round, a
-SWAP command, a burst gap or a core reset, from release 1.4 on."""
+SWAP command, a burst gap or a core reset, from release 1.4 on, and the gap
+that bursts leave for a swap."""
 
 import align_model
+import tx_model
 
 
 def swap_requested(code, manual_swap):
@@ -66,7 +68,11 @@ class TxGate:
     """The tx region's clock gate at clk_core edges. Its enable register
     loads the OR of the region's requests at every edge, so a request raised
     at edge n opens the gate from edge n + 2, and the tables see only the
-    edges at which the enable reads 1. The enable is open after reset."""
+    edges at which the enable reads 1. The enable is open after reset.
+
+    The transmit path's request does not follow the swap window. In a
+    burst's zero tail the path still requests its gate while a pending swap
+    may already be taken."""
 
     def __init__(self):
         self.enable = True
@@ -77,6 +83,77 @@ class TxGate:
         round controller's in the next."""
         self.enable = busy or self.request
         self.request = request
+
+
+# ----------------------------------------------------------------------------
+# Bursts and the swap window
+# ----------------------------------------------------------------------------
+SYMBOL_EDGES = 16
+TAIL_EDGES = 256
+SLOT_EDGES = 4
+PA_TAIL = 4
+DRAIN_EDGES = tx_model.BUSY_AFTER_ISSUE + 4 * (64 + PA_TAIL)
+
+
+class Traffic:
+    """Bursts on the transmit path at clk_core edges and the swap window
+    that they leave to the tables.
+
+    A burst reads the live table from its first issue edge I0 to the read
+    of its last symbol, two edges after that symbol's issue edge IL. A swap
+    may be taken from that read to the next burst's first issue, and at any
+    time with no burst. A swap pending in that gap is held until the tables
+    have swapped, and the next first issue waits while it is held. A first
+    issue at the edge that closes the first cycle to see SWAP_PENDING goes
+    ahead of the swap, so a swap set pending at I0 - 2 holds I0 and one set
+    at I0 - 1 does not.
+
+    bursts lists (ready, symbols) in order, where ready is the first edge at
+    which the start word and its successor allow a first issue (the start
+    word was taken two edges earlier). last is the issue edge of the last
+    symbol of a burst already in flight at cycle 0, or None for an idle
+    path. First issues fall one edge after a clk_dac edge, on edges equal to
+    phase modulo SLOT_EDGES, and phase follows last when a burst is in
+    flight. window and busy are the levels that the path registers for the
+    next cycle (tx_idle and tx_gate_req)."""
+
+    def __init__(self, bursts, last=None, phase=0):
+        self.bursts = list(bursts)
+        self.last = last
+        self.phase = phase if last is None else last % SLOT_EDGES
+        self.hold = False
+        self.window = False
+        self.busy = last is not None
+        self.issues = []
+
+    def between(self, cycle):
+        """No burst reads the table in this cycle, or its last symbol has
+        already been issued."""
+        return self.last is None or self.last < cycle
+
+    def due(self, cycle):
+        if not self.bursts or self.bursts[0][0] > cycle or cycle % SLOT_EDGES != self.phase:
+            return False
+        return self.last is None or cycle >= self.last + TAIL_EDGES
+
+    def busy_after(self, cycle):
+        held = bool(self.bursts) and cycle >= self.bursts[0][0] - 2
+        return held or (self.last is not None and cycle < self.last + DRAIN_EDGES)
+
+    def step(self, cycle, pending, swap_done):
+        """One cycle, with SWAP_PENDING and swap_done as it reads them.
+        Returns whether a first issue is made at the edge that closes it."""
+        issued = self.due(cycle) and not self.hold
+        hold = pending and not swap_done and not issued and (self.hold or self.between(cycle))
+        if issued:
+            _, symbols = self.bursts.pop(0)
+            self.last = cycle + SYMBOL_EDGES * (symbols - 1)
+            self.issues.append(cycle)
+
+        self.hold = hold
+        self.busy = self.busy_after(cycle)
+        self.window = hold or not self.busy
+        return issued
 
 
 # ----------------------------------------------------------------------------
@@ -109,8 +186,9 @@ class Pair:
 
     With a TxGate the tables take the tx clock. The round controller
     requests it in stage 7, while SWAP_PENDING reads 1 and for one cycle
-    after, and in the cycle after a round ends with code 1. The transmit path
-    requests it outside burst gaps."""
+    after, and in the cycle after a round ends with code 1. The transmit
+    path's request (busy) is its own input, and defaults to the inverse of
+    the gap, which holds for a path that has drained or is mid-burst."""
 
     def __init__(self, stage=STAGE_IDLE, code=align_model.CODE_DONE, manual_swap=False, gate=None):
         self.interlock = Interlock()
@@ -127,7 +205,7 @@ class Pair:
         """Whether the tables swap at the edge that closes this cycle."""
         return gap and self.clocked() and self.interlock.pending and not self.tables.done
 
-    def step(self, command=False, gap=False, solve_done=False, refresh_done=False):
+    def step(self, command=False, gap=False, solve_done=False, refresh_done=False, busy=None):
         seen = (self.interlock.pending, self.stage, self.tables.live, self.tables.count)
         pending = self.interlock.pending
         swap_done = self.tables.done
@@ -143,7 +221,7 @@ class Pair:
         if self.gate is not None:
             request = pending or self.interlock.pending or following == STAGE_REFRESH or (
                 refresh_ends and self.code == align_model.CODE_DONE)
-            self.gate.load(not gap, request)
+            self.gate.load(not gap if busy is None else busy, request)
         return seen
 
 
