@@ -348,6 +348,36 @@ PAIR_CASES = {
 }
 
 
+# The tail_* and before_* cases take the gap and the transmit path's gate
+# request from swap_model.Traffic. In tail_* burst A's last symbol issues at
+# edge IL, and burst B, of two symbols, has its start word ready from cycle 0,
+# so it is due at IL + 256 as a chained start. LATER_TAIL_COMMAND falls in B's
+# own tail. The before_* cases start B from a drained path at edge
+# IDLE_ISSUE. tx_gate_req stays high through every tail, and the gap opens
+# there only while a swap is held.
+TAIL_LAST = 40
+TAIL_CYCLES = 640
+LATER_TAIL_COMMAND = "IL+400"
+IDLE_ISSUE = 40
+BURST_B = [(0, 2)]
+
+# In a round, SWAP commands, burst A's last issue (None for an idle path),
+# bursts after it, and B's first issue edge that the model must give
+TAIL_CASES = {
+    "tail_early": (False, ["IL+40", LATER_TAIL_COMMAND], TAIL_LAST, BURST_B, "IL+256"),
+    "tail_at_read": (False, ["IL-20", LATER_TAIL_COMMAND], TAIL_LAST, BURST_B, "IL+256"),
+    "tail_ready_252": (False, ["IL+252", LATER_TAIL_COMMAND], TAIL_LAST, BURST_B, "IL+256"),
+    "tail_ready_253": (False, ["IL+253", LATER_TAIL_COMMAND], TAIL_LAST, BURST_B, "IL+260"),
+    "tail_ready_254": (False, ["IL+254", LATER_TAIL_COMMAND], TAIL_LAST, BURST_B, "IL+260"),
+    "tail_before_issue": (False, ["IL+255", LATER_TAIL_COMMAND], TAIL_LAST, BURST_B, "IL+256"),
+    "tail_done_cycle": (False, ["IL+40", "swap+1", LATER_TAIL_COMMAND], TAIL_LAST, BURST_B, "IL+256"),
+    "tail_after_done": (False, ["IL+40", "swap+2", LATER_TAIL_COMMAND], TAIL_LAST, BURST_B, "IL+256"),
+    "tail_wait": (True, [2, LATER_TAIL_COMMAND], TAIL_LAST, BURST_B, "IL+256"),
+    "before_issue": (False, [IDLE_ISSUE - 1, 400], None, [(IDLE_ISSUE, 2)], IDLE_ISSUE),
+    "before_issue_held": (False, [IDLE_ISSUE - 2, 400], None, [(IDLE_ISSUE, 2)], IDLE_ISSUE + 4),
+}
+
+
 def event_cycle(events, cycle):
     """A cycle as a number, or None while its event has not happened."""
     if isinstance(cycle, int) or cycle is None:
@@ -358,15 +388,18 @@ def event_cycle(events, cycle):
     return events[name] + (int(offset) if sign == "+" else -int(offset) if sign else 0)
 
 
-def cycle_vectors(folder, corrupt, case, in_round, manual_swap, commands, gaps, obs_reset=None, gated=False):
+def cycle_vectors(folder, corrupt, case, in_round, manual_swap, commands, gaps, obs_reset=None, gated=False,
+                  traffic=None, issue=None, cycle_count=CYCLE_COUNT):
     code = align_model.CODE_OBS_RESET if obs_reset else align_model.CODE_DONE
     pair = swap_model.Pair(swap_model.STAGE_SOLVE if in_round else swap_model.STAGE_IDLE, code=code,
                            manual_swap=manual_swap, gate=swap_model.TxGate() if gated else None)
     events = {"S": SOLVE_END} if in_round else {}
+    if traffic is not None and traffic.last is not None:
+        events["IL"] = traffic.last
     reset_cycle = -1
     stimulus = []
     expected = []
-    for cycle in range(CYCLE_COUNT):
+    for cycle in range(cycle_count):
         if pair.stage == swap_model.STAGE_REFRESH and "first7" not in events:
             events["first7"] = cycle
             events["E"] = cycle + REFRESH_LENGTH - 1
@@ -381,6 +414,10 @@ def cycle_vectors(folder, corrupt, case, in_round, manual_swap, commands, gaps, 
             start, end = event_cycle(events, first), event_cycle(events, last)
             if start is not None and start <= cycle and (last is None or end is not None and cycle <= end):
                 gap = True
+        busy = not gap
+        if traffic is not None:
+            gap, busy = traffic.window, traffic.busy
+            traffic.step(cycle, pair.interlock.pending, pair.tables.done)
         if pair.swap_taken(gap) and "swap" not in events:
             events["swap"] = cycle
         command = any(event_cycle(events, at) == cycle for at in commands)
@@ -392,20 +429,28 @@ def cycle_vectors(folder, corrupt, case, in_round, manual_swap, commands, gaps, 
                 raise SystemExit("%s: observation reset outside the refresh" % case)
             reset_cycle = cycle
 
-        pending, stage, live, count = pair.step(command, gap, solve_done, refresh_done)
-        stimulus.append(int(command) | int(gap) << 1 | int(solve_done) << 2 | int(refresh_done) << 3)
+        pending, stage, live, count = pair.step(command, gap, solve_done, refresh_done, busy)
+        stimulus.append(int(command) | int(gap) << 1 | int(solve_done) << 2 | int(refresh_done) << 3
+                        | int(busy) << 4)
         expected.append(int(pending) | stage << 1 | live << 5 | count << 8)
 
     for name in ("swap", "E") if in_round else ("swap",):
         if name not in events and any(isinstance(at, str) and at.startswith(name) for at in commands):
-            raise SystemExit("%s: no %s within %d cycles" % (case, name, CYCLE_COUNT))
+            raise SystemExit("%s: no %s within %d cycles" % (case, name, cycle_count))
     if obs_reset and reset_cycle < 0:
-        raise SystemExit("%s: no observation reset within %d cycles" % (case, CYCLE_COUNT))
+        raise SystemExit("%s: no observation reset within %d cycles" % (case, cycle_count))
+
+    # The first issue of the burst after the swap, against the interface
+    # figures, so that a change of the model's hold cannot pass unseen.
+    if issue is not None:
+        wanted = event_cycle(events, issue)
+        if traffic.issues[:1] != [wanted] or traffic.bursts:
+            raise SystemExit("%s: the model issues at %s, expected edge %d" % (case, traffic.issues, wanted))
     if corrupt:
         expected[CORRUPT_CYCLE] ^= 1
-    write_hex(os.path.join(folder, "stimulus.hex"), stimulus, 1)
+    write_hex(os.path.join(folder, "stimulus.hex"), stimulus, 2)
     write_hex(os.path.join(folder, "expected.hex"), expected, 4)
-    counts = {"cycles": CYCLE_COUNT, "in_round": int(in_round), "manual_start": int(manual_swap)}
+    counts = {"cycles": cycle_count, "in_round": int(in_round), "manual_start": int(manual_swap)}
     if gated:
         counts.update(obs_reset=reset_cycle, held_done=int(bool(obs_reset)))
     write_plusargs(folder, **counts)
@@ -435,6 +480,13 @@ for base, (in_round, commands, gaps, obs_reset) in PAIR_CASES.items():
             lambda folder, rng, corrupt, case="%s_%s" % (base, mode),
             arguments=(in_round, manual, commands, gaps, obs_reset):
             cycle_vectors(folder, corrupt, case, *arguments, gated=True))
+for base, (in_round, commands, last, bursts, issue) in TAIL_CASES.items():
+    for mode, manual in (("automatic", False), ("manual", True)):
+        UNITS["swap_pair"]["%s_%s" % (base, mode)] = (
+            lambda folder, rng, corrupt, case="%s_%s" % (base, mode), arguments=(in_round, manual, commands, []),
+            last=last, bursts=bursts, issue=issue:
+            cycle_vectors(folder, corrupt, case, *arguments, gated=True, traffic=swap_model.Traffic(bursts, last),
+                          issue=issue, cycle_count=TAIL_CYCLES))
 
 
 def main():

@@ -7,24 +7,24 @@ module swap_pair_tb;
 
   localparam int UNIT_CYCLES = 20;
   localparam int WAIT_LIMIT  = 2000;
-  localparam int CYCLE_MAX   = 256;
+  localparam int CYCLE_MAX   = 1024;
   localparam int IDLE_START  = 4;
 
   // ==========================================================================
   // Vectors
   // ==========================================================================
-  // Each cycle takes its SWAP command, gap, solve done and refresh done from
-  // stimulus.hex. expected.hex holds {swaps[7:0], 2'b00, live, stage[3:0],
-  // pending} as each cycle reads. obs_reset is the cycle of a one-cycle
-  // observation reset (-1 for none), and held_done asks for a swap_done
-  // held high across a shut tx gate.
+  // Each cycle takes {tx_gate_req, refresh done, solve done, gap, SWAP
+  // command} from stimulus.hex. expected.hex holds {swaps[7:0], 2'b00, live,
+  // stage[3:0], pending} as each cycle reads. obs_reset is the cycle of a
+  // one-cycle observation reset (-1 for none), and held_done asks for a
+  // swap_done held high across a shut tx gate.
   string       folder;
   int          cycle_count;
   int          in_round;
   int          manual_start;
   int          obs_reset;
   int          held_done;
-  logic [3:0]  stimulus [0:CYCLE_MAX-1];
+  logic [7:0]  stimulus [0:CYCLE_MAX-1];
   logic [15:0] expected_cycle [0:CYCLE_MAX-1];
 
   // ==========================================================================
@@ -47,6 +47,7 @@ module swap_pair_tb;
   logic        solve_done = 1'b0;
   logic        refresh_done = 1'b0;
   logic        tx_idle = 1'b0;
+  logic        tx_gate_req = 1'b1;
   wire         train_tx_req;
   wire         train_cap_req;
   wire         train_fit_req;
@@ -136,13 +137,12 @@ module swap_pair_tb;
 
   // Gate enables and tx gate of the block
   //
-  // The transmit path asks for its gate outside burst gaps, as tx_symbol_in
-  // gives tx_gate_req and tx_idle from one busy term. A word held behind a
-  // pending swap, which raises both, is not driven here.
+  // tx_gate_req and tx_idle come from separate stimulus bits, because both
+  // are high while a swap is held in a burst's zero tail.
   gate_enables u_gate_enables (
     .clk             (clk),
     .rst             (rst),
-    .tx_gate_req     (~tx_idle),
+    .tx_gate_req     (tx_gate_req),
     .train_tx_req    (train_tx_req),
     .train_cap_req   (train_cap_req),
     .train_fit_req   (train_fit_req),
@@ -294,11 +294,13 @@ module swap_pair_tb;
       tx_idle = stimulus[step][1];
       solve_done = stimulus[step][2];
       refresh_done = stimulus[step][3];
+      tx_gate_req = stimulus[step][4];
       obs_rst_in_core = (step == obs_reset);
       @(negedge clk);
     end
     cmd_swap = 1'b0;
     tx_idle = 1'b0;
+    tx_gate_req = 1'b1;
     solve_done = 1'b0;
     refresh_done = 1'b0;
     obs_rst_in_core = 1'b0;
