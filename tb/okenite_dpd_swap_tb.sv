@@ -1,13 +1,17 @@
 `timescale 1ns/1ps
 // ============================================================================
-// okenite_dpd_swap_tb.sv : live table held through every refresh
+// okenite_dpd_swap_tb.sv : one table through every refresh and burst
 // ============================================================================
 
-// Writes seen at the two table macros, and the number bound
+// Accesses seen at the two table macros, and the number bound
 package table_pins;
   int tables_bound;
+  int core_edges;
   int write_table [$];
   int write_address [$];
+  int read_table [$];
+  int read_address [$];
+  int read_edge [$];
 
   // Index of the first key that the instance path holds, or -1
   function automatic int key_index(input string path, input string keys [$]);
@@ -48,6 +52,30 @@ module table_write_monitor (
 endmodule
 
 // ============================================================================
+// Read monitor, bound to the 256x64 SRAM macro
+// ============================================================================
+// Each read is stamped with the clk_core edge count, which the bench
+// advances at falling edges, so the stamp of a read is its own edge.
+module table_read_monitor (
+  input wire       clk,
+  input wire       ce_in,
+  input wire       we_in,
+  input wire [7:0] addr_in
+);
+  int table_index;
+
+  initial
+    table_index = table_pins::key_index($sformatf("%m"), '{"u_tbl0.", "u_tbl1."});
+
+  always @(posedge clk)
+    if (table_index >= 0 && ce_in === 1'b1 && we_in === 1'b0) begin
+      table_pins::read_table.push_back(table_index);
+      table_pins::read_address.push_back(int'(addr_in));
+      table_pins::read_edge.push_back(table_pins::core_edges);
+    end
+endmodule
+
+// ============================================================================
 // Bench
 // ============================================================================
 module okenite_dpd_swap_tb;
@@ -61,12 +89,25 @@ module okenite_dpd_swap_tb;
     .addr_in (addr_in)
   );
 
+  bind fakeram_256x64 table_read_monitor u_table_read_monitor (
+    .clk     (clk),
+    .ce_in   (ce_in),
+    .we_in   (we_in),
+    .addr_in (addr_in)
+  );
+
   localparam int TABLES         = 2;
   localparam int TABLE_WORDS    = 256;
   localparam int NO_TABLE       = -1;
   localparam int RESET_SETTLE   = 32;
   localparam int PRINT_LIMIT    = 20;
   localparam int FIRST_CHECK_NS = 200;
+  localparam int SYMBOL_EDGES   = 16;
+  localparam int LOST_READS     = 3;
+  localparam int WINDOW_GRACE   = 64;
+  localparam int NO_LIMIT       = 32'h7FFF_FFFF;
+  localparam int READ_CHANNEL   = 0;
+  localparam int WRITE_CHANNEL  = 1;
 
   // The table whose window a write address reaches, or NO_TABLE
   function automatic int window_table(input logic [15:0] address);
@@ -88,17 +129,38 @@ module okenite_dpd_swap_tb;
   bit          write_address_taken;
   bit          write_data_taken;
 
+  // Word that each channel's window access reads at its macro, kept to the
+  // clk_core edge count in window_until. A write reads its word before it
+  // merges the bytes.
+  int          window_of [2];
+  int          window_word [2];
+  int          window_until [2];
+
   initial begin
     window_write = NO_TABLE;
     write_address_taken = 1'b0;
     write_data_taken = 1'b0;
+    window_of = '{NO_TABLE, NO_TABLE};
+    window_word = '{0, 0};
+    window_until = '{0, 0};
   end
 
+  task automatic window_opens(input int channel, input logic [15:0] address);
+    window_of[channel] = window_table({address[15:2], 2'b00});
+    window_word[channel] = int'(address[10:3]);
+    window_until[channel] = NO_LIMIT;
+  endtask
+
+  // The access in flight at an AXI reset completes with its response
+  // dropped, so its word stays excluded for a while after the reset.
   always @(posedge bench.clk_axi) begin : axi_snoop
     if (bench.rst_axi_n !== 1'b1) begin
       write_address_taken = 1'b0;
       write_data_taken = 1'b0;
       window_write = NO_TABLE;
+      foreach (window_until[channel])
+        if (window_until[channel] > table_pins::core_edges + WINDOW_GRACE)
+          window_until[channel] = table_pins::core_edges + WINDOW_GRACE;
     end
     else begin
       if (bench.s_axi_awvalid === 1'b1 && bench.s_axi_awready === 1'b1) begin
@@ -109,13 +171,29 @@ module okenite_dpd_swap_tb;
         write_data_taken = 1'b1;
       if (write_address_taken && write_data_taken) begin
         window_write = window_table({write_address[15:2], 2'b00});
+        window_opens(WRITE_CHANNEL, write_address);
         write_address_taken = 1'b0;
         write_data_taken = 1'b0;
       end
-      if (bench.s_axi_bvalid === 1'b1 && bench.s_axi_bready === 1'b1)
+      if (bench.s_axi_bvalid === 1'b1 && bench.s_axi_bready === 1'b1) begin
         window_write = NO_TABLE;
+        window_until[WRITE_CHANNEL] = table_pins::core_edges;
+      end
+
+      if (bench.s_axi_arvalid === 1'b1 && bench.s_axi_arready === 1'b1)
+        window_opens(READ_CHANNEL, bench.s_axi_araddr);
+      if (bench.s_axi_rvalid === 1'b1 && bench.s_axi_rready === 1'b1)
+        window_until[READ_CHANNEL] = table_pins::core_edges;
     end
   end
+
+  function automatic bit window_read(input int table_index, input int address, input int edge_count);
+    foreach (window_of[channel])
+      if (window_of[channel] == table_index && window_word[channel] == address
+          && edge_count <= window_until[channel])
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   // ==========================================================================
   // Refresh writes
@@ -199,6 +277,95 @@ module okenite_dpd_swap_tb;
     if (core_high == 0)
       refresh_table = NO_TABLE;
   end
+
+  // ==========================================================================
+  // Burst reads
+  // ==========================================================================
+  // Every burst must read one table from its first symbol to its last, so a
+  // swap falls between the last read of one burst and the first of the next.
+  // A burst's first symbol has the previous ring code 3, which is bits 2:1
+  // of its word address, and every later symbol is read SYMBOL_EDGES
+  // clk_core edges after the one before. A window read of the same word in
+  // the same cycle hides a burst read, so a burst may resume up to
+  // LOST_READS symbols on. Reads that fit neither rule are window reads
+  // that the AXI snoop did not place, and are counted only.
+  int burst_table;
+  int burst_edge;
+  int burst_reads;
+  bit burst_failed;
+  int previous_table;
+  int bursts_judged;
+  int table_changes;
+  int reads_unplaced;
+
+  initial begin
+    burst_table = NO_TABLE;
+    previous_table = NO_TABLE;
+    bursts_judged = 0;
+    table_changes = 0;
+    reads_unplaced = 0;
+  end
+
+  always @(negedge bench.clk_core)
+    table_pins::core_edges++;
+
+  always @(negedge bench.clk_core) begin : burst_check
+    int          table_index;
+    int          address;
+    int          edge_count;
+    int          spacing;
+    logic [7:0]  word;
+
+    while (table_pins::read_table.size() > 0) begin
+      table_index = table_pins::read_table.pop_front();
+      address = table_pins::read_address.pop_front();
+      edge_count = table_pins::read_edge.pop_front();
+      word = address[7:0];
+      if (bench.rst_core_n !== 1'b1 || window_read(table_index, address, edge_count))
+        continue;
+
+      if (word[2:1] == 2'b11) begin
+        if (previous_table != NO_TABLE && table_index != previous_table)
+          table_changes = table_changes + 1;
+        bursts_judged = bursts_judged + 1;
+        burst_table = table_index;
+        previous_table = table_index;
+        burst_edge = edge_count;
+        burst_reads = 1;
+        burst_failed = 1'b0;
+        continue;
+      end
+      spacing = edge_count - burst_edge;
+      if (burst_table == NO_TABLE || spacing <= 0 || spacing % SYMBOL_EDGES != 0
+          || spacing > SYMBOL_EDGES * (LOST_READS + 1)) begin
+        reads_unplaced = reads_unplaced + 1;
+        continue;
+      end
+
+      if (table_index != burst_table && !burst_failed) begin
+        swap_fail($sformatf("burst %0d: read %0d went to TABLE%0d (word %0d) and its first to TABLE%0d, so the tables swapped inside the burst",
+                            bursts_judged, burst_reads, table_index, address, burst_table));
+        burst_failed = 1'b1;
+      end
+      burst_edge = edge_count;
+      burst_reads = burst_reads + 1;
+    end
+
+    // A core reset restarts the tables on TABLE0 and flushes the burst.
+    if (bench.rst_core_n !== 1'b1) begin
+      burst_table = NO_TABLE;
+      previous_table = NO_TABLE;
+    end
+
+    if (bench.burst_index > 0 && bursts_judged == 0 && !burst_failed) begin
+      swap_fail("bursts reached the converter port, but no burst read was seen at the table macros");
+      burst_failed = 1'b1;
+    end
+  end
+
+  final
+    $display("swap bench: %0d bursts judged, %0d table changes between bursts, %0d reads unplaced",
+             bursts_judged, table_changes, reads_unplaced);
 
   // Both tables must be bound, or the run would check nothing.
   initial begin
