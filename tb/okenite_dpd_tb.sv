@@ -3387,54 +3387,57 @@ module okenite_dpd_tb;
     scan_in = 16'd0;
     axi_idle();
 
-    // Runs in the order given, each from a full reset of the block
+    // Runs of release 1.3 and later, in the order given
     while (tests_left.len() > 0) begin
       comma = 0;
       while (comma < tests_left.len() && tests_left[comma] != ",")
         comma++;
       test_name = tests_left.substr(0, comma - 1);
+      if (manual_run(test_name))
+        break;
       tests_left = (comma < tests_left.len()) ? tests_left.substr(comma + 1, tests_left.len() - 1) : "";
       load_case();
-      if (manual_run(test_name)) begin
-        if (tests_left.len() > 0)
-          fail({"a manual swap run must be the last of +test: ", tests});
-        case (test_name)
-          "manual_swap":     run_manual_swap();
-          "manual_latch":    run_manual_latch();
-          "manual_codes":    run_manual_codes();
-          "manual_resets":   run_manual_resets();
-          "manual_saturate": run_manual_saturate();
-          "manual_ampm":     run_manual_ampm();
-          default:           fail({"unknown test ", test_name});
-        endcase
-      end
-      else begin
-        case (test_name)
-          "workload":         run_workload();
-          "reset_core":       run_reset_core();
-          "reset_dac":        run_reset_dac();
-          "reset_axi":        run_reset_axi();
-          "reset_obs":        run_reset_obs();
-          "axi_windows":      run_axi_windows();
-          "fail_silent":      run_round_failure();
-          "fail_zero":        run_round_failure();
-          "fail_range":       run_round_failure();
-          "full_scale":       run_round_failure();
-          "framing":          run_framing();
-          "rounds":           run_rounds();
-          "swap_boundary":    run_swap_boundary();
-          "swap_traffic":     run_swap_traffic();
-          "round_clear":      run_round_clear();
-          "reset_axi_window": run_reset_axi_window();
-          default:            fail({"unknown test ", test_name});
-        endcase
-      end
+      case (test_name)
+        "workload":         run_workload();
+        "reset_core":       run_reset_core();
+        "reset_dac":        run_reset_dac();
+        "reset_axi":        run_reset_axi();
+        "reset_obs":        run_reset_obs();
+        "axi_windows":      run_axi_windows();
+        "fail_silent":      run_round_failure();
+        "fail_zero":        run_round_failure();
+        "fail_range":       run_round_failure();
+        "full_scale":       run_round_failure();
+        "framing":          run_framing();
+        "rounds":           run_rounds();
+        "swap_boundary":    run_swap_boundary();
+        "swap_traffic":     run_swap_traffic();
+        "round_clear":      run_round_clear();
+        "reset_axi_window": run_reset_axi_window();
+        default:            fail({"unknown test ", test_name});
+      endcase
       if (tests_left.len() > 0) begin
         note($sformatf("%0d bursts checked, %0d swaps followed, %0d framer words sent", burst_index, swaps_seen,
                        words_sent));
         note({"next run: ", tests_left});
         restart_bench();
       end
+    end
+
+    // Manual swap run, alone or after the others
+    if (tests_left.len() > 0) begin
+      if (test_name != tests_left)
+        fail({"a manual swap run must be the last of +test: ", tests});
+      load_case();
+      case (test_name)
+        "manual_swap":     run_manual_swap();
+        "manual_latch":    run_manual_latch();
+        "manual_codes":    run_manual_codes();
+        "manual_resets":   run_manual_resets();
+        "manual_saturate": run_manual_saturate();
+        "manual_ampm":     run_manual_ampm();
+        default:           fail({"unknown test ", test_name});
+      endcase
     end
     finish_run();
   end
