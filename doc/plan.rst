@@ -27,14 +27,19 @@ and starts rounds over AXI4-Lite.
 The block is implemented as one flat level, ``okenite_dpd``, in ASAP7 with
 eight SRAMs. About 50,000 placed cells were planned. The number of fit
 columns, ``FIT_COLUMNS`` (C), was set to 3 from the first synthesis (section
-15). This specification describes release 2.0: the function of release 1.4
-with the two faults of its swap interlock fixed (section 7.4), at a faster
-speed grade, clk_core at 1.1 GHz, on new base layers (section 19). Release
-2.0 is placed only, so the layout figures below are those of the release
-that each names.
+15). This specification describes release 2.1. Release 2.0 took the function
+of release 1.4, with the two faults of its swap interlock fixed (section
+7.4), to a faster speed grade, clk_core at 1.1 GHz, on new base layers
+(section 19). Release 2.1 mends four faults of release 2.0: a pending swap is
+taken between back-to-back bursts (section 4.2), the round results are
+cleared at a round's start (section 7.1), and a handshake that meets a
+reset's fall is taken whole, with a window write kept through rst_axi_n
+(section 9). The layout figures below are those of the release that each
+names.
 
-Release 1.4 (commit 6902e57) stays the released block at 1.0 GHz and is
-rebuilt from its own commit. It added CTRL.MANUAL_SWAP as a metal-only change
+Release 2.0 (commit 5d3a425) was laid out and signed off at the grade, and is
+rebuilt from its own commit. Release 1.4 (commit 6902e57) is the released
+block at 1.0 GHz and is rebuilt from its own commit. It added CTRL.MANUAL_SWAP as a metal-only change
 on the spare cells of release 1.3 (section 17.9). Release 1.3 (commit
 750b1c4) was a new layout from synthesis on release 1.1's outline and pins,
 with the register RESULT_PEAK of release 1.2 in the RTL and spare cells over
