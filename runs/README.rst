@@ -68,6 +68,7 @@ Run    Record                    Stage       WNS (ps)   TNS (ps)  Hold    Overfl
 46     release_2_1.rst 2         sign-off    +23.7      0         +15.3   0          0      n/a          n/a
 47     release_2_1.rst 3         sign-off    +23.4      0         +15.3   0          0      9,651        n/a
 48     release_2_1.rst 5         sign-off    +23.4      0         +15.3   0          0      9,651        1.47 / 1.63%
+49     release_2_1.rst 6         sign-off    +23.4      0         +15.3   0          0      9,651        1.47 / 1.63%
 =====  ========================  ==========  =========  ========  ======  =========  =====  ===========  ==============
 
 Run 1 is the sizing synthesis that set FIT_COLUMNS. Run 2 is the first
@@ -153,15 +154,16 @@ SIGNOFF PASS with every own check passed and wrote runs/signoff.csv. Run 44
 is the release bars on run 43's build at the release commit 5d3a425, and run
 45 a clean make signoff of 5d3a425 without --record.
 
-Runs 46 to 48 are release 2.1's layout and release, the RTL of release 2.0
+Runs 46 to 49 are release 2.1's layout and release, the RTL of release 2.0
 with four faults mended. Run 46 is the first layout, whose sign-off checks in
 groups failed electrical on the scan_en tree's slew. Run 47 is the layout
 with the scan nets' slew margin raised, judged by the checks in groups (its
 power and ir checks failed on the bench of that moment). Run 48 is make
 signoff with --record on a clean clone of the release candidate e402cbc,
 which ended SIGNOFF PASS with every own check passed, wrote runs/signoff.csv
-and built the same final DEF as run 47. The excerpts ending in _2_1 belong to
-run 48, and crossings_reset_2_1.txt holds the crossing check without the
+and built the same final DEF as run 47. Run 49 is the release bars on run
+48's build at the release commit 78150bc. The excerpts ending in _2_1 belong
+to runs 48 and 49, and crossings_reset_2_1.txt holds the crossing check without the
 reset entry of scheme other on release 2.0 and on run 46.
 
 2. Other records

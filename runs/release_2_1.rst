@@ -150,7 +150,24 @@ Unit comparisons                            62 of 62             84 of 84
 The drop by grid level held every level within its share of the block
 specification, section 19.10 (VSS bump feed 6.13 of 6.8 mV, VDD 5.39).
 
-6. What was not checked
+6. Release bars (run 49)
+========================
+
+The release bars (signoff run --release -j 12) on run 48's build at the
+release commit 78150bc ended SIGNOFF PASS, 31 checks, with the record check
+18 of 18 against the committed runs/signoff.csv, in about 42 minutes
+(runs/excerpts/signoff_bars_2_1.txt). The bars count the design testbench
+alone, so the mutants read 28 of 30 and 16 of 20, with 100 and 101 among the
+control survivors as in release 2.0's bars.
+
+A CI dry run of .ci/run on a clean clone of 78150bc, with an empty HOME and
+at lower priority beside the bars, passed 9 of 9 steps in 1,870 s, of which
+the function checks took 1,595 s. That is over the 20 minutes aimed at: each
+build of a testbench in the sign-off command's simulator takes about seven
+minutes, and the function checks build the three benches and the coverage
+and mutant copies.
+
+7. What was not checked
 =======================
 
 * The DRC ran on the deck's sample of 58 of the die's 288 windows, and the LVS
