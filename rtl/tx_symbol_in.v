@@ -173,25 +173,6 @@ module tx_symbol_in (
     wire pop             = symbol_issue & ~more_in_word;
 
     // ------------------------------------------------------------------------
-    // Swap between bursts
-    // ------------------------------------------------------------------------
-
-    // A pending swap is held from the issue of a burst's last symbol, whose
-    // table read is then two edges away, until the table has swapped on a tx
-    // clock edge. The next burst's first issue waits for swap_done. A first
-    // issue in the cycle that first sees the swap pending goes ahead of it.
-    wire between_bursts = ~bursting | tail;
-    wire swap_hold_next = ~swap_done & swap_pending & ~new_start & (swap_hold | between_bursts);
-
-    always @(posedge clk) begin
-        if (rst) begin
-            swap_hold <= 1'b0;
-        end else begin
-            swap_hold <= swap_hold_next;
-        end
-    end
-
-    // ------------------------------------------------------------------------
     // Word classification
     // ------------------------------------------------------------------------
 
@@ -204,6 +185,28 @@ module tx_symbol_in (
     wire       push_first  = ~burst_open;
     wire       discard_now = in_valid & ~format_bad & ~burst_open & ~in_start & ~dac_rst_in_core;
     wire       abort_now   = dac_rst_in_core & ~tx_flush & (bursting | a_valid | b_valid | in_valid | tx_busy);
+
+    // ------------------------------------------------------------------------
+    // Swap between bursts
+    // ------------------------------------------------------------------------
+
+    // A pending swap is held from the issue of a burst's last symbol, whose
+    // table read is then two edges away, or while no burst runs and no start
+    // word is held, until the table has swapped on a tx clock edge. The next
+    // burst's first issue waits for swap_done. A start word held before the
+    // swap is seen pending, with no burst running, goes ahead of it, and so
+    // does a first issue in the cycle that first sees the swap pending.
+    wire word_held      = a_valid | push;
+    wire between_bursts = bursting ? tail : ~word_held;
+    wire swap_hold_next = ~swap_done & swap_pending & ~new_start & (swap_hold | between_bursts);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            swap_hold <= 1'b0;
+        end else begin
+            swap_hold <= swap_hold_next;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Queue update
