@@ -57,7 +57,7 @@
       "+test=reset_obs",
       "+test=axi_windows,manual_swap",
       "+test=fail_silent,round_clear,manual_codes",
-      "+test=fail_zero",
+      "+test=fail_zero,swap_idle_word",
       "+test=fail_range",
       "+test=full_scale,manual_saturate",
       "+test=framing,manual_latch",

@@ -49,7 +49,13 @@ whose first word is taken at IL + 256 + d, where IL is the issue edge of A's
 last symbol. Its entry holds {empty sample slots between A and B, latency of
 B, first issue of B less IL, d} in bits 63:48, 47:32, 31:16 and 15:0, with d
 signed. In swap_traffic each burst has an entry {empty sample slots before
-it, table index that it reads} in bits 63:48 and 15:0.
+it, table index that it reads} in bits 63:48 and 15:0. In swap_idle_word
+each step is a SWAP whose address handshake falls at clk_core edge h and a
+burst of one word taken at w = h + d, with no burst running. Its entry holds
+{latency, h modulo 4, swap met, new table, d} in bits 47:32, 25:24, 17, 16
+and 15:0, with d signed. The burst reads the table made live by the step's
+swap when bit 16 is set, and bit 17 marks a swap pending at some edge from
+w to the first issue.
 """
 
 import argparse
@@ -811,6 +817,53 @@ def case_swap_traffic():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Swap and a start word with no burst running
+# ----------------------------------------------------------------------------
+# h falls on a clk_axi edge, so it is even. With h on a clk_dac edge the
+# swap is first seen pending at an issue slot, where the burst goes first
+# whatever the hold, so both phases are swept.
+IDLE_WORD_OFFSETS = range(-12, 13)
+IDLE_WORD_PHASES = (2, 0)
+IDLE_WORD_COMMAND = 400
+
+
+def idle_word_entry(symbols, offset, phase):
+    """Timing of a burst of one word taken at w = h + offset on a drained
+    path, with a SWAP write's address handshake at h, h % 4 = phase."""
+    command = IDLE_WORD_COMMAND + phase
+    handshake = command + offset
+    pending = command + SWAP_COMMAND_EDGES
+    result = tx_model.simulate([(handshake, word) for word in tx_model.burst_words(symbols)],
+                               swap_requests=[pending])
+    what = "swap_idle_word: d = %d, h %% 4 = %d" % (offset, phase)
+    if result.handshakes[0][1] != handshake or len(result.bursts) != 1 or len(result.swap_edges) != 1:
+        raise SystemExit("%s: the model does not take the word at w or make one burst and one swap" % what)
+    first = result.bursts[0]
+    done = result.swap_edges[0]
+    swapped = done < first.issue_cycle + 2
+    met = pending <= first.issue_cycle and done >= handshake
+
+    # The interface's rules, so that a change of the model's hold shows here
+    if swapped != (pending <= handshake):
+        raise SystemExit("%s: the swap %s the burst" % (what, "goes ahead of" if swapped else "follows"))
+    if not 17 <= first.latency <= (22 if swapped else 20):
+        raise SystemExit("%s: latency %d" % (what, first.latency))
+    return (first.latency << 32) | (phase << 24) | (int(met) << 17) | (int(swapped) << 16) | (offset & 0xFFFF)
+
+
+def case_swap_idle_word():
+    case = Case("swap_idle_word", 35, pa_tail=4)
+    for phase in IDLE_WORD_PHASES:
+        for offset in IDLE_WORD_OFFSETS:
+            symbols = case.symbols(3)
+            if case.burst_samples(Expected(symbols), 0) == case.burst_samples(Expected(symbols), 1):
+                raise SystemExit("swap_idle_word: both tables give the same samples for %s" % symbols)
+            case.segment(burst(symbols, flags=0))
+            case.timing.append(idle_word_entry(symbols, offset, phase))
+    return case
+
+
 def case_round_clear():
     # Round 0 times out with no burst, round 1 completes on segment 1.
     case = Case("round_clear", 33, capture_timeout=300)
@@ -833,7 +886,7 @@ def case_reset_axi_window():
 
 RUNS = (case_workload, case_reset_core, case_reset_dac, case_reset_axi, case_reset_obs, case_axi_windows,
         case_fail_silent, case_fail_zero, case_fail_range, case_full_scale, case_framing, case_rounds,
-        case_swap_boundary, case_swap_traffic, case_round_clear, case_reset_axi_window)
+        case_swap_boundary, case_swap_traffic, case_round_clear, case_reset_axi_window, case_swap_idle_word)
 
 
 # ----------------------------------------------------------------------------

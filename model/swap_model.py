@@ -103,10 +103,13 @@ class Traffic:
     of its last symbol, two edges after that symbol's issue edge IL. A swap
     may be taken from that read to the next burst's first issue, and at any
     time with no burst. A swap pending in that gap is held until the tables
-    have swapped, and the next first issue waits while it is held. A first
-    issue at the edge that closes the first cycle to see SWAP_PENDING goes
-    ahead of the swap, so a swap set pending at I0 - 2 holds I0 and one set
-    at I0 - 1 does not.
+    have swapped, and the next first issue waits while it is held. With no
+    burst running the hold is set only while no start word is held or being
+    written into the queue, which it is from the cycle after its handshake.
+    A start word taken before the first cycle to see SWAP_PENDING therefore
+    goes ahead of the swap, and so does a first issue at the edge that
+    closes that cycle. For a start word taken at I0 - 2 on a drained path, a
+    swap set pending at I0 - 3 holds I0 and one set at I0 - 2 does not.
 
     bursts lists (ready, symbols) in order, where ready is the first edge at
     which the start word and its successor allow a first issue (the start
@@ -127,9 +130,11 @@ class Traffic:
         self.issues = []
 
     def between(self, cycle):
-        """No burst reads the table in this cycle, or its last symbol has
-        already been issued."""
-        return self.last is None or self.last < cycle
+        """A burst's last symbol has already been issued, or no burst runs
+        and no start word is held."""
+        if self.last is not None and cycle <= self.last + TAIL_EDGES:
+            return self.last < cycle
+        return not (self.bursts and cycle >= self.bursts[0][0] - 1)
 
     def due(self, cycle):
         if not self.bursts or self.bursts[0][0] > cycle or cycle % SLOT_EDGES != self.phase:

@@ -256,10 +256,11 @@ def simulate(offers, table=None, ramp=None, dac_offset=0, pa_tail=4, end_cycle=N
     request and swap_pending, and the table swaps at the first tx clock
     edge that sees swap_pending and tx_idle. They are added to swaps.
 
-    A pending swap is held between bursts, from the edge after a burst's
-    last issue or while no burst runs, and the next first issue waits for
-    it. A first issue at the edge that first sees the swap pending goes
-    ahead of it.
+    A pending swap is held from the edge after a burst's last issue, or
+    while no burst runs and no start word is held or being written into the
+    queue, and the next first issue waits for it. With no burst running, a
+    start word taken at an edge before the first one that sees the swap
+    pending goes ahead of it, and so does a first issue at that edge.
     """
     table = ideal_table() if table is None else table
     other_table = ideal_table() if other_table is None else other_table
@@ -315,7 +316,6 @@ def simulate(offers, table=None, ramp=None, dac_offset=0, pa_tail=4, end_cycle=N
     for cycle in range(start_cycle, end_cycle):
         dac_reset_now = dac_in_reset(cycle)
         phase_before = (cycle - 1 - dac_offset) % 4
-        between_bursts = (not bursting) or tail
 
         # Handshake
         valid = offer_index < len(offers) and cycle >= offer_from
@@ -350,6 +350,8 @@ def simulate(offers, table=None, ramp=None, dac_offset=0, pa_tail=4, end_cycle=N
         burst_open = in_burst and not underrun_now
         push = in_valid and not format_bad and (burst_open or in_start) and not dac_reset_now
         discard_now = in_valid and not format_bad and not burst_open and not in_start and not dac_reset_now
+        word_held = bool(queue) or push
+        between_bursts = tail if bursting else not word_held
         busy = cycle < busy_until
         abort_now = dac_reset_now and not flush and (bursting or bool(queue) or in_valid or busy)
 

@@ -353,8 +353,11 @@ PAIR_CASES = {
 # edge IL, and burst B, of two symbols, has its start word ready from cycle 0,
 # so it is due at IL + 256 as a chained start. LATER_TAIL_COMMAND falls in B's
 # own tail. The before_* cases start B from a drained path at edge
-# IDLE_ISSUE. tx_gate_req stays high through every tail, and the gap opens
-# there only while a swap is held.
+# IDLE_ISSUE, with its start word taken at IDLE_ISSUE - 2. A SWAP command in
+# the cycle before that handshake is first seen pending in the handshake's
+# own cycle and holds B, and one a cycle later lets B go first. tx_gate_req
+# stays high through every tail, and the gap opens there only while a swap
+# is held.
 TAIL_LAST = 40
 TAIL_CYCLES = 640
 LATER_TAIL_COMMAND = "IL+400"
@@ -374,7 +377,8 @@ TAIL_CASES = {
     "tail_after_done": (False, ["IL+40", "swap+2", LATER_TAIL_COMMAND], TAIL_LAST, BURST_B, "IL+256"),
     "tail_wait": (True, [2, LATER_TAIL_COMMAND], TAIL_LAST, BURST_B, "IL+256"),
     "before_issue": (False, [IDLE_ISSUE - 1, 400], None, [(IDLE_ISSUE, 2)], IDLE_ISSUE),
-    "before_issue_held": (False, [IDLE_ISSUE - 2, 400], None, [(IDLE_ISSUE, 2)], IDLE_ISSUE + 4),
+    "before_issue_word": (False, [IDLE_ISSUE - 2, 400], None, [(IDLE_ISSUE, 2)], IDLE_ISSUE),
+    "before_issue_held": (False, [IDLE_ISSUE - 3, 400], None, [(IDLE_ISSUE, 2)], IDLE_ISSUE + 4),
 }
 
 

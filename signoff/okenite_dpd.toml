@@ -61,7 +61,7 @@ model = ["tb/models/fakeram7_64x28.v"]
 [[extra_bench]]
 top      = "okenite_dpd_enable_tb"
 files    = ["tb/okenite_dpd_tb.sv", "tb/okenite_dpd_enable_tb.sv"]
-plusargs = ["+test=workload", "+test=reset_core", "+test=reset_dac,manual_resets", "+test=reset_axi,reset_axi_window,manual_ampm", "+test=reset_obs", "+test=axi_windows,manual_swap", "+test=fail_silent,round_clear,manual_codes", "+test=fail_zero", "+test=fail_range", "+test=full_scale,manual_saturate", "+test=framing,manual_latch", "+test=rounds,swap_boundary,swap_traffic"]
+plusargs = ["+test=workload", "+test=reset_core", "+test=reset_dac,manual_resets", "+test=reset_axi,reset_axi_window,manual_ampm", "+test=reset_obs", "+test=axi_windows,manual_swap", "+test=fail_silent,round_clear,manual_codes", "+test=fail_zero,swap_idle_word", "+test=fail_range", "+test=full_scale,manual_saturate", "+test=framing,manual_latch", "+test=rounds,swap_boundary,swap_traffic"]
 
 # The same runs with a monitor on the two table SRAMs, which holds LIVE_TABLE
 # from the first to the last write of every refresh. The monitor binds to the
@@ -69,7 +69,7 @@ plusargs = ["+test=workload", "+test=reset_core", "+test=reset_dac,manual_resets
 [[extra_bench]]
 top      = "okenite_dpd_swap_tb"
 files    = ["tb/okenite_dpd_tb.sv", "tb/okenite_dpd_swap_tb.sv"]
-plusargs = ["+test=workload", "+test=reset_core", "+test=reset_dac,manual_resets", "+test=reset_axi,reset_axi_window,manual_ampm", "+test=reset_obs", "+test=axi_windows,manual_swap", "+test=fail_silent,round_clear,manual_codes", "+test=fail_zero", "+test=fail_range", "+test=full_scale,manual_saturate", "+test=framing,manual_latch", "+test=rounds,swap_boundary,swap_traffic"]
+plusargs = ["+test=workload", "+test=reset_core", "+test=reset_dac,manual_resets", "+test=reset_axi,reset_axi_window,manual_ampm", "+test=reset_obs", "+test=axi_windows,manual_swap", "+test=fail_silent,round_clear,manual_codes", "+test=fail_zero,swap_idle_word", "+test=fail_range", "+test=full_scale,manual_saturate", "+test=framing,manual_latch", "+test=rounds,swap_boundary,swap_traffic"]
 
 # ------------------------------------------------------------------------------
 # Faults of RESULT_PEAK
@@ -137,6 +137,16 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/owed_write_dropped.patch"
+fails = "bench"
+
+# ------------------------------------------------------------------------------
+# Fault of release 2.1
+# ------------------------------------------------------------------------------
+# A swap that becomes pending while an idle burst's start word waits for its
+# gate and phase holds that word, and the burst leaves 23 or 24 cycles after
+# its handshake (swap_idle_word in entry 8).
+[[fault]]
+patch = "tests/faults/swap_word_held.patch"
 fails = "bench"
 
 # ------------------------------------------------------------------------------

@@ -149,6 +149,9 @@ module okenite_dpd_tb;
   localparam int          ROUND_WAIT_LIMIT    = 200000;
   localparam int          FAIL_PRINT_LIMIT    = 40;
   localparam int          LATENCY_LIMIT       = 24;
+  localparam int          IDLE_LATENCY_LOW    = 17;
+  localparam int          IDLE_LATENCY_HIGH   = 20;
+  localparam int          SWAP_LATENCY_LIMIT  = 22;
   localparam int          ROUND_BUDGET        = 50000;
   localparam int          WINDOW_READ_CYCLES  = 6;
 
@@ -2718,6 +2721,128 @@ module okenite_dpd_tb;
   endtask
 
   // ==========================================================================
+  // Run: swap and a start word with no burst running
+  // ==========================================================================
+  localparam int IDLE_WORD_QUIET = 300;
+  localparam int IDLE_WORD_LEAD  = 24;
+
+  real swap_address_time;
+
+  // AWVALID and AWREADY are read a quarter cycle after the falling edge of
+  // clk_axi, where neither can change before the rising edge that takes
+  // the address.
+  task automatic watch_address_handshake(input int limit);
+    swap_address_time = -1.0;
+    for (int waited = 0; waited < limit; waited++) begin
+      @(negedge clk_axi);
+      #(0.25 * period_ns);
+      if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) begin
+        @(posedge clk_axi);
+        swap_address_time = $realtime;
+        return;
+      end
+    end
+  endtask
+
+  // Each step follows IDLE_WORD_QUIET cycles with no burst and no word held.
+  // A SWAP write has its address handshake at clk_core edge h, and segment
+  // step, one word with three symbols, is taken at w = h + d. The case file
+  // gives d, h modulo 4 and the model's table and latency. Every step's swap
+  // toggles the live table.
+  task automatic run_swap_idle_word();
+    logic [63:0] entry;
+    int          steps;
+    int          offset;
+    int          phase;
+    int          position;
+    int          live_before;
+    int          expected_table;
+    int          ran_table;
+    int          latency;
+    int          model_latency;
+    longint      command_index;
+    bit          reads_new;
+    bit          swap_met;
+    real         command_edge;
+    real         word_edge;
+    string       what;
+    bring_up(1'b1);
+    steps = section_count(HDR_TIMING);
+    check(steps > 0, "swap_idle_word: no step in the case file");
+    for (int step = 0; step < steps; step++) begin
+      entry = timing_entry(step);
+      offset = int'($signed(entry[15:0]));
+      reads_new = entry[16];
+      swap_met = entry[17];
+      phase = int'(entry[25:24]);
+      model_latency = int'(entry[47:32]);
+      what = $sformatf("w - h = %s%0d, h %% 4 = %0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset,
+                       phase);
+      if (phase % 2 != 0) begin
+        fail($sformatf("%s: h must fall on a clk_axi edge", what));
+        continue;
+      end
+
+      // Edges h and w, on the case file's clk_dac phase
+      core_cycles(IDLE_WORD_QUIET);
+      command_index = longint'($realtime / period_ns) + IDLE_WORD_LEAD;
+      command_index = command_index + (phase - command_index % 4 + 4) % 4;
+      command_edge = (command_index + 0.5) * period_ns;
+      word_edge = command_edge + offset * period_ns;
+      position = bursts_queued;
+      live_before = live_index;
+      swap_possible = 1'b1;
+
+      // The write starts after the clk_axi edge at h - 2, so its address is
+      // offered from the falling edge at h - 1 and taken at h.
+      fork
+        begin
+          #(command_edge - 1.75 * period_ns - $realtime);
+          reg_write(REG_COMMAND, COMMAND_SWAP);
+        end
+        watch_address_handshake(IDLE_WORD_LEAD);
+        send_segment_from(step, word_edge);
+      join
+      check(swap_address_time > command_edge - 0.1 * period_ns && swap_address_time < command_edge + 0.1 * period_ns,
+            $sformatf("%s: SWAP address taken at %t, planned for %t", what, swap_address_time, command_edge));
+      check(axi_handshake_time > command_edge - 0.1 * period_ns && axi_handshake_time < command_edge + 0.1 * period_ns,
+            $sformatf("%s: SWAP data taken at %t, planned for %t", what, axi_handshake_time, command_edge));
+      check(burst_handshake_time[position] > word_edge - 0.1 * period_ns &&
+            burst_handshake_time[position] < word_edge + 0.1 * period_ns,
+            $sformatf("%s: word taken at %t, planned for %t", what, burst_handshake_time[position], word_edge));
+      wait_bursts(position + 1, 20000);
+      wait_swap(4000);
+      reg_check(REG_STATUS, 32'h0000_0006, 32'(1 - live_before) << ST_LIVE_TABLE,
+                {what, ": STATUS after the step's swap"});
+
+      // Table and latency against the transmit model
+      expected_table = reads_new ? 1 - live_before : live_before;
+      ran_table = (variant_of_burst[position] == table_content[live_before]) ? live_before :
+                  (variant_of_burst[position] == table_content[1 - live_before]) ? 1 - live_before : -1;
+      latency = $rtoi((burst_open_time[position] - 2.0 * period_ns - burst_handshake_time[position]) / period_ns + 0.5);
+      note($sformatf("%s: TABLE%0d, latency %0d cycles, the model gives TABLE%0d and %0d cycles%s", what, ran_table,
+                     latency, expected_table, model_latency, swap_met ? ", swap met at the first word" : ""));
+      check(ran_table == expected_table,
+            $sformatf("%s: the burst ran on TABLE%0d, the model gives TABLE%0d (swap %s)", what, ran_table,
+                      expected_table, reads_new ? "first" : "after the burst"));
+      check(latency == model_latency,
+            $sformatf("%s: latency %0d cycles, the model gives %0d", what, latency, model_latency));
+      if (swap_met || ran_table != live_before)
+        check(latency <= SWAP_LATENCY_LIMIT,
+              $sformatf("%s: latency %0d cycles with a swap met at the first word, more than %0d", what, latency,
+                        SWAP_LATENCY_LIMIT));
+      if (ran_table == live_before)
+        check(latency >= IDLE_LATENCY_LOW && latency <= IDLE_LATENCY_HIGH,
+              $sformatf("%s: latency %0d cycles on the old table, outside %0d to %0d", what, latency,
+                        IDLE_LATENCY_LOW, IDLE_LATENCY_HIGH));
+      check(live_index == 1 - live_before,
+            $sformatf("%s: TABLE%0d live after the step's swap, expected TABLE%0d", what, live_index,
+                      1 - live_before));
+    end
+    check(swaps_seen == steps, $sformatf("swap_idle_word: %0d swaps seen in %0d steps", swaps_seen, steps));
+  endtask
+
+  // ==========================================================================
   // Run: round results cleared at a round's start
   // ==========================================================================
   // Polls STATUS and ROUND_CYCLES until LAST_CODE is loaded. While ROUND_BUSY
@@ -3412,6 +3537,7 @@ module okenite_dpd_tb;
         "rounds":           run_rounds();
         "swap_boundary":    run_swap_boundary();
         "swap_traffic":     run_swap_traffic();
+        "swap_idle_word":   run_swap_idle_word();
         "round_clear":      run_round_clear();
         "reset_axi_window": run_reset_axi_window();
         default:            fail({"unknown test ", test_name});
