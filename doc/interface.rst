@@ -117,7 +117,8 @@ condition below:
 * the start word and any word that supplies the successor were taken at
   I0 - 2 or earlier,
 * I0 follows a clk_dac edge by exactly one clk_core edge,
-* no swap was pending at I0 - 2 (section 9),
+* no swap was pending at I0 - 2, other than one made at that edge or one
+  that the burst goes ahead of (below),
 * the previous burst has ended.
 
 Symbol k is issued at I0 + 16k. A word that continues a burst must be taken
@@ -145,6 +146,12 @@ therefore waits for no swap that was pending at IL + 252, and issues at
 IL + 260 after a swap that became pending at IL + 253 or IL + 254. A swap that
 becomes pending at I0 - 1 waits for the gap after the burst that issues at
 I0.
+
+While no burst runs, a start word that has been taken goes ahead of a swap
+that becomes pending at its handshake edge or later, so the burst reads the
+old table and the swap waits for the gap after it. A swap that was pending at
+the edge before the handshake goes first, and the burst reads the new table
+(section 9).
 
 3.3 Underrun and discard
 ------------------------
@@ -184,8 +191,10 @@ The latency of a burst's first symbol is counted in clk_core cycles from the
 handshake edge of its first word to the clk_dac edge that launches dac_valid
 rising, and includes any wait for the tx clock gate. It applies to a burst
 started from idle whose first word carries the successor. It must be at most
-24 cycles. The design gives 17 to 20, and at most 22 when a swap meets the
-first word (Okenite-DPD block specification, section 4.5).
+24 cycles. The design gives 17 to 20, and at most 22 when a swap pending at
+the edge before the first word's handshake goes ahead of the burst (section
+3.2). A swap that becomes pending later leaves the latency at 17 to 20
+(Okenite-DPD block specification, section 4.5).
 
 4. Converter port
 =================
@@ -608,9 +617,12 @@ stage 7                                    refresh wrote goes live at the first 
                                            A command in the last cycle of stage 7 counts as held.
 Round started with MANUAL_SWAP at 1 that   No swap is requested. The table stays in the spare table until a
 ends with code 1                           SWAP command, and a later round refreshes the spare table again.
-Swap and a burst's first word in one       The swap goes first and the burst reads the new live table. The
-cycle                                      latency grows to at most 22 cycles when the tx gate was closed
-                                           (21 at worst in the model's trials).
+Swap and a burst's first word with no      A swap pending at the edge before the word's handshake goes first
+burst running                              and the burst reads the new live table. The latency grows to at
+                                           most 22 cycles when the tx gate was closed (21 at worst in the
+                                           model's trials). A swap that becomes pending at the handshake
+                                           edge or later waits for the gap after that burst, which reads
+                                           the old table.
 Register writes during a round             Round settings and CTRL.MANUAL_SWAP take effect at the next
                                            round. CTRL.TX_ENABLE, IRQ_ENABLE and EVENTS act at once, and
                                            PA_TAIL from the next burst end.

@@ -27,15 +27,18 @@ and starts rounds over AXI4-Lite.
 The block is implemented as one flat level, ``okenite_dpd``, in ASAP7 with
 eight SRAMs. About 50,000 placed cells were planned. The number of fit
 columns, ``FIT_COLUMNS`` (C), was set to 3 from the first synthesis (section
-15). This specification describes release 2.1. Release 2.0 took the function
+15). This specification describes release 2.2. Release 2.0 took the function
 of release 1.4, with the two faults of its swap interlock fixed (section
 7.4), to a faster speed grade, clk_core at 1.1 GHz, on new base layers
 (section 19). Release 2.1 mends four faults of release 2.0: a pending swap is
 taken between back-to-back bursts (section 4.2), the round results are
 cleared at a round's start (section 7.1), and a handshake that meets a
 reset's fall is taken whole, with a window write kept through rst_axi_n
-(section 9). The layout figures below are those of the release that each
-names.
+(section 9). Release 2.2 mends one fault of release 2.1: a swap that became
+pending while an idle burst's start word waited for its gate and converter
+phase held that word, and the burst's first symbol left 23 or 24 cycles after
+its handshake (section 4.2). The layout figures below are those of the
+release that each names.
 
 Release 2.0 (commit 5d3a425) was laid out and signed off at the grade, and is
 rebuilt from its own commit. Release 1.4 (commit 6902e57) is the released
@@ -155,10 +158,12 @@ live_table selects the table that bursts read and is 0 after a core reset.
 The refresh writes the other table through its hardware port, registered once
 more in tx_table. A burst reads the table from I0 + 2 to IL + 2, two edges
 after each issue. tx_symbol_in holds a pending swap (swap_hold) from the cycle
-after a burst's last issue edge, or in any cycle with no burst, until the
-tables have swapped, and no first issue is made while the hold is set. A
-first issue in the cycle that first sees the swap pending goes ahead of it,
-and the hold then starts after that burst's last symbol. A swap toggles
+after a burst's last issue edge, or in a cycle with no burst and no start
+word held, until the tables have swapped, and no first issue is made while
+the hold is set. A start word taken while no burst runs goes ahead of a swap
+that becomes pending at its handshake edge or later, and so does a first
+issue in the cycle that first sees the swap pending. The hold then starts
+after that burst's last symbol. A swap toggles
 live_table at a tx clock edge at which a swap is pending and tx_idle is high,
 that is while the hold is set or with nothing held and the transmit path
 empty. The swap edge is IL + 2 at the earliest, whose read still takes the
@@ -271,13 +276,17 @@ I0+15           dac_port         dac_valid rises
 
 The tx gate costs no cycle, because its clock runs from E+2, the earliest
 issue edge. The wait for the converter phase is 0 to 3 cycles, so the latency
-is 17 to 20 cycles. A swap that meets the first word while the tx gate is
-closed is made first, and the first issue edge then waits for the slot after
-it. With the word taken at the first edge that sees SWAP_PENDING, the model
-gives 20, 19, 18 and 21 cycles at clk_dac phases 0 to 3, and the bench
-checks phases 1 and 3 against it (run manual_ampm). Other alignments of the
-command and the word were not modelled, so the plan's bound of 22 cycles is
-kept for the margin.
+is 17 to 20 cycles. A swap that was pending at the edge before the first
+word's handshake is made first, and the first issue edge then waits for the
+slot after it. A swap that becomes pending at the handshake edge or later is
+made after the burst (section 4.2) and costs it nothing. With the word taken
+at the first edge that sees SWAP_PENDING, the model gives 20, 19, 18 and 21
+cycles at clk_dac phases 0 to 3, and the bench checks phases 1 and 3 against
+it (run manual_ampm). Run swap_idle_word takes the word from 12 edges before
+to 12 edges after the SWAP command's address handshake, with that handshake
+at both converter phases that a clk_axi edge can have, and checks every
+burst's table and latency against the model, whose worst case with a swap
+first is 21 cycles. The bound of 22 cycles is kept for the margin.
 
 5. Capture and delay search
 ===========================
