@@ -15,19 +15,25 @@ it. The ports and registers are specified in the Okenite-DPD ports and
 register map, and the design, floorplan and clocking in the Okenite-DPD block
 specification.
 
-Release 2.1 (commit 78150bc) is the released block, at the 1.1 GHz
-grade (Okenite-DPD block specification, section 19). It is release 2.0 with
-the RTL mended for the last four errata of section 10.2. A pending swap is
-taken between back-to-back bursts, LAST_CODE and ROUND_CYCLES read 0 while a
-round runs, a window write whose AW and W handshakes were both taken is
-performed through rst_axi_n, and a handshake that meets the fall of rst_axi_n
-or rst_core_n is taken whole. It was laid out again from synthesis on the
-chip's floorplan, with release 1.2's outline (179.874 x 150.660 um, 27,099.8
-um2), ports, pins, pin order and SRAM places, which the sign-off command holds
-it to. It was signed off in its release run (run 48, SIGNOFF PASS), and its
-views are the hand-off views. The figures below are release 2.1's, from run
-48, unless another run is named. Release 2.1 has new base layers, so it needs
-a full mask set.
+Release 2.2 (commit fc0eea3) is the released block, at the 1.1 GHz
+grade (Okenite-DPD block specification, section 19). It is release 2.1 with
+the RTL mended for the last erratum of section 10.2: a start word held with
+no burst running goes ahead of a swap that becomes pending after its
+handshake, so the burst leaves 17 to 20 cycles after its word. It was laid
+out again from synthesis on the chip's floorplan, with release 1.2's outline
+(179.874 x 150.660 um, 27,099.8 um2), ports, pins, pin order and SRAM places,
+which the sign-off command holds it to. It was signed off in its release run
+(run 51, SIGNOFF PASS), and its views are the hand-off views. The figures
+below are release 2.2's, from run 51, unless another run is named. Release
+2.2 has new base layers, so it needs a full mask set.
+
+Release 2.1 (commit 78150bc) is release 2.0 with the RTL mended for four
+errata of section 10.2. A pending swap is taken between back-to-back bursts,
+LAST_CODE and ROUND_CYCLES read 0 while a round runs, a window write whose AW
+and W handshakes were both taken is performed through rst_axi_n, and a
+handshake that meets the fall of rst_axi_n or rst_core_n is taken whole. It
+was signed off in run 48, and is rebuilt from its own commit, where its views
+and figures stand.
 
 Release 2.0 (commit 5d3a425) has release 1.4's function and register map
 with the first two errata of section 10.2 fixed, at the same grade. It was
@@ -36,9 +42,9 @@ figures stand.
 
 Release 1.4 (commit 6902e57) is release 1.3's layout at 1.0 GHz with a
 metal-only change on eleven spare cells, which added CTRL.MANUAL_SWAP. Its
-views and figures stand at its own commit. Releases 1.4, 2.0 and 2.1 have the
-same ports, pins, pin order and register map, so the views of release 2.1
-replace those of either without a change of floorplan. Release 1.3 was a new
+views and figures stand at its own commit. Releases 1.4, 2.0, 2.1 and 2.2
+have the same ports, pins, pin order and register map, so the views of
+release 2.2 replace those of any of them without a change of floorplan. Release 1.3 was a new
 layout on the same die, release 1.1's views replaced those of release 1.0
 (commit 40bf916, 186.678 x 157.140 um), and the ports, pins and their sides
 are the same in every release.
@@ -49,13 +55,14 @@ are the same in every release.
 2.1 Views
 ---------
 
-Release 2.1's views are the hand-off views. make views writes them into
+Release 2.2's views are the hand-off views. make views writes them into
 build/flow/views from the final layout, and make signoff builds them first,
-so the build of the release run (run 48) holds them. Their sha256 sums are
-recorded in the run record excerpts (views of release 2.1). Release 2.0's
-views are built from its own commit 5d3a425, with the sums of run 43's views
-in the excerpts (views of release 2.0). Release 1.4's
-views are built from its own commit 6902e57.
+so the build of the release run (run 51) holds them. Their sha256 sums are
+recorded in the run record excerpts (views of release 2.2). Release 2.1's
+views are built from its own commit 78150bc and release 2.0's from 5d3a425,
+with the sums of run 48's and run 43's views in the excerpts (views of
+release 2.1 and of release 2.0). Release 1.4's views are built from its own
+commit 6902e57.
 The views are listed in the following table. SS is the
 ASAP7 slow library at 0.63 V and 100 C, and FF the fast library at 0.77 V
 and 0 C.
@@ -190,12 +197,12 @@ converter and the observation receiver below the south edge.
 4. Clocks
 =========
 
-The block needs the four clocks of the following table. Releases 2.0 and 2.1
+The block needs the four clocks of the following table. Releases 2.0 to 2.2
 run at the 1.1 GHz grade (Okenite-DPD block specification, section 19), and
 release 1.4 at 1.0 GHz in the same ratios.
 
 =========  ===========  ===========  ==================================  =====================
-Clock      Period, 2.1  Period, 1.4  Relation                            Pin
+Clock      Period, 2.2  Period, 1.4  Relation                            Pin
 =========  ===========  ===========  ==================================  =====================
 clk_core   0.909 ns     1.0 ns       reference                           south-west corner
 clk_dac    3.636 ns     4.0 ns       divided by 4, rising edges aligned  south-west corner
@@ -275,12 +282,12 @@ resets are held high.
 Each budget is an external delay against the clock of the interface, counted
 from the mean clock arrival at the block's registers of that clock, with a
 BUFx2_ASAP7_75t_R driver and a 4 fF load at every port. The budgets are given
-in the following table (times in ps). Releases 2.0 and 2.1 keep each
+in the following table (times in ps). Releases 2.0 to 2.2 keep each
 budget's share of its clock's period (Okenite-DPD block specification,
 section 19.2).
 
 =====================  ======  ======================  ==========  =========  =========  ====
-Interface              Edge    Ports                   Clock       Max, 2.1   Max, 1.4   Min
+Interface              Edge    Ports                   Clock       Max, 2.2   Max, 1.4   Min
 =====================  ======  ======================  ==========  =========  =========  ====
 Framer                 west    sym_*                   clk_core    410        450        0
 Converter              south   dac_*                   clk_dac     1455       1600       -300
@@ -291,7 +298,7 @@ Scan, shift only       east    scan_in, scan_out       chain's     3000       30
 
 The converter holds its data 300 ps after its clock edge, and the block meets
 that hold at the fast corner. The reset inputs are bounded to one core
-period from the pin (909 ps in releases 2.0 and 2.1), with no hold check,
+period from the pin (909 ps in releases 2.0 to 2.2), with no hold check,
 because each input reaches only the first flop of its synchronizer.
 
 7. Scan
@@ -323,7 +330,7 @@ Chains   Clock     Flops   Note
 15       clk_obs   492
 =======  ========  ======  =====================================================
 
-These are release 2.1's chains, from run 48. The spare flops are in no chain
+These are release 2.2's chains, from run 51. The spare flops are in no chain
 (section 11).
 
 Every SDFH flop inverts the shifted bit, so each chain's output is its input
@@ -334,8 +341,8 @@ while scan_en is 0.
 ============================
 
 The clock figures of clk_core by region are given in the following table,
-from the routed database and extracted parasitics of release 2.1's release
-run (make clock-targets in run 48). Each figure carries the 5% early and late
+from the routed database and extracted parasitics of release 2.2's release
+run (make clock-targets in run 51). Each figure carries the 5% early and late
 derates of the constraints. The trunk is the late arrival at the regional
 gate's clock pin, and the leaves are the earliest and latest arrival at the
 flop and SRAM clock pins of the region.
@@ -345,16 +352,16 @@ The func and shift modes give the same figures at both corners (ps).
 Region          Gate          Trunk    Leaves, SS      Skew   Trunk    Leaves, FF      Skew
                               SS                       SS     FF                       FF
 ==============  ============  =======  ==============  =====  =======  ==============  =====
-ungated         none          n/a      222.9 to 275.8  52.9   n/a      136.0 to 166.5  30.5
-tx              u_gate_tx     132.5    221.3 to 267.3  46.0   84.0     136.8 to 165.7  28.9
-capture         u_gate_cap    127.8    220.7 to 268.0  47.3   80.3     136.5 to 167.3  30.8
-fit             u_gate_fit    108.4    220.7 to 277.4  56.7   71.7     138.9 to 179.1  40.2
-solve           u_gate_solve  133.6    218.0 to 265.2  47.1   88.7     139.5 to 169.2  29.7
-all clk_core                           218.0 to 277.4  59.4            136.0 to 179.1  43.1
+ungated         none          n/a      223.0 to 267.3  44.3   n/a      136.9 to 165.4  28.5
+tx              u_gate_tx     133.3    219.6 to 267.5  47.9   85.4     137.1 to 167.2  30.0
+capture         u_gate_cap    129.9    220.2 to 265.7  45.4   83.0     137.3 to 166.4  29.1
+fit             u_gate_fit    109.3    219.6 to 270.1  50.5   71.3     136.0 to 171.2  35.2
+solve           u_gate_solve  129.1    219.6 to 264.1  44.6   82.4     136.9 to 163.1  26.2
+all clk_core                           219.5 to 270.1  50.6            136.0 to 171.2  35.2
 ==============  ============  =======  ==============  =====  =======  ==============  =====
 
-The nominal trunk delay from the clk_core port to the gates is 103.2 ps (fit)
-to 127.3 ps (solve) at SS and 68.3 ps to 84.5 ps at FF. The capture region
+The nominal trunk delay from the clk_core port to the gates is 104.1 ps (fit)
+to 126.9 ps (tx) at SS and 67.9 ps to 81.3 ps at FF. The capture region
 holds the capture SRAMs and the delay search, and the solve region the
 solver, its equation SRAM and the refresh. The enable check of each
 regional gate is given in the following table as its slack in func mode with
@@ -367,10 +374,10 @@ larger, because of the 10 ns period, and the hold slack is the same.
 Gate            Setup    Hold    Setup    Hold
                 SS       SS      FF       FF
 ==============  =======  ======  =======  ======
-u_gate_tx       568.4    237.0   719.7    121.8
-u_gate_cap      476.0    311.3   673.9    157.0
-u_gate_fit      571.6    231.1   709.5    125.9
-u_gate_solve    501.1    289.8   685.7    145.0
+u_gate_tx       533.9    271.1   696.6    142.3
+u_gate_cap      596.6    203.7   724.4    110.5
+u_gate_fit      589.1    216.6   719.5    118.0
+u_gate_solve    482.5    309.0   672.6    158.3
 ==============  =======  ======  =======  ======
 
 The crossing registers of clk_dac and clk_axi are compared with their
@@ -384,10 +391,10 @@ other's early arrival. Both modes give the same pairs and figures.
 Clock    Corner  Pairs  clk_core registers      Clock registers         Worst    Worst
                                                                         pair     pair, 5%
 =======  ======  =====  ======================  ======================  =======  ========
-clk_dac  SS      39     250.5 (245.8 to 253.1)  233.3 (232.7 to 234.4)  19.8     49.7
-clk_dac  FF      39     154.9 (149.1 to 157.5)  133.0 (132.3 to 134.1)  25.1     42.3
-clk_axi  SS      289    249.3 (246.4 to 262.6)  254.1 (252.8 to 255.7)  9.2      44.6
-clk_axi  FF      289    151.6 (148.8 to 158.5)  151.2 (150.2 to 152.6)  7.9      28.0
+clk_dac  SS      39     249.9 (248.4 to 251.6)  252.2 (251.3 to 252.8)  4.1      43.2
+clk_dac  FF      39     156.2 (153.4 to 157.3)  143.8 (143.1 to 144.5)  14.0     31.8
+clk_axi  SS      289    252.6 (246.4 to 254.5)  244.9 (243.6 to 246.1)  10.1     43.8
+clk_axi  FF      289    155.4 (153.4 to 157.5)  147.1 (146.2 to 148.3)  10.8     30.6
 =======  ======  =====  ======================  ======================  =======  ========
 
 9. Supply and IR drop
@@ -429,40 +436,40 @@ from the final layout by make power-feed). Feeding every M9 strap would hide
 the drop between bumps, and one point a bump would overstate it, because a
 pad meets its straps over its whole width.
 
-The supply figures of release 2.1 are given in the following table, from the
-sign-off power check of the release run (run 48) on the workload test at
+The supply figures of release 2.2 are given in the following table, from the
+sign-off power check of the release run (run 51) on the workload test at
 0.909 ns, at TT. For the analysis each 256x64 SRAM carries 4.4 mW and each
 smaller SRAM 2.2 mW on top of its own Liberty power, the 1.0 GHz figures of
 the specification scaled by the clock.
 
 ==================================================  ===================
-Item                                                Release 2.1
+Item                                                Release 2.2
 ==================================================  ===================
-Workload power, whole block                         65.4 mW
-SRAMs (Liberty and specified)                       47.5 mW
+Workload power, whole block                         65.6 mW
+SRAMs (Liberty and specified)                       47.6 mW
 Leakage                                             1.1 mW
-Current of each rail at 0.7 V                       93.5 mA
-Power density over the die                          2.41 W/mm2
+Current of each rail at 0.7 V                       93.7 mA
+Power density over the die                          2.42 W/mm2
 Current a bump, at the average density              14.0 mA
-Worst static drop, VDD and VSS                      10.3 mV (1.47%),
-                                                    11.4 mV (1.63%)
+Worst static drop, VDD and VSS                      10.3 mV (1.48%),
+                                                    11.5 mV (1.64%)
 ==================================================  ===================
 
 Both worst pins lie at the ramp SRAM on the south edge. The worst drop of
 each rail is split by grid level in the following table (make ir-levels in
-run 48, with the instance power of its sign-off power check), against
+run 51, with the instance power of its sign-off power check), against
 the split of the 14 mV budget at the grade (Okenite-DPD block specification,
 section 19.10). The chip's package and bumps are outside these figures.
 
 ==========================================  ======  ======  ======
 Level (mV)                                  VDD     VSS     Budget
 ==========================================  ======  ======  ======
-Bump feed, spreading through M9 and M8      5.39    6.13    6.8
+Bump feed, spreading through M9 and M8      5.39    6.15    6.8
 M9, V8 and M8 under a fed strap             0.59    0.35    0.7
-V7 to M5                                    3.85    3.57    4.2
+V7 to M5                                    3.86    3.57    4.2
 V4 to V2 and the SRAM pins (M4 bars)        0.49    1.39    1.5
 M2, V1 and M1 rails                         0.00    0.00    0.8
-Worst drop                                  10.32   11.44   14.0
+Worst drop                                  10.33   11.46   14.0
 ==========================================  ======  ======  ======
 
 The drop is an estimate, because the SRAMs' power is Liberty's plus the
@@ -509,16 +516,18 @@ software first copies the live table (TABLE1) over it through the window.
 Every window access opens its own clock gate, so the loads work with the
 block idle.
 
-10.2 Errata of releases 1.0 to 2.0
+10.2 Errata of releases 1.0 to 2.1
 ----------------------------------
 
-The errata of release 2.0 and earlier are given in the following table, each
+The errata of release 2.1 and earlier are given in the following table, each
 with the rule that avoids it. Release 2.0 fixes the first two and gives the
 outcomes that the Okenite-DPD ports and register map (section 9) and the
-block specification (section 7.4) state. Release 2.1 mends the other four
+block specification (section 7.4) state. Release 2.1 mends the next four
 and gives the outcomes of the ports and register map, sections 3.2, 7.3, 7.6
-and 10, and of the block specification, sections 4.2, 7.1 and 9. The rules
-are needed only where a chip may carry an earlier release.
+and 10, and of the block specification, sections 4.2, 7.1 and 9. Release 2.2
+mends the last and gives the outcome of the ports and register map, sections
+3.2, 3.4 and 9. The rules are needed only where a chip may carry an earlier
+release.
 
 ==================  ========  ========================================  ==============================
 Erratum             Releases  Failing case                              Software rule
@@ -559,6 +568,13 @@ reset's fall        2.0       the ready flops at once. A handshake      must ass
                               that meets the fall can reach the core    rst_core_n only while no AXI
                               with mixed address or data bits, or       or framer transfer is offered.
                               raise a false FORMAT or RESERVED event.
+Latency of a burst  2.1       A swap that becomes pending while an      None needed for the 24-cycle
+whose start word              idle burst's start word waits for its tx  limit, which holds. Where 22
+met a swap                    gate and converter phase holds that       cycles are needed, give SWAP
+                              word. The burst reads the new table and   only while the framer has no
+                              its first symbol leaves 23 or 24 cycles   start word waiting, and hold
+                              after the word's handshake, not at most   its next start word until
+                              22.                                       SWAP_PENDING reads 0.
 ==================  ========  ========================================  ==============================
 
 Software that gives SWAP only while both bits read 0 avoids the first two
@@ -567,50 +583,50 @@ errata on every release, in the automatic and the manual mode.
 11. Spare cells
 ===============
 
-Release 2.1 holds 954 spare cells and 313 tie cells in 49 clusters for
+Release 2.2 holds 902 spare cells and 295 tie cells in 47 clusters for
 metal-only changes, on its own base layers, by the plan of releases 1.3 and
 1.4 (Okenite-DPD block specification, section 18). A general cluster (32,
-named spare_gNN) holds 16 spares and a control cluster (17, near the
+named spare_gNN) holds 16 spares and a control cluster (15, near the
 configuration registers, the AXI slave, the round controller and the state
 machines, named spare_cNN) holds 26. Every spare input, the flops' clock pins
 too, is tied to a TIELOx1_ASAP7_75t_R of its cluster (named sparetie_*, at
 most 8 inputs a tie net), every output is open, and every spare and tie cell
 is fixed and dont_touch. A spare flop is out of the scan chains and of the
-clock tree until a change connects it. No spare is used in release 2.1. The
+clock tree until a change connects it. No spare is used in release 2.2. The
 spares by master are given in the following table.
 
 ====================  =====  ==================================
 Master                Count  Per cluster (general, control)
 ====================  =====  ==================================
-SDFHx1_ASAP7_75t_L    66     1, 2
-NAND2x1_ASAP7_75t_R   132    2, 4
-NOR2x1_ASAP7_75t_R    132    2, 4
-AND2x2_ASAP7_75t_R    49     1, 1
-OR2x2_ASAP7_75t_R     66     1, 2
-AO21x1_ASAP7_75t_R    66     1, 2
-OAI21x1_ASAP7_75t_R   49     1, 1
-OA21x2_ASAP7_75t_R    49     1, 1
-AOI21x1_ASAP7_75t_R   49     1, 1
-AO22x1_ASAP7_75t_R    49     1, 1
-AOI22x1_ASAP7_75t_R   49     1, 1
-XOR2x1_ASAP7_75t_R    49     1, 1
-INVx1_ASAP7_75t_R     49     1, 1
-BUFx2_ASAP7_75t_R     49     1, 1
-AND4x1_ASAP7_75t_R    34     0, 2
-NOR3x1_ASAP7_75t_R    17     0, 1
+SDFHx1_ASAP7_75t_L    62     1, 2
+NAND2x1_ASAP7_75t_R   124    2, 4
+NOR2x1_ASAP7_75t_R    124    2, 4
+AND2x2_ASAP7_75t_R    47     1, 1
+OR2x2_ASAP7_75t_R     62     1, 2
+AO21x1_ASAP7_75t_R    62     1, 2
+OAI21x1_ASAP7_75t_R   47     1, 1
+OA21x2_ASAP7_75t_R    47     1, 1
+AOI21x1_ASAP7_75t_R   47     1, 1
+AO22x1_ASAP7_75t_R    47     1, 1
+AOI22x1_ASAP7_75t_R   47     1, 1
+XOR2x1_ASAP7_75t_R    47     1, 1
+INVx1_ASAP7_75t_R     47     1, 1
+BUFx2_ASAP7_75t_R     47     1, 1
+AND4x1_ASAP7_75t_R    30     0, 2
+NOR3x1_ASAP7_75t_R    15     0, 1
 ====================  =====  ==================================
 
-Every placed functional cell has a spare flop within 22.9 um. A change that
+Every placed functional cell has a spare flop within 23.6 um. A change that
 uses a spare clears dont_touch on it and on its cluster's tie nets, moves its
 inputs from the tie net to the change's nets, connects a flop's clock to the
 leaf net of the register it works with, keeps the spare's name, and routes
 the changed nets incrementally (block specification, section 18.9). The
 eleven spares that release 1.4 used on release 1.3's layout hold functions
-that releases 2.0 and 2.1 have in their RTL.
+that releases 2.0 to 2.2 have in their RTL.
 
 The following table lists every spare and tie cell with its master, place
 (lower-left corner, um) and orientation, from the final layout of release
-2.1 (run 48). It is generated by scripts/check_spares.py (make spare-list).
+2.2 (run 51). It is generated by scripts/check_spares.py (make spare-list).
 
 .. csv-table::
    :file: spare_cells.csv
@@ -622,7 +638,7 @@ The following table lists every spare and tie cell with its master, place
 
 The registers are specified in the Okenite-DPD ports and register map, section
 7, and the SRAM windows in its section 8. The following table repeats the
-register map as releases 1.4, 2.0 and 2.1 have it.
+register map as releases 1.4, 2.0, 2.1 and 2.2 have it.
 
 ======  ===============  ======  ============  ==========================================
 Offset  Name             Access  Reset         Content

@@ -40,7 +40,9 @@ phase held that word, and the burst's first symbol left 23 or 24 cycles after
 its handshake (section 4.2). The layout figures below are those of the
 release that each names.
 
-Release 2.0 (commit 5d3a425) was laid out and signed off at the grade, and is
+Release 2.2 (commit fc0eea3) is the released block, laid out again from
+synthesis and signed off in run 51. Release 2.1 (commit 78150bc) and release
+2.0 (commit 5d3a425) were laid out and signed off at the grade, and each is
 rebuilt from its own commit. Release 1.4 (commit 6902e57) is the released
 block at 1.0 GHz and is rebuilt from its own commit. It added CTRL.MANUAL_SWAP as a metal-only change
 on the spare cells of release 1.3 (section 17.9). Release 1.3 (commit
