@@ -71,6 +71,7 @@ Run    Record                    Stage       WNS (ps)   TNS (ps)  Hold    Overfl
 49     release_2_1.rst 6         sign-off    +23.4      0         +15.3   0          0      9,651        1.47 / 1.63%
 50     release_2_2.rst 1         sign-off    +31.7      0         +15.2   0          0      9,687        1.48 / 1.64%
 51     release_2_2.rst 2         sign-off    +31.7      0         +15.2   0          0      9,687        1.48 / 1.64%
+52     release_2_2.rst 3         sign-off    +31.7      0         +15.2   0          0      9,687        1.48 / 1.64%
 =====  ========================  ==========  =========  ========  ======  =========  =====  ===========  ==============
 
 Run 1 is the sizing synthesis that set FIT_COLUMNS. Run 2 is the first
@@ -174,8 +175,8 @@ on main, judged by the sign-off checks of the layout in groups. Run 51 is
 make signoff with --record on a clean clone of the release candidate
 df92a14, which ended SIGNOFF PASS with every own check passed, wrote
 runs/signoff.csv and built the same final DEF as run 50. Run 52 is the
-release bars on run 51's build at the release commit. The excerpts ending in
-_2_2 belong to runs 51 and 52.
+release bars on run 51's build at the release commit fc0eea3. The excerpts
+ending in _2_2 belong to runs 51 and 52.
 
 2. Other records
 ================

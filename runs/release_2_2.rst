@@ -107,7 +107,18 @@ The other outputs were not read path by path.
 ========================
 
 The release bars (signoff run --release -j 12) on run 51's build at the
-release commit are recorded in runs/excerpts/signoff_bars_2_2.txt.
+release commit fc0eea3 ended SIGNOFF PASS, 31 checks, with the record check
+18 of 18 against the committed runs/signoff.csv and the faults 11 of 11, in
+about 49 minutes (runs/excerpts/signoff_bars_2_2.txt). The bars count the
+design testbench alone, so the mutants read 28 of 30 and 16 of 20, with 101
+and 102 among the control survivors as in release 2.1's bars.
+
+A CI dry run of .ci/run on a clean clone of fc0eea3, with an empty HOME and
+at lower priority beside the bars, passed 9 of 9 steps in 2,261 s, of which
+the function checks took 1,896 s. That is over the 20 minutes aimed at, for
+the reason given in the run record of release 2.1 (each build of a testbench
+in the sign-off command's simulator takes about seven minutes), and slower
+than release 2.1's 1,870 s because it shared the machine with the bars.
 
 4. What was not checked
 =======================
